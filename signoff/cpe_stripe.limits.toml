@@ -64,6 +64,11 @@ driver = "sg13g2_buf_4"
 figure = "die_area_um2"
 max = 7000000
 
+# outline frozen with the RTL: 1588.8 x 3177.6 um at 66% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5048571
+
 [[goal]]
 figure = "die_aspect"
 value = "die_height_um / die_width_um"
