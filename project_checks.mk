@@ -13,6 +13,7 @@ CHECK_BLOCK_LEF ?= $(CHECK_VIEW_DIR)/$(TOP).lef
 CHECK_PAIR_DEF ?= build/pair/final.def
 CHECK_PAIR_GDS ?= build/pair/final.gds
 CHECK_CURRENT_DIR ?= build/signoff/cpe_stripe/ir
+CHECK_CURRENT_DEF ?= $(BUILD)/final.def
 
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -157,23 +158,32 @@ check-liberty-bad: $(CHECK_STAGE)
 	grep -q "^FAIL m_axis_tvalid" $(CHECKS)/liberty_bad/compare.log || { tail -5 $(CHECKS)/liberty_bad/compare.log; echo "$@: m_axis_tvalid not found late"; exit 1; }; \
 	$(call expect_fail,$(CHECKS)/liberty_bad/compare.log,FAIL compare_ports:)
 
-# current density of every strap, rail and via, from the sign-off run's current files
+# current density of every segment of the sign-off run's current files, on the layout that the run read
 check-current: $(CHECK_STAGE)
 	@mkdir -p $(CHECKS)/current
-	@CHECK_CURRENT_DIR=$(CHECK_CURRENT_DIR) $(CHECK_LAYOUT) scripts/checks/current_density.tcl > $(CHECKS)/current/current.log 2>&1; status=$$?; \
+	@CHECK_DESIGN=$(CHECK_CURRENT_DEF) CHECK_CURRENT_DIR=$(CHECK_CURRENT_DIR) $(CHECK_LAYOUT) scripts/checks/current_density.tcl \
+	  > $(CHECKS)/current/current.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|FIGURE|current_density)" $(CHECKS)/current/current.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^PASS current_density:" $(CHECKS)/current/current.log; then failed=yes; else failed=""; fi; $(call verdict,check-current)
 
-# current files on the real grid: small currents pass, one amp on a TopMetal1 strap fails
+# Current files on the real grid: small currents on a strap, a rail, a via, a cell finger and an SRAM pin pass, one
+# amp on a TopMetal1 strap fails, and a wire and a via that lie on no VDD metal fail as unmatched.
 check-current-bad: $(CHECK_STAGE)
 	@mkdir -p $(CHECKS)/current_bad
-	@CHECK_CURRENT_CASES=$(CHECKS)/current_bad $(CHECK_LAYOUT) tests/cases/check_current_bad.tcl > $(CHECKS)/current_bad/cases.log 2>&1 \
-	  || { tail -5 $(CHECKS)/current_bad/cases.log; echo "$@: no current files"; exit 1; }
-	@CHECK_NETS=VDD CHECK_CURRENT_DIR=$(CHECKS)/current_bad/good $(CHECK_LAYOUT) scripts/checks/current_density.tcl \
+	@CHECK_DESIGN=$(CHECK_CURRENT_DEF) CHECK_CURRENT_CASES=$(CHECKS)/current_bad $(CHECK_LAYOUT) tests/cases/check_current_bad.tcl \
+	  > $(CHECKS)/current_bad/cases.log 2>&1 || { tail -5 $(CHECKS)/current_bad/cases.log; echo "$@: no current files"; exit 1; }
+	@CHECK_DESIGN=$(CHECK_CURRENT_DEF) CHECK_NETS=VDD CHECK_CURRENT_DIR=$(CHECKS)/current_bad/good $(CHECK_LAYOUT) scripts/checks/current_density.tcl \
 	  > $(CHECKS)/current_bad/good.log 2>&1 || { grep -E "^FAIL" $(CHECKS)/current_bad/good.log; echo "$@: the check failed the small currents"; exit 1; }
-	@CHECK_NETS=VDD CHECK_CURRENT_DIR=$(CHECKS)/current_bad/bad $(CHECK_LAYOUT) scripts/checks/current_density.tcl \
+	@grep -q "^FIGURE current_density_VDD_segments 6$$" $(CHECKS)/current_bad/good.log \
+	  || { tail -5 $(CHECKS)/current_bad/good.log; echo "$@: the good case was not read whole"; exit 1; }
+	@CHECK_DESIGN=$(CHECK_CURRENT_DEF) CHECK_NETS=VDD CHECK_CURRENT_DIR=$(CHECKS)/current_bad/bad $(CHECK_LAYOUT) scripts/checks/current_density.tcl \
 	  > $(CHECKS)/current_bad/bad.log 2>&1; \
+	grep -q "^FAIL VDD TopMetal1 on special wires" $(CHECKS)/current_bad/bad.log || { tail -5 $(CHECKS)/current_bad/bad.log; echo "$@: the strap was not found over its limit"; exit 1; }; \
 	$(call expect_fail,$(CHECKS)/current_bad/bad.log,FAIL current_density:)
+	@CHECK_DESIGN=$(CHECK_CURRENT_DEF) CHECK_NETS=VDD CHECK_CURRENT_DIR=$(CHECKS)/current_bad/stray $(CHECK_LAYOUT) scripts/checks/current_density.tcl \
+	  > $(CHECKS)/current_bad/stray.log 2>&1; \
+	grep -q "^FIGURE current_density_VDD_unmatched 2$$" $(CHECKS)/current_bad/stray.log || { tail -5 $(CHECKS)/current_bad/stray.log; echo "$@: not exactly the wire and the via unmatched"; exit 1; }; \
+	$(call expect_fail,$(CHECKS)/current_bad/stray.log,FAIL current_density:)
 
 # the two copies abut and every halo pin meets its partner without routing
 check-pair:
