@@ -4,6 +4,10 @@ VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 VIEW_COMMON := flow/settings.tcl constraints/views.sdc $(BUILD)/eco.stamp
 
+# stages that the views and the pair's timing start from; set them empty to take the built ones as they are
+VIEW_STAGE ?= eco
+PAIR_STAGE ?= pair-route
+
 # A step is redone when the hash of its inputs differs from its stamp, as the layout stages are.
 # $(1) folder, $(2) step, $(3) input files, $(4) command
 define hashed_step
@@ -29,13 +33,13 @@ handoff: handoff-abstract handoff-timing handoff-gds
 	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
 
 # abstract, routed netlist and constraints
-handoff-abstract: eco
+handoff-abstract: $(VIEW_STAGE)
 	$(call hashed_step,$(VIEWS),view_abstract,flow/handoff_abstract.tcl $(VIEW_COMMON) $(CONSTRAINTS),HANDOFF_VIEWS=$(VIEWS) $(LAYOUT) flow/handoff_abstract.tcl)
 
 # timing view and parasitics, one session a corner
 handoff-timing: $(VIEW_TIMING)
 
-$(VIEW_TIMING): handoff-timing-%: eco
+$(VIEW_TIMING): handoff-timing-%: $(VIEW_STAGE)
 	$(call hashed_step,$(VIEWS),view_timing_$*,flow/handoff_timing.tcl $(VIEW_COMMON),HANDOFF_VIEWS=$(VIEWS) HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_timing.tcl)
 
 # layout with the SRAMs merged in

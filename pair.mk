@@ -44,27 +44,29 @@ pair-gds: pair-route handoff-gds
 pair-early: pair-route
 	signoff run signoff/cpe_pair.toml --early $(PAIR)/final.def --out $(PAIR)/early
 
-# flat timing of both copies and the pair's own nets, each mode and corner in a session of its own
+# flat timing of both copies and the pair's own nets, each mode and corner in a session of its own, on the
+# corner's parasitics of the copies
 PAIR_FLAT_RUNS := func:slow func:fast func:typ shift:slow shift:fast shift:typ
-pair-flat-timing: pair-route handoff-timing
-	@mkdir -p $(PAIR)/flat
+PAIR_FLAT_DIR := $(PAIR)/flat
+pair-flat-timing: $(PAIR_STAGE) handoff-timing
+	@mkdir -p $(PAIR_FLAT_DIR)
 	@failed=""; for run in $(PAIR_FLAT_RUNS); do \
-	  mode=$${run%%:*}; corner=$${run##*:}; log=$(PAIR)/flat/$${mode}_$$corner.log; \
+	  mode=$${run%%:*}; corner=$${run##*:}; log=$(PAIR_FLAT_DIR)/$${mode}_$$corner.log; \
 	  echo "pair-flat-timing: $$mode at $$corner, log in $$log"; \
-	  PAIR_MODE=$$mode PAIR_CORNER=$$corner PAIR_FLAT=$(PAIR)/flat $(LAYOUT) flow/pair_flat_timing.tcl > $$log 2>&1; status=$$?; \
+	  PAIR_MODE=$$mode PAIR_CORNER=$$corner PAIR_VIEWS=$(VIEWS) PAIR_FLAT=$(PAIR_FLAT_DIR) $(LAYOUT) flow/pair_flat_timing.tcl > $$log 2>&1; status=$$?; \
 	  grep -E "^(PASS|FAIL|FIGURE)" $$log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^PASS pair_flat_timing:" $$log; then grep -m1 "^Error" $$log; failed="$$failed $$mode:$$corner"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "pair-flat-timing: FAIL at$$failed"; exit 1; fi; echo "pair-flat-timing: PASS"
 
 # The same timing with the functional clock at 5.5 ns must fail.
-pair-flat-timing-bad: pair-route handoff-timing
-	@mkdir -p $(PAIR)/flat_bad
-	@PAIR_MODE=func PAIR_CORNER=slow PAIR_PERIOD=5.5 PAIR_FLAT=$(PAIR)/flat_bad $(LAYOUT) flow/pair_flat_timing.tcl \
-	  > $(PAIR)/flat_bad/func_slow.log 2>&1; \
-	grep -E "^(FAIL|FIGURE)" $(PAIR)/flat_bad/func_slow.log | head -12; \
-	if grep -q "^FAIL pair_flat_timing:" $(PAIR)/flat_bad/func_slow.log; then echo "$@: failed as expected"; \
-	else tail -5 $(PAIR)/flat_bad/func_slow.log; echo "$@: the timing did not fail at the tighter period"; exit 1; fi
+pair-flat-timing-bad: $(PAIR_STAGE) handoff-timing
+	@mkdir -p $(PAIR_FLAT_DIR)_bad
+	@PAIR_MODE=func PAIR_CORNER=slow PAIR_PERIOD=5.5 PAIR_VIEWS=$(VIEWS) PAIR_FLAT=$(PAIR_FLAT_DIR)_bad $(LAYOUT) flow/pair_flat_timing.tcl \
+	  > $(PAIR_FLAT_DIR)_bad/func_slow.log 2>&1; \
+	grep -E "^(FAIL|FIGURE)" $(PAIR_FLAT_DIR)_bad/func_slow.log | head -12; \
+	if grep -q "^FAIL pair_flat_timing:" $(PAIR_FLAT_DIR)_bad/func_slow.log; then echo "$@: failed as expected"; \
+	else tail -5 $(PAIR_FLAT_DIR)_bad/func_slow.log; echo "$@: the timing did not fail at the tighter period"; exit 1; fi
 
 # draw the routed pair
 pair-image: pair-route

@@ -127,13 +127,15 @@ check-utilization-bad: $(CHECK_STAGE)
 	  > $(CHECKS)/utilization_bad/utilization.log 2>&1; \
 	$(call expect_fail,$(CHECKS)/utilization_bad/utilization.log,FAIL utilization)
 
-# each timing view against flat timing of the routed block at every port, one session a side and corner
+# each timing view against flat timing of the routed block at every port, one session a side and corner, both on
+# the corner's own parasitics
 check-liberty: $(CHECK_STAGE)
 	@mkdir -p $(CHECKS)/liberty
 	@failed=""; for corner in $(CHECK_CORNERS); do \
 	  view=$(CHECK_VIEW_DIR)/$(TOP)_$$corner.lib; \
 	  echo "check-liberty: corner $$corner, $$view against the routed block"; \
-	  CHECK_CORNER=$$corner CHECK_OUTPUT=$(CHECKS)/liberty/flat_$$corner.tsv $(CHECK_LAYOUT) scripts/checks/port_timing.tcl \
+	  CHECK_CORNER=$$corner CHECK_SPEF=$(CHECK_VIEW_DIR)/$(TOP)_$$corner.spef CHECK_OUTPUT=$(CHECKS)/liberty/flat_$$corner.tsv \
+	    $(CHECK_LAYOUT) scripts/checks/port_timing.tcl \
 	    > $(CHECKS)/liberty/flat_$$corner.log 2>&1 \
 	  && CHECK_CORNER=$$corner CHECK_VIEW=$$view CHECK_PORTS=$(CHECKS)/liberty/flat_$$corner.tsv CHECK_OUTPUT=$(CHECKS)/liberty/view_$$corner.tsv \
 	    $(CHECK_LAYOUT) scripts/checks/port_timing.tcl > $(CHECKS)/liberty/view_$$corner.log 2>&1 \
@@ -149,7 +151,8 @@ check-liberty: $(CHECK_STAGE)
 check-liberty-bad: $(CHECK_STAGE)
 	@mkdir -p $(CHECKS)/liberty_bad
 	python3 tests/cases/check_liberty_bad.py $(CHECK_VIEW_DIR)/$(TOP)_slow.lib $(CHECKS)/liberty_bad/$(TOP)_slow.lib
-	@CHECK_CORNER=slow CHECK_OUTPUT=$(CHECKS)/liberty_bad/flat_slow.tsv $(CHECK_LAYOUT) scripts/checks/port_timing.tcl \
+	@CHECK_CORNER=slow CHECK_SPEF=$(CHECK_VIEW_DIR)/$(TOP)_slow.spef CHECK_OUTPUT=$(CHECKS)/liberty_bad/flat_slow.tsv \
+	  $(CHECK_LAYOUT) scripts/checks/port_timing.tcl \
 	  > $(CHECKS)/liberty_bad/flat_slow.log 2>&1 \
 	&& CHECK_CORNER=slow CHECK_VIEW=$(CHECKS)/liberty_bad/$(TOP)_slow.lib CHECK_PORTS=$(CHECKS)/liberty_bad/flat_slow.tsv \
 	  CHECK_OUTPUT=$(CHECKS)/liberty_bad/view_slow.tsv $(CHECK_LAYOUT) scripts/checks/port_timing.tcl > $(CHECKS)/liberty_bad/view_slow.log 2>&1; \

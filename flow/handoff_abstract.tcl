@@ -1,7 +1,7 @@
 # cpe_stripe abstract, netlist and constraints
 
 source flow/settings.tcl
-set_thread_count $threads
+set_thread_count [expr {min($threads, 4)}]
 set views [expr {[info exists ::env(HANDOFF_VIEWS)] ? $::env(HANDOFF_VIEWS) : "build/views"}]
 
 # read the routed block at the slow corner

@@ -1,7 +1,7 @@
 # cpe_stripe timing view and parasitics of one corner
 
 source flow/settings.tcl
-set_thread_count $threads
+set_thread_count [expr {min($threads, 4)}]
 set views [expr {[info exists ::env(HANDOFF_VIEWS)] ? $::env(HANDOFF_VIEWS) : "build/views"}]
 set corner $::env(HANDOFF_CORNER)
 
@@ -25,10 +25,40 @@ read_db $build/eco.odb
 read_sdc constraints/views.sdc
 set_propagated_clock [all_clocks]
 
-# extract the routed wires
+# extract the routed wires with the kit's rules
+foreach {layer ohms} $via_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -for_timing -ext_model_file $extraction_rules
-write_spef $views/${top}_$corner.spef
-puts "handoff: $corner parasitics in $views/${top}_$corner.spef"
+set nominal $views/${top}_${corner}_nominal.spef
+write_spef $nominal
+
+# scale the wire capacitance to the corner
+# The kit's rules hold one model, so the slow and fast corners take sign-off's scaling of the nominal
+# extraction: every capacitance 12% up at slow (max RC) and 12% down at fast (min RC) by the SPEF's C_UNIT,
+# resistance as extracted.
+set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+set spef $views/${top}_$corner.spef
+set source [open $nominal]
+set target [open $spef w]
+set scaled 0
+while {[gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+        puts $target "*C_UNIT [expr {$value * $capacitance_scale}] $unit"
+        set scaled 1
+        break
+    }
+    puts $target $line
+}
+if {!$scaled} { error "handoff: no C_UNIT line in $nominal" }
+fcopy $source $target
+close $source
+close $target
+file delete $nominal
+puts "handoff: $corner parasitics in $spef, capacitance scaled by $capacitance_scale"
+
+# time on the corner's own parasitics
+read_spef $spef
 
 # write the view
 write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib

@@ -1,7 +1,7 @@
 # cpe_pair flat timing of one mode and corner
 
 source flow/pair_settings.tcl
-set_thread_count $threads
+set_thread_count [expr {min($threads, 4)}]
 set mode $::env(PAIR_MODE)
 set corner $::env(PAIR_CORNER)
 set flat $::env(PAIR_FLAT)
@@ -36,11 +36,33 @@ if {[info exists ::env(PAIR_PERIOD)]} {
     puts "pair_flat_timing: clock period $::env(PAIR_PERIOD) ns from $constraints"
 }
 
-# read the wires of both copies and of the pair
+# read the wires of both copies at the corner's RC
+set block_spef $views/${block_master}_$corner.spef
 foreach copy $copies {
-    read_spef -path $copy $views/${block_master}_$corner.spef
+    read_spef -path $copy $block_spef
 }
-read_spef $build/$top.spef
+
+# scale the pair's own wires as the copies' are
+# The pair is extracted once, at nominal RC. Its copy for this corner takes the C_UNIT line of the copies' SPEF,
+# which carries the corner's capacitance scaling.
+set channel [open $block_spef]
+while {[gets $channel line] >= 0 && ![regexp {^\*C_UNIT\s} $line]} {}
+close $channel
+if {![regexp {^\*C_UNIT\s+\S+\s+PF$} $line]} { error "pair_flat_timing: no C_UNIT in PF in $block_spef" }
+set corner_unit $line
+set source [open $build/$top.spef]
+set pair_spef $flat/${top}_${mode}_$corner.spef
+set target [open $pair_spef w]
+while {[gets $source line] >= 0 && ![regexp {^\*C_UNIT\s} $line]} {
+    puts $target $line
+}
+if {$line ne "*C_UNIT 1 PF"} { error "pair_flat_timing: $build/$top.spef is not at nominal capacitance ($line)" }
+puts $target $corner_unit
+fcopy $source $target
+close $source
+close $target
+read_spef $pair_spef
+puts "pair_flat_timing: wires of the copies and the pair with capacitance unit [lrange $corner_unit 1 end]"
 
 # fail on a driver without wires that has loads
 # Outputs that drive nothing, such as the halo store's unused read port, have no wires and are let through.

@@ -8,6 +8,11 @@ if {$view eq "flat"} {
     # the routed design with extracted wires
     source scripts/checks/load_routed.tcl
     unset_timing_derate
+
+    # time on the corner's parasitics that the view was written from
+    if {![info exists ::env(CHECK_SPEF)] || ![file exists $::env(CHECK_SPEF)]} { error "no parasitics of the corner to time on" }
+    read_spef $::env(CHECK_SPEF)
+    puts "port_timing: flat layout on $::env(CHECK_SPEF)"
 } else {
     # the view inside a wrapper with the ports of the flat layout
     source flow/settings.tcl
