@@ -26,7 +26,7 @@ endef
 
 VIEW_TIMING := $(addprefix handoff-timing-,$(VIEW_CORNERS))
 
-.PHONY: handoff handoff-abstract handoff-timing $(VIEW_TIMING) handoff-gds
+.PHONY: handoff handoff-abstract handoff-timing $(VIEW_TIMING) handoff-gds check-halo check-halo-bad
 
 handoff: handoff-abstract handoff-timing handoff-gds
 	@ls -l $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc \
@@ -41,6 +41,31 @@ handoff-timing: $(VIEW_TIMING)
 
 $(VIEW_TIMING): handoff-timing-%: $(VIEW_STAGE)
 	$(call hashed_step,$(VIEWS),view_timing_$*,flow/handoff_timing.tcl $(VIEW_COMMON),HANDOFF_VIEWS=$(VIEWS) HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_timing.tcl)
+
+# halo and credit hops between the pair's copies through the corner's view, one session a mode and corner
+HALO_RUNS := func:slow func:typ func:fast shift:slow shift:typ shift:fast
+check-halo: $(PAIR_STAGE) handoff-timing
+	@mkdir -p $(CHECKS)/halo
+	@failed=""; for run in $(HALO_RUNS); do \
+	  mode=$${run%%:*}; corner=$${run##*:}; log=$(CHECKS)/halo/$${mode}_$$corner.log; \
+	  echo "check-halo: $$mode at $$corner, log in $$log"; \
+	  HALO_MODE=$$mode HALO_CORNER=$$corner HALO_OUTPUT=$(CHECKS)/halo PAIR_VIEWS=$(VIEWS) PAIR_BUILD=$(PAIR) \
+	    $(CHECK_LAYOUT) scripts/checks/halo_timing.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|FIGURE)" $$log | head -40; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS halo_timing:" $$log; then grep -m1 "^Error" $$log; failed="$$failed $$mode:$$corner"; fi; \
+	done; \
+	$(call verdict,check-halo)
+
+# the slow view with every halo and credit output 4 ns late and no checks on west_halo_valid
+check-halo-bad: $(PAIR_STAGE) handoff-timing
+	@mkdir -p $(CHECKS)/halo_bad
+	python3 tests/cases/check_halo_bad.py $(VIEWS)/$(TOP)_slow.lib $(CHECKS)/halo_bad/$(TOP)_slow.lib
+	@HALO_MODE=func HALO_CORNER=slow HALO_OUTPUT=$(CHECKS)/halo_bad HALO_VIEW=$(CHECKS)/halo_bad/$(TOP)_slow.lib PAIR_VIEWS=$(VIEWS) \
+	  PAIR_BUILD=$(PAIR) $(CHECK_LAYOUT) scripts/checks/halo_timing.tcl > $(CHECKS)/halo_bad/func_slow.log 2>&1; \
+	for item in "FAIL data hop .* setup slack" "FAIL credit hop .* setup slack" "FAIL valid hop .* not constrained"; do \
+	  grep -q "^$$item" $(CHECKS)/halo_bad/func_slow.log || { tail -8 $(CHECKS)/halo_bad/func_slow.log; echo "$@: no '$$item'"; exit 1; }; \
+	done; \
+	$(call expect_fail,$(CHECKS)/halo_bad/func_slow.log,FAIL halo_timing:)
 
 # layout with the SRAMs merged in
 handoff-gds: gds
