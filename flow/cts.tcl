@@ -23,6 +23,20 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] SRAM clock pins held off the tree"
 
+# take the halo port registers off the tree
+# Their own branch is built after the tree, so that the west and east edges are balanced against each other.
+set clock_port_net [[$block findBTerm $clock_pin] getNet]
+set port_clock_pins {}
+foreach side {west east} {
+    foreach {inst bterm} [halo_port_registers $side] {
+        set iterm [$inst findITerm CLK]
+        if {[$iterm getNet] ne $clock_port_net} { error "cts: [$inst getName] is not clocked straight from $clock_pin" }
+        $iterm disconnect
+        dict lappend port_clock_pins $side $iterm
+    }
+}
+puts "cts: [llength [dict get $port_clock_pins west]] west and [llength [dict get $port_clock_pins east]] east port registers held off the tree"
+
 # build the tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -37,40 +51,195 @@ proc port_clock_nets {clock_pin} {
     foreach iterm [[$clock_pin getInst] getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {![string match ${port}_* $pin] || [string match *CLK $pin] || [$iterm getNet] eq "NULL"} continue
-        foreach other [[$iterm getNet] getITerms] {
-            if {![is_register [$other getInst]]} continue
-            set net [[[$other getInst] findITerm CLK] getNet]
+        set read [string match ${port}_DOUT* $pin]
+        if {!$read && [$iterm isOutputSignal]} continue
+        foreach register [net_registers [$iterm getNet] $read] {
+            set net [[$register findITerm CLK] getNet]
             if {$net eq "NULL"} continue
-            if {[string match ${port}_DOUT* $pin] && [$other isInputSignal]} { dict incr read_nets $net }
-            if {![$iterm isOutputSignal] && [$other isOutputSignal]} { dict incr input_nets $net }
+            if {$read} { dict incr read_nets $net } else { dict incr input_nets $net }
         }
     }
     return [list [dict keys $read_nets] [dict keys $input_nets]]
 }
 
-# hang each SRAM clock pin on a leaf of its port registers
-# The leaf must keep within the fanout limit of 8, which the kit's Liberty sets on clocks too. A leaf of the read
-# registers comes first. Where all of these are full, a leaf of the input registers takes the pin, since they sit
-# in the same band.
+# registers on a net, through the buffers that repair put in
+# Loads are followed forward from a read port, drivers back from an input port.
+proc net_registers {net forward} {
+    set registers {}
+    set front [list $net]
+    set seen {}
+    while {[llength $front]} {
+        set front [lassign $front net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] != $forward} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst]} { lappend registers $inst; continue }
+            if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+            foreach other [$inst getITerms] {
+                if {[$other isInputSignal] != $forward && [$other getSigType] eq "SIGNAL"} { lappend front [$other getNet] }
+            }
+        }
+    }
+    return $registers
+}
+
+# hang each SRAM clock pin on or one level above the leaves of its read registers
+# The net must keep within the fanout limit of 8, which the kit's Liberty sets on clocks too. Among the read
+# registers' leaves and the nets that drive them, the net with room whose clock arrives first takes the
+# pin, because the read path binds and the address and write paths have nearly 5 ns to spare. Where all of these
+# are full, a leaf of the input registers takes it, since they sit in the same band.
+proc parent_nets {nets} {
+    set parents {}
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set input [[$driver getInst] findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} { dict set parents [$input getNet] 1 }
+    }
+    return [dict keys $parents]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 foreach clock_pin $macro_clocks {
     set best ""
-    foreach nets [port_clock_nets $clock_pin] {
-        set best_loads $clock_cluster_size
+    lassign [port_clock_nets $clock_pin] read_nets input_nets
+    foreach nets [list [concat $read_nets [parent_nets $read_nets]] $input_nets] {
+        set best_time 1e9
         foreach net $nets {
             set loads [expr {[llength [$net getITerms]] - 1}]
-            if {$loads < $best_loads} { set best $net; set best_loads $loads }
+            if {$loads >= $clock_cluster_size} continue
+            set time [get_property [sta::find_pin "[[[$net getFirstOutput] getInst] getName]/X"] arrival_max_rise]
+            if {$time < $best_time} { set best $net; set best_time $time; set best_loads $loads }
         }
         if {$best ne ""} break
     }
     set name "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"
     if {$best eq ""} { error "cts: no leaf with room for $name" }
     $clock_pin connect $best
-    puts "cts: $name on [$best getName] with $best_loads loads before"
+    puts "cts: $name on [$best getName] with $best_loads loads before, clock at [format %.3f $best_time] ns"
 }
+
+# build the port registers' branch
+# One buffer between the two edges, at the height of the halo pins, drives two mirrored chains of
+# $port_branch_stages buffers. Each chain ends at its edge's cluster in leaf buffers of at most $clock_cluster_size
+# registers, so that both edges see the same cells and wire lengths from the common point.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+proc add_buffer {master name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $inst
+}
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+set pin_ys {}
+foreach side {west east} {
+    foreach {inst bterm} [halo_port_registers $side] {
+        lappend pin_ys [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+    }
+}
+set branch_y [mean $pin_ys]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set root [add_buffer $port_branch_root port_branch_root $centre_x $branch_y]
+set leaves 0
+foreach side {west east} {
+    set sign [expr {$side eq "west" ? -1 : 1}]
+    set edge_x [expr {$side eq "west" ? [$core xMin] + $port_branch_inset * $dbu : [$core xMax] - $port_branch_inset * $dbu}]
+    set step [expr {abs($edge_x - $centre_x) / double($port_branch_stages)}]
+    set driver $root
+    for {set stage 1} {$stage <= $port_branch_stages} {incr stage} {
+        set buffer [add_buffer $port_branch_buffer port_branch_${side}_$stage [expr {$centre_x + $sign * $stage * $step}] $branch_y]
+        [$buffer findITerm A] connect [[$driver findITerm X] getNet]
+        set driver $buffer
+    }
+    set pins [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}}}} [dict get $port_clock_pins $side]]
+    for {set first 0} {$first < [llength $pins]} {incr first $clock_cluster_size} {
+        set group [lrange $pins $first [expr {$first + $clock_cluster_size - 1}]]
+        set group_y [mean [lmap pin $group { lindex [[$pin getInst] getLocation] 1 }]]
+        set leaf [add_buffer $port_branch_leaf port_branch_${side}_leaf_$leaves $edge_x $group_y]
+        [$leaf findITerm A] connect [[$driver findITerm X] getNet]
+        foreach pin $group {
+            $pin connect [[$leaf findITerm X] getNet]
+        }
+        incr leaves
+    }
+}
+puts "cts: port branch of [expr {2 * $port_branch_stages + 1}] buffers and $leaves leaves"
+
+# list the nets of the tree ahead of clock gates
+proc tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+        lappend nets {*}[tree_nets [[$inst findITerm X] getNet]]
+    }
+    return $nets
+}
+
+# time the tree without the branch, then the branch alone from the clock root
+# The branch is timed apart, because its wire from the clock pin would load the tree's root and slow every register.
+proc clock_arrival {inst} { get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise }
+proc tree_register_mean {} {
+    set times {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_register $inst]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL" || [string match port_branch_* [$net getName]]} continue
+        lappend times [clock_arrival $inst]
+    }
+    mean $times
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_mean [tree_register_mean]
+[$root findITerm A] connect $clock_port_net
+estimate_parasitics -placement
+set port_times {}
+foreach side {west east} {
+    foreach pin [dict get $port_clock_pins $side] { lappend port_times [clock_arrival [$pin getInst]] }
+}
+set branch_delay [expr {[mean $port_times] - [get_property [sta::find_pin "port_branch_root/A"] arrival_max_rise]}]
+set target [expr {$register_mean - $branch_delay}]
+puts "cts: branch delay [format %.3f $branch_delay] ns, register mean [format %.3f $register_mean] ns"
+
+# tap the tree where the branch lands on the register mean
+# Among tree nets with room for one more load and a driver near the common point, the one whose arrival
+# is closest to the target takes the branch.
+[$root findITerm A] disconnect
+set root_x [lindex [$root getLocation] 0]
+set best ""
+set best_error 1e9
+foreach net [tree_nets $clock_port_net] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > $clock_cluster_size} continue
+    set location [[$driver getInst] getLocation]
+    set distance [expr {hypot([lindex $location 0] - $root_x, [lindex $location 1] - $branch_y) / $dbu}]
+    if {$distance > $port_branch_reach} continue
+    set time [get_property [sta::find_pin "[[$driver getInst] getName]/X"] arrival_max_rise]
+    if {abs($time - $target) < $best_error} { set best $net; set best_error [expr {abs($time - $target)}] }
+}
+if {$best eq ""} { error "cts: no tree net within $port_branch_reach um of the port branch" }
+[$root findITerm A] connect $best
+puts "cts: port branch on [$best getName], [format %.3f $best_error] ns from the target"
 
 # legalize and connect
 detailed_placement
 global_connect
+
+# report the port branch against the tree
+estimate_parasitics -placement
+puts "cts: register mean [format %.3f [tree_register_mean]] ns"
+foreach side {west east} {
+    set times [lmap pin [dict get $port_clock_pins $side] { get_property [sta::find_pin "[[$pin getInst] getName]/CLK"] arrival_max_rise }]
+    puts "cts: $side port registers [format %.3f [tcl::mathfunc::min {*}$times]] to [format %.3f [tcl::mathfunc::max {*}$times]] ns"
+}
 
 # time the ports from the mean clock arrival
 set ::clock_tree_built 1

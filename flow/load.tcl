@@ -79,3 +79,36 @@ proc check_registers {stage} {
     puts "$stage: $count registers, $expected from synthesis"
     if {$count != $expected} { error "$stage: [expr {$expected - $count}] registers lost since synthesis" }
 }
+
+# find the register behind a halo or credit pin
+# Buffers between the pin and its register are followed, forward from an input and back from an output.
+proc port_register {bterm} {
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set front [list [$bterm getNet]]
+    set seen {}
+    while {[llength $front]} {
+        set front [lassign $front net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] != $input} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst]} { return $inst }
+            if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+            foreach other [$inst getITerms] {
+                if {[$other isInputSignal] != $input && [$other getSigType] eq "SIGNAL"} { lappend front [$other getNet] }
+            }
+        }
+    }
+    error "no register behind [$bterm getName]"
+}
+
+# list the halo port registers of one edge with their pins
+proc halo_port_registers {side} {
+    set found {}
+    foreach pair $::halo_pin_pairs {
+        set bterm [[ord::get_db_block] findBTerm [lindex $pair [expr {$side eq "west" ? 0 : 1}]]]
+        lappend found [port_register $bterm] $bterm
+    }
+    return $found
+}

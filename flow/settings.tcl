@@ -134,6 +134,13 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 100
 set clock_max_skew 0.4
+# port registers' branch: buffers, chain length, leaf inset from the core edge and reach of the tap, in um
+set port_branch_root sg13g2_buf_16
+set port_branch_buffer sg13g2_buf_8
+set port_branch_leaf sg13g2_buf_4
+set port_branch_stages 5
+set port_branch_inset 30.0
+set port_branch_reach 400.0
 
 # routing
 # Metal2 and Metal3 keep spare tracks at global route, because the detailed router spends most of its time

@@ -116,7 +116,7 @@ puts "clock_tree: spread over every sink, clock gates included, [ns [spread $tim
 set leaf_times {}
 dict for {kind pins} $kinds {
     set kind_times [arrivals $pins arrival_max_rise]
-    puts "clock_tree: ${kind}s [ns [tcl::mathfunc::min {*}$kind_times]] to [ns [tcl::mathfunc::max {*}$kind_times]] ns"
+    puts "clock_tree: ${kind}s [ns [tcl::mathfunc::min {*}$kind_times]] to [ns [tcl::mathfunc::max {*}$kind_times]] ns, mean [ns [mean $kind_times]]"
     if {$kind ne "gate"} { lappend leaf_times {*}$kind_times }
 }
 
