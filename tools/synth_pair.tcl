@@ -36,7 +36,7 @@ read_rtl -top $top -blackbox $block {*}$includes {*}$sources
 set_port_buffer -none
 
 # constrain and build
-read_sdc -read_dir /opt/signoff $sdc
+read_sdc -read_dir /opt/signoff -read_dir $views $sdc
 synthesize
 
 # write netlist and reports
