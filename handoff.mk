@@ -30,7 +30,7 @@ VIEW_TIMING := $(addprefix handoff-timing-,$(VIEW_CORNERS))
 
 handoff: handoff-abstract handoff-timing handoff-gds
 	@ls -l $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc \
-	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_latency_$(corner).tcl)
 
 # abstract, routed netlist and constraints
 handoff-abstract: $(VIEW_STAGE)

@@ -19,9 +19,24 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.030 [concat $north_outputs $south_outputs]
 set_load 0.010 $halo_outputs
 
-# budgets from the mean clock arrival
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+# outside clock: the chip's tree matched to the copies' registers
+# The copies' registers lie inside their timing views, so the ports are timed against a virtual clock whose
+# source latency is the copies' mean register arrival at this corner, as the views record it. The chip's tree
+# must clock the neighbours' registers with that latency too. The corner comes from sign-off or from the
+# project's own timing scripts, and is slow otherwise.
+set latency_views [expr {[info exists ::env(PAIR_VIEWS)] ? $::env(PAIR_VIEWS) : "build/views"}]
+foreach view_corner {slow typ fast} {
+    source $latency_views/cpe_stripe_latency_$view_corner.tcl
+}
+set latency_corner slow
+foreach variable {SIGNOFF_CORNER PAIR_CORNER HALO_CORNER} {
+    if {[info exists ::env($variable)]} { set latency_corner [lindex [split $::env($variable) _] 0] }
+}
+create_clock -name core_clk -period [get_property [get_clocks core_clk_pin] period]
+set_clock_latency -source [dict get $stripe_latency $latency_corner] [get_clocks core_clk]
+set_clock_uncertainty -setup 0.2 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+set outside [list -clock core_clk]
 
 # north edge: both ingress streams, scan in
 set_input_delay {*}$outside -max 3.2 $north_inputs

@@ -60,6 +60,15 @@ puts "handoff: $corner parasitics in $spef, capacitance scaled by $capacitance_s
 # time on the corner's own parasitics
 read_spef $spef
 
+# record the mean register arrival for the top's port budgets
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set latency [mean_clock_arrival core_clk]
+set channel [open $views/${top}_latency_$corner.tcl w]
+puts $channel "dict set stripe_latency $corner [format %.3f $latency]"
+close $channel
+puts "handoff: $corner mean register arrival [format %.3f $latency] ns"
+
 # write the view
 write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
 puts "handoff: $corner view in $views/${top}_$corner.lib"
