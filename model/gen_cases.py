@@ -253,12 +253,14 @@ class CaseBuilder:
         for copy in range(len(self.flags)):
             self.streams[copy] += model.pixel_beats(self.random_image(count, 1))
 
-    def bad_packet(self, opcode, data_beats):
-        self.notes.append(f"packet with opcode {opcode} and {data_beats} data beats")
+    def bad_packet(self, opcode, data_beats, copies=None):
+        where = "" if copies is None else " to copy " + " and ".join(str(copy) for copy in copies)
+        self.notes.append(f"packet with opcode {opcode} and {data_beats} data beats{where}")
         header = opcode | self.random.getrandbits(120) << 8
         beats = model.packet(header, [self.random.getrandbits(128) for _ in range(data_beats)])
-        for stream in self.streams:
-            stream += beats
+        for copy, stream in enumerate(self.streams):
+            if copies is None or copy in copies:
+                stream += beats
 
     def empty_weights(self, start_pair):
         self.notes.append(f"WEIGHTS header without data at pair {start_pair}")
@@ -402,6 +404,33 @@ def build_chain_cout12(case):
     case.run_pass(1, 4, [conv(41)], load="params_first")
 
 
+def build_pair_cin32(case):
+    case.run_pass(32, 12, [conv(model.LANES)])
+
+
+def build_chain_config(case):
+    # Hold the east copy on a long discarded packet, so that the west copy reaches its first
+    # row well before the east copy starts the pass and grants its credits.
+    case.bad_packet(9, 240, copies=[2])
+
+    # two passes whose halo store words add up to 304, the second with a pooled last layer
+    case.run_pass(32, 4, [conv(8, relu=True)])
+    case.run_pass(32, 4, [conv(8, relu=True), conv(8, pool=True)])
+
+    # discarded data beats over every weight pair and parameter entry, then the stored set again
+    case.bad_packet(12, 256)
+    case.run_pass(32, 4, [], load="reuse", extra_beat=True)
+
+    # ingress rows of 16 beats while layer 1 writes back into bank 0
+    case.run_pass(16, 12, [conv(8, relu=True), conv(8, relu=True), conv(8)])
+
+    # single-channel units straight after four-channel ones
+    case.run_pass(4, 8, [conv(1, relu=True), conv(8)])
+
+    # halo store past 256 words alone
+    case.run_pass(31, 8, [conv(8, pool=True), conv(6, pool=True), conv(8)], expect=model.MASK_HALO)
+
+
 def build_chain_fused4(case):
     case.run_pass(1, 16, [conv(8, pool=True, relu=True, weights="small", params="coarse"),
                           conv(16, relu=True), conv(8, pool=True, relu=True), conv(5)])
@@ -427,6 +456,8 @@ CASES = [
     ("chain_cout12", 1017, MIDDLE_PAIR, build_chain_cout12),
     ("chain_fused4", 1018, MIDDLE_PAIR, build_chain_fused4),
     ("shifts", 1019, SINGLE, build_shifts),
+    ("pair_cin32", 1020, PAIR, build_pair_cin32),
+    ("chain_config", 1021, MIDDLE_PAIR, build_chain_config),
 ]
 
 
