@@ -112,7 +112,8 @@ module cpe_pair_tb;
     .east_halo_data  (16'd0),
     .east_halo_tag   (8'd0),
     .east_halo_valid (1'b0),
-    .east_credit     ()
+    .east_credit     (),
+    .scan_mode       ()
   );
 
   cpe_tb_copy copy1 (
@@ -136,7 +137,8 @@ module cpe_pair_tb;
     .east_halo_data  (east_halo_data),
     .east_halo_tag   (east_halo_tag),
     .east_halo_valid (east_halo_valid),
-    .east_credit     (east_credit)
+    .east_credit     (east_credit),
+    .scan_mode       ()
   );
 
   int reset_cycles;
@@ -234,8 +236,11 @@ module cpe_pair_tb;
 
   initial begin
     string test;
-    string case_name;
+    string case_list;
     string cases_dir;
+    string figure;
+    string names[$];
+    longint figure_max;
     int seed;
     int ingress_gaps;
     int egress_stall;
@@ -245,7 +250,9 @@ module cpe_pair_tb;
     int starve;
 
     test = "pass";
-    case_name = "pair_basic";
+    case_list = "pair_basic";
+    figure = "";
+    figure_max = 0;
     cases_dir = "tests/cases";
     seed = 1;
     reset_cycles = 2;
@@ -257,7 +264,9 @@ module cpe_pair_tb;
     delay = 4;
     starve = 0;
     void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("case=%s", case_list));
+    void'($value$plusargs("figure=%s", figure));
+    void'($value$plusargs("figure_max=%d", figure_max));
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
@@ -281,14 +290,30 @@ module cpe_pair_tb;
     copy0.neighbour_delay = delay;
     copy1.neighbour_delay = delay;
     copy1.starve = starve;
-    $display("cpe_pair bench: test %s, case %s, seed %0d, period %0.3f ns", test, case_name, seed, clock.period_ns);
+    $display("cpe_pair bench: test %s, cases %s, seed %0d, period %0.3f ns", test, case_list, seed, clock.period_ns);
 
-    copy0.load_case({cases_dir, "/", case_name}, "_c0");
-    copy1.load_case({cases_dir, "/", case_name}, "_c1");
-    if (errors > 0)
-      finish_bench();
-    clock.quiet_expected = 1'b0;
+    // Each case of the list runs the whole test, starting with a reset of both copies. The
+    // figure is judged on the last case alone.
+    split_list(case_list, names);
+    foreach (names[n]) begin
+      copy0.load_case({cases_dir, "/", names[n]}, "_c0");
+      copy1.load_case({cases_dir, "/", names[n]}, "_c1");
+      if (errors > 0)
+        finish_bench();
+      clock.quiet_expected = 1'b0;
+      run_test(test);
+      if (figure != "" && n == names.size() - 1) begin
+        copy0.judge_figure({figure, "_c0"}, figure_max);
+        copy1.judge_figure({figure, "_c1"}, figure_max);
+      end
+      $display("case %s done at cycle %0d", names[n], cycle);
+    end
 
+    finish_bench();
+  end
+
+  // Run one scenario on the loaded case
+  task automatic run_test(input string test);
     case (test)
 
       // whole case on both copies
@@ -388,9 +413,7 @@ module cpe_pair_tb;
         report_error({"unknown test ", test});
 
     endcase
-
-    finish_bench();
-  end
+  endtask
 
   // Reset both copies and start the whole case on both
   task automatic run_exact_start();

@@ -30,6 +30,13 @@ package cpe_tb_pkg;
   localparam int RELEASE_LOW = 3;
   localparam int RELEASE_HIGH = 4;
 
+  // In scan mode rst_n bypasses the synchronizer, so s_axis_tready rises at the first edge
+  // after rst_n and is high at the second sample. scan_mode falls again SCAN_HOLD cycles after
+  // the release, once the synchronizer has released too, so that the reset is not asserted again.
+  localparam int SCAN_RELEASE_LOW = 1;
+  localparam int SCAN_RELEASE_HIGH = 2;
+  localparam int SCAN_HOLD = 3;
+
   // cycles from the west port register to the halo store write
   localparam int HALO_HOP = 4;
 
@@ -162,7 +169,8 @@ module cpe_tb_copy (
   input  logic [15:0]  east_halo_data,
   input  logic [7:0]   east_halo_tag,
   input  logic         east_halo_valid,
-  output logic [3:0]   east_credit
+  output logic [3:0]   east_credit,
+  output logic         scan_mode
 );
 
   import cpe_tb_pkg::*;
@@ -185,6 +193,7 @@ module cpe_tb_copy (
   int reset_request = 0;
   int reset_offer = OFFER_NONE;
   bit reset_hold = 1'b0;
+  bit reset_scan = 1'b0;
   int bad_tag = -1;
   int credit_hold = 0;
   int hold_line = -1;
@@ -239,6 +248,7 @@ module cpe_tb_copy (
 
   // driver state, written at the falling edge
   int reset_left;
+  int scan_left;
   int in_next;
   bit offering_pixel;
   bit first_after_reset;
@@ -260,6 +270,8 @@ module cpe_tb_copy (
   bit reset_seen;
   bit ready_pending;
   int release_age;
+  int release_low;
+  int release_high;
   bit release_shown;
   bit in_taken;
   int in_accepted;
@@ -321,7 +333,11 @@ module cpe_tb_copy (
     west_halo_tag = '0;
     west_halo_valid = 1'b0;
     east_credit = '0;
+    scan_mode = 1'b0;
     reset_left = 0;
+    scan_left = 0;
+    release_low = RELEASE_LOW;
+    release_high = RELEASE_HIGH;
     reset_seen = 1'b0;
     release_shown = 1'b0;
     clear_driver();
@@ -689,6 +705,8 @@ module cpe_tb_copy (
     // run the reset sequence
     if (reset_request > 0) begin
       rst_n = 1'b0;
+      scan_mode = reset_scan;
+      scan_left = 0;
       reset_left = reset_request;
       reset_request = 0;
       clear_driver();
@@ -696,6 +714,7 @@ module cpe_tb_copy (
       reset_left--;
       if (reset_left == 0) begin
         rst_n = 1'b1;
+        scan_left = scan_mode ? SCAN_HOLD : 0;
         first_after_reset = reset_offer == OFFER_CASE;
         if (reset_offer == OFFER_PIXEL) begin
           s_axis_tdata = {$urandom, $urandom, $urandom, $urandom};
@@ -705,6 +724,13 @@ module cpe_tb_copy (
           offering_pixel = 1'b1;
         end
       end
+    end
+
+    // leave scan mode once the synchronizer has released as well
+    if (scan_left > 0) begin
+      scan_left--;
+      if (scan_left == 0)
+        scan_mode = 1'b0;
     end
 
     m_axis_tready = egress_stall == 0 || $urandom_range(99, 0) >= egress_stall;
@@ -1025,6 +1051,8 @@ module cpe_tb_copy (
       reset_seen = 1'b1;
       ready_pending = 1'b1;
       release_age = 0;
+      release_low = scan_mode ? SCAN_RELEASE_LOW : RELEASE_LOW;
+      release_high = scan_mode ? SCAN_RELEASE_HIGH : RELEASE_HIGH;
       clear_observer();
     end else if (reset_seen) begin
 
@@ -1039,7 +1067,7 @@ module cpe_tb_copy (
       // outputs held until the synchronizer releases, then ready at the measured sample
       if (ready_pending) begin
         release_age++;
-        if (release_age <= RELEASE_LOW
+        if (release_age <= release_low
             && ({s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, west_credit, east_halo_valid} !== '0
                 || m_axis_tdata !== '0 || east_halo_data !== '0 || east_halo_tag !== '0)) begin
           report_error($sformatf("%s: output not 0 at sample %0d after rst_n rose, before the reset is released: tready %b, egress valid %b, credit %b, halo valid %b",
@@ -1051,7 +1079,7 @@ module cpe_tb_copy (
             $display("%s: s_axis_tready first high at sample %0d after rst_n rose (cycle %0d)", label, release_age,
                      cycle);
           release_shown = 1'b1;
-        end else if (release_age >= RELEASE_HIGH) begin
+        end else if (release_age >= release_high) begin
           report_error($sformatf("%s: s_axis_tready still low at sample %0d after rst_n rose", label, release_age));
           ready_pending = 1'b0;
         end
@@ -1184,6 +1212,21 @@ module cpe_tb_copy (
     return values[0] + values[1] + values[2] + values[3];
   endfunction
 
+  // Print the mean distance between group-rows and hold it and the largest to a bound
+  function automatic void judge_figure(input string figure, input longint figure_max);
+    longint mean;
+    if (row_count < 2) begin
+      report_error($sformatf("%s: too few group-rows for a figure", label));
+      return;
+    end
+    mean = (row_last - row_first + row_count - 2) / (row_count - 1);
+    $display("%s: %0d group-rows, mean %0d cycles apart, largest gap %0d", label, row_count, mean, row_gap_max);
+    $display("FIGURE %s %0d", figure, mean);
+    if (figure_max > 0 && (mean > figure_max || row_gap_max > figure_max))
+      report_error($sformatf("%s: %s: group-rows %0d cycles apart on average, %0d at most; the bound is %0d",
+                             label, figure, mean, row_gap_max, figure_max));
+  endfunction
+
   // Checks at the end of a case
   function automatic void final_checks();
     $display("%s: at most %0d beats accepted ahead of a PASS_DONE, %0d ahead of layer-0 credits, %0d ahead of ring slots",
@@ -1233,6 +1276,7 @@ module cpe_stripe_tb;
   logic         east_halo_valid;
   logic [3:0]   east_credit;
   logic [7:0]   scan_out;
+  logic         scan_mode;
 
   cpe_stripe dut (
     .core_clk        (core_clk),
@@ -1258,7 +1302,7 @@ module cpe_stripe_tb;
     .scan_in         (8'd0),
     .scan_out        (scan_out),
     .scan_en         (1'b0),
-    .scan_mode       (1'b0)
+    .scan_mode       (scan_mode)
   );
 
   cpe_tb_copy copy (
@@ -1282,7 +1326,8 @@ module cpe_stripe_tb;
     .east_halo_data  (east_halo_data),
     .east_halo_tag   (east_halo_tag),
     .east_halo_valid (east_halo_valid),
-    .east_credit     (east_credit)
+    .east_credit     (east_credit),
+    .scan_mode       (scan_mode)
   );
 
   cpe_tb_clock clock (
@@ -1329,9 +1374,11 @@ module cpe_stripe_tb;
       if (copy.finished())
         report_error($sformatf("reset point %s not reached before the case ended", points[k]));
       offer = k % 2 == 0 ? OFFER_PIXEL : OFFER_CASE;
-      $display("reset at %s (cycle %0d, %0d beats in, %0d out), then a %s beat in the first cycle", points[k],
-               cycle, copy.in_accepted, copy.egress_next, offer_text(offer));
+      copy.reset_scan = points[k][points[k].len() - 1] == "s";
+      $display("reset at %s (cycle %0d, %0d beats in, %0d out)%s, then a %s beat in the first cycle", points[k],
+               cycle, copy.in_accepted, copy.egress_next, copy.reset_scan ? " in scan mode" : "", offer_text(offer));
       reset_copy(reset_cycles, offer);
+      copy.reset_scan = 1'b0;
     end
 
     while (!copy.finished())
@@ -1341,21 +1388,8 @@ module cpe_stripe_tb;
     $display("case %s done at cycle %0d: %0d of %0d egress beats", name, cycle, copy.egress_next,
              copy.egress_count);
 
-    // throughput figure
-    if (figure != "") begin
-      longint mean;
-      if (copy.row_count < 2)
-        report_error("too few group-rows for a figure");
-      else begin
-        mean = (copy.row_last - copy.row_first + copy.row_count - 2) / (copy.row_count - 1);
-        $display("%0d group-rows, mean %0d cycles apart, largest gap %0d", copy.row_count, mean,
-                 copy.row_gap_max);
-        $display("FIGURE %s %0d", figure, mean);
-        if (figure_max > 0 && (mean > figure_max || copy.row_gap_max > figure_max))
-          report_error($sformatf("%s: group-rows %0d cycles apart on average, %0d at most; the bound is %0d",
-                                 figure, mean, copy.row_gap_max, figure_max));
-      end
-    end
+    if (figure != "")
+      copy.judge_figure(figure, figure_max);
   endtask
 
   initial begin
