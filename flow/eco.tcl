@@ -7,8 +7,36 @@ source flow/load.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
+# extract the routed wires at sign-off's RC corners
+# Each corner reads the nominal extraction with its capacitance unit scaled, so that the ECO judges and repairs
+# the slack that sign-off will see.
+proc extract_corners {} {
+    extract_parasitics -for_timing -ext_model_file $::extraction_rules
+    set nominal $::build/eco_nominal.spef
+    write_spef $nominal
+    foreach {name cells srams} $::corners {
+        set spef $::build/eco_$name.spef
+        set source [open $nominal]
+        set target [open $spef w]
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                puts $target "*C_UNIT [expr {$value * [dict get $::capacitance_scale $name]}] $unit"
+                break
+            }
+            puts $target $line
+        }
+        if {[eof $source]} { error "eco: no C_UNIT line in $nominal" }
+        fcopy $source $target
+        close $source
+        close $target
+        read_spef -corner $name $spef
+        file delete $spef
+    }
+    file delete $nominal
+}
+
 # time on extracted wires
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_corners
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts "eco: routed slack [format %.3f $setup_slack] setup, [format %.3f $hold_slack] hold"
@@ -30,7 +58,7 @@ if {[llength $eco_scripts] || $setup_slack < $setup_margin || $hold_slack < 0} {
     global_connect
     detailed_route -output_drc $build/eco_drc.rpt \
         -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -or_seed $seed -verbose 1
-    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    extract_corners
 } else {
     puts "eco: no edits and no misses, the routed design stays as it is"
 }

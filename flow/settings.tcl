@@ -37,6 +37,9 @@ set corners {
     typ typ_1p20V_25C typ_1p20V_25C
     fast fast_1p32V_m40C fast_1p32V_m55C
 }
+# Sign-off times the slow corner at max RC and the fast corner at min RC. The kit's rules hold one model, so
+# those corners scale the nominal extraction's capacitance as sign-off does.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # floorplan: outline
 # An empty die_width sizes the die from the netlist at the target utilization; a number freezes it.
