@@ -10,9 +10,11 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach master $macro_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    set lib $platform/lib/${master}_slow_1p08V_125C.lib
+    if {![file exists $lib]} { set lib $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
+    read_liberty $lib
 }
 read_db $build/eco.odb
 

@@ -15,9 +15,11 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
 foreach master $macro_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_$srams.lib
+    set lib $platform/lib/${master}_$srams.lib
+    if {![file exists $lib]} { set lib $kit/sg13g2_sram/lib/${master}_$srams.lib }
+    read_liberty $lib
 }
 
 # read the routed block

@@ -11,9 +11,11 @@ file mkdir $flat
 set index [lsearch -exact $corners $corner]
 if {$index < 0 || $index % 3} { error "pair_flat_timing: unknown corner $corner" }
 lassign [lrange $corners $index [expr {$index + 2}]] name cells srams
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
 foreach master $macro_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_$srams.lib
+    set lib $platform/lib/${master}_$srams.lib
+    if {![file exists $lib]} { set lib $kit/sg13g2_sram/lib/${master}_$srams.lib }
+    read_liberty $lib
 }
 
 # link the routed copies under the pair

@@ -6,7 +6,9 @@ source flow/settings.tcl
 # read libraries and checkpoint
 read_liberty $slow_lib
 foreach master $macro_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    set lib $platform/lib/${master}_slow_1p08V_125C.lib
+    if {![file exists $lib]} { set lib $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
+    read_liberty $lib
 }
 read_db $build/$checkpoint.odb
 set block [ord::get_db_block]

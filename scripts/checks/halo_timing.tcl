@@ -13,7 +13,7 @@ if {$index < 0 || $index % 3} { error "halo_timing: unknown corner $corner" }
 set cells [lindex $corners [expr {$index + 1}]]
 set view [expr {[info exists ::env(HALO_VIEW)] ? $::env(HALO_VIEW) : "$views/${block_master}_$corner.lib"}]
 if {![file exists $view]} { error "halo_timing: no timing view $view" }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
 read_liberty $view
 
 # link the routed pair with both copies as the view

@@ -21,7 +21,7 @@ if {$view eq "flat"} {
     if {$index < 0 || $index % 3} { error "unknown corner $corner" }
     set cells [lindex $corners [expr {$index + 1}]]
     if {![file exists $view]} { error "no timing view $view" }
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+    read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
     read_liberty $view
 
     # write the wrapper from the port list of the flat run
