@@ -22,7 +22,7 @@ CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg1
 
 .PHONY: project-checks project-checks-bad block-checks block-checks-bad handoff-checks handoff-checks-bad \
 	check-scan check-scan-bad check-reset check-reset-bad check-clock check-clock-bad check-utilization check-utilization-bad \
-	check-liberty check-liberty-bad check-current check-current-bad check-pair check-pair-bad check-topmetal2 check-topmetal2-bad
+	check-liberty check-liberty-bad check-current check-current-bad check-pair check-pair-bad check-topmetal2 check-topmetal2-bad check-halo check-halo-bad
 
 project-checks: block-checks handoff-checks
 
@@ -32,9 +32,9 @@ block-checks: check-scan check-reset check-clock check-utilization
 
 block-checks-bad: check-scan-bad check-reset-bad check-clock-bad check-utilization-bad
 
-handoff-checks: check-liberty check-current check-pair check-topmetal2
+handoff-checks: check-liberty check-current check-pair check-topmetal2 check-halo
 
-handoff-checks-bad: check-liberty-bad check-current-bad check-pair-bad check-topmetal2-bad
+handoff-checks-bad: check-liberty-bad check-current-bad check-pair-bad check-topmetal2-bad check-halo-bad
 
 # A miss of the project's own check passes CI only while signoff/pending lists it under the check's name, and a
 # listed check that passes fails, so that no row outlives its miss.
