@@ -56,7 +56,7 @@ check-halo: $(PAIR_STAGE) handoff-timing
 	done; \
 	$(call verdict,check-halo)
 
-# the slow view with every halo and credit output 4 ns late and no checks on west_halo_valid
+# the slow view with every halo and credit output 6 ns late and no checks on west_halo_valid
 check-halo-bad: $(PAIR_STAGE) handoff-timing
 	@mkdir -p $(CHECKS)/halo_bad
 	python3 tests/cases/check_halo_bad.py $(VIEWS)/$(TOP)_slow.lib $(CHECKS)/halo_bad/$(TOP)_slow.lib

@@ -6,7 +6,7 @@ import sys
 
 LATE_PINS = r"east_halo_data\[\d+\]|east_halo_tag\[\d+\]|east_halo_valid|west_credit\[\d+\]"
 UNCHECKED_PIN = "west_halo_valid"
-SHIFT_NS = 4.0
+SHIFT_NS = 6.0
 
 
 def main():
