@@ -125,3 +125,4 @@ include tools/equiv.mk
 include project_checks.mk
 include handoff.mk
 include pair.mk
+include fill.mk
