@@ -508,35 +508,43 @@ Clocking
 
 ``core_clk`` is the only clock, 155 MHz in functional mode and 25 MHz in scan shift on the same pin. One tree is built from the pin at the north centre, with a fanout of at most 8, which is the kit's Liberty limit. At every corner the insertion delay must be at most 3.0 ns over every register, clock gate and SRAM clock pin, and the skew at most 0.6 ns over the register and SRAM clock pins. A clock gate's own clock pin is left out of the skew, because it leads the registers behind it by its stage of the tree by design, and the gating check times its enable. Abutted copies close the halo timing against each other only under these bounds.
 
-The tree of run r15 has 6,638 buffers in 13 levels for 22,972 clock pins. Leaves are clusters of at most 8 sinks within 100 um. The table gives the figures of sign-off at the slow corner, where the insertion delay is the mean arrival at the sinks, and the spread of arrivals that the flow reports with its derates.
+The stock tree builder clocks every register but the 58 west and east port registers, with leaves of at most 8 sinks within 100 um. The port registers get a branch of their own, described below. The table gives the project's clock check of run r19 (derates off, arrivals at the clock pins) and, for slew, sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Run r15
-   * - insertion delay, slow
+     - Slow
+     - Typical
+     - Fast
+   * - insertion delay, latest clock pin with the late derate
      - 3.0 ns
-     - 2.20 ns (flow, 2.16 to 2.59 ns)
-   * - insertion delay, typical and fast (flow)
-     - 3.0 ns
-     - 1.48 to 1.81 ns, 1.06 to 1.38 ns
+     - 2.489 ns
+     - 1.662 ns
+     - 1.185 ns
    * - skew over register and SRAM clock pins
      - 0.6 ns
-     - 0.34 ns
-   * - clock slew, typical
-     - 150 ps in sign-off
-     - 101 ps
-   * - spread of the west and east port registers, slow
+     - 0.410 ns
+     - 0.258 ns
+     - 0.172 ns
+   * - spread of the west and east port registers
      - 0.1 ns
-     - 0.175 ns, listed in signoff/pending
+     - 0.027 ns
+     - 0.018 ns
+     - 0.013 ns
 
 Clock gates sit about 1.2 ns earlier in the tree than the registers behind them, at the slow corner. Sign-off reports this as skew to the gate's clock pin, and the gating checks pass.
 
-The west and east port registers of a copy must have matched clock arrival, within 0.1 ns of each other at every corner. Halo words go from the east port registers of one copy to the west port registers of the next, and credits go back the other way, so one of the two directions always captures on the register with the later clock. The port limits allow an external delay of 0, so each copy meets hold on its own, while the abutted pair could miss hold at the fast corner by the difference in arrival. The project's clock check measures the difference, and the flat timing of cpe_pair at the fast corner is the test. Run r15 misses the 0.1 ns target at the slow corner, as the table shows, and the pair still meets hold on both halo hops (section cpe_pair, Timing of the pair).
+The west and east port registers of a copy must have matched clock arrival, within 0.1 ns of each other at every corner. Halo words go from the east port registers of one copy to the west port registers of the next, and credits go back the other way, so one of the two directions always captures on the register with the later clock. The port limits allow an external delay of 0, so each copy meets hold on its own, while the abutted pair could miss hold at the fast corner by the difference in arrival. The stock tree, built over all registers at once, left the two edges 0.123 ns apart at the slow corner (run r17), because nothing balanced them against each other. The port registers are therefore built as one group:
 
-The SRAM clock pins hang on leaves of the tree, with no separate tree for the macros. Any skew between the SRAM clock and its read register comes straight out of the 0.46 ns read margin, so the clock stage puts each SRAM clock pin on the least loaded leaf of its read registers that has room under the fanout of 8. If none has room, it takes such a leaf of the macro's input registers, which lie in the same band, and the stage stops if there is none. The write port of the halo store hangs on a leaf of its input registers, since it has no read registers. In run r15 all 12 SRAM clock pins found leaves with 1 to 4 loads. An earlier run hung one on a full leaf of 8 registers and broke the fanout limit (run r11).
+* Global placement holds each port register at the core edge in the row of its pin, so that the 29 registers of an edge form one cluster about 75 um tall beside their pins.
+* The clock stage takes them off the tree before it is built. Afterwards one ``sg13g2_buf_16`` at the middle of the die, at the height of the halo pins, drives two mirrored chains of five ``sg13g2_buf_8``, about 150 um apart, to the two edges. Each chain ends in four ``sg13g2_buf_4`` leaves of at most 8 registers.
+* The branch is tapped from the tree net near its root whose arrival, plus the branch's own delay, comes closest to the mean arrival at the other registers. The branch and the tree are timed apart for this, because the branch's wire from the clock pin would load the tree's root and slow every register.
+
+Both edges then see the same cells and wire lengths from the common point, so the spread is the spread within a cluster. In run r19 the port registers arrive 0.21 ns before the mean of the other registers at the slow corner, well inside the 500 ps that sign-off allows port registers of a block with macros, and the project's halo check of cpe_pair meets hold between copies with 0.42 ns or more (section cpe_pair, Timing of the pair).
+
+The SRAM clock pins hang on the tree, with no separate tree for the macros. Any skew between the SRAM clock and its read register comes straight out of the read margin, while the address and write paths into the SRAM have nearly 5 ns to spare. The clock stage therefore follows each SRAM's read data through any repair buffers to its read registers and puts the SRAM clock pin on the net, among those registers' leaves and the nets that drive them, whose clock arrives first and which has room under the fanout of 8. If none has room, it takes a leaf of the macro's input registers, which lie in the same band, and the stage stops if there is none. Before run r19 the stage followed the read data only one net deep, so that once repair had buffered the weight store's read data, its clock pins went to leaves of input registers that arrived 0.4 ns after the read registers, and routed setup fell to +0.04 ns.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``cpe_clock_gate``, with ``scan_en`` on the test enable. The kit marks the cell dont_use, so the wrapper instantiates it and synthesis keeps it. The gates switch off the MAC array by column group when no unit is issued, and the parameter registers, which change only during configuration. In cpe_pair one balanced wire feeds both copies' ``core_clk`` pins.
 
@@ -702,7 +710,9 @@ The clock figures are given in Clocking. In run r15 the worst setup path ran fro
 Parasitics and views
 ~~~~~~~~~~~~~~~~~~~~
 
-The flow extracts the routed wires with the kit's extraction rules and the kit's via resistances, the same as sign-off. The via resistances are 22 ohm a cut for contacts, 20 ohm for Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for TopVia2. The flow also reads the flow platform's technology, cell and SRAM LEF views and its Liberty views wherever the platform has them, and the kit's views elsewhere, because sign-off reads those. Each of these was found from a path that the flow passed and sign-off failed. With generic extraction rules and vias of 2 ohm the flow read a write-back path 0.31 ns better than sign-off did, on weak cells that drive long wires (run r12). With the kit's newer Liberty revision it still passed a path that sign-off missed by 0.025 ns (run r13). With the kit's technology LEF, whose TopMetal1 via rule and track pitch differ from the platform's, sign-off could not read the flow's DEF at all (run r9). Since run r14 the flow and sign-off agree within 0.06 ns.
+The flow extracts the routed wires with the kit's extraction rules and the kit's via resistances, the same as sign-off. The via resistances are 22 ohm a cut for contacts, 20 ohm for Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for TopVia2. The flow also reads the flow platform's technology, cell and SRAM LEF views and its Liberty views wherever the platform has them, and the kit's views elsewhere, because sign-off reads those. Each of these was found from a path that the flow passed and sign-off failed. With generic extraction rules and vias of 2 ohm the flow read a write-back path 0.31 ns better than sign-off did, on weak cells that drive long wires (run r12). With the kit's newer Liberty revision it still passed a path that sign-off missed by 0.025 ns (run r13). With the kit's technology LEF, whose TopMetal1 via rule and track pitch differ from the platform's, sign-off could not read the flow's DEF at all (run r9). Since run r14 the flow and sign-off agree within 0.06 ns at nominal RC.
+
+Sign-off extracts once with the kit's rules and times the slow corner at max RC and the fast corner at min RC, by scaling every capacitance 12% up or down. The flow's repairs up to detailed routing work at nominal RC, and in run r19 routing left +0.20 ns of setup there while sign-off's slow corner read -0.045 ns on a rebuffered write-data net of the row buffers. The ECO stage therefore reads the nominal extraction with each corner's capacitance scaled as sign-off does, judges setup and hold there, and repairs and routes again when either is short (run r19: -0.054 ns before, +0.11 ns setup and +0.06 ns hold after, and sign-off's slack check passes). Each hand-off view and its SPEF are made at the same scaled RC. The views and the project's timing checks also read the platform's standard-cell Liberty, as the flow and sign-off do. With the kit's own copy, which is slower, one requantizer path read -0.171 ns in the views' timing and +0.112 ns with the platform's copy on the same parasitics.
 
 Hand-off views
 --------------
@@ -759,9 +769,9 @@ The pair's grid stands in for the chip's. Horizontal TopMetal2 straps 10 um wide
 Timing of the pair
 ~~~~~~~~~~~~~~~~~~
 
-The halo hop from the east port register of u_stripe0 to the west port register of u_stripe1, and the credits back, run through the copies' clock trees on both sides. Sign-off times the pair through the Liberty views and counts the port budgets from the mean clock arrival at registers (``at_mean_arrival``). At this level it finds no register of the pair's own and counts from the ``core_clk`` pin, while every arc of the views contains the copies' tree of about 2.2 ns. It therefore reads ``s1_axis_tready`` about 0.76 ns late for setup and ``scan_in`` about 1.66 ns early for hold (slow corner). These misses are listed as faults of the tool in ``signoff/pending``.
+The halo hop from the east port register of u_stripe0 to the west port register of u_stripe1, and the credits back, run through the copies' clock trees on both sides. Sign-off times the pair through the Liberty views. Every arc of a view contains the copy's tree, about 2.2 ns at the slow corner, so the pair's port budgets cannot count from the ``core_clk`` pin, and the copies' registers, from which the budgets count inside a copy, lie inside the views where the pair's constraints cannot reach them. The pair's constraints therefore time the ports against a virtual clock ``core_clk`` whose source latency is the copies' mean register arrival at the corner being timed. Each view's session records that arrival beside the view (2.212 ns slow, 1.426 ns typical and 0.975 ns fast in run r19), and the clock on the pin is named ``core_clk_pin``. This is the clock that the NPU's own tree must give the copies' neighbours (*Integration of cpe_stripe*, section Clock). Until run r19 the budgets counted from the pin, ``s1_axis_tready`` read 0.76 ns late and ``scan_in`` 1.66 ns short of hold, and both misses stood in ``signoff/pending``.
 
-``make pair-flat-timing`` times the pair flat instead. It reads both copies' routed netlists and parasitics and the pair's own into one session for each mode and corner and counts the budgets from the copies' registers (mean arrival 2.261 ns at the slow corner and 1.092 ns at the fast corner). It fails on negative slack. Worst slack in ns:
+Two project checks time the pair as well, each in one session for each mode and corner, and fail on negative slack. ``make check-halo`` times the 29 hops between the copies through the views of the corner and fails on a hop that is missing or unconstrained. ``make pair-flat-timing`` reads both copies' routed netlists and parasitics and the pair's own into one flat session. Worst slack in ns, run r19:
 
 .. list-table::
    :header-rows: 1
@@ -770,14 +780,14 @@ The halo hop from the east port register of u_stripe0 to the west port register 
      - Slow, setup and hold
      - Typical, setup and hold
      - Fast, setup and hold
-   * - func
-     - 0.183, 0.137
-     - 1.535, 0.088
-     - 2.014, 0.061
-   * - shift
-     - 13.206, 0.137
-     - 15.680, 0.088
-     - 17.112, 0.062
+   * - func, flat
+     - 0.112, 0.190
+     - 1.877, 0.102
+     - 2.295, 0.056
+   * - shift, flat
+     - 12.873, 0.191
+     - 15.669, 0.102
+     - 17.245, 0.056
 
 .. list-table::
    :header-rows: 1
@@ -786,18 +796,24 @@ The halo hop from the east port register of u_stripe0 to the west port register 
      - Setup, slow
      - Hold, slow
      - Hold, fast
-   * - east data, u_stripe0 to u_stripe1
-     - 3.588
-     - 1.439
-     - 0.519
-   * - west credits, u_stripe1 to u_stripe0
-     - 3.912
-     - 1.134
-     - 0.401
+   * - east data, u_stripe0 to u_stripe1, flat
+     - 4.116
+     - 1.099
+     - 0.426
+   * - west credits, u_stripe1 to u_stripe0, flat
+     - 4.269
+     - 1.180
+     - 0.442
+   * - halo data, tag and valid, through the views
+     - 4.234
+     - 1.218
+     - 0.479
+   * - credits, through the views
+     - 4.387
+     - 1.300
+     - 0.494
 
-The hops hold at the fast corner with 0.40 ns or more, although the west and east port registers of a copy spread by 0.175 ns against the 0.1 ns of Clocking. Setup leaves more than half the period on both hops.
-
-DRC and LVS of the whole pair, its power and the drop in its TopMetal2 grid have not been run, so the pair is not signed off.
+The views read the hops 50 to 140 ps better than flat timing, because flat timing derates each copy's own tree early and late while a view carries it as one arc. Both hold with more than 0.4 ns at the fast corner. Setup leaves more than half the period on both hops.
 
 Verification
 ------------
