@@ -328,3 +328,49 @@ A second independent review took the requirements and the plan as changed after 
      - The flow allows 9% for that growth when it sizes the die, so the frozen outline is 1588.8 x 3177.6 um, and the routed block fills 65.8% of its core.
      - check-utilization, run r17
      - passes
+
+Changes for closure
+-------------------
+
+The changes below were made after the whole sign-off of run r18, each forced by a figure of a run. They change the clock structure and the constraints of the pair, so they went to an independent review of their own (next section). The run named with each change is the one that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+     - Status
+   * - LY-7
+     - The stock tree, built over all registers at once, left the west and east port registers 0.123 ns apart at the slow corner against the plan's 0.1 ns (run r17). The west halo tag and credit registers sat near the middle of the die and the east data registers 600 um north of their pins.
+     - medium
+     - The 58 port registers are held at their pins during global placement and clocked from a branch of their own, one buffer at the middle of the die driving two mirrored chains to leaves at the two edges, tapped where the branch lands on the register mean.
+     - check-clock at three corners (spread 0.027, 0.018 and 0.013 ns in run r19), check-halo, pair-flat-timing
+     - passes
+   * - LY-8
+     - The clock stage looked for an SRAM's read registers only on the nets of its data pins. Once repair had buffered the weight store's read data, both weight SRAM clocks went to leaves of input registers 0.4 ns later than the read registers, and routed setup fell to +0.04 ns (run r19 before the fix).
+     - medium
+     - The stage follows read data through buffers to the read registers and takes the net with room, on or one level above their leaves, whose clock arrives first.
+     - routed setup +0.20 ns at nominal RC, sign-off slack of run r19
+     - passes
+   * - LY-9
+     - The ECO judged the routed block at nominal RC and found nothing to do, while sign-off's slow corner at max RC read -0.045 ns on a row buffer write-data path (run r19 before the fix).
+     - high
+     - The ECO reads the nominal extraction with each corner's capacitance scaled as sign-off scales it, and repairs and routes again when setup is under the margin or hold is negative.
+     - sign-off slack of run r19 (all 39 items pass)
+     - passes
+   * - LY-10
+     - The hand-off views, flat pair timing and the project's timing checks read the kit's standard-cell Liberty, while the flow and sign-off read the platform's faster copy. One requantizer path read -0.171 ns in flat pair timing and +0.112 ns with the platform's views on the same parasitics (run r19).
+     - medium
+     - Every timing script reads the platform's Liberty where the platform has it, and each view's SPEF is extracted at its corner's scaled RC.
+     - check-liberty, pair-flat-timing, check-halo of run r19
+     - passes
+   * - LY-11
+     - Sign-off of cpe_pair counted the port budgets from the ``core_clk`` pin, since the copies' registers lie inside their views, while every arc of a view carries a 2.2 ns tree. ``s1_axis_tready`` read 0.76 ns late and ``scan_in`` 1.66 ns short of hold, and both were listed as faults of the tool (run p3).
+     - high
+     - The pair's ports are timed against a virtual ``core_clk`` whose source latency is the copies' mean register arrival at the corner, recorded beside each view. The chip's tree must clock the neighbours with that latency (integration notes).
+     - sign-off slack, sdc and constrained checks of cpe_pair (36 of 36 slack items pass in run r19)
+     - passes
