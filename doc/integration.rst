@@ -1,9 +1,101 @@
 Integration of cpe_stripe
 =========================
 
-The NPU top places four copies of cpe_stripe in one row, abutted from west to east, all in orientation R0. Each copy computes its own 16-column stripe of the image and passes the last two columns of every layer's input rows east over the halo link. The west and east edges of neighbouring copies touch, and every east halo pin lies at the height, layer (Metal3) and width of its west partner, so the halo link between two copies is made by abutment, with no routing and no buffer. The chip routes over the macros only on TopMetal2.
+The NPU top places four copies of cpe_stripe in one row, abutted from west to east, all in orientation R0. Each copy computes its own 16-column stripe of the image and passes the last two columns of every layer's input rows east over the halo link. Every east halo pin lies at the height, layer (Metal3) and width of its west partner, so the link between two copies is made by abutment, with no routing and no buffer. You route over the copies only on TopMetal2.
 
-The port-level behaviour is specified in *Interface of cpe_stripe* and the design in *Specification of cpe_stripe*. The rules below are the ones that the top must keep, because no copy can check them alone.
+The port behaviour is specified in *Interface of cpe_stripe* and the design in *Specification of cpe_stripe*. The rules below are the ones that you must keep in the top, because no copy can check them alone. cpe_pair, two abutted copies, checks them for one pair of the row.
+
+The layout figures come from run r19, the current layout (commit f710433 and later, RTL frozen at 87fd1f2), its hand-off views and the project's checks on them. Power, IR drop, DRC and LVS come from the last whole sign-off, run r18 of cpe_stripe on the layout of run r17 and run p3 of cpe_pair on the views of run r17, until a sign-off of run r19 renews them.
+
+Pins
+----
+
+.. include:: integration_pins.rst
+
+The abstract closes Metal1 to Metal5 over the whole outline. Each signal pin is cut out of the obstruction on its own layer, with a ring of that layer's minimum spacing around it, while the via layers above and below the pin stay closed. Route to a pin in its own layer and straight from outside the copy, never from above or beside it. The halo pins between two copies need no route, because abutment joins them. TopMetal1 carries only the supply straps (section Power) and has no obstruction.
+
+Clock
+-----
+
+Each copy has one ``core_clk`` pin at the centre of its north edge, which carries 155 MHz in functional mode and 25 MHz in scan shift. Feed the four pins of the row from a balanced tree. cpe_pair does this with one buffer that drives both pins over two wires of the same length.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Balance your tree against the mean register arrival of each copy, counted from its ``core_clk`` pin. Each timing view records it in ``cpe_stripe_latency_<corner>.tcl``, and the project's clock check gives the range around it. Figures of run r19 in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean register arrival (latency file)
+     - Register and SRAM clock pins (check-clock)
+     - Insertion delay, latest clock pin with the late derate (check-clock, limit 3.0)
+     - Skew (check-clock, limit 0.6)
+   * - slow
+     - 2.212
+     - 1.960 to 2.371
+     - 2.489
+     - 0.410
+   * - typical
+     - 1.426
+     - 1.325 to 1.583
+     - 1.662
+     - 0.258
+   * - fast
+     - 0.975
+     - 0.957 to 1.129
+     - 1.185
+     - 0.172
+
+The clock check reads the arrivals without derates and gives register means of 2.222, 1.478 and 1.046 ns. Use the latency files, because the constraints of cpe_pair and the halo check read them.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each copy meets its port budgets counted from the mean clock arrival at its own registers: 3.2 ns at the north edge, 2.9 ns at the south edge and 2.3 ns at the west and east edges, with an external delay of 0 ns for hold. The registers across each port (the DMA channel at the north edge, the egress consumer at the south edge and the neighbour copies at the west and east edges) get the rest of the period only if they are clocked at the same time as the copy's registers. Your tree must therefore clock them at the mean register arrival of the table above, counted from the time at which the clock reaches the copy's ``core_clk`` pin. A register clocked earlier or later takes the difference out of the port's slack. Neighbour copies meet this by themselves when their pins are balanced (section Skew between abutted copies).
+
+Once the registers across the ports are in place, the timing views give the real paths to and from them, because every arc contains the copy's tree. Where you time a copy's ports against budgets instead, at a partition of the top or before the DMA and consumer are placed, the copies' registers lie inside the views, where your constraints cannot reach them. Time the ports then against a virtual clock whose source latency is the mean register arrival of the corner, and give the clock on the pins a name of its own, as ``constraints/pair_interface.sdc`` does (``core_clk`` and ``core_clk_pin``). For the slow corner in functional mode, with the port lists of that file::
+
+    source build/views/cpe_stripe_latency_slow.tcl
+    create_clock -name core_clk -period 6.45
+    set_clock_latency -source [dict get $stripe_latency slow] [get_clocks core_clk]
+    set_input_delay -clock core_clk -max 3.2 $north_inputs
+
+If your tree reaches the copies' pins some time after the point that you time from, add that delay to the source latency. cpe_pair leaves out its clock feed, 0.24 to 0.26 ns from its port to the copies' pins at the slow corner (check-halo, run r19), and its flat timing keeps at least +1.08 ns of setup and +0.29 ns of hold at its ports at every corner (run r19).
+
+Skew between abutted copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Halo words run from the east port registers of one copy to the west port registers of the next, and credits run back, both through the copies' own trees. Inside a copy the 58 port registers hang on a balanced branch of their own and arrive within 0.027 ns of each other at the slow corner, 0.018 ns at typical and 0.013 ns at fast (check-clock, run r19), so both directions see nearly the same clock. Two checks time the 29 hops of cpe_pair, whose two pins are fed alike. check-halo times them through the timing views, and ``make pair-flat-timing`` times both routed copies flat. Worst slack over the hops in functional mode, run r19, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, check-halo
+     - Hold, check-halo
+     - Setup, flat
+     - Hold, flat
+   * - slow
+     - 4.234
+     - 1.218
+     - 4.116
+     - 1.099
+   * - typical
+     - 4.995
+     - 0.735
+     - 4.918
+     - 0.659
+   * - fast
+     - 5.424
+     - 0.479
+     - 5.372
+     - 0.426
+
+The slacks include 5% OCV and the 50 ps hold uncertainty. Scan shift gives the same hold and more than 37 ns of setup.
+
+The skew that you may add between the ``core_clk`` pins of two abutted copies is the worst hold slack of the hops, 0.426 ns (flat timing at the fast corner, halo words into the east copy). A later clock at the east copy takes it from the halo words, and a later clock at the west copy takes it from the credits, which hold with 0.442 ns. Setup leaves more than 4 ns, so hold alone bounds the skew. Only abutted copies exchange signals, so the bound applies to each pair of neighbours in the row.
 
 Chain configuration
 -------------------
@@ -32,70 +124,112 @@ Every copy is configured through its own ingress. The ``PASS`` header of each co
 
 The westmost copy reads zero halo columns, and the eastmost copy sends no halo words and needs no credits.
 
-Apart from these two bits, every copy of a chain must receive the same ``PASS`` header, and the same weights and parameters if the image is to be correct. The credits of each layer are counted in rows of that layer. A receiver grants exactly ``H_l`` credits in a pass, and the sender's counter is cleared only by reset. If two neighbours ran different shapes, credits would be left over in the sender's counter and spoil the next pass, or the receiver would wait for rows that never come. The capacity rules do not depend on the two bits, so copies that receive the same header accept or reject it together.
+Apart from these two bits, every copy of a chain must receive the same ``PASS`` header, and the same weights and parameters if the image is to be correct. The credits of each layer are counted in rows of that layer. A receiver grants exactly ``H_l`` credits in a pass, and only reset clears the sender's counter. If two neighbours ran different shapes, credits would be left in the sender's counter and spoil the next pass, or the receiver would wait for rows that never come. The capacity rules do not depend on the two bits, so copies that receive the same header accept or reject it together.
 
 Streams
 -------
 
-The top must feed each copy's ingress and drain each copy's egress independently, so that no stream ever waits on another copy's stream. A copy that waits for a halo credit holds its own ``s_axis_tready`` low, and the credit comes only when its east neighbour frees a row. That needs the neighbour's own input rows and, for the last layer, room in the neighbour's egress buffer. A DMA that held row 4 for the west copy before it had sent row 2 to the east copy would stop the whole chain, because the east copy frees its row 0 only after computing output row 2. A consumer that read the west copy's results before the east copy's could stop it in the same way.
+Feed each copy's ingress and drain each copy's egress independently, so that no stream waits on another copy's stream. A copy that waits for a halo credit holds its ``s_axis_tready`` low, and the credit comes only when its east neighbour frees a row. That needs the neighbour's own input rows and, for the last layer, room in the neighbour's egress buffer. A DMA that held row 4 for the west copy until it had sent row 2 to the east copy would stop the whole chain, because the east copy frees its row 0 only after computing output row 2. A consumer that read the west copy's results before the east copy's can stop it in the same way.
 
-Pixel beats that arrive at a copy with no active pass are accepted and discarded. A DMA that keeps sending after a rejected ``PASS`` packet or after a reset is therefore never held.
+Pixel beats that reach a copy with no active pass are accepted and discarded, so a DMA that keeps sending after a rejected ``PASS`` packet or after a reset is never held.
 
 Reset
 -----
 
-Every copy of a connected chain must be reset together, and configuration must be sent to a copy only after the resets of every copy have been released. In the NPU the four copies form one chain, so a reset of any copy is a reset of all four. Hold each ``rst_n`` low for at least 2 cycles of ``core_clk``. The releases need not fall in the same cycle, because a copy that has no pass sends no credits and no halo words.
+Reset every copy of a connected chain together, and send configuration to a copy only after the resets of every copy have been released. In the NPU the four copies form one chain, so a reset of any copy is a reset of all four. Hold each ``rst_n`` low for at least 2 cycles of ``core_clk``. The releases need not fall in the same cycle, because a copy with no pass sends no credits and no halo words.
 
-A reset of one copy loses the pass in the whole chain. A copy in reset clears its credit counters, stops sending halo words and stops granting credits, and credit pulses that reach it during reset are lost. Its west neighbour then waits for credits and its east neighbour waits for halo words, so both stop, and each of them holds its own ingress, so the stall spreads along the chain. A copy in a pass accepts no configuration until the pass has drained, so only a reset frees it.
+A reset of one copy loses the pass in the whole chain. A copy in reset clears its credit counters, stops sending halo words and stops granting credits, and credit pulses that reach it during reset are lost. Its west neighbour then waits for credits and its east neighbour for halo words, and each of them holds its own ingress, so the stall spreads along the chain. A copy in a pass accepts no configuration until the pass has drained, so only a reset frees it.
 
-Resetting a copy with only its neighbours is not enough. Take copies 0 to 3 from west to east, all in a pass, and reset copy 1 with copies 0 and 2. Copy 3 is still in its pass and waits for halo words from copy 2, which has lost its pass, so copy 3 hangs until it is reset too. Had copy 3 been idle, it could have started its next pass while copy 2 was still in reset, and the credits it granted to copy 2 at the start would have been lost, so the next pass would hang instead.
+Resetting a copy with only its neighbours is not enough. Take copies 0 to 3 from west to east, all in a pass, and reset copy 1 with copies 0 and 2. Copy 3 is still in its pass and waits for halo words from copy 2, which has lost its pass, so copy 3 hangs until it is reset too. Had copy 3 been idle, it could have started its next pass while copy 2 was still in reset, and the credits that it granted to copy 2 at the start would have been lost, so the next pass would hang instead.
 
 Configuration waits for every release for the same reason. A copy starts granting credits to its west neighbour as soon as its ``PASS`` packet is accepted, and a neighbour that is still in reset loses them.
 
-The DMA channel that feeds a copy and the consumer of its egress must be reset with it. The reset is asserted asynchronously, so ``s_axis_tready`` and ``m_axis_tvalid`` fall between clock edges, which a source or sink still running would see as a broken handshake. A beat in flight at the reset is lost.
+Reset the DMA channel that feeds a copy and the consumer of its egress with the copy. The reset is asserted asynchronously, so ``s_axis_tready`` and ``m_axis_tvalid`` fall between clock edges, which a source or sink that is still running would see as a broken handshake. A beat in flight at the reset is lost.
 
 After a reset the weight store and the parameter table of every copy are undefined and must be written again before the next ``PASS`` packet.
 
-In scan mode the synchronizer is bypassed and ``rst_n`` reaches the reset pin of every register directly. The constraints time this path for 20 ns, half the shift period, and check no hold or removal, so the test controller must change ``rst_n`` only between scan loads. In functional mode ``rst_n`` may change at any time.
+Scan
+----
 
-Clock
------
+Every flip-flop of a copy is a scan flip-flop, and they form 8 chains of 2,870 flip-flops each, 22,960 in all. The project's scan check shifts a pattern through every chain of the routed netlist and gets it back after 2,870 cycles, with no inversion on any chain (check-scan, run r19). A load takes 2,870 cycles at 40 ns, 114.8 us.
 
-Each copy has one ``core_clk`` pin at the centre of its north edge, which carries 155 MHz in functional mode and 25 MHz in scan shift. Inside a copy the insertion delay is at most 3.0 ns and the skew at most 0.6 ns at every corner. The halo paths run from a register in one copy to a register in the next, and cpe_pair closes their timing with one balanced wire to both ``core_clk`` pins, so with no skew between the pins. Feed the four pins of the row from a balanced tree as well. Any skew that the top adds between two abutted copies comes out of the slack of the halo paths, which the flat timing report of cpe_pair gives. Inside a copy the west and east port registers are meant to have their clock arrivals within 0.1 ns of each other at every corner, so that the hold of the halo and credit paths between copies does not depend on which way the data go. The routed design misses this by 0.075 ns (0.175 ns at the slow corner), so take the hold slack of the halo and credit paths from the flat timing of cpe_pair and not from this figure. At the fast corner the east halo data hold with 0.519 ns and the west credits with 0.401 ns, which leaves that much for skew that the top adds between two copies.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Functional mode
+     - Scan shift
+   * - ``scan_in[7:0]``
+     - north, input
+     - ignored
+     - chain ``i`` starts at ``scan_in[i]``
+   * - ``scan_out[7:0]``
+     - south, output
+     - follows the last flip-flop of each chain, ignore it
+     - chain ``i`` ends at ``scan_out[i]``
+   * - ``scan_en``
+     - north, input
+     - 0
+     - 1
+   * - ``scan_mode``
+     - north, input
+     - 0
+     - 1
+
+Every flip-flop captures on the rising edge of ``core_clk``, so ``scan_in`` is sampled and ``scan_out`` changes on the rising edge. Both carry the budgets of their edge (3.2 ns north, 2.9 ns south) against the 40 ns shift clock.
+
+``scan_en`` at 1 switches every flip-flop to its scan input and forces every clock gate open through its test enable, so the whole chain shifts at each rising edge. It reaches the flip-flops over its own buffer tree. ``scan_mode`` at 1 bypasses the reset synchronizer, so that the tester drives the reset of every register directly. Hold both pins at 0 in functional mode. The constraints time two modes, functional (both 0) and scan shift (both 1). A capture cycle, with ``scan_en`` at 0 and ``scan_mode`` at 1, is not timed as a mode of its own.
+
+The chains are stitched by placement, after the first global placement, not in the order of the RTL. The flip-flops are sorted from west to east and cut into 8 vertical bands of equal count, chain 0 in the westmost band. Each band is walked from north to south in rows 40 um tall, alternating east and west from row to row. No chain ends on a synchronizer flip-flop. Take the order of each chain from the routed netlist (``cpe_stripe.v``).
+
+In scan mode ``rst_n`` reaches the reset pin of every register through the bypass and the reset tree. The constraints time this path for 20 ns, half the shift period, and check no hold or removal, so the tester must change ``rst_n`` only between scan loads. In functional mode ``rst_n`` may change at any time.
 
 Power
 -----
 
-The supply pins of a copy are its vertical TopMetal1 straps (``VDD`` and ``VSS``), which run over the full height and keep half a spacing clear of the west and east edges. The chip's horizontal TopMetal2 straps cross them, and the crossings are the feed points that the sign-off of cpe_stripe assumes. The static drop is shared between the levels, with 2.5% inside a copy and 0.5% in the TopMetal2 grid over cpe_pair.
+The supply pins of a copy are vertical TopMetal1 straps over its full height. The VSS straps lie 37.8 um east of the VDD straps, and the outermost straps keep clear of the west and east edges, so two abutted copies stay DRC clean across their boundary.
 
-The project assumes the TopMetal2 grid below, and cpe_pair builds it over the two copies. A strap fed at both ends, with its current drawn evenly along it, has its largest drop ``I x R / 8`` at the middle. A strap 10 um wide across a pair of copies 1588.8 um wide (3,178 um) has ``R = 0.0145 x 3,178 / 10 = 4.6`` ohm. The share of the grid is 0.5% of the typical 1.2 V, 6 mV, because sign-off's drop check runs at the typical corner, so each strap may carry 10.4 mA. A copy draws about 168 mA in the workload (sign-off power of run r16). By this estimate straps every 80 um, about 40 over a copy, would carry about 208 mA and drop about 4.8 mV. Sign-off's drop analysis of cpe_pair, which also counts the vias down to the TopMetal1 pins and the uneven current of the copies, read 7.1 mV (0.59%) at 80 um (run p2), so the straps stand every 60 um, about 53 over a copy, and the drop reads 5.73 mV (0.478%) on ``VDD`` and 5.71 mV (0.476%) on ``VSS`` (run p3). If the chip fed its straps only at the ends of the row of four copies, both the span and the current per strap would double and the drop would grow four times, so the straps must be fed at least at the west and east edge of every pair.
+.. include:: integration_supplies.rst
+
+The chip's horizontal TopMetal2 straps cross these pins and are joined to them by vias, and sign-off of cpe_stripe takes the pins as its feed points. The static IR drop is shared between the levels, because their drops add. A copy may drop 2.5% of the typical 1.2 V (30 mV) and the TopMetal2 grid 0.5% (6 mV), 3% together. Both shares are taken from the typical supply, because sign-off's drop check runs at the typical corner.
+
+The drop figures assume the TopMetal2 grid below, which cpe_pair builds over its two copies:
+
+* straps 10 um wide, a ``VDD`` strap every 60 um with a ``VSS`` strap 30 um above each, so that neighbouring straps are 20 um apart,
+* each strap running the whole width of a pair of copies and fed at both ends, at the west and east edges of the pair.
+
+Feed the straps at least at the west and east edge of every pair. If the chip fed them only at the ends of the row of four copies, both the span and the current of each strap would double, and its drop would grow four times.
+
+The pitch follows from the share of the grid. A strap fed at both ends, with its current drawn evenly along it, has its largest drop ``I x R / 8`` at the middle. Across a pair (3,178 um) a TopMetal2 strap 10 um wide (0.0145 ohm per square in the technology LEF) has ``R = 4.6`` ohm, so at 6 mV it may carry 10.4 mA. A copy draws about 166 mA on the workload (run r18), so straps every 80 um, 40 over a copy, would drop about 4.8 mV by this estimate. Sign-off's drop analysis, which also counts the vias down to the TopMetal1 pins and the uneven current of the copies, read 7.1 mV at 80 um (run p2), so the straps stand every 60 um.
+
+Figures of the last whole sign-off, until the sign-off of run r19 renews them:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Assumed
-     - Built or measured
-   * - TopMetal2 strap width
-     - 10 um
-     - 10 um in cpe_pair (the chip's)
-   * - pitch of the ``VDD`` straps, and of the ``VSS`` straps
-     - 60 um, with each ``VSS`` strap 30 um above a ``VDD`` strap
-     - 60 um in cpe_pair, fed at both ends of every strap
-   * - feed points of the TopMetal2 straps
-     - west and east edge of every pair of copies
-     - not measured (the chip's)
-   * - current drawn by one copy in the workload run
-     - about 168 mA measured against the grid at 60 um
-     - 202 mW, about 168 mA at 1.2 V (sign-off power of run r16)
+     - Limit or assumption
+     - Measured
+     - Source
+   * - power of one copy on the workload, typical corner
+     - none
+     - 199.4 mW, about 166 mA at 1.2 V
+     - sign-off power, run r18
+   * - power of cpe_pair on the workload, typical corner
+     - none
+     - 399.0 mW
+     - sign-off power, run p3
+   * - static drop inside cpe_stripe, fed at the TopMetal1 pins
+     - 2.5% (30 mV)
+     - 0.115% (1.4 mV)
+     - sign-off ir, run r18
    * - static drop in the TopMetal2 grid of cpe_pair
-     - at most 0.5% (6 mV)
-     - 0.478% (``VDD``, 5.73 mV) and 0.476% (``VSS``), sign-off ir of cpe_pair, run p3
-   * - static drop inside cpe_stripe
-     - at most 2.5% (30 mV)
-     - 0.133%, 1.6 mV, fed over the TopMetal1 pins (sign-off ir of run r16)
+     - 0.5% (6 mV)
+     - 0.478% (5.73 mV) on ``VDD``, 0.476% (5.71 mV) on ``VSS``
+     - sign-off ir, run p3
 
-TopMetal2 lines wider than 5 um that run side by side for more than 50 um must be 5 um apart (the kit's rule TM2.bR). Straps 10 um wide at 40 um from each other leave 30 um between them, and the project's check of the pair's layout finds no fault over its 85 TopMetal2 lines wider than 5 um.
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um must be 5 um apart (the kit's rule TM2.bR). The project's spacing check of the pair's layout finds no fault over its 113 TopMetal2 lines wider than 5 um (check-topmetal2, run r19).
 
 Metal fill
 ----------
@@ -105,7 +239,7 @@ cpe_stripe carries no metal fill. Its DRC is clean under the kit's main and extr
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed layout and writes them to ``build/views/``.
+``make handoff`` builds the views from the routed and repaired layout and writes them to ``build/views/``. The views of run r19 are listed below with the check that covers each. The NPU top takes the layout, the abstract, the netlist, the three timing models and the latency files, and times the copies with the parasitics and constraints where it needs them.
 
 .. list-table::
    :header-rows: 1
@@ -113,29 +247,40 @@ Hand-off views
    * - View
      - File
      - Notes
+     - Checked by
    * - layout
      - ``cpe_stripe.gds``
      - with the SRAMs merged in
+     - sign-off drc and lvs, clean on the layout of run r17 (run r18), not yet run on run r19
    * - abstract
      - ``cpe_stripe.lef``
-     - pins on Metal3, Metal4 and TopMetal1, obstructions on Metal1 to Metal5 over the whole outline with each signal pin cut out
+     - pins on Metal3, Metal4 and TopMetal1, obstructions on Metal1 to Metal5 with each signal pin cut out
+     - check-pair, 29 of 29 halo pins meet their partners (run r19), and sign-off drc and lvs of cpe_pair on the views of run r17 (run p3)
    * - timing models
      - ``cpe_stripe_slow.lib``, ``cpe_stripe_typ.lib``, ``cpe_stripe_fast.lib``
-     - 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C, each within 50 ps of flat-netlist timing at every port (measured at most 2.6 ps slow, 2.0 ps typical and 1.5 ps fast)
+     - 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C, functional mode, each arc with the copy's tree from the ``core_clk`` pin
+     - check-liberty, every port within 2.9 ps slow, 2.2 ps typical and 1.6 ps fast of flat timing against 50 ps, and check-halo (run r19)
+   * - mean register arrival
+     - ``cpe_stripe_latency_slow.tcl``, ``cpe_stripe_latency_typ.tcl``, ``cpe_stripe_latency_fast.tcl``
+     - 2.212, 1.426 and 0.975 ns, the source latency of the virtual clock (section Clock)
+     - check-halo and ``make pair-flat-timing`` (run r19)
    * - netlist
      - ``cpe_stripe.v``
      - the routed netlist, SRAMs as instances
+     - equivalence with the RTL (run r19), and sign-off lvs on the layout of run r17 (run r18)
    * - parasitics
      - ``cpe_stripe_slow.spef``, ``cpe_stripe_typ.spef``, ``cpe_stripe_fast.spef``
-     - extracted from the routed layout, one for each corner. The three files are the same, because the platform's extraction rules hold one RC model
-   * - constraints
+     - one extraction with the kit's rules, capacitance scaled by 1.12 at slow and 0.88 at fast as in sign-off, each timing model written from its own corner's file
+     - check-liberty and ``make pair-flat-timing`` (run r19)
+   * - constraints, functional mode
      - ``cpe_stripe.sdc``
-     - functional mode, with the port budgets and without a driving cell on ``core_clk``; scan shift is ``constraints/shift.sdc``
+     - written from ``constraints/func.sdc`` after the tree, each budget referred to the clock pin of a register at the mean arrival (``-reference_pin``)
+     - sign-off sdc and slack on ``constraints/func.sdc`` (run r18)
+   * - constraints, scan shift
+     - ``constraints/shift.sdc`` with ``constraints/interface.sdc``, in the repository
+     - 40 ns on ``core_clk``, ``scan_en`` and ``scan_mode`` at 1, ``rst_n`` bounded by 20 ns. The budgets are set through the sign-off command's SDC helper, so the file runs only where that helper is installed
+     - sign-off sdc and slack (run r18)
 
-The NPU top takes the GDS, the LEF, the netlist and the three timing models.
+Each timing model contains the copy's own tree in every arc, so between registers of the top and registers of a copy the models give the real path. The port budgets count from the copies' registers only through the virtual clock of section Clock, which is how cpe_pair and check-halo time them.
 
-The abstract closes every layer that the block uses, Metal1 to Metal5, over the whole block. Each signal pin is cut out of the obstruction on its own layer, with a ring of that layer's minimum spacing around it, while the via layers above and below the pin stay closed. You must therefore route to a pin in its own layer and straight from outside the block, never from above or beside it. The halo pins need no route, since abutment joins them. TopMetal1 has no obstruction, because its only shapes are the supply straps, which the abstract gives as the ``VDD`` and ``VSS`` pins.
-
-Every arc of a timing model contains the copy's own clock tree, about 2.2 ns at the slow corner, counted from the ``core_clk`` pin. Between registers of the top and registers of a copy the models therefore give the real path. Port budgets are another matter. A timer that counts them from the mean clock arrival at registers finds no register inside the models and counts from the clock pin, so in cpe_pair, which has no register of its own, the outputs read up to 0.76 ns late and the scan inputs up to 1.66 ns short of hold. Counted from the copies' registers in flat timing the same ports pass (*Specification of cpe_stripe*, section cpe_pair).
-
-The abutted pair is checked before hand-off in cpe_pair. Every halo pin meets its partner without routing, and the pair meets halo timing in flat timing. The drop in the pair's TopMetal2 grid and its DRC and LVS have not been run yet.
+cpe_pair checks the abutted pair before hand-off. Every halo pin meets its partner without routing, and the hops meet setup and hold through the views and flat (section Clock). Its last whole sign-off (run p3, on the views of run r17) passed DRC, LVS and the drop in its TopMetal2 grid, and missed only the port slack, counted then from the clock pin. The pair's constraints have counted from the virtual clock since, and the whole sign-off has not been run again on run r19.
