@@ -11,7 +11,11 @@ cells = 493
 [files]
 synth = "build/pair/synth/synth.v"
 def = "build/pair/final.def"
-gds = "build/pair/final.gds"
+gds = "build/pair/final_filled.gds"
+
+# the kit's density rules, on the pair filled by make pair-fill
+[decks]
+density = true
 
 # functional and scan shift modes
 [[mode]]
