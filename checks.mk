@@ -38,10 +38,15 @@ layout-stripe: gds
 	signoff run signoff/cpe_stripe.toml --only placement,macros,grid,routing,antenna,slack,electrical,clocks --out $(SIGNOFF_OUT)/cpe_stripe.layout
 
 # whole sign-off of every level from the built layouts, then the project's own checks
+# SIGNOFF_FLAGS passes options to both runs, such as --release --record for a release.
+SIGNOFF_FLAGS ?=
+# Every level and check runs, and the target fails at the end if any of them failed.
 signoff: gds handoff pair
-	signoff run signoff/cpe_stripe.toml --out $(SIGNOFF_OUT)/cpe_stripe
-	signoff run signoff/cpe_pair.toml --out $(SIGNOFF_OUT)/cpe_pair
-	$(MAKE) project-checks pair-flat-timing
+	@status=0; \
+	signoff run signoff/cpe_stripe.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cpe_stripe || status=1; \
+	signoff run signoff/cpe_pair.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cpe_pair || status=1; \
+	$(MAKE) -k project-checks project-checks-bad pair-flat-timing pair-flat-timing-bad || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a level or a project check failed"; exit 1; fi; echo "signoff: both levels and every project check passed"
 
 # sign-off's placement, routing and timing checks of the routed pair
 layout-pair: pair
