@@ -21,3 +21,6 @@ pair-fill-density: pair-fill
 	sed -n 's/^.*: Memory Usage ([0-9]*K) : //p' $(FILL)/density.log | grep -E "Density %|completed in"; \
 	if [ $$status -eq 0 ] && grep -q "No DRC violations detected" $(FILL)/density.log; then echo "pair-fill-density: PASS"; \
 	else grep "Violated rules" $(FILL)/density.log; echo "pair-fill-density: FAIL"; exit 1; fi
+
+# the sign-off of cpe_pair reads the filled layout
+signoff: pair-fill
