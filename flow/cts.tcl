@@ -209,13 +209,13 @@ set branch_delay [expr {[mean $port_times] - [get_property [sta::find_pin "port_
 set target [expr {$register_mean - $branch_delay}]
 puts "cts: branch delay [format %.3f $branch_delay] ns, register mean [format %.3f $register_mean] ns"
 
-# tap the tree where the branch lands on the register mean
-# Among tree nets with room for one more load and a driver near the common point, the one whose arrival
-# is closest to the target takes the branch.
+# rank the tree nets that could take the branch
+# A net needs room for one more load and a driver near the common point. The closer its arrival to the target,
+# the better it ranks.
 [$root findITerm A] disconnect
+estimate_parasitics -placement
 set root_x [lindex [$root getLocation] 0]
-set best ""
-set best_error 1e9
+set candidates {}
 foreach net [tree_nets $clock_port_net] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [llength [$net getITerms]] > $clock_cluster_size} continue
@@ -223,11 +223,55 @@ foreach net [tree_nets $clock_port_net] {
     set distance [expr {hypot([lindex $location 0] - $root_x, [lindex $location 1] - $branch_y) / $dbu}]
     if {$distance > $port_branch_reach} continue
     set time [get_property [sta::find_pin "[[$driver getInst] getName]/X"] arrival_max_rise]
-    if {abs($time - $target) < $best_error} { set best $net; set best_error [expr {abs($time - $target)}] }
+    lappend candidates [list [expr {abs($time - $target)}] $net]
 }
-if {$best eq ""} { error "cts: no tree net within $port_branch_reach um of the port branch" }
+if {![llength $candidates]} { error "cts: no tree net within $port_branch_reach um of the port branch" }
+
+# tap the tree where the branch lands nearest the register mean
+# The tap's own load and wire move the tree, so each of the best ranked nets is timed while it carries the branch.
+proc port_mean {} {
+    set times {}
+    foreach side {west east} {
+        foreach pin [dict get $::port_clock_pins $side] { lappend times [clock_arrival [$pin getInst]] }
+    }
+    mean $times
+}
+set best ""
+set best_offset 1e9
+foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$port_branch_trials - 1}]] {
+    set net [lindex $candidate 1]
+    [$root findITerm A] connect $net
+    estimate_parasitics -placement
+    set offset [expr {[port_mean] - [tree_register_mean]}]
+    puts "cts: branch on [$net getName] lands [format %+.3f $offset] ns from the register mean"
+    if {abs($offset) < abs($best_offset)} { set best $net; set best_offset $offset }
+    [$root findITerm A] disconnect
+}
 [$root findITerm A] connect $best
-puts "cts: port branch on [$best getName], [format %.3f $best_error] ns from the target"
+puts "cts: port branch on [$best getName], [format %+.3f $best_offset] ns from the register mean"
+
+# trim an early branch with buffers ahead of its root
+# The tree's levels lie about 0.2 ns apart, so a branch that lands early takes one buffer at a time while
+# that brings it nearer the register mean.
+for {set trim 0} {$trim < $port_branch_trims && $best_offset < 0} {incr trim} {
+    set buffer [add_buffer $port_branch_buffer port_branch_trim_$trim $root_x $branch_y]
+    [$buffer findITerm A] connect [[$root findITerm A] getNet]
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect [[$buffer findITerm X] getNet]
+    estimate_parasitics -placement
+    set offset [expr {[port_mean] - [tree_register_mean]}]
+    if {abs($offset) >= abs($best_offset)} {
+        set tap [[$buffer findITerm A] getNet]
+        set trim_net [[$buffer findITerm X] getNet]
+        [$root findITerm A] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $trim_net
+        [$root findITerm A] connect $tap
+        break
+    }
+    set best_offset $offset
+    puts "cts: port branch trimmed by buffer $trim, [format %+.3f $best_offset] ns from the register mean"
+}
 
 # legalize and connect
 detailed_placement

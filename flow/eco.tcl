@@ -43,7 +43,7 @@ puts "eco: routed slack [format %.3f $setup_slack] setup, [format %.3f $hold_sla
 
 # edit and route again where the scripts ask for it or setup is under the margin
 # A round that has nothing to change keeps the routed wires, because a detailed route of the whole block takes long.
-if {[llength $eco_scripts] || $setup_slack < $setup_margin || $hold_slack < 0} {
+if {[llength $eco_scripts] || $setup_slack < $setup_margin || $hold_slack < $eco_hold_margin} {
     remove_fillers
     global_route -start_incremental
     foreach script $eco_scripts {
@@ -51,7 +51,7 @@ if {[llength $eco_scripts] || $setup_slack < $setup_margin || $hold_slack < 0} {
         source $script
     }
     repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-    repair_timing -hold -hold_margin 0 -max_utilization $max_utilization
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
     detailed_placement
     global_route -end_incremental
     filler_placement $fill_cells
@@ -62,6 +62,12 @@ if {[llength $eco_scripts] || $setup_slack < $setup_margin || $hold_slack < 0} {
 } else {
     puts "eco: no edits and no misses, the routed design stays as it is"
 }
+
+# stop on a routed design that still misses
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts "eco: final slack [format %.3f $setup_slack] setup, [format %.3f $hold_slack] hold"
+if {$setup_slack < 0 || $hold_slack < 0} { error "eco: negative slack remains after the ECO" }
 
 # report
 check_antennas -report_file $build/eco_antenna.rpt

@@ -137,13 +137,16 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 100
 set clock_max_skew 0.4
-# port registers' branch: buffers, chain length, leaf inset from the core edge and reach of the tap, in um
+# port registers' branch: buffers, chain length, leaf inset from the core edge and reach of the tap in um,
+# the tree nets tried as its tap, and the most buffers that trim an early branch
 set port_branch_root sg13g2_buf_16
 set port_branch_buffer sg13g2_buf_8
 set port_branch_leaf sg13g2_buf_4
 set port_branch_stages 5
 set port_branch_inset 30.0
 set port_branch_reach 400.0
+set port_branch_trials 8
+set port_branch_trims 3
 
 # routing
 # Metal2 and Metal3 keep spare tracks at global route, because the detailed router spends most of its time
@@ -153,5 +156,7 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# ECO: hold kept in hand at sign-off's RC, because the ECO's extraction and sign-off's differ by a few ps
+set eco_hold_margin 0.02
 # ECO: scripts that edit the routed design, in order
 set eco_scripts {}
