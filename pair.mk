@@ -5,6 +5,7 @@ include tools/pair.mk
 PAIR := build/pair
 PAIR_DESIGN := designs/cpe_pair.json
 PAIR_VIEWS := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib
+PAIR_LATENCY := $(foreach corner,slow typ fast,$(VIEWS)/$(TOP)_latency_$(corner).tcl)
 PAIR_COMMON := flow/settings.tcl flow/pair_settings.tcl flow/pair_load.tcl constraints/pair_func.sdc constraints/pair_interface.sdc
 PAIR_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PAIR_DESIGN) 2>/dev/null)
 
@@ -17,7 +18,7 @@ pair-synth: handoff-abstract handoff-timing
 	@mkdir -p $(PAIR)/synth
 	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' \
 	  $(PAIR_DESIGN) > $(PAIR)/synth/files.f
-	$(call hashed_step,$(PAIR),pair_synth,tools/synth_pair.tcl $(PAIR)/synth/files.f $(PAIR_RTL) $(PAIR_VIEWS) constraints/pair_func.sdc,$(SYNTH_PAIR) cpe_pair $(PAIR)/synth/files.f constraints/pair_func.sdc $(VIEWS) $(PAIR)/synth)
+	$(call hashed_step,$(PAIR),pair_synth,tools/synth_pair.tcl $(PAIR)/synth/files.f $(PAIR_RTL) $(PAIR_VIEWS) $(PAIR_LATENCY) constraints/pair_func.sdc constraints/pair_interface.sdc,$(SYNTH_PAIR) cpe_pair $(PAIR)/synth/files.f constraints/pair_func.sdc $(VIEWS) $(PAIR)/synth)
 
 # copies, pins, port buffers and the clock feed
 pair-floorplan: pair-synth

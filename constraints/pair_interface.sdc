@@ -21,9 +21,10 @@ set_load 0.010 $halo_outputs
 
 # outside clock: the chip's tree matched to the copies' registers
 # The copies' registers lie inside their timing views, so the ports are timed against a virtual clock whose
-# source latency is the copies' mean register arrival at this corner, as the views record it. The chip's tree
-# must clock the neighbours' registers with that latency too. The corner comes from sign-off or from the
-# project's own timing scripts, and is slow otherwise.
+# source latency is the clock's arrival at the copies' core_clk pins plus their mean register arrival from the
+# views, derated early and late like the copies' own trees. The chip's tree must clock the neighbours' registers
+# with that latency too. The corner comes from sign-off or from the project's own timing scripts, and is slow
+# otherwise. A tool that cannot time the feed before layout takes it as 0.
 set latency_views [expr {[info exists ::env(PAIR_VIEWS)] ? $::env(PAIR_VIEWS) : "build/views"}]
 foreach view_corner {slow typ fast} {
     source $latency_views/cpe_stripe_latency_$view_corner.tcl
@@ -32,8 +33,22 @@ set latency_corner slow
 foreach variable {SIGNOFF_CORNER PAIR_CORNER HALO_CORNER} {
     if {[info exists ::env($variable)]} { set latency_corner [lindex [split $::env($variable) _] 0] }
 }
+set register_latency [dict get $stripe_latency $latency_corner]
+set_propagated_clock [get_clocks core_clk_pin]
+if {[catch {
+    set feed_late 0.0
+    set feed_early 1e9
+    foreach copy_clock [get_pins {u_stripe0/core_clk u_stripe1/core_clk}] {
+        set feed_late [expr {max($feed_late, [get_property $copy_clock arrival_max_rise])}]
+        set feed_early [expr {min($feed_early, [get_property $copy_clock arrival_min_rise])}]
+    }
+}]} {
+    set feed_late 0.0
+    set feed_early 0.0
+}
 create_clock -name core_clk -period [get_property [get_clocks core_clk_pin] period]
-set_clock_latency -source [dict get $stripe_latency $latency_corner] [get_clocks core_clk]
+set_clock_latency -source -late [expr {$feed_late + 1.05 * $register_latency}] [get_clocks core_clk]
+set_clock_latency -source -early [expr {$feed_early + 0.95 * $register_latency}] [get_clocks core_clk]
 set_clock_uncertainty -setup 0.2 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 set outside [list -clock core_clk]
