@@ -26,15 +26,24 @@ endef
 
 VIEW_TIMING := $(addprefix handoff-timing-,$(VIEW_CORNERS))
 
-.PHONY: handoff handoff-abstract handoff-timing $(VIEW_TIMING) handoff-gds check-halo check-halo-bad
+.PHONY: handoff handoff-abstract handoff-sdc $(VIEW_SDC) handoff-timing $(VIEW_TIMING) handoff-gds check-halo check-halo-bad
 
-handoff: handoff-abstract handoff-timing handoff-gds
-	@ls -l $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc \
+handoff: handoff-abstract handoff-sdc handoff-timing handoff-gds
+	@ls -l $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP)_shift.sdc \
 	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_latency_$(corner).tcl)
 
 # abstract, routed netlist and constraints
 handoff-abstract: $(VIEW_STAGE)
 	$(call hashed_step,$(VIEWS),view_abstract,flow/handoff_abstract.tcl $(VIEW_COMMON) $(CONSTRAINTS),HANDOFF_VIEWS=$(VIEWS) $(LAYOUT) flow/handoff_abstract.tcl)
+
+# constraints of both modes, one session a mode
+VIEW_MODES := func shift
+VIEW_SDC := $(addprefix handoff-sdc-,$(VIEW_MODES))
+
+handoff-sdc: $(VIEW_SDC)
+
+$(VIEW_SDC): handoff-sdc-%: $(VIEW_STAGE)
+	$(call hashed_step,$(VIEWS),view_sdc_$*,flow/handoff_sdc.tcl $(VIEW_COMMON) $(CONSTRAINTS),HANDOFF_VIEWS=$(VIEWS) HANDOFF_MODE=$* $(LAYOUT) flow/handoff_sdc.tcl)
 
 # timing view and parasitics, one session a corner
 handoff-timing: $(VIEW_TIMING)
@@ -56,7 +65,7 @@ check-halo: $(PAIR_STAGE) handoff-timing
 	done; \
 	$(call verdict,check-halo)
 
-# the slow view with every halo and credit output 6 ns late and no checks on west_halo_valid
+# the slow view with every halo and credit output 6 ns late and no checks on west_halo_valid, then 2.5 ns early
 check-halo-bad: $(PAIR_STAGE) handoff-timing
 	@mkdir -p $(CHECKS)/halo_bad
 	python3 tests/cases/check_halo_bad.py $(VIEWS)/$(TOP)_slow.lib $(CHECKS)/halo_bad/$(TOP)_slow.lib
@@ -66,6 +75,14 @@ check-halo-bad: $(PAIR_STAGE) handoff-timing
 	  grep -q "^$$item" $(CHECKS)/halo_bad/func_slow.log || { tail -8 $(CHECKS)/halo_bad/func_slow.log; echo "$@: no '$$item'"; exit 1; }; \
 	done; \
 	$(call expect_fail,$(CHECKS)/halo_bad/func_slow.log,FAIL halo_timing:)
+	@mkdir -p $(CHECKS)/halo_bad_early
+	python3 tests/cases/check_halo_bad.py $(VIEWS)/$(TOP)_slow.lib $(CHECKS)/halo_bad_early/$(TOP)_slow.lib -2.5
+	@HALO_MODE=func HALO_CORNER=slow HALO_OUTPUT=$(CHECKS)/halo_bad_early HALO_VIEW=$(CHECKS)/halo_bad_early/$(TOP)_slow.lib PAIR_VIEWS=$(VIEWS) \
+	  PAIR_BUILD=$(PAIR) $(CHECK_LAYOUT) scripts/checks/halo_timing.tcl > $(CHECKS)/halo_bad_early/func_slow.log 2>&1; \
+	for item in "FAIL data hop .* hold slack" "FAIL credit hop .* hold slack"; do \
+	  grep -q "^$$item" $(CHECKS)/halo_bad_early/func_slow.log || { tail -8 $(CHECKS)/halo_bad_early/func_slow.log; echo "$@: no '$$item'"; exit 1; }; \
+	done; \
+	$(call expect_fail,$(CHECKS)/halo_bad_early/func_slow.log,FAIL halo_timing:)
 
 # layout with the SRAMs merged in
 handoff-gds: gds

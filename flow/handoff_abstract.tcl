@@ -1,4 +1,4 @@
-# cpe_stripe abstract, netlist and constraints
+# cpe_stripe abstract and netlist
 
 source flow/settings.tcl
 set_thread_count [expr {min($threads, 4)}]
@@ -124,12 +124,3 @@ puts "handoff: abstract in $views/$top.lef, $cut obstructions cut back from the 
 # write the routed netlist
 write_verilog $views/$top.v
 puts "handoff: netlist in $views/$top.v"
-
-# write the functional constraints as timed after the tree
-# The port budgets then count from the mean clock arrival on the extracted wires, as in sign-off.
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-write_sdc $views/$top.sdc
-puts "handoff: constraints in $views/$top.sdc"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Timing view with late halo outputs and an unchecked halo input"""
+"""Timing view with late or early halo outputs and an unchecked halo input"""
 
 import re
 import sys
@@ -11,10 +11,11 @@ SHIFT_NS = 6.0
 
 def main():
     source, target = sys.argv[1:3]
+    shift_ns = float(sys.argv[3]) if len(sys.argv) > 3 else SHIFT_NS
     with open(source) as handle:
         lines = handle.readlines()
 
-    # move every delay table of the halo and credit outputs late, slews aside
+    # move every delay table of the halo and credit outputs, slews aside
     kept = []
     pin = None
     depth = 0
@@ -44,7 +45,7 @@ def main():
             if re.match(r"\s*cell_(rise|fall)\s*\(", line):
                 table = True
             if table and ("values" in line or line.lstrip().startswith('"')):
-                line = re.sub(r"-?\d+\.\d+(e-?\d+)?", lambda value: f"{float(value.group(0)) + SHIFT_NS:.5f}", line)
+                line = re.sub(r"-?\d+\.\d+(e-?\d+)?", lambda value: f"{float(value.group(0)) + shift_ns:.5f}", line)
                 shifted.add(pin)
             if table and ");" in line:
                 table = False
@@ -58,7 +59,7 @@ def main():
         sys.exit(f"check_halo_bad: no timing check of {UNCHECKED_PIN} in {source}")
     with open(target, "w") as handle:
         handle.writelines(kept)
-    print(f"check_halo_bad: {len(shifted)} outputs moved {SHIFT_NS} ns late, {removed} timing groups of {UNCHECKED_PIN} removed, in {target}")
+    print(f"check_halo_bad: {len(shifted)} outputs moved by {shift_ns:+} ns, {removed} timing groups of {UNCHECKED_PIN} removed, in {target}")
 
 
 if __name__ == "__main__":
