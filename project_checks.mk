@@ -22,7 +22,7 @@ CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg1
 
 .PHONY: project-checks project-checks-bad block-checks block-checks-bad handoff-checks handoff-checks-bad \
 	check-scan check-scan-bad check-reset check-reset-bad check-clock check-clock-bad check-utilization check-utilization-bad \
-	check-liberty check-liberty-bad check-current check-current-bad check-pair check-pair-bad check-topmetal2 check-topmetal2-bad check-halo check-halo-bad
+	check-liberty check-liberty-bad check-current check-current-bad check-current-pair check-pair check-pair-bad check-topmetal2 check-topmetal2-bad check-halo check-halo-bad
 
 project-checks: block-checks handoff-checks
 
@@ -32,7 +32,7 @@ block-checks: check-scan check-reset check-clock check-utilization
 
 block-checks-bad: check-scan-bad check-reset-bad check-clock-bad check-utilization-bad
 
-handoff-checks: check-liberty check-current check-pair check-topmetal2 check-halo
+handoff-checks: check-liberty check-current check-current-pair check-pair check-topmetal2 check-halo
 
 handoff-checks-bad: check-liberty-bad check-current-bad check-pair-bad check-topmetal2-bad check-halo-bad
 
@@ -168,6 +168,15 @@ check-current: $(CHECK_STAGE)
 	  > $(CHECKS)/current/current.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|FIGURE|current_density)" $(CHECKS)/current/current.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^PASS current_density:" $(CHECKS)/current/current.log; then failed=yes; else failed=""; fi; $(call verdict,check-current)
+
+# current density of the pair's TopMetal2 grid, its vias and the copies' TopMetal1 pins, from the pair's sign-off run
+CHECK_PAIR_CURRENT_DIR ?= build/signoff/cpe_pair/ir
+check-current-pair:
+	@mkdir -p $(CHECKS)/current_pair
+	@CHECK_DESIGN=$(CHECK_PAIR_DEF) CHECK_CURRENT_DIR=$(CHECK_PAIR_CURRENT_DIR) CHECK_BLOCK_LEFS=$(CHECK_BLOCK_LEF) \
+	  $(CHECK_LAYOUT) scripts/checks/current_density.tcl > $(CHECKS)/current_pair/current.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|FIGURE|current_density)" $(CHECKS)/current_pair/current.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^PASS current_density:" $(CHECKS)/current_pair/current.log; then failed=yes; else failed=""; fi; $(call verdict,check-current-pair)
 
 # Current files on the real grid: small currents on a strap, a rail, a via, a cell finger and an SRAM pin pass, one
 # amp on a TopMetal1 strap fails, and a wire and a via that lie on no VDD metal fail as unmatched.

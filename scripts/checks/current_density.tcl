@@ -30,6 +30,9 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
+foreach lef [expr {[info exists ::env(CHECK_BLOCK_LEFS)] ? $::env(CHECK_BLOCK_LEFS) : {}}] {
+    read_lef $lef
+}
 if {![file exists $design]} { error "no routed design $design" }
 read_def $design
 set block [ord::get_db_block]
