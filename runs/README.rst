@@ -314,6 +314,17 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 router, 0 DRC deck markers, LVS clean
      - 493 own cells, 231,552 over both levels
      - die 11.2 mm2, grid drop 0.478%
+   * - r19, clock branch, ECO at sign-off's RC, views and pair constraints
+     - 2026-12-25
+     - 90977cb and later (RTL of 87fd1f2)
+     - routed stripe, views and pair; sign-off's layout, slack, clock and electrical checks of both levels
+     - +0.106 sign-off
+     - 0.00
+     - +0.055 sign-off
+     - none (routed)
+     - 0 router; DRC and LVS not run
+     - 122,034 synthesized
+     - die 1588.8 x 3177.6 um, 65.5%
 
 Records
 -------
@@ -325,5 +336,6 @@ Records
 * ``r05_pair.rst``: run p1, the first layout of cpe_pair, its sign-off findings and their fixes, the timing through the copies' views against flat timing, and the flat timing of the pair.
 * ``r06_signoff_pass.rst``: run r18, the sign-off of cpe_stripe on the frozen outline, which passes and records its figures in ``runs/signoff.csv``.
 * ``r07_pair_signoff.rst``: runs p2 and p3, the whole sign-off of cpe_pair, the grid's drop at 80 and 60 um, and the one open item.
+* ``r08_closure.rst``: run r19, the port registers' clock branch, the SRAM clock hookup, the ECO at sign-off's RC, the views' Liberty and the pair's virtual clock.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.
