@@ -1,7 +1,7 @@
 Design review of cpe_stripe
 ===========================
 
-The specification was reviewed three times by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each row below is a fault that they showed with a failing case. The fix is the one that the specification, the interface and the integration notes now carry.
+The specification was reviewed four times by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each row below is a fault that they showed with a failing case. The fix is the one that the specification, the interface and the integration notes now carry.
 
 The status gives what was seen. "Passes" means that every bench run named in the row was run once on the RTL of the first synthesis (see runs/README.rst) and ended with ``BENCH PASS``. "Fails" names the runs that did not. "To run" means that the test or run does not exist yet or has not been run, and "no test" that the fix is a rule for the chip that no bench of this level can check.
 
@@ -373,4 +373,56 @@ The changes below were made after the whole sign-off of run r18, each forced by 
      - high
      - The pair's ports are timed against a virtual ``core_clk`` whose source latency is the copies' mean register arrival at the corner, recorded beside each view. The chip's tree must clock the neighbours with that latency (integration notes).
      - sign-off slack, sdc and constrained checks of cpe_pair (36 of 36 slack items pass in run r19)
+     - passes
+
+Review of the closure changes
+-----------------------------
+
+A fourth independent review took the changes LY-7 to LY-11 with their commits and the figures of run r19, and worked its cases through them. It found the fanout, clock limits, clock gating, SRAM clock pins, scan shift, the corner chosen for the pair's latency, the capacitance scaling and the guards of the new checks sound, and reported the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - RC-1
+     - The pair's virtual clock left out the pair's own clock feed, 0.263 ns at the slow corner and 0.11 ns at the fast, so the copies' registers sat that much after the clock that the budgets counted from. At the slow corner the input budgets became 2.94, 2.64 and 2.04 ns against the specification's 3.2, 2.9 and 2.3 ns.
+     - medium
+     - The latency is the clock's arrival at the copies' ``core_clk`` pins plus the copies' mean register arrival.
+     - sign-off slack and sdc of cpe_pair (latency 2.586 ns late at slow, setup +0.903 ns, hold +0.116 ns)
+     - passes
+   * - RC-2
+     - The recorded mean register arrival carried no derate, while the pair derates the views' arcs that contain the copies' trees, so input hold and output setup read about 0.11 ns optimistic at the slow corner.
+     - low
+     - The virtual clock takes the arrival derated early by 0.95 and late by 1.05, as the copies' trees are.
+     - sign-off slack of cpe_pair
+     - passes
+   * - RC-3
+     - The port registers' branch landed 0.21 ns before the register mean at the slow corner, and the tap's error had no bound, because the tree's levels lie about 0.2 ns apart and the tap was chosen from an estimate.
+     - low
+     - The eight best ranked taps are each timed while they carry the branch, and an early branch takes up to three buffers ahead of its root. The clock check reports the offset.
+     - check-clock, ``FIGURE port_offset`` (-0.031, -0.031 and -0.017 ns at slow, typical and fast)
+     - passes
+   * - RC-4
+     - check-current read only the stripe's current files, which carry nothing on TopMetal1, so a TopMetal1 strap narrowed to 0.9 um would pass while the pair's files carry up to 14 mA there and 21 mA on TopMetal2.
+     - medium
+     - check-current-pair judges the pair's own current files on the pair's DEF, with the copies' abstract.
+     - check-current-pair on the pair's sign-off run
+     - to run
+   * - RC-5
+     - The ECO repaired hold only below 0 ns with no margin, and its extraction and sign-off's differ by a few ps (0.056 against 0.052 ns), so an ECO reading just above 0 could fail sign-off. It also wrote the database with no verdict after routing again.
+     - low
+     - The ECO repairs hold to 0.02 ns at sign-off's RC and stops on negative slack after routing.
+     - sign-off hold +0.055 ns in run r19
+     - passes
+   * - RC-6
+     - check-halo's bad input tested only late outputs and a removed check, never hold, and pair synthesis did not hash the pair's interface constraints or the latency files.
+     - low
+     - check-halo-bad also moves the halo outputs 2.5 ns early and must fail on hold, and pair synthesis hashes both. The check keeps failing only on negative slack, which is the requirement, and gives the slack of every group as figures.
+     - check-halo-bad
      - passes

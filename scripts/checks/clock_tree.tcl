@@ -118,6 +118,7 @@ dict for {kind pins} $kinds {
     set kind_times [arrivals $pins arrival_max_rise]
     puts "clock_tree: ${kind}s [ns [tcl::mathfunc::min {*}$kind_times]] to [ns [tcl::mathfunc::max {*}$kind_times]] ns, mean [ns [mean $kind_times]]"
     if {$kind ne "gate"} { lappend leaf_times {*}$kind_times }
+    if {$kind eq "register"} { set register_times $kind_times }
 }
 
 # Skew counts the registers and SRAMs, which exchange data. A clock gate's own clock pin leads its registers by its
@@ -139,6 +140,7 @@ result [expr {$port_spread <= $max_port_spread_ns}] "corner $corner west and eas
 puts "FIGURE clock_insertion_${corner}_ns [ns $insertion]"
 puts "FIGURE clock_skew_${corner}_ns [ns $skew]"
 puts "FIGURE port_spread_${corner}_ns [ns $port_spread]"
+puts "FIGURE port_offset_${corner}_ns [ns [expr {[mean [concat $west_times $east_times]] - [mean $register_times]}]]"
 if {$failures} {
     puts "FAIL clock_tree: corner $corner, $failures checks failed"
     exit 1
