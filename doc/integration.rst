@@ -5,7 +5,7 @@ The NPU top places four copies of cpe_stripe in one row, abutted from west to ea
 
 The port behaviour is specified in *Interface of cpe_stripe* and the design in *Specification of cpe_stripe*. The rules below are the ones that you must keep in the top, because no copy can check them alone. cpe_pair, two abutted copies, checks them for one pair of the row.
 
-The layout figures come from run r19, the current layout (commit f710433 and later, RTL frozen at 87fd1f2), its hand-off views and the project's checks on them. Power, IR drop, DRC and LVS come from the last whole sign-off, run r18 of cpe_stripe on the layout of run r17 and run p3 of cpe_pair on the views of run r17, until a sign-off of run r19 renews them.
+The layout figures come from run r19, the current layout (commit 90977cb and later, RTL frozen at 87fd1f2), its hand-off views and the project's checks on them. Power, IR drop, DRC and LVS come from the last whole sign-off, run r18 of cpe_stripe on the layout of run r17 and run p3 of cpe_pair on the views of run r17, until a sign-off of run r19 renews them.
 
 Pins
 ----
@@ -33,22 +33,22 @@ Balance your tree against the mean register arrival of each copy, counted from i
      - Insertion delay, latest clock pin with the late derate (check-clock, limit 3.0)
      - Skew (check-clock, limit 0.6)
    * - slow
-     - 2.212
-     - 1.960 to 2.371
-     - 2.489
-     - 0.410
+     - 2.238
+     - 2.050 to 2.431
+     - 2.553
+     - 0.381
    * - typical
-     - 1.426
-     - 1.325 to 1.583
-     - 1.662
-     - 0.258
+     - 1.450
+     - 1.398 to 1.664
+     - 1.747
+     - 0.265
    * - fast
-     - 0.975
-     - 0.957 to 1.129
-     - 1.185
-     - 0.172
+     - 0.998
+     - 0.998 to 1.219
+     - 1.279
+     - 0.221
 
-The clock check reads the arrivals without derates and gives register means of 2.222, 1.478 and 1.046 ns. Use the latency files, because the constraints of cpe_pair and the halo check read them.
+The clock check reads the arrivals at the registers alone, without derates and without the SRAMs' clock pins, and gives means of 2.246, 1.502 and 1.070 ns. Use the latency files, which the constraints of cpe_pair read.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -59,15 +59,17 @@ Once the registers across the ports are in place, the timing views give the real
 
     source build/views/cpe_stripe_latency_slow.tcl
     create_clock -name core_clk -period 6.45
-    set_clock_latency -source [dict get $stripe_latency slow] [get_clocks core_clk]
+    set latency [dict get $stripe_latency slow]
+    set_clock_latency -source -late [expr {$feed + 1.05 * $latency}] [get_clocks core_clk]
+    set_clock_latency -source -early [expr {$feed + 0.95 * $latency}] [get_clocks core_clk]
     set_input_delay -clock core_clk -max 3.2 $north_inputs
 
-If your tree reaches the copies' pins some time after the point that you time from, add that delay to the source latency. cpe_pair leaves out its clock feed, 0.24 to 0.26 ns from its port to the copies' pins at the slow corner (check-halo, run r19), and its flat timing keeps at least +1.08 ns of setup and +0.29 ns of hold at its ports at every corner (run r19).
+Here ``feed`` is the time at which your tree reaches the copies' ``core_clk`` pins after the point that you time from, and the factors apply the same 5% OCV to the neighbours' tree as to the copies' own. cpe_pair takes its feed, 0.24 to 0.26 ns from its port to the copies' pins at the slow corner, from the timer in the same way. Its sign-off through the views meets every port budget, and its flat timing keeps at least +1.14 ns of setup and +0.10 ns of hold at its ports at every corner (run r19).
 
 Skew between abutted copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Halo words run from the east port registers of one copy to the west port registers of the next, and credits run back, both through the copies' own trees. Inside a copy the 58 port registers hang on a balanced branch of their own and arrive within 0.027 ns of each other at the slow corner, 0.018 ns at typical and 0.013 ns at fast (check-clock, run r19), so both directions see nearly the same clock. Two checks time the 29 hops of cpe_pair, whose two pins are fed alike. check-halo times them through the timing views, and ``make pair-flat-timing`` times both routed copies flat. Worst slack over the hops in functional mode, run r19, in ns:
+Halo words run from the east port registers of one copy to the west port registers of the next, and credits run back, both through the copies' own trees. Inside a copy the 58 port registers hang on a balanced branch of their own and arrive within 0.023 ns of each other at the slow corner, 0.016 ns at typical and 0.012 ns at fast, and within 0.031 ns of the mean of the other registers (check-clock, run r19), so both directions see nearly the same clock. Two checks time the 29 hops of cpe_pair, whose two pins are fed alike. check-halo times them through the timing views, and ``make pair-flat-timing`` times both routed copies flat. Worst slack over the hops in functional mode, run r19, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -78,24 +80,24 @@ Halo words run from the east port registers of one copy to the west port registe
      - Setup, flat
      - Hold, flat
    * - slow
-     - 4.234
-     - 1.218
-     - 4.116
-     - 1.099
+     - 4.202
+     - 1.284
+     - 4.060
+     - 1.141
    * - typical
-     - 4.995
-     - 0.735
-     - 4.918
-     - 0.659
+     - 5.014
+     - 0.768
+     - 4.923
+     - 0.676
    * - fast
-     - 5.424
-     - 0.479
-     - 5.372
-     - 0.426
+     - 5.453
+     - 0.493
+     - 5.390
+     - 0.429
 
 The slacks include 5% OCV and the 50 ps hold uncertainty. Scan shift gives the same hold and more than 37 ns of setup.
 
-The skew that you may add between the ``core_clk`` pins of two abutted copies is the worst hold slack of the hops, 0.426 ns (flat timing at the fast corner, halo words into the east copy). A later clock at the east copy takes it from the halo words, and a later clock at the west copy takes it from the credits, which hold with 0.442 ns. Setup leaves more than 4 ns, so hold alone bounds the skew. Only abutted copies exchange signals, so the bound applies to each pair of neighbours in the row.
+The skew that you may add between the ``core_clk`` pins of two abutted copies is the worst hold slack of the hops, 0.429 ns (flat timing at the fast corner, halo words into the east copy). A later clock at the east copy takes it from the halo words, and a later clock at the west copy takes it from the credits, which hold with 0.446 ns. Setup leaves more than 4 ns, so hold alone bounds the skew. Only abutted copies exchange signals, so the bound applies to each pair of neighbours in the row.
 
 Chain configuration
 -------------------
@@ -234,7 +236,106 @@ TopMetal2 lines wider than 5 um that run side by side for more than 50 um must b
 Metal fill
 ----------
 
-cpe_stripe carries no metal fill. Its DRC is clean under the kit's main and extra rules, and the density rules are left to the NPU top, which runs the kit's fill over the whole die, the area of the copies included. Keep the fill clear of the west and east halo pins and of the TopMetal1 pins, and extract the top with the fill in place.
+cpe_stripe is delivered without fill in release 1.0, and its own layout does not meet the kit's density rules. Apart from Activ and GatPoly, every layer with a density rule stays below its minimum, and Metal2 to Metal5 cover only 10 to 15% of the area. The NPU top must therefore fill over the copies, on every layer listed below, and the fill must reach into the copies, because most 800 um windows lie wholly inside a copy. ``make pair-fill`` shows that this works on cpe_pair and writes ``build/pair/final_filled.gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit's rule, whole die
+     - Kit's rule, every 800 um window
+     - cpe_pair without fill
+     - cpe_pair filled
+   * - Activ
+     - 35 to 55% (AFil.g, AFil.g1)
+     - 25 to 65% (AFil.g2, AFil.g3)
+     - 33.49%
+     - 36.10%
+   * - GatPoly
+     - at least 15% (GFil.g)
+     -
+     - 20.98%
+     - 22.64%
+   * - Metal1
+     - 35 to 60% (M1.j, M1.k)
+     - 25 to 75% (M1Fil.h, M1Fil.k)
+     - 27.96%
+     - 49.84%
+   * - Metal2
+     - 35 to 60% (M2.j, M2.k)
+     - 25 to 75%
+     - 11.69%
+     - 46.58%
+   * - Metal3
+     - 35 to 60%
+     - 25 to 75%
+     - 13.66%
+     - 49.38%
+   * - Metal4
+     - 35 to 60%
+     - 25 to 75%
+     - 14.35%
+     - 50.38%
+   * - Metal5
+     - 35 to 60%
+     - 25 to 75%
+     - 9.78%
+     - 41.79%
+   * - TopMetal1
+     - 25 to 70% (TM1.c, TM1.d)
+     -
+     - 11.93%
+     - 34.98%
+   * - TopMetal2
+     - 25 to 70% (TM2.c, TM2.d)
+     -
+     - 33.62% (the pair's straps)
+     - 35.29%
+
+The figures are those of the kit's density deck (``run_drc.py --density_only``, ``make pair-fill-density``, run f1) on the whole die of cpe_pair, 3345.6 x 3348.12 um, which includes the margin of 84 um around the copies. Without fill the deck reports 12 rules broken, among them 253 windows of M1Fil.h to M5Fil.h. With fill it reports no violation. The fill rules of the kit's main deck (AFil, GFil, MFil, TM1Fil and TM2Fil) found no fault on the filled pair, while its full DRC, with the extra rules, and its LVS have not yet been run to the end on it. Within the outline of the copies alone Activ covers about 37%, so Activ fill is needed only in the top's own area.
+
+Fill generation
+~~~~~~~~~~~~~~~
+
+TopMetal1 and TopMetal2 take the kit's generator (``sg13g2_filler_TopMetal``). It fills only inside a seal ring, so on a block without one you must give it a ring just outside the die. The kit's Metal generator, with its squares of 1 um and of 3.5 to 4 um, reached only 19 to 30% on Metal1 to Metal5, so those layers are filled with pieces of the free area on a 5 um grid, at most 4.58 um wide and 1 um at the least, 0.42 um apart and 0.42 um from any metal (rules MFil.a1, MFil.a2, MFil.b, MFil.c). Metal5 is filled on a gap of 1.5 um to keep it well below its 60% maximum. Activ and GatPoly take the kit's pattern (a 3.4 um Activ square crossed by a 5 x 1.4 um GatPoly bar, on a staggered 5 um grid), because the kit's generator needed more than 10 GB for the whole pair. Any generator can serve if it keeps the rules and keep-outs below.
+
+Keep-outs
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Layers
+     - Clearance
+   * - each SRAM inside a copy, by its outline
+     - Activ, GatPoly, Metal1 to Metal4
+     - 1 um
+   * - each pin of a copy (halo, port and ``VDD`` and ``VSS`` pins) and of the top
+     - the pin's own layer
+     - 2 um
+   * - metal of the copies and the top
+     - Metal1 to Metal5
+     - 0.42 um (MFil.c)
+   * - metal of the copies and the top
+     - TopMetal1, TopMetal2
+     - 3 um (TM1Fil.c, TM2Fil.c)
+   * - Activ, GatPoly, Cont, pSD, nSD block and SalBlock
+     - Activ and GatPoly fill
+     - 1.1 um (AFil.c, GFil.d)
+   * - edges of NWell
+     - Activ and GatPoly fill
+     - 1.1 um on either side (AFil.d, GFil.e)
+   * - the die edge
+     - all
+     - 1 um, so that fill of two abutted dies keeps its spacing
+
+Timing
+~~~~~~
+
+The timing views and the SPEF of cpe_stripe contain no fill. The fill inside a copy lies between the copy's own wires, 0.42 um from them at the closest, and adds coupling capacitance that the views do not hold. This capacitance has not been measured, because the flow's extraction reads the DEF and does not see fill that is added to the GDS alone. Extract the top with the fill in place before you take its timing, and compare the halo paths of cpe_pair against the flat timing of the unfilled pair.
+
+The copies ship unfilled because the fill must be placed by the top in any case (most windows lie inside a copy, and the top's own area needs Activ), and a fill made inside the block would fix the top's fill pattern over 5 mm2 of each copy without a timing view that holds it. Whether the block should carry its own fill, extracted into its views, is open until the fill's capacitance has been measured.
 
 Hand-off views
 --------------
@@ -262,7 +363,7 @@ Hand-off views
      - check-liberty, every port within 2.9 ps slow, 2.2 ps typical and 1.6 ps fast of flat timing against 50 ps, and check-halo (run r19)
    * - mean register arrival
      - ``cpe_stripe_latency_slow.tcl``, ``cpe_stripe_latency_typ.tcl``, ``cpe_stripe_latency_fast.tcl``
-     - 2.212, 1.426 and 0.975 ns, the source latency of the virtual clock (section Clock)
+     - 2.238, 1.450 and 0.998 ns, the copies' part of the source latency of the virtual clock (section Clock)
      - check-halo and ``make pair-flat-timing`` (run r19)
    * - netlist
      - ``cpe_stripe.v``
