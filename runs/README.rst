@@ -325,6 +325,17 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 router; DRC and LVS not run
      - 122,034 synthesized
      - die 1588.8 x 3177.6 um, 65.5%
+   * - f1, metal fill of cpe_pair
+     - 2026-12-25
+     - 81db1fa (pair on the views of r19)
+     - filled pair, the kit's density deck
+     - -
+     - -
+     - -
+     - -
+     - density: 12 rules broken without fill, none filled
+     - 2 copies and 493 cells
+     - die 11.2 mm2
 
 Records
 -------
@@ -337,5 +348,6 @@ Records
 * ``r06_signoff_pass.rst``: run r18, the sign-off of cpe_stripe on the frozen outline, which passes and records its figures in ``runs/signoff.csv``.
 * ``r07_pair_signoff.rst``: runs p2 and p3, the whole sign-off of cpe_pair, the grid's drop at 80 and 60 um, and the one open item.
 * ``r08_closure.rst``: run r19, the port registers' clock branch, the SRAM clock hookup, the ECO at sign-off's RC, the views' Liberty and the pair's virtual clock.
+* ``r09_fill.rst``: run f1, the metal fill of cpe_pair and the kit's density rules.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.
