@@ -38,12 +38,22 @@ layout-stripe: gds
 	signoff run signoff/cpe_stripe.toml --only placement,macros,grid,routing,antenna,slack,electrical,clocks --out $(SIGNOFF_OUT)/cpe_stripe.layout
 
 # whole sign-off of every level from the built layouts, then the project's own checks
-# SIGNOFF_FLAGS passes options to both runs, such as --release --record for a release.
+# SIGNOFF_FLAGS passes options to both runs, such as --release.
 SIGNOFF_FLAGS ?=
 # Every level and check runs, and the target fails at the end if any of them failed.
-signoff: gds handoff pair
+# The pair and its fill are built after the stripe's run, which does not need them, and the pair's power takes
+# the stripe's from that run. SIGNOFF_RECORD=1 first renews each level's figures in runs/signoff.csv in a run of
+# its own, because a release compares its figures with the record.
+RECORD_CHECKS := design,bench,size,placement,slack,power,constrained,exceptions,sdc
+define record_run
+	if [ -n "$(SIGNOFF_RECORD)" ]; then signoff run signoff/$(1).toml --only $(RECORD_CHECKS) --record --out $(SIGNOFF_OUT)/$(1).record || status=1; fi
+endef
+signoff: gds handoff
 	@status=0; \
+	$(call record_run,cpe_stripe); \
 	signoff run signoff/cpe_stripe.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cpe_stripe || status=1; \
+	$(MAKE) pair pair-fill || status=1; \
+	$(call record_run,cpe_pair); \
 	signoff run signoff/cpe_pair.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cpe_pair || status=1; \
 	$(MAKE) -k project-checks project-checks-bad pair-flat-timing pair-flat-timing-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or a project check failed"; exit 1; fi; echo "signoff: both levels and every project check passed"

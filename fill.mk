@@ -22,5 +22,3 @@ pair-fill-density: pair-fill
 	if [ $$status -eq 0 ] && grep -q "No DRC violations detected" $(FILL)/density.log; then echo "pair-fill-density: PASS"; \
 	else grep "Violated rules" $(FILL)/density.log; echo "pair-fill-density: FAIL"; exit 1; fi
 
-# the sign-off of cpe_pair reads the filled layout
-signoff: pair-fill

@@ -9,9 +9,9 @@ PAIR_LATENCY := $(foreach corner,slow typ fast,$(VIEWS)/$(TOP)_latency_$(corner)
 PAIR_COMMON := flow/settings.tcl flow/pair_settings.tcl flow/pair_load.tcl constraints/pair_func.sdc constraints/pair_interface.sdc
 PAIR_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PAIR_DESIGN) 2>/dev/null)
 
-.PHONY: pair pair-synth pair-floorplan pair-power pair-route pair-gds pair-image pair-flat-timing pair-flat-timing-bad pair-early
+.PHONY: pair pair-feed $(PAIR_FEED) pair-synth pair-floorplan pair-power pair-route pair-gds pair-image pair-flat-timing pair-flat-timing-bad pair-early
 
-pair: pair-gds
+pair: pair-gds pair-feed
 
 # synthesis with the copies as boxes of the block's views
 pair-synth: handoff-abstract handoff-timing
@@ -31,6 +31,14 @@ pair-power: pair-floorplan
 # the pair's own nets
 pair-route: pair-power
 	$(call hashed_step,$(PAIR),pair_route,flow/pair_route.tcl $(PAIR_COMMON) $(PAIR)/pair_power.stamp,$(LAYOUT) flow/pair_route.tcl)
+
+# time the clock feed to the copies' pins at each corner, for the pair's constraints
+PAIR_FEED := $(addprefix pair-feed-,slow typ fast)
+
+pair-feed: $(PAIR_FEED)
+
+$(PAIR_FEED): pair-feed-%: pair-route
+	$(call hashed_step,$(PAIR),pair_feed_$*,flow/pair_feed.tcl $(PAIR)/pair_route.stamp $(VIEWS)/view_timing_$*.stamp,PAIR_CORNER=$* $(LAYOUT) flow/pair_feed.tcl)
 
 # stream the pair with the cells' and the block's layouts
 # The LEF and GDS paths are absolute, because the reader takes relative ones from the DEF's folder.

@@ -24,25 +24,22 @@ set_load 0.010 $halo_outputs
 # source latency is the clock's arrival at the copies' core_clk pins plus their mean register arrival from the
 # views, derated early and late like the copies' own trees. The chip's tree must clock the neighbours' registers
 # with that latency too. The corner comes from sign-off or from the project's own timing scripts, and is slow
-# otherwise. A tool that cannot time the feed before layout takes it as 0.
+# otherwise. The pair's layout times its feed at each corner, and the stages before it take the feed as 0.
 set latency_views [expr {[info exists ::env(PAIR_VIEWS)] ? $::env(PAIR_VIEWS) : "build/views"}]
-foreach view_corner {slow typ fast} {
-    source $latency_views/cpe_stripe_latency_$view_corner.tcl
-}
+set latency_build [expr {[info exists ::env(PAIR_BUILD)] ? $::env(PAIR_BUILD) : "build/pair"}]
 set latency_corner slow
 foreach variable {SIGNOFF_CORNER PAIR_CORNER HALO_CORNER} {
     if {[info exists ::env($variable)]} { set latency_corner [lindex [split $::env($variable) _] 0] }
 }
+source $latency_views/cpe_stripe_latency_$latency_corner.tcl
 set register_latency [dict get $stripe_latency $latency_corner]
-set_propagated_clock [get_clocks core_clk_pin]
-if {[catch {
-    set feed_late 0.0
-    set feed_early 1e9
-    foreach copy_clock [get_pins {u_stripe0/core_clk u_stripe1/core_clk}] {
-        set feed_late [expr {max($feed_late, [get_property $copy_clock arrival_max_rise])}]
-        set feed_early [expr {min($feed_early, [get_property $copy_clock arrival_min_rise])}]
-    }
-}]} {
+set feed_file $latency_build/clock_feed_$latency_corner.tcl
+if {[file exists $feed_file]} {
+    source $feed_file
+    set feed_late [dict get $pair_feed $latency_corner late]
+    set feed_early [dict get $pair_feed $latency_corner early]
+} else {
+    puts "pair constraints: no clock feed timed yet, taken as 0"
     set feed_late 0.0
     set feed_early 0.0
 }
