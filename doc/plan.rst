@@ -520,19 +520,24 @@ The stock tree builder clocks every register but the 58 west and east port regis
      - Fast
    * - insertion delay, latest clock pin with the late derate
      - 3.0 ns
-     - 2.489 ns
-     - 1.662 ns
-     - 1.185 ns
+     - 2.553 ns
+     - 1.747 ns
+     - 1.279 ns
    * - skew over register and SRAM clock pins
      - 0.6 ns
-     - 0.410 ns
-     - 0.258 ns
-     - 0.172 ns
+     - 0.381 ns
+     - 0.265 ns
+     - 0.221 ns
    * - spread of the west and east port registers
      - 0.1 ns
-     - 0.027 ns
-     - 0.018 ns
-     - 0.013 ns
+     - 0.023 ns
+     - 0.016 ns
+     - 0.012 ns
+   * - port registers against the mean of the other registers
+     - none
+     - -0.031 ns
+     - -0.031 ns
+     - -0.017 ns
 
 Clock gates sit about 1.2 ns earlier in the tree than the registers behind them, at the slow corner. Sign-off reports this as skew to the gate's clock pin, and the gating checks pass.
 
@@ -540,9 +545,9 @@ The west and east port registers of a copy must have matched clock arrival, with
 
 * Global placement holds each port register at the core edge in the row of its pin, so that the 29 registers of an edge form one cluster about 75 um tall beside their pins.
 * The clock stage takes them off the tree before it is built. Afterwards one ``sg13g2_buf_16`` at the middle of the die, at the height of the halo pins, drives two mirrored chains of five ``sg13g2_buf_8``, about 150 um apart, to the two edges. Each chain ends in four ``sg13g2_buf_4`` leaves of at most 8 registers.
-* The branch is tapped from the tree net near its root whose arrival, plus the branch's own delay, comes closest to the mean arrival at the other registers. The branch and the tree are timed apart for this, because the branch's wire from the clock pin would load the tree's root and slow every register.
+* The branch is tapped from a tree net within 400 um of its root. The nets are ranked by how close their arrival, plus the branch's own delay, comes to the mean arrival at the other registers, and the eight best are each timed while they carry the branch, because the tap's load moves the tree. The tree's levels lie about 0.2 ns apart, so an early branch then takes up to three buffers ahead of its root while each brings it nearer the mean.
 
-Both edges then see the same cells and wire lengths from the common point, so the spread is the spread within a cluster. In run r19 the port registers arrive 0.21 ns before the mean of the other registers at the slow corner, well inside the 500 ps that sign-off allows port registers of a block with macros, and the project's halo check of cpe_pair meets hold between copies with 0.42 ns or more (section cpe_pair, Timing of the pair).
+Both edges then see the same cells and wire lengths from the common point, so the spread is the spread within a cluster. In run r19 the port registers arrive 0.031 ns before the mean of the other registers at the slow corner, and the project's flat timing of cpe_pair meets hold between copies with 0.429 ns or more (section cpe_pair, Timing of the pair).
 
 The SRAM clock pins hang on the tree, with no separate tree for the macros. Any skew between the SRAM clock and its read register comes straight out of the read margin, while the address and write paths into the SRAM have nearly 5 ns to spare. The clock stage therefore follows each SRAM's read data through any repair buffers to its read registers and puts the SRAM clock pin on the net, among those registers' leaves and the nets that drive them, whose clock arrives first and which has room under the fanout of 8. If none has room, it takes a leaf of the macro's input registers, which lie in the same band, and the stage stops if there is none. Before run r19 the stage followed the read data only one net deep, so that once repair had buffered the weight store's read data, its clock pins went to leaves of input registers that arrived 0.4 ns after the read registers, and routed setup fell to +0.04 ns.
 
@@ -769,7 +774,7 @@ The pair's grid stands in for the chip's. Horizontal TopMetal2 straps 10 um wide
 Timing of the pair
 ~~~~~~~~~~~~~~~~~~
 
-The halo hop from the east port register of u_stripe0 to the west port register of u_stripe1, and the credits back, run through the copies' clock trees on both sides. Sign-off times the pair through the Liberty views. Every arc of a view contains the copy's tree, about 2.2 ns at the slow corner, so the pair's port budgets cannot count from the ``core_clk`` pin, and the copies' registers, from which the budgets count inside a copy, lie inside the views where the pair's constraints cannot reach them. The pair's constraints therefore time the ports against a virtual clock ``core_clk`` whose source latency is the copies' mean register arrival at the corner being timed. Each view's session records that arrival beside the view (2.212 ns slow, 1.426 ns typical and 0.975 ns fast in run r19), and the clock on the pin is named ``core_clk_pin``. This is the clock that the NPU's own tree must give the copies' neighbours (*Integration of cpe_stripe*, section Clock). Until run r19 the budgets counted from the pin, ``s1_axis_tready`` read 0.76 ns late and ``scan_in`` 1.66 ns short of hold, and both misses stood in ``signoff/pending``.
+The halo hop from the east port register of u_stripe0 to the west port register of u_stripe1, and the credits back, run through the copies' clock trees on both sides. Sign-off times the pair through the Liberty views. Every arc of a view contains the copy's tree, about 2.2 ns at the slow corner, so the pair's port budgets cannot count from the ``core_clk`` pin, and the copies' registers, from which the budgets count inside a copy, lie inside the views where the pair's constraints cannot reach them. The pair's constraints therefore time the ports against a virtual clock ``core_clk`` whose source latency is the clock's arrival at the copies' ``core_clk`` pins plus the copies' mean register arrival at the corner being timed, derated early by 0.95 and late by 1.05 as the copies' own trees are. Each view's session records the mean register arrival beside the view (2.238 ns slow, 1.450 ns typical and 0.998 ns fast in run r19), and the pair's layout times its clock feed at each corner after routing (0.236 to 0.264 ns at slow). The clock on the pin is named ``core_clk_pin``. This is the clock that the NPU's own tree must give the copies' neighbours (*Integration of cpe_stripe*, section Clock). Until run r19 the budgets counted from the pin, ``s1_axis_tready`` read 0.76 ns late and ``scan_in`` 1.66 ns short of hold, and both misses stood in ``signoff/pending``. Sign-off's slack check of the pair now passes with +0.629 ns of setup and +0.105 ns of hold (run r19).
 
 Two project checks time the pair as well, each in one session for each mode and corner, and fail on negative slack. ``make check-halo`` times the 29 hops between the copies through the views of the corner and fails on a hop that is missing or unconstrained. ``make pair-flat-timing`` reads both copies' routed netlists and parasitics and the pair's own into one flat session. Worst slack in ns, run r19:
 
@@ -781,13 +786,13 @@ Two project checks time the pair as well, each in one session for each mode and 
      - Typical, setup and hold
      - Fast, setup and hold
    * - func, flat
-     - 0.112, 0.190
-     - 1.877, 0.102
-     - 2.295, 0.056
+     - 0.110, 0.208
+     - 1.580, 0.108
+     - 2.160, 0.060
    * - shift, flat
-     - 12.873, 0.191
-     - 15.669, 0.102
-     - 17.245, 0.056
+     - 13.634, 0.208
+     - 16.086, 0.108
+     - 17.461, 0.060
 
 .. list-table::
    :header-rows: 1
@@ -797,21 +802,21 @@ Two project checks time the pair as well, each in one session for each mode and 
      - Hold, slow
      - Hold, fast
    * - east data, u_stripe0 to u_stripe1, flat
-     - 4.116
-     - 1.099
-     - 0.426
+     - 4.060
+     - 1.141
+     - 0.429
    * - west credits, u_stripe1 to u_stripe0, flat
-     - 4.269
-     - 1.180
-     - 0.442
+     - 4.228
+     - 1.172
+     - 0.446
    * - halo data, tag and valid, through the views
-     - 4.234
-     - 1.218
-     - 0.479
+     - 4.202
+     - 1.284
+     - 0.493
    * - credits, through the views
-     - 4.387
-     - 1.300
-     - 0.494
+     - 4.371
+     - 1.316
+     - 0.511
 
 The views read the hops 50 to 140 ps better than flat timing, because flat timing derates each copy's own tree early and late while a view carries it as one arc. Both hold with more than 0.4 ns at the fast corner. Setup leaves more than half the period on both hops.
 
