@@ -202,6 +202,21 @@ proc via_at {cut_layer x y} {
     return {}
 }
 
+# find the via of a cut layer that the span between two nodes crosses
+proc via_across {cut_layer x0 y0 x1 y1} {
+    lassign [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]] sx0 sy0 sx1 sy1
+    for {set x [expr {$sx0 / $::wire_tile}]} {$x <= $sx1 / $::wire_tile} {incr x} {
+        for {set y [expr {$sy0 / $::wire_tile}]} {$y <= $sy1 / $::wire_tile} {incr y} {
+            if {![dict exists $::vias $cut_layer,$x,$y]} continue
+            foreach entry [dict get $::vias $cut_layer,$x,$y] {
+                lassign $entry - - bx0 by0 bx1 by1
+                if {$bx0 <= $sx1 && $bx1 >= $sx0 && $by0 <= $sy1 && $by1 >= $sy0} { return $entry }
+            }
+        }
+    }
+    return {}
+}
+
 # cut layers between two routing layers, in the order of the technology
 set routing_order {}
 set cut_order {}
@@ -281,11 +296,13 @@ foreach net_name $supply_nets {
         }
 
         # A via row joins two layers. Its node on one layer may have been merged with a pin node nearby, so the via
-        # is the one under either node, on every cut layer between the two.
+        # is the one under either node, on every cut layer between the two. Where the solver put both nodes on grid
+        # points beside a large via, as at the pair's TopVia2 arrays, the via is the one that the row's span crosses.
         set stack {}
         foreach cut_layer [cuts_between $layer0 $layer1] {
             set via [via_at $cut_layer $x0 $y0]
             if {$via eq ""} { set via [via_at $cut_layer $x1 $y1] }
+            if {$via eq ""} { set via [via_across $cut_layer $x0 $y0 $x1 $y1] }
             if {$via eq "" || [lindex $via 1] == 0 || ![dict exists $limits $cut_layer]} {
                 set stack {}
                 break
