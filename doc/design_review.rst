@@ -412,8 +412,8 @@ A fourth independent review took the changes LY-7 to LY-11 with their commits an
      - check-current read only the stripe's current files, which carry nothing on TopMetal1, so a TopMetal1 strap narrowed to 0.9 um would pass while the pair's files carry up to 14 mA there and 21 mA on TopMetal2.
      - medium
      - check-current-pair judges the pair's own current files on the pair's DEF, with the copies' abstract.
-     - check-current-pair on the pair's sign-off run
-     - to run
+     - check-current-pair on the files of run p4 (worst 23.4% of the limit, on a TopMetal1 pin of a copy)
+     - passes
    * - RC-5
      - The ECO repaired hold only below 0 ns with no margin, and its extraction and sign-off's differ by a few ps (0.056 against 0.052 ns), so an ECO reading just above 0 could fail sign-off. It also wrote the database with no verdict after routing again.
      - low

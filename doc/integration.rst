@@ -5,7 +5,7 @@ The NPU top places four copies of cpe_stripe in one row, abutted from west to ea
 
 The port behaviour is specified in *Interface of cpe_stripe* and the design in *Specification of cpe_stripe*. The rules below are the ones that you must keep in the top, because no copy can check them alone. cpe_pair, two abutted copies, checks them for one pair of the row.
 
-The layout figures come from run r19, the current layout (commit 90977cb and later, RTL frozen at 87fd1f2), its hand-off views and the project's checks on them. Power, IR drop, DRC and LVS come from the last whole sign-off, run r18 of cpe_stripe on the layout of run r17 and run p3 of cpe_pair on the views of run r17, until a sign-off of run r19 renews them.
+The layout figures come from run r19 (commit 90977cb and later, RTL frozen at 87fd1f2), its hand-off views and the project's checks on them. Power, IR drop, DRC and LVS come from the release run of commit e375c30, run r20 of cpe_stripe and run p4 of cpe_pair, which rebuilt the same layout from a clean checkout.
 
 Pins
 ----
@@ -203,9 +203,9 @@ The drop figures assume the TopMetal2 grid below, which cpe_pair builds over its
 
 Feed the straps at least at the west and east edge of every pair. If the chip fed them only at the ends of the row of four copies, both the span and the current of each strap would double, and its drop would grow four times.
 
-The pitch follows from the share of the grid. A strap fed at both ends, with its current drawn evenly along it, has its largest drop ``I x R / 8`` at the middle. Across a pair (3,178 um) a TopMetal2 strap 10 um wide (0.0145 ohm per square in the technology LEF) has ``R = 4.6`` ohm, so at 6 mV it may carry 10.4 mA. A copy draws about 166 mA on the workload (run r18), so straps every 80 um, 40 over a copy, would drop about 4.8 mV by this estimate. Sign-off's drop analysis, which also counts the vias down to the TopMetal1 pins and the uneven current of the copies, read 7.1 mV at 80 um (run p2), so the straps stand every 60 um.
+The pitch follows from the share of the grid. A strap fed at both ends, with its current drawn evenly along it, has its largest drop ``I x R / 8`` at the middle. Across a pair (3,178 um) a TopMetal2 strap 10 um wide (0.0145 ohm per square in the technology LEF) has ``R = 4.6`` ohm, so at 6 mV it may carry 10.4 mA. A copy draws about 166 mA on the workload (run r20), so straps every 80 um, 40 over a copy, would drop about 4.8 mV by this estimate. Sign-off's drop analysis, which also counts the vias down to the TopMetal1 pins and the uneven current of the copies, read 7.1 mV at 80 um (run p2), so the straps stand every 60 um.
 
-Figures of the last whole sign-off, until the sign-off of run r19 renews them:
+Figures of the release run:
 
 .. list-table::
    :header-rows: 1
@@ -216,20 +216,20 @@ Figures of the last whole sign-off, until the sign-off of run r19 renews them:
      - Source
    * - power of one copy on the workload, typical corner
      - none
-     - 199.4 mW, about 166 mA at 1.2 V
-     - sign-off power, run r18
+     - 199.6 mW, about 166 mA at 1.2 V
+     - sign-off power, run r20
    * - power of cpe_pair on the workload, typical corner
      - none
-     - 399.0 mW
-     - sign-off power, run p3
+     - 399.3 mW
+     - sign-off power, run p4
    * - static drop inside cpe_stripe, fed at the TopMetal1 pins
      - 2.5% (30 mV)
-     - 0.115% (1.4 mV)
-     - sign-off ir, run r18
+     - 0.103% (1.23 mV) on ``VDD``, 0.093% (1.11 mV) on ``VSS``
+     - sign-off ir, run r20
    * - static drop in the TopMetal2 grid of cpe_pair
      - 0.5% (6 mV)
-     - 0.478% (5.73 mV) on ``VDD``, 0.476% (5.71 mV) on ``VSS``
-     - sign-off ir, run p3
+     - 0.478% (5.73 mV) on ``VDD``, 0.477% (5.72 mV) on ``VSS``
+     - sign-off ir, run p4
 
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um must be 5 um apart (the kit's rule TM2.bR). The project's spacing check of the pair's layout finds no fault over its 113 TopMetal2 lines wider than 5 um (check-topmetal2, run r19).
 
@@ -352,11 +352,11 @@ Hand-off views
    * - layout
      - ``cpe_stripe.gds``
      - with the SRAMs merged in
-     - sign-off drc and lvs, clean on the layout of run r17 (run r18), not yet run on run r19
+     - sign-off drc (the kit's main deck) and lvs, clean (run r20)
    * - abstract
      - ``cpe_stripe.lef``
      - pins on Metal3, Metal4 and TopMetal1, obstructions on Metal1 to Metal5 with each signal pin cut out
-     - check-pair, 29 of 29 halo pins meet their partners (run r19), and sign-off drc and lvs of cpe_pair on the views of run r17 (run p3)
+     - check-pair, 29 of 29 halo pins meet their partners (run r19), and sign-off drc and lvs of cpe_pair on the views (run p4)
    * - timing models
      - ``cpe_stripe_slow.lib``, ``cpe_stripe_typ.lib``, ``cpe_stripe_fast.lib``
      - 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C, functional mode, each arc with the copy's tree from the ``core_clk`` pin
@@ -368,7 +368,7 @@ Hand-off views
    * - netlist
      - ``cpe_stripe.v``
      - the routed netlist, SRAMs as instances
-     - equivalence with the RTL (run r19), and sign-off lvs on the layout of run r17 (run r18)
+     - equivalence with the RTL (run r19 and sign-off equiv of run r20), and sign-off lvs (run r20)
    * - parasitics
      - ``cpe_stripe_slow.spef``, ``cpe_stripe_typ.spef``, ``cpe_stripe_fast.spef``
      - one extraction with the kit's rules, capacitance scaled by 1.12 at slow and 0.88 at fast as in sign-off, each timing model written from its own corner's file
@@ -376,12 +376,12 @@ Hand-off views
    * - constraints, functional mode
      - ``cpe_stripe.sdc``
      - written from ``constraints/func.sdc`` after the tree, each budget referred to the clock pin of a register at the mean arrival (``-reference_pin``)
-     - sign-off sdc and slack on ``constraints/func.sdc`` (run r18)
+     - sign-off sdc and slack on ``constraints/func.sdc`` (run r20)
    * - constraints, scan shift
-     - ``constraints/shift.sdc`` with ``constraints/interface.sdc``, in the repository
-     - 40 ns on ``core_clk``, ``scan_en`` and ``scan_mode`` at 1, ``rst_n`` bounded by 20 ns. The budgets are set through the sign-off command's SDC helper, so the file runs only where that helper is installed
-     - sign-off sdc and slack (run r18)
+     - ``cpe_stripe_shift.sdc``
+     - written from ``constraints/shift.sdc`` after the tree in the same way: 40 ns on ``core_clk``, ``scan_en`` and ``scan_mode`` at 1, ``rst_n`` bounded by 20 ns
+     - sign-off sdc and slack on ``constraints/shift.sdc`` (run r20)
 
 Each timing model contains the copy's own tree in every arc, so between registers of the top and registers of a copy the models give the real path. The port budgets count from the copies' registers only through the virtual clock of section Clock, which is how cpe_pair and check-halo time them.
 
-cpe_pair checks the abutted pair before hand-off. Every halo pin meets its partner without routing, and the hops meet setup and hold through the views and flat (section Clock). Its last whole sign-off (run p3, on the views of run r17) passed DRC, LVS and the drop in its TopMetal2 grid, and missed only the port slack, counted then from the clock pin. The pair's constraints have counted from the virtual clock since, and the whole sign-off has not been run again on run r19.
+cpe_pair checks the abutted pair before hand-off. Every halo pin meets its partner without routing, and the hops meet setup and hold through the views and flat (section Clock). Its release sign-off (run p4, on the views of run r20) gives SIGNOFF PASS: DRC with the kit's density rules on the filled pair, LVS, the drop in its TopMetal2 grid and every port budget through the views.

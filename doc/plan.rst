@@ -618,7 +618,7 @@ Every strap and via must carry no more than the DC current density that the tech
    * - Via1 to Via4, TopVia1, TopVia2
      - 0.4, 1.4 and 10 in the LEF's unit for cuts
 
-A TopMetal1 strap 4 um wide may carry 60 mA, so the 19 or so VDD straps of a copy can carry more than 1 A together. The power run gives the real current, and the script compares every strap and via with its limit.
+A TopMetal1 strap 4 um wide may carry 60 mA, so the 21 ``VDD`` straps of a copy can carry more than 1 A together. The drop analysis gives the real current of every segment of its grid, and the script judges each against its limit. The analysis builds its grid from the supply wires and vias joined with every supply pin of the cells and SRAMs, so a segment may run inside a cell's rail or finger, cross from one shape into another, or lie inside an SRAM's Metal4 supply pin. The script therefore matches each segment to the widest shape of the net that holds both its ends, or cuts it into stretches over several shapes and takes the narrowest, and fails on any segment that lies on no metal of the net. An SRAM's supply pins are the macro's own metal, but drawn on Metal4, so they are judged against the Metal4 limit with the pin's width. The stripe's analysis feeds its grid at the TopMetal1 pins, so TopMetal1 and the TopMetal2 grid are judged on the pair's analysis (check-current-pair).
 
 Modes and corners
 -----------------
@@ -664,7 +664,7 @@ The kit's fast SRAM views are characterized at -55 C, while its fast standard ce
 Layout results
 --------------
 
-The figures below come from the sign-off of run r18 in runs/, on the layout of run r17 with the frozen outline, which passes every check of the sign-off command (SIGNOFF PASS). Run r15, on the first outline, is given beside it.
+The figures below come from the release sign-off of run r20 in runs/, on the layout of run r19 rebuilt from a clean checkout, which passes every check of the sign-off command with ``--release`` (SIGNOFF PASS). Runs r16 and r18 are given beside it.
 
 .. list-table::
    :header-rows: 1
@@ -673,44 +673,54 @@ The figures below come from the sign-off of run r18 in runs/, on the layout of r
      - Target
      - Run r15, sign-off r16
      - Run r17, sign-off r18
+     - Run r19, sign-off r20
    * - die
      - within 7 mm2, height twice width
      - 1574.4 x 3148.8 um, 4.96 mm2
+     - 1588.8 x 3177.6 um, 5.05 mm2
      - 1588.8 x 3177.6 um, 5.05 mm2
    * - utilization of the core, routed
      - 66%
      - 67.2%
      - 65.8%
+     - 65.5%
    * - cells
      - at most 210,000 synthesized
      - 122,034 synthesized, 146,004 placed
      - 122,034 synthesized, 144,394 placed
+     - 122,034 synthesized, 144,180 placed
    * - setup slack, func, slow
      - at least 0
      - +0.050 ns
      - +0.198 ns
+     - +0.106 ns
    * - hold slack
      - at least 0
      - +0.068 ns
      - +0.063 ns
+     - +0.055 ns
    * - power on the workload, typical
      -
      - 201.8 mW
      - 199.4 mW
+     - 199.6 mW
    * - static drop over the TopMetal1 pins
      - 2.5%
      - 0.133%
      - 0.115%
-   * - DRC, main and extra rules, and LVS
+     - 0.103%
+   * - DRC and LVS
      - clean
-     - clean
-     - clean
+     - clean, main and extra rules
+     - clean, main and extra rules
+     - clean, main deck (extra rules not run in a release)
    * - router and antenna violations
      - 0
      - 0 and 0
      - 0 and 0
+     - 0 and 0
 
-The clock figures are given in Clocking. In run r15 the worst setup path ran from ``u_rowbuf.drain_lane[1]`` through the write-back multiplexer into ``u_rowbuf.g_bank[0].g_sram[2].input_write_data[29]``, an input register of the lower SRAM in the west column of bank 0, which the flow read 0.06 ns better than sign-off (+0.110 ns against +0.050 ns). The larger core of run r17 gave the placer room, and setup rose to +0.198 ns.
+The clock figures are given in Clocking. In run r15 the worst setup path ran from ``u_rowbuf.drain_lane[1]`` through the write-back multiplexer into ``u_rowbuf.g_bank[0].g_sram[2].input_write_data[29]``, an input register of the lower SRAM in the west column of bank 0, which the flow read 0.06 ns better than sign-off (+0.110 ns against +0.050 ns). The larger core of run r17 gave the placer room, and setup rose to +0.198 ns. Run r19 held the port registers at their pins, which moved the placement, and its ECO repairs at sign-off's RC corners (section Parasitics and views), so setup ends at +0.106 ns.
 
 Parasitics and views
 ~~~~~~~~~~~~~~~~~~~~

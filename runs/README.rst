@@ -336,6 +336,28 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - density: 12 rules broken without fill, none filled
      - 2 copies and 493 cells
      - die 11.2 mm2
+   * - r20, release sign-off of cpe_stripe
+     - 2026-12-25
+     - e375c30 from a clean checkout (layout of r19)
+     - sign-off with ``--release``, both modes, three corners: SIGNOFF PASS
+     - +0.106
+     - 0.00
+     - +0.055
+     - none (routed)
+     - 0 router, 0 DRC markers (main deck), LVS clean
+     - 122,034 synthesized, 144,180 placed
+     - die 1588.8 x 3177.6 um (5.05 mm2), 65.5%
+   * - p4, release sign-off of cpe_pair
+     - 2026-12-25
+     - e375c30 from a clean checkout, filled, on the views of r20
+     - sign-off with ``--release``, both modes, three corners, density rules: SIGNOFF PASS
+     - +0.629 through the views
+     - 0.00
+     - +0.105 through the views
+     - none (routed)
+     - 0 router, 0 DRC markers with density, LVS clean
+     - 2 copies and 493 cells
+     - die 11.2 mm2, grid drop 0.478%
 
 Records
 -------
@@ -349,5 +371,6 @@ Records
 * ``r07_pair_signoff.rst``: runs p2 and p3, the whole sign-off of cpe_pair, the grid's drop at 80 and 60 um, and the one open item.
 * ``r08_closure.rst``: run r19, the port registers' clock branch, the SRAM clock hookup, the ECO at sign-off's RC, the views' Liberty and the pair's virtual clock.
 * ``r09_fill.rst``: run f1, the metal fill of cpe_pair and the kit's density rules.
+* ``r10_release.rst``: runs r20 and p4, the release sign-off of both levels from a clean checkout, and the project's checks on that build.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.
