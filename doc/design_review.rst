@@ -125,7 +125,7 @@ The third round reviewed the interface specification and the plan against the fi
      - medium
      - The clock plan puts the west and east port registers of a copy at matched clock arrival, within 0.1 ns of each other at every corner, measured by the project's clock check.
      - flat timing of cpe_pair in both modes at three corners, with the setup and hold of the halo hop in both directions
-     - passes in run p1. At the fast corner the east halo data hold with +0.519 ns and the west credits with +0.401 ns, and setup at the slow corner leaves +3.588 and +3.912 ns. The port registers still spread by 0.175 ns against the 0.1 ns target (listed in signoff/pending), so the pair meets hold by its margins and not by the matched arrival.
+     - passes in run r19 (flat pair timing and check-halo at three corners in both modes). The port registers spread by 0.023 ns at the slow corner with their own clock branch (LY-7), and at the fast corner the east halo data hold with +0.429 ns and the west credits with +0.446 ns.
    * - DR3-2
      - "Every input is registered" cannot hold for ``m_axis_tready``, because a registered ready repeats or drops a beat, nor for ``rst_n``, ``scan_en`` and ``scan_mode``.
      - medium
