@@ -35,6 +35,8 @@ Views and the pair
 
 The views, the flat pair timing and the project's timing checks read the kit's own standard-cell Liberty, which is slower than the platform's copy that the flow and sign-off read. Flat timing of the pair read -0.171 ns at the slow corner on a requantizer path that sign-off passes; with the platform's Liberty on the same parasitics it read +0.112 ns. Every timing script now reads the platform's Liberty.
 
+Each view's SPEF is now extracted at its corner's RC as sign-off does it (capacitance 12% up at slow and down at fast), and each Liberty view is written from its own corner's file. On the layout of run r17, before the other changes, this moved the slow view's worst clock-to-output from 3.382 to 3.561 ns and the fast view's least from 1.267 to 1.208 ns. check-liberty stayed within 2.8 ps (slow), 1.7 ps and 1.2 ps of flat timing, and flat pair timing went from +0.183 to +0.170 ns of setup at slow and from +0.061 to +0.050 ns of hold at fast.
+
 Sign-off of the pair through the views counted the port budgets from the ``core_clk`` pin, since the copies' registers lie inside their views (run p3, two ``tool:`` rows). The pair's ports are now timed against a virtual clock whose latency is the clock's arrival at the copies' pins plus their mean register arrival from the views, derated as the trees are. The first version left out the pair's clock feed, 0.26 ns at the slow corner, which made the pair's input budgets weaker than the specification's, and the review found it (design review, closure). Sign-off's slack, sdc, constrained, exceptions, clocks and electrical checks of the pair pass with the feed included (setup +0.903 ns, hold +0.116 ns), and the two ``tool:`` rows are gone.
 
 Figures
