@@ -15,8 +15,7 @@ foreach lef $macro_lefs {
 }
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach master $macro_masters {
-    set lib $platform/lib/${master}_slow_1p08V_125C.lib
-    if {![file exists $lib]} { set lib $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
+    set lib [sram_liberty $master slow_1p08V_125C]
     read_liberty $lib
 }
 read_db $build/eco.odb

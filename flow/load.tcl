@@ -20,8 +20,7 @@ foreach {name cells srams} $timing_corners {
     set corner [expr {[llength $corner_names] > 1 ? [list -corner $name] : {}}]
     read_liberty {*}$corner $platform/lib/sg13g2_stdcell_$cells.lib
     foreach master $macro_masters {
-        set lib $platform/lib/${master}_$srams.lib
-        if {![file exists $lib]} { set lib $kit/sg13g2_sram/lib/${master}_$srams.lib }
+        set lib [sram_liberty $master $srams]
         read_liberty {*}$corner $lib
     }
 }

@@ -25,6 +25,28 @@ foreach master $macro_masters {
     if {![file exists $lef]} { set lef $kit/sg13g2_sram/lef/$master.lef }
     lappend macro_lefs $lef
 }
+
+# SRAM timing views
+# The platform's view of the 256x64 SRAM gives A_DOUT's max_capacitance as "6.4e-14" in a library whose unit is
+# the pF, which the timer reads as a limit of zero and repair then buffers the read data against. A build copy
+# with the kit's value of 0.064 pF is read in its place. A Liberty limit is not lifted by the SDC.
+proc sram_liberty {master srams} {
+    set lib $::platform/lib/${master}_$srams.lib
+    if {![file exists $lib]} { return $::kit/sg13g2_sram/lib/${master}_$srams.lib }
+    set source [open $lib]
+    set text [read $source]
+    close $source
+    set count [regsub -all {max_capacitance(\s*):(\s*)"6\.4e-14"} $text {max_capacitance\1:\2 0.064} text]
+    if {$count == 0} { return $lib }
+    file mkdir build/liberty
+    set copy build/liberty/[file tail $lib]
+    set scratch $copy.[pid]
+    set target [open $scratch w]
+    puts -nonewline $target $text
+    close $target
+    file rename -force $scratch $copy
+    return $copy
+}
 set slow_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set rc_file $platform/setRC.tcl
 set extraction_rules $platform/IHP_rcx_patterns.rules

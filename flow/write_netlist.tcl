@@ -6,8 +6,7 @@ source flow/settings.tcl
 # read libraries and checkpoint
 read_liberty $slow_lib
 foreach master $macro_masters {
-    set lib $platform/lib/${master}_slow_1p08V_125C.lib
-    if {![file exists $lib]} { set lib $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
+    set lib [sram_liberty $master slow_1p08V_125C]
     read_liberty $lib
 }
 read_db $build/$checkpoint.odb

@@ -18,8 +18,7 @@ if {$index < 0 || $index % 3} { error "unknown corner $corner" }
 lassign [lrange $corners $index [expr {$index + 2}]] name cells srams
 read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
 foreach master $macro_masters {
-    set lib $platform/lib/${master}_$srams.lib
-    if {![file exists $lib]} { set lib $kit/sg13g2_sram/lib/${master}_$srams.lib }
+    set lib [sram_liberty $master $srams]
     read_liberty $lib
 }
 
