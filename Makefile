@@ -77,7 +77,7 @@ route_detail: route_global
 	$(call stage,route_detail,flow/route_detail.tcl $(FLOW_COMMON) $(BUILD)/route_global.stamp,$(LAYOUT) flow/route_detail.tcl)
 
 eco: route_detail
-	$(call stage,eco,flow/eco.tcl $(FLOW_COMMON) $(BUILD)/route_detail.stamp $(ECO_SCRIPTS),$(LAYOUT) flow/eco.tcl)
+	$(call stage,eco,flow/eco.tcl flow/fill_rules.json $(FLOW_COMMON) $(BUILD)/route_detail.stamp $(ECO_SCRIPTS),$(LAYOUT) flow/eco.tcl)
 
 # stream the final layout with the kit's layer map, on the LEF views that the layout was made with
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -1,4 +1,4 @@
-# cpe_stripe ECO on the routed design
+# cpe_stripe ECO and metal fill on the routed design
 
 set checkpoint route_detail
 set all_corners 1
@@ -6,16 +6,17 @@ set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_route_layer-$max_route_layer
+set block [ord::get_db_block]
 
 # extract the routed wires at sign-off's RC corners
 # Each corner reads the nominal extraction with its capacitance unit scaled, so that the ECO judges and repairs
-# the slack that sign-off will see.
-proc extract_corners {} {
+# the slack that sign-off will see. With a tag, each corner's file is kept for a later read_spef.
+proc extract_corners {{tag ""}} {
     extract_parasitics -for_timing -ext_model_file $::extraction_rules
     set nominal $::build/eco_nominal.spef
     write_spef $nominal
     foreach {name cells srams} $::corners {
-        set spef $::build/eco_$name.spef
+        set spef $::build/eco_$name$tag.spef
         set source [open $nominal]
         set target [open $spef w]
         while {[gets $source line] >= 0} {
@@ -30,43 +31,160 @@ proc extract_corners {} {
         close $source
         close $target
         read_spef -corner $name $spef
-        file delete $spef
+        if {$tag eq ""} { file delete $spef }
     }
     file delete $nominal
 }
 
-# time on extracted wires
-extract_corners
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-puts "eco: routed slack [format %.3f $setup_slack] setup, [format %.3f $hold_slack] hold"
+# read the kept extraction of each corner again
+proc read_corners {tag} {
+    foreach {name cells srams} $::corners {
+        read_spef -corner $name $::build/eco_$name$tag.spef
+    }
+}
 
-# edit and route again where the scripts ask for it or setup is under the margin
+# remove the metal fill
+proc remove_fill {} {
+    foreach fill [$::block getFills] {
+        odb::dbFill_destroy $fill
+    }
+}
+
+# fill the metal layers afresh, then clear the keep-outs
+# Fill that lies in a keep-out is removed whole, so that the same layout always gives the same fill.
+proc insert_fill {} {
+    remove_fill
+    set micron [$::block getDefUnits]
+    set die [$::block getDieArea]
+    density_fill -rules $::fill_rules -area [list [expr {[$die xMin] / double($micron)}] \
+        [expr {[$die yMin] / double($micron)}] [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]]
+
+    # edge clearance of each layer
+    set inner {}
+    foreach {layer clearance} $::fill_edge_clearance {
+        set edge [expr {round($clearance * $micron)}]
+        dict set inner $layer [list [expr {[$die xMin] + $edge}] [expr {[$die yMin] + $edge}] \
+            [expr {[$die xMax] - $edge}] [expr {[$die yMax] - $edge}]]
+    }
+
+    # keep-outs: pins on their layer, SRAMs on the layers that they draw
+    set keepouts {}
+    set pin_reach [expr {round($::fill_pin_clearance * $micron)}]
+    foreach bterm [$::block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict lappend keepouts [[$box getTechLayer] getName] [list [expr {[$box xMin] - $pin_reach}] \
+                    [expr {[$box yMin] - $pin_reach}] [expr {[$box xMax] + $pin_reach}] [expr {[$box yMax] + $pin_reach}]]
+            }
+        }
+    }
+    set sram_reach [expr {round($::fill_sram_clearance * $micron)}]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} { continue }
+        set box [$inst getBBox]
+        foreach layer $::fill_sram_layers {
+            dict lappend keepouts $layer [list [expr {[$box xMin] - $sram_reach}] [expr {[$box yMin] - $sram_reach}] \
+                [expr {[$box xMax] + $sram_reach}] [expr {[$box yMax] + $sram_reach}]]
+        }
+    }
+
+    set kept 0
+    set removed 0
+    foreach fill [$::block getFills] {
+        set layer [[$fill getTechLayer] getName]
+        set rect [$fill getRect]
+        set x0 [$rect xMin]
+        set y0 [$rect yMin]
+        set x1 [$rect xMax]
+        set y1 [$rect yMax]
+        set clear 1
+        if {![dict exists $inner $layer]} {
+            set clear 0
+        } else {
+            lassign [dict get $inner $layer] left bottom right top
+            if {$x0 < $left || $y0 < $bottom || $x1 > $right || $y1 > $top} { set clear 0 }
+        }
+        if {$clear && [dict exists $keepouts $layer]} {
+            foreach box [dict get $keepouts $layer] {
+                lassign $box left bottom right top
+                if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+                    set clear 0
+                    break
+                }
+            }
+        }
+        if {$clear} {
+            incr kept
+        } else {
+            odb::dbFill_destroy $fill
+            incr removed
+        }
+    }
+    puts "eco: fill of $kept shapes, $removed removed from keep-outs and edges"
+}
+
+# write the routed and filled design
+# The extraction drops the router's patches, so the database and the DEF are written before it.
+proc write_design {} {
+    write_db $::build/eco.odb
+    write_def $::build/final.def
+    write_verilog $::build/final.v
+}
+
+# time one round: without fill for hold, then filled
+# Fill adds capacitance that can move the launch and the capture branches either way, so hold is the worse of the
+# unfilled and the filled extraction. Setup is judged filled, as grounded fill is the larger load.
+proc time_round {round} {
+    remove_fill
+    extract_corners _open
+    set ::hold_open [sta::worst_slack -min]
+    insert_fill
+    write_design
+    extract_corners
+    set ::setup_slack [sta::worst_slack -max]
+    set ::hold_slack [expr {min([sta::worst_slack -min], $::hold_open)}]
+    puts "eco: round $round slack [format %.3f $::setup_slack] setup, [format %.3f [sta::worst_slack -min]] hold\
+        filled, [format %.3f $::hold_open] hold unfilled"
+}
+
+# time the routed design
+time_round 0
+
+# edit and route again while the scripts ask for it or the filled slack is under the margins
 # A round that has nothing to change keeps the routed wires, because a detailed route of the whole block takes long.
-if {[llength $eco_scripts] || $setup_slack < $setup_margin || $hold_slack < $eco_hold_margin} {
+set round 0
+while {$round < $eco_rounds && (($round == 0 && [llength $eco_scripts]) || $setup_slack < $setup_margin \
+        || $hold_slack < $eco_hold_margin)} {
+    incr round
+    remove_fill
     remove_fillers
     global_route -start_incremental
-    foreach script $eco_scripts {
-        puts "eco: applying $script"
-        source $script
+    if {$round == 1} {
+        foreach script $eco_scripts {
+            puts "eco: applying $script"
+            source $script
+        }
     }
     repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+    if {$hold_open < $eco_hold_margin} {
+        read_corners _open
+        repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+    }
     detailed_placement
     global_route -end_incremental
     filler_placement $fill_cells
     global_connect
     detailed_route -output_drc $build/eco_drc.rpt \
         -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -or_seed $seed -verbose 1
-    extract_corners
-} else {
-    puts "eco: no edits and no misses, the routed design stays as it is"
+    time_round $round
+}
+foreach {name cells srams} $corners {
+    file delete $build/eco_${name}_open.spef
 }
 
-# stop on a routed design that still misses
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-puts "eco: final slack [format %.3f $setup_slack] setup, [format %.3f $hold_slack] hold"
+# stop on a design that still misses with its fill
+puts "eco: final slack [format %.3f $setup_slack] setup, [format %.3f $hold_slack] hold, after $round rounds"
 if {$setup_slack < 0 || $hold_slack < 0} { error "eco: negative slack remains after the ECO" }
 
 # report
@@ -78,8 +196,3 @@ report_tns
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_registers eco
-
-# write the final views
-write_db $build/eco.odb
-write_def $build/final.def
-write_verilog $build/final.v

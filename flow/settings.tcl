@@ -182,3 +182,18 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_hold_margin 0.02
 # ECO: scripts that edit the routed design, in order
 set eco_scripts {}
+# ECO: repair rounds, each routed, filled and extracted again
+set eco_rounds 3
+
+# metal fill
+# The rules file gives each layer's fill shapes, largest first, at the kit's least spacing to other fill and to
+# drawn metal (MFil.b and MFil.c 0.42 um, TM1Fil.b and TM1Fil.c 3 um). Next to each edge, a neighbour's metal can
+# reach its own edge, so each layer keeps its fill-to-metal spacing from the die's edges. Two abutted copies
+# then hold their TopMetal1 fill 6 um apart. TopMetal2 is the chip's and gets none.
+set fill_rules flow/fill_rules.json
+set fill_edge_clearance {Metal1 0.42 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.0}
+# Pins keep 2 um of clear metal on their own layer for the chip's wires. SRAMs keep 1 um on the layers that
+# they draw, because the kit's memories are characterized without fill over them.
+set fill_pin_clearance 2.0
+set fill_sram_clearance 1.0
+set fill_sram_layers {Metal1 Metal2 Metal3 Metal4}
