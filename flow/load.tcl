@@ -30,6 +30,7 @@ foreach {name cells srams} $timing_corners {
 # because the tester switches it only between shift and capture, and sign-off holds it constant in each mode.
 proc read_constraints {} {
     read_sdc $::sdc
+    set_max_transition $::data_slew_target [current_design]
     unset_case_analysis [get_ports $::scan_enable_port]
     set_false_path -setup -from [get_ports $::scan_enable_port]
 }

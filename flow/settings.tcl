@@ -151,6 +151,9 @@ set route_adjustment 0.05
 # Repairs keep 0.1 ns of setup in hand for the wires that routing adds.
 set setup_margin 0.1
 set hold_margin 0.1
+# Repair keeps every slew under 0.75 ns at the slow corner, a third of Liberty's limit. A weak cell on a long wire
+# otherwise reaches 1.2 ns, and the fill's capacitance then slows such a stage most.
+set data_slew_target 0.75
 set max_utilization 80
 
 # clock tree
