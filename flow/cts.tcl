@@ -236,42 +236,66 @@ proc port_mean {} {
     }
     mean $times
 }
+# trim an early branch with buffers ahead of its root
+# The tree's levels lie about 0.2 ns apart, so a branch that lands early takes one buffer at a time while that
+# brings it nearer the register mean. Returns the offset and the trim buffers.
+proc trim_branch {offset} {
+    set trims {}
+    while {$offset < 0 && [llength $trims] < $::port_branch_trims} {
+        set buffer [add_buffer $::port_branch_buffer port_branch_trim_[llength $trims] $::root_x $::branch_y]
+        [$buffer findITerm A] connect [[$::root findITerm A] getNet]
+        [$::root findITerm A] disconnect
+        [$::root findITerm A] connect [[$buffer findITerm X] getNet]
+        estimate_parasitics -placement
+        set trimmed [expr {[port_mean] - [tree_register_mean]}]
+        if {abs($trimmed) >= abs($offset)} {
+            remove_trim $buffer
+            break
+        }
+        lappend trims $buffer
+        set offset $trimmed
+    }
+    return [list $offset $trims]
+}
+
+# take out the last trim buffer
+proc remove_trim {buffer} {
+    set tap [[$buffer findITerm A] getNet]
+    set trim_net [[$buffer findITerm X] getNet]
+    [$::root findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $trim_net
+    [$::root findITerm A] connect $tap
+}
+
+# tap the tree where the branch, trimmed, lands nearest the register mean
+# The tap's own load and wire move the tree, so each of the best ranked nets is timed while it carries the branch.
 set best ""
 set best_offset 1e9
+set best_trims 0
 foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$port_branch_trials - 1}]] {
     set net [lindex $candidate 1]
     [$root findITerm A] connect $net
     estimate_parasitics -placement
     set offset [expr {[port_mean] - [tree_register_mean]}]
-    puts "cts: branch on [$net getName] lands [format %+.3f $offset] ns from the register mean"
-    if {abs($offset) < abs($best_offset)} { set best $net; set best_offset $offset }
+    lassign [trim_branch $offset] trimmed trims
+    puts "cts: branch on [$net getName] lands [format %+.3f $offset] ns from the register mean,\
+        [format %+.3f $trimmed] ns with [llength $trims] trim buffers"
+    if {abs($trimmed) < abs($best_offset)} {
+        set best $net
+        set best_offset $trimmed
+        set best_trims [llength $trims]
+    }
+    foreach buffer [lreverse $trims] {
+        remove_trim $buffer
+    }
     [$root findITerm A] disconnect
 }
 [$root findITerm A] connect $best
-puts "cts: port branch on [$best getName], [format %+.3f $best_offset] ns from the register mean"
-
-# trim an early branch with buffers ahead of its root
-# The tree's levels lie about 0.2 ns apart, so a branch that lands early takes one buffer at a time while
-# that brings it nearer the register mean.
-for {set trim 0} {$trim < $port_branch_trims && $best_offset < 0} {incr trim} {
-    set buffer [add_buffer $port_branch_buffer port_branch_trim_$trim $root_x $branch_y]
-    [$buffer findITerm A] connect [[$root findITerm A] getNet]
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect [[$buffer findITerm X] getNet]
-    estimate_parasitics -placement
-    set offset [expr {[port_mean] - [tree_register_mean]}]
-    if {abs($offset) >= abs($best_offset)} {
-        set tap [[$buffer findITerm A] getNet]
-        set trim_net [[$buffer findITerm X] getNet]
-        [$root findITerm A] disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $trim_net
-        [$root findITerm A] connect $tap
-        break
-    }
-    set best_offset $offset
-    puts "cts: port branch trimmed by buffer $trim, [format %+.3f $best_offset] ns from the register mean"
-}
+estimate_parasitics -placement
+lassign [trim_branch [expr {[port_mean] - [tree_register_mean]}]] best_offset trims
+if {[llength $trims] != $best_trims} { error "cts: the port branch took [llength $trims] trims, not $best_trims" }
+puts "cts: port branch on [$best getName] with $best_trims trim buffers, [format %+.3f $best_offset] ns from the register mean"
 
 # legalize and connect
 detailed_placement

@@ -171,7 +171,7 @@ set port_branch_stages 5
 set port_branch_inset 30.0
 set port_branch_reach 400.0
 set port_branch_trials 8
-set port_branch_trims 3
+set port_branch_trims 6
 
 # routing
 # Metal2 and Metal3 keep spare tracks at global route, because the detailed router spends most of its time
