@@ -6,7 +6,7 @@ VIEW_COMMON := flow/settings.tcl constraints/views.sdc $(BUILD)/eco.stamp
 
 # stages that the views and the pair's timing start from; set them empty to take the built ones as they are
 VIEW_STAGE ?= eco
-PAIR_STAGE ?= pair-route
+PAIR_STAGE ?= pair-feed
 
 # A step is redone when the hash of its inputs differs from its stamp, as the layout stages are.
 # $(1) folder, $(2) step, $(3) input files, $(4) command

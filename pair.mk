@@ -13,24 +13,28 @@ PAIR_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(s
 
 pair: pair-gds pair-feed
 
+# The stages up to routing read the constraints before the clock feed is timed, and take it as 0. Every other
+# reader of the pair's constraints needs the feed of its corner.
+PAIR_UNTIMED := PAIR_FEED_UNTIMED=1
+
 # synthesis with the copies as boxes of the block's views
 pair-synth: handoff-abstract handoff-timing
 	@mkdir -p $(PAIR)/synth
 	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' \
 	  $(PAIR_DESIGN) > $(PAIR)/synth/files.f
-	$(call hashed_step,$(PAIR),pair_synth,tools/synth_pair.tcl $(PAIR)/synth/files.f $(PAIR_RTL) $(PAIR_VIEWS) $(PAIR_LATENCY) constraints/pair_func.sdc constraints/pair_interface.sdc,$(SYNTH_PAIR) cpe_pair $(PAIR)/synth/files.f constraints/pair_func.sdc $(VIEWS) $(PAIR)/synth)
+	$(call hashed_step,$(PAIR),pair_synth,tools/synth_pair.tcl $(PAIR)/synth/files.f $(PAIR_RTL) $(PAIR_VIEWS) $(PAIR_LATENCY) constraints/pair_func.sdc constraints/pair_interface.sdc,$(PAIR_UNTIMED) $(SYNTH_PAIR) cpe_pair $(PAIR)/synth/files.f constraints/pair_func.sdc $(VIEWS) $(PAIR)/synth)
 
 # copies, pins, port buffers and the clock feed
 pair-floorplan: pair-synth
-	$(call hashed_step,$(PAIR),pair_floorplan,flow/pair_floorplan.tcl $(PAIR_COMMON) $(PAIR)/pair_synth.stamp,$(LAYOUT) flow/pair_floorplan.tcl)
+	$(call hashed_step,$(PAIR),pair_floorplan,flow/pair_floorplan.tcl $(PAIR_COMMON) $(PAIR)/pair_synth.stamp,$(PAIR_UNTIMED) $(LAYOUT) flow/pair_floorplan.tcl)
 
 # ring and TopMetal2 straps onto the copies' TopMetal1 pins
 pair-power: pair-floorplan
-	$(call hashed_step,$(PAIR),pair_power,flow/pair_power.tcl $(PAIR_COMMON) $(PAIR)/pair_floorplan.stamp,$(LAYOUT) flow/pair_power.tcl)
+	$(call hashed_step,$(PAIR),pair_power,flow/pair_power.tcl $(PAIR_COMMON) $(PAIR)/pair_floorplan.stamp,$(PAIR_UNTIMED) $(LAYOUT) flow/pair_power.tcl)
 
 # the pair's own nets
 pair-route: pair-power
-	$(call hashed_step,$(PAIR),pair_route,flow/pair_route.tcl $(PAIR_COMMON) $(PAIR)/pair_power.stamp,$(LAYOUT) flow/pair_route.tcl)
+	$(call hashed_step,$(PAIR),pair_route,flow/pair_route.tcl $(PAIR_COMMON) $(PAIR)/pair_power.stamp,$(PAIR_UNTIMED) $(LAYOUT) flow/pair_route.tcl)
 
 # time the clock feed to the copies' pins at each corner, for the pair's constraints
 PAIR_FEED := $(addprefix pair-feed-,slow typ fast)
@@ -50,7 +54,7 @@ pair-gds: pair-route handoff-gds
 	  -rd allowed_empty="RM_IHPSG13_[12]P_BITKIT_16x2_")
 
 # constraints of the placed pair, with the copies as their views
-pair-early: pair-route
+pair-early: pair-feed
 	signoff run signoff/cpe_pair.toml --early $(PAIR)/final.def --out $(PAIR)/early
 
 # flat timing of both copies and the pair's own nets, each mode and corner in a session of its own, on the

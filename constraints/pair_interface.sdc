@@ -24,7 +24,7 @@ set_load 0.010 $halo_outputs
 # source latency is the clock's arrival at the copies' core_clk pins plus their mean register arrival from the
 # views, derated early and late like the copies' own trees. The chip's tree must clock the neighbours' registers
 # with that latency too. The corner comes from sign-off or from the project's own timing scripts, and is slow
-# otherwise. The pair's layout times its feed at each corner, and the stages before it take the feed as 0.
+# otherwise.
 set latency_views [expr {[info exists ::env(PAIR_VIEWS)] ? $::env(PAIR_VIEWS) : "build/views"}]
 set latency_build [expr {[info exists ::env(PAIR_BUILD)] ? $::env(PAIR_BUILD) : "build/pair"}]
 set latency_corner slow
@@ -33,16 +33,25 @@ foreach variable {SIGNOFF_CORNER PAIR_CORNER HALO_CORNER} {
 }
 source $latency_views/cpe_stripe_latency_$latency_corner.tcl
 set register_latency [dict get $stripe_latency $latency_corner]
+
+# clock feed from the port to the copies' pins
+# The pair's layout times the feed after routing. The stages before that set PAIR_FEED_UNTIMED=1 and take it as 0,
+# even where a feed of an older layout lies in the build, so that they give the same result as a clean build. A
+# feed taken as 0 moves the virtual clock about 0.25 ns early, which eases input setup and output hold, so every
+# other reader fails without the feed of its corner.
 set feed_file $latency_build/clock_feed_$latency_corner.tcl
-if {[file exists $feed_file]} {
+if {[info exists ::env(PAIR_FEED_UNTIMED)] && $::env(PAIR_FEED_UNTIMED) eq "1"} {
+    puts "pair constraints: clock feed not timed before the layout, taken as 0"
+    set feed_late 0.0
+    set feed_early 0.0
+} elseif {[file exists $feed_file]} {
     source $feed_file
     set feed_late [dict get $pair_feed $latency_corner late]
     set feed_early [dict get $pair_feed $latency_corner early]
 } else {
-    puts "pair constraints: no clock feed timed yet, taken as 0"
-    set feed_late 0.0
-    set feed_early 0.0
+    error "pair constraints: no clock feed $feed_file at corner $latency_corner; run make pair-feed after the pair's layout"
 }
+
 create_clock -name core_clk -period [get_property [get_clocks core_clk_pin] period]
 set_clock_latency -source -late [expr {$feed_late + 1.05 * $register_latency}] [get_clocks core_clk]
 set_clock_latency -source -early [expr {$feed_early + 0.95 * $register_latency}] [get_clocks core_clk]
