@@ -2,7 +2,7 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci signoff layout-stripe layout-pair formal lint model-check function-stripe function-pair mutants-stripe mutants-pair early-stripe
+.PHONY: ci signoff signoff-idle layout-stripe layout-pair formal lint model-check function-stripe function-pair mutants-stripe mutants-pair early-stripe
 
 # model self-test and generated cases
 model-check:
@@ -43,12 +43,28 @@ SIGNOFF_FLAGS ?=
 # Every level and check runs, and the target fails at the end if any of them failed.
 # The pair and its fill are built after the stripe's run, which does not need them, and the pair's power takes
 # the stripe's from that run. SIGNOFF_RECORD=1 first renews each level's figures in runs/signoff.csv in a run of
-# its own, because a release compares its figures with the record.
+# its own, because a release compares its figures with the record. A failed record run stops the target, since the
+# level's run would then compare with an older record.
 RECORD_CHECKS := design,bench,size,placement,slack,power,constrained,exceptions,sdc
+SIGNOFF_LEVELS := cpe_stripe cpe_pair
+SIGNOFF_FOLDERS := $(foreach level,$(SIGNOFF_LEVELS),$(if $(SIGNOFF_RECORD),$(SIGNOFF_OUT)/$(level).record) $(SIGNOFF_OUT)/$(level))
 define record_run
-	if [ -n "$(SIGNOFF_RECORD)" ]; then signoff run signoff/$(1).toml --only $(RECORD_CHECKS) --record --out $(SIGNOFF_OUT)/$(1).record || status=1; fi
+	if [ -n "$(SIGNOFF_RECORD)" ]; then \
+	  signoff run signoff/$(1).toml --only $(RECORD_CHECKS) --record --out $(SIGNOFF_OUT)/$(1).record \
+	  || { echo "signoff: the record run of $(1) failed, so its sign-off would compare with an older record"; exit 1; }; \
+	fi
 endef
-signoff: gds handoff
+
+# refuse to start while another signoff run writes one of the target's folders
+# signoff holds a lock on .signoff in its folder for the whole run, and a second run that finds the lock fails.
+signoff-idle:
+	@busy=""; for folder in $(SIGNOFF_FOLDERS); do \
+	  if [ -f $$folder/.signoff ] && ! flock --nonblock $$folder/.signoff true; then busy="$$busy $$folder"; fi; \
+	done; \
+	if [ -n "$$busy" ]; then echo "signoff-idle: another signoff run is writing$$busy; let it finish or stop it first"; exit 1; fi; \
+	echo "signoff-idle: no other run in $(strip $(SIGNOFF_FOLDERS))"
+
+signoff: signoff-idle gds handoff
 	@status=0; \
 	$(call record_run,cpe_stripe); \
 	signoff run signoff/cpe_stripe.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cpe_stripe || status=1; \
