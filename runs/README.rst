@@ -355,7 +355,7 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0.00
      - +0.105 through the views
      - none (routed)
-     - 0 router, 0 DRC markers with density, LVS clean
+     - 0 router, 0 DRC markers counted with the extra and density rules (3,125 minimum-area markers inside the copies not counted), LVS clean
      - 2 copies and 493 cells
      - die 11.2 mm2, grid drop 0.478%
 

@@ -51,4 +51,4 @@ The kit's generator serves for TopMetal1 and TopMetal2 once it is given a seal r
      - 33.62%
      - 35.29%
 
-``make pair-fill-density`` passed on the filled pair in 23 minutes 39 seconds with no violation. The fill rules of the kit's main deck found no fault in 5 minutes. A sign-off DRC of the filled pair with the extra rules was started and stopped when the machine ran out of memory, so DRC and LVS of the filled pair rest on the release run. The fill's keep-out check in ``flow/pair_fill.py`` has not been seen to fail on a bad input, and the capacitance that the fill adds inside the copies has not been measured.
+``make pair-fill-density`` passed on the filled pair in 23 minutes 39 seconds with no violation. The fill rules of the kit's main deck found no fault in 5 minutes. A sign-off DRC of the filled pair with the extra rules was started and stopped when the machine ran out of memory, so DRC and LVS of the filled pair rest on the release run. That run (p4, in *Release run*) ran the main deck, the extra rules and the density rules on the filled pair, and LVS. It found no marker in the pair's own area and no density fault, and its extra rules logged 3,125 minimum metal area markers inside the copies, which it does not count. The fill's keep-out check in ``flow/pair_fill.py`` has not been seen to fail on a bad input, and the capacitance that the fill adds inside the copies has not been measured.

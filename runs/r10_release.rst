@@ -26,7 +26,7 @@ SIGNOFF PASS with ``--release``, 30 checks passed and ``frozen``, ``rebuilt``, `
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS cpe_stripe: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-A release of more than 10,000 cells runs the kit's main DRC deck without its extra rules, and the note says so. The extra rules were last run in run r18, on the layout of run r17, and passed; they have not been run on this layout.
+A release of more than 10,000 cells runs the kit's main DRC deck without its extra rules, and the note says so. At this level the extra rules were last run in run r18, on the layout of run r17, and passed. Run p4 below ran them over both copies of this layout as part of the pair, but it does not count markers inside the copies.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,12 @@ The pair was built from the views of run r20 and filled by ``make pair-fill``, a
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS cpe_pair: 30 passed; not applicable: frozen, rebuilt, goals, faults
 
-The DRC ran 862 of the kit's rules with its density rules on the filled GDS, with no marker, in 45 minutes. The copies are black boxes there, checked by their own run.
+The pair has 493 cells of its own, under the 10,000 up to which sign-off keeps the kit's extra rules in a release, so its DRC ran the main deck, the extra rules and the density rules on the filled GDS in 45 minutes. The report gives 862 rules, against 590 for the main deck alone at the level of cpe_stripe, and unlike the stripe's report it has no note that the extra rules were left out. The extra rules ran in six parts of 16 s to 5.5 minutes each, whose logs report 292 rules. The check counts no marker and notes that the copies are black boxes, checked by their own run:
+
+.. code-block:: text
+
+   deck: ran 862 KLayout rules, density; markers in .../signoff/cpe_pair/drc
+   note: black boxes, not checked inside: cpe_stripe (passed in .../signoff/cpe_stripe/report.json)
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +110,43 @@ The DRC ran 862 of the kit's rules with its density rules on the filled GDS, wit
      - 399.3 mW
    * - DRC, LVS
      - clean, no fill and no density rules
-     - clean, filled, density rules pass
+     - clean, filled, extra and density rules run, markers inside the copies not counted
+
+The sixth part of the extra rules, which the deck runs flat, logged 3,125 markers of the minimum metal area rules, every one of them inside the copies, and the check does not count them:
+
+.. code-block:: text
+
+   Rule M2.d: 2496 error(s)
+   Rule M3.d: 548 error(s)
+   Rule M4.d: 79 error(s)
+   Rule M5.d: 2 error(s)
+   Number of DRC errors for maximum rule set: 3125
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Minimum area
+     - Markers in u_stripe0
+     - Markers in u_stripe1
+   * - M2.d
+     - 0.144 um2
+     - 1,256
+     - 1,240
+   * - M3.d
+     - 0.144 um2
+     - 271
+     - 277
+   * - M4.d
+     - 0.144 um2
+     - 38
+     - 41
+   * - M5.d
+     - 0.144 um2
+     - 0
+     - 2
+
+The markers lie in the copies' standard-cell area, and none lies in an SRAM or in the pair's own margin. The two copies hold the same layout but get different counts. Neither level judges these markers in this release, because the run of cpe_stripe left the extra rules out and the run of the pair does not look inside the copies.
 
 Project checks
 --------------
@@ -114,7 +155,7 @@ The project's checks ran after both levels from the same build: check-scan, chec
 
 The target reported a failure at its end for two reasons: its record step for the stripe found the folder of the earlier record run still in use and did not run, and check-current-pair failed as above. Both levels passed, and every check passes from commit bfe44db on the build of this run.
 
-Not run in this run: the kit's extra DRC rules at either level (sign-off leaves them out of a release of over 10,000 cells), a DRC of the filled pair with the extra rules, and the measurement of the fill's capacitance.
+Not run in this run: the kit's extra DRC rules on cpe_stripe alone (sign-off leaves them out of a release of over 10,000 cells) and the measurement of the fill's capacitance. The extra rules ran on the filled pair, and their 3,125 markers inside the copies are judged at neither level.
 
 .. image:: r20_final.png
    :alt: The routed cpe_stripe of run r20
