@@ -153,7 +153,7 @@ Project checks
 
 The project's checks ran after both levels from the same build: check-scan, check-reset, check-clock, check-utilization, check-liberty, check-current, check-pair, check-topmetal2, check-halo and ``make pair-flat-timing`` passed, and each bad input failed as it must. check-current-pair failed: 222 of 104,939 ``VDD`` segments of the pair, the rows from the pair's TopMetal1 straps to its TopMetal2 straps, matched no via, because the drop analysis puts both of their nodes on grid points just outside the 10 um TopVia2 arrays. Commit bfe44db matches such a row to the via that its span crosses, and the check then passes on the same files of run p4 (worst 23.4% of the DC limit on ``VDD``, 22.5% on ``VSS``), while check-current on the stripe reads the same 37.5% as before and its bad inputs still fail.
 
-The target reported a failure at its end for two reasons: its record step for the stripe found the folder of the earlier record run still in use and did not run, and check-current-pair failed as above. Both levels passed, and every check passes from commit bfe44db on the build of this run.
+The target reported a failure at its end for two reasons: its record step for the stripe found the folder of the earlier record run still in use and did not run, and check-current-pair failed as above. Both levels passed, and every check passes from commit bfe44db on the build of this run. Commit b26131c makes the target test the lock that sign-off holds in each of its folders and refuse to start while another run holds one, and a failed record run now stops the target at once.
 
 Not run in this run: the kit's extra DRC rules on cpe_stripe alone (sign-off leaves them out of a release of over 10,000 cells) and the measurement of the fill's capacitance. The extra rules ran on the filled pair, and their 3,125 markers inside the copies are judged at neither level.
 
