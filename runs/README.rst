@@ -358,6 +358,17 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 router, 0 DRC markers counted with the extra and density rules (3,125 minimum-area markers inside the copies not counted), LVS clean
      - 2 copies and 493 cells
      - die 11.2 mm2, grid drop 0.478%
+   * - v1, SBY proofs of the halo link
+     - 2026-12-25
+     - b26131c (RTL and proofs of 87fd1f2)
+     - ``make formal``, nine tasks: 7 proofs proved, 2 covers reached, in 5 min 23 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -372,5 +383,6 @@ Records
 * ``r08_closure.rst``: run r19, the port registers' clock branch, the SRAM clock hookup, the ECO at sign-off's RC, the views' Liberty and the pair's virtual clock.
 * ``r09_fill.rst``: run f1, the metal fill of cpe_pair and the kit's density rules.
 * ``r10_release.rst``: runs r20 and p4, the release sign-off of both levels from a clean checkout, and the project's checks on that build.
+* ``r11_formal.rst``: run v1, the SBY proofs of the halo link on the released RTL.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.
