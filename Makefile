@@ -126,3 +126,4 @@ include project_checks.mk
 include handoff.mk
 include pair.mk
 include fill.mk
+include fill_timing.mk
