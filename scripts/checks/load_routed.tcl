@@ -32,6 +32,10 @@ set ::clock_tree_built 1
 read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $sdc}]
 set_propagated_clock [all_clocks]
 
-# extract the routed wires
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+# extract the routed wires, or as the script that CHECK_PARASITICS names
+if {[info exists ::env(CHECK_PARASITICS)]} {
+    source $::env(CHECK_PARASITICS)
+} else {
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
+}
 puts "load: $design at corner $corner ($cells), wires extracted"
