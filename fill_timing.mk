@@ -18,3 +18,18 @@ test-fill-extraction-bad:
 	@CHECK_OUT=$(FILL_CHECKS)/extraction_bad CHECK_FILL_PLACE=far $(CHECK_LAYOUT) tests/cases/fill_extraction.tcl \
 	  > $(FILL_CHECKS)/extraction_bad/test.log 2>&1; \
 	$(call expect_fail,$(FILL_CHECKS)/extraction_bad/test.log,FAIL fill_extraction:)
+
+# the stand-in for a filled final DEF until the ECO stage writes one
+FILL_DEF ?= $(BUILD)/final.def
+FILL_MODES := func shift
+
+.PHONY: fill-capacitance
+
+# capacitance that the fill adds to each net, as figures
+fill-capacitance: $(CHECK_STAGE)
+	@mkdir -p $(FILL_CHECKS)/capacitance
+	@echo "fill-capacitance: $(FILL_DEF) extracted with and without its fill, log in $(FILL_CHECKS)/capacitance/capacitance.log"
+	@CHECK_DESIGN=$(FILL_DEF) CHECK_OUT=$(FILL_CHECKS)/capacitance $(CHECK_LAYOUT) scripts/checks/fill_capacitance.tcl \
+	  > $(FILL_CHECKS)/capacitance/capacitance.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|FIGURE|fill_capacitance|Error)" $(FILL_CHECKS)/capacitance/capacitance.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^PASS fill_capacitance" $(FILL_CHECKS)/capacitance/capacitance.log; then echo "$@: FAIL"; exit 1; fi
