@@ -19,11 +19,11 @@ test-fill-extraction-bad:
 	  > $(FILL_CHECKS)/extraction_bad/test.log 2>&1; \
 	$(call expect_fail,$(FILL_CHECKS)/extraction_bad/test.log,FAIL fill_extraction:)
 
-# the stand-in for a filled final DEF until the ECO stage writes one
+# final DEF with its metal fill
 FILL_DEF ?= $(BUILD)/final.def
 FILL_MODES := func shift
 
-.PHONY: fill-capacitance
+.PHONY: fill-capacitance check-fill-timing check-fill-timing-bad
 
 # capacitance that the fill adds to each net, as figures
 fill-capacitance: $(CHECK_STAGE)
@@ -33,3 +33,45 @@ fill-capacitance: $(CHECK_STAGE)
 	  > $(FILL_CHECKS)/capacitance/capacitance.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|FIGURE|fill_capacitance|Error)" $(FILL_CHECKS)/capacitance/capacitance.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^PASS fill_capacitance" $(FILL_CHECKS)/capacitance/capacitance.log; then echo "$@: FAIL"; exit 1; fi
+
+# slack and limits with the fill at every corner and mode, then the clock tree with the fill, one session each
+check-fill-timing: $(CHECK_STAGE)
+	@mkdir -p $(FILL_CHECKS)/timing
+	@failed=""; \
+	for mode in $(FILL_MODES); do for corner in $(CHECK_CORNERS); do \
+	  log=$(FILL_CHECKS)/timing/$${mode}_$$corner.log; \
+	  echo "check-fill-timing: mode $$mode corner $$corner, log in $$log"; \
+	  CHECK_DESIGN=$(FILL_DEF) CHECK_SDC=constraints/$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    CHECK_SPEF_DIR=$(FILL_CHECKS)/timing $(CHECK_LAYOUT) scripts/checks/fill_timing.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|FIGURE|Error)" $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS fill_timing:" $$log; then failed="$$failed $$mode/$$corner"; fi; \
+	done; done; \
+	for corner in $(CHECK_CORNERS); do \
+	  log=$(FILL_CHECKS)/timing/clock_$$corner.log; \
+	  echo "check-fill-timing: clock tree at corner $$corner, log in $$log"; \
+	  CHECK_DESIGN=$(FILL_DEF) CHECK_CORNER=$$corner CHECK_PARASITICS=scripts/checks/fill_parasitics.tcl \
+	    CHECK_SPEF_DIR=$(FILL_CHECKS)/timing $(CHECK_LAYOUT) scripts/checks/clock_tree.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|FIGURE|Error)" $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS clock_tree:" $$log; then failed="$$failed clock/$$corner"; fi; \
+	done; \
+	$(call verdict,check-fill-timing)
+
+# The same layout under a period cut by a sixth and a 0.3 ns slew limit must fail setup and slew, and without
+# its FILLS section it must stop the check.
+check-fill-timing-bad: $(CHECK_STAGE)
+	@mkdir -p $(FILL_CHECKS)/timing_bad
+	python3 tests/cases/check_fill_timing_bad.py constraints/func.sdc $(FILL_CHECKS)/timing_bad/func.sdc
+	@CHECK_DESIGN=$(FILL_DEF) CHECK_SDC=$(FILL_CHECKS)/timing_bad/func.sdc CHECK_MODE=func CHECK_CORNER=slow \
+	  CHECK_SPEF_DIR=$(FILL_CHECKS)/timing_bad $(CHECK_LAYOUT) scripts/checks/fill_timing.tcl \
+	  > $(FILL_CHECKS)/timing_bad/constraints.log 2>&1; \
+	for item in "FAIL mode func corner slow setup" "FAIL mode func corner slow max slew"; do \
+	  grep -q "^$$item" $(FILL_CHECKS)/timing_bad/constraints.log || { tail -8 $(FILL_CHECKS)/timing_bad/constraints.log; echo "$@: no '$$item'"; exit 1; }; \
+	done; \
+	$(call expect_fail,$(FILL_CHECKS)/timing_bad/constraints.log,FAIL fill_timing:)
+	@awk '/^FILLS /{skip = 1} !skip {print} /^END FILLS/{skip = 0}' $(FILL_DEF) > $(FILL_CHECKS)/timing_bad/nofill.def
+	@CHECK_DESIGN=$(FILL_CHECKS)/timing_bad/nofill.def CHECK_MODE=func CHECK_CORNER=typ CHECK_SPEF_DIR=$(FILL_CHECKS)/timing_bad \
+	  $(CHECK_LAYOUT) scripts/checks/fill_timing.tcl > $(FILL_CHECKS)/timing_bad/nofill.log 2>&1; status=$$?; \
+	rm -f $(FILL_CHECKS)/timing_bad/nofill.def; \
+	if [ $$status -ne 0 ] && grep -q "no metal fill" $(FILL_CHECKS)/timing_bad/nofill.log; then \
+	  grep "no metal fill" $(FILL_CHECKS)/timing_bad/nofill.log; echo "$@: the layout without fill stopped the check as expected"; \
+	else tail -5 $(FILL_CHECKS)/timing_bad/nofill.log; echo "$@: the layout without fill was timed"; exit 1; fi
