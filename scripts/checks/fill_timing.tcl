@@ -40,19 +40,21 @@ result [expr {$setup_filled >= 0}] "mode $mode corner $corner setup slack [ns $s
     ([ns $setup_open] ns without)"
 result [expr {$hold >= 0}] "mode $mode corner $corner hold slack [ns $hold] ns, the worse of [ns $hold_filled] ns\
     with fill and [ns $hold_open] ns without"
+set units {slew " ns" capacitance " pF" fanout ""}
 dict for {kind figures} $limits {
     lassign $figures count slack
-    result [expr {$count == 0}] "mode $mode corner $corner max $kind: $count violations, worst slack [format %.4g $slack]"
+    result [expr {$count == 0}] "mode $mode corner $corner max $kind: $count violations, worst slack\
+        [format %.4g $slack][dict get $units $kind]"
 }
 
 # verdict
-puts "FIGURE setup_slack_${mode}_${corner}_ns [ns $setup_filled]"
-puts "FIGURE hold_slack_${mode}_${corner}_ns [ns $hold]"
-puts "FIGURE setup_slack_nofill_${mode}_${corner}_ns [ns $setup_open]"
-puts "FIGURE hold_slack_fill_${mode}_${corner}_ns [ns $hold_filled]"
-puts "FIGURE hold_slack_nofill_${mode}_${corner}_ns [ns $hold_open]"
+puts "FIGURE setup_slack_filled_${mode}_${corner}_ns [ns $setup_filled]"
+puts "FIGURE setup_slack_unfilled_${mode}_${corner}_ns [ns $setup_open]"
+puts "FIGURE hold_slack_filled_${mode}_${corner}_ns [ns $hold_filled]"
+puts "FIGURE hold_slack_unfilled_${mode}_${corner}_ns [ns $hold_open]"
+puts "FIGURE hold_slack_worse_${mode}_${corner}_ns [ns $hold]"
 dict for {kind figures} $limits {
-    puts "FIGURE max_${kind}_violations_${mode}_${corner} [lindex $figures 0]"
+    puts "FIGURE max_${kind}_violations_filled_${mode}_${corner} [lindex $figures 0]"
 }
 if {$failures} {
     puts "FAIL fill_timing: mode $mode corner $corner, $failures checks failed"
