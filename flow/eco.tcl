@@ -43,10 +43,13 @@ proc read_corners {tag} {
     }
 }
 
-# remove the metal fill
-proc remove_fill {} {
-    foreach fill [$::block getFills] {
-        odb::dbFill_destroy $fill
+# add a keep-out box on one layer to the buckets that it covers
+proc add_keepout {layer x0 y0 x1 y1} {
+    set step $::keepout_bucket
+    for {set column [expr {$x0 / $step}]} {$column <= $x1 / $step} {incr column} {
+        for {set row [expr {$y0 / $step}]} {$row <= $y1 / $step} {incr row} {
+            dict lappend ::keepouts $layer,$column,$row [list $x0 $y0 $x1 $y1]
+        }
     }
 }
 
@@ -68,28 +71,31 @@ proc insert_fill {} {
     }
 
     # keep-outs: pins on their layer, SRAMs on the layers that they draw
-    set keepouts {}
-    set pin_reach [expr {round($::fill_pin_clearance * $micron)}]
+    set ::keepouts {}
+    set ::keepout_bucket [expr {20 * $micron}]
+    set reach [expr {round($::fill_pin_clearance * $micron)}]
     foreach bterm [$::block getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                dict lappend keepouts [[$box getTechLayer] getName] [list [expr {[$box xMin] - $pin_reach}] \
-                    [expr {[$box yMin] - $pin_reach}] [expr {[$box xMax] + $pin_reach}] [expr {[$box yMax] + $pin_reach}]]
+                add_keepout [[$box getTechLayer] getName] [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
             }
         }
     }
-    set sram_reach [expr {round($::fill_sram_clearance * $micron)}]
+    set reach [expr {round($::fill_sram_clearance * $micron)}]
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] getType] ne "BLOCK"} { continue }
         set box [$inst getBBox]
         foreach layer $::fill_sram_layers {
-            dict lappend keepouts $layer [list [expr {[$box xMin] - $sram_reach}] [expr {[$box yMin] - $sram_reach}] \
-                [expr {[$box xMax] + $sram_reach}] [expr {[$box yMax] + $sram_reach}]]
+            add_keepout $layer [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
         }
     }
 
+    # remove fill in a keep-out or too near an edge
     set kept 0
     set removed 0
+    set step $::keepout_bucket
     foreach fill [$::block getFills] {
         set layer [[$fill getTechLayer] getName]
         set rect [$fill getRect]
@@ -104,12 +110,15 @@ proc insert_fill {} {
             lassign [dict get $inner $layer] left bottom right top
             if {$x0 < $left || $y0 < $bottom || $x1 > $right || $y1 > $top} { set clear 0 }
         }
-        if {$clear && [dict exists $keepouts $layer]} {
-            foreach box [dict get $keepouts $layer] {
-                lassign $box left bottom right top
-                if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
-                    set clear 0
-                    break
+        for {set column [expr {$x0 / $step}]} {$clear && $column <= $x1 / $step} {incr column} {
+            for {set row [expr {$y0 / $step}]} {$clear && $row <= $y1 / $step} {incr row} {
+                if {![dict exists $::keepouts $layer,$column,$row]} continue
+                foreach box [dict get $::keepouts $layer,$column,$row] {
+                    lassign $box left bottom right top
+                    if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+                        set clear 0
+                        break
+                    }
                 }
             }
         }
@@ -131,7 +140,7 @@ proc write_design {} {
     write_verilog $::build/final.v
 }
 
-# time one round: without fill for hold, then filled
+# time one round: without fill for hold, then with the fill grounded
 # Fill adds capacitance that can move the launch and the capture branches either way, so hold is the worse of the
 # unfilled and the filled extraction. Setup is judged filled, as grounded fill is the larger load.
 proc time_round {round} {
@@ -140,6 +149,7 @@ proc time_round {round} {
     set ::hold_open [sta::worst_slack -min]
     insert_fill
     write_design
+    ground_fill
     extract_corners
     set ::setup_slack [sta::worst_slack -max]
     set ::hold_slack [expr {min([sta::worst_slack -min], $::hold_open)}]

@@ -30,6 +30,7 @@ set_propagated_clock [all_clocks]
 foreach {layer ohms} $via_resistances {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
+puts "handoff: [ground_fill] fill shapes taken as grounded wires"
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 set nominal $views/${top}_${corner}_nominal.spef
 write_spef $nominal

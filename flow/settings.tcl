@@ -190,9 +190,10 @@ set eco_rounds 3
 
 # metal fill
 # The rules file gives each layer's fill shapes, largest first, at the kit's least spacing to other fill and to
-# drawn metal (MFil.b and MFil.c 0.42 um, TM1Fil.b and TM1Fil.c 3 um). Next to each edge, a neighbour's metal can
-# reach its own edge, so each layer keeps its fill-to-metal spacing from the die's edges. Two abutted copies
-# then hold their TopMetal1 fill 6 um apart. TopMetal2 is the chip's and gets none.
+# drawn metal (MFil.b and MFil.c 0.42 um, TM1Fil.b and TM1Fil.c 3 um). Metal5 fill keeps 1.5 um between its
+# pieces, because over the SRAMs it would otherwise cover 85% of a window, over the kit's 75%. Next to each edge,
+# a neighbour's metal can reach its own edge, so each layer keeps its fill-to-metal spacing from the die's edges.
+# Two abutted copies then hold their TopMetal1 fill 6 um apart. TopMetal2 is the chip's and gets none.
 set fill_rules flow/fill_rules.json
 set fill_edge_clearance {Metal1 0.42 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.0}
 # Pins keep 2 um of clear metal on their own layer for the chip's wires. SRAMs keep 1 um on the layers that
@@ -200,3 +201,60 @@ set fill_edge_clearance {Metal1 0.42 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 
 set fill_pin_clearance 2.0
 set fill_sram_clearance 1.0
 set fill_sram_layers {Metal1 Metal2 Metal3 Metal4}
+
+# take the metal fill out of the session
+proc remove_fill {} {
+    set block [ord::get_db_block]
+    foreach fill [$block getFills] {
+        odb::dbFill_destroy $fill
+    }
+    set ground [$block findNet fill_ground]
+    if {$ground ne "NULL"} { odb::dbNet_destroy $ground }
+}
+
+# model the metal fill as grounded wires for extraction
+# The extraction counts a fill shape at under half of what a grounded shape of the same size adds beside a net,
+# and not at all above or below it. Grounded fill bounds the load from above, so each timing extraction of the
+# filled layout first turns the fill into wires of a ground net of its own, in the session only.
+proc ground_fill {} {
+    set block [ord::get_db_block]
+    set fills [$block getFills]
+    if {![llength $fills]} { return 0 }
+    set ground [odb::dbNet_create $block fill_ground]
+    $ground setSpecial
+    $ground setSigType GROUND
+    set wire [odb::dbSWire_create $ground ROUTED]
+    foreach fill $fills {
+        set rect [$fill getRect]
+        odb::dbSBox_create $wire [$fill getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] STRIPE
+        odb::dbFill_destroy $fill
+    }
+    return [llength $fills]
+}
+
+# extract the routed wires at one of sign-off's RC corners
+# The kit's rules hold one model, so the corner's capacitance scale goes onto the C_UNIT of the nominal SPEF.
+proc extract_corner {corner folder} {
+    extract_parasitics -for_timing -ext_model_file $::extraction_rules
+    set scale [dict get $::capacitance_scale $corner]
+    if {$scale == 1.0} return
+    file mkdir $folder
+    set nominal $folder/nominal_[pid].spef
+    set scaled $folder/${corner}_[pid].spef
+    write_spef $nominal
+    set source [open $nominal]
+    set target [open $scaled w]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            puts $target "*C_UNIT [expr {$value * $scale}] $unit"
+            break
+        }
+        puts $target $line
+    }
+    if {[eof $source]} { error "extract_corner: no C_UNIT line in $nominal" }
+    fcopy $source $target
+    close $source
+    close $target
+    read_spef $scaled
+    file delete $nominal $scaled
+}

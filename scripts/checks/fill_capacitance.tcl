@@ -58,14 +58,13 @@ proc net_names {spef ids} {
     return $names
 }
 
-# extract with and without fill
+# extract with the fill grounded and without fill
 # The plain extraction gives each net the same total as the timing extraction, and its SPEF can be read here.
+ground_fill
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out/filled.spef
-puts "fill_capacitance: extracted with [tcl::mathop::+ {*}[dict values $fill_counts]] fill shapes"
-foreach fill [$block getFills] {
-    odb::dbFill_destroy $fill
-}
+puts "fill_capacitance: extracted with [tcl::mathop::+ {*}[dict values $fill_counts]] fill shapes as grounded wires"
+remove_fill
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out/nofill.spef
 puts "fill_capacitance: extracted without fill"

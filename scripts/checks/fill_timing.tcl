@@ -26,7 +26,7 @@ puts "fill_timing: mode $mode corner $corner with fill, setup [ns $setup_filled]
 
 # slack without fill
 remove_fill
-extract_corner
+extract_corner $corner $spef_folder
 set setup_open [sta::worst_slack -max]
 set hold_open [sta::worst_slack -min]
 puts "fill_timing: mode $mode corner $corner without fill, setup [ns $setup_open] ns, hold [ns $hold_open] ns"

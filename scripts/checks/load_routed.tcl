@@ -32,10 +32,11 @@ set ::clock_tree_built 1
 read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $sdc}]
 set_propagated_clock [all_clocks]
 
-# extract the routed wires, or as the script that CHECK_PARASITICS names
+# extract the routed wires at the corner's RC with the fill grounded, or as the script that CHECK_PARASITICS names
 if {[info exists ::env(CHECK_PARASITICS)]} {
     source $::env(CHECK_PARASITICS)
 } else {
-    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    puts "load: [ground_fill] fill shapes taken as grounded wires"
+    extract_corner $corner [expr {[info exists ::env(CHECK_SPEF_DIR)] ? $::env(CHECK_SPEF_DIR) : "build/checks/spef"}]
 }
 puts "load: $design at corner $corner ($cells), wires extracted"
