@@ -119,6 +119,15 @@ foreach clock_pin $macro_clocks {
     if {$best eq ""} { error "cts: no leaf with room for $name" }
     $clock_pin connect $best
     puts "cts: $name on [$best getName] with $best_loads loads before, clock at [format %.3f $best_time] ns"
+
+    # size up the net's driver for the SRAM's clock pin
+    # A weak driver, such as an sg13g2_buf_2, reaches 0.3 ns of slew with the pin added, and its leaves then
+    # clock last.
+    set driver [[$best getFirstOutput] getInst]
+    if {[lsearch -exact $clock_buffers [[$driver getMaster] getName]] < [lsearch -exact $clock_buffers $sram_clock_driver]} {
+        puts "cts: [$driver getName] sized from [[$driver getMaster] getName] to $sram_clock_driver"
+        $driver swapMaster [[ord::get_db] findMaster $sram_clock_driver]
+    }
 }
 
 # build the port registers' branch

@@ -157,11 +157,12 @@ set data_slew_target 0.75
 set max_utilization 80
 
 # clock tree
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 100
 set clock_max_skew 0.4
+set sram_clock_driver sg13g2_buf_8
 # port registers' branch: buffers, chain length, leaf inset from the core edge and reach of the tap in um,
 # the tree nets tried as its tap, and the most buffers that trim an early branch
 set port_branch_root sg13g2_buf_16
