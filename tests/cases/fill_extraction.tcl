@@ -150,6 +150,17 @@ foreach group [dict keys $groups] {
     }
 }
 
+# the project's model: the fill as grounded wires adds what a grounded wire of the same shape adds
+ground_fill
+set grounded [extract grounded]
+foreach group [dict keys $groups] {
+    set wire_gain [expr {[total $wired $group] - [total $alone $group]}]
+    set model_gain [expr {[total $grounded $group] - [total $alone $group]}]
+    puts "FIGURE grounded_${group}_gain_ff [ff $model_gain]"
+    result [expr {$wire_gain > 0 && abs($model_gain - $wire_gain) <= 0.02 * $wire_gain}] \
+        "$group, victim beside the fill taken as grounded wires gains [ff $model_gain] fF, the wire's [ff $wire_gain] fF within 2%"
+}
+
 # verdict
 if {$failures} {
     puts "FAIL fill_extraction: $failures checks failed"
