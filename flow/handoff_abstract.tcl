@@ -27,17 +27,25 @@ set channel [open $views/$top.lef]
 set lines [split [read $channel] \n]
 close $channel
 
-# collect the signal pins' shapes by layer
+# collect the signal and supply pins' shapes by layer
 set pin_shapes {}
+set supply_shapes {}
 set pin ""
 set layer ""
 foreach line $lines {
     if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
     if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} { set pin "" }
     if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} continue
-    if {$pin ne "" && $pin ni {VDD VSS} && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
-        dict lappend pin_shapes $layer [list $x0 $y0 $x1 $y1]
+    if {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+        if {$pin in {VDD VSS}} {
+            dict lappend supply_shapes $layer [list $x0 $y0 $x1 $y1]
+        } else {
+            dict lappend pin_shapes $layer [list $x0 $y0 $x1 $y1]
+        }
     }
+}
+if {![dict exists $supply_shapes $strap_layer]} {
+    error "handoff: no VDD or VSS pin on $strap_layer in $views/$top.lef"
 }
 
 # cut a rectangle out of another, leaving up to four pieces
@@ -61,25 +69,38 @@ proc cut_out {rect hole} {
 # the via that joins it, and the ring left open is too narrow for a wire of the top beside the pin.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set pin_holes {}
-dict for {pin_layer rects} $pin_shapes {
-    set margin [expr {[[[ord::get_db_tech] findLayer $pin_layer] getSpacing] / double($dbu)}]
-    dict set pin_holes $pin_layer [lmap rect $rects {
-        lassign $rect x0 y0 x1 y1
-        list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
-    }]
+foreach shapes [list $pin_shapes $supply_shapes] {
+    dict for {pin_layer rects} $shapes {
+        set margin [expr {[[[ord::get_db_tech] findLayer $pin_layer] getSpacing] / double($dbu)}]
+        foreach rect $rects {
+            lassign $rect x0 y0 x1 y1
+            dict lappend pin_holes $pin_layer \
+                [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        }
+    }
 }
 
 # rewrite the obstructions
 # The closed layers lap over the pins' shapes, which leaves the top no room to land on them: every grown pin is
-# cut out of the obstruction on its layer. The cut layers above and below a pin are closed over it instead, so
-# that the top lands on the pin in its own layer and puts no via pad beside the block's wire there, which would
-# leave a notch. The TopMetal1 obstruction is dropped, because the block's only TopMetal1 is its supply straps,
-# which the pins give, and the closed layer would cover the straps that the top's grid lands on.
+# cut out of the obstruction on its layer. The cut layers above and below a signal pin are closed over it
+# instead, so that the top lands on the pin in its own layer and puts no via pad beside the block's wire there,
+# which would leave a notch. On TopMetal1 only the supply straps are cut out, since the rest of the layer holds
+# the block's fill, and the top's grid reaches the straps through TopVia2, which stays open.
 proc lef_rect {rect} { format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$rect }
+
+# keep a band along the edges open on TopMetal1
+# The block's fill stays 3 um inside its edges, so the obstruction starts one spacing short of the fill. A full
+# outline would cost the top the vias from its straps to the rails of the row beside the block.
+set strap_inset [expr {[dict get $fill_edge_clearance $strap_layer] \
+    - [[[ord::get_db_tech] findLayer $strap_layer] getSpacing] / double($dbu)}]
+set outline [[ord::get_db_block] getDieArea]
+set strap_area [list [expr {[$outline xMin] / double($dbu) + $strap_inset}] [expr {[$outline yMin] / double($dbu) + $strap_inset}] \
+    [expr {[$outline xMax] / double($dbu) - $strap_inset}] [expr {[$outline yMax] / double($dbu) - $strap_inset}]]
 set kept {}
 set obstruction 0
 set layer ""
 set cut 0
+set strap_pieces 0
 foreach line $lines {
     if {[regexp {^\s*OBS\M} $line]} {
         set obstruction 1
@@ -96,18 +117,22 @@ foreach line $lines {
     }
     if {[regexp {^\s*END\M} $line]} { set obstruction 0 }
     if {$obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-        if {$layer ne $strap_layer} { lappend kept $line }
+        lappend kept $line
         continue
     }
     if {$obstruction && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
-        if {$layer eq $strap_layer} continue
         set pieces [list [list $x0 $y0 $x1 $y1]]
+        if {$layer eq $strap_layer} {
+            lassign $strap_area ax0 ay0 ax1 ay1
+            set pieces [list [list [expr {max($x0, $ax0)}] [expr {max($y0, $ay0)}] [expr {min($x1, $ax1)}] [expr {min($y1, $ay1)}]]]
+        }
         if {[dict exists $pin_holes $layer]} {
             foreach hole [dict get $pin_holes $layer] {
                 set pieces [concat {*}[lmap piece $pieces { cut_out $piece $hole }]]
             }
         }
         if {[llength $pieces] != 1 || [lindex $pieces 0] ne [list $x0 $y0 $x1 $y1]} { incr cut }
+        if {$layer eq $strap_layer} { incr strap_pieces [llength $pieces] }
         foreach piece $pieces {
             lappend kept [lef_rect $piece]
         }
@@ -115,10 +140,15 @@ foreach line $lines {
     }
     lappend kept $line
 }
+if {$strap_pieces == 0} {
+    error "handoff: the abstract closes no $strap_layer over the block"
+}
 set channel [open $views/$top.lef w]
 puts -nonewline $channel [join $kept \n]
 close $channel
-puts "handoff: abstract in $views/$top.lef, $cut obstructions cut back from the pins, $strap_layer obstruction dropped"
+puts "handoff: abstract in $views/$top.lef, $cut obstructions cut back from the pins,\
+    $strap_layer closed in $strap_pieces pieces [format %.2f $strap_inset] um inside the edges around\
+    [llength [dict get $supply_shapes $strap_layer]] supply shapes"
 
 # write the routed netlist
 write_verilog $views/$top.v
