@@ -3,12 +3,25 @@
 FILL := build/fill
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
-.PHONY: pair-fill pair-fill-density
+.PHONY: pair-fill pair-fill-keepout-bad pair-fill-density
 
 # fill the pair on every layer that has a density rule
 pair-fill: pair-gds
 	$(call hashed_step,$(FILL),pair_fill,flow/pair_fill.py $(PAIR)/pair_gds.stamp,klayout -zz -r flow/pair_fill.py \
 	  -rd source=$(PAIR)/final.gds -rd output=$(PAIR)/final_filled.gds -rd work=$(FILL)/work -rd threads=4)
+
+# fill beside each copy on five of its layers and beside a pin must fail the keep-out check, and TopMetal2 fill
+# over a copy must pass it
+pair-fill-keepout-bad: pair-gds
+	@mkdir -p $(FILL)/keepout_bad
+	python3 tests/cases/check_pair_fill_bad.py $(PAIR)/final.gds $(FILL)/keepout_bad/fill.gds
+	@klayout -zz -r flow/pair_fill.py -rd source=$(PAIR)/final.gds -rd check=$(FILL)/keepout_bad/fill.gds \
+	  > $(FILL)/keepout_bad/check.log 2>&1; \
+	for item in "FAIL 1 shapes of fill on 1/22" "FAIL 1 shapes of fill on 5/22" "FAIL 1 shapes of fill on 10/22" \
+	  "FAIL 1 shapes of fill on 30/22" "FAIL 1 shapes of fill on 126/22" "PASS 1 shapes of fill on 134/22"; do \
+	  grep -q "^$$item " $(FILL)/keepout_bad/check.log || { tail -12 $(FILL)/keepout_bad/check.log; echo "$@: no '$$item'"; exit 1; }; \
+	done; \
+	$(call expect_fail,$(FILL)/keepout_bad/check.log,FAIL pair_fill:)
 
 # run the kit's density rules on the filled pair, or on DENSITY_GDS
 # The deck takes about half an hour on the pair. It passes only when it reports no violated rule.

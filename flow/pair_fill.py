@@ -17,12 +17,18 @@ def report(message):
     print("pair_fill: %s (%.0f s)" % (message, time.time() - start), flush=True)
 
 
-# read the routed pair
+# read the routed pair, and in a check alone the fill to check
+# With -rd check=FILE the script generates nothing: it merges FILE's top cell into the pair and holds its fill
+# to the keep-outs.
+checked = globals().get("check")
 layout = pya.Layout()
 layout.read(source)
 top = layout.top_cell()
 dbu = layout.dbu
 report("read %s, top cell %s" % (source, top.name))
+if checked:
+    layout.read(checked)
+    report("read the fill of %s" % checked)
 
 
 def um(value):
@@ -38,12 +44,13 @@ die = pya.Region(top.begin_shapes_rec(layer_index(189, 4))).bbox()
 if die.empty():
     sys.exit("pair_fill: no boundary on 189/4 in %s" % top.name)
 
-# stop on fill that is already there
+# stop on fill of the pair's own that is already there
+# The copies carry their own fill, which stays. Only the top cell must be free of it.
 FILLER = 22
 NOFILL = 23
 for info in list(layout.layer_infos()):
-    if info.datatype == FILLER and not pya.Region(top.begin_shapes_rec(layout.find_layer(info))).is_empty():
-        sys.exit("pair_fill: %s already holds fill on %s" % (source, info))
+    if info.datatype == FILLER and not checked and not top.shapes(layout.find_layer(info)).is_empty():
+        sys.exit("pair_fill: the top cell of %s already holds fill on %s" % (source, info))
 
 # collect the SRAM outlines
 # Fill stays 1 um off each SRAM on every layer that the SRAM draws, because the kit's memories are
@@ -67,6 +74,8 @@ for layer in SRAM_LAYERS:
     keepout[layer] += sram_region
 stripe = layout.cell("cpe_stripe")
 stripe_places = [instance.cplx_trans for instance in top.each_inst() if instance.cell.name == "cpe_stripe"]
+if len(stripe_places) != 2:
+    sys.exit("pair_fill: %d copies of cpe_stripe in %s, expected 2" % (len(stripe_places), top.name))
 for layer in PIN_LAYERS:
     index = layout.find_layer(layer, 2)
     if index is None:
@@ -76,8 +85,44 @@ for layer in PIN_LAYERS:
         pins += pya.Region(stripe.shapes(index)).transformed(place)
     keepout[layer] += pins.sized(um(2.0))
     report("%d pins on %d/2" % (pins.count(), layer))
+
+# keep off the copies on every layer that they fill
+# The copies' fill lies in their own cells, and the blocking below reads drawn shapes only, so each copy's
+# outline is grown by the layer's least fill-to-fill space (AFil.b, GFil.c, MnFil.b, TM1Fil.b) and kept out
+# whole. TopMetal2 stays the pair's own over the copies.
+COPY_FILL_SPACING = {1: 0.42, 5: 0.8, 8: 0.42, 10: 0.42, 30: 0.42, 50: 0.42, 67: 0.42, 126: 3.0}
+copy_outlines = pya.Region()
+for place in stripe_places:
+    copy_outlines.insert(stripe.bbox().transformed(place))
+for layer, spacing in COPY_FILL_SPACING.items():
+    keepout[layer] += copy_outlines.sized(um(spacing))
+report("%d copies kept out on %d layers" % (copy_outlines.count(), len(COPY_FILL_SPACING)))
 for layer in keepout:
     keepout[layer].merge()
+
+
+# check that no fill of the top cell lies in a keep-out
+def check_keepouts():
+    failed = False
+    for layer, region in keepout.items():
+        index = layout.find_layer(layer, FILLER)
+        fill = pya.Region(top.shapes(index)) if index is not None else pya.Region()
+        overlap = fill & region
+        if overlap.is_empty():
+            print("PASS %d shapes of fill on %d/22 clear of the keep-outs" % (fill.count(), layer))
+        else:
+            box = overlap.bbox()
+            print("FAIL %d shapes of fill on %d/22 in a keep-out, within (%.2f %.2f %.2f %.2f)"
+                  % (fill.interacting(overlap).count(), layer, box.left * dbu, box.bottom * dbu, box.right * dbu,
+                     box.top * dbu))
+            failed = True
+    print("%s pair_fill: %s" % (("FAIL", "fill in a keep-out") if failed else ("PASS", "no fill in a keep-out")),
+          flush=True)
+    return failed
+
+
+if checked:
+    sys.exit(1 if check_keepouts() else 0)
 
 # fill TopMetal1 and TopMetal2 with the kit's generator
 # The generator fills only inside a seal ring, so a run-time copy gets a ring just outside the die
@@ -106,6 +151,7 @@ if status != 0 or not os.path.exists(kit_output):
     sys.exit("pair_fill: the kit's generator failed, see %s" % os.path.join(work, "kit_filler.log"))
 
 # take the generator's fill into the pair's top cell as plain shapes
+# The generator's output holds the copies too, with their own fill, which stays in them.
 top.shapes(layout.find_layer(39, 0)).clear()
 for layer in (126, 134):
     top.shapes(layout.find_layer(layer, NOFILL)).clear()
@@ -113,7 +159,11 @@ kit_layout = pya.Layout()
 kit_layout.read(kit_output)
 for layer in (126, 134):
     index = kit_layout.find_layer(layer, FILLER)
-    fill = pya.Region(kit_layout.top_cell().begin_shapes_rec(index)) if index is not None else pya.Region()
+    fill = pya.Region()
+    if index is not None:
+        shapes = kit_layout.top_cell().begin_shapes_rec(index)
+        shapes.unselect_cells("cpe_stripe")
+        fill = pya.Region(shapes)
     top.shapes(layer_index(layer, FILLER)).insert(fill)
     report("kit fill on %d/22: %d shapes" % (layer, fill.count()))
 kit_layout = None
@@ -141,11 +191,16 @@ STAT_LAYERS = {1: [(1, 0), (1, 20)], 5: [(5, 0)], 8: [(8, 0)], 10: [(10, 0)], 30
                67: [(67, 0)], 126: [(126, 0)], 134: [(134, 0)]}
 
 
-def shapes_near(box, layer, datatype):
+def shapes_near(box, layer, datatype, levels=None):
     index = layout.find_layer(layer, datatype)
     if index is None:
         return pya.Region()
-    return pya.Region(pya.RecursiveShapeIterator(layout, top, index, box))
+    shapes = pya.RecursiveShapeIterator(layout, top, index, box)
+    if levels == "top":
+        shapes.max_depth = 0
+    elif levels == "below":
+        shapes.min_depth = 1
+    return pya.Region(shapes)
 
 
 def band(region, distance):
@@ -153,12 +208,15 @@ def band(region, distance):
 
 
 def fill_front(tile, window):
+    open_area = pya.Region(tile) - keepout[1] - keepout[5]
+    if open_area.is_empty():
+        return {1: pya.Region(), 5: pya.Region()}
     blocked = pya.Region()
     for (layer, datatype), spacing in FRONT_SPACING:
         blocked += shapes_near(window, layer, datatype).merged().sized(um(spacing))
     blocked += band(shapes_near(window, 31, 0).merged(), 1.1)
     blocked += band(shapes_near(window, 46, 21).merged(), 1.5)
-    blocked += keepout[1] & pya.Region(window)
+    blocked += (keepout[1] + keepout[5]) & pya.Region(window)
     free = (pya.Region(window) & pya.Region(die.enlarged(-um(1.0), -um(1.0)))) - blocked
     scratch = pya.Layout()
     scratch.dbu = dbu
@@ -189,6 +247,8 @@ def instance_origins(instance):
 
 
 def fill_metal(layer, tile, window):
+    if (pya.Region(tile) - keepout[layer]).is_empty():
+        return pya.Region()
     drawn = shapes_near(window, layer, 0).merged()
     blocked = drawn.sized(um(METAL_SPACING)) + (keepout[layer] & pya.Region(window))
     free = (pya.Region(tile) & pya.Region(die.enlarged(-um(1.0), -um(1.0)))) - blocked
@@ -217,7 +277,7 @@ def fill_tile(corner):
     for layer in METAL_GAP:
         fill[layer] = fill_metal(layer, tile, window)
     for layer in (126, 134):
-        fill[layer] = shapes_near(tile, layer, FILLER)
+        fill[layer] = shapes_near(tile, layer, FILLER, levels="top")
     tile_layout = pya.Layout()
     tile_layout.dbu = dbu
     holder = tile_layout.create_cell(top.name)
@@ -225,7 +285,7 @@ def fill_tile(corner):
     for layer, shapes in fill.items():
         if layer not in (126, 134):
             holder.shapes(tile_layout.layer(layer, FILLER)).insert(shapes)
-        drawn = pya.Region()
+        drawn = shapes_near(tile, layer, FILLER, levels="below")
         for layer_datatype in STAT_LAYERS[layer]:
             drawn += shapes_near(tile, *layer_datatype)
         statistics[layer] = (tile_area(drawn.merged(), tile), tile_area(shapes, tile))
@@ -252,20 +312,15 @@ for corner, tile, statistics, path in results:
 report("merged the fill of %d tiles" % len(results))
 
 # check that no fill lies in a keep-out
-failed = False
-for layer, region in keepout.items():
-    fill = pya.Region(top.shapes(layout.find_layer(layer, FILLER)))
-    overlap = fill & region
-    if not overlap.is_empty():
-        report("FAIL %d shapes of fill on %d/22 in a keep-out" % (overlap.count(), layer))
-        failed = True
+failed = check_keepouts()
 
 # report the density of each layer over the die and over the kit's windows of 800 um
-# These figures add areas of 200 um tiles, as a quick look ahead of the kit's density deck.
+# These figures add areas of 200 um tiles, as a quick look ahead of the kit's density deck. The first column
+# counts drawn shapes and the copies' own fill.
 NAMES = {1: "Activ", 5: "GatPoly", 8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5",
          126: "TopMetal1", 134: "TopMetal2"}
 die_area = die.area() * dbu * dbu
-print("%-10s %10s %10s %10s %10s %10s" % ("layer", "drawn %", "fill %", "total %", "window min", "window max"))
+print("%-10s %10s %10s %10s %10s %10s" % ("layer", "before %", "fill %", "total %", "window min", "window max"))
 for layer, name in NAMES.items():
     drawn = sum(statistics[layer][0] for corner, tile, statistics, path in results)
     fill = sum(statistics[layer][1] for corner, tile, statistics, path in results)
@@ -291,7 +346,7 @@ for layer, name in NAMES.items():
                                                        100 * max(windows)))
 
 if failed:
-    sys.exit("pair_fill: fill in a keep-out")
+    sys.exit(1)
 
 # write the filled pair
 layout.write(output)
