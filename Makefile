@@ -127,3 +127,4 @@ include handoff.mk
 include pair.mk
 include fill.mk
 include fill_timing.mk
+include seam.mk
