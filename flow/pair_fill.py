@@ -17,9 +17,9 @@ def report(message):
     print("pair_fill: %s (%.0f s)" % (message, time.time() - start), flush=True)
 
 
-# read the routed pair, and in a check alone the fill to check
-# With -rd check=FILE the script generates nothing: it merges FILE's top cell into the pair and holds its fill
-# to the keep-outs.
+# read the routed pair and any fill to check
+# With -rd check=FILE the script generates nothing. It merges FILE's top cell into the pair and holds that
+# fill to the keep-outs.
 checked = globals().get("check")
 layout = pya.Layout()
 layout.read(source)
