@@ -87,9 +87,11 @@ GDS_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	$(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/$(macro).lef) $(KIT)/sg13g2_sram/lef/$(macro).lef))
 GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 GDS_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+# The DEF's metal fill goes into the top cell, and Activ and GatPoly fill are added in the GDS alone.
 gds: eco
-	$(call stage,gds,flow/gds.py $(BUILD)/eco.stamp,klayout -zz -r flow/gds.py -rd design=$(BUILD)/final.def -rd output=$(BUILD)/final.gds \
-	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd layer_map=$(GDS_MAP) -rd allowed_empty="RM_IHPSG13_[12]P_BITKIT_16x2_")
+	$(call stage,gds,flow/gds.py flow/stripe_fill.py $(BUILD)/eco.stamp,klayout -zz -r flow/gds.py -rd design=$(BUILD)/final.def -rd output=$(BUILD)/final.gds \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd layer_map=$(GDS_MAP) -rd allowed_empty="RM_IHPSG13_[12]P_BITKIT_16x2_" \
+	  -rd front_fill=flow/stripe_fill.py -rd sram_cells="$(MACROS)" -rd sram_clearance=1.0 -rd threads=4)
 
 # draw the placed and the routed layout
 image: eco
