@@ -130,3 +130,4 @@ include pair.mk
 include fill.mk
 include fill_timing.mk
 include seam.mk
+include stripe_fill.mk
