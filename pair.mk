@@ -51,7 +51,7 @@ PAIR_GDS_CELLS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(abspath $(VIEWS)
 pair-gds: pair-route handoff-gds
 	$(call hashed_step,$(PAIR),pair_gds,flow/gds.py $(PAIR)/pair_route.stamp $(VIEWS)/view_gds.stamp,klayout -zz -r flow/gds.py -rd design=$(PAIR)/final.def \
 	  -rd output=$(PAIR)/final.gds -rd lefs="$(PAIR_GDS_LEFS)" -rd cells="$(PAIR_GDS_CELLS)" -rd layer_map=$(GDS_MAP) \
-	  -rd allowed_empty="RM_IHPSG13_[12]P_BITKIT_16x2_")
+	  -rd allowed_empty="RM_IHPSG13_[12]P_BITKIT_16x2_" -rd filled_blocks=$(TOP))
 
 # constraints of the placed pair, with the copies as their views
 pair-early: pair-feed

@@ -73,9 +73,10 @@ if globals().get("front_fill"):
     units = stripe_fill.add_front_fill(layout, top, srams, float(sram_clearance), int(threads), report)
     report("added %d Activ and GatPoly fill units, %d SRAMs kept %s um clear" % (units, srams.count(), sram_clearance))
 
-# check that fill lies in the top cell alone
+# check that fill lies in the top cell alone, or in a hardened block that carries its own
+filled_blocks = globals().get("filled_blocks", "").split()
 for cell in layout.each_cell():
-    if cell.cell_index() == top.cell_index():
+    if cell.cell_index() == top.cell_index() or cell.name in filled_blocks:
         continue
     for info in layout.layer_infos():
         if info.datatype == FILLER and cell.shapes(layout.find_layer(info)).size():
