@@ -28,13 +28,14 @@ project-checks: block-checks handoff-checks
 
 project-checks-bad: block-checks-bad handoff-checks-bad
 
-block-checks: check-scan check-reset check-clock check-utilization
+block-checks: check-scan check-reset check-clock check-utilization test-fill-extraction check-fill-timing fill-capacitance
 
-block-checks-bad: check-scan-bad check-reset-bad check-clock-bad check-utilization-bad
+block-checks-bad: check-scan-bad check-reset-bad check-clock-bad check-utilization-bad test-fill-extraction-bad check-fill-timing-bad
 
-handoff-checks: check-liberty check-current check-current-pair check-pair check-topmetal2 check-halo
+handoff-checks: check-liberty check-current check-current-pair check-pair check-topmetal2 check-halo check-seam stripe-fill-density
 
-handoff-checks-bad: check-liberty-bad check-current-bad check-pair-bad check-topmetal2-bad check-halo-bad
+handoff-checks-bad: check-liberty-bad check-current-bad check-pair-bad check-topmetal2-bad check-halo-bad check-seam-bad \
+	pair-fill-keepout-bad stripe-fill-density-bad
 
 # A miss of the project's own check passes CI only while signoff/pending lists it under the check's name, and a
 # listed check that passes fails, so that no row outlives its miss.
