@@ -426,3 +426,104 @@ A fourth independent review took the changes LY-7 to LY-11 with their commits an
      - check-halo-bad also moves the halo outputs 2.5 ns early and must fail on hold, and pair synthesis hashes both. The check keeps failing only on negative slack, which is the requirement, and gives the slack of every group as figures.
      - check-halo-bad
      - passes
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (commit e375c30) was reviewed with its records. The review found that the chip cannot take the copies as they are, because it has to fill inside them with no view that holds the fill, and reported the faults below with those met while answering them. Release 1.1 answers them on the same RTL and outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - RL-1
+     - Most of the kit's 800 um density windows lie wholly inside a copy, so the chip had to fill inside the copies, 0.42 um from their wires, with no timing view holding that capacitance. The worst setup path of release 1.0 (+0.106 ns) spent 1.5 ns in an ``sg13g2_or2_1`` into 159 fF and an ``sg13g2_inv_1`` into 133 fF, which seven per cent more delay would use up.
+     - high
+     - The copy ships filled on Activ, GatPoly, Metal1 to Metal5 and TopMetal1. Each ECO round edits, fills afresh, writes the database and then extracts and times with the fill, and the views are written from the last filled round. Repair keeps every data slew under 0.75 ns, so no weak cell drives a long wire.
+     - check-fill-timing (both modes, three corners, limits and clock, with the fill), check-fill-timing-bad
+     - passes
+   * - RL-2
+     - The router's extraction sees the database's fill but counts a fill square beside a net at 46% of what a grounded square adds and not at all above or below it, which is less than even a floating square gives. Timing on it is no bound.
+     - high
+     - Every timing extraction of the filled layout turns the fill into wires of a ground net of its own. Hold is the worse of the unfilled and the filled layout.
+     - test-fill-extraction (a net beside a fill square gains the grounded wire's 0.2246 fF, and 0.1969 fF under it), test-fill-extraction-bad
+     - passes
+   * - RL-3
+     - Sign-off's extraction reads the database without its fill: with and without 259,667 fill shapes in the DEF the stripe's parasitics were the same to the last digit, so sign-off's slack of a filled copy is the unfilled one.
+     - medium
+     - The project's timing with the fill stands in for sign-off's, and the README says that sign-off's slack is taken without fill.
+     - check-fill-timing, run r21
+     - open (tool)
+   * - RL-4
+     - Fill placed 1 um from each edge put the TopMetal1 fill of two abutted copies 2 um apart, which breaks TM1Fil.b (3 um) along the whole seam, and sign-off's DRC of cpe_pair keeps only the copies' drawn metal, so it would not see it.
+     - high
+     - Each layer keeps its fill-to-metal spacing from the edges (0.42 um on Metal1 to Metal5, 3 um on TopMetal1, 1.5 um on Activ and GatPoly). ``make check-seam`` runs the kit's main deck and extra rules flat on clips across the seam.
+     - check-seam (no marker in three clips), check-seam-bad (TM1Fil.b and M2Fil.b at the seam)
+     - passes
+   * - RL-5
+     - The fill's keep-outs round pins and SRAMs had never been seen to fail.
+     - low
+     - The stripe's keep-out check reads the final GDS and fails on fill within 2 um of a pin, 1 um of an SRAM, its edge clearance or on TopMetal2, and the pair's fill script checks its own keep-outs.
+     - check-fill-keepout and check-fill-keepout-bad, pair-fill-keepout-bad
+     - passes
+   * - RL-6
+     - The abstract left TopMetal1 open over the copy, whose TopMetal1 used to hold only its supply straps, so the chip's router and fill could land on the copy's TopMetal1 fill.
+     - medium
+     - The abstract closes TopMetal1 from 1.36 um inside the edges, with each supply strap cut out with a ring of 1.64 um.
+     - make pair (the pair's TopMetal2 grid reaches every strap), check-pair, sign-off lvs of cpe_pair
+     - passes
+   * - RL-7
+     - ``make pair-fill`` stopped on a layout that already held fill, and its blocking read only drawn layers, so it would have filled over the copies' fill.
+     - medium
+     - The pair fills only its margin, with each copy's outline enlarged by the fill-to-fill spacing kept out on every layer that the copy fills.
+     - pair-fill-keepout-bad, make pair-fill-density, sign-off drc of cpe_pair with the density rules
+     - passes
+   * - RL-8
+     - A copy has no TopMetal2, so it cannot meet TM2.c on its own, and no rule may be waived on IHP.
+     - low
+     - ``decks.density`` stays off at cpe_stripe. ``make stripe-fill-density`` passes only when TopMetal2's rules are the only ones broken, and the pair's density run in sign-off is the evidence for the chip.
+     - stripe-fill-density, stripe-fill-density-bad (the unfilled copy fails)
+     - passes
+   * - RL-9
+     - The platform's view of the 256x64 SRAM gives ``max_capacitance : "6.4e-14"`` on ``A_DOUT`` in a pF library. The flow read it as a limit of zero, listed all 128 weight read pins as violated and buffered the read data.
+     - medium
+     - Every timing script reads a build copy of that view with 0.064 pF.
+     - the ECO's log lists no violated pin, and each weight read pin drives its read register (run r21); sign-off electrical
+     - passes
+   * - RL-10
+     - ``constraints/pair_interface.sdc`` took the pair's clock feed as 0 when its file was missing, about 0.25 ns kinder than the specification on input setup and output hold.
+     - medium
+     - A missing feed stops the constraints. Only the pair's stages before its layout take 0, by ``PAIR_FEED_UNTIMED=1``.
+     - sign-off sdc of cpe_pair with the feed file removed (stops with the error), make pair
+     - passes
+   * - RL-11
+     - ``make formal`` was not run for release 1.0.
+     - low
+     - The proofs were run on the released RTL.
+     - run v1 (seven proofs and both covers in 5 min 23 s)
+     - passes
+   * - RL-12
+     - The release target of 1.0 ended in failure: its record step found its folder in use, and check-current-pair failed before a later fix.
+     - low
+     - The target refuses to start while another sign-off run holds one of its folders, and a failed record run stops it.
+     - the release run of 1.1
+     - to run
+   * - RL-13
+     - The records said that the kit's extra DRC rules never ran on the pair, while a level with under 10,000 cells of its own runs them even in a release (run p4).
+     - low
+     - The records say what ran. The stripe's extra rules run in a sign-off run of drc and lvs that is not a release.
+     - runs r09, r10 and r21
+     - passes
+   * - RL-14
+     - With the fill grounded the slow insertion delay reached 3.040 ns, over the 3.0 ns limit. Its latest branch ran through an ``sg13g2_buf_2`` into 93 fF where an SRAM clock pin had been added.
+     - medium
+     - The tree takes no ``sg13g2_buf_2``, and the net that takes an SRAM clock pin gets an ``sg13g2_buf_8`` driver.
+     - check-clock and check-fill-timing (2.618 ns slow with fill)
+     - passes
+
