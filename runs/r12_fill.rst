@@ -205,3 +205,16 @@ The abstract now closes TopMetal1 over the copy, from 1.36 um inside its edges, 
 ``make check-seam`` cuts three clips 56 um wide across the seam (south, at the halo pins and north), flattens them with the pair's margin, and runs the kit's main deck and its extra rules on each. No marker lies away from the cut edges; 778, 1,422 and 865 markers of minimum width, area, extension or enclosure rules lie within 1 um of a cut edge and are set aside. Spacing markers always count. ``make check-seam-bad`` moves the west copy's TopMetal1 and Metal2 fill to 0.1 um from the seam and mirrors it into the east copy, and fails on TM1Fil.b, M2Fil.b and M2Fil.c at the seam.
 
 Flat timing of the pair with both copies filled meets setup and hold in both modes at every corner, +0.106 ns of setup at slow and +0.088 ns of hold at fast. It reads the filled views only; without fill a copy holds with +0.054 ns (check-fill-timing). The halo hops hold with 0.482 ns at the fast corner flat (halo words into the east copy) and 0.547 ns through the views, which is the skew that the top may add between two abutted copies.
+
+DRC and LVS with the extra rules (run r21)
+------------------------------------------
+
+Sign-off's drc and lvs ran on the filled stripe of run r21 in a run that is not a release, so that the kit's extra rules ran (``signoff run signoff/cpe_stripe.toml --only drc,lvs``, its own output folder)::
+
+    PASS  lvs          12 of 12 items passed, 1098 s
+    PASS  drc          3 of 3 items passed, 3436 s
+            note: density was not checked
+
+The deck ran 862 rules, the main deck and the six parts of the extra rules, each with ``Number of DRC errors for maximum rule set: 0``, and the GDS held every shape of the database. LVS compared 311,572 instances, 148,367 nets and 280 ports with no open, short or port fault. The kit's density rules are not run at this level, since the copy has no TopMetal2 (``make stripe-fill-density`` above). The extra rules of release 1.0's pair run p4 logged 3,125 minimum-area markers (M2.d to M5.d) inside its black-boxed copies, which that run does not count; on the copy itself the same rules find none.
+
+Not run here: sign-off's other checks of run r21 (they run in the release run of the same layout), and the extra rules on a GDS of the pair with its copies flattened; the seam clips stand in for the seam.
