@@ -512,8 +512,8 @@ Release 1.0 (commit e375c30) was reviewed with its records. The review found tha
      - The release target of 1.0 ended in failure: its record step found its folder in use, and check-current-pair failed before a later fix.
      - low
      - The target refuses to start while another sign-off run holds one of its folders, and a failed record run stops it.
-     - the release run of 1.1
-     - to run
+     - the release run of 1.1 (runs r22 and p5), which ended green in 105 minutes
+     - passes
    * - RL-13
      - The records said that the kit's extra DRC rules never ran on the pair, while a level with under 10,000 cells of its own runs them even in a release (run p4).
      - low

@@ -5,14 +5,14 @@ The NPU top places four copies of cpe_stripe in one row, abutted from west to ea
 
 The port behaviour is specified in *Interface of cpe_stripe* and the design in *Specification of cpe_stripe*. The rules below are the ones that you must keep in the top, because no copy can check them alone. cpe_pair, two abutted copies, checks them for one pair of the row.
 
-The layout figures come from run r19 (commit 90977cb and later, RTL frozen at 87fd1f2), its hand-off views and the project's checks on them. Power, IR drop, DRC and LVS come from the release run of commit e375c30, run r20 of cpe_stripe and run p4 of cpe_pair, which rebuilt the same layout from a clean checkout.
+These notes are for release 1.1, which ships the copy filled. The layout figures come from run r21 (commit d2456cf and later, RTL frozen at 87fd1f2), its hand-off views and the project's checks on them. Power, IR drop, DRC and LVS come from the release run of commit 21c0540, run r22 of cpe_stripe and run p5 of cpe_pair, which rebuilt the same layout from a clean checkout.
 
 Pins
 ----
 
 .. include:: integration_pins.rst
 
-The abstract closes Metal1 to Metal5 over the whole outline. Each signal pin is cut out of the obstruction on its own layer, with a ring of that layer's minimum spacing around it, while the via layers above and below the pin stay closed. Route to a pin in its own layer and straight from outside the copy, never from above or beside it. The halo pins between two copies need no route, because abutment joins them. TopMetal1 carries only the supply straps (section Power) and has no obstruction.
+The abstract closes Metal1 to Metal5 over the whole outline. Each signal pin is cut out of the obstruction on its own layer, with a ring of that layer's minimum spacing around it, while the via layers above and below the pin stay closed. Route to a pin in its own layer and straight from outside the copy, never from above or beside it. The halo pins between two copies need no route, because abutment joins them. TopMetal1 holds the supply straps (section Power) and the copy's fill. The abstract closes it from 1.36 um inside the edges, with each ``VDD`` and ``VSS`` strap cut out with a ring of 1.64 um, so you reach the straps from TopMetal2 through TopVia2 and nothing else of yours lands on the copy's TopMetal1.
 
 Clock
 -----
@@ -22,7 +22,7 @@ Each copy has one ``core_clk`` pin at the centre of its north edge, which carrie
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Balance your tree against the mean register arrival of each copy, counted from its ``core_clk`` pin. Each timing view records it in ``cpe_stripe_latency_<corner>.tcl``, and the project's clock check gives the range around it. Figures of run r19 in ns:
+Balance your tree against the mean register arrival of each copy, counted from its ``core_clk`` pin. Each timing view records it in ``cpe_stripe_latency_<corner>.tcl``, and the project's clock check gives the range around it. Figures of run r21, on the filled layout at sign-off's RC corners, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -33,22 +33,22 @@ Balance your tree against the mean register arrival of each copy, counted from i
      - Insertion delay, latest clock pin with the late derate (check-clock, limit 3.0)
      - Skew (check-clock, limit 0.6)
    * - slow
-     - 2.238
-     - 2.050 to 2.431
-     - 2.553
-     - 0.381
+     - 2.278
+     - 2.097 to 2.493
+     - 2.618
+     - 0.396
    * - typical
-     - 1.450
-     - 1.398 to 1.664
-     - 1.747
-     - 0.265
+     - 1.476
+     - 1.350 to 1.600
+     - 1.680
+     - 0.251
    * - fast
-     - 0.998
-     - 0.998 to 1.219
-     - 1.279
-     - 0.221
+     - 1.015
+     - 0.926 to 1.114
+     - 1.169
+     - 0.188
 
-The clock check reads the arrivals at the registers alone, without derates and without the SRAMs' clock pins, and gives means of 2.246, 1.502 and 1.070 ns. Use the latency files, which the constraints of cpe_pair read.
+The clock check reads the arrivals at the registers alone, without derates and without the SRAMs' clock pins, and gives means of 2.366, 1.527 and 1.044 ns. Use the latency files, which the constraints of cpe_pair read.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -64,12 +64,12 @@ Once the registers across the ports are in place, the timing views give the real
     set_clock_latency -source -early [expr {$feed + 0.95 * $latency}] [get_clocks core_clk]
     set_input_delay -clock core_clk -max 3.2 $north_inputs
 
-Here ``feed`` is the time at which your tree reaches the copies' ``core_clk`` pins after the point that you time from, and the factors apply the same 5% OCV to the neighbours' tree as to the copies' own. cpe_pair takes its feed, 0.24 to 0.26 ns from its port to the copies' pins at the slow corner, from the timer in the same way. Its sign-off through the views meets every port budget, and its flat timing keeps at least +1.14 ns of setup and +0.10 ns of hold at its ports at every corner (run r19).
+Here ``feed`` is the time at which your tree reaches the copies' ``core_clk`` pins after the point that you time from, and the factors apply the same 5% OCV to the neighbours' tree as to the copies' own. cpe_pair takes its feed, 0.23 to 0.25 ns from its port to the copies' pins at the slow corner, from the timer in the same way, and its constraints stop with an error where the feed of a corner has not been timed. Its sign-off through the views meets every port budget.
 
 Skew between abutted copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Halo words run from the east port registers of one copy to the west port registers of the next, and credits run back, both through the copies' own trees. Inside a copy the 58 port registers hang on a balanced branch of their own and arrive within 0.023 ns of each other at the slow corner, 0.016 ns at typical and 0.012 ns at fast, and within 0.031 ns of the mean of the other registers (check-clock, run r19), so both directions see nearly the same clock. Two checks time the 29 hops of cpe_pair, whose two pins are fed alike. check-halo times them through the timing views, and ``make pair-flat-timing`` times both routed copies flat. Worst slack over the hops in functional mode, run r19, in ns:
+Halo words run from the east port registers of one copy to the west port registers of the next, and credits run back, both through the copies' own trees. Inside a copy the 58 port registers hang on a balanced branch of their own and arrive within 0.019 ns of each other at the slow corner, 0.012 ns at typical and 0.009 ns at fast, and within 0.025 ns of the mean of the other registers (check-clock, run r21), so both directions see nearly the same clock. Two checks time the 29 hops of cpe_pair, whose two pins are fed alike. check-halo times them through the timing views, and ``make pair-flat-timing`` times both routed copies flat, each copy with its fill. Worst slack over the hops in functional mode, run r21, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -80,24 +80,24 @@ Halo words run from the east port registers of one copy to the west port registe
      - Setup, flat
      - Hold, flat
    * - slow
-     - 4.202
-     - 1.284
-     - 4.060
-     - 1.141
+     - 4.005
+     - 1.413
+     - 3.857
+     - 1.264
    * - typical
-     - 5.014
-     - 0.768
-     - 4.923
-     - 0.676
+     - 4.860
+     - 0.850
+     - 4.765
+     - 0.755
    * - fast
-     - 5.453
-     - 0.493
-     - 5.390
-     - 0.429
+     - 5.338
+     - 0.547
+     - 5.273
+     - 0.482
 
 The slacks include 5% OCV and the 50 ps hold uncertainty. Scan shift gives the same hold and more than 37 ns of setup.
 
-The skew that you may add between the ``core_clk`` pins of two abutted copies is the worst hold slack of the hops, 0.429 ns (flat timing at the fast corner, halo words into the east copy). A later clock at the east copy takes it from the halo words, and a later clock at the west copy takes it from the credits, which hold with 0.446 ns. Setup leaves more than 4 ns, so hold alone bounds the skew. Only abutted copies exchange signals, so the bound applies to each pair of neighbours in the row.
+The skew that you may add between the ``core_clk`` pins of two abutted copies is the worst hold slack of the hops, 0.482 ns (flat timing at the fast corner, halo words into the east copy). A later clock at the east copy takes it from the halo words, and a later clock at the west copy takes it from the credits, which hold with 0.485 ns. Setup leaves more than 4 ns, so hold alone bounds the skew. Only abutted copies exchange signals, so the bound applies to each pair of neighbours in the row.
 
 Chain configuration
 -------------------
@@ -153,7 +153,7 @@ After a reset the weight store and the parameter table of every copy are undefin
 Scan
 ----
 
-Every flip-flop of a copy is a scan flip-flop, and they form 8 chains of 2,870 flip-flops each, 22,960 in all. The project's scan check shifts a pattern through every chain of the routed netlist and gets it back after 2,870 cycles, with no inversion on any chain (check-scan, run r19). A load takes 2,870 cycles at 40 ns, 114.8 us.
+Every flip-flop of a copy is a scan flip-flop, and they form 8 chains of 2,870 flip-flops each, 22,960 in all. The project's scan check shifts a pattern through every chain of the routed netlist and gets it back after 2,870 cycles, with no inversion on any chain (check-scan, run r21). A load takes 2,870 cycles at 40 ns, 114.8 us.
 
 .. list-table::
    :header-rows: 1
@@ -216,27 +216,84 @@ Figures of the release run:
      - Source
    * - power of one copy on the workload, typical corner
      - none
-     - 199.6 mW, about 166 mA at 1.2 V
-     - sign-off power, run r20
+     - 202.7 mW, about 169 mA at 1.2 V
+     - sign-off power, run r22
    * - power of cpe_pair on the workload, typical corner
      - none
-     - 399.3 mW
-     - sign-off power, run p4
+     - 405.4 mW
+     - sign-off power, run p5
    * - static drop inside cpe_stripe, fed at the TopMetal1 pins
      - 2.5% (30 mV)
-     - 0.103% (1.23 mV) on ``VDD``, 0.093% (1.11 mV) on ``VSS``
-     - sign-off ir, run r20
+     - 0.087% (1.05 mV) on ``VDD``, 0.074% (0.89 mV) on ``VSS``
+     - sign-off ir, run r22
    * - static drop in the TopMetal2 grid of cpe_pair
      - 0.5% (6 mV)
-     - 0.478% (5.73 mV) on ``VDD``, 0.477% (5.72 mV) on ``VSS``
-     - sign-off ir, run p4
+     - 0.485% (5.82 mV) on ``VDD``, 0.484% (5.81 mV) on ``VSS``
+     - sign-off ir, run p5
 
-TopMetal2 lines wider than 5 um that run side by side for more than 50 um must be 5 um apart (the kit's rule TM2.bR). The project's spacing check of the pair's layout finds no fault over its 113 TopMetal2 lines wider than 5 um (check-topmetal2, run r19).
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um must be 5 um apart (the kit's rule TM2.bR). The project's spacing check of the pair's layout finds no fault over its 113 TopMetal2 lines wider than 5 um (check-topmetal2, run r21).
 
 Metal fill
 ----------
 
-cpe_stripe is delivered without fill in release 1.0, and its own layout does not meet the kit's density rules. Apart from Activ and GatPoly, every layer with a density rule stays below its minimum, and Metal2 to Metal5 cover only 10 to 15% of the area. The NPU top must therefore fill over the copies, on every layer listed below, and the fill must reach into the copies, because most 800 um windows lie wholly inside a copy. ``make pair-fill`` shows that this works on cpe_pair and writes ``build/pair/final_filled.gds``.
+cpe_stripe is delivered filled. Its GDS holds fill (datatype 22) on every layer of the copy that has a density rule: Activ, GatPoly, Metal1 to Metal5 and TopMetal1. The metal fill is also part of the routed database and of the DEF, and the timing views are extracted with it. TopMetal2 is the chip's. A copy draws none, and your grid and your fill take TopMetal2 over the copies, keeping the rule TM2.bR (section Power).
+
+Over a copy
+~~~~~~~~~~~
+
+Put no fill of your own on a copy's outline, enlarged by the fill-to-fill spacing of the layer, on Activ, GatPoly, Metal1 to Metal5 and TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Keep your fill off the outline by
+     - Rule
+   * - Activ
+     - 0.42 um
+     - AFil.b
+   * - GatPoly
+     - 0.8 um
+     - GFil.c
+   * - Metal1 to Metal5
+     - 0.42 um
+     - MFil.b
+   * - TopMetal1
+     - 3 um
+     - TM1Fil.b
+
+The copy's fill is part of its signed-off layout and of its timing views. Fill of yours over it would break the fill's spacing rules or touch it, and would add capacitance that the views do not hold. The abstract closes Metal1 to Metal5 and TopMetal1 over the copy (section Pins), so a router or fill generator that keeps to obstructions stays off. On TopMetal2 you fill freely.
+
+Inside a copy the fill keeps the following clearances, so that the copy's fill meets yours and its neighbour's within the rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Layers
+     - Clearance of the copy's fill
+   * - the copy's west, east, north and south edges
+     - Metal1 to Metal5
+     - 0.42 um, the fill-to-metal spacing (MFil.c), since a neighbour's metal may reach the edge
+   * - the edges
+     - TopMetal1
+     - 3 um (TM1Fil.b, TM1Fil.c), so that the fill of two abutted copies lies 6 um apart
+   * - the edges
+     - Activ, GatPoly
+     - 1.5 um, the largest fill-to-drawn spacing (AFil.i)
+   * - each pin
+     - the pin's own layer
+     - 2 um
+   * - each SRAM, by its outline
+     - Activ, GatPoly, Metal1 to Metal4
+     - 1 um
+
+Sign-off's DRC of cpe_pair takes each copy as a black box with its drawn metal and without its fill, so it does not see the fill across the seam. ``make check-seam`` runs the kit's main deck and its extra rules flat on three clips, 56 um wide, across the seam of two filled copies and the pair's margin, and ``make check-seam-bad`` shows that it fails when the fill of both copies is moved to the seam.
+
+Density
+~~~~~~~
+
+A copy alone meets every rule of the kit's density deck but TM2.c, the minimum of TopMetal2, which it cannot meet without TopMetal2 (``make stripe-fill-density``). Your TopMetal2 grid and fill give the rest. cpe_pair, whose own fill covers only its margin of 84 um outside the copies (``make pair-fill``), passes every rule of the deck (``make pair-fill-density``, and sign-off of cpe_pair with the density rules).
 
 .. list-table::
    :header-rows: 1
@@ -244,103 +301,77 @@ cpe_stripe is delivered without fill in release 1.0, and its own layout does not
    * - Layer
      - Kit's rule, whole die
      - Kit's rule, every 800 um window
-     - cpe_pair without fill
-     - cpe_pair filled
+     - One copy, drawn
+     - One copy, filled
+     - cpe_pair, filled
    * - Activ
      - 35 to 55% (AFil.g, AFil.g1)
      - 25 to 65% (AFil.g2, AFil.g3)
-     - 33.49%
-     - 36.10%
+     - 35.59%
+     - 36.39%
+     - 35.90%
    * - GatPoly
      - at least 15% (GFil.g)
      -
-     - 20.98%
-     - 22.64%
+     - 21.01%
+     - 21.50%
+     - 22.20%
    * - Metal1
      - 35 to 60% (M1.j, M1.k)
      - 25 to 75% (M1Fil.h, M1Fil.k)
-     - 27.96%
-     - 49.84%
+     - 30.36%
+     - 44.63%
+     - 46.84%
    * - Metal2
-     - 35 to 60% (M2.j, M2.k)
+     - 35 to 60%
      - 25 to 75%
-     - 11.69%
-     - 46.58%
+     - 13.00%
+     - 36.23%
+     - 40.42%
    * - Metal3
      - 35 to 60%
      - 25 to 75%
-     - 13.66%
-     - 49.38%
+     - 15.27%
+     - 37.81%
+     - 41.86%
    * - Metal4
      - 35 to 60%
      - 25 to 75%
-     - 14.35%
-     - 50.38%
+     - 15.61%
+     - 42.56%
+     - 45.94%
    * - Metal5
      - 35 to 60%
      - 25 to 75%
-     - 9.78%
-     - 41.79%
+     - 10.89%
+     - 45.54%
+     - 45.69%
    * - TopMetal1
      - 25 to 70% (TM1.c, TM1.d)
      -
-     - 11.93%
-     - 34.98%
+     - 10.57%
+     - 50.52%
+     - 48.34%
    * - TopMetal2
      - 25 to 70% (TM2.c, TM2.d)
      -
-     - 33.62% (the pair's straps)
-     - 35.29%
+     - none
+     - none
+     - 35.29% (the pair's straps and fill)
 
-The figures are those of the kit's density deck (``run_drc.py --density_only``, ``make pair-fill-density``, run f1) on the whole die of cpe_pair, 3345.6 x 3348.12 um, which includes the margin of 84 um around the copies. Without fill the deck reports 12 rules broken, among them 253 windows of M1Fil.h to M5Fil.h. With fill it reports no violation. The fill rules of the kit's main deck (AFil, GFil, MFil, TM1Fil and TM2Fil) found no fault on the filled pair, while its full DRC, with the extra rules, and its LVS have not yet been run to the end on it. Within the outline of the copies alone Activ covers about 37%, so Activ fill is needed only in the top's own area.
-
-Fill generation
-~~~~~~~~~~~~~~~
-
-TopMetal1 and TopMetal2 take the kit's generator (``sg13g2_filler_TopMetal``). It fills only inside a seal ring, so on a block without one you must give it a ring just outside the die. The kit's Metal generator, with its squares of 1 um and of 3.5 to 4 um, reached only 19 to 30% on Metal1 to Metal5, so those layers are filled with pieces of the free area on a 5 um grid, at most 4.58 um wide and 1 um at the least, 0.42 um apart and 0.42 um from any metal (rules MFil.a1, MFil.a2, MFil.b, MFil.c). Metal5 is filled on a gap of 1.5 um to keep it well below its 60% maximum. Activ and GatPoly take the kit's pattern (a 3.4 um Activ square crossed by a 5 x 1.4 um GatPoly bar, on a staggered 5 um grid), because the kit's generator needed more than 10 GB for the whole pair. Any generator can serve if it keeps the rules and keep-outs below.
-
-Keep-outs
-~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Object
-     - Layers
-     - Clearance
-   * - each SRAM inside a copy, by its outline
-     - Activ, GatPoly, Metal1 to Metal4
-     - 1 um
-   * - each pin of a copy (halo, port and ``VDD`` and ``VSS`` pins) and of the top
-     - the pin's own layer
-     - 2 um
-   * - metal of the copies and the top
-     - Metal1 to Metal5
-     - 0.42 um (MFil.c)
-   * - metal of the copies and the top
-     - TopMetal1, TopMetal2
-     - 3 um (TM1Fil.c, TM2Fil.c)
-   * - Activ, GatPoly, Cont, pSD, nSD block and SalBlock
-     - Activ and GatPoly fill
-     - 1.1 um (AFil.c, GFil.d)
-   * - edges of NWell
-     - Activ and GatPoly fill
-     - 1.1 um on either side (AFil.d, GFil.e)
-   * - the die edge
-     - all
-     - 1 um, so that fill of two abutted dies keeps its spacing
+The copy's figures are those of run r21 and the pair's those of run f2 (the kit's density deck, ``run_drc.py --density_only``). The die of cpe_pair, 3345.6 x 3348.12 um, includes a margin of 84 um round the copies. Every 800 um window of the filled copy holds at least 32.3% of Metal2, the sparsest layer.
 
 Timing
 ~~~~~~
 
-The timing views and the SPEF of cpe_stripe contain no fill. The fill inside a copy lies between the copy's own wires, 0.42 um from them at the closest, and adds coupling capacitance that the views do not hold. This capacitance has not been measured, because the flow's extraction reads the DEF and does not see fill that is added to the GDS alone. Extract the top with the fill in place before you take its timing, and compare the halo paths of cpe_pair against the flat timing of the unfilled pair.
+The timing views, the SPEF and the latency files are extracted from the filled layout, with every fill shape taken as a grounded wire. Grounded fill is the largest load that fill can add, and so bounds setup. For hold the project's checks take the worse of the layout with and without fill, because fill can slow the launching or the capturing branch of the clock. Fill that you add outside the copies changes only your own wires.
 
-The copies ship unfilled because the fill must be placed by the top in any case (most windows lie inside a copy, and the top's own area needs Activ), and a fill made inside the block would fix the top's fill pattern over 5 mm2 of each copy without a timing view that holds it. Whether the block should carry its own fill, extracted into its views, is open until the fill's capacitance has been measured.
+The fill adds 13.1% to the total wire capacitance of a copy, and 0.28 fF to the median net, 13.5 fF to the 99th percentile and 71 fF at most (``make fill-capacitance``, run r21). At the slow corner it takes 0.15 ns from the worst setup slack. Sign-off's own extraction reads the database without the fill, so sign-off's slack of cpe_stripe is that of the unfilled layout, and ``make check-fill-timing`` times the filled layout in both modes at every corner (section Hand-off views).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed and repaired layout and writes them to ``build/views/``. The views of run r19 are listed below with the check that covers each. The NPU top takes the layout, the abstract, the netlist, the three timing models and the latency files, and times the copies with the parasitics and constraints where it needs them.
+``make handoff`` builds the views from the routed, repaired and filled layout and writes them to ``build/views/``. The views of run r21 are listed below with the check that covers each. The NPU top takes the layout, the abstract, the netlist, the three timing models and the latency files, and times the copies with the parasitics and constraints where it needs them.
 
 .. list-table::
    :header-rows: 1
@@ -351,37 +382,37 @@ Hand-off views
      - Checked by
    * - layout
      - ``cpe_stripe.gds``
-     - with the SRAMs merged in
-     - sign-off drc (the kit's main deck) and lvs, clean (run r20)
+     - with the SRAMs merged in, and fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 (section Metal fill)
+     - sign-off drc and lvs, clean with the kit's main deck and extra rules (run r21) and in the release (run r22); check-fill-keepout, ``make stripe-fill-density`` and check-seam
    * - abstract
      - ``cpe_stripe.lef``
-     - pins on Metal3, Metal4 and TopMetal1, obstructions on Metal1 to Metal5 with each signal pin cut out
-     - check-pair, 29 of 29 halo pins meet their partners (run r19), and sign-off drc and lvs of cpe_pair on the views (run p4)
+     - pins on Metal3, Metal4 and TopMetal1, obstructions on Metal1 to Metal5 with each signal pin cut out, and on TopMetal1 with each supply strap cut out
+     - check-pair, 29 of 29 halo pins meet their partners (run r21), and sign-off drc and lvs of cpe_pair on the views (run p5)
    * - timing models
      - ``cpe_stripe_slow.lib``, ``cpe_stripe_typ.lib``, ``cpe_stripe_fast.lib``
      - 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C, functional mode, each arc with the copy's tree from the ``core_clk`` pin
-     - check-liberty, every port within 2.9 ps slow, 2.2 ps typical and 1.6 ps fast of flat timing against 50 ps, and check-halo (run r19)
+     - check-liberty, every port within 2.6 ps slow, 2.0 ps typical and 1.6 ps fast of flat timing against 50 ps, and check-halo (run r21)
    * - mean register arrival
      - ``cpe_stripe_latency_slow.tcl``, ``cpe_stripe_latency_typ.tcl``, ``cpe_stripe_latency_fast.tcl``
-     - 2.238, 1.450 and 0.998 ns, the copies' part of the source latency of the virtual clock (section Clock)
-     - check-halo and ``make pair-flat-timing`` (run r19)
+     - 2.278, 1.476 and 1.015 ns, the copies' part of the source latency of the virtual clock (section Clock)
+     - check-halo and ``make pair-flat-timing`` (run r21)
    * - netlist
      - ``cpe_stripe.v``
      - the routed netlist, SRAMs as instances
-     - equivalence with the RTL (run r19 and sign-off equiv of run r20), and sign-off lvs (run r20)
+     - equivalence with the RTL (run r21 and sign-off equiv of run r22), and sign-off lvs (run r22)
    * - parasitics
      - ``cpe_stripe_slow.spef``, ``cpe_stripe_typ.spef``, ``cpe_stripe_fast.spef``
-     - one extraction with the kit's rules, capacitance scaled by 1.12 at slow and 0.88 at fast as in sign-off, each timing model written from its own corner's file
-     - check-liberty and ``make pair-flat-timing`` (run r19)
+     - one extraction with the kit's rules and every fill shape as a grounded wire, capacitance scaled by 1.12 at slow and 0.88 at fast as in sign-off, each timing model written from its own corner's file
+     - check-liberty and ``make pair-flat-timing`` (run r21)
    * - constraints, functional mode
      - ``cpe_stripe.sdc``
      - written from ``constraints/func.sdc`` after the tree, each budget referred to the clock pin of a register at the mean arrival (``-reference_pin``)
-     - sign-off sdc and slack on ``constraints/func.sdc`` (run r20)
+     - sign-off sdc and slack on ``constraints/func.sdc`` (run r22)
    * - constraints, scan shift
      - ``cpe_stripe_shift.sdc``
      - written from ``constraints/shift.sdc`` after the tree in the same way: 40 ns on ``core_clk``, ``scan_en`` and ``scan_mode`` at 1, ``rst_n`` bounded by 20 ns
-     - sign-off sdc and slack on ``constraints/shift.sdc`` (run r20)
+     - sign-off sdc and slack on ``constraints/shift.sdc`` (run r22)
 
 Each timing model contains the copy's own tree in every arc, so between registers of the top and registers of a copy the models give the real path. The port budgets count from the copies' registers only through the virtual clock of section Clock, which is how cpe_pair and check-halo time them.
 
-cpe_pair checks the abutted pair before hand-off. Every halo pin meets its partner without routing, and the hops meet setup and hold through the views and flat (section Clock). Its release sign-off (run p4, on the views of run r20) gives SIGNOFF PASS: DRC with the kit's density rules on the filled pair, LVS, the drop in its TopMetal2 grid and every port budget through the views.
+cpe_pair checks the abutted pair before hand-off. Every halo pin meets its partner without routing, and the hops meet setup and hold through the views and flat (section Clock). Its release sign-off (run p5, on the views of run r22) gives SIGNOFF PASS: DRC with the kit's density and extra rules on the pair filled in its margin, LVS, the drop in its TopMetal2 grid and every port budget through the views. Sign-off takes each copy as a black box there, so ``make check-seam`` checks the copies' fill across the seam.

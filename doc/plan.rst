@@ -508,7 +508,7 @@ Clocking
 
 ``core_clk`` is the only clock, 155 MHz in functional mode and 25 MHz in scan shift on the same pin. One tree is built from the pin at the north centre, with a fanout of at most 8, which is the kit's Liberty limit. At every corner the insertion delay must be at most 3.0 ns over every register, clock gate and SRAM clock pin, and the skew at most 0.6 ns over the register and SRAM clock pins. A clock gate's own clock pin is left out of the skew, because it leads the registers behind it by its stage of the tree by design, and the gating check times its enable. Abutted copies close the halo timing against each other only under these bounds.
 
-The stock tree builder clocks every register but the 58 west and east port registers, with leaves of at most 8 sinks within 100 um. The port registers get a branch of their own, described below. The table gives the project's clock check of run r19 (derates off, arrivals at the clock pins) and, for slew, sign-off.
+The stock tree builder clocks every register but the 58 west and east port registers, with leaves of at most 8 sinks within 100 um, from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` (an ``sg13g2_buf_2`` at the eleventh level took the slow insertion delay over 3.0 ns once the fill was in). The port registers get a branch of their own, described below. The table gives the project's clock check of run r21, on the filled layout at sign-off's RC corners with every fill shape taken as a grounded wire.
 
 .. list-table::
    :header-rows: 1
@@ -520,36 +520,36 @@ The stock tree builder clocks every register but the 58 west and east port regis
      - Fast
    * - insertion delay, latest clock pin with the late derate
      - 3.0 ns
-     - 2.553 ns
-     - 1.747 ns
-     - 1.279 ns
+     - 2.618 ns
+     - 1.680 ns
+     - 1.169 ns
    * - skew over register and SRAM clock pins
      - 0.6 ns
-     - 0.381 ns
-     - 0.265 ns
-     - 0.221 ns
+     - 0.396 ns
+     - 0.251 ns
+     - 0.188 ns
    * - spread of the west and east port registers
      - 0.1 ns
-     - 0.023 ns
-     - 0.016 ns
+     - 0.019 ns
      - 0.012 ns
+     - 0.009 ns
    * - port registers against the mean of the other registers
      - none
-     - -0.031 ns
-     - -0.031 ns
-     - -0.017 ns
+     - +0.025 ns
+     - +0.006 ns
+     - +0.010 ns
 
-Clock gates sit about 1.2 ns earlier in the tree than the registers behind them, at the slow corner. Sign-off reports this as skew to the gate's clock pin, and the gating checks pass.
+Clock gates sit about 0.8 ns earlier in the tree than the registers behind them, at the slow corner. Sign-off reports this as skew to the gate's clock pin, and the gating checks pass.
 
 The west and east port registers of a copy must have matched clock arrival, within 0.1 ns of each other at every corner. Halo words go from the east port registers of one copy to the west port registers of the next, and credits go back the other way, so one of the two directions always captures on the register with the later clock. The port limits allow an external delay of 0, so each copy meets hold on its own, while the abutted pair could miss hold at the fast corner by the difference in arrival. The stock tree, built over all registers at once, left the two edges 0.123 ns apart at the slow corner (run r17), because nothing balanced them against each other. The port registers are therefore built as one group:
 
 * Global placement holds each port register at the core edge in the row of its pin, so that the 29 registers of an edge form one cluster about 75 um tall beside their pins.
 * The clock stage takes them off the tree before it is built. Afterwards one ``sg13g2_buf_16`` at the middle of the die, at the height of the halo pins, drives two mirrored chains of five ``sg13g2_buf_8``, about 150 um apart, to the two edges. Each chain ends in four ``sg13g2_buf_4`` leaves of at most 8 registers.
-* The branch is tapped from a tree net within 400 um of its root. The nets are ranked by how close their arrival, plus the branch's own delay, comes to the mean arrival at the other registers, and the eight best are each timed while they carry the branch, because the tap's load moves the tree. The tree's levels lie about 0.2 ns apart, so an early branch then takes up to three buffers ahead of its root while each brings it nearer the mean.
+* The branch is tapped from a tree net within 400 um of its root. The nets are ranked by how close their arrival, plus the branch's own delay, comes to the mean arrival at the other registers, and the eight best are each timed while they carry the branch, because the tap's load moves the tree. The tree's levels lie about 0.2 ns apart, so an early branch takes up to six buffers ahead of its root while each brings it nearer the mean, and the taps are compared after that trim.
 
-Both edges then see the same cells and wire lengths from the common point, so the spread is the spread within a cluster. In run r19 the port registers arrive 0.031 ns before the mean of the other registers at the slow corner, and the project's flat timing of cpe_pair meets hold between copies with 0.429 ns or more (section cpe_pair, Timing of the pair).
+Both edges then see the same cells and wire lengths from the common point, so the spread is the spread within a cluster. In run r21 the port registers arrive 0.025 ns after the mean of the other registers at the slow corner, and the project's flat timing of cpe_pair meets hold between copies with 0.482 ns or more (section cpe_pair, Timing of the pair).
 
-The SRAM clock pins hang on the tree, with no separate tree for the macros. Any skew between the SRAM clock and its read register comes straight out of the read margin, while the address and write paths into the SRAM have nearly 5 ns to spare. The clock stage therefore follows each SRAM's read data through any repair buffers to its read registers and puts the SRAM clock pin on the net, among those registers' leaves and the nets that drive them, whose clock arrives first and which has room under the fanout of 8. If none has room, it takes a leaf of the macro's input registers, which lie in the same band, and the stage stops if there is none. Before run r19 the stage followed the read data only one net deep, so that once repair had buffered the weight store's read data, its clock pins went to leaves of input registers that arrived 0.4 ns after the read registers, and routed setup fell to +0.04 ns.
+The SRAM clock pins hang on the tree, with no separate tree for the macros. Any skew between the SRAM clock and its read register comes straight out of the read margin, while the address and write paths into the SRAM have nearly 5 ns to spare. The clock stage therefore follows each SRAM's read data through any repair buffers to its read registers and puts the SRAM clock pin on the net, among those registers' leaves and the nets that drive them, whose clock arrives first and which has room under the fanout of 8. If none has room, it takes a leaf of the macro's input registers, which lie in the same band, and the stage stops if there is none. Before run r19 the stage followed the read data only one net deep, so that once repair had buffered the weight store's read data, its clock pins went to leaves of input registers that arrived 0.4 ns after the read registers, and routed setup fell to +0.04 ns. The net that takes an SRAM clock pin gets an ``sg13g2_buf_8`` driver, because the pin's load on a weaker driver made its leaves the latest of the tree.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``cpe_clock_gate``, with ``scan_en`` on the test enable. The kit marks the cell dont_use, so the wrapper instantiates it and synthesis keeps it. The gates switch off the MAC array by column group when no unit is issued, and the parameter registers, which change only during configuration. In cpe_pair one balanced wire feeds both copies' ``core_clk`` pins.
 
@@ -664,7 +664,7 @@ The kit's fast SRAM views are characterized at -55 C, while its fast standard ce
 Layout results
 --------------
 
-The figures below come from the release sign-off of run r20 in runs/, on the layout of run r19 rebuilt from a clean checkout, which passes every check of the sign-off command with ``--release`` (SIGNOFF PASS). Runs r16 and r18 are given beside it.
+The figures below come from the release sign-off of run r22 in runs/ (release 1.1), on the filled layout of run r21 rebuilt from a clean checkout, which passes every check of the sign-off command with ``--release`` (SIGNOFF PASS). Sign-off's slack is that of the layout without its fill, since its extraction does not read the database's fill, and the project's timing with the fill is given beside it. Runs r16, r18 and r20 (release 1.0) are given for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -674,9 +674,11 @@ The figures below come from the release sign-off of run r20 in runs/, on the lay
      - Run r15, sign-off r16
      - Run r17, sign-off r18
      - Run r19, sign-off r20
+     - Run r21, sign-off r22
    * - die
      - within 7 mm2, height twice width
      - 1574.4 x 3148.8 um, 4.96 mm2
+     - 1588.8 x 3177.6 um, 5.05 mm2
      - 1588.8 x 3177.6 um, 5.05 mm2
      - 1588.8 x 3177.6 um, 5.05 mm2
    * - utilization of the core, routed
@@ -684,50 +686,67 @@ The figures below come from the release sign-off of run r20 in runs/, on the lay
      - 67.2%
      - 65.8%
      - 65.5%
+     - 66.5%
    * - cells
      - at most 210,000 synthesized
      - 122,034 synthesized, 146,004 placed
      - 122,034 synthesized, 144,394 placed
      - 122,034 synthesized, 144,180 placed
+     - 122,034 synthesized, 147,776 placed
    * - setup slack, func, slow
      - at least 0
      - +0.050 ns
      - +0.198 ns
      - +0.106 ns
+     - +0.321 ns, +0.106 ns with the fill
    * - hold slack
      - at least 0
      - +0.068 ns
      - +0.063 ns
      - +0.055 ns
+     - +0.049 ns, +0.088 ns with the fill
    * - power on the workload, typical
      -
      - 201.8 mW
      - 199.4 mW
      - 199.6 mW
+     - 202.7 mW
    * - static drop over the TopMetal1 pins
      - 2.5%
      - 0.133%
      - 0.115%
      - 0.103%
+     - 0.087%
    * - DRC and LVS
      - clean
      - clean, main and extra rules
      - clean, main and extra rules
      - clean, main deck (extra rules not run in a release)
+     - clean, main deck in the release and main and extra rules in run r21, with the fill
    * - router and antenna violations
      - 0
      - 0 and 0
      - 0 and 0
      - 0 and 0
+     - 0 and 0
 
-The clock figures are given in Clocking. In run r15 the worst setup path ran from ``u_rowbuf.drain_lane[1]`` through the write-back multiplexer into ``u_rowbuf.g_bank[0].g_sram[2].input_write_data[29]``, an input register of the lower SRAM in the west column of bank 0, which the flow read 0.06 ns better than sign-off (+0.110 ns against +0.050 ns). The larger core of run r17 gave the placer room, and setup rose to +0.198 ns. Run r19 held the port registers at their pins, which moved the placement, and its ECO repairs at sign-off's RC corners (section Parasitics and views), so setup ends at +0.106 ns.
+The clock figures are given in Clocking. In run r15 the worst setup path ran from ``u_rowbuf.drain_lane[1]`` through the write-back multiplexer into ``u_rowbuf.g_bank[0].g_sram[2].input_write_data[29]``, an input register of the lower SRAM in the west column of bank 0, which the flow read 0.06 ns better than sign-off (+0.110 ns against +0.050 ns). The larger core of run r17 gave the placer room, and setup rose to +0.198 ns. Run r19 held the port registers at their pins, which moved the placement, and its ECO repairs at sign-off's RC corners (section Parasitics and views), so setup ends at +0.106 ns. Run r21 fills the layout in every round of the ECO and repairs on the filled extraction, so its setup with the fill ends at +0.106 ns, and without the fill, as sign-off reads it, at +0.321 ns. Its worst path with the fill is a product of the MAC array, 22 stages of multiplier logic from ``activation_broadcast[0]``.
 
 Parasitics and views
 ~~~~~~~~~~~~~~~~~~~~
 
 The flow extracts the routed wires with the kit's extraction rules and the kit's via resistances, the same as sign-off. The via resistances are 22 ohm a cut for contacts, 20 ohm for Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for TopVia2. The flow also reads the flow platform's technology, cell and SRAM LEF views and its Liberty views wherever the platform has them, and the kit's views elsewhere, because sign-off reads those. Each of these was found from a path that the flow passed and sign-off failed. With generic extraction rules and vias of 2 ohm the flow read a write-back path 0.31 ns better than sign-off did, on weak cells that drive long wires (run r12). With the kit's newer Liberty revision it still passed a path that sign-off missed by 0.025 ns (run r13). With the kit's technology LEF, whose TopMetal1 via rule and track pitch differ from the platform's, sign-off could not read the flow's DEF at all (run r9). Since run r14 the flow and sign-off agree within 0.06 ns at nominal RC.
 
-Sign-off extracts once with the kit's rules and times the slow corner at max RC and the fast corner at min RC, by scaling every capacitance 12% up or down. The flow's repairs up to detailed routing work at nominal RC, and in run r19 routing left +0.20 ns of setup there while sign-off's slow corner read -0.045 ns on a rebuffered write-data net of the row buffers. The ECO stage therefore reads the nominal extraction with each corner's capacitance scaled as sign-off does, judges setup and hold there, and repairs and routes again when either is short (run r19: -0.054 ns before, +0.11 ns setup and +0.06 ns hold after, and sign-off's slack check passes). Each hand-off view and its SPEF are made at the same scaled RC. The views and the project's timing checks also read the platform's standard-cell Liberty, as the flow and sign-off do. With the kit's own copy, which is slower, one requantizer path read -0.171 ns in the views' timing and +0.112 ns with the platform's copy on the same parasitics.
+Sign-off extracts once with the kit's rules and times the slow corner at max RC and the fast corner at min RC, by scaling every capacitance 12% up or down. The flow's repairs up to detailed routing work at nominal RC, and in run r19 routing left +0.20 ns of setup there while sign-off's slow corner read -0.045 ns on a rebuffered write-data net of the row buffers. The ECO stage therefore reads the nominal extraction with each corner's capacitance scaled as sign-off does, judges setup and hold there, and repairs and routes again when either is short (run r19: -0.054 ns before, +0.11 ns setup and +0.06 ns hold after, and sign-off's slack check passes). Each hand-off view and its SPEF are made at the same scaled RC. The platform's view of the 256x64 SRAM gives ``A_DOUT`` its capacitance limit as ``"6.4e-14"`` in a pF library, which the timer read as zero, so repair buffered the weight store's read data until run r21. Every timing script now reads a build copy of that view with 0.064 pF. The views and the project's timing checks also read the platform's standard-cell Liberty, as the flow and sign-off do. With the kit's own copy, which is slower, one requantizer path read -0.171 ns in the views' timing and +0.112 ns with the platform's copy on the same parasitics.
+
+Metal fill
+~~~~~~~~~~
+
+Most of the kit's 800 um density windows lie wholly inside a copy, and the copy's own metal covers only 11 to 16% of Metal2 to Metal5, so the block carries its own fill, in the database where the extraction sees it and where each ECO round judges timing with it. Each round removes the fill, edits and routes, fills Metal1 to Metal5 and TopMetal1 afresh with ``density_fill`` and the rules in ``flow/fill_rules.json``, removes every fill shape that lies in a keep-out, and writes the database before it extracts. The shapes run from 5 x 5 um down to 1 x 1 um at the kit's least spacings, 0.42 um to other fill and to drawn metal on Metal1 to Metal4 (MFil.b, MFil.c), 1.5 um between pieces on Metal5 to keep its windows well under 75%, and 3 um on TopMetal1 (TM1Fil.b, TM1Fil.c). Activ and GatPoly fill, which no extraction reads, are added to the GDS alone in the kit's pattern. TopMetal2 is the chip's and gets none.
+
+Each layer keeps its fill-to-metal spacing from the die's edges, because a neighbour's metal may reach its own edge: 0.42 um on Metal1 to Metal5, 3 um on TopMetal1, so that the fill of two abutted copies lies 6 um apart, and 1.5 um on Activ and GatPoly (AFil.i). Pins keep 2 um on their own layer for the chip's wires, and SRAMs 1 um on the layers that they draw.
+
+Fill is timed as grounded wires. The router's extraction counts a fill square beside a net at under half of what a grounded square adds, and not at all above or below it, so each timing extraction of the filled layout turns the fill into wires of a ground net of its own. Grounded fill is the largest load that fill can add and bounds setup. Fill can slow the capturing clock branch as well as the data, so hold is taken as the worse of the layout with and without fill. In run r21 the fill adds 13.1% to the wire capacitance and takes 0.15 ns of setup at the slow corner, and hold binds without the fill.
 
 Hand-off views
 --------------
@@ -736,7 +755,7 @@ Hand-off views
 
 Each Liberty view is written in a session of its own, with the cells and SRAMs of its corner alone, because a session with several corners loaded gives every view the slow corner's clock-to-output. The views are written from ``constraints/views.sdc`` on propagated clocks and extracted wires. It sets no driving cell on ``core_clk``, because the view would count that cell into every arc while the top times its own driver again. It also leaves out uncertainty, derates and the port budgets, which the top applies itself. Every arc of a view therefore contains the copy's own clock tree, about 2.2 ns at the slow corner. The project's Liberty check compares every port of each view with flat timing of the routed netlist.
 
-The abstract closes every layer that the block uses, Metal1 to Metal5, over the whole outline. Each signal pin is cut out of the obstruction on its own layer, grown by that layer's minimum spacing, and the via layers above and below the pin stay closed. A wire of the top therefore reaches a pin only in the pin's layer and straight from outside the block, and it cannot land beside the block's own wire and leave a notch. The TopMetal1 straps are the ``VDD`` and ``VSS`` pins, so TopMetal1 carries no obstruction. The first abstract closed Metal4 up to the sides of each pin, and the pair's north wires then broke Metal4 spacing at the pins of u_stripe0 (run p1).
+The abstract closes every layer that the block uses, Metal1 to Metal5, over the whole outline. Each signal pin is cut out of the obstruction on its own layer, grown by that layer's minimum spacing, and the via layers above and below the pin stay closed. A wire of the top therefore reaches a pin only in the pin's layer and straight from outside the block, and it cannot land beside the block's own wire and leave a notch. The TopMetal1 straps are the ``VDD`` and ``VSS`` pins, and TopMetal1 also carries the block's fill, so TopMetal1 is closed from 1.36 um inside the edges with each strap cut out with a ring of 1.64 um. The inset keeps the power grid of cpe_pair's rows below the copies, and the block's TopMetal1 fill keeps 3 um from its edges, so none of it lies outside the obstruction. The first abstract closed Metal4 up to the sides of each pin, and the pair's north wires then broke Metal4 spacing at the pins of u_stripe0 (run p1).
 
 cpe_pair
 --------
@@ -784,9 +803,9 @@ The pair's grid stands in for the chip's. Horizontal TopMetal2 straps 10 um wide
 Timing of the pair
 ~~~~~~~~~~~~~~~~~~
 
-The halo hop from the east port register of u_stripe0 to the west port register of u_stripe1, and the credits back, run through the copies' clock trees on both sides. Sign-off times the pair through the Liberty views. Every arc of a view contains the copy's tree, about 2.2 ns at the slow corner, so the pair's port budgets cannot count from the ``core_clk`` pin, and the copies' registers, from which the budgets count inside a copy, lie inside the views where the pair's constraints cannot reach them. The pair's constraints therefore time the ports against a virtual clock ``core_clk`` whose source latency is the clock's arrival at the copies' ``core_clk`` pins plus the copies' mean register arrival at the corner being timed, derated early by 0.95 and late by 1.05 as the copies' own trees are. Each view's session records the mean register arrival beside the view (2.238 ns slow, 1.450 ns typical and 0.998 ns fast in run r19), and the pair's layout times its clock feed at each corner after routing (0.236 to 0.264 ns at slow). The clock on the pin is named ``core_clk_pin``. This is the clock that the NPU's own tree must give the copies' neighbours (*Integration of cpe_stripe*, section Clock). Until run r19 the budgets counted from the pin, ``s1_axis_tready`` read 0.76 ns late and ``scan_in`` 1.66 ns short of hold, and both misses stood in ``signoff/pending``. Sign-off's slack check of the pair now passes with +0.629 ns of setup and +0.105 ns of hold (run r19).
+The halo hop from the east port register of u_stripe0 to the west port register of u_stripe1, and the credits back, run through the copies' clock trees on both sides. Sign-off times the pair through the Liberty views. Every arc of a view contains the copy's tree, about 2.2 ns at the slow corner, so the pair's port budgets cannot count from the ``core_clk`` pin, and the copies' registers, from which the budgets count inside a copy, lie inside the views where the pair's constraints cannot reach them. The pair's constraints therefore time the ports against a virtual clock ``core_clk`` whose source latency is the clock's arrival at the copies' ``core_clk`` pins plus the copies' mean register arrival at the corner being timed, derated early by 0.95 and late by 1.05 as the copies' own trees are. Each view's session records the mean register arrival beside the view (2.278 ns slow, 1.476 ns typical and 1.015 ns fast in run r21), and the pair's layout times its clock feed at each corner after routing (0.228 to 0.252 ns at slow). A missing feed stops the constraints, and only the pair's stages before its layout take it as 0. The clock on the pin is named ``core_clk_pin``. This is the clock that the NPU's own tree must give the copies' neighbours (*Integration of cpe_stripe*, section Clock). Until run r19 the budgets counted from the pin, ``s1_axis_tready`` read 0.76 ns late and ``scan_in`` 1.66 ns short of hold, and both misses stood in ``signoff/pending``. Sign-off's slack check of the pair passes with +0.533 ns of setup and +0.152 ns of hold (run p5).
 
-Two project checks time the pair as well, each in one session for each mode and corner, and fail on negative slack. ``make check-halo`` times the 29 hops between the copies through the views of the corner and fails on a hop that is missing or unconstrained. ``make pair-flat-timing`` reads both copies' routed netlists and parasitics and the pair's own into one flat session. Worst slack in ns, run r19:
+Two project checks time the pair as well, each in one session for each mode and corner, and fail on negative slack. ``make check-halo`` times the 29 hops between the copies through the views of the corner and fails on a hop that is missing or unconstrained. ``make pair-flat-timing`` reads both copies' routed netlists and filled parasitics and the pair's own into one flat session. Worst slack in ns, run r21:
 
 .. list-table::
    :header-rows: 1
@@ -796,13 +815,13 @@ Two project checks time the pair as well, each in one session for each mode and 
      - Typical, setup and hold
      - Fast, setup and hold
    * - func, flat
-     - 0.110, 0.208
-     - 1.580, 0.108
-     - 2.160, 0.060
+     - 0.106, 0.199
+     - 1.283, 0.134
+     - 1.910, 0.088
    * - shift, flat
-     - 13.634, 0.208
-     - 16.086, 0.108
-     - 17.461, 0.060
+     - 11.786, 0.199
+     - 15.019, 0.134
+     - 16.815, 0.088
 
 .. list-table::
    :header-rows: 1
@@ -812,23 +831,23 @@ Two project checks time the pair as well, each in one session for each mode and 
      - Hold, slow
      - Hold, fast
    * - east data, u_stripe0 to u_stripe1, flat
-     - 4.060
-     - 1.141
-     - 0.429
+     - 4.011
+     - 1.264
+     - 0.482
    * - west credits, u_stripe1 to u_stripe0, flat
-     - 4.228
-     - 1.172
-     - 0.446
+     - 3.857
+     - 1.271
+     - 0.485
    * - halo data, tag and valid, through the views
-     - 4.202
-     - 1.284
-     - 0.493
+     - 4.161
+     - 1.413
+     - 0.547
    * - credits, through the views
-     - 4.371
-     - 1.316
-     - 0.511
+     - 4.005
+     - 1.421
+     - 0.552
 
-The views read the hops 50 to 140 ps better than flat timing, because flat timing derates each copy's own tree early and late while a view carries it as one arc. Both hold with more than 0.4 ns at the fast corner. Setup leaves more than half the period on both hops.
+The views read the hop hold 65 to 150 ps better than flat timing, because flat timing derates each copy's own tree early and late while a view carries it as one arc. Both hold with more than 0.4 ns at the fast corner. Setup leaves more than half the period on both hops.
 
 Verification
 ------------

@@ -369,6 +369,50 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - -
      - -
      - -
+   * - r21, fill in the ECO, grounded fill model, clock tree of ``sg13g2_buf_4`` and up
+     - 2026-12-26
+     - d2456cf (RTL of 87fd1f2)
+     - GDS with fill; project's timing with the fill, both modes, three corners
+     - +0.106 with the fill, +0.253 without
+     - 0.00
+     - +0.054 without the fill, +0.088 with it
+     - none (routed)
+     - 0 router; 0 DRC markers with the kit's main deck and extra rules, LVS clean (sign-off drc and lvs alone)
+     - 122,034 synthesized, 716,368 metal fill shapes
+     - die 1588.8 x 3177.6 um (5.05 mm2), design area 3,292,981 um2
+   * - f2, cpe_pair from the filled views, fill of its margin, seam clips
+     - 2026-12-26
+     - 21c0540 (views of r21)
+     - filled pair, the kit's density deck; the main deck and extra rules on three clips across the seam
+     - +0.106 flat
+     - -
+     - +0.088 flat
+     - -
+     - density: no rule broken; seam: no marker away from the clips' cut edges
+     - 2 copies and the pair's cells
+     - die 11.2 mm2
+   * - r22, release sign-off of cpe_stripe
+     - 2026-12-26
+     - 21c0540 from a clean checkout (layout of r21)
+     - sign-off with ``--release``, both modes, three corners: SIGNOFF PASS
+     - +0.321 without the fill (sign-off), +0.106 with it
+     - 0.00
+     - +0.049 without the fill (sign-off), +0.088 with it
+     - none (routed)
+     - 0 router, 0 DRC markers (main deck, with the fill), LVS clean
+     - 122,034 synthesized, 147,776 placed
+     - die 1588.8 x 3177.6 um (5.05 mm2), 66.5%
+   * - p5, release sign-off of cpe_pair
+     - 2026-12-26
+     - 21c0540 from a clean checkout, filled in its margin, on the views of r22
+     - sign-off with ``--release``, both modes, three corners, density rules: SIGNOFF PASS
+     - +0.533 through the views
+     - 0.00
+     - +0.152 through the views
+     - none (routed)
+     - 0 router, 0 DRC markers counted with the extra and density rules, LVS clean
+     - 2 copies and 494 cells
+     - die 11.2 mm2, grid drop 0.485%
 
 Records
 -------
@@ -384,5 +428,7 @@ Records
 * ``r09_fill.rst``: run f1, the metal fill of cpe_pair and the kit's density rules.
 * ``r10_release.rst``: runs r20 and p4, the release sign-off of both levels from a clean checkout, and the project's checks on that build.
 * ``r11_formal.rst``: run v1, the SBY proofs of the halo link on the released RTL.
+* ``r12_fill.rst``: runs r21 and f2, the metal fill of cpe_stripe in every ECO round, its timing as grounded fill, the clock tree with the fill, the copy's density and keep-outs, DRC with the extra rules, and the pair filled in its margin with the seam clips.
+* ``r13_release.rst``: runs r22 and p5, the release sign-off of release 1.1 from a clean checkout, and the project's checks on that build.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.
