@@ -117,7 +117,7 @@ Timing with the fill, both modes (``make check-fill-timing``), setup and hold sl
      - 0.054
      - 0.088
 
-Fill raises hold, because the capturing registers' clock is slowed as much as the data, and the unfilled layout binds at +0.054 ns. The capacitance that the fill adds over 148,348 nets (``make fill-capacitance``): median 0.28 fF, 90th percentile 2.39 fF, 99th 13.5 fF, 99.9th 27.8 fF and 70.9 fF at most (``net34294``, 249.1 to 320.0 fF); 6,443 nets gain more than 5 fF, 505 more than 20 fF, and 731 gain nothing.
+Fill raises hold, because the capturing registers' clock is slowed as much as the data, and the unfilled layout binds at +0.054 ns. The capacitance that the fill adds over 148,348 nets (``make fill-capacitance``): median 0.28 fF, 90th percentile 2.39 fF, 99th 13.5 fF, 99.9th 27.8 fF and 70.9 fF at most (``net34294``, 249.1 to 320.0 fF); 6,443 nets gain more than 5 fF, 505 more than 20 fF, and 731 gain nothing. Given the same DEF without its fill section, the measurement stops with ``fill_capacitance: no metal fill`` and exit 1; it has no make target of its own for that bad input.
 
 The copy's GDS, keep-outs and density
 -------------------------------------
