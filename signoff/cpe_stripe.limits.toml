@@ -79,3 +79,8 @@ max = 2.001
 [[goal]]
 figure = "bench_row_cycles"
 max = 288
+
+# power on the bench's workload at the typical corner (202.7 mW in release 1.1)
+[[goal]]
+figure = "power_mw"
+max = 170
