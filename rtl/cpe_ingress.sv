@@ -5,6 +5,7 @@ module cpe_ingress
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // north stream
   input  logic [127:0] s_axis_tdata,
@@ -255,12 +256,8 @@ module cpe_ingress
       skid_read <= '0;
       skid_count <= '0;
       s_axis_tready <= 1'b0;
-      for (int i = 0; i < SKID_DEPTH; i++) begin
-        skid[i] <= '0;
-      end
     end else begin
       if (port_beat) begin
-        skid[skid_write] <= {port_user, port_last, port_data};
         skid_write <= (skid_write == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_write + 2'd1;
       end
       if (head_pop) begin
@@ -269,6 +266,31 @@ module cpe_ingress
       skid_count <= skid_count_next;
       s_axis_tready <= gate_open && (({1'b0, skid_count_next} + {2'b00, s_axis_tready}) < 3'(SKID_DEPTH));
     end
+  end
+
+  // skid entries, one clock gate each
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : gen_skid
+
+    logic         entry_clk;
+    logic [129:0] entry;
+
+    cpe_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (port_beat && (skid_write == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= {port_user, port_last, port_data};
+      end
+    end
+
+    assign skid[i] = entry;
+
   end
 
   // classify the head beat

@@ -2,6 +2,7 @@
 
 module cpe_mac (
   input  logic        clk,
+  input  logic        shadow_clk,
   input  logic        rst_n,
   input  logic [7:0]  activation,
   input  logic [7:0]  weight,
@@ -35,8 +36,8 @@ module cpe_mac (
     end
   end
 
-  // The shadow shifts toward column 0 on every enabled clock, so it holds its sums only for the 16-cycle drain after a capture.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The shadow clock runs only at the capture and during the 16-cycle drain, when the shadow shifts toward column 0.
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow <= '0;
     end else if (capture) begin

@@ -24,6 +24,8 @@ module cpe_mac_array
   logic [GROUPS-1:0] group_last;
   logic [GROUPS-1:0] product_valid;
   logic [GROUPS-1:0] group_clk;
+  logic [GROUPS-1:0] shadow_enable;
+  logic [GROUPS-1:0] shadow_clk;
   logic [COLS-1:0]   product_first;
   logic [COLS-1:0]   product_capture;
 
@@ -81,6 +83,16 @@ module cpe_mac_array
       .gated_clk   (group_clk[g])
     );
 
+    // gate the group's shadows outside the capture and the drain
+    assign shadow_enable[g] = product_capture[4*g] | drain_valid;
+
+    cpe_clock_gate u_shadow_gate (
+      .clk         (clk),
+      .enable      (shadow_enable[g]),
+      .test_enable (scan_en),
+      .gated_clk   (shadow_clk[g])
+    );
+
     // broadcast weights to the group
     always_ff @(posedge group_clk[g] or negedge rst_n) begin
       if (!rst_n) begin
@@ -128,6 +140,7 @@ module cpe_mac_array
 
         cpe_mac u_mac (
           .clk        (group_clk[g]),
+          .shadow_clk (shadow_clk[g]),
           .rst_n      (rst_n),
           .activation (activation_broadcast),
           .weight     (weight_broadcast[8*lane +: 8]),
@@ -136,6 +149,14 @@ module cpe_mac_array
           .shadow_in  (shadow_in),
           .shadow     (shadow[X][lane])
         );
+
+        // Outside the capture and the drain every shadow holds zero, so the shift that the gate stops would load
+        // the same value.
+        always @(posedge clk) begin
+          if (rst_n && !shadow_enable[g]) begin
+            shadow_idle_zero: assert (shadow[X][lane] == '0);
+          end
+        end
 
       end
     end

@@ -5,6 +5,7 @@ module cpe_pool
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  result_valid,
   input  logic [3:0]            result_column,
   input  logic [LANES*8-1:0]    result_data,
@@ -25,6 +26,9 @@ module cpe_pool
   logic              odd_column;
   logic              in_row;
   logic              emit;
+  logic              shift_pairs;
+  logic              previous_clk;
+  logic              pairs_clk;
 
   logic [LANES*8-1:0] previous;
   logic [LANES*8-1:0] pair_max;
@@ -52,7 +56,14 @@ module cpe_pool
   end
 
   // horizontal then vertical maxima
-  always_ff @(posedge clk or negedge rst_n) begin
+  cpe_clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous <= '0;
     end else begin
@@ -75,12 +86,21 @@ module cpe_pool
   end
 
   // even row pair maxima, oldest first
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign shift_pairs = result_valid & pooled & odd_column;
+
+  cpe_clock_gate u_pairs_gate (
+    .clk         (clk),
+    .enable      (shift_pairs),
+    .test_enable (scan_en),
+    .gated_clk   (pairs_clk)
+  );
+
+  always_ff @(posedge pairs_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int pair = 0; pair < PAIRS; pair++) begin
         even_pairs[pair] <= '0;
       end
-    end else if (result_valid & pooled & odd_column) begin
+    end else begin
       for (int pair = 0; pair < PAIRS - 1; pair++) begin
         even_pairs[pair] <= even_pairs[pair+1];
       end

@@ -50,6 +50,14 @@ module cpe_requant
   logic [5:0] shift;
   logic       relu;
 
+  logic next_clk;
+  logic bias_clk;
+  logic scale_clk;
+  logic biased_clk;
+  logic partial_clk;
+  logic product_clk;
+  logic result_clk;
+
   // split the write pair by entry parity
   assign address_next = param_address + 6'd1;
   assign even_data = param_address[0] ? param_data[79:40] : param_data[39:0];
@@ -111,16 +119,21 @@ module cpe_requant
     end
   end
 
+  cpe_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (loading),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_next
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge next_clk or negedge rst_n) begin
       if (!rst_n) begin
         next_entry[lane] <= '0;
-      end else if (loading) begin
-        if (lane == LANES - 1) begin
-          next_entry[lane] <= table_entries[40*read_address +: 40];
-        end else begin
-          next_entry[lane] <= next_entry[lane+1];
-        end
+      end else if (lane == LANES - 1) begin
+        next_entry[lane] <= table_entries[40*read_address +: 40];
+      end else begin
+        next_entry[lane] <= next_entry[lane+1];
       end
     end
   end
@@ -139,24 +152,72 @@ module cpe_requant
   end
 
   // Bias switches at the capture and scale one cycle later, each as the last column of the previous unit leaves its stage.
+  cpe_clock_gate u_bias_gate (
+    .clk         (clk),
+    .enable      (shadow_load),
+    .test_enable (scan_en),
+    .gated_clk   (bias_clk)
+  );
+
+  cpe_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (drain_start),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always @(posedge clk) begin
+    if (rst_n && shadow_load) begin
+      parameters_ready: assert (next_full);
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_active
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bias_clk or negedge rst_n) begin
       if (!rst_n) begin
         bias_active[lane] <= '0;
-      end else if (shadow_load) begin
-        parameters_ready: assert (next_full);
+      end else begin
         bias_active[lane] <= next_entry[lane][23:0];
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scale_clk or negedge rst_n) begin
       if (!rst_n) begin
         scale_active[lane] <= '0;
-      end else if (drain_start) begin
+      end else begin
         scale_active[lane] <= next_entry[lane][39:24];
       end
     end
   end
+
+  // gate each datapath stage to the cycles that carry a column
+  cpe_clock_gate u_biased_gate (
+    .clk         (clk),
+    .enable      (drain_valid),
+    .test_enable (scan_en),
+    .gated_clk   (biased_clk)
+  );
+
+  cpe_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (biased_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  cpe_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (partial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  cpe_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
 
   // stage valid and column
   always_ff @(posedge clk or negedge rst_n) begin
@@ -206,7 +267,7 @@ module cpe_requant
     logic signed [7:0]  saturated;
 
     // add bias
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge biased_clk or negedge rst_n) begin
       if (!rst_n) begin
         biased <= '0;
       end else begin
@@ -218,7 +279,7 @@ module cpe_requant
     // partial products by scale nibble
     assign biased_wide = 30'(biased);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge partial_clk or negedge rst_n) begin
       if (!rst_n) begin
         for (int nibble = 0; nibble < 4; nibble++) begin
           partial[nibble] <= '0;
@@ -231,7 +292,7 @@ module cpe_requant
     end
 
     // sum partial products
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge product_clk or negedge rst_n) begin
       if (!rst_n) begin
         product <= '0;
       end else begin
@@ -258,7 +319,7 @@ module cpe_requant
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge result_clk or negedge rst_n) begin
       if (!rst_n) begin
         result_data[8*lane +: 8] <= '0;
       end else begin

@@ -5,6 +5,7 @@ module cpe_sequencer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // PASS header and bad opcode reports from ingress
   input  logic pass_valid,
@@ -245,20 +246,6 @@ module cpe_sequencer
       out_beats <= '0;
       status_valid <= 1'b0;
       status_data <= '0;
-      for (int l = 0; l < LAYERS; l++) begin
-        cfg_cin[l] <= '0;
-        cfg_cout[l] <= '0;
-        cfg_groups_last[l] <= '0;
-        cfg_height[l] <= '0;
-        cfg_width[l] <= '0;
-        cfg_ring_base[l] <= '0;
-        cfg_halo_base[l] <= '0;
-        cfg_ring_words[l] <= '0;
-        cfg_weight_base[l] <= '0;
-        cfg_param_base[l] <= '0;
-        cfg_nine_cin[l] <= '0;
-        cfg_period_last[l] <= '0;
-      end
     end else begin
       pass_start <= 1'b0;
 
@@ -301,21 +288,7 @@ module cpe_sequencer
           if (check_groups != 5'd0) begin
             weight_sum <= weight_sum + 17'(check_nine_cin);
           end
-          if (check_group == 5'd0) begin
-            cfg_weight_base[check_layer] <= weight_sum[8:0];
-          end
           if (check_layer_end) begin
-            cfg_cin[check_layer] <= check_cin[5:0];
-            cfg_cout[check_layer] <= check_cout;
-            cfg_groups_last[check_layer] <= 3'(check_groups - 5'd1);
-            cfg_height[check_layer] <= check_height;
-            cfg_width[check_layer] <= check_width;
-            cfg_ring_base[check_layer] <= bank_sum[check_layer[0]][7:0];
-            cfg_halo_base[check_layer] <= halo_sum[7:0];
-            cfg_ring_words[check_layer] <= check_ring[7:0];
-            cfg_param_base[check_layer] <= param_sum[5:0];
-            cfg_nine_cin[check_layer] <= check_nine_cin[8:0];
-            cfg_period_last[check_layer] <= (check_nine_cin < 11'd16) ? 9'd15 : 9'(check_nine_cin - 11'd1);
             bank_sum[check_layer[0]] <= bank_sum[check_layer[0]] + 11'(check_ring);
             halo_sum <= halo_sum + 12'(check_ring);
             param_sum <= param_sum + 9'(check_cout);
@@ -383,6 +356,79 @@ module cpe_sequencer
         default: state <= S_IDLE;
       endcase
     end
+  end
+
+  // layer configuration, written while the check walks its layer
+  for (genvar l = 0; l < LAYERS; l++) begin : gen_cfg
+
+    logic cfg_clk;
+    logic [5:0] cin;
+    logic [6:0] cout;
+    logic [2:0] groups_last;
+    logic [ROW_BITS-1:0] height;
+    logic [4:0] width;
+    logic [7:0] ring_base;
+    logic [7:0] halo_base;
+    logic [7:0] ring_words;
+    logic [8:0] weight_base;
+    logic [5:0] param_base;
+    logic [8:0] nine_cin;
+    logic [8:0] period_last;
+
+    cpe_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      ((state == S_CHECK) && (check_layer == 2'(l))),
+      .test_enable (scan_en),
+      .gated_clk   (cfg_clk)
+    );
+
+    always_ff @(posedge cfg_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cin <= '0;
+        cout <= '0;
+        groups_last <= '0;
+        height <= '0;
+        width <= '0;
+        ring_base <= '0;
+        halo_base <= '0;
+        ring_words <= '0;
+        weight_base <= '0;
+        param_base <= '0;
+        nine_cin <= '0;
+        period_last <= '0;
+      end else begin
+        if (check_group == 5'd0) begin
+          weight_base <= weight_sum[8:0];
+        end
+        if (check_layer_end) begin
+          cin <= check_cin[5:0];
+          cout <= check_cout;
+          groups_last <= 3'(check_groups - 5'd1);
+          height <= check_height;
+          width <= check_width;
+          ring_base <= bank_sum[l%2][7:0];
+          halo_base <= halo_sum[7:0];
+          ring_words <= check_ring[7:0];
+          param_base <= param_sum[5:0];
+          nine_cin <= check_nine_cin[8:0];
+          period_last <= (check_nine_cin < 11'd16) ? 9'd15 : 9'(check_nine_cin - 11'd1);
+        end
+      end
+    end
+
+    assign cfg_cin[l] = cin;
+    assign cfg_cout[l] = cout;
+    assign cfg_groups_last[l] = groups_last;
+    assign cfg_height[l] = height;
+    assign cfg_width[l] = width;
+    assign cfg_ring_base[l] = ring_base;
+    assign cfg_halo_base[l] = halo_base;
+    assign cfg_ring_words[l] = ring_words;
+    assign cfg_weight_base[l] = weight_base;
+    assign cfg_param_base[l] = param_base;
+    assign cfg_nine_cin[l] = nine_cin;
+    assign cfg_period_last[l] = period_last;
+
   end
 
   // configuration for ingress and the halo receiver

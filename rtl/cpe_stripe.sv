@@ -150,6 +150,7 @@ module cpe_stripe
   cpe_ingress u_ingress (
     .clk                  (clk),
     .rst_n                (rst_sync_n),
+    .scan_en              (scan_en),
     .s_axis_tdata         (s_axis_tdata),
     .s_axis_tvalid        (s_axis_tvalid),
     .s_axis_tlast         (s_axis_tlast),
@@ -192,6 +193,7 @@ module cpe_stripe
   cpe_sequencer u_sequencer (
     .clk                 (clk),
     .rst_n               (rst_sync_n),
+    .scan_en              (scan_en),
     .pass_valid          (pass_valid),
     .pass_cmd            (pass_cmd),
     .pass_ready          (pass_ready),
@@ -242,7 +244,7 @@ module cpe_stripe
   cpe_rowbuf u_rowbuf (
     .clk                 (clk),
     .rst_n               (rst_sync_n),
-    .scan_en             (scan_en),
+    .scan_en              (scan_en),
     .rowbuf_read         (rowbuf_read),
     .rowbuf_read_bank    (rowbuf_read_bank),
     .rowbuf_read_address (rowbuf_read_address),
@@ -377,6 +379,7 @@ module cpe_stripe
   cpe_pool u_pool (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .scan_en       (scan_en),
     .result_valid  (result_valid),
     .result_column (result_column),
     .result_data   (result_data),
