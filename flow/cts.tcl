@@ -332,6 +332,26 @@ detailed_placement
 global_connect
 check_placement
 
+# check that every SRAM clock comes from the clock pin through buffers alone
+# A clock gate on the way would make the macro take each access at the next access's edge, which only the routed
+# netlist would show.
+foreach clock_pin $macro_clocks {
+    set name "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"
+    set net [$clock_pin getNet]
+    set levels 0
+    while {$net ne $clock_port_net} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { error "cts: the clock of $name has no driver" }
+        set master [[$driver getInst] getMaster]
+        if {![string match sg13g2_buf* [$master getName]]} {
+            error "cts: the clock of $name passes [[$driver getInst] getName] ([$master getName]), not a buffer"
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        incr levels
+    }
+    puts "cts: $name reaches the clock pin through $levels buffers"
+}
+
 # report the tree at every corner
 estimate_parasitics -placement
 foreach {corner cells srams} $corners {

@@ -11,7 +11,9 @@ set registers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
     set box [$inst getBBox]
-    lappend registers [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
+    set clock [[$inst findITerm CLK] getNet]
+    set group [expr {$clock eq "NULL" ? "" : [$clock getName]}]
+    lappend registers [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName] $group]
 }
 set count [llength $registers]
 puts "stitch: $count scan registers in $scan_chains chains"
@@ -38,6 +40,17 @@ proc serpentine {stripe band} {
     lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
+# order a stripe by clock group, each group in serpentine
+# A scan hop between two clock gates' branches has uncommon clock paths on both sides and costs hold, so each
+# group is stitched whole before the next. Groups follow each other in the serpentine order of their first register.
+proc group_order {stripe band} {
+    set groups {}
+    foreach register [serpentine $stripe $band] {
+        dict lappend groups [lindex $register 4] $register
+    }
+    concat {*}[dict values $groups]
+}
+
 # net driven by an output pin, made if it has none
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
@@ -51,8 +64,9 @@ proc output_net {inst pin} {
 
 # stitch each chain from its scan_in to its scan_out
 set lengths {}
+set crossings 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set order [serpentine [lindex $stripes $chain] $band]
+    set order [group_order [lindex $stripes $chain] $band]
 
     # keep a synchronizer register off the end of the chain
     set tail [expr {[llength $order] - 1}]
@@ -73,10 +87,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set net [odb::dbNet_create $block [$in_term getName]]
         $in_term connect $net
     }
+    set previous ""
     foreach register $order {
         set inst [lindex $register 0]
         [$inst findITerm SCD] connect $net
         set net [output_net $inst Q]
+        if {$previous ne "" && [lindex $register 4] ne $previous} { incr crossings }
+        set previous [lindex $register 4]
     }
 
     # move scan_out from its placeholder driver to the last register
@@ -97,5 +114,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # report and save
 puts "stitch: chain lengths $lengths"
+puts "stitch: $crossings hops between clock groups"
 check_registers stitch
 write_db $build/stitch.odb

@@ -127,6 +127,40 @@ set skew [spread $leaf_times]
 set earliest [tcl::mathfunc::min {*}$leaf_times]
 set latest [tcl::mathfunc::max {*}$leaf_times]
 result [expr {$skew <= $max_skew_ns}] "corner $corner skew [ns $skew] ns over registers and SRAMs (arrivals [ns $earliest] to [ns $latest]), limit $max_skew_ns"
+# lead of each clock gate over its own registers
+proc gated_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend pins {*}[gated_registers [[$inst findITerm X] getNet]]
+        } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins [sta::find_pin "[$inst getName]/CLK"]
+        }
+    }
+    return $pins
+}
+set leads {}
+foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set pins [gated_registers [[$inst findITerm GCLK] getNet]]
+    if {![llength $pins]} {
+        result 0 "clock gate [$inst getName] drives no register"
+        continue
+    }
+    set gate_time [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+    lappend leads [list [expr {[mean [arrivals $pins arrival_max_rise]] - $gate_time}] [$inst getName] [llength $pins]]
+}
+if {[llength $leads]} {
+    set leads [lsort -real -index 0 $leads]
+    lassign [lindex $leads 0] least least_name
+    lassign [lindex $leads end] most most_name
+    puts "clock_tree: [llength $leads] clock gates lead their registers by [ns $least] ns ($least_name) to [ns $most] ns ($most_name)"
+    puts "FIGURE gate_lead_min_${corner}_ns [ns $least]"
+    puts "FIGURE gate_lead_max_${corner}_ns [ns $most]"
+}
+
 set west_times [arrivals $west arrival_max_rise]
 set east_times [arrivals $east arrival_max_rise]
 set west_late [expr {[tcl::mathfunc::max {*}$west_times] - [tcl::mathfunc::min {*}$east_times]}]
