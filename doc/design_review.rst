@@ -1,7 +1,7 @@
 Design review of cpe_stripe
 ===========================
 
-The specification was reviewed four times by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each row below is a fault that they showed with a failing case. The fix is the one that the specification, the interface and the integration notes now carry.
+The specification went through four independent reviews. Each worked concrete cases through it and recomputed its budgets, and each row below is a fault that a review showed with a failing case. The fix is the one that the specification, the interface and the integration notes now carry.
 
 The status gives what was seen. "Passes" means that every bench run named in the row was run once on the RTL of the first synthesis (see runs/README.rst) and ended with ``BENCH PASS``. "Fails" names the runs that did not. "To run" means that the test or run does not exist yet or has not been run, and "no test" that the fix is a rule for the chip that no bench of this level can check.
 

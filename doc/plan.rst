@@ -852,4 +852,4 @@ The views read the hop hold 65 to 150 ps better than flat timing, because flat t
 Verification
 ------------
 
-The reference model comes before the RTL, and the self-checking testbench is written from the interface specification by an engineer other than the RTL's author. The testbench reads cases that the model generates into tests/cases/. One of its runs is the sustained workload that measures ``row_cycles`` and gives the activity for power. The credit and hop rules of the halo link are proved with SBY, in short properties strengthened with auxiliary invariants. Each level is signed off in both modes. The project's own scripts cover the scan shift through every chain, a four-state simulation of reset, the flat timing of cpe_pair, insertion delay, skew, utilization, pin placement, current density, the Liberty views against flat timing, and the abutted pair. The findings of the design review and the tests that cover them are listed in *Design review of cpe_stripe*.
+The reference model comes before the RTL, and the self-checking testbench is written from the interface specification without reading the RTL. The testbench reads cases that the model generates into tests/cases/. One of its runs is the sustained workload that measures ``row_cycles`` and gives the activity for power. The credit and hop rules of the halo link are proved with SBY, in short properties strengthened with auxiliary invariants. Each level is signed off in both modes. The project's own scripts cover the scan shift through every chain, a four-state simulation of reset, the flat timing of cpe_pair, insertion delay, skew, utilization, pin placement, current density, the Liberty views against flat timing, and the abutted pair. The findings of the design review and the tests that cover them are listed in *Design review of cpe_stripe*.
