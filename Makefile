@@ -63,7 +63,7 @@ stitch: place_global
 	$(call stage,stitch,flow/stitch.tcl $(FLOW_COMMON) $(BUILD)/place_global.stamp,$(LAYOUT) flow/stitch.tcl)
 
 place_detail: stitch
-	$(call stage,place_detail,flow/place_detail.tcl $(FLOW_COMMON) $(BUILD)/stitch.stamp,$(LAYOUT) flow/place_detail.tcl)
+	$(call stage,place_detail,flow/place_detail.tcl flow/reset_tree.tcl $(FLOW_COMMON) $(BUILD)/stitch.stamp,$(LAYOUT) flow/place_detail.tcl)
 
 place: place_detail
 

@@ -11,8 +11,11 @@ set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adj
 # Every port that switches gets a buffer of its own, so that the neighbour and the chip see one known pin.
 buffer_ports
 
+# build the reset tree
+source flow/reset_tree.tcl
+
 # repair slew, load and fanout
-# This also builds the buffer trees of scan_en and the reset, which fan out to every register.
+# This also builds the buffer tree of scan_en, which fans out to every register.
 estimate_parasitics -placement
 repair_design -max_utilization $max_utilization
 detailed_placement
@@ -22,8 +25,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 
 # repair slew and load again, then setup
-# Setup repair takes out buffers that the first pass put in and leaves long SRAM input nets over the slew limit.
-# The second slew pass rebuffers the reset nets, so setup and recovery are repaired once more.
+# Setup repair takes out buffers that the first pass put in and leaves long SRAM input nets over the slew limit,
+# so setup is repaired once more after the second slew pass.
 estimate_parasitics -placement
 repair_design -max_utilization $max_utilization
 detailed_placement

@@ -147,6 +147,16 @@ set min_route_layer Metal2
 set max_route_layer Metal5
 set route_adjustment 0.05
 
+# reset tree
+# Every buffer of the reset tree keeps to Liberty's fanout limit of 8. It takes the first size whose load in pF
+# holds its pins and wire, which keeps its slew near 0.15 ns at the slow corner. No buffer drives a wire longer
+# than 1000 um to one of its loads, because such a wire adds about 0.18 ns of its own, as much as a buffer.
+# A tree that needs more than 14 levels stops the stage.
+set reset_fanout 8
+set reset_buffer_loads {sg13g2_buf_4 0.08 sg13g2_buf_8 0.16 sg13g2_buf_16 0.3}
+set reset_wire 1000
+set reset_levels 14
+
 # timing repair
 # Repairs keep 0.1 ns of setup in hand for the wires that routing adds.
 set setup_margin 0.1
