@@ -464,7 +464,7 @@ Release 1.0 (commit e375c30) was reviewed with its records. The review found tha
      - Fill placed 1 um from each edge put the TopMetal1 fill of two abutted copies 2 um apart, which breaks TM1Fil.b (3 um) along the whole seam, and sign-off's DRC of cpe_pair keeps only the copies' drawn metal, so it would not see it.
      - high
      - Each layer keeps its fill-to-metal spacing from the edges (0.42 um on Metal1 to Metal5, 3 um on TopMetal1, 1.5 um on Activ and GatPoly). ``make check-seam`` runs the kit's main deck and extra rules flat on clips across the seam.
-     - check-seam (no marker in three clips), check-seam-bad (TM1Fil.b and M2Fil.b at the seam)
+     - check-seam (no marker in the cores of eight clips over the whole seam, run s1), check-seam-bad (TM1Fil.b and M2Fil.b at the seam, M2Fil.a1 at a clip's cut edge)
      - passes
    * - RL-5
      - The fill's keep-outs round pins and SRAMs had never been seen to fail.

@@ -288,7 +288,9 @@ Inside a copy the fill keeps the following clearances, so that the copy's fill m
      - Activ, GatPoly, Metal1 to Metal4
      - 1 um
 
-Sign-off's DRC of cpe_pair takes each copy as a black box with its drawn metal and without its fill, so it does not see the fill across the seam. ``make check-seam`` runs the kit's main deck and its extra rules flat on three clips, 56 um wide, across the seam of two filled copies and the pair's margin, and ``make check-seam-bad`` shows that it fails when the fill of both copies is moved to the seam.
+Sign-off's DRC of cpe_pair takes each copy as a black box with its drawn metal and without its fill, so it does not see the fill across the seam. ``make check-seam`` runs the kit's main deck and its extra rules flat on clips 56 um wide across the seam of two filled copies and the pair's margin. The clips cover the seam over the whole height of the die, which the check reads from the pair's GDS. The height is shared into equal cores of at most 420 um, eight for cpe_pair, and each clip runs on past its core by at least 10 um where it is cut, so neighbouring clips overlap by 20 um or more. A marker that a cut makes lies within the widest minimum width of the fill rules (5 um, TM1Fil.a) of the cut edge, and the deepest one reached 4.98 um in run s1, so 10 um keeps such markers out of the cores. A marker counts in every clip whose core it reaches, and a marker wholly outside a clip's core is judged by the neighbour whose core holds it, so no marker along the seam is set aside. Only markers of minimum width, area, extension and enclosure rules within 1 um of a clip's long sides, 28 um from the seam, are set aside, because the cut makes them and the copy's own DRC sees those shapes whole.
+
+On the filled pair of release 1.1 (run p5), the eight clips found no marker in their cores and took 197 s in all (run s1). ``make check-seam-bad`` shows that the check fails when the fill of both copies is moved to the seam, and when a Metal2 fill square narrower than M2Fil.a1 lies 0.2 um inside the top edge of one clip, where the next clip finds it.
 
 Density
 ~~~~~~~

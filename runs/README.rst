@@ -413,6 +413,17 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 router, 0 DRC markers counted with the extra and density rules, LVS clean
      - 2 copies and 494 cells
      - die 11.2 mm2, grid drop 0.485%
+   * - s1, seam check over the whole seam of the release 1.1 pair
+     - 2026-12-26
+     - 6700509, on the filled pair GDS of p5
+     - the main deck and extra rules on eight overlapping clips that cover the seam
+     - -
+     - -
+     - -
+     - -
+     - 0 markers in the cores of the eight clips
+     - 2 copies and 494 cells
+     - die 3345.6 x 3348.12 um
 
 Records
 -------
@@ -430,5 +441,6 @@ Records
 * ``r11_formal.rst``: run v1, the SBY proofs of the halo link on the released RTL.
 * ``r12_fill.rst``: runs r21 and f2, the metal fill of cpe_stripe in every ECO round, its timing as grounded fill, the clock tree with the fill, the copy's density and keep-outs, DRC with the extra rules, and the pair filled in its margin with the seam clips.
 * ``r13_release.rst``: runs r22 and p5, the release sign-off of release 1.1 from a clean checkout, and the project's checks on that build.
+* ``r14_seam.rst``: run s1, the seam check of cpe_pair over the whole seam in overlapping clips, on the pair of release 1.1.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.
