@@ -131,3 +131,4 @@ include fill.mk
 include fill_timing.mk
 include seam.mk
 include stripe_fill.mk
+include power.mk
