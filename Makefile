@@ -115,9 +115,12 @@ check-floorplan-bad: place_detail
 clean-flow:
 	rm -rf $(BUILD)/*.stamp
 
-# small picture of the routed stripe for the README and the run records
+# small pictures of the routed stripe for the README and the run records, the second without fill
+# The second picture starts the GUI offscreen, because display controls, highlights and heat maps are drawn only
+# with it.
 picture: eco
 	$(PICTURE) flow/picture.tcl
+	$(PICTURE) -gui flow/picture_nofill.tcl
 
 # project checks and continuous integration
 include checks.mk
