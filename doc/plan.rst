@@ -742,7 +742,7 @@ Sign-off extracts once with the kit's rules and times the slow corner at max RC 
 Metal fill
 ~~~~~~~~~~
 
-Most of the kit's 800 um density windows lie wholly inside a copy, and the copy's own metal covers only 11 to 16% of Metal2 to Metal5, so the block carries its own fill, in the database where the extraction sees it and where each ECO round judges timing with it. Each round removes the fill, edits and routes, fills Metal1 to Metal5 and TopMetal1 afresh with ``density_fill`` and the rules in ``flow/fill_rules.json``, removes every fill shape that lies in a keep-out, and writes the database before it extracts. The shapes run from 5 x 5 um down to 1 x 1 um at the kit's least spacings, 0.42 um to other fill and to drawn metal on Metal1 to Metal4 (MFil.b, MFil.c), 1.5 um between pieces on Metal5 to keep its windows well under 75%, and 3 um on TopMetal1 (TM1Fil.b, TM1Fil.c). Activ and GatPoly fill, which no extraction reads, are added to the GDS alone in the kit's pattern. TopMetal2 is the chip's and gets none.
+Most of the kit's 800 um density windows lie wholly inside a copy, and the copy's own metal covers only 11 to 16% of Metal2 to Metal5, so the block carries its own fill, in the database where the extraction sees it and where each ECO round judges timing with it. Each round removes the fill, edits and routes, fills Metal1 to Metal5 and TopMetal1 afresh with ``density_fill`` and the rules in ``flow/fill_rules.json``, trims the fill to the keep-outs, and writes the database before it extracts. The shapes run from 5 x 5 um down to 1 x 1 um at the kit's least spacings, 0.42 um to other fill and to drawn metal on Metal1 to Metal4 (MFil.b, MFil.c), 1.5 um between pieces on Metal5 to keep its windows well under 75%, and 3 um on TopMetal1 (TM1Fil.b, TM1Fil.c). A fill shape that crosses a keep-out or the edge clearance is cut down to the largest rectangles outside it, each at least the layer's smallest fill shape on both sides (1 um, or 5 um on TopMetal1) and kept apart by the layer's fill spacing, because pieces that touched would merge into one polygon with necks under the width rule. Activ and GatPoly fill, which no extraction reads, are added to the GDS alone in the kit's pattern. TopMetal2 is the chip's and gets none.
 
 Each layer keeps its fill-to-metal spacing from the die's edges, because a neighbour's metal may reach its own edge: 0.42 um on Metal1 to Metal5, 3 um on TopMetal1, so that the fill of two abutted copies lies 6 um apart, and 1.5 um on Activ and GatPoly (AFil.i). Pins keep 2 um on their own layer for the chip's wires, and SRAMs 1 um on the layers that they draw.
 

@@ -53,14 +53,78 @@ proc add_keepout {layer x0 y0 x1 y1} {
     }
 }
 
-# fill the metal layers afresh, then clear the keep-outs
-# Fill that lies in a keep-out is removed whole, so that the same layout always gives the same fill.
+# cut the largest rectangles clear of the boxes out of one fill shape
+# Each piece is at least size on both sides, and the next piece keeps space from it, because pieces that touched
+# would merge into one polygon whose narrow necks break the fill width rule.
+proc trim_fill {x0 y0 x1 y1 boxes size space} {
+    set pieces {}
+    while 1 {
+        set edges [list $x0 $x1]
+        foreach box $boxes {
+            foreach x [list [lindex $box 0] [lindex $box 2]] {
+                if {$x > $x0 && $x < $x1} { lappend edges $x }
+            }
+        }
+        set edges [lsort -integer -unique $edges]
+
+        # find the largest free rectangle between each pair of edges
+        set best {}
+        set best_area 0
+        for {set first 0} {$first < [llength $edges]} {incr first} {
+            for {set last [expr {$first + 1}]} {$last < [llength $edges]} {incr last} {
+                set left [lindex $edges $first]
+                set right [lindex $edges $last]
+                if {$right - $left < $size} continue
+                set spans {}
+                foreach box $boxes {
+                    lassign $box box_left box_bottom box_right box_top
+                    if {$box_left < $right && $box_right > $left && $box_bottom < $y1 && $box_top > $y0} {
+                        lappend spans [list $box_bottom $box_top]
+                    }
+                }
+                lappend spans [list $y1 $y1]
+                set bottom $y0
+                foreach span [lsort -integer -index 0 $spans] {
+                    lassign $span low high
+                    set area [expr {($right - $left) * ($low - $bottom)}]
+                    if {$low - $bottom >= $size && $area > $best_area} {
+                        set best [list $left $bottom $right $low]
+                        set best_area $area
+                    }
+                    if {$high > $bottom} { set bottom $high }
+                }
+            }
+        }
+        if {![llength $best]} { return $pieces }
+
+        # keep it, and hold the next piece its spacing away
+        lappend pieces $best
+        lassign $best left bottom right top
+        lappend boxes [list [expr {$left - $space}] [expr {$bottom - $space}] [expr {$right + $space}] [expr {$top + $space}]]
+    }
+}
+
+# fill the metal layers afresh, then trim the fill to the keep-outs
+# A shape that crosses a keep-out or an edge band is cut down to the pieces outside it that still meet the fill
+# rules of its layer. The cut is made in a fixed order, so that the same layout always gives the same fill.
 proc insert_fill {} {
     remove_fill
     set micron [$::block getDefUnits]
     set die [$::block getDieArea]
     density_fill -rules $::fill_rules -area [list [expr {[$die xMin] / double($micron)}] \
         [expr {[$die yMin] / double($micron)}] [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]]
+
+    # read the least fill size and the fill spacing of each layer from the rules file
+    set limits [exec python3 -c {
+import json, sys
+for name, layer in json.load(open(sys.argv[1]))["layers"].items():
+    shapes = layer["non-opc"]
+    print(name, min(shapes["width"] + shapes["height"]), shapes["space_to_fill"])
+} $::fill_rules]
+    set least {}
+    foreach {layer size space} $limits {
+        dict set least $layer [list [expr {round($size * $micron)}] [expr {round($space * $micron)}]]
+    }
 
     # edge clearance of each layer
     set inner {}
@@ -92,44 +156,65 @@ proc insert_fill {} {
         }
     }
 
-    # remove fill in a keep-out or too near an edge
+    # trim fill in a keep-out or too near an edge
     set kept 0
+    set trimmed 0
     set removed 0
+    set pieces {}
     set step $::keepout_bucket
     foreach fill [$::block getFills] {
         set layer [[$fill getTechLayer] getName]
-        set rect [$fill getRect]
-        set x0 [$rect xMin]
-        set y0 [$rect yMin]
-        set x1 [$rect xMax]
-        set y1 [$rect yMax]
-        set clear 1
-        if {![dict exists $inner $layer]} {
-            set clear 0
-        } else {
-            lassign [dict get $inner $layer] left bottom right top
-            if {$x0 < $left || $y0 < $bottom || $x1 > $right || $y1 > $top} { set clear 0 }
+        if {![dict exists $inner $layer] || ![dict exists $least $layer]} {
+            odb::dbFill_destroy $fill
+            incr removed
+            continue
         }
-        for {set column [expr {$x0 / $step}]} {$clear && $column <= $x1 / $step} {incr column} {
-            for {set row [expr {$y0 / $step}]} {$clear && $row <= $y1 / $step} {incr row} {
+        set rect [$fill getRect]
+        lassign [dict get $inner $layer] left bottom right top
+        set x0 [expr {max([$rect xMin], $left)}]
+        set y0 [expr {max([$rect yMin], $bottom)}]
+        set x1 [expr {min([$rect xMax], $right)}]
+        set y1 [expr {min([$rect yMax], $top)}]
+        lassign [dict get $least $layer] size space
+        if {$x1 - $x0 < $size || $y1 - $y0 < $size} {
+            odb::dbFill_destroy $fill
+            incr removed
+            continue
+        }
+        set clipped [expr {$x0 != [$rect xMin] || $y0 != [$rect yMin] || $x1 != [$rect xMax] || $y1 != [$rect yMax]}]
+        set boxes {}
+        for {set column [expr {$x0 / $step}]} {$column <= $x1 / $step} {incr column} {
+            for {set row [expr {$y0 / $step}]} {$row <= $y1 / $step} {incr row} {
                 if {![dict exists $::keepouts $layer,$column,$row]} continue
                 foreach box [dict get $::keepouts $layer,$column,$row] {
                     lassign $box left bottom right top
-                    if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
-                        set clear 0
-                        break
-                    }
+                    if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} { lappend boxes $box }
                 }
             }
         }
-        if {$clear} {
+        if {!$clipped && ![llength $boxes]} {
             incr kept
+            continue
+        }
+
+        # replace the shape by its pieces
+        set tech_layer [$fill getTechLayer]
+        set cut [trim_fill $x0 $y0 $x1 $y1 [lsort -unique $boxes] $size $space]
+        odb::dbFill_destroy $fill
+        if {[llength $cut]} {
+            incr trimmed
+            foreach piece $cut {
+                lappend pieces $tech_layer $piece
+            }
         } else {
-            odb::dbFill_destroy $fill
             incr removed
         }
     }
-    puts "eco: fill of $kept shapes, $removed removed from keep-outs and edges"
+    foreach {tech_layer piece} $pieces {
+        odb::dbFill_create $::block 0 0 $tech_layer {*}$piece
+    }
+    puts "eco: fill of $kept whole shapes and [expr {[llength $pieces] / 2}] pieces of $trimmed trimmed shapes,\
+        $removed removed from keep-outs and edges"
 }
 
 # write the routed and filled design
