@@ -52,7 +52,7 @@
     "plusargs": [
       "+case=workload +figure=row_cycles +figure_max=288",
       "+case=cin1 +figure=cin1_row_cycles +figure_max=16",
-      "+case=fused4,pool2",
+      "+case=fused4,pool2,fused4_groups",
       "+case=cout32,limits",
       "+case=cin32_stream,tall,shifts",
       "+case=idle_pixels,config_mid",

@@ -431,6 +431,11 @@ def build_chain_config(case):
     case.run_pass(31, 8, [conv(8, pool=True), conv(6, pool=True), conv(8)], expect=model.MASK_HALO)
 
 
+def build_fused4_groups(case):
+    case.run_pass(1, 4, [conv(8, relu=True), conv(8, relu=True), conv(8, relu=True), conv(16)])
+    case.run_pass(1, 8, [conv(8, pool=True, relu=True), conv(16, relu=True), conv(8, pool=True, relu=True), conv(8)])
+
+
 def build_chain_fused4(case):
     case.run_pass(1, 16, [conv(8, pool=True, relu=True, weights="small", params="coarse"),
                           conv(16, relu=True), conv(8, pool=True, relu=True), conv(5)])
@@ -458,6 +463,7 @@ CASES = [
     ("shifts", 1019, SINGLE, build_shifts),
     ("pair_cin32", 1020, PAIR, build_pair_cin32),
     ("chain_config", 1021, MIDDLE_PAIR, build_chain_config),
+    ("fused4_groups", 1022, SINGLE, build_fused4_groups),
 ]
 
 
