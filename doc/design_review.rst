@@ -527,3 +527,119 @@ Release 1.0 (commit e375c30) was reviewed with its records. The review found tha
      - check-clock and check-fill-timing (2.618 ns slow with fill)
      - passes
 
+
+Review of the power plan of release 1.2
+---------------------------------------
+
+Release 1.2 recovers power at the same clock, outline and function. Its plan was reviewed independently against the requirements, the released RTL, the constraints and the clock scripts, for faults at limits, errors and mode changes and against the budgets. Each fault below changed the plan before the RTL did. The runs are recorded in ``runs/r15_power.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-16
+     - The halo transmitter's credit register loads ``east_credit`` every cycle and is 0 on most cycles. Gated on the credit pulse it would hold its last 1, credits would climb past the window and the receiver would drop words. A gate on the port branch would also add its delay to the west and east spread, and the proofs of the link read its modules without gates.
+     - high
+     - No port register of any edge and no register of ``cpe_halo_rx`` or ``cpe_halo_tx`` is gated, and the port branch has buffers only. Every new enable comes from registers behind the ports.
+     - the benches of both levels, sign-off equiv and the project's eqcheck of the routed netlist, ``make formal`` (run v2, nine proofs and covers), check-clock's port spread at every corner
+     - passes
+   * - DR-17
+     - The gates lead their registers by about 0.8 ns at the slow corner by design, so counting their clock pins in the 0.6 ns skew would fail release 1.1 itself. A tree split near the root ends the common path there, and 5% derates on about 1 ns of uncommon clock cost about 0.1 ns of hold at the fast corner against +0.049 ns.
+     - high
+     - Skew stays judged over register and SRAM clock pins, and check-clock gives the lead of every gate at every corner. Hold repair works within the frozen outline, and scan chains take each clock group whole, which cuts the hops between branches from 7,598 to 526.
+     - sign-off's gating and hold checks in both modes, check-clock (gate leads), check-fill-timing, check-utilization
+     - passes
+   * - DR-18
+     - The clock stage could hang an SRAM clock on a leaf of registers that a gate drives, so that the macro takes each access at the next access's edge. RTL, benches and proofs keep the SRAM on the free clock and pass, and only the routed netlist would fail.
+     - high
+     - No register that shares a leaf with an SRAM clock pin is gated (read registers, SRAM input registers, the halo store's registers). The clock stage traces every SRAM clock pin back to ``core_clk`` and stops at anything but a buffer. SRAM power is left to the chip enables, which release 1.1 already drives only on reads and writes whose data is used.
+     - the clock stage's log (12 SRAM clock pins reach the clock pin through buffers alone), sign-off gatesim on the routed netlist
+     - passes
+   * - DR-19
+     - The first power budget counted all 44 mW of register power outside the MAC array as gateable, while port, read and halo registers stay free, the activation window and weight registers change every cycle, and the broadcast registers were already gated.
+     - medium
+     - Groups are budgeted by how often their data changes on the workload, from the power report's table of registers clocked while idle. The MAC shadows come first, then requantization, pooling, the ingress skid entries and the layer configuration.
+     - make power-report on release 1.1 and on each run of ``runs/r15_power.rst``
+     - passes
+   * - DR-20
+     - A new enable stuck at 1 on a register whose next state already holds its value changes no output, and the proof that would set it aside may not finish at this size.
+     - medium
+     - Each enable is the register's load condition. Mutants of both levels run with the default draw and with ``--seed 2``. The one survivor that an input can reach (stripe, seed 2, mutant 94 in the layer configuration) is caught by the new case ``fused4_groups``. The others change no output, and ``tb/README.rst`` gives the reason for each. No gate was dropped or changed.
+     - mutants of both levels with both draws (``tb/README.rst``)
+     - stripe passes both draws; pair default passes; pair ``--seed 2`` catches 24 of 30 against a bar of 26 and stays open
+
+Review of release 1.1
+---------------------
+
+Release 1.1 (commit 21c0540) was reviewed with its records and reported the faults below. Release 1.2 answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - RR-1
+     - The review table and the plan's verification section said that people did the work.
+     - low
+     - Both say what was done: independent reviews that worked concrete cases, and a testbench written from the interface specification without reading the RTL.
+     - this table, the plan's section on verification
+     - passes
+   * - RR-2
+     - The picture of the filled copy shows little but fill.
+     - low
+     - ``make picture`` also draws the layout with the fill hidden, with the placement density, the SRAMs and the clock gates. Every release records both.
+     - the pictures of the release run in ``runs/``
+     - passes
+   * - RR-3
+     - The seam check covered three clips, about 1,000 of the 3,177 um of the seam, and set aside markers within 1 um of a clip's cut edge, which would hide a real fault there.
+     - medium
+     - Eight clips whose cores tile the whole seam overlap by at least 20 um. A marker counts in each clip whose core it reaches, and none along the seam is set aside.
+     - check-seam, check-seam-bad (also a fault at a cut edge, caught by the neighbouring clip), run s1
+     - passes
+   * - RR-4
+     - The reset's recovery path ran through a chain of 33 buffers that slew repair built, with about 0.25 ns to spare at the slow corner.
+     - medium
+     - The detailed placement stage builds the reset tree from the synchronizer as a planned tree, eight levels to every register, and holds it against repair.
+     - sign-off slack (recovery and removal in both modes at every corner), the record of run r24
+     - passes
+   * - RR-5
+     - The ECO removed whole every fill shape that touched a keep-out, which left Metal2 at 36.2%, 1.2 points over its minimum.
+     - medium
+     - Fill is trimmed to the keep-outs and edge bands, keeping each piece that meets the layer's fill size and spacing.
+     - check-fill-keepout, stripe-fill-density with every layer's density in the record
+     - passes
+   * - PW-1
+     - Power had no breakdown by unit and kind to judge a change by.
+     - medium
+     - ``make power-report`` reads sign-off's instance table and activity and gives power by kind, unit and register group, with the registers clocked while idle. It fails on a missing or unparsed table.
+     - power-report, power-report-bad, the tables of ``runs/r15_power.rst``
+     - passes
+   * - PW-2
+     - 202.7 mW on the workload against a goal of 170 mW, most of it in registers clocked every cycle whose data seldom changes.
+     - high
+     - Clock gates on the load conditions of the MAC shadows, the requantization stages and parameter sets, the pooling registers, the ingress skid entries and the layer configuration, 20 more than release 1.1.
+     - sign-off power, power-report, the benches and mutants of both levels
+     - passes
+   * - PW-3
+     - The clock tree took 39.8 mW, and gating moves its loads.
+     - medium
+     - The tree is rebuilt with the gates in. Leaves of ``sg13g2_buf_2`` were tried again (run t1) and rejected on the figures in the record.
+     - check-clock, check-fill-timing, sign-off power (run t1 against run r24)
+     - passes
+   * - PW-4
+     - Idle units could toggle their logic, and an SRAM could be selected for data that is not used.
+     - low
+     - The stage enables keep the data into requantization and pooling steady while idle, and the MAC array's groups were gated already. Each SRAM is selected only on a read or write whose word is used.
+     - the activity of sign-off's power run (SRAM enable duty in the record)
+     - passes

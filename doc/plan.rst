@@ -269,7 +269,7 @@ The cell counts below come from a trial synthesis of the first RTL with the modu
      - 20,000
      - 29,350
    * - ``cpe_egress``
-     - 48-beat output buffer, 64-bit AXI4-Stream (no clock gates on its entries yet)
+     - 48-beat output buffer, 64-bit AXI4-Stream, one clock gate per entry
      - 2,500
      - 14,357
    * - ``cpe_rowbuf``
@@ -551,7 +551,45 @@ Both edges then see the same cells and wire lengths from the common point, so th
 
 The SRAM clock pins hang on the tree, with no separate tree for the macros. Any skew between the SRAM clock and its read register comes straight out of the read margin, while the address and write paths into the SRAM have nearly 5 ns to spare. The clock stage therefore follows each SRAM's read data through any repair buffers to its read registers and puts the SRAM clock pin on the net, among those registers' leaves and the nets that drive them, whose clock arrives first and which has room under the fanout of 8. If none has room, it takes a leaf of the macro's input registers, which lie in the same band, and the stage stops if there is none. Before run r19 the stage followed the read data only one net deep, so that once repair had buffered the weight store's read data, its clock pins went to leaves of input registers that arrived 0.4 ns after the read registers, and routed setup fell to +0.04 ns. The net that takes an SRAM clock pin gets an ``sg13g2_buf_8`` driver, because the pin's load on a weaker driver made its leaves the latest of the tree.
 
-Clock gates are ``sg13g2_slgcp_1`` behind ``cpe_clock_gate``, with ``scan_en`` on the test enable. The kit marks the cell dont_use, so the wrapper instantiates it and synthesis keeps it. The gates switch off the MAC array by column group when no unit is issued, and the parameter registers, which change only during configuration. In cpe_pair one balanced wire feeds both copies' ``core_clk`` pins.
+Clock gates are ``sg13g2_slgcp_1`` behind ``cpe_clock_gate``, with ``scan_en`` on the test enable, so that every flip-flop shifts in scan mode. The kit marks the cell dont_use, so the wrapper instantiates it and synthesis keeps it. Each gate's enable is the load condition of its registers and comes from registers, never from a port. The 168 gates are listed in the table. In cpe_pair one balanced wire feeds both copies' ``core_clk`` pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+     - Enable
+   * - MAC array, products, accumulators and broadcast registers
+     - 4, one per column group
+     - a tap is in the group's pipeline, or the drain runs
+   * - MAC array, shadow registers (3,072)
+     - 4, one per column group
+     - the capture at the last tap, and the 16 cycles of the drain
+   * - requantization stages (bias, partial products, product, result)
+     - 4, one per stage
+     - the stage holds a column
+   * - requantization parameter sets (next, bias, scale)
+     - 3
+     - the next set loads, the capture, the first drained column
+   * - requantization parameter table
+     - 64, one per entry
+     - a configuration write to the entry
+   * - pooling, previous column and even-row pair maxima
+     - 2
+     - a valid column, a valid odd column of a pooled row
+   * - ingress skid entries
+     - 3, one per entry
+     - a beat is written to the entry
+   * - layer configuration of the sequencer
+     - 4, one per layer
+     - the check walks the layer
+   * - row-buffer staging and egress entries
+     - 32 and 48
+     - a write to the column or entry
+
+No port register of any edge, no register of the halo receiver or transmitter and no register that shares a leaf with an SRAM clock pin is gated. A gated credit register would hold its last 1, and a gate on the port branch would add its delay to the spread of the west and east port registers. A gated SRAM clock would make the macro perform each access at the next access's edge. The clock stage therefore traces every SRAM clock pin back to ``core_clk`` and stops at anything but a buffer. SRAM power is saved with the chip enables, which select an SRAM only on a read or write whose word is used.
+
+A gate leads its registers by its stage of the tree, 0.67 to 1.22 ns at the slow corner in run r24, and the enable of each gate is timed against that earlier edge by sign-off's gating check. The tree splits near the root at the gates, so the 5% derates act on more uncommon clock, and hold repair at the fast corner works within the frozen outline. Scan chains take each clock group whole, in the serpentine order of its first register, so that few shift paths cross from one branch to another.
 
 Reset
 -----
@@ -589,6 +627,62 @@ Every flip-flop is a scan flip-flop. They form 8 chains of equal length, within 
 
 Power
 -----
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification limits the power of one copy on the bench's workload (one layer, ``Cin`` 32 to 8 over 20 rows, about 5,950 cycles with the MAC array busy in 5,760) to 170 mW at the typical corner. Release 1.1 took 202.7 mW, of which 95.4 mW went to flip-flop clock pins and 39.8 mW to the clock tree. Most of it came from registers that take the clock in every cycle while their data changes a few times per output row.
+
+Each gated group is budgeted by how often its data changes on the workload, not by its flop count. A flip-flop of ``sg13g2_sdfrbpq_1`` takes about 6.65 uW at its clock pin when clocked in every cycle, so a gate saves that figure times the share of cycles in which it is shut. The table gives the budget from the power report of release 1.1. The leaf buffers behind a gate stop with it and save about a third as much again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flip-flops
+     - Clock pin power, 1.1
+     - Data changes
+     - Budgeted saving
+   * - MAC shadows
+     - 3,072
+     - 19.4 mW
+     - 17 of 288 cycles
+     - 18.2 mW
+   * - requantization stages
+     - 1,544
+     - 10.0 mW
+     - 16 of 288 cycles
+     - 9.5 mW
+   * - requantization parameter sets
+     - 640
+     - 4.2 mW
+     - 10 of 288 cycles
+     - 4.0 mW
+   * - pooling registers
+     - 576
+     - 3.8 mW
+     - 16 of 288 cycles or fewer
+     - 3.6 mW
+   * - ingress skid entries
+     - 390
+     - 2.1 mW
+     - one entry in three at each beat
+     - 2.0 mW
+   * - layer configuration
+     - 352
+     - 2.3 mW
+     - a few cycles per pass
+     - 2.3 mW
+   * - total
+     - 6,574
+     - 41.8 mW
+     -
+     - 39.6 mW, and about 13 mW in the tree
+
+The activation window and weight registers change in every busy cycle, the broadcast registers of the array were gated already, and the port, SRAM and halo registers stay free, so the rest of the 44 mW of register power outside the array is not budgeted. The budget brings the copy to about 150 mW, 20 mW under the limit.
+
+Power grid
+~~~~~~~~~~
 
 The grid has three parts:
 
