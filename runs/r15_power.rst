@@ -196,6 +196,8 @@ The benches of both levels pass on the RTL, and sign-off's gatesim passes on the
 
 Mutants ran on the gated RTL at both levels with the default draw and with ``--seed 2``, and again after the new case ``fused4_groups`` (``tb/README.rst``). The stripe passes both draws, and its one survivor that an input can reach, in the layer configuration, is caught by the new case. The pair passes its default draw and catches 24 of 30 with ``--seed 2``, against a bar of 26. Its new survivor, skid entry 0 without reset, changes no output, because an entry is read only after it is written.
 
+Synthesis now warns (FLOW-064) that, in runs from power-up, the cells give an unknown at the weight SRAM's input where the RTL has a value, and names the ingress skid's read pointer as the select. The warning is new with the gated skid entries. The read pointer has a reset, and the project's four-state simulation of reset (check-reset) finds no control output unknown in the 32 cycles after reset on run r24. The log excerpts are in ``tools/logs/r15.txt``.
+
 Not run
 -------
 
