@@ -152,6 +152,14 @@ foreach inst [$block getInsts] {
     set gate_time [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
     lappend leads [list [expr {[mean [arrivals $pins arrival_max_rise]] - $gate_time}] [$inst getName] [llength $pins]]
 }
+set groups {}
+foreach lead $leads {
+    lassign $lead value name
+    dict lappend groups [regsub -all {\\?\[[0-9]+\\?\]} $name {}] $value
+}
+dict for {group values} $groups {
+    puts "clock_tree: [llength $values] gates $group lead their registers by [ns [tcl::mathfunc::min {*}$values]] to [ns [tcl::mathfunc::max {*}$values]] ns"
+}
 if {[llength $leads]} {
     set leads [lsort -real -index 0 $leads]
     lassign [lindex $leads 0] least least_name
