@@ -44,8 +44,9 @@ SIGNOFF_FLAGS ?=
 # The pair and its fill are built after the stripe's run, which does not need them, and the pair's power takes
 # the stripe's from that run. SIGNOFF_RECORD=1 first renews each level's figures in runs/signoff.csv in a run of
 # its own, because a release compares its figures with the record. A failed record run stops the target, since the
-# level's run would then compare with an older record.
-RECORD_CHECKS := design,bench,size,placement,slack,power,constrained,exceptions,sdc
+# level's run would then compare with an older record. The routing check is among them for its wire length, which
+# release 1.2's reset tree and clock gates moved by 7.7%.
+RECORD_CHECKS := design,bench,size,placement,routing,slack,power,constrained,exceptions,sdc
 SIGNOFF_LEVELS := cpe_stripe cpe_pair
 SIGNOFF_FOLDERS := $(foreach level,$(SIGNOFF_LEVELS),$(if $(SIGNOFF_RECORD),$(SIGNOFF_OUT)/$(level).record) $(SIGNOFF_OUT)/$(level))
 define record_run
