@@ -1,7 +1,7 @@
 Power recovery with clock gates
 ===============================
 
-Runs r23 to r25 took cpe_stripe from 202.7 mW to about 152 mW on the workload at the typical corner, at the same clock, outline and function. Run r23 is the first layout of the gated RTL (commit 2ca474f, flow of commit 4fb7d92). Run r24 adds the planned reset tree (commit a277aa5) and had a whole sign-off run that was not a release. Run r25 adds the trimmed fill (commit of the merge of the fill branch) and was checked with the project's checks. Run t1 is run r24 with ``sg13g2_buf_2`` allowed in the clock tree, and was rejected. The release run of these changes is recorded in ``runs/r16_release.rst``.
+Runs r23 to r25 took cpe_stripe from 202.7 mW to about 152 mW on the workload at the typical corner, at the same clock, outline and function. Run r23 is the first layout of the gated RTL (commit 2ca474f, flow of commit 4fb7d92). Run r24 adds the planned reset tree (commit a277aa5). Its sign-off run, not a release, passed every check up to and including lvs, and its DRC with the kit's extra rules was stopped after 35 minutes, without a verdict, to leave the machine to the release run. Run r25 adds the trimmed fill (commit c50823a) and was checked with the project's checks. Run t1 is run r24 with ``sg13g2_buf_2`` allowed in the clock tree, and was rejected. The release run of these changes is recorded in ``runs/r16_release.rst``.
 
 Cause
 -----
@@ -159,7 +159,7 @@ The gate leads at the typical and fast corners in run r24 were 0.423 to 0.769 ns
 Hold and reset
 --------------
 
-Hold repair at the clock stage inserted 823 buffers in run r24 against 963 in release 1.1, and the ECO 5 more. Sign-off's hold slack of run r24 was +0.058 ns at the fast corner in both modes, with 0.05 ns of uncertainty, against +0.049 ns in release 1.1. Utilization after the ECO is 66.6%.
+Hold repair at the clock stage inserted 823 buffers in run r24 against 963 in release 1.1, and the ECO 5 more. Sign-off's hold slack at the fast corner, with 0.05 ns of uncertainty, was +0.058 ns in run r23 and +0.046 ns in run r24 in both modes, against +0.049 ns in release 1.1, and its setup slack +0.289 ns and +0.291 ns at the slow corner. Utilization after the ECO is 66.6%.
 
 The reset tree's recovery and removal slack in sign-off, functional mode, from the second stage of the synchronizer to the worst register:
 
@@ -201,4 +201,4 @@ Synthesis now warns (FLOW-064) that, in runs from power-up, the cells give an un
 Not run
 -------
 
-The extra DRC rules ran on run r24 in its sign-off run, not on the fill of run r25. Power with the fill in the extraction was not measured, because sign-off's extraction does not read fill.
+DRC with the kit's extra rules has no verdict on runs r23 to r25 (see run r24 above); the release run checks the main deck. Power with the fill in the extraction was not measured, because sign-off's extraction does not read fill.
