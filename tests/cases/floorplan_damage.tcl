@@ -42,8 +42,12 @@ foreach iterm [[[$first findITerm Q] getNet] getITerms] {
 }
 
 # drop one register of the egress
+# Its reset pin hangs on a dont_touch net of the reset tree, which is released first.
 foreach inst [$block getInsts] {
     if {[string match u_egress* [$inst getName]] && [is_register $inst]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+        }
         odb::dbInst_destroy $inst
         break
     }
