@@ -69,7 +69,7 @@ Here ``feed`` is the time at which your tree reaches the copies' ``core_clk`` pi
 Skew between abutted copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Halo words run from the east port registers of one copy to the west port registers of the next, and credits run back, both through the copies' own trees. Inside a copy the 58 port registers hang on a balanced branch of their own and arrive within 0.019 ns of each other at the slow corner, 0.012 ns at typical and 0.009 ns at fast, and within 0.025 ns of the mean of the other registers (check-clock, run r21), so both directions see nearly the same clock. Two checks time the 29 hops of cpe_pair, whose two pins are fed alike. check-halo times them through the timing views, and ``make pair-flat-timing`` times both routed copies flat, each copy with its fill. Worst slack over the hops in functional mode, run r21, in ns:
+Halo words run from the east port registers of one copy to the west port registers of the next, and credits run back, both through the copies' own trees. Inside a copy the 58 port registers hang on a balanced branch of their own and arrive within 0.027 ns of each other at the slow corner, 0.018 ns at typical and 0.012 ns at fast, and within 0.061 ns of the mean of the other registers (check-clock, run r27), so both directions see nearly the same clock. Two checks time the 29 hops of cpe_pair, whose two pins are fed alike. check-halo times them through the timing views, and ``make pair-flat-timing`` times both routed copies flat, each copy with its fill. Worst slack over the hops in functional mode, run r27, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -80,24 +80,24 @@ Halo words run from the east port registers of one copy to the west port registe
      - Setup, flat
      - Hold, flat
    * - slow
-     - 4.005
-     - 1.413
-     - 3.857
-     - 1.264
+     - 4.088
+     - 1.276
+     - 3.935
+     - 1.123
    * - typical
-     - 4.860
-     - 0.850
-     - 4.765
-     - 0.755
+     - 4.906
+     - 0.770
+     - 4.810
+     - 0.672
    * - fast
-     - 5.338
-     - 0.547
-     - 5.273
-     - 0.482
+     - 5.366
+     - 0.499
+     - 5.301
+     - 0.432
 
 The slacks include 5% OCV and the 50 ps hold uncertainty. Scan shift gives the same hold and more than 37 ns of setup.
 
-The skew that you may add between the ``core_clk`` pins of two abutted copies is the worst hold slack of the hops, 0.482 ns (flat timing at the fast corner, halo words into the east copy). A later clock at the east copy takes it from the halo words, and a later clock at the west copy takes it from the credits, which hold with 0.485 ns. Setup leaves more than 4 ns, so hold alone bounds the skew. Only abutted copies exchange signals, so the bound applies to each pair of neighbours in the row.
+The skew that you may add between the ``core_clk`` pins of two abutted copies is the worst hold slack of the hops, 0.432 ns (flat timing at the fast corner, halo words into the east copy). A later clock at the east copy takes it from the halo words, and a later clock at the west copy takes it from the credits, which hold with 0.443 ns. Setup leaves more than 4 ns, so hold alone bounds the skew. Only abutted copies exchange signals, so the bound applies to each pair of neighbours in the row.
 
 Chain configuration
 -------------------
@@ -216,20 +216,20 @@ Figures of the release run:
      - Source
    * - power of one copy on the workload, typical corner
      - none
-     - 202.7 mW, about 169 mA at 1.2 V
-     - sign-off power, run r22
+     - 151.8 mW, about 126 mA at 1.2 V
+     - sign-off power, run r27
    * - power of cpe_pair on the workload, typical corner
      - none
-     - 405.4 mW
-     - sign-off power, run p5
+     - 303.7 mW
+     - sign-off power, run p7
    * - static drop inside cpe_stripe, fed at the TopMetal1 pins
      - 2.5% (30 mV)
-     - 0.087% (1.05 mV) on ``VDD``, 0.074% (0.89 mV) on ``VSS``
-     - sign-off ir, run r22
+     - 0.105% (1.26 mV) on ``VDD``, 0.068% (0.82 mV) on ``VSS``
+     - sign-off ir, run r27
    * - static drop in the TopMetal2 grid of cpe_pair
      - 0.5% (6 mV)
-     - 0.485% (5.82 mV) on ``VDD``, 0.484% (5.81 mV) on ``VSS``
-     - sign-off ir, run p5
+     - 0.363% (4.36 mV) on ``VDD``, 0.363% (4.35 mV) on ``VSS``
+     - sign-off ir, run p7
 
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um must be 5 um apart (the kit's rule TM2.bR). The project's spacing check of the pair's layout finds no fault over its 113 TopMetal2 lines wider than 5 um (check-topmetal2, run r21).
 

@@ -508,7 +508,7 @@ Clocking
 
 ``core_clk`` is the only clock, 155 MHz in functional mode and 25 MHz in scan shift on the same pin. One tree is built from the pin at the north centre, with a fanout of at most 8, which is the kit's Liberty limit. At every corner the insertion delay must be at most 3.0 ns over every register, clock gate and SRAM clock pin, and the skew at most 0.6 ns over the register and SRAM clock pins. A clock gate's own clock pin is left out of the skew, because it leads the registers behind it by its stage of the tree by design, and the gating check times its enable. Abutted copies close the halo timing against each other only under these bounds.
 
-The stock tree builder clocks every register but the 58 west and east port registers, with leaves of at most 8 sinks within 100 um, from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` (an ``sg13g2_buf_2`` at the eleventh level took the slow insertion delay over 3.0 ns once the fill was in). The port registers get a branch of their own, described below. The table gives the project's clock check of run r21, on the filled layout at sign-off's RC corners with every fill shape taken as a grounded wire.
+The stock tree builder clocks every register but the 58 west and east port registers, with leaves of at most 8 sinks within 100 um, from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` (an ``sg13g2_buf_2`` at the eleventh level took the slow insertion delay over 3.0 ns once the fill was in). The port registers get a branch of their own, described below. The table gives the project's clock check of run r27 (release 1.2), on the filled layout at sign-off's RC corners with every fill shape taken as a grounded wire. Run r21 of release 1.1, without the new clock gates, read 2.618, 1.680 and 1.169 ns of insertion delay and 0.396, 0.251 and 0.188 ns of skew.
 
 .. list-table::
    :header-rows: 1
@@ -520,26 +520,31 @@ The stock tree builder clocks every register but the 58 west and east port regis
      - Fast
    * - insertion delay, latest clock pin with the late derate
      - 3.0 ns
-     - 2.618 ns
-     - 1.680 ns
-     - 1.169 ns
+     - 2.694 ns
+     - 1.716 ns
+     - 1.156 ns
    * - skew over register and SRAM clock pins
      - 0.6 ns
-     - 0.396 ns
-     - 0.251 ns
-     - 0.188 ns
+     - 0.373 ns
+     - 0.232 ns
+     - 0.152 ns
    * - spread of the west and east port registers
      - 0.1 ns
-     - 0.019 ns
+     - 0.027 ns
+     - 0.018 ns
      - 0.012 ns
-     - 0.009 ns
    * - port registers against the mean of the other registers
      - none
+     - +0.061 ns
      - +0.025 ns
-     - +0.006 ns
-     - +0.010 ns
+     - +0.017 ns
+   * - lead of the clock gates over their registers
+     - none
+     - 0.669 to 1.223 ns
+     - 0.423 to 0.769 ns
+     - 0.279 to 0.508 ns
 
-Clock gates sit about 0.8 ns earlier in the tree than the registers behind them, at the slow corner. Sign-off reports this as skew to the gate's clock pin, and the gating checks pass.
+Clock gates sit 0.67 to 1.22 ns earlier in the tree than the registers behind them, at the slow corner. Sign-off reports this as skew to the gate's clock pin, and the gating checks pass.
 
 The west and east port registers of a copy must have matched clock arrival, within 0.1 ns of each other at every corner. Halo words go from the east port registers of one copy to the west port registers of the next, and credits go back the other way, so one of the two directions always captures on the register with the later clock. The port limits allow an external delay of 0, so each copy meets hold on its own, while the abutted pair could miss hold at the fast corner by the difference in arrival. The stock tree, built over all registers at once, left the two edges 0.123 ns apart at the slow corner (run r17), because nothing balanced them against each other. The port registers are therefore built as one group:
 
@@ -547,7 +552,7 @@ The west and east port registers of a copy must have matched clock arrival, with
 * The clock stage takes them off the tree before it is built. Afterwards one ``sg13g2_buf_16`` at the middle of the die, at the height of the halo pins, drives two mirrored chains of five ``sg13g2_buf_8``, about 150 um apart, to the two edges. Each chain ends in four ``sg13g2_buf_4`` leaves of at most 8 registers.
 * The branch is tapped from a tree net within 400 um of its root. The nets are ranked by how close their arrival, plus the branch's own delay, comes to the mean arrival at the other registers, and the eight best are each timed while they carry the branch, because the tap's load moves the tree. The tree's levels lie about 0.2 ns apart, so an early branch takes up to six buffers ahead of its root while each brings it nearer the mean, and the taps are compared after that trim.
 
-Both edges then see the same cells and wire lengths from the common point, so the spread is the spread within a cluster. In run r21 the port registers arrive 0.025 ns after the mean of the other registers at the slow corner, and the project's flat timing of cpe_pair meets hold between copies with 0.482 ns or more (section cpe_pair, Timing of the pair).
+Both edges then see the same cells and wire lengths from the common point, so the spread is the spread within a cluster. In run r27 the port registers arrive 0.061 ns after the mean of the other registers at the slow corner, and the project's flat timing of cpe_pair meets hold between copies with 0.432 ns or more (section cpe_pair, Timing of the pair).
 
 The SRAM clock pins hang on the tree, with no separate tree for the macros. Any skew between the SRAM clock and its read register comes straight out of the read margin, while the address and write paths into the SRAM have nearly 5 ns to spare. The clock stage therefore follows each SRAM's read data through any repair buffers to its read registers and puts the SRAM clock pin on the net, among those registers' leaves and the nets that drive them, whose clock arrives first and which has room under the fanout of 8. If none has room, it takes a leaf of the macro's input registers, which lie in the same band, and the stage stops if there is none. Before run r19 the stage followed the read data only one net deep, so that once repair had buffered the weight store's read data, its clock pins went to leaves of input registers that arrived 0.4 ns after the read registers, and routed setup fell to +0.04 ns. The net that takes an SRAM clock pin gets an ``sg13g2_buf_8`` driver, because the pin's load on a weaker driver made its leaves the latest of the tree.
 
@@ -589,7 +594,7 @@ Clock gates are ``sg13g2_slgcp_1`` behind ``cpe_clock_gate``, with ``scan_en`` o
 
 No port register of any edge, no register of the halo receiver or transmitter and no register that shares a leaf with an SRAM clock pin is gated. A gated credit register would hold its last 1, and a gate on the port branch would add its delay to the spread of the west and east port registers. A gated SRAM clock would make the macro perform each access at the next access's edge. The clock stage therefore traces every SRAM clock pin back to ``core_clk`` and stops at anything but a buffer. SRAM power is saved with the chip enables, which select an SRAM only on a read or write whose word is used.
 
-A gate leads its registers by its stage of the tree, 0.67 to 1.22 ns at the slow corner in run r24, and the enable of each gate is timed against that earlier edge by sign-off's gating check. The tree splits near the root at the gates, so the 5% derates act on more uncommon clock, and hold repair at the fast corner works within the frozen outline. Scan chains take each clock group whole, in the serpentine order of its first register, so that few shift paths cross from one branch to another.
+A gate leads its registers by its stage of the tree, and the enable of each gate is timed against that earlier edge by sign-off's gating check. The tree splits near the root at the gates, so the 5% derates act on more uncommon clock, and hold repair at the fast corner works within the frozen outline. Scan chains take each clock group whole, in the serpentine order of its first register, so that few shift paths cross from one branch to another.
 
 Reset
 -----
@@ -760,7 +765,7 @@ The kit's fast SRAM views are characterized at -55 C, while its fast standard ce
 Layout results
 --------------
 
-The figures below come from the release sign-off of run r22 in runs/ (release 1.1), on the filled layout of run r21 rebuilt from a clean checkout, which passes every check of the sign-off command with ``--release`` (SIGNOFF PASS). Sign-off's slack is that of the layout without its fill, since its extraction does not read the database's fill, and the project's timing with the fill is given beside it. Runs r16, r18 and r20 (release 1.0) are given for comparison.
+The figures below come from the release sign-off of run r27 in runs/ (release 1.2), on the gated and filled layout of run r25 rebuilt from a clean checkout, which passes every check of the sign-off command with ``--release`` (SIGNOFF PASS). Sign-off's slack is that of the layout without its fill, since its extraction does not read the database's fill, and the project's timing with the fill is given beside it. Runs r16, r18 and r20 (release 1.0) and r22 (release 1.1) are given for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -771,9 +776,11 @@ The figures below come from the release sign-off of run r22 in runs/ (release 1.
      - Run r17, sign-off r18
      - Run r19, sign-off r20
      - Run r21, sign-off r22
+     - Run r25, sign-off r27
    * - die
      - within 7 mm2, height twice width
      - 1574.4 x 3148.8 um, 4.96 mm2
+     - 1588.8 x 3177.6 um, 5.05 mm2
      - 1588.8 x 3177.6 um, 5.05 mm2
      - 1588.8 x 3177.6 um, 5.05 mm2
      - 1588.8 x 3177.6 um, 5.05 mm2
@@ -783,50 +790,58 @@ The figures below come from the release sign-off of run r22 in runs/ (release 1.
      - 65.8%
      - 65.5%
      - 66.5%
+     - 66.6%
    * - cells
      - at most 210,000 synthesized
      - 122,034 synthesized, 146,004 placed
      - 122,034 synthesized, 144,394 placed
      - 122,034 synthesized, 144,180 placed
      - 122,034 synthesized, 147,776 placed
+     - 118,186 synthesized, 143,961 placed
    * - setup slack, func, slow
      - at least 0
      - +0.050 ns
      - +0.198 ns
      - +0.106 ns
      - +0.321 ns, +0.106 ns with the fill
+     - +0.291 ns, +0.109 ns with the fill
    * - hold slack
      - at least 0
      - +0.068 ns
      - +0.063 ns
      - +0.055 ns
      - +0.049 ns, +0.088 ns with the fill
+     - +0.046 ns, +0.080 ns with the fill
    * - power on the workload, typical
      -
      - 201.8 mW
      - 199.4 mW
      - 199.6 mW
      - 202.7 mW
+     - 151.8 mW (limit 170 mW)
    * - static drop over the TopMetal1 pins
      - 2.5%
      - 0.133%
      - 0.115%
      - 0.103%
      - 0.087%
+     - 0.105%
    * - DRC and LVS
      - clean
      - clean, main and extra rules
      - clean, main and extra rules
      - clean, main deck (extra rules not run in a release)
      - clean, main deck in the release and main and extra rules in run r21, with the fill
+     - clean, main deck in the release, with the fill
    * - router and antenna violations
      - 0
      - 0 and 0
      - 0 and 0
      - 0 and 0
      - 0 and 0
+     - 0 and 0
 
-The clock figures are given in Clocking. In run r15 the worst setup path ran from ``u_rowbuf.drain_lane[1]`` through the write-back multiplexer into ``u_rowbuf.g_bank[0].g_sram[2].input_write_data[29]``, an input register of the lower SRAM in the west column of bank 0, which the flow read 0.06 ns better than sign-off (+0.110 ns against +0.050 ns). The larger core of run r17 gave the placer room, and setup rose to +0.198 ns. Run r19 held the port registers at their pins, which moved the placement, and its ECO repairs at sign-off's RC corners (section Parasitics and views), so setup ends at +0.106 ns. Run r21 fills the layout in every round of the ECO and repairs on the filled extraction, so its setup with the fill ends at +0.106 ns, and without the fill, as sign-off reads it, at +0.321 ns. Its worst path with the fill is a product of the MAC array, 22 stages of multiplier logic from ``activation_broadcast[0]``.
+The clock figures are given in Clocking. In run r15 the worst setup path ran from ``u_rowbuf.drain_lane[1]`` through the write-back multiplexer into ``u_rowbuf.g_bank[0].g_sram[2].input_write_data[29]``, an input register of the lower SRAM in the west column of bank 0, which the flow read 0.06 ns better than sign-off (+0.110 ns against +0.050 ns). The larger core of run r17 gave the placer room, and setup rose to +0.198 ns. Run r19 held the port registers at their pins, which moved the placement, and its ECO repairs at sign-off's RC corners (section Parasitics and views), so setup ends at +0.106 ns. Run r21 fills the layout in every round of the ECO and repairs on the filled extraction, so its setup with the fill ends at +0.106 ns, and without the fill, as sign-off reads it, at +0.321 ns. Its worst path with the fill is a product of the MAC array, 22 stages of multiplier logic from ``activation_broadcast[0]``. Run r25 adds the clock gates, the planned reset tree and the trimmed fill, and ends at +0.109 ns of setup with the fill and +0.291 ns without it.
 
 Parasitics and views
 ~~~~~~~~~~~~~~~~~~~~
@@ -899,9 +914,9 @@ The pair's grid stands in for the chip's. Horizontal TopMetal2 straps 10 um wide
 Timing of the pair
 ~~~~~~~~~~~~~~~~~~
 
-The halo hop from the east port register of u_stripe0 to the west port register of u_stripe1, and the credits back, run through the copies' clock trees on both sides. Sign-off times the pair through the Liberty views. Every arc of a view contains the copy's tree, about 2.2 ns at the slow corner, so the pair's port budgets cannot count from the ``core_clk`` pin, and the copies' registers, from which the budgets count inside a copy, lie inside the views where the pair's constraints cannot reach them. The pair's constraints therefore time the ports against a virtual clock ``core_clk`` whose source latency is the clock's arrival at the copies' ``core_clk`` pins plus the copies' mean register arrival at the corner being timed, derated early by 0.95 and late by 1.05 as the copies' own trees are. Each view's session records the mean register arrival beside the view (2.278 ns slow, 1.476 ns typical and 1.015 ns fast in run r21), and the pair's layout times its clock feed at each corner after routing (0.228 to 0.252 ns at slow). A missing feed stops the constraints, and only the pair's stages before its layout take it as 0. The clock on the pin is named ``core_clk_pin``. This is the clock that the NPU's own tree must give the copies' neighbours (*Integration of cpe_stripe*, section Clock). Until run r19 the budgets counted from the pin, ``s1_axis_tready`` read 0.76 ns late and ``scan_in`` 1.66 ns short of hold, and both misses stood in ``signoff/pending``. Sign-off's slack check of the pair passes with +0.533 ns of setup and +0.152 ns of hold (run p5).
+The halo hop from the east port register of u_stripe0 to the west port register of u_stripe1, and the credits back, run through the copies' clock trees on both sides. Sign-off times the pair through the Liberty views. Every arc of a view contains the copy's tree, about 2.2 ns at the slow corner, so the pair's port budgets cannot count from the ``core_clk`` pin, and the copies' registers, from which the budgets count inside a copy, lie inside the views where the pair's constraints cannot reach them. The pair's constraints therefore time the ports against a virtual clock ``core_clk`` whose source latency is the clock's arrival at the copies' ``core_clk`` pins plus the copies' mean register arrival at the corner being timed, derated early by 0.95 and late by 1.05 as the copies' own trees are. Each view's session records the mean register arrival beside the view (2.335 ns slow, 1.506 ns typical and 1.023 ns fast in run r27), and the pair's layout times its clock feed at each corner after routing (0.228 to 0.252 ns at slow). A missing feed stops the constraints, and only the pair's stages before its layout take it as 0. The clock on the pin is named ``core_clk_pin``. This is the clock that the NPU's own tree must give the copies' neighbours (*Integration of cpe_stripe*, section Clock). Until run r19 the budgets counted from the pin, ``s1_axis_tready`` read 0.76 ns late and ``scan_in`` 1.66 ns short of hold, and both misses stood in ``signoff/pending``. Sign-off's slack check of the pair passes with +0.359 ns of setup and +0.146 ns of hold (run p7).
 
-Two project checks time the pair as well, each in one session for each mode and corner, and fail on negative slack. ``make check-halo`` times the 29 hops between the copies through the views of the corner and fails on a hop that is missing or unconstrained. ``make pair-flat-timing`` reads both copies' routed netlists and filled parasitics and the pair's own into one flat session. Worst slack in ns, run r21:
+Two project checks time the pair as well, each in one session for each mode and corner, and fail on negative slack. ``make check-halo`` times the 29 hops between the copies through the views of the corner and fails on a hop that is missing or unconstrained. ``make pair-flat-timing`` reads both copies' routed netlists and filled parasitics and the pair's own into one flat session. Worst slack in ns, run r27:
 
 .. list-table::
    :header-rows: 1
@@ -911,13 +926,13 @@ Two project checks time the pair as well, each in one session for each mode and 
      - Typical, setup and hold
      - Fast, setup and hold
    * - func, flat
-     - 0.106, 0.199
-     - 1.283, 0.134
-     - 1.910, 0.088
+     - 0.109, 0.278
+     - 1.335, 0.161
+     - 1.884, 0.080
    * - shift, flat
-     - 11.786, 0.199
-     - 15.019, 0.134
-     - 16.815, 0.088
+     - 14.584, 0.278
+     - 16.553, 0.161
+     - 17.649, 0.080
 
 .. list-table::
    :header-rows: 1
@@ -927,23 +942,23 @@ Two project checks time the pair as well, each in one session for each mode and 
      - Hold, slow
      - Hold, fast
    * - east data, u_stripe0 to u_stripe1, flat
-     - 4.011
-     - 1.264
-     - 0.482
+     - 3.935
+     - 1.123
+     - 0.432
    * - west credits, u_stripe1 to u_stripe0, flat
-     - 3.857
-     - 1.271
-     - 0.485
+     - 4.157
+     - 1.158
+     - 0.443
    * - halo data, tag and valid, through the views
-     - 4.161
-     - 1.413
-     - 0.547
+     - 4.088
+     - 1.276
+     - 0.499
    * - credits, through the views
-     - 4.005
-     - 1.421
-     - 0.552
+     - 4.311
+     - 1.313
+     - 0.510
 
-The views read the hop hold 65 to 150 ps better than flat timing, because flat timing derates each copy's own tree early and late while a view carries it as one arc. Both hold with more than 0.4 ns at the fast corner. Setup leaves more than half the period on both hops.
+The views read the hop hold 65 to 155 ps better than flat timing, because flat timing derates each copy's own tree early and late while a view carries it as one arc. Both hold with more than 0.4 ns at the fast corner. Setup leaves more than half the period on both hops.
 
 Verification
 ------------
