@@ -424,6 +424,116 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 markers in the cores of the eight clips
      - 2 copies and 494 cells
      - die 3345.6 x 3348.12 um
+   * - r23, clock gates on the load conditions
+     - 2026-12-26
+     - 2ca474f (RTL), 4fb7d92 (flow)
+     - routed and filled; sign-off power, slack, clocks and electrical
+     - +0.289 without the fill (sign-off), +0.102 with it
+     - 0.00
+     - +0.058 without the fill (sign-off)
+     - none (routed)
+     - 0 router
+     - 118,197 synthesized
+     - die 1588.8 x 3177.6 um, 66%, 150.1 mW
+   * - r24, planned reset tree
+     - 2026-12-26
+     - a277aa5
+     - whole sign-off, not a release, passed up to lvs; DRC with the extra rules stopped without a verdict
+     - +0.291 without the fill (sign-off), +0.109 with it
+     - 0.00
+     - +0.046 without the fill (sign-off), +0.080 with it
+     - none (routed)
+     - 0 router, LVS clean
+     - 118,197 synthesized
+     - 66.6%, 151.8 mW
+   * - r25, fill trimmed to the keep-outs
+     - 2026-12-26
+     - c50823a
+     - routed and filled; project checks
+     - +0.109 with the fill
+     - 0.00
+     - +0.050 without the fill, +0.080 with it
+     - none (routed)
+     - 0 router
+     - 118,197 synthesized
+     - 66.6%, Metal2 density 37.3%
+   * - t1, ``sg13g2_buf_2`` allowed in the clock tree (rejected)
+     - 2026-12-26
+     - r24 with one setting changed, not committed
+     - routed and filled; check-clock, sign-off power
+     - +0.102 with the fill (flow)
+     - 0.00
+     - +0.078 without the fill (flow)
+     - none (routed)
+     - not run
+     - 118,197 synthesized
+     - 150.5 mW; slow insertion delay 2.896 ns
+   * - v2, SBY proofs of the halo link on the gated RTL
+     - 2026-12-26
+     - RTL of 2ca474f
+     - nine proofs and covers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6 min 44 s
+   * - r26, release sign-off of cpe_stripe (failed)
+     - 2026-12-26
+     - 4254fd2 from a clean checkout
+     - sign-off with ``--release``: SIGNOFF FAIL on the record alone (wire length 7.7% over the recorded figure)
+     - +0.291 without the fill (sign-off)
+     - 0.00
+     - +0.046 without the fill (sign-off)
+     - none (routed)
+     - 0 router, 0 DRC markers (main deck), LVS clean
+     - 118,186 synthesized, 143,961 placed
+     - 66.6%, 151.8 mW
+   * - p6, release sign-off of cpe_pair (failed)
+     - 2026-12-26
+     - 4254fd2 from a clean checkout, on the views of r26
+     - sign-off with ``--release``: SIGNOFF FAIL on levels alone, because r26 failed; check-seam-bad stopped
+     - +0.359 through the views
+     - 0.00
+     - +0.146 through the views
+     - none (routed)
+     - 0 router, 0 DRC markers counted with the extra and density rules, LVS clean
+     - 2 copies and 494 cells
+     - die 11.2 mm2, 303.7 mW
+   * - r27, release sign-off of cpe_stripe
+     - 2026-12-26
+     - 3bd1978 from a clean checkout (layout of r25)
+     - sign-off with ``--release``, both modes, three corners: SIGNOFF PASS
+     - +0.291 without the fill (sign-off), +0.109 with it
+     - 0.00
+     - +0.046 without the fill (sign-off), +0.080 with it
+     - none (routed)
+     - 0 router, 0 DRC markers (main deck, with the fill), LVS clean
+     - 118,186 synthesized, 143,961 placed
+     - die 1588.8 x 3177.6 um (5.05 mm2), 66.6%, 151.8 mW
+   * - p7, release sign-off of cpe_pair
+     - 2026-12-26
+     - 3bd1978 from a clean checkout, filled in its margin, on the views of r27
+     - sign-off with ``--release``, both modes, three corners, density rules: SIGNOFF PASS
+     - +0.359 through the views
+     - 0.00
+     - +0.146 through the views
+     - none (routed)
+     - 0 router, 0 DRC markers counted with the extra and density rules, LVS clean
+     - 2 copies and 494 cells
+     - die 11.2 mm2, grid drop 0.363%, 303.7 mW
+   * - r28, DRC with the kit's extra rules on the release layout
+     - 2026-12-26
+     - the GDS of r26, byte for byte that of r27
+     - sign-off drc and lvs, not a release: 862 rules (main deck, extra and well rules)
+     - -
+     - -
+     - -
+     - -
+     - 0 DRC markers, LVS clean
+     - 118,186 synthesized, 143,961 placed
+     - 59 minutes
 
 Records
 -------
@@ -442,5 +552,7 @@ Records
 * ``r12_fill.rst``: runs r21 and f2, the metal fill of cpe_stripe in every ECO round, its timing as grounded fill, the clock tree with the fill, the copy's density and keep-outs, DRC with the extra rules, and the pair filled in its margin with the seam clips.
 * ``r13_release.rst``: runs r22 and p5, the release sign-off of release 1.1 from a clean checkout, and the project's checks on that build.
 * ``r14_seam.rst``: run s1, the seam check of cpe_pair over the whole seam in overlapping clips, on the pair of release 1.1.
+* ``r15_power.rst``: runs r23 to r25 and t1, the clock gates on the registers' load conditions, the power by kind, unit and register group before and after, the planned reset tree, the trimmed fill, the tree with ``sg13g2_buf_2`` that was rejected, run v2 and the mutant draws of the gated RTL.
+* ``r16_release.rst``: runs r26, p6, r27, p7 and r28, the release sign-off of release 1.2 from a clean checkout, the failed first attempt and its two fixes, the project's checks on that build, and the kit's extra DRC rules on the same layout.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.
