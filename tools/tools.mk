@@ -15,5 +15,9 @@ LAYOUT := $(LAYOUT_TOOL) -exit
 # pictures from a DEF
 PICTURE := QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit
 
+# power from sign-off's workload activity, in OpenROAD's timer, since the router's own has no command for the
+# activity of a single pin
+POWER_TIMER := $(PICTURE_TOOL) -exit
+
 # versions that the flow was run with
 TOOL_VERSIONS := gatesyn 0.19.0, laypnr 0.25.0, poppy 2026-12-14, eqcheck 0.14.0
