@@ -23,7 +23,7 @@ test-fill-extraction-bad:
 FILL_DEF ?= $(BUILD)/final.def
 FILL_MODES := func shift
 
-.PHONY: fill-capacitance check-fill-timing check-fill-timing-bad
+.PHONY: fill-capacitance check-fill-timing check-fill-timing-bad fill-power fill-power-bad
 
 # capacitance that the fill adds to each net, as figures
 fill-capacitance: $(CHECK_STAGE)
@@ -75,3 +75,41 @@ check-fill-timing-bad: $(CHECK_STAGE)
 	if [ $$status -ne 0 ] && grep -q "no metal fill" $(FILL_CHECKS)/timing_bad/nofill.log; then \
 	  grep "no metal fill" $(FILL_CHECKS)/timing_bad/nofill.log; echo "$@: the layout without fill stopped the check as expected"; \
 	else tail -5 $(FILL_CHECKS)/timing_bad/nofill.log; echo "$@: the layout without fill was timed"; exit 1; fi
+
+# power of the workload with the fill grounded and without it, at the typical corner
+# Sign-off's power reads the layout without its fill. This takes sign-off's activity of the workload onto both
+# extractions and holds the filled power to the specification's limit.
+FILL_POWER_LIMIT_MW ?= 170
+FILL_POWER_ACTIVITY ?= build/signoff/cpe_stripe/activity/activity.tcl
+FILL_POWER_OUT ?= $(FILL_CHECKS)/power
+
+fill-power: $(CHECK_STAGE)
+	@mkdir -p $(FILL_POWER_OUT)
+	@echo "fill-power: extraction of $(FILL_DEF), log in $(FILL_POWER_OUT)/spef.log"
+	@CHECK_CORNER=typ CHECK_DESIGN=$(FILL_DEF) CHECK_PARASITICS=scripts/checks/fill_parasitics.tcl \
+	  CHECK_SPEF_DIR=$(FILL_POWER_OUT) FILL_POWER_DIR=$(FILL_POWER_OUT) $(CHECK_LAYOUT) scripts/checks/fill_power_spef.tcl \
+	  > $(FILL_POWER_OUT)/spef.log 2>&1 || { tail -5 $(FILL_POWER_OUT)/spef.log; echo "fill-power: FAIL, no extraction"; exit 1; }
+	@for kind in unfilled filled; do \
+	  echo "fill-power: power $$kind, log in $(FILL_POWER_OUT)/$$kind.log"; \
+	  CHECK_DESIGN=$(FILL_DEF) CHECK_ACTIVITY=$(FILL_POWER_ACTIVITY) FILL_POWER_DIR=$(FILL_POWER_OUT) FILL_POWER_KIND=$$kind \
+	    $(POWER_TIMER) scripts/checks/fill_power.tcl > $(FILL_POWER_OUT)/$$kind.log 2>&1 & \
+	done; wait
+	@status=0; for kind in unfilled filled; do \
+	  total=$$(awk '$$1 == "Total" {print $$5 * 1000}' $(FILL_POWER_OUT)/$$kind.log); \
+	  if [ -z "$$total" ]; then tail -5 $(FILL_POWER_OUT)/$$kind.log; echo "fill-power: FAIL, no total power for $$kind"; exit 1; fi; \
+	  echo "FIGURE fill_power_$${kind}_mw $$total"; \
+	  if [ $$kind = filled ] && awk -v p=$$total -v l=$(FILL_POWER_LIMIT_MW) 'BEGIN {exit !(p > l)}'; then status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "fill-power: FAIL, filled power over $(FILL_POWER_LIMIT_MW) mW"; exit 1; fi; \
+	echo "fill-power: PASS, filled power within $(FILL_POWER_LIMIT_MW) mW"
+
+# A limit far below the power must fail it.
+fill-power-bad: $(CHECK_STAGE)
+	@if $(MAKE) --no-print-directory -o $(CHECK_STAGE) fill-power FILL_POWER_LIMIT_MW=100 FILL_POWER_OUT=$(FILL_CHECKS)/power_bad \
+	  > $(FILL_CHECKS)/power_bad.log 2>&1; then \
+	  echo "$@: the check passed a limit of 100 mW"; exit 1; \
+	elif grep -q "filled power over 100 mW" $(FILL_CHECKS)/power_bad.log; then \
+	  grep "FIGURE\|FAIL" $(FILL_CHECKS)/power_bad.log; echo "$@: failed as expected"; \
+	else \
+	  tail -5 $(FILL_CHECKS)/power_bad.log; echo "$@: the check did not run to its verdict"; exit 1; \
+	fi
