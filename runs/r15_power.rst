@@ -201,4 +201,4 @@ Synthesis now warns (FLOW-064) that, in runs from power-up, the cells give an un
 Not run
 -------
 
-DRC with the kit's extra rules has no verdict on runs r23 and r24 (see run r24 above). The layout of run r25, which the release run rebuilt byte for byte, passed them in run r28 (``runs/r16_release.rst``). Power with the fill in the extraction was not measured, because sign-off's extraction does not read fill.
+DRC with the kit's extra rules has no verdict on runs r23 and r24 (see run r24 above). The layout of run r25, which the release run rebuilt byte for byte, passed them in run r28 (``runs/r16_release.rst``). Sign-off's power does not read the fill. ``make fill-power`` measured it on the release layout, 155.3 mW with the fill grounded (``runs/r16_release.rst``).

@@ -143,6 +143,15 @@ The registers still clocked in more than 90% of cycles while their data changes 
         ...
     sum                                                            2668     17.297    11.4
 
+Power with the fill
+-------------------
+
+``make fill-power`` of commit f268a7f, run on this layout and on the activity of this run's power check, extracts the layout at the typical corner with the fill grounded and without it, and times the power of the workload on each: 152.2 mW without the fill, 0.3% over sign-off's 151.8 mW on the same layout, and 155.3 mW with it, 15 mW under the limit. With a limit of 100 mW it fails, as it must::
+
+    FIGURE fill_power_unfilled_mw 152.235
+    FIGURE fill_power_filled_mw 155.254
+    fill-power: PASS, filled power within 170 mW
+
 Project checks
 --------------
 
