@@ -174,6 +174,52 @@ Run r28 ran sign-off's drc and lvs, not a release, on the layout of run r26, whi
     PASS  lvs          12 of 12 items passed, 1091 s
     PASS  drc          3 of 3 items passed, 3554 s
 
+The kit's density deck on the filled copy (``make stripe-fill-density``), against the layout of release 1.1, whose fill the ECO removed whole wherever it touched a keep-out (measured again on that layout with the density deck while the trimming was tested):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Minimum
+     - Release 1.1
+     - Release 1.2
+   * - Activ
+     - 35%
+     - 36.40%
+     - 36.48%
+   * - GatPoly
+     - 15%
+     - 21.50%
+     - 21.56%
+   * - Metal1
+     - 35%
+     - 44.63%
+     - 45.65%
+   * - Metal2
+     - 35%
+     - 36.23%
+     - 37.32%
+   * - Metal3
+     - 35%
+     - 37.81%
+     - 38.23%
+   * - Metal4
+     - 35%
+     - 42.56%
+     - 41.94%
+   * - Metal5
+     - 35%
+     - 45.54%
+     - 44.54%
+   * - TopMetal1
+     - 25%
+     - 50.52%
+     - 51.12%
+   * - TopMetal2
+     - 25%
+     - 0% (the chip's)
+     - 0% (the chip's)
+
 Both pictures were drawn by ``make picture`` from the final DEF of this run.
 
 .. image:: r27_final.png
