@@ -1,0 +1,102 @@
+--- a/rtl/cpe_pool.sv
++++ b/rtl/cpe_pool.sv
+@@ -14,7 +14,8 @@
+   output logic [3:0]            out_column,
+   output logic [LANES*8-1:0]    out_data,
+   output unit_t                 out_unit,
+-  output logic                  out_end
++  output logic                  out_end,
++  output logic [LAYERS-1:0]     top_code
+ );
+ 
+   localparam int PAIRS = COLS / 2;
+@@ -43,6 +44,22 @@
+   assign odd_column = result_column[0];
+   assign in_row = {1'b0, result_column} < width;
+ 
++  // top code in a used lane of the row
++  logic [3:0] lanes;
++  logic [1:0] layer;
++  logic [LANES-1:0] lane_top;
++
++  assign lanes = first_column ? result_unit.lanes : out_unit.lanes;
++  assign layer = first_column ? result_unit.layer : out_unit.layer;
++
++  for (genvar lane = 0; lane < LANES; lane++) begin : gen_top
++    assign lane_top[lane] = (4'(lane) < lanes) & (result_data[8*lane +: 8] == 8'd127);
++  end
++
++  for (genvar l = 0; l < LAYERS; l++) begin : gen_top_layer
++    assign top_code[l] = result_valid & in_row & (layer == 2'(l)) & (|lane_top);
++  end
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       out_unit <= '0;
+--- a/rtl/cpe_sequencer.sv
++++ b/rtl/cpe_sequencer.sv
+@@ -43,6 +43,7 @@
+   // halo errors
+   input  logic halo_error_valid,
+   input  logic [7:0] halo_flags,
++  input  logic [LAYERS-1:0] top_code,
+   output logic halo_error_ready,
+ 
+   // status beats to egress
+@@ -221,6 +222,19 @@
+   assign idle = (state == S_IDLE);
+   assign pass_active = (state == S_RUN) || (state == S_DONE);
+ 
++  // top-code flags of the pass, cleared when it starts
++  logic [LAYERS-1:0] top_flags;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      top_flags <= '0;
++    end else if (pass_start) begin
++      top_flags <= '0;
++    end else begin
++      top_flags <= top_flags | top_code;
++    end
++  end
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       state <= S_IDLE;
+@@ -348,7 +362,7 @@
+             status_data <= {48'd0, halo_flags, ST_HALO_ERROR};
+           end else if (!status_valid) begin
+             status_valid <= 1'b1;
+-            status_data <= {48'd0, halo_flags, ST_PASS_DONE};
++            status_data <= {44'd0, top_flags, halo_flags, ST_PASS_DONE};
+             state <= S_IDLE;
+           end
+         end
+--- a/rtl/cpe_stripe.sv
++++ b/rtl/cpe_stripe.sv
+@@ -72,6 +72,7 @@
+   logic writeback_idle;
+   logic halo_error_valid;
+   logic [7:0] halo_flags;
++  logic [LAYERS-1:0] top_code;
+   logic halo_error_ready;
+   logic status_valid;
+   logic [63:0] status_data;
+@@ -221,6 +222,7 @@
+     .writeback_idle      (writeback_idle),
+     .halo_error_valid    (halo_error_valid),
+     .halo_flags          (halo_flags),
++    .top_code            (top_code),
+     .halo_error_ready    (halo_error_ready),
+     .status_valid        (status_valid),
+     .status_data         (status_data),
+@@ -388,7 +390,8 @@
+     .out_column    (out_column),
+     .out_data      (out_data),
+     .out_unit      (out_unit),
+-    .out_end       (out_end)
++    .out_end       (out_end),
++    .top_code      (top_code)
+   );
+ 
+   cpe_egress u_egress (
