@@ -135,3 +135,4 @@ include fill_timing.mk
 include seam.mk
 include stripe_fill.mk
 include power.mk
+include eco.mk
