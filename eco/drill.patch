@@ -63,15 +63,22 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        state <= S_IDLE;
-@@ -348,7 +362,7 @@
-             status_data <= {48'd0, halo_flags, ST_HALO_ERROR};
-           end else if (!status_valid) begin
-             status_valid <= 1'b1;
--            status_data <= {48'd0, halo_flags, ST_PASS_DONE};
-+            status_data <= {44'd0, top_flags, halo_flags, ST_PASS_DONE};
-             state <= S_IDLE;
-           end
-         end
+@@ -355,6 +369,15 @@
+ 
+         default: state <= S_IDLE;
+       endcase
++
++      // Top-code bits load with PASS_DONE and clear when a beat is taken, so other beats carry zero there.
++      if ((state == S_DONE) && !status_valid && !halo_error_valid) begin
++        status_data[19:16] <= top_flags;
++      end else if (status_valid && status_taken) begin
++        status_data[19:16] <= '0;
++      end else begin
++        status_data[19:16] <= status_data[19:16];
++      end
+     end
+   end
+ 
 --- a/rtl/cpe_stripe.sv
 +++ b/rtl/cpe_stripe.sv
 @@ -72,6 +72,7 @@
