@@ -21,3 +21,6 @@ POWER_TIMER := $(PICTURE_TOOL) -exit
 
 # versions that the flow was run with
 TOOL_VERSIONS := gatesyn 0.19.0, laypnr 0.25.0, poppy 2026-12-14, eqcheck 0.14.0
+
+# synthesis onto the spare cell types: tools/synth_spare.tcl TOP FILE_LIST SDC OUTPUT_FOLDER TYPES
+SPARE_SYNTH := $(SYNTH_TOOL) tools/synth_spare.tcl
