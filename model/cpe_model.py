@@ -86,6 +86,7 @@ class PassRecord:
     egress_first: int = 0
     egress_end: int = 0
     outputs: list = field(default_factory=list)
+    top_codes: int = 0
 
 
 @dataclass
@@ -317,13 +318,21 @@ def max_pool(plane):
             for n in range(len(plane) // 2)]
 
 
-def finish_layer(sums, entries, layer):
+def requantize_layer(sums, entries, layer):
     planes = []
     for output, plane in enumerate(sums):
         bias, scale = entries[output]
-        values = [[requantize(acc, bias, scale, layer.shift, layer.relu) for acc in row] for row in plane]
-        planes.append(max_pool(values) if layer.pool else values)
+        planes.append([[requantize(acc, bias, scale, layer.shift, layer.relu) for acc in row] for row in plane])
     return planes
+
+
+def finish_layer(sums, entries, layer):
+    planes = requantize_layer(sums, entries, layer)
+    return [max_pool(plane) for plane in planes] if layer.pool else planes
+
+
+def has_top_code(planes):
+    return any(127 in row for plane in planes for row in plane)
 
 
 def read_entries(table, shape):
@@ -362,11 +371,12 @@ def take_halo(layer_index, shape, queue):
     return halo
 
 
-def run_pass(config, store, table, image, west_queues):
+def run_pass(config, store, table, image, west_queues, top_code_flags=False):
     shapes = layer_shapes(config)
     inputs = image
     east = [[] for _ in range(MAX_LAYERS)]
     outputs = []
+    top_codes = 0
     for index, (layer, shape) in enumerate(zip(config.layers, shapes)):
         if config.east:
             east[index] = east_words(index, inputs, shape)
@@ -375,7 +385,10 @@ def run_pass(config, store, table, image, west_queues):
         else:
             halo = [[(0, 0)] * shape.height for _ in range(shape.cin)]
         sums = accumulate(inputs, halo, store, shape)
-        inputs = finish_layer(sums, read_entries(table, shape), layer)
+        planes = requantize_layer(sums, read_entries(table, shape), layer)
+        if has_top_code(planes):
+            top_codes |= 1 << index
+        inputs = [max_pool(plane) for plane in planes] if layer.pool else planes
         outputs.append(inputs)
 
     # egress beats of the last layer
@@ -391,14 +404,17 @@ def run_pass(config, store, table, image, west_queues):
                     output = group * LANES + lane
                     lanes.append(inputs[output][y][x] if output < last.cout else 0)
                 beats.append(Beat(0, int(x == out_width - 1), tap_word(lanes)))
-    beats.append(status_beat(PASS_DONE))
-    return beats, east, outputs
+
+    # The drill's flags go to PASS_DONE bits 19:16, and the released macro keeps them at zero.
+    beats.append(status_beat(PASS_DONE, top_codes << 8 if top_code_flags else 0))
+    return beats, east, outputs, top_codes
 
 
 class Copy:
-    def __init__(self):
+    def __init__(self, top_code_flags=False):
         self.store = [None] * TAP_WORDS
         self.table = [None] * PARAM_ENTRIES
+        self.top_code_flags = top_code_flags
 
     def write_weights(self, beats):
         pair = beats[0].data >> 8 & 0xFF
@@ -471,23 +487,25 @@ class Copy:
             for index, row in enumerate(rows):
                 y, channel = divmod(index, config.cin0)
                 image[channel][y] = [to_signed(row.data >> (8 * x), 8) for x in range(COLUMNS)]
-            beats_out, words, outputs = run_pass(config, self.store, self.table, image, queues)
+            beats_out, words, outputs, top_codes = run_pass(config, self.store, self.table, image, queues,
+                                                            self.top_code_flags)
             egress.extend(beats_out)
             for layer in range(MAX_LAYERS):
                 east[layer].extend(words[layer])
             record.egress_end = len(egress)
             record.outputs = outputs
+            record.top_codes = top_codes
         left = [layer for layer in range(MAX_LAYERS) if queues[layer]]
         if left:
             raise ValueError(f"west halo words left over on layers {left}")
         return CopyResult(egress, east, passes, discarded)
 
 
-def run_chain(streams):
+def run_chain(streams, top_code_flags=False):
     results = []
     west = [[] for _ in range(MAX_LAYERS)]
     for stream in streams:
-        result = Copy().run(stream, west)
+        result = Copy(top_code_flags).run(stream, west)
         results.append(result)
         west = result.east
     return results
@@ -568,6 +586,30 @@ def selftest():
     # status of a bad packet
     stream = packet(0x7, [0x1234, 0x5678])
     check("BAD_OPCODE beat", Copy().run(stream).egress, [Beat(1, 1, BAD_OPCODE | 7 << 8)], failures)
+
+    # top-code flags of the drill, on exact and clipped values, over three passes
+    print("top-code flags: layer 0 copies the input, layer 1 pools it x 2 with ReLU")
+    copy_tap = tap_word([1] * LANES)
+    words = [0] * 8 + [copy_tap] + [0] * 8 + [copy_tap]
+    entries = [(0, 1), (0, 2)]
+    layers = [Layer(cout=1), Layer(cout=1, relu=True, pool=True)]
+    config = PassConfig(cin0=1, height=2, layers=layers)
+    rows = {"63 and -128": [[63] + [0] * 15, [-128] * 16],
+            "exact 127 at layer 0": [[127] + [0] * 15, [0] * 16],
+            "64 clipped at layer 1": [[64] + [0] * 15, [0] * 16],
+            "-64 with ReLU": [[-64] + [0] * 15, [0] * 16]}
+    stream = weights_packet(0, words) + params_packet(0, entries)
+    for image in rows.values():
+        stream += pass_packet(config) + pixel_beats([image])
+    expected = {"63 and -128": 0, "exact 127 at layer 0": 0b0011, "64 clipped at layer 1": 0b0010, "-64 with ReLU": 0}
+    flagged = Copy(top_code_flags=True).run(stream)
+    plain = Copy().run(stream)
+    for (label, flags), record in zip(expected.items(), flagged.passes):
+        done = flagged.egress[record.egress_end - 1]
+        check(f"{label}, PASS_DONE bits 19:16", done.data >> 16, flags, failures)
+    check("PASS_DONE without the option", {beat.data for beat in plain.egress if beat.user}, {PASS_DONE}, failures)
+    same = [beat for beat in flagged.egress if not beat.user] == [beat for beat in plain.egress if not beat.user]
+    check("data beats alike with and without", same, True, failures)
 
     if failures:
         print(f"SELFTEST FAIL ({len(failures)} failed: {', '.join(failures)})")
