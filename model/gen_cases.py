@@ -3,6 +3,7 @@
 
 import argparse
 import filecmp
+import json
 import math
 import random
 import shutil
@@ -15,6 +16,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import cpe_model as model  # noqa: E402
 
 CASES_DIR = model.ROOT / "tests" / "cases"
+ECO_DIR = CASES_DIR / "eco"
+STRIPE_DESIGN = model.ROOT / "designs" / "cpe_stripe.json"
 TARGET_SPREAD = 48
 
 # copy flags (west_present, east_present) along a chain, and which copies are written
@@ -63,6 +66,7 @@ class CaseBuilder:
         self.notes = []
         self.loaded = None
         self.ties = [[0, 0] for _ in range(model.MAX_LAYERS)]
+        self.expected_flags = []
 
     # random data
 
@@ -222,6 +226,7 @@ class CaseBuilder:
         if mask != expect:
             raise SystemExit(f"{self.name}: pass {self.describe(config)} has mask {mask:#x}, case expects {expect:#x}")
         self.expected_masks.append(mask)
+        self.expected_flags.append(None)
         self.notes.append(f"PASS {self.describe(config)}" + (f", rejected with mask {mask:#07b}" if mask else "")
                           + (", stored weights and parameters" if load == "reuse" else "")
                           + (", parameters loaded before weights" if load == "params_first" else "")
@@ -239,6 +244,47 @@ class CaseBuilder:
             self.streams[copy] += packets + model.packet(header, extra)
             if rows and cin0 and height:
                 self.streams[copy] += model.pixel_beats(images[copy])
+
+    def marked_image(self, channels, height, marker):
+        image = [[[self.random.randint(-100, 100) for _ in range(model.COLUMNS)] for _ in range(height)]
+                 for _ in range(channels)]
+        if marker is not None:
+            value, y, x = marker
+            image[0][y][x] = value
+        return image
+
+    def marked_pass(self, cin0, height, specs, marker, flags, load=True):
+        """Run a pass whose pixel rows hold one marker pixel in channel 0, which the copy channels carry."""
+        layers = [model.Layer(cout=spec.cout, shift=1, pool=spec.pool) for spec in specs]
+        config = model.PassConfig(cin0, height, layers)
+        mask = model.capacity_mask(config)
+        if mask:
+            raise SystemExit(f"{self.name}: pass {self.describe(config)} has mask {mask:#x}")
+        self.expected_masks.append(0)
+        self.expected_flags.append(flags)
+
+        # load taps and entries, with entries for the unused lanes of the last layer
+        packets = []
+        if load:
+            words = []
+            entries = []
+            shapes = model.layer_shapes(config)
+            for spec, shape in zip(specs, shapes):
+                words += marked_words(spec, shape)
+                entries += [spec.entry(output) for output in range(shape.cout)]
+            entries += [specs[-1].entry(output) for output in range(shapes[-1].cout, shapes[-1].groups * model.LANES)]
+            packets = model.weights_packet(0, words) + model.params_packet(0, entries)
+            self.loaded = layers
+        elif [(layer.cout, layer.pool) for layer in layers] != [(layer.cout, layer.pool) for layer in self.loaded]:
+            raise SystemExit(f"{self.name}: a pass on stored weights needs the shapes of the pass before")
+
+        where = "no marker" if marker is None else f"marker {marker[0]} at row {marker[1]} column {marker[2]}"
+        self.notes.append(f"PASS {self.describe(config)}, {where}, " + "; ".join(spec.text() for spec in specs)
+                          + ("" if load else ", stored weights and parameters"))
+        for copy, (west, east) in enumerate(self.flags):
+            header = model.encode_pass(model.PassConfig(cin0, height, layers, west, east))
+            image = self.marked_image(cin0, height, marker if copy in self.written else None)
+            self.streams[copy] += packets + model.packet(header, []) + model.pixel_beats(image)
 
     @staticmethod
     def ignored_bits(count):
@@ -276,6 +322,90 @@ class CaseBuilder:
             parts.append(f"L{index} {cin}->{layer.cout} shift {layer.shift}{flags}")
             cin = layer.cout
         return f"Cin0 {config.cin0}, H {config.height}: " + ", ".join(parts)
+
+
+# Top-code cases of the drill level
+
+@dataclass
+class Marked:
+    """A layer at shift 1 whose channels in copies repeat input channel 0 plus a bias. Every other channel takes
+    half the difference of two inputs, which stays below 127 while no input is -128."""
+    cout: int
+    copies: dict
+    pool: bool = False
+
+    def entry(self, output):
+        return (self.copies[output], 2) if output in self.copies else (0, 1)
+
+    def weight(self, output, cin, channel, ky, kx):
+        if output in self.copies:
+            return int(channel == 0 and (ky, kx) == (2, 2))
+        if output >= self.cout:
+            return 0
+        if channel == output % cin and (ky, kx) == (2, 2):
+            return -1
+        return int(channel == (output + 1) % cin and (ky, kx) == (1, 1))
+
+    def text(self):
+        copies = ", ".join(f"{output}" + (f" + {bias}" if bias else "") for output, bias in sorted(self.copies.items()))
+        return f"Cout {self.cout} copies channel 0 to {copies}"
+
+
+def marked_words(spec, shape):
+    words = []
+    for group in range(shape.groups):
+        for channel in range(shape.cin):
+            for ky in range(3):
+                for kx in range(3):
+                    lanes = [spec.weight(group * model.LANES + lane, shape.cin, channel, ky, kx)
+                             for lane in range(model.LANES)]
+                    words.append(model.tap_word(lanes))
+    return words
+
+
+def build_top_last_channel(case):
+    # exact 127 in channel Cout - 1 of one group, at the last column
+    case.marked_pass(2, 6, [Marked(5, {4: 0})], (127, 3, 15), 0b0001)
+
+    # 120 + 7 in channel Cout - 1 of the second group, ahead of a pool
+    case.marked_pass(2, 6, [Marked(8, {0: 0}), Marked(13, {12: 7}, pool=True)], (120, 2, 9), 0b0010)
+
+
+def build_top_unused_lane(case):
+    # the same values in channel Cout, a lane that the array computes and the egress drops
+    case.marked_pass(2, 6, [Marked(5, {5: 0})], (127, 3, 15), 0)
+    case.marked_pass(2, 6, [Marked(8, {0: 0}), Marked(13, {13: 7}, pool=True)], (120, 2, 9), 0)
+
+
+def build_top_layer3(case):
+    layers = [Marked(8, {0: 0}), Marked(8, {0: 0}, pool=True), Marked(8, {0: 0}), Marked(4, {3: 7}, pool=True)]
+    case.marked_pass(1, 8, layers, (120, 5, 6), 0b1000)
+
+
+def build_top_cleared(case):
+    one = [Marked(8, {2: 0})]
+    two = [Marked(8, {0: 0}), Marked(8, {6: 7})]
+    case.marked_pass(1, 4, one, (127, 1, 0), 0b0001)
+    case.marked_pass(1, 4, one, None, 0, load=False)
+    case.marked_pass(3, 4, two, (120, 3, 7), 0b0010)
+    case.marked_pass(3, 4, two, None, 0, load=False)
+
+
+def build_top_held(case):
+    # short passes that alternate with and without a top code, each PASS right behind the rows before it
+    layers = [Marked(8, {7: 0}, pool=True)]
+    for index in range(6):
+        case.marked_pass(1, 2, layers, (127, 1, 2 * index), 0b0001, load=index == 0)
+        case.marked_pass(1, 2, layers, None, 0, load=False)
+
+
+TOP_CODE_CASES = [
+    ("top_last_channel", 1101, SINGLE, build_top_last_channel),
+    ("top_unused_lane", 1102, SINGLE, build_top_unused_lane),
+    ("top_layer3", 1103, SINGLE, build_top_layer3),
+    ("top_cleared", 1104, SINGLE, build_top_cleared),
+    ("top_held", 1105, SINGLE, build_top_held),
+]
 
 
 # Cases
@@ -506,17 +636,18 @@ def histogram(values):
             f"-128: {low}, 0: {zero}, 127: {high}, bins of 32 from -128: {bins}")
 
 
-def write_case(name, seed, chain, build, root, verbose):
+def write_case(name, seed, chain, build, root, verbose, top_code_flags=False):
     case = CaseBuilder(name, seed, chain)
     build(case)
-    results = model.run_chain(case.streams)
+    results = model.run_chain(case.streams, top_code_flags)
     folder = root / name
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
 
     summary = []
-    notes = [f"{name}: generated by model/gen_cases.py (seed {seed})", "", "Steps, in ingress order:"]
+    option = " --top-code-flags" if top_code_flags else ""
+    notes = [f"{name}: generated by model/gen_cases.py{option} (seed {seed})", "", "Steps, in ingress order:"]
     notes += [f"  {number}. {step}" for number, step in enumerate(case.notes, 1)]
     notes.append("")
     for copy in case.written:
@@ -527,6 +658,10 @@ def write_case(name, seed, chain, build, root, verbose):
         masks = [record.mask for record in result.passes]
         if masks != case.expected_masks:
             raise SystemExit(f"{name}: model masks {masks} differ from the case's {case.expected_masks}")
+        for number, (record, flags) in enumerate(zip(result.passes, case.expected_flags)):
+            if flags is not None and record.top_codes != flags:
+                raise SystemExit(f"{name}: pass {number} has top codes in layers {record.top_codes:#06b}, "
+                                 f"the case expects {flags:#06b}")
 
         # write the hex files
         write_lines(folder / f"ingress{suffix}.hex", [ingress_line(beat) for beat in stream])
@@ -546,6 +681,8 @@ def write_case(name, seed, chain, build, root, verbose):
                      f"{result.discarded} pixel beats discarded")
         for number, record in enumerate(result.passes):
             state = f"REJECTED mask {record.mask:#07b}" if record.mask else "PASS_DONE"
+            if top_code_flags and not record.mask:
+                state += f" top-code flags {record.top_codes:04b}"
             notes.append(f"  pass {number}: {case.describe(record.config)}; ingress beats {record.ingress_first} "
                          f"to {record.ingress_end - 1}, egress beats {record.egress_first} to "
                          f"{record.egress_end - 1}, {state}")
@@ -568,64 +705,97 @@ def write_case(name, seed, chain, build, root, verbose):
     return summary
 
 
-def generate(root, verbose):
+def stripe_run_cases():
+    """Cases named in the +case plusargs of cpe_stripe's bench runs, in the order of CASES."""
+    named = set()
+    for run in json.loads(STRIPE_DESIGN.read_text())["bench"]["plusargs"]:
+        for word in run.split():
+            if word.startswith("+case="):
+                named.update(word[len("+case="):].split(","))
+    unknown = named - {name for name, *_ in CASES}
+    if unknown:
+        raise SystemExit(f"{STRIPE_DESIGN.name} runs cases that the generator does not know: {sorted(unknown)}")
+    return [entry for entry in CASES if entry[0] in named]
+
+
+# The release cases keep PASS_DONE bits 19:16 at zero. The drill level's set holds cpe_stripe's run list again with
+# the flags, on the same seeds and so the same ingress beats, and the top-code cases.
+def case_sets():
+    return [("release", CASES, CASES_DIR, False),
+            ("drill", stripe_run_cases() + TOP_CODE_CASES, ECO_DIR, True)]
+
+
+def generate(cases, root, verbose, top_code_flags):
     root.mkdir(parents=True, exist_ok=True)
     total = 0
     rows = []
-    for name, seed, chain, build in CASES:
-        summary = write_case(name, seed, chain, build, root, verbose)
+    for name, seed, chain, build in cases:
+        summary = write_case(name, seed, chain, build, root, verbose, top_code_flags)
         cycles = max(entry[5] for entry in summary)
         total += cycles
         rows.append((name, summary, cycles))
     if verbose:
-        print(f"\n{'case':14} {'ingress':>8} {'egress':>8} {'west':>6} {'east':>6} {'cycles':>8}")
+        print(f"\n{'case':16} {'ingress':>8} {'egress':>8} {'west':>6} {'east':>6} {'cycles':>8}")
         for name, summary, cycles in rows:
             for suffix, ingress, egress, west, east, copy_cycles in summary:
-                print(f"{name + suffix:14} {ingress:8} {egress:8} {west:6} {east:6} {copy_cycles:8}")
+                print(f"{name + suffix:16} {ingress:8} {egress:8} {west:6} {east:6} {copy_cycles:8}")
         print(f"all cases, one run each: about {total} cycles")
 
 
-def compare(fresh, committed):
+def compare(cases, fresh, committed):
     differences = []
-    names = {name for name, *_ in CASES}
+    names = {name for name, *_ in cases}
+    where = committed.relative_to(CASES_DIR.parent)
     for name in sorted(names):
         comparison = filecmp.dircmp(fresh / name, committed / name) if (committed / name).is_dir() else None
         if comparison is None:
-            differences.append(f"{name}: folder missing")
+            differences.append(f"{where}/{name}: folder missing")
             continue
-        differences += [f"{name}/{file}: missing" for file in comparison.left_only]
-        differences += [f"{name}/{file}: not generated" for file in comparison.right_only]
+        differences += [f"{where}/{name}/{file}: missing" for file in comparison.left_only]
+        differences += [f"{where}/{name}/{file}: not generated" for file in comparison.right_only]
         for file in comparison.common_files:
             if not filecmp.cmp(fresh / name / file, committed / name / file, shallow=False):
-                differences.append(f"{name}/{file}: differs")
+                differences.append(f"{where}/{name}/{file}: differs")
+
+    # skip the folder of the drill level's set, which is compared on its own
     for entry in committed.iterdir():
-        if entry.is_dir() and entry.name not in names:
-            differences.append(f"{entry.name}: folder not generated")
+        if entry.is_dir() and entry.name not in names and entry != ECO_DIR:
+            differences.append(f"{where}/{entry.name}: folder not generated")
     return differences
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the bench cases of cpe_stripe and cpe_pair")
-    parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
-    parser.add_argument("--out", type=Path, default=CASES_DIR, help="output folder")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate both sets into a temporary folder and compare them with the committed ones")
+    parser.add_argument("--top-code-flags", action="store_true",
+                        help="give PASS_DONE the drill's top-code flags and write the drill level's set")
+    parser.add_argument("--out", type=Path, help="output folder (default tests/cases, or tests/cases/eco with the flags)")
     arguments = parser.parse_args()
+    sets = case_sets()
 
     if not arguments.check:
-        generate(arguments.out, verbose=True)
-        print(f"wrote {len(CASES)} cases to {arguments.out}")
+        label, cases, folder, flags = sets[1] if arguments.top_code_flags else sets[0]
+        out = arguments.out or folder
+        generate(cases, out, True, flags)
+        print(f"wrote {len(cases)} cases of the {label} set to {out}")
         return 0
+    if arguments.out or arguments.top_code_flags:
+        parser.error("--check compares both sets with their committed folders and takes no other option")
 
-    # compare a fresh copy with the committed cases
+    # compare a fresh copy of each set with the committed cases
+    differences = []
     with tempfile.TemporaryDirectory() as scratch:
-        print(f"regenerating {len(CASES)} cases into {scratch}")
-        generate(Path(scratch), verbose=False)
-        differences = compare(Path(scratch), arguments.out)
+        for label, cases, folder, flags in sets:
+            print(f"regenerating {len(cases)} cases of the {label} set into {scratch}/{label}")
+            generate(cases, Path(scratch) / label, False, flags)
+            differences += compare(cases, Path(scratch) / label, folder)
     for line in differences[:20]:
         print(f"  {line}")
     if differences:
         print(f"CHECK FAIL: {len(differences)} differences")
         return 1
-    print("CHECK PASS: cases match model/gen_cases.py")
+    print("CHECK PASS: both sets match model/gen_cases.py")
     return 0
 
 

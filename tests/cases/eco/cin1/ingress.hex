@@ -1,0 +1,36 @@
+200000000000000000000000000000001
+2000000000000ff000000000000000001
+200000000ff0000000000000000010000
+20000ff00000000000000000100000000
+2ff000000000000000001000000000000
+300000000000000000000000000000000
+200000000000000000000000000000002
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+300000000010000000000000001000000
+3000000000000000000000008001801c3
+06c6a08b63c239cc6819f32d8c251bb8d
+025d9baa798012db428d6e7f0cb87d02c
+018b734997c64e777731b7879dfa65000
+0879157617d14ce63c42beed85a0ccd73
+0ddb6bbf2ae2d1eccfd3628378584d125
+0143971a5fa526a5cf57719ee16d13ff4
+08d2117cf48af41bf62e9eb8c3d40ec27
+0415c39f8f23ae18796fdf4ab90b395e4
+041ea4fe33d187bd9fdf5f57ee39de42c
+0238faf7182791419210b31723ffd2caa
+030e455d7e7b40750c9c47cbdcdc0d054
+03b824c870166dbc36cd2a3cce144937f
+07ab09e0f8eefc4f2bfdd6a12e86c4fb8
+0866a461804c26e158adf15ed15170745
+096bc68ef19d94e1e1d33bb40e65fc5c1
+0d2eb94fc87ca11f8eaee8c0955768a50
+0e3db6b8385fc0025188a0260107f1cc3
+0877ad707469bcdac44feccd2150f1195
+090b7a721a62d0f77d63ddaa762165687
+077d280e8a2a3209c12125e642123be0d
+0b2229816fcc7d487f8952caf5a741018
+0c32d0461b615bc9b8111bc3c4d6da767
+086be5ab15ca815b730de9ac419a43f23
+0372f7b6b4b0bd138c02743e93a9ba4f6

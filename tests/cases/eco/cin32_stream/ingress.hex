@@ -1,0 +1,535 @@
+200000000000000000000000000000001
+21836f8f4e7f80ce8fb803c0f0b19fbe4
+2f902ef1a110ce845f1f6e50b0ee83117
+2f2ea05eb0b0810ff03f12033d8f70dfc
+2efe3251ee7fe06270113f81aeeeb14d6
+230bf7f130a0822eade2607f22efde40d
+2273209f103feeef107cdf2dcfdf3331e
+2c70ce11a0bcf28ea040deb090f030c00
+2330ae413e715e00ae7f8eb0a1fffccef
+207fc09e525040f04d8fbdd1405f91e00
+2e42109f724eff8d6cae62d0013f2f0f1
+204fa30f7f92701f80c80e1d011f9fe26
+21cee0b162e06110e1e2cf080e907e303
+2090a29f0fcede818162834d1f8e6ea04
+2f2dffa0ef312250c100c14c20ede3fef
+200fe281e1012ffd105fbf603da1cff25
+2e701e0eb1405d30101eefe12fe802529
+2041b0019fb0225bfe0dae3eb11f10dec
+20618ffeddcd7f7012afce7fd1423f40d
+2fff0e5fa11e8e4e3127f10f2f50302e6
+2091421e5f9f1cbfa17feede6f91bfc1b
+2fbf824f9f7fb27f9f6090a0a7f28c5f9
+20d1507f5ebdfdc0927fce4eff680210a
+2052413fe09ef02f2070a340118ebfdfe
+210ff1af3dc091b05fa39ef0fed000eef
+2e205f22310ff1a33f6fc20ebdb221de9
+211d915ec053bfef480f8eeea1dc7f806
+2ec01f31cf603d7f30dd61ce60bea17e7
+2f3120ce5fee1f811f2dedd11ffd80f13
+2ddb50efe13f1fd02dff6ebfbe3ea3cea
+2140111fc2b02f3302e060ae616f70910
+217182ae900ea0ef3fce2e00408fa0b0c
+2ee10d1f50f19f2dc060be97fe8fe80dd
+204fef20a2c1422041d10ddd4fa17eb2a
+2f3fa2b0bfe0003d6e2ef0405fe021d23
+2e3da13d51311d9e5fdf11316fb0cf2ec
+2e6fd0aee1a0ef6d9e318e70ce601c8f2
+2e0ddec12081c1105e6062bef12d420dd
+2e3140dfd16fdd0f10ffaee3fed25262a
+2f904081c2efbfd131b08fe1d120f120d
+2f92c140d1acff8eafacd15e4fc7fe5f4
+204e9f30aef2205ebf07ff50ed5daf2e6
+2fe08f9e41dff1c11150ffc060b341321
+2f10b002a031beaf5082e0bfefaee26f6
+27f0acd80f2fcf3f0ddf6ff3f04ef0f7f
+201f2f1070cf80e191dd6fbf30a15e706
+2071c10f1efe8fef8071816f67ff5ebe0
+20d29fac8f2021bf4f80e091f17fce134
+2e0d9e2ff1cf6eb1bf30880f51df705f9
+2ffee7ff903f705fcef320f24f5fa240a
+2e2c911060305df0b04fffcefdfcf23f8
+2ec1014d8120817eb18f6f721e70300ec
+2eaf4d604f326ffe4f5160804eaf2d7e5
+2e509f124fe020426fcddd4e9c60c000b
+20bdee71a19f0fc150e01f6eceb0c20f1
+205e1091003df21eeef25f12bfaef0b0b
+21206f80bf4f3801027e22f1ce3161d00
+2f2ec0200eafd170823ff1021f2fde803
+21a1d29fc13041a0fd7150c2125e5f1ff
+22cf9030c09fe0de930dbf91e10f8d4f6
+2042deed6e824000dd8f90e0ffa061206
+2800813e2f11c07cf190348edee081b11
+209efd514d8ef020500f41917e8e21308
+2f9d4e60b0018f90e00ee0c18071024f3
+222210700fef91deaf1eaf720de2630f3
+2191dec220c2f0111011df8e3211dd2e6
+23dfe2918f8f5f01ffc11f1e8f2effdeb
+2f3ccec3f04e4f2d8de0500021dff2529
+2f318220502ff0d22ebfa041219d3fdec
+2fdfbdef005fdd1f100d3fee080041900
+2dd1406ecf130d41bfaf0dd02120afef7
+20f0cf70f140df81d12ebe7061af0120f
+2faf4e912dc010606f6fb0628f7ddeaf0
+20d80f801df250af1e3e8ff1331010807
+207dfc916c7e315c7e5ff091de5041cdf
+2f21205f9e4dcf20afbfa080402e8ff01
+2e92adaeee8f60ffd04dcfddc04071c22
+2040af380101ff70314110719000005ca
+2f11ce50f0b0e01332af31b390f38fae7
+20604f515eb19e108e2f70f15f908fa08
+2e404f4d080fa02ee0b11f51de9fbdcf9
+2fb14f0ead205d21a21f309e8f90c1cd2
+2f3c9e8def0e30f7f26ea1b08fdf21ce9
+2f4080c0c04e8191a10ea202108ea2ff0
+20e7fff1a04f8191217f91802080f2307
+203be2a1580f91d20fffde5fff018081d
+2f6061a13d71b13e7dee90d22f7c91bdb
+21e06f7070bf510fde4ea06f219dcbaf0
+217e3ad21e6e6dcfc1f0b09ed062c2af5
+21afee4dfee0713d1e504f50a101117dd
+2e2e703fe05f422ecde14faedda05d716
+2d3800510e5111f0ae41ff3d47f040bfa
+20f2df3fe2c800f14f1ebf907131fe817
+2f8f00aedfde501de2202fe01e9050ffa
+206f0ffe427f7f30fe6ee051fe7f406dc
+22a02f8ffdaf21510d7f906fdfd0df1ed
+201f3e80d11f3f60b29010c1b1efc211b
+2f6f7d5ecc9dbeb1ff3fdf8171480f619
+2ebfaf017f1fbe00afbfb050c0ee4eae7
+2f3edeff1ee112915e041000708d00bec
+20109f60cf6177fe2f3e9fdfbfb06ff1d
+2d01c101afa16faf8f715e4010bfbf4ff
+22308e80b0f0401fa0c0e20f90700f820
+2eb06e70af110d4090ce028f5d0e4f313
+2d5f5ffec2d1cf4ed07030fe71de934ef
+2f0ff15f9f50df61622021ce4f506e309
+2eef3e70e1bfe0612e614e00ddc19fc06
+2160aeb090b110ffa0ffe1327f5f3f001
+2fd13d014051af2e9e9fbed1fdafcf70a
+20c140e04070eeb2a1e800ff3f117fe18
+2de1d0fd8f113eb37220f021bfe072504
+20ef71cfc22e11ffe0b10ec2b04e2250c
+2ea292d0a2205ffff19e72f131528e9f7
+2fbe7dd162c15effad8fd15080510100a
+2fff6df22f90803f0e6eadc20f0ff0f14
+20a04150f0705eef10d03fe14f5fd20d7
+20cf80c0a0f07f4e904f3f6fa0f1010e6
+2dff2e6db0fdde809ffeae3e102f4f906
+20afde3c9000cfeedf510ebf9ee0ce70c
+2f4f205fd0303f9270024e51ae3e7ea03
+2fa0f0ef707e41605e404e5d5fbfedd28
+20c117f10eb7f21ded3042125ffe830ee
+20ae417fa20da0be331fd1ae901f00801
+2e2cfe8f915113106dffa10e5f8281dd8
+20c04fdeceeddf919fe131d31011a1de1
+208190be909d60a802716caf72f1131e5
+2fee3dcf7cfed10fb04dedbff12801bd0
+207e7f30c04f108e7ff01fd1400e21d7f
+2eff90c1203f9e7d50ff025f42815efd4
+2191df2f8fffdeedcfcf6072313f8fc22
+20314150d09fbfb3c121bc42e06f2e407
+2f802f60ec9c5fbdb17142014f3edf5f8
+2211f09faeb150cf30d3011edf5eb2cf9
+2e4e5fa2ae5e6df03ff807f0d2efadced
+21efef602cc2507fbe4e30480eefbfc1a
+202fafd0c15051af81700e303d5f6132a
+2f8fcdd7f38ebf50ff3def41c0c231aff
+2dee8cafdef070deafe14bf090325e720
+22af31402ff21fae0e307ec2e0020fb2e
+2fd10022104f5eff5fc0e090efaf3ec1d
+2130500fef31ff4f0f70503edfc0cd306
+2e3f1f30423072928e0f6edcf170ed901
+21616e4171b25dcff02d9fc80f920fc11
+2ddebebe8020615e923fbfff8fa02f506
+330e1f11d0502cde2f70916fa04e4f60d
+200000000000000000000000000000002
+20000006df9ffffdb000000588d00269f
+2000000663affe109000000571bfff254
+200000051eb000948000000636900316e
+30000007007ffea770000004cff0018e4
+3000000000000000000000c08000c20c3
+0b5e9eb51dd983172c715417ba508248f
+0099827e1e18c88255dc61e036379e0bd
+0f727cddf6c764323d0188149a2022e5d
+06b67bed7378aa1f661c88b752f8e6e2e
+092d2b3dddb1f0aa2536f08d7e1294359
+09ef850c032ea04f1089951a9ae5df7fd
+0ca920ca4d5579462d269239880b1e89b
+007f5aa20ec215f9b5d384c50a01faaf0
+0a00a264dbb254443fb85873253aa1883
+0a22fe4c3c5014e40c2b4f9930b03d6e1
+0e89f89d2ab74700b529fe192ca80844b
+08fbe33b71d798d7b68339ff7ffdc1194
+04552e84df0f5e279ec792d537d31aa29
+049a3357e52d4719a528a1a483a1a7747
+0b3cbe8f0113da32fc85d5734a8ccf61b
+096dcc7dd044abcea2725e28f02a48db5
+049e04c89ad297b52b4ab57ad069ac025
+074ecd171b0b037cda5fdadb99b6e665c
+0ff865bfcefcd043040a8c28dbfc12a57
+08a89de78aeacfaa1bf9e602f915efd02
+0f865cd01bdf2f3c67467db39f08752b7
+033be4193c314534c319c7d765cd6e9f1
+0e251902c592af5e274a166cae6240bb5
+0dbc44b35aed759921d2aea06e40cb34a
+041addea2865ea778d3a06f83c47ef900
+0e3c02cf00a35b2d7cf5ec5f0b48efab6
+0f1b1ac369ad7ea0bcff7da5f44dc5fa1
+0080440d8deabc0766d3806cb06d82376
+073c666e55ba64db1f5b4e0ef6404c8d3
+0fb350652fc64ec3d06b664bdbc7d40bc
+077f4bb79351322e7a4855b9797dc5b9e
+05015c8e9d3a0313186f77fe85fc62609
+0900b39e631b63155e055156ba7e206e4
+033574822c44519125d1eb540e05e8790
+0555effa244d79efd6e19b060eddf71ea
+0b408809813afbf21a724f99772940cde
+0b455bd93b844bb71c5226bdd5368bf84
+00374b610acf361ec3aedb9e0ee142ac6
+07686926393f03cda60dbbec3223aef89
+06a5283924d2a68e2816cc4ddf0b95d73
+0c4f66eeb13aa6908ea2c03af6e26bd44
+0daac7ff4b45195906d455bc0f5fe250c
+07f48581c9adc5b69ff001040e15095a8
+0d7372056c245a48e21f9851838a499b3
+07aaade4d2611fba5cae3c0fc3ffb87ec
+01c09c2a02fcf550f7a9e0bc76ea83598
+0abbce7ad8e05cfdbb58650f399b780f8
+0ff5a6f63d5309de6436eb6ebbacc08dd
+039a428cca6dd82eb0d75c732c4d39cde
+0a764f18cf2dbdbcc725e902ebcf598f0
+0fef4f69f6f145a3e049e09baf41859e3
+07a634a4dddad421fb94d4c6182bd9e51
+011b91c687e75fbe88ad17bf1006661dd
+0c4e1bfaefff04e7d7eeee1385ad16602
+0ffb1c06658a34fdb6268dbde0a069150
+05efe4bcdc30bea603beba33dbe976e7a
+0361e558e700640339e5f458d3cf8dbf9
+02ea67554a3eb938974f5568fa26dde0b
+0d841db45698ac12daabf916f7fec2b73
+0d2ffbd07b7624d12f0cdfdd0a7afadb5
+0aebd9a652ddb7cd22836d3523d40197d
+09600a8d2a86eeab6f3d1d66a60f4c64d
+00a1b680967d4ea35c244bc485f1604ae
+0b49cf51fee3918b7673564d278fc2135
+0762bace17745b8b453f24aa008a8d755
+0da5505969a98a84773010ebf47d9e8eb
+0271ac25cbcf58879bf35f4b49b3a7e0b
+0f616eeacc0911887884e747c5a2af0b4
+094db91d6efdf9d8596746093dc092d3f
+0204c6c1d00b79488a279588fc70c4346
+02e18ac965a3fe9949ae173b1fea1ca35
+0bc08d2632e5f3629be6144f02699811a
+0278419b39e3526018a84285dabffca1d
+09df0044ad8942b871dc26a7e2e02943a
+0459d2c9fca6c9493d1424fbfe8fe25ba
+0d86e971bae37b7025696e97a8ab2f098
+00f082379507a211ab5e93f3b0e8fe652
+058b1ab03539e981c4614943355c08d94
+09ed0e4ec2e6acf9a8bf55010c509f7f6
+0f74df558455ae19b7c1b771f60f206e4
+077244740448f824f7b021f2b944f5bff
+0417cc12c3273358af4ccd161ffa973be
+05f98a69f3cfa72ebe32d6230861d478f
+064e7b85e82a2cbdc5827f5701af37406
+0f424ae00c11f9b8ddd3f750c35eb2fbc
+0efb095256ee5db190c00cf4da50c5330
+0eee067f0ff34dbd710a30376466469c2
+05b2bc039afa70a3c8420469ef8636c62
+04dc04cc045514451aa63213b0232af70
+0fe50a07bfe9a6b0cdc910355d3e97dd0
+04888462e10c27f771023a991d409d807
+0dcc360b9be0790d93602c7e4780f295a
+09edc243a66e68cabc31623fb1c7aecf6
+03e6518a5b7ca4d0d444230e4eb210fc0
+07fa1c20a0dc831d58ce3faa29fda6428
+0196a247e75665c27542dbddbd1ed5ce7
+0993f855110a596ace438a9dc98ee1ce8
+091797679d4ef12b7661bd69e72564202
+0cd76af975db2bc58d4a73dd1b15f15e5
+094360e212ae22223819566c177c12e6f
+082b67b0b41ac0239e2dfa90c460036e5
+0dce640c756da05a43ccbb1fe37e6e8f6
+0799c805307e241044fbb2f672471bf33
+04b4b944fce5f5b0adfec9934033c90b0
+08f021b78cae6f4173c73128e25d23d55
+08b6d7309f8690037c69f3ff4289622a6
+08cb7ec394b3d80aff60a01e405e76f65
+009531a98ac864861efa13ddd9af1487c
+04d01758075d72b1a1d4f3d9f3a2f871b
+07e912d2724e5795a725da62d973d0a24
+0ddaf75612d74b30eb07dafc21a5807e0
+098a5d767928883955585d45014df0a78
+0bc86c61a88d373e7d96e9cec7f41813c
+0ce7a05984aa63d5b7ac016dc8ddf24ec
+0e3efaddd2db008946725f099ee710921
+03109d9f9dfdd4107169b149d575ff8a0
+05259fe4fe66d40dbaf14b227460d717f
+0b7714ae9789585aee2f5677ce457f7d2
+08a6f230b5314187611e8c23168ab0dab
+05e7bc435a792e1e3952470efbde78429
+006fc71cf459cc4a2062d57ae74c38ee0
+0474d79a7df87d71e40cc86cf3b514b9d
+0d48e1c70a661b58c6839d3e7d49bfd16
+0c3a562430d4f8486cf26959ebdbf7b6b
+0ea67dfb5caa6e6394a66b0397425ec63
+003b3aafab6c5dd663a41cbb21cc38584
+0e981ed7d436ecb835bbc920e7bbdf4e0
+0bf3ea07290e350167bbb8fae7bbd032a
+0edd652ab39b97ac25de00f9404d45e63
+0d960c04c3abc8dd974c08aa14675238c
+099929b0e7f0f341dcf2118473800f572
+024643cdf7814fb9fcce4eecc56e4fb04
+028e43678e0758200fc6d45a55717bc7b
+05a128303ca8379f63a5ee47e094d48a4
+094f8d77856eb4692c77c08c34910412f
+0d1e59b999c436bc7f8316278761c7223
+0a6765298b011ee79fce90b828951d543
+0cd7ee5a60607953c46310a81666fadb7
+0582e447eaa9d3a21ff70c85a33a59884
+0bb87124da37b2e50d332b70b13d4869a
+08dd32b9a73952c16857d6488aafc686d
+07fb7d7869dcd8c194aa2e5bc659e1f19
+0a690955077c7387ea85805f159185762
+05a7aec1b16d5583d75691a171bcb4ec5
+01c30a60fcd8978688d1d10bd1cbeaa5f
+01f18528442b73e3e121c884328d7549f
+0cafb6545e9ea1e8aa8a8b1be93b8b59f
+0567d61c932712df2d089a5bbec8c51e1
+094d21cdc8e6b3c710a7247586fdff222
+03b179681b2296aadcf7fbc07cefe79ac
+0ffcea07c0c59b135d7956dd3eba69ba5
+08b705419cab593c072e90c76c5638765
+0dbb7413d6c44057b8045fa94d51c884a
+0238a23614b11f1b6572528477b4a615e
+0eff11979db1b22e187c271735d83d98d
+03b6a9114ce838725b01f0652e2918946
+0e74aebd3c088cbc3c9007103acda9d76
+058ba8a054812240d1abfea2a0f012cf7
+0f72a16ba72f56341a4811e94b5c1978e
+080c2243fde9f1aa256acd720357de9d2
+0a46c05dd1c909c7e71e713e5e27250f2
+09156328c6ba39b07d230b10da76fccba
+0345e6aba902abb933b1a9dcf3ddd6f96
+07ff60c55bc6793789aec94171beb968e
+0aa7912e6f77278d96e2dabd2c84d1d66
+01616512426669f11b66a18a54329a68e
+022c0f8fcb1d84035b3f8edc386008ac7
+07dea95f04e26ddbe1d5ea71971b244a8
+0bf697b14271c7378ed1a8e371b67d85b
+01692db0eb5d5b187091a9ad7879839e5
+054fbfca890cfd4b0c574480680faa24d
+0a49ab84eff7ec40f4b43daeb134cf4a2
+0e077c610674467976d6670a7225c4d6d
+05a680b60b6892ebc9c7025f01d657f7f
+0a6ec595aef05a4ff97eb5ad94d5564a8
+08f6cd0d743cec29d83b9762647f8555e
+0880fa16724d5590bcdebf1f91581886b
+0fc828b717909bef7c7c003ee6e7bb51f
+02d43b026aeb9e72d3327b2b24a637afd
+0ee9700db2ab082f6571914ca6b6fef2f
+03ec188c6dc48e546305945f3c2cbcc35
+0faaf6056d6ed8e301576b6839e27b9af
+04d61e3587a090e48bbcbb8c754ef826b
+078c72e0d5d3c02109b569c10fa423333
+0c2b95c7025073923947c8a3ae1cff4ee
+09380fdf31c202fb01cb34d215643737a
+030d876e38f9b166b4452b56cb588c510
+04c3288e865f5765674b0c152e560883e
+0d72d30dba25751c3f3d1dfd9a1d95474
+0f98184fb8f930e251e76ecdd5e02acc4
+029c457b40c282f239a3dc33d4007cf63
+0370f57d455f475ebd0c9ea805d538a99
+0b0387ca1f8b831e227901e847330288d
+0ef3f85f356740de04122b38573a1b1dc
+0926c93cbedc73187b8b1f4a8281cce28
+045f26323e4280f685ba637c5ab347a23
+05550ac0c8f30087ae7d747d3aa379e3c
+0aa003176e9526716b17ba991fa90e299
+0cca9af0d76ca0e00437967b64cca0d2a
+001d5f9d47382bb56d448789274b98caa
+02db33c6755f8fbc42e1be77259b07da3
+00191c747804eac3b177d73a1d2819687
+07b7bd5e1c8bb02dd76ef004feaa0727c
+0478ddf9cecd892099563061c23e59070
+0f356c2523b72af578f56604ccfb881a2
+03be0de24d8121b217ee11bad81bdeb96
+0bf6173eab92679fed8d7376f27912505
+0b01382b9fe390566455c2d5726b35602
+075472a0f9c5ca4e900d9e7876710daad
+000f37809ed8a2ed31fe25dc58f99066f
+04562506584e138506ad0cf5cfe9d1192
+03afe960406a2751628f9f1779df0aeba
+026c81718a4c923ec1d36566f3d55d566
+015f9ba886203addb2e5c8d807dd764ab
+08771444c958213bb04c2bcf5ae2cc69a
+028c42079af3d29ebb6a515c63fe6c3ed
+09cb1cda3dc576b43dee6d4b5c9038f57
+07aa97b8baa5eeff01748ef099f565f22
+0025e54ba8942e2252e661b2269855d47
+04c4f6cf82d8507d726faf6eadc3c253b
+0d4275f11ec64e19d680d95c9e710b910
+05d1c7664100ba4bc08bd1601962829e8
+06ea1ab1b0d98b0f029bb699330eb5d02
+01e505d34861482004185fe6014d5dce0
+072c47fa08c4a3b540d038819b29ca593
+03ac0e678cc69cac67e1c3d899dd9b834
+076030e74bf8274273e827eea5bbdfa5e
+0301d68186a6a6c3a514d9dda4ec633cf
+0210c7ab112780e442259c75f7dff6b61
+02bd167f632e57ab328ce330dc253d0e2
+0d1e49f1d573ecf44ae7dcb28047dbb98
+06578caae4c0fde410a370cfe539aa3e1
+0a594e78b55700d7d4c375de131ffa029
+0dae12d5e981fce65e17dc446c8e9b9f2
+035cd67e19a2b74ea0fb619e6a6aa14cf
+09993e938abcfb61e6efcf8dc274c5f11
+0b6510c63d1b3f03fe32850434c02eb4c
+034cfc53e25fd129a4c7a6b84459cecbd
+0726cefb700b4748e011ad8e358d6fd09
+019eb29fe5b43d1113c6c536a7db8009a
+061049bdc872c613c1bf8460eeac478f0
+0221c2fa3eee3f75f1e8a8f57fe6e46e7
+0c0fca4e089b07bb8b5fb4da0646b92bd
+0e0e66c08f3f1aeb349958acda3cac7f4
+0a52cd0910be68fbf475d084fe8d5b6e4
+0742e549dc749169efb264aaf658b3f2c
+061ffbf8298f15dd04b9609d0a3e1b869
+0289828f7756b70180c99972921feac07
+0dadbb57dd413817900571beb1a1f772b
+0d9f48ec5ee4b37119fac4b28c0cd72e3
+0e9fcaf87d3681b34e4cf25a2ee2a0dae
+0a90ac8f0125263198be9d38d35c3c763
+08e485995cda768c83beae7c81d012d35
+06e7dda7670f4c82d9059f3e38df12ea8
+0674d53a505dae8d4b32f7dc1c8289750
+053980aba3b0347f4678e904d56591b78
+06ad4f9434e14f1a0d20ec09ab4ab9d94
+057e0155663bb3022f2da34868bff3fd1
+015ecca4c0586d8528f528cb8ba29e6fa
+0de159c31e0dcafd71d75271bd631c4a2
+01c5e618a2653495fd38683bdc67df8b9
+0f5aec1b23bbb4be69b4c385db810178d
+0e4cda9bf823257eb87a72a0698677134
+0c3e4c6fe8c80e60f93c898c41ecfc60e
+09b3a809af9195e5783537e9b12898ab5
+07111057213a69bf4b38fc100321a09bd
+0f902849a3580d4488537d91daa137c2a
+09d8873b706eb09508ffde4d4f272388f
+0f02c18f8fdb3208a9771b66a86df403b
+0e717322b8cc09b3034496e16f4c5b933
+0038ddbb099c872117d7269c21d9b68cd
+0e65cd43b9da7518e5d83ba5b74916ca0
+02af2c893a8165fd044534c949c68257d
+0b64b994838f0479ee272b157f81dc926
+0b45da51a311b457845649824613d891b
+0a0c51a20ae566bfeb9d3827579ebb6b6
+018bf94fc79f132b538130267e8c67546
+0723078d4850a4232c8282eb3952e5ff7
+027e3560ac3002da1cea939268981a58e
+0fba93609c6b58af88c327c07b0c56d7f
+01bca027230ef4d96c85070bf46f0a92e
+05e3f7501bcc7f2b7f58c2864ff783763
+0e8bdaf801d6e08c639ccace12fef1977
+04f4f5daf4f1a3848f874bd16da8caccf
+003ca51d03dbf12c831533141b8d69711
+01ffcbf1fa054150bb4927b8de71b3e67
+0b1af245a4305a5998b56c200ca8283e7
+0531063ca569a93d9b286aea8b3a4321c
+0cf92e92223e1f0bcdf1a0703bdcdf384
+08995cf46cec544d746f2307c2e0353b3
+0397789176d82321ede7c066214e1721e
+0c2185ab028a60a47303cf9eb0804cd38
+0fcc577561ea87f31ab4b20a1e100919e
+0cb311358b03a0a2ce3f8cac285b9706e
+0cf18aa1bc0eab4bbb3b0429fba3dfdf8
+07958b5a6a34b78d90a46fc28908a1839
+03e1131c94f7205affd34461bea4917b1
+060a9518868aeea2dfd74073b45c36d01
+00a90f576d0f3224730ddda153122721c
+0ed64b06fc2ce94798507a43afb7fea7a
+0a6b4247bc8aa37c58f309172cceb79f1
+0729b3e44e28780e9959a7bff07c4bc4c
+0a6757092529df1e8efd42d8e3c9ef0b6
+0ad300f28924706c5af9070fa52505eaa
+04c3d52c790cae326073ce9808ac63d12
+02d605e0931fac9335487bc9662482e64
+0dfdb0f39a7e1a5e7adbf8c474918e916
+07364224f2b06bc8e7701d991bdc83f61
+0cb54987c470394c7d034945b356b9437
+09fc0729a02c8cf0b8180054f3ddb3156
+09d08a03c824be5d69bf832a049880bef
+02d27df0af67059717929a6bd4d6e5e3a
+0777063412b8cdb7b679efecd6a609d8b
+05763b57b431669c18d567694a46b8d9f
+03a56bc4ca996c5eabd6762797b9fe3c8
+03004d15801574e477527cf498c250d16
+06b0041a90ac1ff2afc66d1b40b6ce6d6
+062a3b948587575ef8fb1f7a1d71bb5b4
+0c2ce36bf1cfdf4037ac550793bbf8eaf
+0ec04d5cae3a44d6b64bd9cd57410f21f
+0b705d5986c2e38bb9d6edb971948c00e
+0f47ee1a108a9d9025178da90bc4b9e33
+09adb60992d24f0974bb8e298f682a01d
+03da2b787f022a427eb66460034c4a110
+0bd0a15dba51163adf79aa1b84b1d1f21
+08e403774eefbccb87964265bfc481a01
+03532fd1946f4553eb43513005316f964
+0cdb114f0edc60b7429cc7f906b20d22a
+0cadf6dc855fe688a0ce26fb3d49bb87b
+0c9a2f33720e5e2d74eb48e1ac5654432
+0f67eff7378343424dc73c998cc887241
+012a11998a82e82e0eaa8194686c2b255
+0350f9f7d40c1d5340a33957d8d178562
+0cadc89604345fb6e118b00a73515e3a2
+0f33080c00b9a8c1ac3ff4387d0d4f4a7
+0ac4369a7f8299c88726b08d334c1e0de
+0c811f3be78228c3b507f796f5949f098
+0535883482f6d10184599afdc464cd9ba
+00316b590fd2a3964478d5940d99144b8
+08982ce35512256545a1e27082ba6182c
+0c02545cf6bd4aa2bc4c37dbbf1fbdc46
+0e9bb777b402693ba878e67c5da6dea1c
+0dde3c296aa1fac560606f9f3f151a4f4
+047acc3e06959158ac1be0cb16d759c0c
+08c3b4262405ee4381aaf41b555996193
+07ba008069a93351083507a3ff2ddedf0
+062e45cc61ae40fe70e182f46df217575
+0ed1fecbde12c2b5683fd33970a0fc50a
+0a1f752194f593ad9222a4a34381e7fac
+025d7de4758cf81d47357bb33f74761f9
+0f65cd0212ccd0372379f639cbf62a8bd
+09ca5586184116564d58a5603af98e522
+0f92b678b525a48bbd9bbb5d439e921f6
+04332ed5368fa328d370420b0351f036d
+0ca0cef7cf71259a31a0e0f87fdf17612
+0de61f6ae565cb6c212392874467b0889
+07183ec3b6931e82729155633f3e94ac2
+06b60b9b9fe913675d10cd4a17ad83230
+09ec4e5ae707d9632b40a8cb9b7a85240
+0c041cc5169c6712a5cc9d704dd89f5a3
+0bc73386b51ec5e637d63805833ca2dd0
+0ec31a58516f5724a10221b1c850888fb
+061d5473d2cc954cc59ceaef0ce9c478b
+052e8d22896acf2c4ef8ae48942c20c8c
+05e77a85fbb50bbd1594513fed7467944
+01fcff042d87b0d323be0ef31e97e255c
+0534f4f2af077db1e66a008557f5bb487
+0e2c87d89fd3350c4b7ed8fdbb1c7c919
+0c4b6bda6796316ed067079d80ac7c779
+084f3a46faf241c7eff0539ea3711b07b
+0f6e96d9565fcc388ad9c7e09f4a2de11
+0944c75d813565cde373ca7ec6ca9db31
+0992de2bbceb79009bd2cc66be9bc2295
+025e4a12f80ce96ca1d363c07379aff41
+0f20225e5cbb89912a3d1602b8ab27f90
+0bdedb127875aa91ac4b9a499966436e7
+02b6b96d4f3e60a6a64b4cf8ca339fd98
+00c6bb4c4d7025c1c173953a549618ded
+02de4761e4ac8ffd4c924da4da248fec0
+032429465c261ad6c7c2b7c79021511a7
+05751f3499465b65533e9aa7a98861031
+00419304a1246ffa099c01347087a4117
+0256fc82841cb05e175cd25cbbb542a5a
+08c8daf0299c59ab2ae62b2f17451edb5

@@ -1,0 +1,252 @@
+200000000000000000000000000000001
+2fe1c0bedfe12c30ce0e1e101f9ef1c26
+200290812fafa02081a15040f03c11306
+2d5e0230507ecfe800d07fddaccfcdcf5
+2e7e20a0ddc0ce4c81a8005e209f4df02
+2fc191a22e523fc07fe050c0f130f03f1
+20cfc02d6e6181a06f6e606fbe308eefa
+2bcf1f0e7f20218e5de0c341c1fccef12
+2df040d0fdd12e61c021fdeea19d1e9e1
+2e9fce52e24e205fa0fd826fc1dfd0ef3
+2f004fdfbf019d21b1fe02412f322e9ea
+202f0f9f7ee1302fdec120645dcf814f0
+2e704e006ff0c248009e4301512080dfb
+2f3d3f80fe40cfeeb20e8ff062321f418
+21ff200fd13dbf819e7e612cefbeffef1
+2d62c7ffbffdd11f90c0d150de1f2d304
+2ebe9f6dbedddfa01100f20e0ee1bf21e
+20b17f903fd21e40c1411e80110142afc
+2cde30b2cff07e413e632f3eefc80c004
+2ef2c020009f3fe081905e7f42203f7ea
+211e012b60903fae415f20aee1a1a311f
+2f00dedf0fa1002032f0205f6e5ed80ff
+2f0fae6f6feece216eb072c14e206f2ce
+216f3cbead31012e824ecce7ff92e0815
+21ef803e31716f6be0dfa2822ebe33f00
+2e6f3fc0626f1d6020311feef06ee1318
+2ffe50aca0ed8cd050ae3fbe90bff08ed
+2eb150ed50817f80ef82309f219fbd8fa
+2e820f9fd020802f6f4fe0800e8de1aff
+225022c0dc00cecefede8f10df2e30f00
+2efe2d3e9f0f517e480cbf4f6ff1f25e2
+2efd9e7c1f117dfe4021a21ded0d7f8d6
+20be4000c100103f41f0fcd14ce19fef7
+21324f0fe33f121000f3480e2f43d0a14
+2e6ddf2d811f12d10fdecd515fb1f1a0b
+2e3000b071e1dd2f51ad50cfe010b0b7f
+21f0a0ff8fde22b4205fc11f0d1f5ee15
+216002609da02f10ffaff0512f8e51e05
+2eaee08290df114020609e8262703e980
+2d20600cf031b0a000a03ec09ca1a13e8
+20700020c06f929d6ee0de602d020f2fd
+21c1412ebf70eee09df02fdee09e2fede
+22ae91b3f09fbf1ef0029f4e406e61901
+206f4d8190721fb18fc09f5ebf807f804
+2f708f41d1123e4e6dcf61832eb1211ec
+20123060c130105fa25f303cef6dd19db
+2d8ed03eefde422f2ed120f291114fb11
+2efec2401250ff00213fa1106e81f0a11
+2f200f3ea090bede8e70afefd29de13ff
+2cb12cdfef6f935f7e5fb08cc80e00a1a
+2eb111ee5e1de0b0af7f580fd1ff6d116
+22acf00f905feeae4f7eeded2da08071c
+208f7ee0efd1a23050522f4160008141e
+206127ff5ff7ff92000f22422090b16d4
+308e41913dc351dc30a05f616ee040b80
+200000000000000000000000000000002
+20000007a44fff2a4000000726efffd2c
+2000000a4800009040000008376ffed04
+20000009698fffaca0000009891fff0bb
+2000000a0effff6990000007296fffba5
+20000008188fff4230000006beb00080e
+20000008932000a00000000b397fff38f
+2000000713f0017dd0000007011000e1e
+30000008230000393000000b7930003ea
+300000000000000000b082b88000804d3
+0ed2ed6606088f8c036e82bcc8e307a34
+047ea1b486479b6c342c10136713ff6ee
+04dede205531f8badf4fb252c76d761e6
+01561e782b9e6fe5983128ad72db4fd02
+0c3c92ce531bb94c801e8151a39c5dda6
+082886ac141ed82d6b464ee1c3e3262b4
+07551482a4846327f81ebea4478375052
+05b3bb7cf6a55bc0c83f48d65f8bb64b2
+0c5a5719aa8ef75a50d54167798ab0c99
+05e231fdee494a66175b4b9e370948e25
+0de665ba3f27f5a3b8987162d2b573da3
+01dbbf1b24957585423c0f54a545bea19
+0972fb86006fd4ba6453a8af7170901ab
+0f54589a092547591bf22f53cc1d97115
+064e669efa7ea4d2188df8285eac6f7cc
+0bc5d8b520ee2602877e61f5cd229f255
+0c2192b886e65e4274a952d59f168ad45
+0bf52a2807e2713bec41e73ce5bcbcfc9
+052cdb88f9d0a62732086bc5f2ef45c4e
+0f0ee00cc0a17ff10f8c07f1263b6b94d
+0422e231260ae4970849c5c336803d5d4
+0d2e71eecc864f43d7464a37d0762cfb1
+0a36dd88253bd44026ef2fe65793d5303
+0951f85a676b2202c9a2ce3d605bb7d94
+0249d6331e60b8aa0d354ce608042f629
+0c6a65712bc61977f0c3028b0dd2d5cb2
+06264aa65431bc7b936a203b7bcff15bf
+041dd87a3e3d353299dfe8dda641edf3d
+073f8c624ed0f4367fbd441f6c957f672
+055c0ba497dfe2fee5e9608ecb3972741
+0ddc2a4969e02792beba4d7d3ebe0541d
+07bb7e2e6c8fcdac02d4dda03630982d9
+200000000000000000000000000000001
+22bede1ff070008faf1ff04fa100c02cf
+2ec04171104d9e7f0e0f9dbf2def7fb0f
+2f211ecf7fe0a1adc1b2b0b1700fcf610
+219f90a0efe0ef71a02e21303e2fdf81e
+200ebd80230fa36fbfddef20df9f70d0d
+2db2b80f9e3f7fbf9ee05002e0b1208e0
+2070e80140ded0afae9fde106d63b0ae9
+22829e7d3240bd6f72ee904ed0bb8fcf7
+2fdef09070b020a1000fe030523e6dedd
+2121612201e2007f6f2f90bf303f70104
+2d0cf03e8210a0c3003ecf0f3041f1204
+219231dfe7ffcf6da05fe0824f90721f1
+2e47f20ea0416ea160029e7fe06f00adb
+200210cdb0de0efe7fb2c173306f10901
+27ffaeef003e10a378015f5f5ec05fbf2
+27ff1e0fbfeec310529ede8011af2d4c9
+2127fd9aa2a0b15fbdef60118e62109fa
+208fb09fc18f2e0de0e1204e717211b01
+20e0a1a0b3a3780200b05082801f9fdda
+27fe5fce6e0e6f1f4cff2fe2209eafffd
+2111bfaeb28eefb021cdc0cf2172f09fa
+2f314f2f40dfbfbf3f60103fa1fd5f8f4
+2230812d9ebe9112d1a0c0008faf4f901
+2e931071314db0e3cf4f5170411f71c08
+20f0505f61f28fc0f16ed04d4d61cffd7
+2fe16fa132ae701fb010de302f4ffeff6
+2f90af8fb20200d0a060eebe7151afd80
+208ff13f1e8010af222fdddf5f5cf0c18
+2e9cc05e4faff1605ede201f6120f1df1
+20ae607f019f7272c264ffafef5192eff
+2d40780e9f6df0003d709c2fb14f204df
+21bf414171c193bf3ff1c7fe6eef308dc
+2d007171122e8fd7f082ae121d714ecf0
+201fc170fe32b021f0bf70323f800d5f9
+2f826ece3dbd91cd2f8c9e906f0ed02f8
+20616eeeb0128e90d02041cf1f8ea1004
+2f87fd8f8ecf60cfa11f70bf80507ec1e
+2f3e1e00ed91ef5c8dc0c18021c1ff51a
+2d5041111310ecffef32b1bee0cee1c0b
+2fdf02de7ec80e6c9f21a13f6f2110ef4
+2f5e4fd22f000e401292d1beef0fe030b
+212ed0e16f20711f2040e09fc03fd0af5
+208fb1a1d13f6130206fe0e09e8170417
+2fee9e006e9fe18f5d5e9fd16fc0a29e1
+2131df9f60ef0f0f77ff2111518fafe05
+228e1f90907df210ee3230417f71103fc
+2f7f909ef18e1f40ef40301101f22ed3f
+2f90f08eef7180410240f090bc7e6fef8
+2f009eeddff0828fa130c12e4eeffe2e2
+221f02123ec091410fb00f1f3ef19030f
+2e1ddecf6dfd505f7cdfddc0f0c23f8f5
+21efdf502f529e8e2bad6ee0e11f8fffa
+22a0415d1f61311e3d6fa23e33b1505fa
+2d1e3f3141ae4ff01df1304e72980eefe
+207270a2909dae7f71bf1091fefeaeefb
+212e5ebfc1f07c7fd10e6e713eb1ff321
+20104e8fb080d1e107f17fefbe904807f
+21af3fb1dc7e3e412d7210e03127f22ec
+2f7ff1416f8eb7f0b1d12e2f880ecdb1b
+202170e04f40829f9dcd9fbfdef000e7f
+20301e3151a0c0b0218f3ed1ce3080ce6
+2001519fefb0fea1ffef12d1f1e0b120d
+209d41117ca08011dea10ea050e030810
+2eff6f70e070319fafddef90910fa1d0a
+2040ae6802ae004b6fa1a10e9fee41ef3
+2fbcf130bdf077f1600f8fe04f32301dd
+2efec2016fe0d080e1713fa2707e80bfb
+20820010efbfbf6eb1d1de8f9fafffc80
+214f508fb800d0d04021cf2ec141e0b16
+21709ec23f201ef191b3016077fffece0
+210f516e4e406ff1b17dd0219e2eef613
+2ded705fd150d24ede33cda11fa42f006
+213ebd317df0805ec0d0df1f2ebeb10fd
+20511f680020b011c2eea1b0c04f2047f
+2ee0523022ed6c0f1167fe7050ad60018
+22302d9011c070ae60f1d03e604fedb0d
+2e6df031ee30e16e97f00f10114fe0fc5
+2f4d527fb1b17f1d7d10ee70bfcd7111f
+23e06fbe4f2c3df15e2e904fc321ee4f8
+20ffb0606af032e01f2edf4e7eb0201f8
+2f214db00f9e6e4f80710e1f6eefa0f10
+2eb0415f10008dc0509fe270b14d4f104
+20afe1cdd80e2151107e1e0f5faec17ed
+22616f6f10ef1eb0cfc06d9e8e2051df2
+2eddefed4cc1108e225ed2802f5dc11fa
+2fe18edefeae729f3d4f1e7f124f3121b
+2c4f209f71e177ff20bdf0ef11af00aee
+21af0edf9fe1502f523140afde2e02b18
+2ef08f4f0fe1b2af618e51131fee7fb43
+212e1050a0d050f00ebfd1e09e1134bf3
+2fd1404f12916f31df7d014180e24dfea
+21917080ae7f4f30c280308e7140112ea
+22c001718ef1afdefe5eb070705e7f72d
+2d805061cfaf11421fde80be8d48009f8
+21a0412c9f724fa180c1deae3112eef0e
+2290012f612f615d30716070f03d30806
+2152025f7ec0780f4fe001cf8fe09c7f7
+2fcf9f5edf7f5d5ed7ff7f7ef2918dff6
+207fc01450fe3e40f0bfa0f0dfdf0f6da
+2fdd1f2d92de30ff2290220f327ea1c02
+2dee50d0de402000bcd02dbfd111e0421
+2e8eae40ff5ee05f9ef2809d3ea181507
+2fa2231faeb01ffec0efdedfafbfc00d8
+21713fcff191609e9cd80f1050302ede6
+2f2ea34121f15fd05230bef1de1daf303
+2e403ed17defd27f5d7ebc20b0afee9e3
+20fed11e71eee06fae32c142f1ef726f8
+3ee0f26e80f0ceb03fb04f6231306c709
+200000000000000000000000000000002
+20000005bf100079900000051590004b3
+20000003390000a340000004cbd000d66
+200000039800014930000004613000bbb
+20000002972fff27a00000037e5ffefcd
+20000003ecdfff7150000004135fffbdc
+20000004eed000cf80000003cb6000be6
+20000003b3a00053b0000004facffff51
+2000000404c0010cd0000005829fffcc2
+20000004563ffe1b40000004e46000e94
+20000005669001d7a0000006695001aeb
+20000005be8fff43d0000006b5cfffb55
+30000004e2affe7e30000005d19001203
+300000000000000000b082b10000804d3
+04f820c9dec7029217894c4f93846fbaa
+0dddb88fe55e04bc13688e3e33c16875e
+0a1491628b7fcd101fd3d79e147646725
+05e9af82b3fb43e406dae344beed6e327
+0f7cbd48bbd20c487a6f5bc7f30f25b14
+0aa84d945964754d8a52cbd086fa208a6
+0b8ba4f108d3791086a731e24bfcbc46d
+00d4772f22c4a8c53430d284790db97c7
+046a0347ea11c3a3773570b80c3ec548d
+0db3ff5bbcadb852bc56f7f77b395641f
+071bd378d4eda1364556a75415f8ff478
+0d7577b46e9577136aecd633f9ab69763
+0700ddcc6d030ab2b09418ef635ce4cec
+066562b781ae8039854eb2dc1f08db1c8
+051fd4ddb20b05878aa883314dad6dbcc
+0f24d992dbc5e5163954931334d694135
+0af8e1d3109b31387cc6f18fcf2884699
+08b23c905b9bceb5f939c2efd78e152c3
+0fbfa72a0ff1c0f6cb4ac594749212d18
+0f8c2c4098eb4c9ac56d6e5ea287cf228
+0a8941a0f35c10a2685c47da6a29aa062
+079e0d9bf582a7b7960a8a9db47d34ca5
+0627e2d556422f10932345b01b9057a8a
+001ee3774f5b3843b82cca08f1703c200
+061db918bc75bb888b26d4397ae8092a5
+0f10a94061a5cee4e857897c335ebdc0f
+0748f71f278b2e1b9e06fddb498c28abf
+0a0a7e771094a16eb4a46890500a00434
+00333becea4fc2ba1f1c264b8a02ee015
+095899eb3dca169d5bb5a3222b06596e8
+01105dc06de49ed383b5a56e080bd5251
+0e762ddaa9912927eb8e405f04a2d91d5

@@ -1,0 +1,271 @@
+200000000000000000000000000000001
+2ef11270f230e0e0cc7fa052c11fefe14
+216dfe720e205d8da1adef3fb0b14010d
+2ff1cf103fd14f4db03e61be303270bfc
+2ef05fcd41ce9e0e42df5177f03e224dd
+2f10cfe021d06f20ef77ff9180819eaf8
+20bf921c400f906e5202213f83f07f807
+20bfdf70cf8f6800206ffc8f8fb030206
+2efefe1fa3402e0ea0005fc24fd000cfd
+21006f41ee8000c15fae010f6f1261013
+2d1f51dfd07e8d60d07ef33e7f4f8fc20
+280fffb15fc1303c9dcff26edf8112619
+204e7bc0d04f50beebf25e20f0009180b
+205fbe4e209231e14ecfd07ed100cead9
+2ed0200cced1dfd1817f809ecfd120311
+208e97fe829251a1e25f82213f8e8f1f1
+237ea12340cde110ee9fcf9201d03eee1
+210fff3e810f021d8f9f2ed161ee8ed28
+2fee1eb01ecfabbe70dede9f3f4e0097f
+2802efc2b21f4f70109fdfeeed8071b25
+221db09f7f2d4e6fce6fc14e1fd050aed
+20811040518faffd603eddbebfaf20605
+23416061c01fce107170beb0b0927ffd8
+2e5eff6ff02f1f0dbfb2e08dfec091519
+2031a0bf0c6f709ebfbc61c1af206f5c8
+2170c0903ed292a051ac9ebd3f6ec0111
+21610e638ea29d3dfd3d7320c1cf018ea
+2100516effef718f8ebe9faedf9fbecd0
+2fecd0ef60a1302803bfd080dd7f3f301
+210eae019dcfbfad61bd80bf7e2f4ecf8
+2cc0bd10308d7eb0f7f1bf7fbec07f506
+2f4080c1fd119f7f8dbfae5f916341213
+21220f9f523fa04020c06080c0e10dffa
+2f82f21f001f806301402f6fef7130ce4
+20cf4fe0cc01bfbedf00bf60601fa8004
+203f31603050017090b01fb0be10bfb2f
+2f4101808ff1ef58003fe1a09e9fe050e
+2dfe500040022fb21d7e207c71c0aef20
+20a12ea80fffa13f9fbf41c0413ed0218
+22103f9c4f77f0cf9b4fb0427fbfbf0fc
+20e1507f605f4ecfeeaef2a04010dee23
+2ff0ed0d9fdeb16fd1ee52107d00a15cd
+2120f0df60c0fe70ffe031d04061d15f1
+2fcf32be32f0be7eaf2fa100805cefd06
+2f4f580e8f1fe16121101f7db230a2dd5
+215eef802fc0cf317e0ef0709f3e6dcf6
+2e62415f93402e0231aee08207fffe8e5
+20c2eff122001e0d17fff00d20cf80e17
+20aef28f9f90606e5ee34f8171e17def4
+2e8f6f9fd10f2f90801e5e411ec3d12cf
+20130091b151bdcfbe6f0f1e3e6042bf1
+2f11805117ff5dadefbee19e213100add
+21b2d190cffe10408e0e2fbeef7ffea0a
+2e9f61c24f7f8cd0d7ffa80f0f52bf70f
+20bfed12424e9fde71c10f0dc190616fb
+2fc41fd1a130014e20b3124f410001304
+24502d5f807ecea060be2fcf60de3f8e9
+20f090214080823088003f91d21f5bef8
+2fef7e6ecf4f4130319e61cecf4021cf8
+2fc1111fa162d0cf7de00fbd819ff07f1
+2e6f6e1170bec0f04cd142ffd16fff40e
+210fcfee1e1ff150802de292ef0110ffb
+212051a02fe1080edeb0f26f3272134f3
+2ef09ea0d05f6da00c5e8fae3f50525e3
+2ddeb05fd080fd5fd3cd507f208faef26
+2091d0b151d803902102919cb0d0bee22
+201061d7fecfeea0c0d08fff434e7f405
+2cd110c0934fcdb10e4fcf6ed11ffeff3
+200131efee8f1f7dc21daeb7f0b01e4fe
+209e8f5070bf6fd04070bf1fb06dd39e3
+2ef061df017f5f2f40dda0e1c1708e01e
+2f4e8020c13fc040c03dbfc0a09e5f1f3
+2052bf4e7ea06dfe5e4eff709fecf0df1
+2fefe02020202020002fefe020201ff02
+2ffff01010102ffff0100000102fffffe
+2ff02ff01fe0000fe010201ff020102fe
+202fe020201feff000002ff020200fe00
+20100fe00fefffe02ff020200ff000200
+2fffe000000fe010201000101fe0200ff
+2ff00fefffe0202fe0101000201ff02ff
+2ff00feffff01010201ffff0100020100
+200ff0002fe01fffffeff01ff0202fe00
+202fe01ff020202000001fefe02fefffe
+201ff0100fe01010100feff02ff0101ff
+202ff0000feff0201ff00fe000200ff00
+2010001020002ff01fe02fefeff02ffff
+2ff0102010102feff0100fe0100fe0200
+20001ffff0101010000ff02fe02fefeff
+20002020002000000000202ff0200feff
+2fffffe010200fe00010200fe020200ff
+2fefe00fe00ff0200fe00000101ff01fe
+2020102020001ff0001020102fffefe00
+20001ffff0202fe01fefefeff00fe0100
+200fe020201fe02fefe01ff02fffe02fe
+202ffff000102010101ff0001fffeff01
+20001feff0201ff02010201000100fffe
+202000202fffffffefffeffff00ff0202
+2fe01ff02fe02ff020000fefe01000102
+200fe01000201ff01fe02ff0202ff0202
+20000ff00000000ff02010001fffeff02
+201fe01fefefe01010000000202000102
+2fe000000fe0200fe01020201fefe00ff
+202000002ff00ff01ff01020102ff0102
+201ff0201fe010200ff02000002fe0201
+20202fefffffe0100000001ff02fe0001
+2ff020100010200010000ff00fe000200
+2ff02fe0101ff02fffefe00fe010001ff
+2fffeffff01fe0100ff0201ff020201fe
+2fffe00000101010200fe00ff0100ffff
+2feff0102fe0200fefffffffeffffffff
+200fefffffffe02fefefffe0002ff0001
+2feff010201feff02ff010102000200ff
+200000100fe0202ff02ffff0102010001
+2fefe0101fefffe01ff00feff00fefe00
+2000101feff00000202ff02010200fe02
+200010200fefe00fffe01fe0001ff0100
+2fffeff00ff0000fffe02000202010102
+2fe0102ff0000ff010202ff01fe000000
+20202ff0000ff00ff0201fefefe02fffe
+20002ff00ff00000102ff020001fffefe
+201fefe00ffffff00000000ff00ffff01
+201ff01fffffffeff0000ff01feff01fe
+201feffff0200fe02fefefefe01020202
+202feff02ffff000100feff0102ff0000
+202ff01ff010201fefe0002010001fefe
+2ff0002010001ff0002020001010000fe
+20200ffffff000001fe00fefffe000201
+2feff020102ff0002fefffffe01fefeff
+2ff010201ff0202fffe02020102fffeff
+202010101ff00000001ff01fffe01fefe
+2ff00ff01fe00fe0101fffffffe0000ff
+2ffff010201ff0000ff02fe02fffe02fe
+2ff0101ffff0200fe0102010100ff0102
+2ff00fffeff010201ff010101ff020101
+2ff01ffff0102fe02010202fe01020100
+200feff0102fe00ffff00fe00ff000000
+20002feff01feff020202ffff01ffff02
+202fe01feff01fe0002fffe0000fefe01
+20200020202fffffffe00ffff0100ff02
+2fefe0000ffff0102020001ff000200ff
+2fe0002fefffe010201fffe00fe0002ff
+202fefe000001020102fefe00fefe01ff
+20201ff01fffe02fffe0202fe01000100
+2ff01ff01ff01ffffff0102020101fffe
+2020001020000fe02fe01fe0202fe0101
+2fe01fffe020202020201ffff000201ff
+200fe0200fefe0200fe01fe02ff000002
+202fe02010202fe00fe00ffffffff0200
+200feff0000000201ff0101fffefefe00
+200ff0100ff020202feff0101fe020101
+20102feff0200ff0101fffe0102000101
+2ffff0102fe00fe0100ff020201fe01ff
+2fefeff02fe000202010202ff02ff0101
+2ff01fe0200ff010200ff01feff0002fe
+20100fffeff00010201ff0000ff000201
+20000ff0200fffe0202fe02fffffe02ff
+2fe0000fffe0102ff02ff02fefffe02ff
+202fffe000101ff0001ff01ff02fffeff
+201010001010101ff0200fe00fefffefe
+2fefeff0201fe0200fffffffe02020201
+2fe01fffe00010001ff02fffe00ff02ff
+2fe0100ffffff0202fffe000102010202
+20102fefffeff0001000100feff01ffff
+2fffefefe02000201010100000002feff
+202ffff010201000000ff0002ff01ff00
+20001fffffefe01ffffff0000fe000000
+2ff00010001fe00ff0201010201010100
+2000200ff010202ff01fe01ffffff0001
+202000201ffff020101feff0000ff00ff
+2000001fffe020002fefe010002ff02ff
+20000fefefe00000100ff0200fe01ff00
+20201fe02ff010202ffffffff01ff0002
+2010000fe00fe01feff0101fe01000001
+202ff0102010202ff01ff0201fefe0202
+2fe00fe020101000101fe02fe010202fe
+201ff0101000202ff020001020001fe00
+2fffefe02fe00ffff0101fe01fe020201
+201ffff010002010101ff000000fefefe
+2ff01fe01feff01010101fe02ff010000
+2ffff0200fffe00020000fe02fe0200fe
+2ff0202fefe00feff0201ff000102feff
+200ffff0001fe00feff01010001000100
+20201020200fe000202fefe01fffe0000
+2010201fe02fefe010002fefefe020102
+202ff0001010201fe02ff01fe0002ff02
+200ff0201feffff00fefeff01feff00fe
+201fefffffe02020000fe0000ff020100
+200010200ff010000ff000200ffff0100
+20001fefe00ff0001fefe0100000002ff
+200ff0202fffe010002fe00ff0201ff01
+2feff0002ffffffff010200fe01010100
+2000202020002fffe0100020101020002
+20101fe020002ffff02fffeff010002ff
+2fefe00ff00fe02010202fefffeff00fe
+201000000fefe000200000100feff0101
+200fefffe0102ff00fefe00ff010001ff
+2ff01fe020102fe010100fffe00000101
+20001ff00fe0001010201fefefffeff00
+2010100000100ff02fe01fe00010200fe
+20002fffefe0200fffefe0101010002ff
+200ff000101010000000000ff01ff00fe
+201fe01fefefe02fffe02ff01ffff0000
+2ff0202ffff0200ff02fe0200fe0002ff
+20002fffe01ff01010201fe01020002fe
+20002ff01010201010100000201010001
+2ffff00000102ff000102ff0101000201
+20002feff00ff01ff01fffefe00fffffe
+201020000010101fffeff0201020102ff
+2ff02ff02ff00ffff01fefffe0100fe00
+2fe02fffe020200ff0101fe010200ff01
+2fefe000102010201010102010102feff
+201010201000202010001fe020002fe02
+2fe00000000fe000000010201fe0101ff
+202ff010102ff0100fe0001fe000102ff
+202fffefe0202ff01010200fe00fefe02
+20201ff02fe02010100020101fe000001
+301000201ff02fe00fe02000000fe02fe
+200000000000000000000000000000002
+20000003fac00039e000000335b0014ba
+20000005bd2fffe870000005db2000994
+20000004692fff8280000003cfafffc77
+20000003c6c001701000000415800170b
+20000004497000af80000002a890015ec
+20000004013000a6e0000006934000329
+2000000519afffc730000004960fff544
+20000003af0fff5350000003c38ffff4b
+200000043f200113a0000005612fff80d
+20000002b0f001623000000409b000bb9
+2000000317f0002fa000000464bfff632
+20000002d98fff63e0000006274001120
+2000000295dfff5520000007babfffc74
+20000005efa000b0000000038f70003a9
+20000005cbafff76a0000003320fff8a9
+2000000354f001a940000004142000b3f
+20000000001fffb080000000001ffffe0
+200000000010000750000000001ffffe0
+2000000000100012c0000000001fffe3f
+30000000001fffe4a0000000001000137
+3000000000000000002082b20000804d3
+044a6f1326cfc30c530229a3c54cddfb2
+0f99c9c51afa3b413c9aad75f2fda9024
+031c9578a580564cac27e25456ea88aee
+03569bace118ec3c8cb3554ba9e83d397
+0c5e8471016797f9f6340023f5c0e4df1
+07b39001ef9a06d8e741931bab4769f68
+0ab6f1425fbce51becf7502d7bedec2c4
+0e0d43feec4197cca04ab8a75eb0040e4
+0b9f2a9a7880d6effbe18166933997abd
+09f109e468cb8b1991e51e807042752ee
+0170397446f0f562b66c2c5d4bd586118
+0be4a6735a19b68ab5f3d164d560db5a0
+0819dfa5232ae3a83f82924eda9d787e4
+08e841c66c52aabaa6737b8502a36537a
+031134a0b74f908d69a6a4ce575fc2744
+010c258fa15c9a64ceb57dacd6872bb37
+089e4c7dfdc9fcb87b7c57049c7461bcf
+030cbad204bf7991dabb4ec30a386553d
+0dca7252eb49f6142f01f51db8c27280e
+081026faa9da6a8c69014f5c76a54089a
+052a34cbc6e1e4cf04557adcb814384ab
+07979bac0e842e5091f310d79895b6799
+00dbf15ebf0ea2fe646a5f66453dc9e88
+07e7fdee867da93ff502285155e937edf
+0d5ed5161efd3c4da9b12624d58c81f85
+02c9e76a6b35bc1ce2cd92e4bf55fe127
+016eaa73c6e95ef64be7f00996a3d9dc9
+0e5c4680ae586906c517a7d48926eebbe
+00ecde45f23c97bfba58f8a4a33b5c5e4
+0232560b8d50d02220c7a321b2e86bc19
+037f22cf817f1a9c77d26cdd47456c960
+0794248c1482f2529965bf8b356dfb083

@@ -1,0 +1,113 @@
+200000000000000000000000000000001
+2f50defef1510ea002a2a26031ac92244
+214f4de1832e422151b061922f714ff04
+2e1f217f80bf7e7241102f80cf3e1251c
+2ec060106e8eaf30f0ce005f8eef6e40b
+20a021b040509ef1a1def22e408f30ddd
+2f612f6050c0ce504e5ebc043e409ff01
+210fdfae3e425fb1208f311130b1219e9
+2dcfdfaf322f8f9f31680800ce2d5f81f
+202eb05f504f6f3021103f9e3420bdcf1
+2dae2f827fa25320e17fadcff07f3e7df
+2e1f1d01d0cedf42801fcea27220e05fc
+206e1ef11f2200a1c7f1c062b14f207f6
+22210f1f6180d0c1ac2f4fa0f0402ec0a
+207130febfaf7801d0adaf907dff01e0a
+2dbc4f8fe0eee1119061902f580f4062e
+20c2d14f9f2ffe1f30ecb01f83439fe27
+2e003e5e101fb0a29dfedf200f4ccf4fb
+20d0500d9ec2306e3d71415f5dbff181e
+2deee080dfeb8e713ee00fa0f28ef081d
+208ee0a110f2bf0ef1cf3e4f9eb7f16dc
+20bfb30e60ece23ed01f9e404f52b020c
+22df2ef0cedd21603ebfa0e0313f4f0f1
+2fdf0d712fbf50a7f2ae8ecab0028fde3
+210ff00f9ee7fe6dbfae90efd13fe07f4
+20e17eb0b041138151512101cef0c0f14
+2050716fb2c0a05e804e60f09fbf1e1e9
+213f715d607e6f1ea02f1f6dff680fbe6
+2dbf20eeee20214120319f7dbc9ecd2e4
+221d6160c80f91600fcf40eed13f1e716
+20df7fa0206f8070ef60af602ff1edfea
+27f13f6fc15f9f914fe02e33fdaf951f6
+20c1c00ec20f6efd5f920d4181011f8ed
+2c2f10201e9fdf57fd8faeb1e01eef2fb
+20dc903e8ee07d105f4cd050ef0da051a
+2130af5f8f803ede81904dd18f11edfef
+2f7d80b08f4f8fa16fc7f0de22007f40f
+2fe060912fbf3e808f5e87f0013f0f07f
+20908020314e3f904f514d60c080b1510
+2ed0fe82822f2f4fd0616f6101507d5e1
+2f009faf1fef2f8fef7250ffd20e00739
+2ed04e2caf5d50b06e106dcf802000208
+2ffebcdea0c01e8fe1016eb18e0e5fedd
+2e0e20d2e051809f50d08e106f9d63607
+2d0faf4f212e606faf22308020906fc00
+2fd18f6f709ec7f20eee4fa050a0cfc04
+2e7e4110be8f424ec1cf0f7081b80f6fa
+2302108210bef030d11db0107fcf8121e
+21b0c052afee7f40af2f8fd141c800805
+20ae5fee5e427f2d029fbdc17801d0fd3
+2e58020dde1d70ded15ed0bfe110ade19
+204d0ee220813fbfc040d142100210601
+20bddfa02e7fffd14111501d9e30c37e2
+2e20cfdfa1e271e1be3f7e613f5230207
+3ebe70b26eeedf77fea12ef1e090d0911
+200000000000000000000000000000002
+200000085d7ffead60000009803fff8d7
+20000005d0cffdb1b000000a2e8ffe4dc
+20000007041ffd5b80000008f8cfff896
+20000006ef2ffd6e200000070c5ffd920
+2000000a2cafff6ab00000064bdffeb06
+2000000a3d500070b00000047860026e5
+2000000a51a000c5300000081d8fff70f
+30000009444ffee8100000084cf001ef4
+300000000000000000b086b88000c0453
+0da02c4ee77e94e22d186a34afda99f2c
+04c9edeaa41ae9bf57352fc74d2d5b45f
+05fce551f5c75e87f8d5c84ae3ea01583
+0a5f6b1d8e0f03a74acfb103f0eb19e67
+00ec4bab7cd3d7a25538bea7d046a86ba
+0e5e7ae8d6cdb1fbbf6008e05ac92f3e5
+07c49cb9ac572733cff1d3db3e38961be
+02663a50975ff49fdf293a5f056c19ad9
+0be157c7a8e65c45702f27ff82622d37d
+03e3198322f34c8061b301becaed584f7
+09c0caa29e9325c1418b43bede50e045b
+0e6c1d16bb5868940e9134be2da4c3c75
+0e45cd6313da18a27a103978ebbbbce9b
+089ecfa4dfb5d8d97d44a27a4d94d6302
+01da4ef9b9fb2873331787295dc430495
+0cfbfb27de9ae68e59773d24dc9f987c3
+09a63f8e47ab2334647a0644845c129f1
+02fc72641d4419a95a3752040c917a96c
+040b64c9dda8ebd16fc5254e199ace462
+04b9c6fd00307a21413ea9d7e60e46c62
+05b3277dc5e339e99b9d25c4bff3e2970
+0220d9ccc42b2f4ed378b2129acb23694
+01296bd797e29a5f84117362718e03105
+04d6a38fa66e1009150d241d3a59764d7
+069bc47fb2ffbc0316c76fe53563f0988
+08adc0923231aab4ae7b4a5c12c847cf8
+0e71e17947a5ef62922e6784256776a1b
+0e8c0257f4cfdd449ace9e0c68f8bf78d
+03918fc176c3e89a9f86c355925cbc917
+02ffc46479e3a43e6b21e7078464ab5ac
+0dfd81f6d466739890452a3c197d35c06
+0f9c74718a957e81e68570ac54c77475d
+034f05349379e5e5feb79afd9c0d2694d
+07b8b874c7d39c38a5696d21577ba1dbd
+0d57b428cd9402fe489fdcb9bd81b6dda
+0181fac7e575f4427270c2dcedf3462ab
+0169258795f613e41a58bd93e716d8499
+047405db9c0cbea81b760e54e4221c92e
+0a08b7306a08eec9332768f5e981b6a65
+08f0ebd9652a106fc391d02da6a0af49a
+025787e9f07acccbf38ad56f14ae99ece
+094827b0819ae664fcaa4d6e3d6d7cb27
+04ec321f134e08c40cf7f9458948e773a
+044b52002d446afd40496f0e5f3ba294e
+0a06b197d3e7338c6f565a5b970be89ab
+06e717be97417def6e1fd5aeba0cbd789
+0000b05299e2b85f332238fe44c1c1afe
+0c266d73199ead12171667b9c1691fb55

@@ -1,0 +1,224 @@
+200000000000000000000000000000001
+2fe00000202000201020002ff00fe0202
+2fffe02ff000101010202010001ff0201
+2000200ff010102fffe0100ff0200fe00
+202fffeff02ff02ff00fe020201fe0001
+2e7ef2108ec3408fdfefefefeff00feff
+207fc237f1c1a04f623210edbf802e521
+2d313fdf4de10211304e916807febdff4
+2ea11e2ecf921f716f9250c0eda23232b
+205f21cfd06fc21f9eb2324000506e1ef
+2c3120c7ffc02fc0c801ee903ef0c021b
+2fcf4e6e80bf1dffef903d718150b1bd8
+2e4fd2beffa0c27020d11e1f1eaf23108
+209211addfff4e00dc0f907f602fc1ef3
+2e62601fd0eebfeea0ff5feee1b7ffa01
+20ddff1cc09f3ec0a1adc1934f6f51f05
+2130416801ad30d2608e4eb0e07e0fe03
+2f9f9021424f115d202191bd614f6fdf6
+217e6f4ede910feec0df413f504f7dbe7
+2d603ec14e605fde9080dfe0e25f225fe
+20fe206f41125f921e6fff3050100101b
+2f8f0fe0603151f07fff6d613fd0d15ed
+2f4f922fe21fffaf80d13e22e15d41016
+2eae7e9eb08fc1c10dc00f41e4b0b1a10
+21639e9111002fecff9071823ff0f27f3
+20cbe09051d1e04f01710fbec0bf0f90e
+20917ee1c14d70bf7180d1fd8fa05ed13
+22fe5faf00625041a120b17ed0bf6f70f
+204e280140a0cec0cf816077ff4fbe20f
+2f8d9f82beffb067f06ed801cf87f030c
+202fde421c8f8210df6ec26edf9f9e326
+27f03daf828fad2f3f50df50615ebfef1
+2de0ed4320e08f8f2e80ee3e5d4d235fc
+2e6e3f6f3ccdca5eefc80eb0f05f6f501
+2fee9e619db1afeeefe0f0821f11e0d49
+2d3040219101430121beff61480c70a2d
+2022d280b0ef406e00617edfbdb26fbda
+2e2cd1c13fd100bfd0a0cd7fdec04e8e5
+2fe17f2fde20c15101afd090eea80eb0b
+2191bd91016fd20121910eb060cf7ea17
+2fef1040612f2e3ff07f20c26ec31faf0
+218dcdd43e001ed0625ed051f040724d6
+217d8ff10fde518faf8f5eafd7f141005
+2eceff60515d8f7001211e11ad806281b
+206f114fd04e73d022304fdf6120ed709
+20e1c1cfdfadf1b16faff1c231201e1fb
+2f403cf07f31dfd15dbc405fcfb52fcff
+2f002ff0bdee8ecea06fcdf100bf70cf0
+2e9060ce7f8fc0228e5ec110912e9efe6
+21d04f70afd0d2509fe05fad20cda190d
+2cc1205eb0b03f3dafa33d2e5eef805f2
+2fe17ec04e6050af07f1f1a190d2312f9
+212fee3fefa0005fedd13e8081736d7df
+2f2fe0e0f00e213ed011afaedfdede9fd
+27f03dc0cd4fa06e3d0eff701f2f3f5fd
+2fa19df07e4edf4fb21ffdd0f2a04dce0
+218e132e8fcd5142808f9de09f025f90a
+219dbe5111814ede0fdfedf230e01dd13
+21107093b09f10802ec08e7efeb0d083f
+2ed111ae70b13020f3125e7030a06f109
+206041cca11260cfade01e7f930031f20
+2dbe5e40feaf0e91a02d1e61bf6fa2af1
+2cc0621f500e5eed115f509de03e203f0
+20dfe0ce3e0f7f6e9f1f300fd1d010c1b
+2cbe6f380de1927f40013101c0df72612
+2edfded0af8fc0e0009f11020ec1efc34
+2f205eecdfe23e6e5fa10fbf5fdd02110
+207f11b131817052cf67f0808050ae3fe
+20cfe1efe011600ec11110b21feee0b03
+2e9fef5d624e90601f6d7e7fafb032b0e
+2f006e6f22710fc090de30eec340d137f
+2cbcde1cd03f8f6040cfe7f0e2ce50ef4
+209ed1c18e6ff23ee1223e81b0ef4e8e1
+2e8f6070ad81df7e002fcf2110a0dfcde
+2f24c1ee7f003fe0305ecfff00c19eef9
+2f3faf808070d17ebd21b11f6037fefe8
+23714ebf9170313f600e1ff110bfd0bf4
+22ddd041703041307f1f817f7f412e209
+210ec01fe171080f9311af615fae9f012
+206faf3131906f0ff20ea140aed150112
+2f2313b34f9e518c6f725f4e8f3f8fbe1
+223cd0d01e911f708fcf22c07e8fc1ef3
+2f4f1f5cb27f110ee01e323010ef81220
+2f6f510020d1c08182328e7172bfbfdea
+201fc1d07faf003101910141eec20061d
+2f7fd7fd0f7dee2e9ef0bf9f9d31ee40a
+2f6fafaf6eb14e915151301fee3e01bf6
+2f21d19f906251619191bc317e5ede335
+2800a240606fb110406f7e0e620cc2be5
+2ef1608efe11414140ab7f9f8f5fefbe1
+213021201fdea01ef052b05f5e50f2819
+2ffe003e0da0907ebf2e109ea1422f2ff
+2e9c705dacd1e24120b15f60b02f5fafb
+204f41dfe09f3f9b7f2fd30ec051d0c1a
+21504d91d08f200fe1805f104e307f300
+20cf1e4e8da2ef6f3e413ea25edfe04ec
+2ef1234df07f27f0e0ef1062c24101d01
+2f2ea1205f3111b19e00608f10f0413ee
+2e602db00f700fe2480f415fb0813fc11
+204f0ede812f502fde71606f114d9ec17
+21f12dc0c10ee80fe07d813e7221410f6
+2f2021cf8ec05d904f50e01d90a1a1d04
+2edefed0ef4d80ff81820e1f9e72209fc
+2ec13230bf1f0030e0132f8fce302e500
+212001fdfd403fd120b211e090af4ede2
+2f2f40bf6fc1ff6092d19bceff23331fb
+2e72def1d40fef703e8d3b9fe0b16faf2
+2fd0300000bdf080f02fcf4ea19def80d
+2fcfd20dbf10602ede707f61f180efc0c
+2fe15dcd51219eb000a1d0604ebee0f0d
+2270500ef03e509f8e10709f6120e7ffa
+2e5120e0905f4fffeed1108e201ef0a2b
+20ed91cde02e00303eafff5d4ede43e26
+2f7f6f1f0f6fff2f4eaf40803f21e110d
+200edef1e0ec9f9fefb08f5df2ffdf405
+21c1325ea27040cff030a11e20ee7ed17
+27f1108dbfcc4ef0215f3fe0226dbd3d5
+216f5f507e9f7090208052680eafe07ca
+2ff08f6f10a0bf109051bd7061be3e211
+2f0f7140301d81c8008df0cebfef21b01
+2fc0d1aefe5fa2c807f070a0d07f92908
+221e5f4e9f4e60b20f7010909fa02e60f
+20540f9f8e3fcfa06faf2ddee35fd0d1d
+240f0e3dee8150633f7d814dbe019cf10
+203fad87ff1072fe40afe1302f625201d
+22413f6f7f8f8e62618f3eae0fefc1ae7
+2fe0eeb1ee309e00f12daffe7fc14fc0a
+2078021d90105f0d5fffd03fb150d2a0f
+21817f30ff9d47f000101e816e41ef8e8
+2140e12f71be2321c130705e9f8eef714
+20b0407801f0dfb0f0709e1f7de25edfc
+2d500feeff32b29fd01c71c7ff1ff1919
+2dbede4fcfa0631dff3080eddf72313fe
+21918d907e8f9fbf9d51808e500fffc80
+2171be705f0321af01ef90e00fd3a02e9
+2c1f6d410fef2ff060dc7d1e3e60defe6
+20e02f1f0081be6f204e5e5080b1a08d7
+215ff060402800702e0e32be1f6d0f3e5
+2e02af6fefb1ad9020e0c0400f8fa02d2
+2110d0601000409f2f1ef060880eff7fb
+210fbe4eaf8e4f4000cf3dcf702e71af1
+2fb01f08005f40706e1d4ce160321f61f
+2e4fcfc800b0ef2ec12d21af9050ae5dc
+2e6f4ef2bff0cfffa2a02d611001bf6d9
+2fc0cf10f16f20407e1f533e2ee7f223b
+2e5111de3f0010509ec1a03051e10daeb
+215fff10f161829f50bfec014fd1113d4
+2fefbee1e02eaf81deef0f73019e7ed17
+205f007f02107101106e00ce009ef1c04
+20f131af3dd16f8ee2ee7050bfdf528f3
+204eaf4edee0deae20135fb050ee8ed0c
+2040316edff020dfe150231090000f000
+2e9e4faf71480ebf80203fe22e87f081f
+2f422f7f0de011402ce20e514f680eeea
+2f4f32aeb7fec122ae019e2f91cdcf0f8
+20b050efc00f505fc1308f5f10703f6de
+20bec1129f4fe2028061f0318d91fe6fe
+20511ef0d123309c1e6067feef116fd08
+2030fea220d05f8118002ed471b29fe15
+20c2b1b0f1619d80018fe3627091e2e15
+21a030de8e020f722e8fee0dcf9272a08
+2eb1ac9f1ff3cf825f8ec17d812212d1f
+2040c1c2623f80d021b06eb0100ed0fe8
+217fcde101122f809f31b1319048010fc
+202f3e5038000c0e0f339ed2705ed0f1b
+2050310dacede31e1fd0f0c07f2fedacf
+20416ecf08006faf4021108edf50501d0
+2fbf8e92233fb070310f908defe1ae118
+223f805f60ee810f006f70120e211eef2
+2fb231800e8f0f60ce207ff0e11fa0301
+20e10fe10fe030c17f40203e7f407320e
+237fd09f50e16db1c00f1fa19e1f009dc
+2d2f703e4e2d9e7e1f6e5fb2010d6f6ec
+20eed10fedbfaf50ef31780dc080efdea
+2e314dde1f2fb12f7030611f7fb27181d
+200052ce8f001062016fbf3cafc02eff4
+214fedc25f8d816e6d4e70dfc80dfdc80
+2eb2df526e6f52d04150a27000a04ea29
+211e1e1ecf0e5f7011beffdfc04e423e1
+2e315e7fd18c10c0ce322051c09f0dafe
+2daddeceefbd80e01f5060918e2eb3218
+2e91a1c09f9faf814fef21ef2204cf3d3
+20df32c041ff7ea010300ee06e7fac622
+200f8e6292ef51f0e0afb16ecf1ee0312
+20917f4e621e4ef09d7e41c10e9ecfdf1
+300000000000000000415e703e1e41318
+200000000000000000000000000000002
+20000000001ffff300000000002ffffd8
+20000000001ffffa40000000002ffffd3
+2000000000100001c0000000001ffff26
+20000000001ffffec0000000001ffffbf
+20000006969fffce700000066c8fff3ac
+20000005fca0009790000006d4c000603
+20000006cac0023fa0000003fa8ffec14
+200000069f6fff4f2000000880a0018f5
+20000009c6cffeb46000000a89a00112f
+20000008700fff7630000005277fff14f
+200000068de000a500000008c87000253
+200000064adfff35f000000911ffff611
+20000005b2fffd7f90000004efafff7f5
+20000005b50ffff310000005239fff0eb
+2000000525efff9240000002c6d0024b9
+2000000530fffeb3f0000004018fffb59
+2000000e5c0fff6fd0000007268000103
+200000080aa00166100000068b700055e
+200000075fa000226000000c66efff88e
+30000006db6001dc10000006a95fff44b
+3000000000b086b082b106188001001f3
+052dfa7ab20a776cd42292a6ed202d3b8
+039b315ee3a86ea33a8971807faa1c039
+0ff0f7d9082c02e316fcddf5120716bf5
+0717da197d491001be464e9919047f30b
+0d4c36702cc8ac06c7a0f535b9b7d1ec4
+02f6b338f4a89c61e7997dd2cbda68753
+0f78e66c9123677669d11cf14fe063e22
+01170407e2d2e26984aba4205bd17642d
+0d6ce6e1922de66e3ca4666f71d430942
+01a123e4002b05224c391c7deb614d33f
+000d8fadb807c8cefcb8d801bf8703ec2
+0d88910532d460ee21482b8624ab42102
+0c4a0c714ebad081ed90f3ad222a9c075
+00e94cbfda56799d900d957002106316e
+05cf15fd36e246c7d512246718e48094a
+040a22d307d818b2d9e71afe8de7f25ac

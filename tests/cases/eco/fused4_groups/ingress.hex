@@ -1,0 +1,392 @@
+200000000000000000000000000000001
+2174308ce0212051312ecd62a00180218
+2f2eff8f2e90ae8fa15fafaf3ff20f0d4
+2f6fa10f819eb0a010a011417230d0204
+214141d10f7f5fa0610d6f9f40dfffef7
+2ff00fdfdf3d1e4ebf5fee4f308f7312a
+208dcc80dd715230436f5f0e7f70f0a0e
+21fecfb08270cff04d2faef1d0cff1602
+2feffefec150eefec2402f3150c06ebee
+2080ffb0806f8dd05c521440efaf5fecb
+216ef0df101e7cb06f380ef1f1612010e
+2dee380fa26e11414ff20150a10e60bd0
+2f3e5ede40cd607e5fb1ce0f0fefb15fd
+20fec19d910fff6fddd08e4efeb1afd00
+2e9fbe708f703fa10f6eb1419f3f11b1c
+207e8de19faf723fceff0eefee0e6d9ea
+20803f00acfd4f317fef41180e4fd0620
+2e6f010dc1bbcebe3ddf2e30de2f20426
+21715f4140cf20c0014e704f8f6ee0af8
+2e40b1528ebdd0005fd02fbd313dbe5f9
+2e4f40e044ded031814e00fd7eefce210
+20e15e021f3070604ebfbe5fbf91d091c
+2e5fa0827800629f8ead41a050bf01df1
+2ddf7130814e20cfbddfb04fd12f6df0f
+27f0a011e307f0a0717030bda16efe4f9
+2fa23f2fc040f00e006f73e2317801028
+22cfaff1a36000ddcefe908eecfcb0e06
+2f3f10f1319f217fa03f980e30d147f11
+202e50fef02dc27f50ffdfb1ef41008f8
+20609ece707e60cf8fdfc1116d90a0913
+2207f0ce10df8e5ee18f402e5141ee6f6
+2f716fbfe06da24f407db0bf980f2f3f5
+2dde7e9f7f51f1eedf4e63100fa11ed19
+2e2070b03e514ea230702f80600050f80
+20fe8e7db33171009fc1cfafafe0900d9
+212e8d7f9e7c6f0130e0117d9170a0d12
+2e403101cee0e13e80bee32dffd0227f8
+2ef0609fefc3015e4f07fd3d7ef2c0c09
+221e8f4f114e6fc0504f1d9ec0a80de80
+2d32a1110f5c50bfeeb0214d1e20f521d
+2ee021e801d18e62de916051ceaf9c705
+20c1ef412fbfa000219f1e313171f0308
+2fc091405fcf81410e7dd16ea071e0321
+21cf4ecf9daf1101fed10dc06eb2b0b7f
+2ea03f8f9e3ff10f80fe5f6ed0e0724e0
+2f90304f401fbf8fa17ced2da030b1d80
+2f3e9111a04eb0e0ffc051cf00eff13b8
+20deb22f313fd7fd30af4f1fef40ff405
+2fd1111f4eafe1dfdf33b1801f90018ff
+220efdb04ebe4e4fe0ce7070910cf04dc
+2faef1d070afd32ff12d1df0b0eef2109
+20ef30312130200f60f0ff1f622f31dd6
+21009fe200e0c040debf2f2f00bffeffd
+208ef1af2d9f813ed1fedfd0ada01f001
+2fa12f21350d1e2f70800d7f11601340e
+21107f7d40811eb18ecfb171ee9ec06d8
+235fb0ce8dd12db101edf0923fcd520fc
+2c8e3e4fc0ee402180508f307e7ed051a
+207110a091bfde7e2e30200e4f223ddfe
+207fd7f2b05fee808f2f211f6f7f8f80b
+280fffdcedd03d7fd0e1e03f1e9010502
+27f80050f141d270f02f030ec0628153c
+21a26de3fffffebf0ee0e18331127f11e
+21204f9f522ecdfe9f5f2ff31fd10feee
+2edf90809110229230af91e07f1efdcff
+2ea0828e108f830f01c00f90c0e2fd416
+235e30bfdfcf5feeffbf30df611800527
+20dccf409000604f3f2f4fcfd7fd2f4ea
+228ffdef80ef3fbfced0efe1604f217f4
+21d09e3f4f3eb110de6f80e19ebf1e0fc
+21d040d05eefaced710de2a02f9ff08d5
+20c012afdfdfbf4f3150fe3e90a282424
+2c7f4ed2beaf0fb0428d921f6dc11f128
+2ed2620100b1cdacdec162217eb18f91b
+2d913f200b41621f7f5ff1c02cff40f0d
+20f03391e041dfc102513190715d90609
+27ff4052a062bcdea257f25e7faebff7f
+209801a070bd2f327020b07e2f7fcf30f
+213f1e9050b01ea0ed5ecd80b1fe4e615
+2802af90af3f6090402f90ad7f9e0fd06
+2faf6ecef140302df03ff031523270a37
+2e100f2caca1702f91e051705ee0cf611
+20cfa0805ff14ecf51af9f0fd2f1d7ff9
+210e30f0907f409ed260f1f0cfeecf21f
+20aef191f00fa02ced6000b071912fc0e
+2070217e4fb09f8ef0ade38f21520f205
+2e1f0cf0d270f7ff7f51103eee71deb11
+20e08f103f218d4f813250b27faf1e713
+2060215fe0900f025f20628e6deecf0ed
+209fdd209f21e0bf90401e714e47f00eb
+2f306e60205fb010113f628fcef1f1d08
+2f40f13330b00801735e70bf403080b10
+2f50ff0ec0a09f90706fa18c4cef41a0b
+2e90fe52940fd1bead2fe0f1a04fd1df6
+2dfeb04fbe20606fdf4f0042feed7f02a
+21003191707e21dfc0af1ed06eafc2c09
+2ed07d2e40efc11fdcf0516ffffdafefd
+2e414df311c1208f636e2fdd71605e5f5
+20afa1401cb1deef4f6efeb0f26fc1f0b
+2ffe8faf9e4ee32fc16bf3103162b7f7f
+27f0bea34ef1cf1f720fbe3e8def1f508
+216eb160a00f30c17f60ffff8d4021ce1
+209f127cac8e42efc26fb15f003ee15f5
+208022517040014f907122105190f0d80
+2f03aff30fb012e05f4eaf1f6131c0303
+20f0ddd257ff506150a2120f22819e2ea
+2ceecf1d306280e32eec60380f1080c01
+217c6f2f5f829fdfafed7f00680041ef7
+2e81fdffaf1f7e9ed09d80344f700fe04
+2f7dc0e04fe1f1227e7f20cbdf4ff0cfb
+2eb0f0df8032ae4fdc81ed41d1401f812
+210140cee1015000af8e302f6e6e80506
+2efffeaf0d3fe0ee9f72710ec09ffe405
+2f8fe0302c001fe0ce3e7ed1de21b0ceb
+20406f40025e6fae91b06f8e9ee21e801
+2f0cd04e50b2df7fbd130fddef5220201
+2ee0c0901091422e2f30a2bf81ad900fc
+2e3ec0f24f30e030807fdce1b14041ce9
+20a07f72e23f9f603fe45effc031afadd
+2faf8001a07fde910fc000ff016fbf903
+2f1cadb021104f1f107dff3d610e8e908
+2faeb100ff0da11fdf8f61dde08f4112f
+20bdbf81d031111bc2ee6e5170f801d1f
+2f704d0800d01f406fe1f120a1b09fdfb
+2f809f706ebeeffe202ddf523c0f1f7f9
+2f800381825f310182111800bf609f700
+22816ef01fa1dc015e50ff4f4d7ea1217
+280fd2cfb1109f112e9e9dc1a1c07dae7
+209092afe10054021feeadcfa107ff83c
+2fcfdd915eb10131409ea0e00ede90cf9
+2ddf4e017f3fb1120defa18e6260536f1
+233e3111680f8fff7d480fd111d02e0fa
+2f62a0e18000eeeea3814f5e90ce3fe08
+2f911f6e9eaed2b09fd001a0cfaf8e926
+202eef2e91031e2e11b14ca2b110c06c4
+211f91202ef08140eefd60d04eb0ce4f6
+22ee3032ddb220602f8eeed0628ce00f3
+2f2e729f2e1f0fafbfbb9feebe803e580
+2ea0e0df5dd0906061809dd170ad3e820
+202030680f8f1ed2fe9e61dfb1d08fcfa
+203281af4ff7fefd616feec30fdd31d11
+21506d13df43709f71c0af8ef07090cde
+2e8ff03e7121bd11d144d06eaeee9272b
+21fec250e01f603e110e921070efc16f4
+21f13f404f9047fe2fce6e904f1fcfafa
+22fe907f7eb113fe4ee0209e608ecd3d8
+2e4000408db2612fe7f040ffbf2ed0dfd
+204f81012dc03dc18f9f2f9070ff7f1f8
+215ef22f0ecf7eff4dd120e0322f3200b
+3000000000000000022fd0ad90a0df81f
+200000000000000000000000000000002
+200000058700000db0000005d780005bf
+20000006d51fffcd300000073db00022e
+2000000563a0007b300000048650000fe
+20000007dfffffe7c00000052bc000461
+20000006646fff92b0000007f78001012
+20000007c030007390000007605001a38
+20000006d390005a5000000787f001693
+2000000aef0000a25000000727d001594
+2000000964400023f00000071cbfff601
+2000000ae59000807000000c1f5000c7a
+200000081aefff962000000c26dfffd9c
+200000057a4ffdab300000071c7000cfc
+200000055e3ffe3160000006f6700017d
+200000069e4000dee0000007298ffe213
+20000007882ffe94400000071490000ac
+200000088b000066a000000a408001f86
+20000007adeffef6f0000007b97ffea10
+2000000c003fffef90000007ccbffffcb
+20000009dda0002a10000006482000d32
+300000080df00112c0000009a2e0030a8
+3000000000b102b082b082a88000401f3
+027dc7fe2080b170bf28473c45086ea12
+0dc1343b715d5b0f396766bc4408b4991
+08665c5f6d2571b918efeb60b7c37bd74
+0d1ec82dec5ac11edbd20d9259a03db90
+200000000000000000000000000000001
+20521f27ff209d322e9ed23e709fbf50a
+2faff2c0c11062efa06f0d9d2f92bfddb
+22c07011cd931f1191c13dc0220231109
+219cbe71502fdf508081a2a04f6e9d90a
+2fef31ff9fa101ee97f16c91e31f1fbfc
+27f1634f880cc121216e0faff0ce5f6fc
+2010a0f13e327e6eb030508e7e3f10ff5
+2fe4704010cebf9021612e7c8e909f8ec
+20801fa0621e8febedf2be5f70d051403
+2fcf41f06eafdde02d8001df3fd1c24d8
+2de2107071d05c9fb1b09e8f5f015f10b
+2f5fdf003e2fc10f7fe800810f7f4f9dc
+2fb09f82701ed010c2ef5ed0f3df5f3f0
+2fc03d91a0de60926edfac709f8ff80fe
+2f9f5e82dfcfbe9fa1ffd072410ce0217
+22efeeeff150e1cece1ea1def13f7f903
+2fa000b0fc5050bf1121bdcdfecf51708
+2050315fce0fbfefb0203fd05f2080b06
+20106edf607e51fec09e917ef0706f7f3
+20febfafbe808f3e51e01c013efee0e0a
+2110f241a1f0653f908140ffaf10df31a
+2eff1f0e10a0505010f15e7090f110ed5
+2c9112627c7f31a01fdfaddf929e71ff4
+228f2ed0afee2ffeafafff91d08f0162c
+21dfcf3f8e2e90a07c8001e3af921227f
+2f925f5ff0714fb3716ece21511c0f6ea
+2fd1c2dfdf715ff2800e3e115e4edf4f0
+2e0ced8057ffbfe2304fb1714befa12e0
+20319d9f907fc08eb0714081e07f823f8
+20ef6e2210413800148fbea2e1424ff0a
+203090ae8edf5f6080127eff7f101fbec
+20ce9f0ff2310060d14e501c8e5dfee03
+2f1f20f2efffbfdfe0b0202361efbfff6
+204f504f802e7e6c3dfd80b1d011612d7
+2fef615f9e40d80ede010f90c1a0de380
+208001cffe71afc1e2600ef47e9dce1e7
+2fee907eb7ffcffedeed600fdf70d0df4
+211e8381d0d0713ede2fb16f6f08006f5
+21deef2f0fee611e00a07c40d022eeee1
+220ede917e61afe2a1e1808fb070e29fe
+2f412fe101ee12509f1e5121ff9e5f00e
+2f703e5163128e6e11811e5ed7f43fff0
+2fcf605d9c91cdc3414d4f0051df8fff7
+2fce117ec2b181134f721158002033901
+2f6ff10fceafff8e1f7033a221f0ae713
+2e3e7f8c7fdfa0c091437f7d802fdcb06
+217ea09181b0e10fb0a03f71d082cf2e3
+2db2208e9fb1300e3e106e0122311eec9
+2101b000a21e5d0fff2041b10e902f6f7
+2fafdf10123f5030031261b09ecffff0e
+208051e120713d6da801bdff809faea11
+2f72bc901f80023fb0bfcf6d8fcedf9f5
+2eb80347fdc18f9000614f2ead5ce0701
+214ef04f5e5fbfaf201e6ee1415fef6d4
+223fdf380f910ee090fe10480e80defe3
+2f403dcfbfb0605f8e72702e8f8131507
+21d16f7fc29dc240906eb0e37fd0c2420
+20605fff5fbe3060009e5362c110710ef
+2fffce61e370fff2f16f4f6ec06e8fcf5
+2382de70d05f01319171cf0001113de06
+2fd0114c71511050b0be612f4eeec160d
+2060a02e3eef7fbdf19f3e808f1f9cdec
+24206d02af0f5f0e9c201f4fb1f351300
+2f819e1d8fae308021feaf006f5e4ee80
+20c0d07f0d6f62c1c0bf4fdf9f5f3cfea
+2e615eddaf411ec30f10c1be41528fb20
+2f82203cd00ee14fcee2bf90ef6800e0b
+2f407f7ededd702bab7f520dae9141a36
+21607de00f20c31ff351101100f20fff1
+20c221cf60906101ffcf380f4ff07fa09
+2e510dc0f14fef4261100f82bf0d233f0
+27f0f1cde0f08f5140d250800f4e7fbe6
+231000ef10a1cecf63215e6f3eef40cef
+21880221f14f5f419001007eeedec0be0
+2f51c2810161412f8eb091408e023f6e2
+2f710e5252a181015ee11f929bede0802
+2fddd20050229cc1580f919d906f5ca0a
+2fbce0b1afe08e13bdb09f1fd031c0c14
+2141de2f808040500fb2cfef403e50a09
+27fd8170016ceebe12defe8e217e5f30c
+20bf839f1f5f6fb0bea1d80140427ec04
+220061fd6e404d8d2330da512f8fae6ef
+2de18fde701ebebe9e402170b1837fcf7
+2fa0bf6dad7fc7ff61901ee1ad2f10320
+208e702f21af620e109d419da062f19d2
+2cc1f13f9fd28ecf3161606017f00dc08
+2faccfd29f5100cfb0604fb1bf4f305ca
+2181b1ff7d2ec150ffce00ff20e2613f3
+2000bf204167f7ff6ed09d9db16d5f9d8
+204f005ffddf3fe140503f2f67ff1fc1b
+2091de0e4bb0bd91c1d2af3260efbe9e6
+2117ff1141513f87ffafb22211f8011fd
+2f00f04260d0aeafaf90cff0c7f27fdd0
+2f10ff4eceef3d3df1216f3f0f4eeff17
+2e32806c61016e707001011d2dd170d1d
+217f4eff9e53fdfff1de3f015f5221036
+22017217ffef2082ff0dcf2d81711ebdc
+2fe01101600dff932eef8fcf6c5f60fee
+2eef6091f032af5f0000edcf82025ffd4
+21cd602e5f8d2fcebfb0f1ae41ceb10e0
+2cb0800e4014afdddfe16fb062b0ee0f9
+209100bfbf6d61523f5e426e6da190010
+212d50314d420d600fffbfdf0200af919
+210c9e01be8150dfbfd0106eb05ebd3d7
+2def1feda13fa1fbcf4d711ff11f62e02
+207f52ccd1ff040fa2733f8dfe6e2ede4
+201effedb0ff4e9f7ea80ff3702f6fd0a
+20d18f30806f61713280c0c27f9fe0609
+22805bbe50e7ffb0004e70c12efdaf60e
+2e42109f0ea00e9f8fe2b80fce7f1fb22
+2131708ffdf7fddec0b1af4e001fbf9f8
+2fbdf0206ece70ae917db010eee0ed008
+2000502daf91501e703fcef00e880e1f1
+2f70ef323060d07ed157fe9f8001c1f16
+2e51917eefeec11d97f2d29e3d9f9f6f3
+2f9e002d61d34110510e9ed19eb0c0606
+20b01e90b14db2e12d603eae83228f01c
+2ecda1cf70316d30027ead502ee0ae914
+2170f1ae1f212f4e3ef1edefee6ddfdf8
+22ccc261aef030f090b1de00fe8ff0502
+208fff60b08ee28061a232bead91a0707
+22eef2f041f2201eee4180a0f1d070015
+2deec21ea0a0730f901eb2c04fd240f03
+216c7fbefbdf1f2f411e90eec010122f0
+2110b070ad4070efbe3e2d9ef0715d521
+2ed540324c70503010216f4dc050c07eb
+2142de810eafdf4802717f2070af4ea17
+232dceb800a15fc11ce12f81a210c09f1
+2dd20f225f4ef330fe600e8f7f707d008
+209dbc91aeaf2f70015fef90f7fd4fe05
+2e8e9fc20f7d7d4fe0c1c1de321f2e1ee
+23f03fa11f020fee11506dd1005eafa05
+22a01fdfd08eef225f108f0efe1f4fdf5
+204f40cf701eaeaf007e91180f3ffebf6
+21920e20f130c0908f9f312ed03050f0e
+2111aea170fed06e4efebfbfb23faecfc
+2130707f022fb0b0007f7f4d2eee91606
+2e7daae11f317f7e419dff91818fed5ff
+218e8ed05f2022b091ef9f9dff3050816
+2f0f1fb00ebfdf816fa0d7f08d0fef55f
+215230909e9dadf1608e8fef2d9121612
+2f7f2241af40eedd20cd5d6f4e5800716
+203dd040f120206d8c3e9f6091dff1cf6
+207160408f20cfd0aeb02e7450ef117d5
+2edf801e8caec2dfceeed14c9102cf9f8
+2f00a0d0ae1f9f626e832fcfc0ffb1b17
+213fff91fe8801bcd32fef002f9d914eb
+2f82f1b25e60001fae31f0ae9f0f901f7
+2371d151b07f8253112ecfd0d1be2f906
+2f703f7e0ebfdfa100f0ceb0ae90915bc
+20111fe161ffadff3dbebfbeb36fe1408
+2edffd1f9f80d06e905dbfb22cef9d90e
+2ed10edf50d1200fc7fe6fce7f9fce823
+21bf6f2f12309fa03fce5de242e110bed
+2eb0e0b042beeffe00afcfd331913d308
+2ec161bf1e3dffd04d3e18027e0f9da09
+2dd1609fb00d20b0eed00fcf30cfcfc05
+202f3c11f07111af8eb0c16022b80dafa
+2f40a0608f6f90b0704ef140604fcd080
+201221dfdf918301218bdd8227f0ec40a
+20524f6e83a042dfa47e20807f5de13c9
+2800fec05ece30d01ee2beb0907da1d05
+2e303f61d0107fe11080706fffff7ff24
+21a10dcf0fde919fbf4051ff422fcf51b
+2e5eb04140223defd087fef00f91017eb
+2f2fae42efc1b2befef0ae6f2dbfed7f6
+2f7e51bdee6140c050910f1e5e108260a
+2fff780eb2907f8330f02fd280b0b1ada
+2ebfdfee6fef9d6fafcfddbf40d04dedc
+2db14f7def7f80e01e30ae7f60d167ffa
+2e7fafae71f04f1e60ae80f351605e209
+2f509ff19f7eb21fa0c22dfcc1228011a
+2f80727ed13f3e501fd28032e06ff08f0
+20b107fedee0d171ef60d09e1f6010212
+2082803e87fd8f10c0af1f401e2d0ef21
+2147f024cedf57f1c0507f110eb1bfc21
+20322e67f1e2f041c22fbb0efdad4151c
+2f7f4ff1e0be2e1ecfe0c030ff42b021a
+2fd03faf8200004f20bff06f2162be312
+2fcfd37010f10f7f4fc0c02f630feede4
+2d8e40fd30080bcf780f3edf3eb41df06
+223f8e7060c05190113e7fbfcea0de3d0
+20203eccc271710f21fe2032edbd201e9
+21606dc09e70bf3e6e808010edbf82c08
+30000000000000000fa120323d5eb2df0
+200000000000000000000000000000002
+20000004b1afff1700000006608ffff7f
+2000000576afff4c600000042e6fff70c
+20000002fd1ffedf60000002372fffb92
+2000000232fffed8600000039c9fff336
+200000040c5000c650000004b4900269d
+200000055f900140a0000003b95002021
+2000000454b000e03000000476affedfd
+200000044b7fff0470000004b53fff955
+20000005a150007d900000043c6fffe40
+20000003794fff0910000004cb1fffec7
+20000003a89fffb3a0000002ea6002578
+20000003dfc00051e0000002faefffc30
+20000006146fff7c8000000370500051d
+20000006128ffe6cc0000003f11fff7e6
+20000006684fffd6d00000039e9ffea61
+2000000693bffcca700000055c0ffddac
+20000004c760002ad000000ecd10006ae
+200000074e900000c0000005e8f000d71
+200000044600013bc0000005901fff6ba
+30000006afe0007f1000000c440fff50b
+3000000000a886b082a906a88000801f3
+0dff5126ff8c930eae1f079c65ebae802
+0092e9f1eb91e0a24c6d6cae6641df439
+002dcda50f809295257f7201e958419ad
+07c01bb0e769c7e766e00979ac8b05461
+02d5688637b421afbbc498eafbb3582d0
+086cc59d5404f2bcdc62d12746e55de48
+0ba0b249e324cf94c34154a4372cfa9bc
+0cccd2d659d891c56cd5f18d31d6cecee

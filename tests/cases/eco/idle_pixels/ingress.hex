@@ -1,0 +1,88 @@
+0fe7dfb002f99075e29c8e94387c9308b
+0ecd07401f80fe6b15bd56d6486494ccb
+0631358669b325eb583afcb842b823896
+0b65129978d25fe64430b2f0cd9dcadba
+003110f08de1c971a4098cd91c919b54f
+3000000000000000000004188000502c3
+0a0e69a0db3520d5284cbe50bd5428d07
+08d3d6fe923674d7c78fb26d94daaab39
+0b8ca1490ae35289c3aeca007871610cb
+090108de4e793fe362fc3fa9710f7503c
+0d499c64a191d08a405a0c43db76314b4
+09363dfac0c68245c4b3ea0481025e9d7
+0f86e5c4b44ccad094f6ef839806b4e5a
+09c081bad413a41223e1b19903feb62f6
+032d7ecc3969c2c97756297728f729506
+06bdb7eb15d96f7ce461d69e974b1cef9
+200000000000000000000000000000001
+2ef00fd1c18f214e30b15260a1b13feea
+22bf932df07e5ea1de5ff02dcfa0706f4
+2001b09ffe8eaf0f813eae32ff9f8e010
+223faff7f01dc03db0f0a14020d0a19e8
+20001efef0a0a232901e40c13ec060716
+2f91315d3d206ec1df1400e141e0d3505
+2fb01f9170c01f3fefb00ebd518e5fc1b
+217e2d0e5ffff011bf4ffe606f80b07ea
+212f1f5f20ff80ae6e42307e41c0fcb14
+2fe19ecf10315f9fd0be10105dff5e60f
+2050be8efeb29f83025120cfc03fa08fe
+202f304f7f1ec28f7d1f113f408f8f631
+2bf801f0a0903fe01ef8008fccf020000
+2eeeb20e21224e7cfcb14fd37f7eb011c
+212eb241b17fa12ea2902f680f01b1203
+2da06fd09e8100733e515f40216deea3d
+2231bfb140b0af7e0cf34fc02f518e4fd
+22711ee270419c5042b01fec7d9e8e1f9
+2fd0d2407ff23ff29e9d9ba0f0b0413f7
+20c04e01d0bf9f01b21f8e61ac6040829
+2e6ebef060bfe02e7f0031b04030bd57f
+21308f813f6ea01d7e9fb3e1322ff0419
+20cf400261ec3fad1fafef918451c2ce1
+2ca141904fee9fcfc09fdddf08018e9ff
+208e0f12cdcf5f1dafb12d8121edad9e0
+211ed03e880ff06f9eae5cffce109f30f
+20dcbe6051f17eb1711091aef18fdfcf9
+2f9efe80b0a0fe314f0f7dbf2e0edfa12
+2f816fcf2e101d628f8c8ec1f17f280f1
+2c5f30cbd123bdf2100f71300d3fb7fc8
+280f2ffef0afb0efe0605f5f2dad4e601
+21ffa12f8f220f8f903f91e02110617f8
+2e109090725dffb12f324e82cf70a1aea
+217300cf02208dde80e02e7fedaf600fa
+211db0b08ed451c10eff726040d0bec27
+20ef1ee04fa2ffbf92df7e30514d2f809
+2fe1002f510faeed707140419f4171b0c
+200f6ece5fa2b017fd7c7cfed00dc13e1
+2f5eaff151c2832ff11ffe923f40b0a16
+2021c08f0f6161146de13ecf239d00ae3
+240ed04fcf1cdf5f80824e203c1cf34df
+2dc2b2a0bfb047f061c04e514e20ff1df
+2ea05011e030bf9dd080dfcd60b3ceecf
+207ecf80320dcedf9df1a0aec1f100c01
+3f802f506fbf510e02b1dd90de5fb09f6
+200000000000000000000000000000002
+20000006e6effff0e000000868100039b
+200000076f6fffc4a000000c11afffaef
+200000079b7000cf00000004dbafffc5f
+20000008d030003520000007fccffffeb
+200000054a90009a30000006abffffa40
+200000063c1000bf30000008018fff46e
+200000072b3000c480000009474fffcac
+30000005e58001c05000000562c0025ab
+300000000000000000b082b08000802d3
+0061a72e11fad241d3a8a2f903b965867
+086b36466e01272c8a4da2fb1a116a3a8
+005702b133f7ff2479bb1429334460c8f
+0eaa6346abe61c5a87e87f6e23e9a090b
+0a8f2891d2a4e79d3fe4bd8b414155669
+0aa1b1e3bb0bebfda4df2a08e4b7d5035
+00b60a6743c0877f6a54d15c235500492
+0c4ab9679c56ca4094a33d7c6974b6955
+0772df719e2c812d6d8c6eebc9d4e46e5
+05af007efe3298a6f04c698781df00427
+02a44d97e0883c95e06a894b7f64d8441
+0d790975e2cdf525fc68aab6294428d5d
+061c374b529335b9f09069442ee8e5cdd
+08b3dbca8c8deac597202e33110846288
+074cdb574f959660a8c62c27d58b8047d
+0051e40137b40f3490fc05197122c79ea

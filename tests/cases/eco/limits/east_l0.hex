@@ -1,0 +1,407 @@
+00825b
+00ee07
+0001c0
+00ebf6
+006cc0
+00e6a5
+003f69
+004285
+00628c
+0036d1
+002c5e
+006c4b
+0000ed
+0013e0
+0060c9
+0042db
+00b4db
+00eb33
+003b22
+005b8b
+0078b1
+0050ee
+008ac6
+009c39
+01f27c
+01303d
+01cdd5
+015056
+01a8de
+0151c2
+0134d6
+012aca
+01b5b4
+01843f
+010934
+01488e
+01c83d
+01305a
+015f58
+019830
+013d4f
+015c84
+01e0bd
+012f5a
+019e4f
+017790
+012b9b
+012abd
+0237b4
+020652
+02aaa3
+0235f3
+0270a4
+02ee29
+027ea8
+0260ad
+025bde
+02c99e
+022374
+023e05
+02c4b2
+02e575
+02723c
+0241cb
+023d16
+02d925
+027057
+02e833
+022ebd
+02084c
+02a1fb
+022fea
+03a8ea
+037a75
+030578
+033f45
+03bb2b
+032034
+0347d5
+03bbe7
+035ec4
+03b716
+03260e
+03734d
+03c24b
+03a80c
+0306f7
+0394a5
+03f004
+03419b
+035f50
+03c37e
+030813
+037d88
+03c582
+032d54
+00322d
+00b7b1
+001852
+0054f0
+00734a
+00be2c
+005ffc
+007cd0
+006b1b
+000d68
+001885
+00c589
+009017
+005431
+00e6f8
+0036bc
+00470c
+00a9e1
+003082
+00475a
+00a1a0
+003f35
+0075b3
+009299
+013ccc
+016d4c
+011232
+01a5f6
+01167d
+01c600
+0122fb
+011dc3
+019ce1
+01468c
+012099
+014b1d
+01deaa
+01efe5
+01351d
+01a597
+01cb05
+01392b
+0138f9
+01731d
+01339c
+013e01
+0118c8
+014a28
+003cd2
+013d3c
+0258ff
+00b12b
+01f135
+023800
+030c0b
+003120
+004c87
+0045c2
+00adf6
+0021c4
+00608d
+0049ca
+00265d
+00f83a
+00104b
+00780e
+009031
+00f697
+00ef10
+00328a
+006e1f
+00d137
+00f221
+000149
+009ded
+008672
+00a4f1
+00688f
+003cbf
+00ba50
+009140
+00fdbd
+00ce00
+001567
+00fcd9
+004e4c
+0015c4
+011a76
+0178d3
+01c8fe
+015891
+01ab0f
+0167a5
+0187b0
+01d921
+015f37
+016daa
+01b6b8
+016ce4
+01afab
+016cba
+01f0c4
+01f43d
+016f15
+01e4b1
+0121a4
+01ec63
+017210
+014253
+01e046
+016524
+01b277
+01bb90
+013aba
+017ea2
+012b08
+0113a3
+01bcc9
+01316c
+021100
+025333
+02757e
+02afc4
+02e622
+02e6ea
+02b6b7
+027382
+02c7df
+021663
+02f572
+025220
+024096
+02cdf7
+02bc5e
+02a38e
+02ac68
+026956
+020e9e
+02023c
+02d8cd
+025d14
+029430
+0219ba
+02ed7c
+02d4a8
+029754
+02dfe9
+024835
+02b5a0
+022b2f
+02d8ea
+03ec65
+0311cd
+034b01
+034d41
+03610b
+0312f2
+038f5c
+036a4e
+0362c7
+032b5b
+03d2ad
+039958
+03247f
+036f5f
+03879a
+033fed
+036c65
+03d529
+031365
+034dc6
+030269
+03781c
+03b674
+03f22a
+03423c
+037e2d
+030e83
+03ca01
+03c9cc
+03b601
+03f615
+03d657
+044427
+04ff78
+04a658
+048d52
+0461aa
+0416f8
+04b7ab
+046765
+04806d
+0459b6
+04acbe
+045cb0
+04dcc5
+0449ff
+040848
+049351
+045b4f
+0454c3
+04d5c5
+04a3b7
+048fc7
+049a96
+049cde
+04dd40
+0467d7
+04e0ac
+04a7b8
+04c47f
+04275a
+04b0db
+044e28
+040989
+05b2e9
+05e9f1
+05fd7b
+056240
+053800
+05b15a
+057231
+05a87d
+057cbf
+051e6f
+05cb7d
+058ffe
+05e27b
+05edcd
+0524f9
+0562c0
+05d2d3
+05c04c
+053488
+059122
+053139
+05e04a
+05844a
+054e9a
+052d7e
+050a99
+05deba
+058ef2
+05a473
+050779
+05ffdc
+05b77f
+06d14d
+063652
+06b561
+061db0
+068af9
+0637fd
+067daf
+069c59
+06745c
+06fbdf
+061421
+06f324
+06cd4a
+061070
+061da3
+0656e5
+060762
+06bee0
+062bf1
+0695d2
+06f332
+06d372
+0640d1
+061448
+06123e
+0635a5
+067757
+062407
+06bca3
+068882
+063928
+069633
+070038
+072539
+075afa
+0735e7
+07efb2
+0767ad
+07fc59
+07cf9c
+079e41
+07d383
+07a4f4
+07094b
+07fa84
+07e0ea
+07d4ca
+07d612
+07cb77
+071a18
+07bc26
+0767db
+079d6a
+078515
+077da9
+07e360
+07276e
+0743f8
+07f546
+07ccad
+076326
+07e92e
+0728a1
+07aaa7

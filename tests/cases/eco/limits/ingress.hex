@@ -1,0 +1,1176 @@
+3662e00e6f57713ca1ebac97bad1f6800
+200000000000000000000000000007e01
+2150f370126fc09ff2703f3ff1416edfb
+2220007e4f3040912fafe0ce8f106ef19
+2e6f9ec0d0efef9fae9e227f641fbf1f6
+217d8fce9fb12effbfd2d000426ea0b05
+201f91dd12145fa0c12061532f40e1a7f
+20c1b06fbd4e61ffa0d25f50ef81afaf4
+20eff1f02fa030c02f91b07f9e9fb12f3
+2dbfc3a082df9f2060d0814fa0800f4ed
+229f8f10711000a2c1fe3f0dcf81024f1
+27f1ef3fe7fe906f923f509f1fd0eee0f
+235000c31eb7fe6eb0a01fa7f1de809f1
+220000c00f0e9f711f10409dd00c5f716
+204fefeda060046fe0df7ea1d0cfa1001
+2f5c42600070adc0980fb7ff6ecd8230e
+2fff312f3101a357fda020a01ededf826
+2feff31f000f905027ffe80ff051cef1f
+22e15f40819fefbf3edf3f87f0913ee00
+2f019fdf92209050a001d0f16fcf81efb
+21c12f10d2120fc00f31e031ad4ce000e
+2efea0ef6f1042801f2f3f6f4f8d5f70e
+2f3fe0edd07f2fcda0a12e5f4f51ef014
+215dd00f0f30925cefb0a291aec20fa14
+209eefce137f020f600fb04fef50f00f9
+21913e3fc07e91afc14d9801ef509fae3
+21edfe1eefdd8e7ea090402f300102102
+2f6f7f6e013f2e8f315f609bc121afa0a
+2edf1fd01191004123bfef7f4fd0c0117
+22cd403211a02fec40ae80a2115091221
+2f1f61c0ff1020201e8fb1a16f91d1beb
+2f000050c31e7fa12fcd31529dddd1ae4
+2dcdeea01db110e02fe1420f2eafd081d
+2eaeae402ddf018d0071dfdf0c8d3fef1
+217e206e933f5fcf2f61206f619c8f410
+20816ebfa1209eede4508ede60a0c0c00
+2240d14fa09daf70adf001d0be2f600f1
+22802f325ea1d04e2eaf10b071ef8efeb
+2e10af9e601e7fc0dffecf309f3162c0c
+2fbfceff4d8fb1721f9e92b022324122f
+20af2e7e2f323050df0100403c92402f0
+2120ffa15ecf616de20e90df2f7f1dddd
+20efe01f807e1f7d803f0f4d405f91d14
+2f5fa0a04fb0af60aebf500f50902111c
+215e5eef3fae904efea3b000fd12f0900
+20a121e25e3de001502f40ccefada0ff6
+2faf3e41ce614170d00ebffeb3130dbe9
+213f020f5fd000a070afddf21042e0903
+2e0ffea4105cc45ff19262513e6fcf714
+2e7cf020922f97febf524ecfc09de0ddd
+20c07120a033200801cf1f516ecf422e4
+2bbf7ffe9080b01fefded07feed80efea
+20ef8f2f0dbe3fbe0ed0c0bccdfe14136
+2e001fc26fc001ff622ed03e0f1f7cbf8
+2fa27e80434ea017ffde8112ff90907e8
+2ceed05da2af018031307ef05f2050721
+280f4e9fe0d05ecf3ee18f120f0e4e6f6
+2e31d12ff1f0ef3f72dfd28081f131fff
+2101c23fce6d7f0f8fae4e8002817f80b
+2f01fece524f61ef2faf007de20130d0d
+21a801180e50be5e10efd18e707271306
+2ebd81af37fe4f5e21d0eeef1e70ef809
+20ef9c5fd1deaf50feae2e12a15e7ecf5
+2f102fe21ec341922eafd2e1acd0e0ffa
+20ffef3cff426d6f316f0f5e680e80806
+2ef0607fd0dd3fcede709ebf0f4deed04
+2f5d4030f0ff11b2504152affe3f70005
+2e21df300faf3de091eff0a7fc7da1026
+2f2f1f3e805f90be4d3f4e8ef18081818
+2ea1110e2d6f8dafee22efafffd0221f3
+20a15fef812b022e9deee02df16faf5ff
+2e0f3faf1f513f7f023eb02e7f01003f6
+221fd18091efaf5f71125fee8fe0e0eed
+2200ff303f4d70b0ce10af4180d04cbcf
+2e807fedc12fc0b0dffd710061b1cf6f9
+2dde12108ed2bf50ce024080ee32f021f
+201f6dfe20f1addf70121f80acb1fe913
+209e7fb2cfdfb1125e7e9f2e9f8e91501
+2d9d9f818faeae60904eae10401d616e4
+2ffd9f6ff03070cebf1d50c7ffb2d1ce9
+217ec1a0401c91c0c16f7f7eee61a1309
+2ff10df08077ffe000423f2121e01fcd1
+20e16dff9faf0f6f4f4fb07f3f3d9e6fd
+21a05e1807fdc0b072ffe1ae631f6ffff
+2acf0f6e2f7021312411cf7090be4f319
+2198000077fc3fd06fff53201bf1329ec
+2fed1e42ad3107f11d81b051ad63005ff
+2eaf302110efc167f00fdfbf7f6f40122
+2fd21f5fc1c3ad8e8f60d2239d4f9f715
+204ddd680dfb9f2f9eef30a1f3902e428
+20c1a0006f60e800710020adefde4800b
+2f9da15fa18d211c5e6eb02fbd1f125f6
+2f9eff31307291b11fae615f7bc1c0bf4
+2f60215e30304f300e5eaecce04e9e327
+2f2e0fae6030315fe04fa04d524f519e4
+2f508f6fc1a077ff6efdc1e0c0c04e0f7
+2f50606eff909140c1111ff801d01d8f5
+206e21008f2ff250feff7f6ff2513fe1c
+2801a09c7e31823f6fff9f5190302f4e2
+228f4ef09fb7fe40def1a220d0ef612f3
+2201516def81c0404250d05d1e3f01eff
+209e7041d0c0afa2cfd07d30902f67fe5
+2f07fe6033efefd23eb22dc09fe180a13
+2f6101ef51ff6ef0ae4dfdcf1ef0ad129
+2371c241604f949080d0b08e70bc32a17
+21500020524c70605f927fddf0412fff6
+256e80a3a07041c1e09f1f1f1b2010315
+209e204f031fe1ae9eeea0eef18111612
+2eae8f6f4e00bd3e2421d0010e7d4bef0
+205131a04f8decdf3181ddf10f1e10cd3
+218f70a11db0204f5010efc10281bfb16
+203e6f1fbf11f0efbdd081315161efc18
+213040bee0c0b0a08080bfb01ee27e712
+2f8f3e1c9f71c7feeedf91109faf90f31
+22f0107fa280cbffff0feda16e6ac1214
+22629e3120df4f627807f7fff0504fe0f
+2100bd229f7fb29ebd300ece1132ee306
+2e1e71006fb0b10012215fcdef6f22403
+20e0fd9801119f0d111ffd0e480f7fe80
+2f7f3f8f3e73e10fb0f0801f8da3022ef
+22558e92be1fefb0add0a081cf8ddf50b
+21620f9ef2f26f6eef9f8120b0af2ff2a
+208f3de0202fdfd162b0016ee0c0880dc
+2f2fe2b1fd9e504fe1b0bd4f2f9f8e924
+2f323ebfae2f516e9030af322e4e111ff
+2f20ce8351b04e6d8fb01faf5d9bbf6ea
+2dbe8f3f3ef251d801503e306daf5e9de
+3e9e81de1ebf3ecee03edfc09def7ee0d
+20000000000000000000000000000fd01
+2c65bc8e359bfe7f87455582ff107256a
+23a5fe69ba0b6fa59c4a3cf18db80a643
+2505e9df5b107d3a772c7c25b74f5256e
+2dc287ffeccdc03e92c0de9f5fb0c19ef
+219cbfbfc18f3f10a2ceb1612f8ec01c3
+203fdff0c1f0c08e121e6f11d1a1906f9
+203000106faeb02e6d4fee30305e4fc04
+2e3f30234f5800c16057f0ae70900e510
+20fdd1418fef6220cf8f3cdd72c0d261b
+2ebea0fe705fbf3f40bf3fc0719d513ee
+2180021e3d40df1e8ef3911de13ee03f2
+2f813f9daf4fcf9f800e9f5fc09fffa04
+2f01a15e9ec15080c1bd9fdf303800cef
+21ee305f30b001e0b210c211afce6f7dd
+203ed27fd151f011313fff4d8141717fd
+20af7ff13230ee1dee1f8db0300faf209
+2f2fde2fcf4fbf70915281b17f51428eb
+200eef405df2adcf4ec03331714f6e6db
+2ea0e1dfd21080e2de3f21cfcf5f9eaff
+20225fb05051ed610dafce5faf912fa11
+2f7f9e20307f6ecf82f15e2eee1211415
+2f8040b0be30600feeedeedf0ec14e5fc
+2f703ed170ff4f9011125d627e1122317
+2f410e7ece5fefae012dbc804f008ecf7
+2f9dfedd9080810ea17dedc0e09e42de8
+2f00e191a3514ed01e702d1fbe180ec11
+2e339fefe1007160d101515f0021717da
+21e2025efee13021efe0ee4fbd310000e
+21efce4f0041dd80ded1c1ffe1bf7fd0b
+21216fff8eaf2fa0c1f0f1c0a09f83710
+209f8fffbbb12f313e9e5fd1bd433d2fa
+2f211e91bf7edd70110f41efce0c50822
+20ce91228ebeb0323ca10f91ffd0af301
+202e0153f2003d6f2ee0be7fbdde20114
+2fcf33a0cf4001812de1e24110e0fdbde
+2fd0cec03182822091601e5fc07fc1507
+20b0407e623fcd6111012110be305e8f5
+2fbf0f8097fde230780ecf825fdf20a0d
+2f12f02042f0109f0e5dbfbfbf4030cea
+2ed0fec08ccfcc12407fbfef123f60c16
+20ef5d71214fb050880e32403f600faf6
+218caf607ee0402f7f603e0160ded25d7
+2d60631fc180405feea15120b010e7fff
+20103ecf80b07f4faf303f7d11fc7eb1c
+207f0020013272502f8fcf4f014f7f9e0
+226d9dddcea1de523fbede7edf10524f4
+209da23fa1903e9002ef2e53aea1bdc80
+2fb0717eefb0c22ce19d3e5f1e9ec1205
+2f602ef1b11fff8ccef041cff05ecfb36
+2ebef1109f8f2e5f7c9eec3faf50e1709
+200e1d7ef8003fb0ae50c3a1d03eb1dfe
+2eaf31ae515f7fb26190add0332fb25ff
+27f0401f90721021e002325e310f4f9fe
+219f70fe07f05fff9e8fffa13f511daed
+2f31c25f4f9fd2302f50880faf6f31a00
+2df36f619e1ea0c0e10fff41f0307bdfc
+2e705f9fe11e917ea28eb80030f0ce302
+2fb33fe000003f1e2f030100922efcbfe
+2da1e1b18ec080813f20813f51a0a1ff9
+2e405f10219c81aea0a7f01fc80f21a06
+2e5100f0a133af8dd1513e119defbf91c
+27fd7170902f4f11e2204fce3f5d91bf4
+211c8ed0e0eef03fdfd1719fa130fcf33
+21f0a1beaeafd290d052ff8ee0213160e
+2fdf800df161901f00215f6f205180f26
+2f3e41004dd0614001c230cea15e9170c
+214fbe3f206fafee1d2e3d1faebd2e70e
+2e6293e14ec07de151e291215e8f41806
+2e3e6040e130dede3e7f91ed30216fd07
+2331403fdf718f001d7e2fa19f601091f
+21eebeef1082d2a18f30614eaeb25fee4
+2c9fe1ffcef271005fbf50c1a01fc10f4
+2f5160d1fe9f2e21dcf37f0e9df1602f9
+2eb0cf6f0e50cf0ee0420fef112c5ec04
+2fb2921ebf3ff0415fdfb05f30fd4210e
+216ed1f0414f9e4fcfcd6fff8fff21602
+2e5eff925df02f8fef8ddece61008ec27
+2ed22e4bfe808fc17010e11eef81d0bf0
+2d026e1fcec02051bfa4a0be9e2efeeea
+2dcf123e305f01c2603100d040d26fc15
+20c13f207fee8ced8162503f7fe15e312
+2e90f03fa8002fe1bf9eef1fb0004160b
+2ef180c16ddfcfbfe07090d19f82005f2
+21beb0b06fcef08f2f52e090e091b0110
+20a19050fe780fcfeea0d0225c301f22b
+203050a0c00ef0201030f11f3f0f17f1d
+22cf2040f010017ff1ed3de11e6ffec37
+219340a0af8e7fe1b7fde7fea03df3103
+21ed82efd1603f91d37dcf5ea050ce5e7
+2130811f41ff125ebfb01220012e3f6ff
+20402f60f3f09f91a1b1327fcf7e229fd
+23bcf1a0a0317807f0707060a05c680ec
+2fbd108dd29051822e4ea16eae4fc06fd
+20ff480e51f0ce7f3f8f0f71e00eafe1c
+2fb1df90fef0cfbdeed0f020407d8f717
+2f7381feed31d0ae702fcfdfae712fbe7
+211f90af6f81f191209f532fc112616fa
+2fcdf1ae0f3440dce0a111704f00c1501
+2f401010011df120419fecdfce81aecfa
+21fea0f12260ff8d42d1d08e80604f7ee
+2080cf52400212d1a23fdf734030f02c7
+2daf3fe0bedf7e4fc0616d6f6230529d6
+202f4e20edef009efeee0ebf81e0802fd
+207fc0cf6ebe20aedf1f101e204113df6
+2f302dcfed41a132019f107212500ec12
+2fc0211f40e1afbf8f32c2b2b0f1301fd
+20df202ea142503f5efef00ed1b031a80
+2121df1f92ade25e404090b3f0ae9e30c
+27fe30bde0d18e120f217000220300c06
+205e50300fd071beff50c101d00fd0705
+2f1ee0dec08ef0f1ed7eb17e4f84403e7
+2f51fed0408c8eb10df0ffbfaf30e29de
+21101201413eff5e829f21d06e6f0f4e2
+207fa0afffafff7287fce20ee141e2909
+2dfec010317e02405e4081f020b11ea0a
+2020425f326f2170302ebf61aef15f702
+2d3fd110329e0fef107fd0dda0521eefd
+223fe14210ff5f2f812fc152419092bef
+2f109f4db00bedd040eeefa14e71d1ad8
+2031e13fe08e31e180d19e2ef0df409f8
+2d9e6e7180ff9ed07ef0e20f009d7fefe
+2f6ee11f8110b09efdaf3f90b3901e1c6
+2f4e014f31a1721e7ff16d60d0d1d2a32
+220f8ea0d02fdfa1ff712f5fdf805e1ee
+2f718f9f60802ea0a091a0f28ed0cf501
+211f20dfbfa7feb01fd0613efecdef7f2
+2e915fdf0f4060b17e41511fe0f11f928
+2e80a7fe513f905f6e7f5140103f90080
+3031f03f723e5fe0724eceffbf9edf402
+200000000000000000000000000003e02
+2000000048036d6b3000000a2ae5bfca3
+300000074af00281400000090ac0019e2
+200000000000000000000000000000202
+200000081b0001be80000008d9bfff734
+20000006aafffe4a1000000c907ffe93c
+20000005a8000194f0000005fc40016fb
+20000009b22fff86a00000064f2fff7bb
+200000091a2ffdd9200000066fd001166
+20000005e7cffde8b00000089dbfff705
+200000073a4ffeeb3000000c04fffff32
+20000007f0affe43300000067e5000f4d
+2000000a2c1000e460000007aca000c68
+2000000b4e500030f00000087b600125d
+2000000b8eafffbc8000000a92c0013ae
+2000000729fffffe7000000b1d60000f1
+200000061bc000e67000000656f0012da
+2000000b4f90005f80000007d6300147f
+2000000709d001cb60000007a2b001704
+200000058b3fff0490000007089001d2f
+20000007bf900111900000069fefff409
+20000008d280011f70000005e2000235b
+30000006c87fff5f600000071fdfffb2e
+300000000000000000b202c08000418d3
+0825b472ecaa92253c609c9695c666c9f
+0ee0714e0eb3a9b935ad2aa82a6a6dc88
+001c0e4edfaea1a09405df5acb5892a59
+0ebf610916f3f5873e879a034382e14bb
+06cc0e40f2e01a9d622f3c3272eafd36d
+0e6a50deaa07d0e3961226803f1b475af
+03f697be8e582c33c4dd3cf239ad4ec7e
+04285e436c24c2a37492c2366684da21e
+0628c8cde4967917f5914951b83af9085
+036d18ed4262ac6bc9712e4986ee8965b
+02c5e5de83537656b5b43b43b8b94e4d2
+06c4b8d52ae417b85fc9e56af637fdd75
+000edad93270f721ecc44219d13fcac3d
+013e04bc7ec5e996c046da800207ae360
+060c96b52494165c22fc0587d577097e4
+042db6d2ca490f0662d48072b592f8284
+0b4db8e6bfd72391971604f522d1d8e1d
+0eb33c90a756ac55e753be9bc51e15f03
+03b22f79f78112b24c65366d58f2814e2
+05b8b31e472f4b3aa5f932342f125f812
+078b1d95586963107eb0b5ef889da8d16
+050ee007af271edd7ccd1220572325697
+08ac665d4d860de9d220207ae2b14405c
+09c39b1248ae92bec9d2a8dc52647b7a1
+0f27cd43bcc45e88e0a481d5b729052ff
+0303de1131ea6116b677d4d1639a9e095
+0cdd5ee7c961e416ab0a0fad03af207f0
+05056414168f3a2d2dc491987b30bf44b
+0a8def76f140f7279d71b481262b972bf
+051c28550ff4e6b3e4db3bc05f5206682
+034d687bbec34c82864334f01676cce3e
+02aca0de55b452d2af04a69ccf73974c6
+0b5b4734f5ade230b6985f7eb146b6264
+0843faf6e956c660c819b890f80ff0b2d
+00934696f441ec571f8a74b2acb22f2cb
+0488eceae21434aae8c3b375d80891a7c
+0c83dbe2f03343a7fde50d252c7b09944
+0305a1e42d934da7fd50b79348ceb3b54
+05f58066ac38b23bf92b3b115fb529a78
+0983000b6b5eff55c8ba8660a16b32f9c
+03d4ff0eb83c84da35e80207942ae5972
+05c84560483508888f6aef76d8b2442b3
+0e0bd3d3c672a2322ca1fa36157c6dde5
+02f5a535bb0d9836212076bcb309d7e0a
+09e4f5e834fbb9df20e98051f43ecdb29
+07790cf714dd539b33f41c0483b5cbfb4
+02b9b3b2fb66405f3ce39e3912ac52c48
+02abd0897fe64598722f860b0b0013290
+037b4560caba295bdd6e65ded1598aa29
+00652dff682d370c14b54ca79e8b98db3
+0aaa35966ec70313a7b636edc2100db0c
+035f379613216c21e27554b9aeed29451
+070a45886a48d4a31aa0b5b8fbc59d263
+0ee2927744d83605557ce98cdf4f882f1
+07ea89d026d8124a08d1cb4f921a6653a
+060ad984e2f3d5960c080e76282928a45
+05bded1334281eb3034809b6d066f6204
+0c99ebfb6c02f21b6f1f816df06bb3d7e
+02374a25fe65e43e632cb23f4f2717cfc
+03e055990bb9c08c93014792372d88c6a
+0c4b28d9e35b738caf686fb49dc7a2409
+0e5755165d43a83ee1839f0ebc4f5ac68
+0723c8e27b351acbd9ded8f3cea6c008f
+041cba70b442dce06c2ee3c66d37f5f41
+03d1623a971d70f43c5da97222cbbd40e
+0d925ea2d222cddfa515c9921f31373df
+070579901573282f414b27bb42e7f12cf
+0e833493a0fd5db0e0c92ae44ddd33c57
+02ebd0a267dd2a54a0ba7758e2d56c21f
+0084c4b7d4029e375d2631ecc0e44648d
+0a1fb464fdc9eb05f1b44ef05988ad5c0
+02feaa6853225d472f26932d0db24e40f
+0a8eab03622392711f6abcba8c27b80ab
+07a75d848e7ec1db2f62a117060969903
+00578270265303c49e640b75b2cda62af
+03f456e1630bec3b4d28a9bc8dc4f49b1
+0bb2b3e98dc65ea03afd1bba35ced3084
+02034902ea7cd6cee083af7ff856335ea
+047d5c5db0a127f491e7aee107d2cc99e
+0bbe7b530a2614373b081a04e473044d5
+05ec403381473f0a16b1bf8eb464999b6
+0b71616cca0e01a7ad49c9a2738ffddd0
+0260e3de73896f8ca6ef525ace308e390
+0734d98c4ed38d31ccd570b6184cd1a58
+0c24bd2a0be6dc5904cbc867a0397ae73
+0a80c483d3a44adbe4e744207ea51b3fb
+006f7a6c5f78270f7a37af5a8be7c8dfd
+094a53cfdcdd68cdb932aa4a8f5e629cd
+0f004cdc313b7ce1c62f9f1d72a20f49a
+0419b9f275c93e23b72c0d2838543250b
+05f5079ed7ae46159649bd2d9e48ec381
+0c37e88292fbe20da12bcb8b75ed45089
+008137e72ee18f9dbf57c1b4800bb5df1
+07d8873325e7c771023d74ef9b91cc30c
+0c582bfda595f2d6942dcaa3a38c58963
+02d541a58db3aa68bb9eaa5bfd1b96c51
+300000000000000000000000000000701
+3000000000000000000000598000413c3
+200000000000000000b202c08000218d3
+38f7fd50d3305235a953949c8a03bb2b3
+0322d6b7796cc5acc6bc1f39c19126ca6
+0b7b1b4c7ba754a64e9a80e8e2e245cf6
+0185243362ec06d8c49ffff76fdc9e36d
+054f0d309555da86105c90b7d64bbb456
+0734a598a60bcf635e2d6962a11db6358
+0be2c348861b14b3cb71f766e92595a4a
+05ffc86821599cfe5f7904d426cb3540b
+07cd0394025c4fdfaff136354f498e67d
+06b1b81855d9204081800dd5b6c83514d
+00d68ed8511f434d60e505d81157d9454
+01885a0a0c1a9602ab523e9a58ea73306
+0c5894a615e76954c1ad980485077b88f
+09017ab804752429af9204329af90ecf2
+0543191b1affaf9fcba4a7266eb5074ef
+0e6f8bc1c7047c149922b1c806216622e
+036bca5426142be2b5d875eed820c8945
+0470c9c7e58534159ff93c58fcf58d830
+0a9e13ced8d0262fb7cb0303cce4b7ef4
+03082f9320e862c78bdbb1fd3059aaa4e
+0475aa3744e778eed4981d3de6472d386
+0a1a0f1836c264cc3645feb821f206228
+03f3553bc63d785c02529abf79565ed1a
+075b38d35ca68f5c62ea6e178997163ea
+09299a8629f85bc6a1d5bd8641c805cf1
+03ccc738c9baab14dec436c94641ddc62
+06d4c7f9d1f96ce86c8d6ca24538c890e
+0123218342b49df058bf833d03db65175
+0a5f63574f3548740a2a8b0878c69a8df
+0167de7914957f926ef7b1118512f13fd
+0c600e838187c9938936d62d113c69c39
+022fbf6b6f29d776ebb9363030fa8531a
+01dc3ad5efd5ea9a14bc8970e6988fe5d
+09ce1562a62170c9533b43616dcb276de
+0468c2bdddb119d7148e16dfb9ebd0082
+02099f06baa3011f14c3d5dc165cbc5b2
+04b1d2f139df689a8f30f037bc171da24
+0deaa8ed6f73afcc139e4819fd40cfd28
+0efe516961ede88532d1ab36dc2c6bc91
+0351d16616b0aec0b1e1fe60b92d44a03
+0a59708b9ae6145e50135e39a50ddce86
+0cb0566f6d3e17212d4de56c15b7f07d4
+0392bf0ca1e9489a6a9e6b5d7c47f5ced
+038f9b94e5bbf1b2a907d17a65d95e1c2
+0731dcb75855dcc4e226bfb4d8a172e69
+0339c69b83b3ecd87bb6fa079b51b96b8
+03e0140762c95d782f60c7b522724a0c5
+018c8889e6141ae11225d94add1db0892
+04a284dc930e6bdd053193b88f48b70d6
+200000000000000000000000000000001
+2e811fc14eded0317e8efe321f3e3ff17
+2f31f0026da0af9e9060a0ffafd09fe27
+2fe1beafcea07107fe8dcfc190ef1f6fe
+22f311dfee519270616f200e780050efa
+20cfbcdfceeea1b1aeff42816e9e90415
+2eff61ef104040e0d184801f6fb01f5f4
+2f9f021f0dc260af22110f7f9e830267f
+206140b06111132c4f51503f8801e0bda
+202e2fce516f32105f0fa2e0ccf080e0e
+21118f040f60eeef4da132c2503e11f13
+2fbfae9de02da17177fe11d1d100214d9
+20cf02f04fcd707f40cf9fbfb0e80e806
+2f8fbe3cd00ea1f15dc1cf3f4ff14e9f9
+2e50506fdf3fe342d1c03d9f4e605b713
+2f0e0e7d1dee613e6f61d0b172df4ec0f
+2f7fb00f5ee1df122110dfa021e08f60e
+2f52e171301fbd5f4fcf90af6014108f3
+201d9f9ecf4f411d6fe0e081410f8fe0d
+2040000e20af21f11f1e0e9f7e8033efe
+22ae37fee10f62cfceef9fb04e5dfeee5
+2f37f08031518eefb220200f40924f1f9
+213f212071513ffe3fe0aeafe16e7db0c
+2fd280df00907102f12ddfdf80cf8edfa
+210f5fdfbf0212af3eaebf6f5ebfbf616
+2f81d1618f8121ae7c7f7e0f40cfef2f7
+2f8fc08d316fada082a2d10dbdcfe02ef
+21531c1faf6041fe37f092aea23dc12bb
+2fdee80e118feffc5da170b13f0fef9ef
+225082227f70e1def20f5030cf31be20f
+20c237f02da12fcede31524fe193af2e9
+28004f6e806ef1af208fd25180e081408
+209f9f6fbee1a090700e8f90df8fff611
+2081a14fef3ecfee20a22d71ae9f4dbde
+201f8fafcf5f9010215d1e0e10600e918
+2f9e507e6f20d0b1410012a14da051cff
+3dc32fdfdf4f1ed05e8f6f9dffa000903
+200000000000000000000000000000002
+20000007810fffd290000003040000f14
+20000002e45ffff7e0000008f3cfffbd0
+20000006adb000159000000665e000058
+20000005797fffe1700000039a00003a8
+200000054d00005650000002a8c000444
+2000000266dfffe310000004381000698
+20000004a3b0009140000007e2f00020f
+2000000896c0004c10000004b5ffffedb
+20000003a5e00005a0000006a34fffe73
+2000000b8670001410000002b860008ce
+2000000519a00003700000055cf0002fb
+2000000463500070b000000a122fffe3a
+200000055bd0008190000005b6f0008d2
+20000004fac00055600000045f000022d
+2000000b7d000044100000058d4000587
+200000093b20001190000003c07000522
+20000003d8400002d0000007603fffc97
+2000000641c00034900000081df0001eb
+20000002f200004ca000000d595ffff33
+20000006a900002140000002a9cfffe57
+2000000541c00038d000000477a00047d
+20000005e4f00035300000082710006c2
+200000041fafffa540000004347fffc48
+2000000202f000c7b0000004fff000203
+2000000808700036a0000006509fffb36
+20000007c9ffffb8a00000050a20005e5
+200000026f100014000000060d200083c
+20000002179000f470000007271000753
+20000006a48fffd580000009da3000233
+2000000867ffffac9000000dfbb000354
+20000000000fffe3e0000005f0c00024b
+3000000ffff800000000000ffff7fffff
+3000000000000000000000ac0000301c3
+03cd229cf6aa0951c338d08f2a64c0041
+03d3c86f3ea7a69b21184fa1e55aa9cdb
+058ff6f1b35f220754a3bd83a7c01812a
+300000000000000000bc00a01000401d3
+30000000000000000032106a0000401d3
+200000000000000000000000000000001
+21ade251722e91dfcf009e9c8f712020a
+2f412f5fde2f8ff0f1634ef0ddb0a0801
+20ddd0907e20507f4f30bffee03dd14dd
+2edfe01070c1efdf711eff7da0f0bffe2
+204dc121bdbdeff15faf00105fcfc0a14
+2ff0d0d1b081a00ebff1ce80bebf7241b
+203eb23f5fae101f2030bd901df0fe106
+213ffe3fde1f8fe18f50bfa0918f9e9da
+2e03f040e2009fb3125002003e900060c
+20910100c0a0f0a16f81318041cf932e3
+2fe13371a0008fe2e18f312f91205fa2c
+2f4f01e43fbfcfafd3305d200ead2f83b
+2e3062cf8d435eefb0b15df2c133c3919
+2db0d80e0fc21d720f4040017c8db2408
+22fdaff0a07fee6e62019f70ee113037f
+2f020fa02f814e680f3e6210505e907ee
+20dd404131602f8f5daf6b7edfaf2ec15
+227100cfdf87ff3f2e00503e4e9ff071c
+2d66b264578fe0900bfd33a66509805ea
+222ffd863fa228a029a96e723bf7441ce
+23af2544f1a19c0fc20ba89c001b040f0
+247acc0ea68fe80fa88e17446b054a510
+24aace9575bb00beb2cea3fe6e0b0fee8
+24bb23c1bb73166fdad3e1ea5a52856ea
+2ae7082ddbcafbb05d8eb76f86bf7a331
+210ef7f2e4ddef7e23760b2f6f18633e2
+25fc7da3f36e23be6a637489248a223f5
+28f1b853cb09f61fe42e5cdced4980208
+24959ecb89539170df8cedd857b8b361c
+2cb686fcaa4b433e7b3f024297da932da
+2feeba1553c38c0f713b59240337cd0d6
+2dc5042c0b623abf245e24925e2fb4ff2
+237276e62ff0a362342d23a8b286011e0
+2fcab04bf0b4458dcd4221703f43b2f0b
+24b079b56352e6206d353a8abe100af0f
+2051b1288cd041f023176aa4962f355f6
+2e8db9e4b6d884ef9a32698663c53bce3
+2db23a19a9d2d7bfff1ea492f1e881cf7
+2f07a2d4c2d708cfcf136b004ddd01efd
+28d673462a284580aa8a8fb6e7d3d4000
+2ace5a6949fc4ed213061535b6c33e2da
+228393f620135ca236c4ceaf95a2d18f5
+2b70b2b909acc33da474f0f8954dc451e
+28d05b3ccc883cdee7bb548a43f634326
+2d6704667b82832fc1ea4ecddcb3aaa2c
+27887e66db5c18bf45f1b2be2abdb95ea
+233145a2d221ba9ed8d975279c10fe9ff
+27eee1034472f70e9a5856afc82ae6dcf
+2c4a8a0c4520f5dffa71ae793031bebff
+24a82cd5c9b7e7f00682d9dad8f827fd6
+28203da56ef497c212b8a9da28a402af3
+2edc4c8cfc0b2ec024a573ef9fb3c84f9
+2e5909f6618d14ef8d5b032d884459bf5
+2e4221690ca9bd51866db8515f544b7fd
+2dc9da1c1887534127b3879637c96c62b
+2d0e499c96c5bc4fe9e0825d7e2f559f5
+26c4b9d5415ee61fe8f446ac8b15e56f6
+2e6b41c166c7dc7f8c3f34eb8d08eec04
+2f3791cab8715b9db4b081a333f784b0a
+246a0302d7e9c5cffd093a70e6d20991d
+21a733827d3b88e031738efeb3010b8f5
+2e66d06386a88cde6545b124e11b21300
+2a7cf8fb336b46309cc7deccb06784dc7
+2895bae662be535efdb09a24acaaf81c4
+269cfb4782a7482f5f8cb7639015a5f11
+2a5e91d717c1ac8f6cda549422b82ae09
+2563eef2d4930a7f4d3bf57570fc21e1b
+27d7ecb10488bd21bb47949053b612434
+211b8b96ef35a84e917a52052816bb125
+289ea5d5f13ae490c78770a95fecfaff9
+2831f2e73b30d67051d7cc9d58376330a
+26d81e15acd3bc118dec8b939db62bc80
+28045bc146d814bec568e77f10c4b9e04
+2eb7fcfac927dd3fc337f10aa4310991b
+208c90c41fd504f8092a69411455c987f
+2a033041cd3335ee3f7730c4b67757b19
+28065951fbd06fdfa7562b43e6fe947e0
+2702c3465cd1c9e2ad169e25700f67207
+27aa2f7ef96c5cc0bd295a1a05d598c05
+2a6e9e2e82857edfb3c6ecd8a22510e06
+20860b32e0db109fdc666aa824ec848fe
+23d71e98679a0d00f183baa5e33641d1a
+24bbb1d6366853fe7ccac7c2d422ec90a
+268f6e684de8cdd80d528025eda42df1b
+21cd5609ed8bb5607ceb04537f3944c0d
+270e55e7939a87207bfd5c635ae9b6137
+2ad13188bbcf5a119e5a53e865b4fd1dd
+2371f761220c4ea0053eb1753c876c2f1
+2664d3541bafd8bc82d0aa6a0859cba1c
+26617d884a7f3551fd04f93e04565e2f1
+2d2edccbfe598c602aa41fbfb683ff2f3
+2cbb548380d26e72e8e798b9d84d39607
+2944df5def85dedf707ac47888056501b
+25ed933a364c3d3fcce6220c9453075ff
+266eb88a59e8106f703c6f1e23cf3f9f7
+236faa7a5192e2b066d9bfa137978a0e0
+202661efd10ec540bb29502fb74898def
+2c95733da52684addb0d16ec6db7ccf28
+2576843681c239316f65669596d6e7528
+2fd6f5cf749e280f73d469f7190544b14
+25aaa68b5e9d354f8ef60628624ef1311
+2dcf04c9711b90d00ea7e17fab9783f36
+239d27acc022bbf0f4eda7a4754784dfa
+27a9601a996c729faa51504e96d76b9f4
+22ef42f8d5d5802365d580c5664a7d90e
+2007d161fe58d73f5ebda3b50fa7f0905
+26f72ece8bac630d6a725865b96b7e5e0
+2143af347c320e4f8aa897b73ed6e83fa
+269e4fc7b9157510a4fcaf9ea8e887c0f
+2c3ec32f6b36bd107ef128b8a92b359d3
+2d44016832123e31aeef36253c8eefd06
+2c39ea9b33448ad10f5f1614b6b457fed
+262c479c180e2e726b6b351f3cad1750b
+24ed3ecb65f76efd84ba9a484bbdfbb1e
+203ca4667d31a17c5b1f70cdf77310d19
+255e3ae7303a2c1ebd08d8f1bb2e7c627
+21f19d68923095006c34e06f9dd9f8de0
+2a6b6a61e8b81a409272f9591b652aaeb
+29a627a816c48ebf969d59ae056669bfa
+24e86a7ebe7f441cf6ce0c515bf5c9407
+2627d47dde1e545fabd5a9ba16e9672d4
+261b80a9ef90844cbd821f3ceefb8a803
+2e7449e06f2ea2eeb299d1da8a24f8208
+278f5ece47aa55de2775ddf2d8dd21708
+285d46b600dbec703e07ad5bae7d790fb
+27f17250f582db0fdf548a082c5b37300
+2021be83205398d0010a41c9c5d425c08
+25c8c034a39366b15009db229ffe37812
+2ed3e32789500ff07fd4ce13b4283dc0d
+22528932ec95eaf15d5f4d997ac25e5f6
+2daf8a85d57848af4d18b69890bbda8d8
+22a9322499fcc3c155512cb226e7dbfda
+23dbda004b59d57f6af16d7aebf2fdf08
+27ae9e9ab0c28a832738afd9975a28b80
+2d93b8603dbec2a13b92a492aab6647f0
+2fa96044070afd1fa082c576ae1ad37f2
+2e47ba3c0a145d6e58a53df29ede21e09
+2bd8d79cda31ac7f77e95d13dffda4f18
+25fcb225286f3681dfa0c48618a0b97fa
+2187d60129c4ae0fbab187c61a5fc6805
+2a002005832966c139d6e2792f4070c02
+2e4d50d968e2ec839a22bf3d05034b20d
+2a9a4f6dfd80581d5e6c65a4a8445ea09
+203f05dc0727ffe1046c86457082fde0c
+2311b7c352e28ff09ec7c51b063acc60b
+2de3bb1f7b63599162a3d9050d4c94dea
+2cc02499d3eba600bafc05a90c4741218
+241885a2c1eaaf902aece8ff61bda9117
+2513f7e820f3552ee641e39b717eb2e1c
+206411c78789066f668faabc77d716612
+24c69a4dddaab7004559cc22a30b4c0fb
+29478218499aad012375930f79af12c09
+2e2e515ef86946d11d9bca82a7242da2b
+282752ce0bd93b41bf7fea32cdfdaeee5
+254cc7872931f3402fb66c4735574edee
+2f98c1b507a69f80eb3e93af5b389ffd5
+28446c7ee35b072fa049680fbb46bbcf3
+2d787ea1b4ae4cc092a1b0d6c31dcaee3
+288c9d71bdcb3f7f5407bb5aa094f5425
+28843716241227ae5671d782d1c7f2c0c
+224288de2a287a601eef51e332f6cce05
+3d39937583f65fef80fef65f397f207e4
+200000000000000000000000000000002
+2000000d5b900042500000054dcfffba0
+2000000587c0006120000006d290005c0
+200000082100001a400000047d5fffd9f
+20000007df4fffd9c0000004df300001c
+200000077ebfffcd50000004abc000266
+20000003d3800088a0000006f9c000350
+200000055540006ea000000bf37000403
+20000005e9500023a0000003f3cffff6e
+20000003f480000010000003439000761
+20000004742fffcf80000003c60000985
+20000003ee100050e0000003ec40005c3
+200000056d7ffff710000008a0000008f
+20000006741fffd8100000021d800115c
+2000000812fffff040000002386fffacc
+20000002a9dfff9610000007e75000429
+20000003b4900085200000054020009f6
+3000000000000000000000049c8002812
+300000000000000000b012aa0000401d3
+0b12b579683c17497010329a7a8750e38
+0f135ed630ea553ea83183fe90316b6fb
+0380059cda7004f7e4d03c18287301213
+00c0b5ef3127d74f8742c9bbb1d621b18
+300000000000000000a8109a1000401d3
+3000000000000040105104504000820e3
+30000000000004688028b4481000820e3
+3000000000808091043010320000801f3
+3000000000708059143010aa0000801f3
+300000000000000084a86460800081fe3
+3000000000000000000000a88000400c3
+3000000000000000000000588000004c3
+3000000000000000000000688000421c3
+3000000000000000000004508000702c3
+3000000000000000041084288000602d3
+3000000000000000000000000000402c3
+3000000000000000000000ac1000401c3
+28170027c11cddf2920f46623ed16550f
+2cd7e2243fc6c2955cd732b6aafb845e9
+36c9ec350295988ad3ee66829f0e49fd7
+311d463b405d7de0111aab3154271fb04
+200000000000000000000000000000001
+21de5fb02fbe016ffe7f6fbf9ef1b0f08
+2d880e2fa0ef30ef40eeaec21ff1e191c
+2f5ef04117fee101b0512fdd9fbf80921
+23410c813da272ee3200b14ea060df3fd
+20c11e909fdf4d8ea0a0f20da152e05f7
+20c050417ff07fb2eed0bfe80f7ec0530
+2f9db0a10fcf4fec7d318d9f71d0d1410
+2e5c2faec08f209e8180d04e20feed401
+2dc0412f849faeffe1a36e402ffdfe210
+20efa0a0529f80616ee16f7da0be822eb
+2e9050dfeede3cd11000110171106170d
+22d06021a00fbff0c09160510f009f5ee
+2fdfb12f418f2fa1ff80d122e1b0e040e
+2f929ebdbff7f021dff0207e0ddd52a00
+208effd30310e13f516041707fe29137f
+20ec6fd021b2905e0001b0203f4f3f611
+280d920e0fce7802afaf4e8e4d70007fb
+2f9e704e0ffeb2719f1290ffdf416040b
+20c04e80dde261c1b02e1f1041d0210ec
+215f8caec341e0313de09e612ff17f029
+22b1fff1afe140a12ef2d25fb0802100f
+21ceeda32e61ee017e30c130c00f9f9fc
+201c9051ac90116d7f81404e809140319
+2ec210d0add041002d514fafde5fc0623
+202ec0118fa0809ea0fc7dfe8db280715
+2fc091d0305f9f7e6f47f08ffd430ec0e
+21610ea1effe4ead3152ddc0515e7f21a
+220f4ecee13e111381c7f0de8f1eaff7f
+2e5f7001820ffd9e81f1defddfee61ce2
+2cdc97f4be4ffd5e128171a00f61205d0
+21e15fd80f82d0d07152515251df8e3f1
+20afbcbe31bcd200bf1d9cf01e80c0d36
+205da802424fcefff2913e2f809100e0b
+209e12413f1e37f110108fcf8f6fd0604
+21a172917fc2204cb18edee03150e17f6
+23c080504eeea21e4f91622c9131a041f
+2df140efd251af411eaf50cec127fedeb
+22a0abc070f01c929f700d517fe35dfe1
+2d4f6f00bf91c0219f7fa0f200b00f60c
+2fbeb31fadf0ef2dbc418f712eb362e35
+2dd0e03f31eeaeaf81efa180227161005
+216ff2426e00205fdfeddff13d5078015
+2d97fed1b1ce0fe240bfe152fefc1d002
+27ff9db2ff211fff30111070e073fea27
+210e2f91be1eae1091a0a050101e227eb
+2df07ec00fe0df5f8ea01f9dbf92010fe
+2031e060fecebee00c9eb1d0d06ea1840
+206eaefe6ec1504fde6f11eff0d12df14
+2f828f62febe9dbf516d6ef0afe1626f7
+2fd16f608c51f19190b06f8fef0141920
+2e8080d1c03d312f427f406e8e1feeb18
+22402120eff270312110431edf8dbea7f
+2d60df8f7db01ee2ee8f1eb0401f60ff1
+2faf709e1faf5217fdf20cd1827f727de
+2defefbd10922200a09ef360ff5f3e3fe
+2ea0e07fe1613f1e8f6073711170b03d6
+206f3e6f0d8f604e2fa06dd002ad4eff1
+20115f6e8111a100df20bdfeb02f90b16
+2f614eceae8f704eefdd2f010ce0dfdc9
+218200e23151003f91e25e9e1e11ef7ee
+2fd2cfef307eef5f0060d041305170b06
+2fb13082c00e1dff3e9e005f9e420deee
+2dc09301d0a18d22222fd3b120c020cfb
+206e6d32710e20febee212811e6d2e420
+2d7010c2bcad7ed10e5ecf3def404001b
+21d1c16f12c0849d004eadc10fae216f5
+2d81bfffd23f0fd0ae63317070bfbf60c
+2dbef00e518301c2e00ef0cf629eb07fc
+2f6ece0f9080103eddf0738e22d0f2304
+2f0fcceeee214fcefef28fc2e060ef9e6
+20cefef0d2bd9ff11f2cffdfcef171705
+2ed0cf704e813110e05f1e41eed13e4e3
+2fb10e3e9181ffb29e6ef2f1a040e00fe
+21105fa1aeb070e0618ea292b0503f4f4
+20afb1c0808130dfad6f827f1fc0609d1
+2e1eef313d9f5250b03f4dbde3b0dfa0f
+2e20721f9e8ebec06df1224e0dde7e2f8
+2dcdff7d5ef7ffbf7ea09cd181e11d60d
+23d00c3c6fe1406041610f311170000d4
+204c5ebf6f2cf120d03e40eef3e31faf6
+20e10180a1cfae0df0207fb0e1d04e915
+2041a14f209f614d7f7f800ede0edfc26
+2f90680d50715efebfe16ef1d00e6f3f6
+2f418eade0ee206f7f70d0dfb1f230e30
+2fad824fd08f5f7e3eaf633ee0c30ebef
+2dc080209f025fcf72afbe4e5da2ffeeb
+210fefbf20d16f78001f8e500f800fb18
+2030515d6d50ce2dbf6de04fe24e30901
+2fafb7ff6030be3ff0c1a0e081721030d
+204093ff806f6f0d71ee80e052d18f94b
+217dbe780ef221110f529f318f128e637
+228f2f90ff3f60d021114181d3fd60813
+2f2fcfbfce0fc137ff3f40d1de308042a
+208fc0ee50e1edc021f11f60413f00322
+2d500111c0a021c031c2b12d01e05d902
+223d200d4f87f1621f6d7050e07110422
+2200103efe1191e0b021a12e720f012fa
+2220d230a19f712101d260e187ffa0af8
+2f00c0800f6f206f122120e19fef92704
+207d6fbf8fed40f16011e1610091d23ef
+221f433f6eff92602e3ec13f8fffa0d0a
+2f1def40a17ebf3eeef060818e5fd05f3
+212eff3ebff8005f3010d13f9e905eb20
+2e5ccf438ed300312f5f80ae30ffa271c
+2e6d9e8f4f31510f72b001a05e80d0311
+20de32b0e1f26f1eff6801504fce1092c
+211c6fd190fe50ae60fbff6130ee807f0
+2ea04050fbc0707121837071b0307f005
+2f124f41bf716fae6efd7ea1322ea0c1f
+22de8150c090a101c070c0cfeef80e130
+2081a2104122d17eaea0bc705f8130e20
+2022c000d1604f4fc120ae7e2070e15e1
+2c7fc00e4f919f81ffcf417e6def7f7cf
+2260412fee3ec80e5edef80e2f2f4231f
+2fde3de31e5ddf7e91aea00e31fe01ee4
+27f05eff10bf51ae51116fc23d1081cf9
+2f5f82b24eaf5ff22e71a1d1ce7faeff7
+20b240a0bf411e3f5fad80eede604f3f6
+2daf70cdbe50d05e00129e1171104e505
+2001827fcfa1de805e60e1eeffdf2cde8
+205ff1603040d031d2031eedbf6efec09
+21bf2df10f437edf5f10cf015170e0909
+22b04043cf9d6ebda0404f82404121005
+22ef4f32f03f3f420f507f00bfeffcae7
+2f31304fc07fb05297fdaf7e5fe10e6f0
+2ebf8f8f9e80a0b0e0ce8e409e9f6ef0b
+2dd00eafbe9bef005d017e6ffec171718
+2e31ce80c20f409fc0114f8e7fbc4fd15
+2ff37ebf1d21efbe325121a1e03042fea
+2ff06ebf2e5e905020a09fe30f6f91ee9
+204ecf60d101d230bea12090aeef30011
+2f402e5ffddfbd5eb3e1ef610ec00e308
+22e3612053813ea1a11ead005dcf680ee
+2f001fee4e5f14304f1eefcedf31d22eb
+20904fa1708d712041522e6d40de5fcfc
+20d22e8fcf2020b01daedbf101efa05f0
+2fa061f08f51f1102ea1605fef2ff0bfc
+23a08ff117ff6070af8f9f108001d02e2
+234e517ee0617f50df506dcf30ffefb16
+216070c14f2f51f1cf6200747e302ef11
+20a08ebfcff040cf50b04220939f01501
+2000de3ee2efd0b0b08f6eb221d19dddd
+2e80200e611e6fff3f50df9f8f5defa10
+2dff8f2011e1506d4f5e5fe27f8da1380
+28a62e046fa1ed8035df7fbb5d0ecf1d3
+29ea5993ed907f7e0e0bb20a205e3eafb
+2e719d6ee13dd1a0ccac7f2cb1e0c1c1d
+2854ace5ffee6f6fdff922f7e09f409f7
+283f987502508fb16d4663281060115fb
+2afebc1b6e41bfffd57819c540e801cec
+2ccdba244fefafc20dd81a447f0051c02
+20b1b920f16fefcf76d37d818ef28f2fc
+2b01e52b8f9fdfbea03f39ad6dd2dfc2a
+2c01693d01ff5ef17c7451b71f60cf3f4
+27cf1aed725e9e202b9da9908ecffff26
+2c7833a55eef5edebdd3743b4cd7f0b19
+2c0245891070feef012a4b2751619f7e3
+24f9e0848f51129d9698016d8fc0031f2
+22bb7f073f40ce80674b40adf07e92332
+22f07efe8f20707d02c923dd3e6ec7fe8
+2cf4c45f8ef01f614219b46140ee9fa0e
+2350fb32ef5d9db0bc01f20ca04fd0ee6
+25854cc7af205171e4237f753ced20127
+2df1e3f5e11030e05e753e35c20da08f1
+22282c90cf313ece0b27d0dc41dd304e7
+2ca3c487ce709d6eb4111be94e602f7e0
+2f8e7b4e7fc14f603ccc496c109092a06
+28a928159ea23f7e24e4dad99dafffe04
+223a9a873eceff90a2a24ad5f23f805f2
+20b6f6fcde502e8f25ca061bd090ffbd7
+209eb99e4fb03df23558c4b36f0fbe6fa
+290dfea9feffc0dee7d88aa7c01edf3ea
+217194359fefe14198857679bef0deae4
+2f73d304c03242409d508ecf4f718d0f4
+274c7f1e117f27fe7f0393704fee60d16
+213c058e0fd0218d4736ced0c0b192826
+29304ae1724f2e6ee904edaecc0fec70f
+2e6f90c7cf22424f9a867bd2bf6f02ff0
+2a2259b9ada130b073f562d43f8050818
+2ca474b68140fdf08177e1576bf1fd7d9
+27fedee0ff311eb3721ebfc0117350c04
+213dde1ff1b2019f9233cf5dfd5fc0e1e
+209022be801effef30207f01e36da0006
+2e3f7f10612f6041612ff242af3f6ef29
+21e06f9d5f718e3fc19faf4dcd91bee02
+2fe0f220d80e30c08081717f5ed04fb1c
+2030902d4e81fe42f01dafbd530031c21
+22315e0eb31120ce90b0beaf4e603f720
+2ecfefd0fe604ed150b18cde4fceb33fe
+2f5f9261af6f9e415deff1bf0fdfef5ef
+2054526d70580fb0f0f0a1802fff10c10
+2d7f4081a25120bf618fcea0d150d1508
+2111f2317efea2b31d01f0cfd13fe2411
+242fb050b0518efeed903060111020c07
+2142520161104edcff2200712eb0b050a
+21d02fd1a090afc021bdff3128001f015
+22113f10df2e806dceafcfc0df2ec15ee
+31af8e6e2ea0b2b16ee137f071ce50006
+200000000000000000000000000000002
+20000006946ffc9ed0000004711ffc253
+20000004f80000fa30000005441ffb388
+20000004eecfffa440000007024ffe61c
+200000065950009650000005ecbffc557
+200000064d1ffd817000000860600160f
+200000071050019a400000093e5fff53c
+20000008c3bffea240000009e3bffe8ff
+20000007e25ffff58000000450f0010ab
+2000000978efff7eb0000006f3dfffa30
+300000060460006c20000007142ffef03
+38c2bc64986748a88eb046c08140860e3
+031201bfdfdc34ffdf10c00a07cbece39
+04c870414eeaf87be99c5be667b74a919
+045c26f1fd049e17af4ab017a5c915076
+0adf6fa740b060a896aac1a574f6feb68
+021c4e03a8e271c2c1e0fbb9008d2b3f2
+0608dfef9a1b85ba4c774f89f6f50832d
+049cad3f1900e3a37d11a49c8a34dcefd
+0265de88a9b56d4b9434180b5dcca24c7
+0f83acaa68e4718ac4850398375a296d5
+0104bf728a2a2d3133f71df27957668ff
+0780eb8d7d285e8295c10999170331ae4
+09031c3f70a5877dcb9115e5dfac9b8c4
+0f69710091789cd37bca0cc16addfb876
+0ef10310349768f53e3cc7c555462171d
+0328ada1bb956bb82a59bd7580a96dc44
+06e1f389f5849efa7337fc4df0e04a6d0
+0d137e6ded75669712468cec15c6d79c1
+0f22134f476675a1068dc7f9ee8ce6912
+00149535773a9170a7aa9e4d09654d6a4
+09ded5d29f07b96b6b40d966ec229f379
+0867204d1bc6be07665ca2576114ead32
+0a4f10899fb676f5c16ee18ae37df0958
+0688f2f43a57c843ae2a704b70070cc00
+03cbfb1b5935e44bbeafecf6f72acd7b7
+0ba5027b68148f35533b19696357cf2ed
+09140616debde02fe3d31190b6dfe18f8
+0fdbdd2f6f8535f73bcd3e98452d6b4a4
+0ce003a2fe967f89671015ffa5568dd69
+0156759b627fa8b0b2a6a5383a66552a7
+0fcd9753bcc3acbc581ead1add1971a5b
+04e4c652f72e80618d98878bdb2dde0f1
+015c458ef7cbdebbfe3412db7481ce1b2
+01a7681fd6085362d894340dab3705a76
+078d3c30b313458092fb455c7d222c0de
+0c8febe525fab39c860ac47ed46e4cdc9
+05891f2ec6e7ef60e1dccc130568cfc83
+0ab0f4cc8264e030f8653b3b281c4b9dc
+067a5a4f18a3aedffa38c718f6ae8df1a
+087b016b9d09c6f18cd8e9e09a1b220b7
+0d921c7d86dcf799d7a2f147ec1527533
+05f37e563095d79b29963430534401019
+06daaf7c9ef6a16bfdbec10e23b3e74ad
+0b6b8cca13235c24d9da69ddb98d52245
+06ce407a47705f85fcdf214be7415fc81
+0afabe9d967fe1df56c6217dc2d68b28f
+06cba71436b394ba47081fb1fccc542f3
+0f0c44041ab7f44acb3350a657a022258
+0f43de1f4b1d6c7f5fe54ae20dd06b41a
+06f152affb9ee2b6bc5242b164485dbf2
+0e4b14f24e7c3e8b57866f2bd0f02cb82
+021a45b25e08296bfef7d273aa638e573
+0ec6360ad639636c4db5bbb675a590e80
+072103a5196dbf3bd1acbea483cd5223c
+042538e1345a63d445d231987ab74e077
+0e046ed2a41fcbf0ce76b1e2458607237
+06524e2c96ab9482c0fb4a42c0bcd8995
+0b2773182441ec18fff9668c075dbe7a8
+0bb9072a4a5390e161b041e964ca07a2f
+03abac5863ae9632b02309e266c76b7cf
+07ea2b04174228e360d5c4562ffea9a96
+02b083c0a00c4393b9fdc3ffbf3eb6268
+013a311a5595fa1d7e11946d6bff5648f
+0bcc99cc14d1a8fe2e40af886ea17764e
+0316c91e8bb6c884ebaccfa4672c14a22
+01100847832a6f1719feb6ef3942d52bc
+05333e5984e110764af651a1ce4698e08
+0757e9bab12fadc0c5c5cb0e9bc9cb833
+0afc4e2d12b36bef7b59e2045686bd659
+0e6222b071dc2bcee1dc2350d39184816
+0e6ead9c6e444bead97401224de15e435
+0b6b74f2d2c8f5b4a6c5ce02e0681fa60
+07382f9cb0895308c95f7717522b080d8
+0c7df22f77536640696c61b639abb17e9
+016631fa9b1a9e8d7c3b4a52066382061
+0f57240a3d198d261d49f5f6d230353b2
+052202e39407dc79830347164ea284918
+040968aa207eee29a69550015e8176308
+0cdf7f642606845771889dafd9a6cc162
+0bc5e0ba69d5eeb735d3a8c222a7dcf83
+0a38ed790fdbb7e3170dfec66bae35f20
+0ac6849dfe7dad0e6aea2ddce30210b79
+06956c78680e588ff6d6867f6ee7d4a94
+00e9ec4e9e1c0e75de7dfecda1bc60c95
+0023c23d3b15890435ef8f1bbcb4e4e47
+0d8cdc10cff352d9c4742d1ae0a973f0e
+05d14661b0c6f3541101a70074fe5fc9e
+09430d9740a7b67ebe6d2d04777e1ee0e
+019ba3d91a7019c017e94ed6bce25f9cb
+0ed7c7158bfbb6c4d473953fd58837c99
+0d4a80637dacc51d0ed088032594ff785
+097548853a2c311d1cd9439ef50c81fc3
+0dfe9ac68dbe6ac95bbdef083ec5ebcac
+048357b75629113f5f97c6a3729d22f4e
+0b5a027bdc2d27a3b40514b372c1c567d
+02b2f31beb907f817ffe86c5c7b8250e5
+0d8ea83cddda385c5efbbd1b7421e5a7e
+0ec652f8cdf9e481132d306114c8f0283
+011cd56696fd9acd4641005b51a2cf970
+04b01efaa36d115f039a6d3ddb1b32630
+04d41792cc13836808cad51478df32021
+0610b30f0d0964f202218af719c2b4df9
+012f260a4a4078079ccf17a050506594b
+08f5c0e4111ada88d177c548c739c0b8d
+06a4e71792f53a25b4939645947fbf08e
+062c704c95cca26cbc656e660e1d02ef8
+02b5bcba68af7f77a847a7e3d0a0bff62
+0d2ad9c423163f9050084f80291dbae2a
+099589fdc446dafa7009c84aa51fa284c
+0247f071e32408acdcb3a4e2d371f00a4
+06f5f80635655b8c19dddcf47f79dda10
+0879aac35afd22288259f98168a8c7bec
+03fedd62d77bd60771f83d8b5605a6ae1
+06c65f02089a847c4ce7f986647d0926c
+0d529bae8249dec75c4d6bf75212deae8
+0136575b30930af9976cec8adda1ac22b
+04dc6d743cf8a75d6830cdad5ef1cff1d
+002690a7732ea4958488cacd60f57dff0
+0781cdc884e36edd25834e24995b60b10
+0b674ec17a49634b0a008f05d72afa43e
+0f22aa70c2821a5b9b5bf9692bf355003
+0423cf7f3c8869bedf5a0529d9a28e4d9
+07e2d61298f343d0543c2ed5772560ebe
+00e833d945364f3a88b3bdc5742044070
+0ca014350c627e73b3d6fe449c3b67bc3
+0c9cc82ee01b406a7b4c211bfb061bc84
+0b601f0bf0e92e1de6d8fae6d366eb2ca
+0f6155f22232aad994c8479729d7a8e76
+0d65788b4dd577af6f285e5a170a57602
+0442716fc19a134651ebd2af50cef848e
+0ff78b4f7ff20a5e42becf4ce0f52c892
+0a658ce640318e13bd435d2a69fcff863
+08d52861fab3cdefcb7e7d7843cf07df5
+061aa1f1e4b7340c7ef26769c5d9563c1
+016f8d65a469bda0f5b9f099b467e2261
+0b7aba014da6b80136a094f6b78f516fc
+067658d410bd2fa4c3d2350f044b2aa70
+0806d981d3339a08d718233b8d9b16e89
+059b6215251031a441ff2768674e1e2e7
+0acbe99c5cbdf4b3064155386a05e01e0
+05cb044298a4212b62adca36eec10f766
+0dcc5ee683b33c4a573196c6310f0a944
+049ff4b2c734fee71de4da1f4a9967b2e
+00848a7eb1279ce3509bc8d94a3ba850b
+093518d59fc63be36424fa6b85e72f93c
+05b4f5e34559f3f9dd1434e37dae1a8c2
+054c3ed1146bdfb4af04b5483fc28548f
+0d5c595ebcd3b50b81b3ce2e5a61e2be7
+0a3b7bd5ac9ee713f939f210a26ebdf15
+08fc7852aef0070ecdd9137ba8216a0ef
+09a96c5b6285742652c877db43417f5b6
+09cde9b9f4aaf8326f33c0522c52e09ae
+0dd40e2890692c5a2d345bc54d0623a84
+067d79884be345c122887837d09e04601
+0e0acd1b1e282bbf07bc7cf441113e720
+0a7b83e7d995eb7bfb7c236e11c0a7d34
+0c47f8635eba45c326a9601c5fa36963f
+0275a5c2e6f144a95b581f49319a5615e
+0b0db0b49d36a3e2842f4f8ad910da28f
+04e289ba3de2a6df98fb3bb3698a52931
+00989b27e0a0cbd2af54777ac07239911
+0b2e91795edee6de682c74a34b3df6a02
+0e9f1acb63877e136a57f5f54d1243601
+0fd7b018cde575d378bec46c2ca9da111
+06240a837b6912e2db6d70e81d59288ff
+03800ed166f0dbc7705114fb1815936ac
+0b15a6314339916602f0a73074741dc1f
+07231851b4c381565dff7efd90b7360a4
+0a87de477a98ebfac567dbe8a9b57391e
+07cbf15b2a83f59127abf98f52f28c9e6
+01e6f11c8d780c7e8348f07808c263c94
+0cb7d5433190f98239374e56d229831b0
+08ffe42a46eed96eeed1bf9d5926757cc
+0e27b99a791ab3756d8cbe43b516e5913
+0edcda445d7f1702a96752f84f8411e5f
+024f918657d97870ead76afe782587744
+062c0d9b37f8164d0fc8428264ae38074
+0d2d33fee04364a02fd085e87e9ac3cf3
+0c04cf7bb1fa052d102393364de936c42
+0348856c26a91cf3dde306fa7a4bb6e31
+09122c2719e188524596b2ef1953e77d8
+03139a1f4ab5168b899dda6c09a7c251a
+0e04a273f3061ad766149a6d575b6f639
+0844afbbb911d6d0c9185d8ea20763eb8
+04e9a04894b8c1c0e477f852f44ea4572
+02d7e2a86576e6c7edc92f7205c79db2e
+00a99619f771cc9f1f067328c93439d07
+0debae80cc36f3802cd818e49badec33b
+08ef20f7e9a51799e8996b912b9da76ed
+0a4731154124b333acfd6f7430b7b3cca
+00779b15128e4ef8c6dded2c395ac627e
+0ffdcbbd8dacabd5af5c0ed2b2b279912
+0b77f500c2a7f847f75449d6376da508a
+0d14d5db1dfc2b052ddd2b9a08b90e4f1
+03652b215c064a6f9ac621b14bd9a4112
+0b561a5dc76b82ebbf80bfba166b9414e
+01db04ea958000542a40574eb91b6fbe1
+08af9d10a2fc3699faba675da48461f1a
+037fd71f0929673569131ae174a42a1de
+07dafc17706f0569a63812d5a6bb5676b
+09c5904d09f669698e7bd65d02228bf31
+0745ca1111d152d1aedf54f2fbe8f0c20
+0fbdf6504a2ede4c2a4f462c55e935da2
+01421b0c7194c244ef46215fe77518273
+0f324f521616204a3e687d396ee03374c
+0cd4aa8014cc31223f365e46770916ee2
+01070bb6decb36c1f54ba36aa054af7e9
+01da362ce4bd7206d670af0c5b8afb2e7
+056e54b3eedd63dc7e66fd7aee60fb4ae
+007621a66783e7092ded38f2acf9503c6
+0bee0133f5f316edd1176a6e69d433fad
+02bf1fb61c9c3af6ac56fe80f404afc19
+095d274dcd4c97342a2ca7c60afe9a6ce
+0f3322b24f705b7c03c8bb5e14271aa81
+0d372ad31442ad8a6de907d1abfe696e7
+040d18fc8bc4e1bbf3eff4ea35b4d7aad
+0144806acb87ada6ace5e0dee04edce40
+0123ef1ccaf0ccd8d4694f1f4900b1399
+035a59b4945a7869ae816e341cbc79c9d
+07757fedd14ee35655e03eb1e9a5e888e
+0240727ab7044e29ff8b8098a01105b50
+0bca3cb7fcb9f062db62fd1b87f20ff11
+088828c2d7f8059e7e031c590b98a9fa0
+03928c897005401a338df4f0d206c1ca1
+09633a8ef93a7823c8bdc10671168a159
+0003815461baf6572c5a94d0195767d51
+02539dc1dec6ccf96eb6453c265d70c91
+05afae11edd85ebaf7879704a5899e5e4
+035e75e454eb3808c7e0c7f64248206af
+0efb2dbf527286bea42af90109cd0ff34
+067ade62b1025f8df54fd9d571be9e8ea
+0fc5913730ccee65fe59fe466c82911a4
+0cf9c6c295c24601f7246c9a03f5114db
+09e4168ab7affcb8d6855272229ffd098
+0d38344b4a1f43f9b7e17a5123c9a4cb3
+0a4f4b290c0bf294bdb4cffb309692a97
+0094ba661a5d0b40159bbc69848413c2f
+0fa84dd74269f6055b86c39f366a29979
+0e0ea70befa7463c5987b3ed4f69a5d0f
+0d4ca7da40510d2e17603e79fdc5323f8
+0d612529f14384ac30eff75fb5220555e
+0cb77e100101cbe74cc634886b8f73962
+01a188735825289f17d0988392dc37f94
+0bc2633c73ac37e2a7d1b8a2030889a99
+067dba8ff61fc64ee6abf35475a94a2e0
+09d6a07b9c01b085d8013509d3f8c41a6
+08515062303483b5f81d1615d5d428797
+07da98963ea3f5a223368969389c21294
+0e3606c65cb9ac3285e014786306e205b
+0276ef1a274ae004dfe26bd4ef392626b
+043f8306349e37b53b5f4f50d7c7b16d5
+0f546d68587f5ce867edb36e469695a73
+0ccad1302647eda2321d7e8ebeb21353b
+063268d2d6b75e4562fb4e8656b741bbd
+0e92edbd25f3081d8670d09c3941541fa
+028a1df2e5c795cbab239f87c4e8a173d
+0aaa7f5f56983875e3063f26e29c1eb19

@@ -1,0 +1,407 @@
+00b07b
+00e547
+00bd1c
+00cabd
+00f657
+0005f1
+00d2e2
+00773a
+004b8b
+0074fa
+002582
+00ad87
+0028c3
+0003eb
+00383d
+00411c
+00f244
+00b4e1
+003aa2
+007085
+005f8f
+00747c
+00aed1
+004fc4
+016972
+013771
+016b6d
+01665e
+011c2e
+01ba4d
+01aff9
+01e19e
+010660
+01bf52
+014dc2
+015a4b
+0188a7
+015bed
+018109
+0176e4
+01e41f
+01a37b
+01082e
+01e68f
+018464
+0163fa
+01f9ea
+01503a
+028e6a
+026908
+02ffe1
+027106
+026af7
+02471f
+021eb9
+027aa0
+02df6e
+023ab1
+0255f4
+02e6b5
+028a66
+02c2cd
+0236f7
+02ace8
+026456
+02a55d
+02a205
+029cf9
+0296dd
+027f33
+021e72
+0253f2
+036b40
+0343e6
+03a3be
+03a71a
+030a36
+03b8ad
+03c211
+037d06
+036ac9
+037abf
+036b39
+030afb
+03997c
+0343c3
+036191
+037499
+035741
+037451
+03947b
+03eb05
+03403e
+038256
+0357f6
+034fb5
+009602
+0072de
+00bac5
+00c07e
+0030e6
+005eee
+00a4bd
+005926
+007fa6
+00c4ee
+00843f
+007e6d
+00ccd5
+009b07
+00c2a2
+00816b
+002b87
+00e7f7
+002ae3
+00f869
+0047c6
+006c6a
+00bd83
+00f098
+013fb2
+01a32f
+0101de
+01d12b
+01fd64
+0184e4
+017a0f
+0109e0
+014c32
+013448
+017f5a
+01c256
+01ba57
+01660b
+010030
+012275
+01f1aa
+01e1d1
+01a30e
+01fa46
+01bc8c
+012ce1
+01647c
+01c60d
+00ca96
+011f9d
+0248ea
+002356
+01c1bc
+02f34d
+03a9f5
+0050d2
+00f544
+00c22c
+0069f4
+000d77
+00a8d3
+001b6b
+00a0f4
+0088db
+00f7ab
+00c7eb
+00d0ed
+00f597
+00f408
+00b27e
+00d0b7
+006c3e
+006a23
+00a7e9
+005538
+004ba7
+009286
+0001a8
+00a9d6
+001f93
+0052b1
+0087d0
+003b73
+00597e
+003bff
+00c8a9
+0060ff
+019c1d
+01dfd2
+01cde1
+01766d
+015c60
+015e12
+019422
+0171c8
+010fac
+01f3a4
+01ee3f
+01ba37
+0182d3
+016a53
+0110f6
+012667
+01f3ab
+010b0b
+0109ef
+0190db
+018c40
+01c5bc
+019c20
+0178a3
+01f4ff
+013681
+012b6d
+018b4d
+01b36e
+01f729
+01c39c
+015995
+02007f
+02bbed
+020b79
+02db2b
+02e132
+02d521
+0270ec
+02488d
+02c6d6
+023f91
+02d018
+02c088
+029dff
+02acba
+0294b2
+02c8a6
+022800
+02cc1d
+027220
+02ae43
+0222c7
+028b19
+02d37a
+02f005
+029e4d
+0269af
+02a7ad
+02a3a1
+022321
+02c91e
+02b96b
+02aafa
+0354ec
+03c34b
+03f323
+03ee50
+034653
+03997f
+038803
+0359d6
+03db79
+03cbc6
+038b41
+037ab1
+030d78
+03a5bb
+037ea8
+038759
+032fe9
+0308c1
+03b8f2
+03e0a1
+03e5eb
+030b80
+0325c9
+03f760
+035749
+0350ab
+039073
+032fd1
+032b06
+03fdbb
+03848f
+039fd4
+046295
+0444f7
+041766
+04aa58
+04f18a
+049526
+04ecef
+049ac0
+04a95d
+040721
+046168
+049f62
+042d78
+047d84
+04e759
+04d7d6
+04939e
+04be9b
+04c9e1
+04f467
+04cbc8
+04180b
+0467da
+04e762
+04cc1d
+042007
+048fd0
+04e53b
+048e87
+04590b
+044241
+04e647
+0551fb
+051ecc
+05ebd4
+051929
+053091
+05cdc1
+05afa4
+0543e3
+050dfc
+05f63e
+055314
+05e44b
+05fe1c
+052679
+054466
+05a3e6
+057d31
+05d481
+05d066
+05680f
+05d9a2
+05f707
+0552b5
+057300
+0587a0
+0578c3
+05b37b
+05ae8d
+05df97
+053c87
+05d304
+05305e
+063590
+065237
+069f28
+06a8cf
+060259
+06495c
+062129
+066a29
+062033
+069a02
+066925
+069b04
+06e88f
+067a38
+062acb
+069900
+062cde
+062b57
+06e8d0
+0656f6
+06870d
+0638fb
+06f2be
+06939a
+063c22
+068f00
+061a5e
+0601f5
+069602
+0661d2
+06f9aa
+061855
+078510
+0778c0
+077429
+07557f
+07434a
+074665
+076b5c
+07e5dd
+076d98
+0740e7
+07a385
+077172
+07a5af
+078902
+07e9be
+07094a
+07668c
+07df4d
+07042f
+071ede
+070b12
+070fcb
+077267
+07e8ef
+0792af
+076e40
+078ad8
+07318b
+07a645
+072c91
+070642
+07e0a1

@@ -1,0 +1,68 @@
+200000000000000000000000000000001
+280e30af017090e27d8e5fb15f2f41639
+20308f527e6251503f314f90ae5f90bef
+280eefaed121cf6f11707fb0515de1b0a
+2fe3724e0ddef261aeef21d051c1c1709
+2f611fa21f424e9fffee71be7042408e6
+27f0efff71702108004e3ce100bf3ecf4
+23df0d90be305cc01fbfa02faef04ef25
+2e937ff32e5fb090f0cf92cfd192df7fd
+2c928051203030afcee08da09f2edbeea
+2fe0810f9fb1218ec14d906310a07c97f
+20714daf8fa0ee9140906f12528e80606
+22101eb08e5081ffc0eeb19e81701dd0d
+2f21dfffd270adac0110eec19e30ff404
+2f322f20815fafcfefe17190fed0a2401
+2e91f09f41aea0119ece10bf6fd08fbdb
+2180c0325d8da23f7eb15f7ea1c0fe81f
+2ece4040f2b07ff020aef092c070d1c0d
+2d6f8e40c1a07dd082109fbff2ef10bfe
+211fa80fae803dff1e528ee232304260a
+2e0ed031cfcdef1e0da0bf7f116d82417
+212f528100cee20050bebd21100073fef
+2e0d2e8e423ed06e906dd10010af6f513
+221fc221232fcdaffede61ed7eee902f4
+2e6da11151c802005b6ff24f3f226fed0
+2df0603ebe90ae7040afae9ddf11e20d9
+2f81fca04f0e7f10705f414f3f8fde180
+2f0f2271bec1ff90b1a06f3ecf0e80fee
+2e91302f7f8161df01ce8010f08f7ec02
+2f5f1f3e71903fffd10fd7fe80a1bec36
+2eefafefcfdd8f12303e007ff0d17ec08
+28018ff1cefba1fef11fdea0be613fe34
+202e21102f60739f9ef1217cef9d92505
+2e4f4f8f2051700e20009090d1f04fd0f
+2e5fdfafe063119e60a0af016f4fe02cd
+2fc25012c1019fd050f0b1b1fe9ebe7f4
+2e82f0bf7de13e4fdebfc14d314d4e83d
+2eaf1f5faec80ee170deb2ef6ddffdbfe
+2cccaef26e8fc23fcf6db80e3fb12160b
+2201b15fa1a1ce7177f0c17020414fbf2
+2ee0a0a1cf5e5f5e5012dfa0a7ff0e2f3
+3000000000000000002e91e0ce0fb00f8
+200000000000000000000000000000002
+200000047d2fffd420000004e6afff211
+20000004abefff95e0000004206fffcf1
+2000000675bfffa7e0000005ccbfff811
+2000000209bfff041000000503dfff2c5
+20000005f780000dc0000006dbe0000b0
+2000000727dffd2270000006341001513
+20000006f2d0000030000008232ffe3ea
+30000006bdf000df2000000b55ffff495
+36bb6438cb0975403cb086a88201041d3
+0e1c70038f2d50e0d2bd1738bee6e8bdb
+051d42fa178cd2c795a2dfea49389e47e
+077cea91b22496d413f55a4a79a549dfc
+0eebcdc23d668c35c4f25fc45759cad36
+09981f7483b132e898e434b65a45e7127
+0f79732c21e82c8610d634f5069e151a0
+06479b50a4d4445c34b4a822961475328
+07a132557902b23e17ebd2a73fcc4a103
+0322b79f8c3fa7b8154ba9f7b4181bce1
+00dae6f3f44f897c84c2094cce283b417
+0e24ed4687281610fbfed39b7af8c20a5
+0c6a70be85fd5b3e5656c0415b2b13bff
+0924cffea18c953df04c4259e4ac1606a
+0f6db1611266d41e296a63c356f352309
+0c27feef0fb3c6fe42e4ded456b9651ce
+0aa68355f41800d76bcbd9c68137b2cec

@@ -1,0 +1,60 @@
+200000000000000000000000000000001
+207f91226e6edeef3f9090df932feebfa
+201e101e6fdeb0dfee6edf21a16fdea14
+200fbd628dff4ce02f4e2f40d02fb1703
+2f4f32d1601182435f3fa0fd408fdeaf2
+300000000000000000aebd213ff1f01cb
+200000000000000000000000000000002
+2000000ffff800000000000ffff7fffff
+2000000ffffc00000000000ffff400000
+2000000800080000000000080007fffff
+30000008000c000000000008000400000
+3000000000000000000001388000301c3
+0544795915eaa9b74bccc8a30bff3e3e5
+0838b7b2800fc6f5b648c74c362163205
+012df0dadbbf47c9946e30f2f5073f404
+200000000000000000000000000000001
+21508e7ef19e2beedf34209f328060638
+2d516e8800bff14f410ebe507f61ce60a
+2050ffc29f2d402f1deeef3f004ead8ff
+2f1cadef810f3d2fc1ff508f0f4dcba0c
+300000000000000001d0b09fef239eb20
+200000000000000000000000000000002
+2000000ffff800000000000ffff7fffff
+2000000ffffc00000000000ffff400000
+2000000800080000000000080007fffff
+30000008000c000000000008000400000
+3000000000000000000001408000301c3
+0faab853a5886c9aa8aa279d0b30b810a
+0aaf1eba6abc481f5a06368e3e6f0cfbd
+0131a62629c7a1d6010077616848d83c5
+200000000000000000000000000000001
+206cfe4f9001af6f1f40afe0c15f1dbdc
+209fb1c0de9257fed1dd822d2fc1b12f7
+202291f04faecf9e1faf2e5e3e624041b
+2efe7e6ddde0a15f4130819f17fedf722
+300000000000000001209f316fad6fffc
+200000000000000000000000000000002
+2000000ffff800000000000ffff7fffff
+2000000ffffc00000000000ffff400000
+2000000800080000000000080007fffff
+30000008000c000000000008000400000
+3000000000000000000001488000301c3
+0309621419666216968262c07816bbbc3
+098d7e1c60e0168673d0fad83b889dd76
+0fe622086b89efd53e4932ea76f4dfcc9
+200000000000000000000000000000001
+2f9fe2bfb16fbfddddaf402e1d1ecf77f
+240e901121b1609fe0cd9cafafcfc2b13
+2e60b1f0ad10d05f72b27132e240bdce3
+2ce0239bf1bf17ff706f70805fbea0802
+300000000000000000ddcf317083010b7
+200000000000000000000000000000002
+2000000ffff800000000000ffff7fffff
+2000000ffffc00000000000ffff400000
+2000000800080000000000080007fffff
+30000008000c000000000008000400000
+3000000000000000000001f88000301c3
+01c02841bd5f5493df55e626df11285ad
+07f2ec6f27186255a6ea1f7b57196a874
+0f60b669b812bd2fab9d846912eb370f7

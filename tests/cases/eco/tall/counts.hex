@@ -1,0 +1,10 @@
+0000008e
+00000821
+00000082
+00000000
+00000000
+00000000
+00000082
+00000000
+00000000
+00000000

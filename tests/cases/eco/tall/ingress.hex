@@ -1,0 +1,142 @@
+200000000000000000000000000000001
+2eb05def006e531e301fd11fdd5f80b18
+200fb03f0f01c2134171a8013e906f880
+2260ed11707f51526fff40f0100fb13f0
+22cf422f30823330806081712090f1901
+30000000000000000e9d60f21f312cfd7
+200000000000000000000000000000002
+20000003c8effff5f0000001ca60008b9
+20000006b970001950000006923ffff88
+2000000203f0002000000005621fffc75
+300000059f7fffe660000005b89fffe39
+3000000000000000000000a88008201c3
+0588eb9a51f9af328755062cb81f39749
+0cefafabc95fa6e35c62ba20ef27aef98
+0cbab54aff27d724fefb6db6dd6032b16
+01ee61be2b45d7c3102d4ad2ca5675f74
+0f5b7f00fbc79fc408d576279b989099d
+09a3c8c6431dd7ba7b6cefe580975edfb
+0a3def53efe5f0cccc8fb01684bf2257b
+0af109ceb03be0e17c3cfebe1ed25ba25
+041a95950ebf670e4a1ed619a7481035f
+0927648682e96935735f5eff76e9ac715
+083ff8305fe5668d9393c31e88bfdeaf9
+0d5c7a819ec3d7e8503e621ddc4a4d0fd
+0b47bbeba06cb054f8feb3a12594b3866
+0b306bda00108276a89510fdad5d97c66
+027dc97624b75770f1a17528ed5a292b0
+00e362912f589cf5b9eccc86b59011c78
+0e3cebf42148b7906e66a2faef5d0feab
+0440a8af2a929bb5fe7e1a8b957a11a1c
+08dacf00ac02302df013f62fabecb160e
+01998b8aa47805f007460dd062aad0cb7
+0ab2c10d21fc7d8b0f61996d9b1fe975d
+0d7469aef41a8adc28af8f97a3b1f25bd
+06565bed4d6e334b32ea4e19038b94690
+0a97ac74b6065ece925d4b9e1488a0299
+09b8baa28009cfc7bd91ddc681b08cd9c
+03c0b22b1189a8c7f18af706b593e0862
+09eff510f361a90593caec49a3df46566
+0b43b6ecb31c9e50addd4b6732fd6dd81
+008685cefbe23eb493c528219a7bf0bb1
+0294c10f8dda9bff55ea5fbe5a662460c
+0d5171e9807944277eb612562b3b8c73e
+0cadc68c1fa6cb1d798f1b5820a6488d0
+01c5d746559d8b1372bc2b6e48be7b2cc
+0fd95ba872dd3f194af240a5da3381178
+0a8790ad20ce818632553552fec88d1d2
+03348fa9722acbdf7797e2bc31b241f85
+023d6ff19b803b89cc56ff723f4f61455
+0e171646dc1fc5ac14afd3af94904b034
+0fb25a2357e9c753a2450e9f349c0264d
+0e3f90b74433eaccf149898c1b6f320e2
+0be91e948bffac014bb1a1b5996d72b0e
+00dec2b604490abcec25e7a8293ba0774
+0d5d6173d38f4bd14fc46fc219ec177a2
+05f2cc60737003ebfc1d2c9e242b7da5e
+0f132eeb6433756c226179cba225837b4
+03c028c86febc327602a8ee26e40e39a4
+042d36338db3ba6e3a083afcff5311923
+07c20a30c45a6a1d421584cba6a165dd7
+09b2ee5d532ff560261f337aaeb57340a
+087a3f0e267ff808e56b7f8dd49b22c68
+04586dc9c3adefb044a7ef8b18ef075f1
+0da568de91bb4848a049a8fcd13c62919
+0c87df00c13caf3dcfbd10abe20f167a1
+0206f260c68cff9d2e25e16d0c7fbd3ec
+0460241042cd1630957bd3096d980e7da
+04bd60383ce3d0f08169c65eaf1b714cc
+0b06057028d0bf65a7a76990a6cd5fa03
+0c7648732f773975de90ff7f3d5ea260d
+08ed4d799079d11ca8e1eb8fffa0c15ab
+026b235d89894fc0e50b32ddf2da61aad
+001c7c863207a3e553051814165b21854
+08eebd64bb3a42e3445dc0ae988f549c4
+04b88e616810a7545efdb7083f6886206
+0be9c96eca9acce1fbdf15a89533a6d50
+0b26cd5572ecc3cd47e526534b7ec7227
+0b6444308730dfe55e69a1d6833cc5d57
+0daeacf4133ade70d6655f570853ce20d
+0329d9a395da26d4c856b8291668510d6
+0b0dd74a99e2626e6dafaa797192aa9f6
+04d9b83253e3935af4a32646a6c418437
+0132fb3ec2f2e3b93815bdb946da872ef
+0c096f9609de14442983333166a1caefd
+07bc7d4f129e3e6f0ab21fd3269bfdd17
+095b1f1c45d60b36b25b32ab67e143d77
+096c2492fa07944c0f9c9fb96d6047c70
+0fb69dcc9de8cc3492d7e44a57a1307b7
+036f7a854261c9c0f219940e322b0644a
+0a8f2c461af3552ab4a1faa283653e95f
+0e231782b7134edac73e30bdcb3c39101
+09651633d13a96aa49de47fea6bc2f188
+0e503e6658e98b07bfcd59fdd425a3486
+011c41edd3f868aee97fe2d937c02e05c
+0205af5a35ce75d31a43738a500d890ef
+0fde9f2bae29c1d266e93bb9139ed2dd3
+0e70f8c4a9eb327d45f21b037d042bdf9
+06c095d91d87345858e7747f1d3106d8d
+0d7645f872dbc001af49a048bd362b1d1
+010fc42820d7b197ce964df391cfa785d
+0b5353281cdd11ba3abba14b7fd227445
+040cc32d72c1ae54e6b48adef4690ba19
+0d6bc7c2a446a4d2a3d4c196ad4d7e3e7
+04d43ce66d4721a08292634c984b24e64
+063ee741bf1628237d5511c1609065c0e
+08d6705eb0d23afaa88226b903a8715b6
+08234c16d3d0c881d1c0716fbcbfc54a2
+070e82d47c223dbce282987f42529dbdd
+0da13e1c2ca09025e6ac73ab95e9250ca
+0c5cc6d53df858d88547a580a3ba29607
+0ec7323082a8af2d48754636e9348fd8f
+0d62541a456896e069d61ba70ee57cbf5
+0b08b07178cdf6d955b92f4e5cc8495b1
+0f9b586d60d83ba2746f719d52860f8e1
+0dc4db46213f0e9eaab3025a0759c4375
+0981abffb385f9c56c199bb0461d8f601
+075604c5abadc8a9f28860fde7b907f4a
+04a7aaae709d002bf08f70bee738d88f8
+0838792b00744f043e589460b3d1bd843
+01402143377090dd030a8ad1d56de2a2d
+0886118125df2421c630c5b208ecbcbef
+0f2e77e278405eb5968862844b34411b4
+022eff324fc11434c5d8c04a7f016e330
+073924180e76feb7cbdc49ee787b87f2c
+0e032d0d9670d5bc64dd8c3aa6309afa0
+0cd1f02057ee8afe0ca2388738af6e92e
+0e8eab7e131126297315be5df885ca4c2
+092e6bf166b1282a6651a9c960f42727a
+0b20d668f06900099d91e90acc3c0def5
+043df8fec45fdb1bfcb0f4f50cd610cae
+071dd5bcf4e214344cd27af5ae38cd392
+0797d879db3aaaef07d9916a9f2735631
+07c4e23b99aba550a40bec10aff29c536
+0084d6d2eefa80c2cee12ffdf0f7a8eea
+0fd84721de39596fbf268a58c89a4b055
+0a911e49f55dfa38c9455445f81a942e4
+0b1d1e1a255b025e7cfe1ed3db093fed3
+009969f466f8778f1bb7abf28c4ba23ec
+0bc52946ca4ed98c945f5e4e6021410f8
+0c6324e4403ed1dcd6f6a9dcaa7150aca
+050e3904e410639534da951b0f6364651
+0e93dc6272af07f4720621047994c5f87

@@ -1,0 +1,107 @@
+200000000000000000000000000000001
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000101010101000101
+200000000000000000000000000000000
+30000000000000000ffffffffff01ffff
+200000000000000000000000000000002
+200000000010000000000000001000000
+200000000010000000000000002000000
+200000000010000000000000001000000
+300000000010000000000000001000000
+3000000000000000000000088000401c3
+0c7dd9fa7f12756302d2012062724a835
+0f40fbad32ebcc713b04bd623b2414f7f
+0381c0603b7bf0b482433cecdb6af6311
+03ee4639df50b2739f340fceb3cd8c8d5
+3000000000000000000000088000401c3
+0d133c40557144827dd5f3ab0a59e1940
+0a3eb50f4d6f5e728e45b5a404feddad8
+0e02fd5f9c4f541203ff0ad3a33a05036
+09cf8bd46641d3d2134a5c01cc4ea1cf2
+200000000000000000000000000000001
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000010000010000
+200000000000000000000000000000000
+2000000000000000000ff0000ff000001
+200000000000000000000000000000000
+200010000010000000000000000000000
+200000000000000000000000000000000
+2ff0000ff0000ff000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000100000100000100
+200000000000000000000000000000000
+200000000000000000000ff0000ff0000
+200000000000000000000000000000000
+201000000000000000000000000000000
+200000000000000000000000000000000
+200010000000000ff0000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000001
+200000000000000000000000000000000
+20000000000000000000000000000ff00
+200000000000000000000000000000000
+200000000000001000000000000000000
+200000000000000000000000000000000
+20000000000ff00000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000010000
+200000000000000000000000000000000
+2000000000000000000000000ff000000
+200000000000000000000000000000000
+200000000010000000000000000000000
+200000000000000000000000000000000
+2000000ff000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000100000000
+200000000000000000000000000000000
+200000000000000000000ff0000000000
+200000000000000000000000000000000
+200000100000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+30000000000000000ff00000000000000
+200000000000000000000000000000002
+200000000010000000000000002000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+300000000010000000000000002000007
+3000000000000000000880088000403d3
+0c0b1f5b1f2d3a357ae4ab9b23d313b2a
+05c4aacbdd1389e3aa9cbb4be5b0a48ce
+038c264cdf0f2624e40f929b1fa053636
+02b623823dd310dd6ca420e22e34227ee
+01829a0a89e4c1ca8edaafec09ff5ac4c
+0fc4a044e9c48fd37021424ad12d818fd
+011cb3bfeba52fa483a0951be3cd7c3eb
+0f5e43b9f506264adc45eac0f59bfc0f3
+025423935382c4cd43701ee03c4a5bd0f
+0e0645ef445129efb78d35d0ebd1cfd31
+0579c15171b0b17cc3b5aa0bba552bb40
+03cba3f474f40a30618d52aca6160dfe6
+3000000000000000000880088000403d3
+01a1517b63ce90323c0f8aa1a45004fa6
+0eb4caaa3fa4d5b4dd1ad3ca6d65253fd
+030ee4cc7f2b44bc8f520e6dd514d4a32
+00e394dcbf8f723e65dacdd4fd7284706
+01b1000cec0fced31d037c23dae2806e4
+0ed35064e1ca7fd1e5231ef09a8bf4859
+0f7ba38bea7dc28fc0423a63161aac40a
+041c73dfd40592face63e593cddaaf048
+00e47dfba6059d34e9fd39ef49f28af54
+053caa25f0c4448aaf4fab4cfb143539d
+0ede1a8450af616ec3ad961e60fbd610f
+00eba06d247da3152c64ad9cab30502db

@@ -1,0 +1,47 @@
+200000000000000000000000000000001
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000001010101010101
+200000000000000000000000000000000
+3000000000000000001ffffffffffffff
+200000000000000000000000000000002
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+300000000020000000000000001000000
+3000000000000000000004088000201c3
+0f63a13e7abaed5a6b318e7fce9da1910
+0e3f626d7ce9f343fae46a6bbb3239f7f
+3000000000000000000004088000201c3
+0400f0cb71faf4f3b9c36d845b40eb9e4
+004dee24cb43bccdb510a4115fee2b8db
+3000000000000000000004088000201c3
+0234b63af57c6f4d1b0a82018010df1e9
+050e2b0f3fcf33f51c3d2acde117ffc3a
+3000000000000000000004088000201c3
+03bf6cd3aefedc563ef1bef2411e3caa5
+0e25a37fa36e7d854c904135823e3e1a4
+3000000000000000000004088000201c3
+0583746fd4ce7dd5028bd1c104a64b9e1
+006fa2b26e4c9122f509f007fc80eff5e
+3000000000000000000004088000201c3
+023dd11d4d311df1bea2be764130ee95c
+0f616a6246243e258dd54ba59a3acc412
+3000000000000000000004088000201c3
+01c3aec1eafc63aa8debe05df9d6238c3
+02a260317ddf0d6a3b17fd518cb19c4eb
+3000000000000000000004088000201c3
+031443556e3400c42155b00a95f52a52c
+0d863a550253e16c419b5a4cfe9aeb1c1
+3000000000000000000004088000201c3
+0a145c03a2436fac4e5d757a21e204b52
+0b5d2d84da217337fe4ea38da1d235927
+3000000000000000000004088000201c3
+0d5d6edf9d8eea6bf0ec61da31154d35c
+034002f36eced2a41ebdef642aac435f4
+3000000000000000000004088000201c3
+0bd500212215b4fb8dd1e2eaea83e36b8
+040bd145ebf7fa42ef9ebfb64a22d2bd2
+3000000000000000000004088000201c3
+0dfec3beb46411ace04f75de6e362b1fd
+0ec2a36c734323fb03947fcdfb6335da1

@@ -1,0 +1,136 @@
+200000000000000000000000000000001
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000001000100
+200000000000000000000000000000000
+200000000000000000000000100ff00ff
+200000000000000000000000000000000
+200000000000100010000000000000000
+200000000000000000000000000000000
+300000000ff00ff000000000000000000
+200000000000000000000000000000002
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000002000000
+300000000010000000000000001000000
+3000000000000000000000085000602c3
+012564727b4f7d6274cc5bb9cf6c5ff10
+03237c559d95ec44f60c35002bb021126
+028b81e1bc32528d9b65cde4afecb300b
+011db0b5d57b23b502fba05f9f7a141b5
+04639a49e5cc86417d1ff2701e34ec908
+0d80ee5de26cfba42dee5a5b439ac1a20
+07fb55d2f11fa0dc9009e08a206d6f60b
+0d9284cec5ad5aa4234b553465d9d4ab0
+0c3b20a03a8cc40deefa853f7d3ff452e
+0fac410ba64fea1d5eefa3a2f2c1cec00
+0b8e2b9d8632d43d1f6a9b810baa6adb8
+01a1124c602b4a4e801eb04b03500e1a2
+200000000000000000000000000000001
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000100010001000100
+200000000000000000000000000000000
+2000000000000000000ff00ff00ff0001
+200000000000000000000000000000000
+200010001000100000000000000000000
+200000000000000000000000000000000
+2ff00ff00ff00ff000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000100000000000000
+200000000000000000000000000000000
+2000000000000000000000000000000ff
+200000000000000000000000000000000
+200000000000000010000000000000000
+200000000000000000000000000000000
+2000000000000ff000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000100
+200000000000000000000000000000000
+200000000000000000000000000ff0000
+200000000000000000000000000000000
+200000000000100000000000000000000
+200000000000000000000000000000000
+200000000ff0000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000001000000
+200000000000000000000000000000000
+20000000000000000000000ff00000000
+200000000000000000000000000000000
+200000001000000000000000000000000
+200000000000000000000000000000000
+20000ff00000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000010000000000
+200000000000000000000000000000000
+2000000000000000000ff000000000000
+200000000000000000000000000000000
+200010000000000000000000000000000
+200000000000000000000000000000000
+2ff000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+2000000000000000000000001000000ff
+200000000000000000000000000000000
+200000000000000010000000000000000
+200000000000000000000000000000000
+2000000000000ff000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000100
+200000000000000000000000000000000
+200000000000000000000000000ff0000
+200000000000000000000000000000000
+200000000000100000000000000000000
+200000000000000000000000000000000
+200000000ff0000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000001000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+300000000000000000000000000000000
+200000000000000000000000000000002
+200000000010000000000000002000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000002000007
+300000000010000000000000001000000
+30000000000000000408d0088000602d3
+00a55f052fef40ad21c55bbc1e5b5f73b
+0b1ceacb136d7a853ebd10759e410d60c
+0cc1e4e199e0bb5d9ee4f1c4017500d58
+0404c51f2591d602b25305c9da14d5d0e
+0c823cd5ed8a27853082723165727f902
+0ace3ca31ecb24bf714fca99d3b602009
+0ded14dc8c714e8aeacd5429dd258df08
+0050b31ed4818434347d0cab953552a3e
+05e043353e8579f503dff404b58d0b94b
+05461a5b1230460f7fcc6603c274af1f2
+0cab5a151f8e3b0d5fa270607042a2655
+021429f2a38e6fa6134cee4cab8f4d2d0

@@ -1,0 +1,140 @@
+200000000000000000000000000000001
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000101010101010100
+200000000000000000000000000000000
+20000000000000000ffffffffffffff01
+200000000000000000000000000000000
+201000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000010000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+20000000000000000000000000000ff00
+200000000000000000000000000000000
+200000000000001000000000000000000
+200000000000000000000000000000000
+20000000000ff00000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000010000
+200000000000000000000000000000000
+2000000000000000000000000ff000000
+200000000000000000000000000000000
+200000000010000000000000000000000
+200000000000000000000000000000000
+2000000ff000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000100000000
+200000000000000000000000000000000
+200000000000000000000ff0000000000
+200000000000000000000000000000000
+200000100000000000000000000000000
+200000000000000000000000000000000
+200ff0000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000001000000000000
+200000000000000000000000000000000
+20000000000000000ff00000000000000
+200000000000000000000000000000000
+201000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000010000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+20000000000000000000000000000ff00
+200000000000000000000000000000000
+200000000000001000000000000000000
+200000000000000000000000000000000
+20000000000ff00000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000010000
+200000000000000000000000000000000
+2000000000000000000000000ff000000
+200000000000000000000000000000000
+200000000010000000000000000000000
+200000000000000000000000000000000
+2000000ff000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000100000000
+200000000000000000000000000000000
+200000000000000000000ff0000000000
+200000000000000000000000000000000
+200000100000000000000000000000000
+200000000000000000000000000000000
+200ff0000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000001000000000000
+200000000000000000000000000000000
+20000000000000000ff00000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000010000ff0000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000001
+200000000000000000000000000000000
+20000000000000000000000000000ff00
+200000000000000000000000000000000
+200000000000001000000000000000000
+200000000000000000000000000000000
+20000000000ff00000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000010000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+300000000000000000000000000000000
+200000000000000000000000000000002
+200000000010000000000000002000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000002000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000002000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000020000070000000001000000
+200000000010000000000000001000000
+300000000010000000000000001000000
+3000000004084008840880088000801f3
+04fe4224251dc31243bec121e5401dbd4
+036002c46b6d44ee8392e5fab50a6dec0
+034af5bf8f6b2affe15ea030822cfccf7
+0a9b259105de90be42fe028f0312be24c
+0c2d543d9e4bf43e41ac4f3cc3a113eff
+050b81847c0ae26c74978d842bbfea022
+0435bece80d33c4c3a4bbba3525434929
+0db1c393cbfd7f928a02b9f44bd604504

@@ -1,0 +1,136 @@
+200000000000000000000000000000001
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000001000100
+200000000000000000000000000000000
+20000000000000000000001ff00ff00ff
+200000000000000000000000000000000
+200000001000100010000000000000000
+200000000000000000000000000000000
+300000000ff00ff000000000000000000
+200000000000000000000000000000002
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000020000000000000001000000
+300000000010000000000000001000000
+3000000000000000000000085000602c3
+042d8c0ccd4e2f202dc252d27bcfca917
+0a90820dcef39c9515604c1a3a5c1499f
+0f303ffd4b31a4657dddae4e93cb744a5
+0a559f635d0e9434fdfcad9bfcc2638dd
+05e12da18adace5ffaa5b58a901056421
+06036b2d7a90714be2ec853ffb6560cdb
+07fd0f435d84320ecf33ba6379c33a7fd
+05bfba2af2b5b579cbda606d6a2453e1f
+0ff530e3cbf9dce0c5ed7339fd8245a3b
+00b0cadaa4bdbf056f44e43ae63c6cd23
+060f0f032c640febe19c3c5f129adbcc9
+0c9ccc76237efafe0114ec9450a1b352e
+200000000000000000000000000000001
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000100010001000100
+200000000000000000000000000000000
+2000000000000000000ff00ff00ff0001
+200000000000000000000000000000000
+200010001000100000000000000000000
+200000000000000000000000000000000
+2ff00ff00ff00ff000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000100000000000000
+200000000000000000000000000000000
+2000000000000000000000000000000ff
+200000000000000000000000000000000
+200000000000000010000000000000000
+200000000000000000000000000000000
+2000000000000ff000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000100
+200000000000000000000000000000000
+200000000000000000000000000ff0000
+200000000000000000000000000000000
+200000000000100000000000000000000
+200000000000000000000000000000000
+200000000ff0000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000001000000
+200000000000000000000000000000000
+20000000000000000000000ff00000000
+200000000000000000000000000000000
+200000001000000000000000000000000
+200000000000000000000000000000000
+20000ff00000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000010000000000
+200000000000000000000000000000000
+2000000000000000000ff000000000000
+200000000000000000000000000000000
+200010000000000000000000000000000
+200000000000000000000000000000000
+2ff000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+2000000000000000000000100000000ff
+200000000000000000000000000000000
+200000000000000010000000000000000
+200000000000000000000000000000000
+2000000000000ff000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000100
+200000000000000000000000000000000
+200000000000000000000000000ff0000
+200000000000000000000000000000000
+200000000000100000000000000000000
+200000000000000000000000000000000
+200000000ff0000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000001000000
+200000000000000000000000000000000
+20000000000000000000000ff00000000
+200000000000000000000000000000000
+200000001000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+200000000000000000000000000000000
+300000000000000000000000000000000
+200000000000000000000000000000002
+200000000010000000000000002000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000010000000000000001000000
+200000000020000070000000001000000
+300000000010000000000000001000000
+30000000000000000408d0088000602d3
+057c22f4bbade42bb250943baa440553c
+049ad5536d24020c3e8b6e61e42fa53e0
+05b1e50d2ec3ad8a66118609ebbe1f056
+0fccab2d1235a1cd1a2109e502642a728
+0fcb35ee5fab078dce4c7cdadade5d5a4
+0e019540a5611e49f9f305e38dd503018
+0491847c0dbbf48375fd3d8acd440a555
+05ad0d4f3c006bf3e3f4cba56ecc761e4
+02025b626bd375734ea44f03a4e31ac55
+0e13ffd4c3227dd64e71bd5edd6a2f2c4
+045e4511b083a560f48e4222d05c201ed
+0e7e4eb4ba6c618b919b234f5c114e85c

@@ -1,0 +1,113 @@
+200000000000000000000000000000001
+2f9210d2a01f7f201fdf8efec1304fade
+219f4f2ee04fb04fc0eee04e608e802e7
+2d7d325f10cf307cff5130201f0102101
+205f306f919f9f1040a1ff8fd12020d08
+2010f0a07d1f2fdf8d73d27fdd0fd04e9
+2f8200a051e0505fd0bf50c15dfee0106
+20c0bc7e2082cf716f9002722191ada37
+2daddf1f63338227f1307ec1206e73e02
+2f21f1810e8d3ff2b05e1de1e01ef0fda
+21f2419dcef0d190cf60704c5fde0d6e2
+2eb0c060a04f02de50902e72608e01111
+21a0f04fde4fa21fcea16070d0df4e918
+2fdeaff1228080104210fed2a071fee41
+2eb10da09f21f45021df4da16d311f51a
+2e60315e40934fa1607f5fbe9f5130720
+2f32bee11f307ea071207f51ef1e6eee8
+2f2fee90c21f1f1e5060108f5020bf7e1
+2e6f6b318f4f80727f43401108000f914
+2ff010201fefeff01fe020001000201ff
+2fe01ff00fefe020101ff02ff000101fe
+2feff0202ffff02020201ff0101ff00fe
+202010100ffff00fe000101fffefffe02
+20002000200ff00ffffffffff00010001
+2feffff01ff0000fefffffe01fe0201fe
+202fefeff0100ff0002010001ff020200
+2020001feff0102ff00feff020102ff01
+202fe01fffefe0101fe0100fffefe0100
+2ff0001fffeffff00ffff00fefe020100
+202020101020202ff02ffff0200fe0202
+2ffff01010200020202fffefe020202ff
+201fefffe0201010102feff02ff0200fe
+20101fe02000002fe020000fefeff0201
+2ff01feff00fe0101ff02feff00ff0101
+20202fffeff02fe02ffff02fe020101fe
+201feff01fffeff02ff02ff00ff01fe02
+2fe02fffeff02fe0101ff01010200fffe
+2fe0001ff02ff01ff01000201ff000001
+202000202fffeff000001fefffffe0101
+200010102fefe00020102fe00fefe00ff
+2ff0200fe000000fffefffefe010100fe
+200ff02fe0001020100fe01fe00feff00
+201fe000102fffe02ff00fffe0001ff01
+2ffff010202ff01fefe0001fe02fffe01
+2ff02fe00fefffefe0102020002fe00fe
+202fffeff0000020100000002fe0202ff
+200fffeff02ff0000fe00010001000002
+2ffffff00fe01ffff02fffe01fffe01ff
+20001000101020202fffe0100fefffeff
+2fffeff02010001020001fffffeff01ff
+2fefe0100fe01000001000000fe01ff01
+20200feff010202fe01010201010202ff
+2fe02000002fefeffffff0102ff02ffff
+20200fefefefe00fefeff0200ff010202
+30200fefefe02000100fefffefe020101
+200000000000000000000000000000002
+200000052aa0010ab0000003560fff94a
+200000038e80005870000006538000b2d
+200000043b4fffe9600000049360004ae
+20000004fcf000c180000004a030004c9
+20000000001fffe33000000000100001d
+200000000010002830000000001ffffc6
+200000000010001cc00000000010000bc
+30000000001fffed60000000001000199
+3000000000000000001882b08000c0493
+03c7448ca0936b6e85fc8d4535e52aafe
+068e0000117e941031cdcf89bc11ce3b3
+0c7a5eb032a77db246ccb1925e2579274
+05106b9a0ebe74ddb44df0f06c97a8909
+0109a9aa08e88b65de18dd8c9cb1287a7
+06789aafb127b288652259a1ff63b1524
+058499511495f7d3c2f7dbd4f00f749d0
+0d9b6f0b8276b20e8aaf1fc9cd99c7294
+094427376ad24c72ee8f91812f4a0f4e4
+092939a259cbde1a9ba98086815b9342c
+0594bb979bcd9cd34bc8258623fa071e2
+0a4276e9e25dfff722b4e1c83267e8a99
+0b399ffea2bba4497b78c0d62f0a6db3e
+018929c1c04a38d31529cb4a2e55f4b67
+0f3b8c69c31d3e112b2db7e52c194e41c
+004070ae2ba3cc259aaa1953cce5cbdd5
+0edfb918bf96689acde80b61b92346278
+0ea35a87c39d07c52fe81a47593349d03
+0bf43bc06a51e158d72c33879e84c94a3
+06a0ded6fcd74990f49142e08281a6402
+0d65de0799a64c187ed7c0708ed224d03
+033218bd4bfd13201eef94bb17685889c
+009a6c4e0efa53b6e69c3a45b33384384
+00c73abef89789805fcf973753f7b70a8
+04cc443621c2455f8aff2fdc8c574fa89
+058b30b7fe4c319f2baf92c3ed53fe8ff
+0eb353cf90450dd8a368af8973469f5ee
+00bff4fe952a088e98400209c95e53fb3
+06caba941399625b508a375442e86707a
+02605d0f352ea93aaccfd1b6cf25a5bc2
+02f10efc9b9c1513734da28fc5aab8e40
+0f0962437fbd47b449a561b5f2f61b401
+0c0f47aab08da4d7769126b1accb23450
+03fbdd1e00af45bb943440a7a32e383e9
+0599aaa4d62477a1dc95bffef475e3160
+0298451671185c248ceccab670cae8cd4
+0e854207da728a5d2b14d593f7e62af66
+0f2218df413a925930ae25d537c12118d
+0c39d5b638cbcefc6f06ced36cb1dc0d2
+0817bafef8f3cea74097327fe8c147ece
+0c6a949225a54e9f385c47fe01a681cfe
+0c71fd8f1db8d61da5c5e8d695abe25f8
+027a390f3f434e5b52e4120a6d2cf780a
+0d29cbf76ee5ecd9fb4ee6ad44b483e42
+06d01e116e0cef174c58a4f9fce0907ef
+090c137528bd1c10635245056572a967b
+057536639e3da0e4eb750cd2ac8bdc5c6
+00ffe7e7e9b2b594844e47afcb3e52ab4

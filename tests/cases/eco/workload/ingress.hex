@@ -1,0 +1,791 @@
+200000000000000000000000000000001
+2e917fcfbf119eaea05ffedfadde20005
+2f60d02fe1efcf906ed181fe405f60af6
+2e4edec280dcd00ee2bf1d501d70ce11e
+2f8e8e70401e2191b29fbf935e93705e6
+2e0171403343bf8fbf1e4121104eef50d
+2218026f405fc01fc0226e9fd00baf905
+2f7b80104e500d44011108000ee191d13
+201faf0fde8081adb360b01f9ece11cfb
+20026e20ff4e5120ea40008f6f8fe1bdc
+20ef0ec11040c18150a22f2eb2a11c7f7
+205f7e040190206f627e6ebe904200110
+2cefcf2d815eeffe018c1f006e3eee1d4
+20cff17eb07f006eefef2ed112116f106
+2fdf7fff021f8f704140cd3fff9ff7f0c
+27feb18ffdcddeaf6f724de0a0cf40be2
+27f01efba1ff2ff1724f40a310c00f000
+2e31dfbe10514f80e1be710da28e3152a
+2e4f604e117dc0103180c7ffeff1afe04
+21a2824ff057f117fd2f62114d2260528
+2f21be8040ef00af380f9fb20cd0ce42b
+2f70d0c1dfbe908fd011acafd0833d17f
+2f2f2c7f107fff016064af700f44aeee6
+2350c22f41c161efcf410fdf617fa10e7
+2cd171dd1f6f4ea53f825033c1be9157f
+2ecfd020df7eefcfdd580072b19110cff
+2f5fe1410db06f1e3fb2080e3eaf4d048
+2083121d52c1ae818210c1780ea05ed18
+2e4f413effa04361dd2c8fc050b04e411
+21c20f81a03e7dd23db0e32261d0c08d2
+204061bf8f3ebe20ceaf818031104071a
+2efeb1cf080faedeeef28d11706d0f3df
+2ffed0aeaf3fdf606ea0d0501ebdce716
+207efe411dae72cfa1380040ff6270d03
+2fdea210a1609e618ec3215fb200af1d6
+2f622e007021f0080f90bdb1d1d230fe5
+2dce8ecdaf311ca0d18f10f0d05f6170c
+2fd197fff26fa31ffeffb06df061a13ed
+2eaeceee0fff0fd07f7180dd6f0fbd11e
+21c02dafb021880270afaf6f1110efff0
+2fcef1a2705f01e0bff0bf7fcc4027f06
+2edf11b1c07e5ddf80811eaec1815e603
+2f70519ddfa02eb09cedf022018e4fbdc
+280f50d7f1fe90cfa0cf4fb280b270d0a
+2ebd0f1f5eeff0d1bd60707b308d6ee19
+210268004d3ecf6f50ff1d40dfdeadde9
+2bb080e0a0b061be9fedefdf316fd05e9
+2ceddf58007ffcc074d00f3011dec1eee
+2f0061b2617d2faf93b20d0300afff1f9
+280cef20cfce6f6f3110d7f18db07ebe8
+2fb431220fd0ff4ee1505161409e31602
+2f3f4e8e7dc0b21110aebfffcfc04eaf1
+2f8150430f223ec0f1befd2040c1efbfc
+2eb00142df506efd0270303fad57fd4f8
+2f72613fdffec1421e7f9e02b42ca23ef
+20cf136deecdd0002eaf21b012cf3171d
+22111e9e9ff00eddef6e6052e07f6fa1a
+210db05f81c0303d5f307241b1903edfb
+2080af8f516041b04ef04f3fc20210204
+2f60b23f5fd3e1b2de226f60c21f0d7e8
+203ff0cd5e41ef9ecf9fb041809ee2ef6
+2fd011d33fc0e1dd9080ae821dbddece0
+2ebefd201c880bd16eb0e0adffcfd1031
+214cde005f5d200e17fd0f9fb02f61005
+202f3080af9ec1000eb1c130b19e21f1e
+217e4f1cf123404f912c1ebe7df05f7cd
+2e780080301fb140ce40cfd191828da04
+22d0e3f16ffeeffdee0fdf5f30725cc05
+2ec071afede12fa0cdce307efdde9fb08
+20bf720f2e8220ae7041627f709352616
+2c32bf8fcf8f4fadd0816d304f5d9f1fa
+227f6080813ff1af13c24102d7f13cd03
+2f805f327f5e1e5117f110f0a0be717d7
+2f5f214eff3e9e9ef1003fe04ecd41d2a
+2250ee0e1e8de7fe4f813fdb9dcfbf6f2
+2e21dfbf0041114f406dd0223e7fc0dec
+2100ffcef3ae61cd4f5d5192015fd0eeb
+21fffec1f230af32b30f9f306eafb3204
+2d4ee14260c0247dc0cd4fdcd16290f00
+21fe1d606fee214da1f0cfe06fd11f5fb
+222fe03130e36f9fb0ffdec120b04f916
+2f51121dc16e115d10113fef8ee252610
+2061d08f7fe1380fae909e0d80237fedf
+27f0aec80fafd060ec1edf7e61e0bd3fe
+20e27f3dfe0fc08f7e23107cae90ee41b
+224f01117eefdf703d9121cf2ddeee3f4
+21ef380fc0802e811f0fd22eb200e000d
+2f6f8f8bcff42020ddef826faee010cdb
+20b0606de001b040d2733d5ffbe7f12f6
+206e1c905ec0339260dfad11f0be3c329
+2fade090532ed0bf81c05ece4fc08f606
+2fec40beaddf80df0e0f00d110cf6f000
+2ef001cdeec04020d171ee302d70c08fa
+208f11ef2191f150513fae5f615131af3
+2ef2edd0619f20601fa0b150719d607d9
+2e2dbf00b1ee801ef0f0bdd09edf8fb1f
+2e10be101e825f4f7127f080021e229f0
+2140beb12e236ed2df3efdc1d17f90280
+2fd06051c1807f8e4f11bf00e17e2fb1b
+2eaf3ff1c030fffea1e1017e10be0120f
+2efe30003e6001014f119effae8ec2607
+210fedf030f0deb0bf2fb14e624fd0bfd
+2e9d7200221f9eb03dcfa0224e1f0fc1a
+2d8f6ff0dfbe6d014f90502fb8080f1f3
+20bf90c19f780e527e3fbfb04d7e880f5
+20de10f0bf5f9e7e01de5fa01f7f10709
+2f9f2067fda7f0f25c920f839e1ededfd
+22ce70338f70111e40c1c02eb251f00ef
+224d2fdfaf10d1a1e072f26e016d1e205
+20803c108d8ec3806fe10e5f8eae8eaee
+2d91a1ddc150205e51ee5fb0bea0711fe
+208fdf8dfea0b020f04e9f4ea2a1209f0
+2e6ee51f8f2efe27ff9ead9e20706e011
+2f61e0c2b11f8f811242bf81e0315f0fc
+22af840cd0f1ef1040e0b30eae0250ccc
+2101b0400f60ce81504f3edfc41f8f61f
+2fff903ea06e706e5e5f4f9e801082efc
+2ecf20cfafb101d18fb0a1610133de5fe
+2020fece4190bf016f117d8322dff0b80
+213ee1407dee9bbf904cc3c7fedf903fc
+2f3f2e8d3db2427f5f2ee3f0901fafafa
+218130cfb01f20bf3db03020c1a0cf008
+2f87f0c27f4fce71ff72bfa24facafee0
+2cdf2fd091dee1eff0c10f3e30009f5e3
+2e2d87f7fe33dfe03edf8e7ff0d8027d4
+217150e3d21e602070f0a0b01081d080e
+2ee0427eadbd5ee220d1e0d242b0af8f3
+2210bf5ebe42afcdeea07111524fedc0a
+2eff1f0080d7ff1f4fedae11dd206e9f3
+2edee26f02bfce8efecf7fbf0eff920f6
+2f009f4f0f5f4050f0d141be2020b02f3
+2fd3bd509efdc08fb1de880ed0bf2f81b
+2e8d1f47ff0e6de041c14e012ff10f6f8
+2f8f9e4d705fa00f4e903f1cf05e73814
+2f802e00fd110f608da240efa7ff5eddf
+2ed04d4e3ebf4d4fa0fe80522010fce02
+2edf7f425eb00171e03e7e3e9ec1cfbe0
+2e880062d242419188016f6f807c7f3fd
+216092513f8ce340cf6f4f137190325ea
+214f21afc1b06fb02e6e8012b80f4f80c
+21c19e62b1fcec5ea0f2a07e72cfceb11
+2ec2af50d27e9301d07f0fb2001ecfee7
+20418ee0303011610feeddcf903f5f60a
+22801f609012b0723e7d522f217f2c119
+3092cd7e2d8f906e8032315f1fa270812
+200000000000000000000000000000002
+20000004d9dffe90c0000004e380033a6
+20000005d0dffddcc0000005ce4003f6f
+2000000427dffe4910000003bbf005208
+3000000431dffeb82000000616b000f0f
+3000000000000000000000c08001420c3
+0aedd135643901c7b82f030dc05e6c000
+093fb2c824929bc321fd7bb1fb8b0541e
+0959a89ced8e8b346721708f9ce2ea5a5
+03db950d9a54bcb65010516c7f6b143ee
+0083fc4e0e23b74b3ad3907b3f89090e0
+03154647dc9288a8b849d27c412222b53
+0a90e6165adc9de13d5e70eb1e04a38a4
+09528fc800e13faffd0b6b32099352fed
+0bd5e748390a855efc6cdf074e4b67a61
+007d03f102107e9f3fea2af9cdce83c52
+0ee6315c8aeed16635e72b4a83efa8b4b
+0d0bd0de18df4af0df5b81f17cacb34f7
+08f733fbefcb366e46ecb26422a525b66
+0a53ddad10f95cf1cb7c0cab153ca4a3e
+09a315c93a2af9ae72907c7d91206f707
+055756344d8f825fb2e458afea2f77fd5
+0f1eb7fad7bc45f2e376786af51393b9e
+08297786b43694bd9f8843712e3556837
+05e2b1c6ef1e8762c2903de986ec3a8d9
+007a446babb78e11a49ef94a7a354dba9
+0ed1f3c986177dd820f548dd53684c08d
+0320ae412b71ce8ae46fca562841028b0
+09eae3e698f881aa88b42bf4400e7fd4b
+01d3f1109a4bf450ce767c79b4def29c5
+00b5e2f2c04f13e3fa19e7a12ea5d7566
+0113cd0842642775317a049cfc9c39587
+06f51b3859baaddb7451116b662c04cf0
+0a4170e70277e5c16dead863c5125445c
+03d4655efefb17057b64e1bd7ad0b96ad
+0333a893de9c31d22f45fc774398cf65c
+0748dd3ba9670d635772a5ffd82060c7e
+0145c4b2e8c7b61969875a81ed798a6ac
+011a66bc40ea982a72d183ad3500b2cbb
+05b4bdf6d18e6f5216c112f4da222e1c9
+01d79b6d6e511f0283f96f97666509842
+0cf0200dd246d5c97563cf047fa39d45d
+0e5989797ae1a5a0fd16eaff85f22464f
+063fadf5f56711dcc8d3fe48f3dab5f41
+03cfa0cf8a4c0d3eec9e29ae17684b42c
+011558516a47109273b554769edb19055
+0407c4a07a0c7825f8c9311d63484c485
+0826999784c69b6cc486fde7f002c8b3e
+0a47b2268d218bdc670c96cff040f1506
+0ec3fb554499bab874db1a5dc291e1dd1
+0aff654677fe2c5c7343a037a25612db4
+0e68c50b72d3ab6267e2674e1c05b6acc
+09fb3490587bc3920e81be492b68e5c55
+01f97af2c9a47401a6aa6d4c5d40d93e4
+0151ca1a682646507da0dcbbbb7cb3c5f
+0cbf0cde55256aa541cacb92a014f0f41
+071cce14e689767275b00e58e38213123
+0cdb4f0ad457eda8cc3701dadfb6545a6
+0e6b779a25efd0f87a2c258daae84ef77
+0c04f7be353f80e2b91200616ef8cb2dc
+09e84daa96a46b0596d9c978b31939c65
+087a39997132001c2ab8b9e9bcfb41bd9
+067f6f6ac827a0581e8b12f34b49fc2ff
+01dbc2fe3c9e6c9c8bb348b9de3b55f35
+09d485e829900df147e216191bbb2327b
+05ffc9afc989350b9505029df1e24a4d9
+06b15a051798affef61224c13bc1a808c
+00f42dfda9db0c1fd80627f9f4847460c
+0b889c4c47948e0dad94f51997efb1830
+015fcaea4df83e4eef17ce708f3a37bbd
+076182267c1a20c42aa82e0792ef4831e
+08e959f63ba763177687a277d36c549b4
+0297792dfbf35390fd5ddf0468ba1706e
+010b5e1caf112c827149ffe07a3d45ad3
+088e738ca51051922bbeee2e399a698c9
+03aec3abdc21cf9f4d25c9696e9a22f04
+0b1eedb60f6dcb359b09881ec04f1c998
+0f30958ed071fd52b09240ad79f036d1c
+0bdadaeec255337280b7031405fe762fc
+00bb1ef1451803778e0825489b025812d
+0220c296092a60b760e119187e242e7da
+0d033a68ae9a7856eda19282b168fc628
+037349ab8ff8d39443479f7b7c2f32f66
+01621fac66af165bd3597e6be30e906ba
+0f3fc2ccd8575a5e38ed90ed3e4949d21
+0106394f1014609dd2ba2275b9d4cc94f
+03e05c2b72f69857b3b4dd2b0fddb313f
+0993254c071a734b871b86475abeabb97
+06f0fb4f95afecf1c48058c5bb2e5a58b
+0ee9cd539f7d7ad62ca7054320c2ae6f4
+04015055907c82dc3e8b15f9efebc3d74
+0b55dbe4c55a509fa29aa3252cf08cc20
+09acd5d8f3436e9efb2a560063db26d2e
+08bac5645fdc40fda418375bfc2d23e57
+01a66def5da9b6c2399ccc12e117ad971
+040b7a51bd827283d1a0d73865c2383ac
+065667ae3ed46ed8f6e6b18868f90d3bf
+03cdf22cbdbd49b61dde7c4d726292d91
+0d673dda9d9516b4b669777f9a9a4f709
+032ad1135c1ef057aa60ce7ae890705a1
+017b2ae00a91831fcde92dfa85272f621
+08d61bc397a0911aebd03ea4ea4fb59b2
+016300352486fa5486d8ded8f58a06d6f
+0213a4b105ea0b410373a78fd12613093
+05a87a8f45010175a76cf3092c8147554
+0776ca362e6df35b2677c9ae13ac3c376
+03c08ad2314ad7e8d17370d60f178e4d7
+051317df138f1cdcde0f7bb48e7e4601a
+03ac9fd990d82844189704a8b1f0841bc
+050d532f0d68334e6093992adb3e18526
+06bc9d62bc79558941742cd9cd7a05f6f
+0a5c51b47ee0d69247ca0551007ac9d96
+0facdfc6da687c2446af26b33706f6636
+02895440b24a599951bde1fc6c4051629
+0d2e1bcd8acf63a6ae3e07a36d87df704
+0eb1931cb4a55978aef2c1deeeaa69752
+05fd12a0228035c589566ade57fb6bb3f
+0bfe71c51dbd12dfe8152fb731eaff5d1
+09c8a9957f36b4cbe589977db3ca59d1e
+0a634cc2932b0cea7caf606419de2a1a5
+0ce4e3854c76841cc1d927e149a0a40fc
+0400c1d04e3624011daf9b86eb6734dde
+0de281e16c92b3f047a02b85d7f878b95
+0ff54c9e438cbac4c4bae5960e33424e1
+0b028c03897d359233d2e50847308f9bb
+0f50f338c8b44a51d7e1514205708304d
+0318f30b6144d0ae3c3aad00a294e463a
+03931353046703c9974fd8056473b9f9b
+078c3f935d03a62504052e9cd2cdfb6cf
+0b76af36f9c328efc2c03acd454dbb914
+0a2cac7e10444f037fbebcf4e47fce8c2
+05437b5d562c8149dc2f2182460ceb173
+0861585d9ee251ddfc3c285e6bc8b19a2
+075654b83995549da0a375027a18abe90
+00b29614aeb993c49995f4cc9ebb51aba
+058cf6a185b47ee6c16f51ee1d4248069
+086efb7f512d8db133d896fb22446b993
+05e224e097b977cc4e6d99ab89b851355
+087005866197c0ae9381057b263c433fe
+0063aa6d2f0def5754d31aff5727addb7
+08ae834f740e773453ce32a72f447e9ce
+0e83ff1a7d0f912591e39a8b1ccd30383
+05d10b86c06b308778b232599d4ecb4d6
+0822366b01c708174b91d9884741a6a47
+0439672f1b93ce43fd79fb887e14eec75
+086630a1d945ca8ef4b80f4c1d23d4d0f
+005bcf4d845ba91875c3bbdd893922f4a
+0bf7af039d114baf0376aded78ba1c275
+007db2c6c4dacdfd41e49f5d8cee819bc
+0960aab17d2418bcc913dd91d39c2d800
+0c96158e8674991478471805c5f524d81
+0db469339f9ee148f4f11050222e08b76
+04962d93cf82ffa570a122c1bd5661f23
+055d1ec78b70d787d7cd333b7d2007b86
+06a8cfa54dd02ff9f1b3d6ef8799334ee
+048dac56ffdff27ee9429009e0cc54feb
+089da427469c8c640b4d590a13b6fe4c0
+00280e67867a538e61cd144d81bcf3d06
+0c6174f637ab4d98186351c8e20fbb7c7
+0116fa214ba8ed94bddaf5a7bc8dd3699
+0c84ed9fb2f166f3604fd3d386e8eaff6
+09e75eecc72d4b02a4f105af6f294e60b
+0cc81a0c656f214c7ce4774b5e2f25b7a
+05364a91a6c0474cf4773a095056ab282
+07cbc6f66017669cb3377649a15a9e797
+098141c1ee7261257fa94394746342a95
+0e5ad8e36b0910c9a63f64b654d965998
+0eec82fd518de91441bfef8ab303b7313
+02b25ef53d12dae14422dc069476fccfe
+01f4c282481686117600775c0685f2f19
+0469bfdb0bffd7344368c4937c09ee13b
+0a8be3fb98bae5459492188e529968886
+0f8cb88512a9f73ac4ed3480fbdf08ae6
+095fa1a0915b1ab5de5fc76334edb5369
+0c5d12cdd66c38774e25f9533a7d5191b
+020880edb7d4da0327069c0aff67fc08b
+0b8238f54ede81ff4b74dae6ea5b74e16
+08659153272abbd577abcdcf8f5d041f5
+0fabfa232d49cd9425df0b2992b932711
+0d7bc2b42166032f6aecad7222cc51619
+03f1687216cdcacc35fa6bb761ccf7fe6
+0faf0e86027a9919de7907ba2cbb734b4
+0d07a018490d5e825bcacc0ba8b1bfd18
+027f5b00aa38dfaa140833b3ff8e86e93
+03ec6ddb5f01a99ba12fbf7e46198cd1f
+0b8cc6fcc81e2424bf245564244ceb825
+0a0416ca9853aa098cae8811ac644e91f
+02fc95a6200d308e62ea82af859169cc4
+09baedeb14db83186d3ca09ebc43417c9
+0f862653121bd79e6e11ac415dd673317
+0445174e2e3087ddcec3957ce2dcf6fb7
+0c8005da1b8eb4a2bec7f1589d381ec49
+0cf4ab28553bccced03afe9925d32a91f
+0354e4bd2c9f9ba3ea74f3ad4fa2c800a
+03941371fde8a92c8b465a273709e9386
+09e03de4f10e21992df177e8d0444cdb8
+04f5060f76a0f74308d1c1f8166b0aaaf
+08bad02180dc2c3226ae5257c6e9c064a
+02c3a74f59384871e2a0ef23a957820b0
+0f398cec345625de5b660251bb2b687a9
+093dfe8debc35d42521b27920c826e931
+07f72bf4520cf5053184055d4a530f7d0
+01c0eb47b2be776aae8b53500bd1c2385
+0a1fa6c91b99ef10f0533a1decb42cf6b
+0cb2d1835c481798ac08e9bbf30e895e8
+073be109f24f966aa11cb18a366520a86
+007519fe40156b3fad98450514ef3f25a
+0a5ffbc392038f922044ca7ca9a0e567d
+0a9afb9b21805799be824c2d8fd630fac
+062c02183a6b7e228f7f85643eecaf195
+084039516680a6efb4eb29ba6e2d6eb2f
+02e4cedd530d26607a63352fa322f7e45
+068996aa13934f6ccd135793e2ce74ebd
+0a3216425dae5231522010547a6d0d8b8
+052810b4dfc1af4fe3a669640763d2d5a
+0a5aece56bcf9005cd06dd5e8f7b2acf4
+07d1e33e6632ca12e3e722eb7eda1837e
+023024d32fe53f18b5cf764833257ed25
+0c48fc2b303b752add8eb1be295c5b7cb
+07840b9a12b06f55741d68f988c4beaa2
+0b720040252379a3c538cac2304b3cfd7
+0f1e82ed42726098d860547d46a1fa737
+03eb2fda2180539d10b4416da0107970e
+0157a8ef3a4e1ed6468d09980e35c87d9
+09a71c9c050c90b2dc2a220783f980ea8
+0ebe7978a63147cf2e1c1bcf29eef63aa
+0bd3c48095e06c84d9913d82e3ac52834
+0a46ad878f2f7d0eb243a0551be654430
+041f77aef89befb2edd6aa42e6aee774e
+0cad1af6822ac9ce8eb309ef0a6ebb6e4
+0cfb47b7024e6b4709e39e35b949b6cfc
+094f1a3bc37bc1692583172c69ce4a647
+03e5ddad318390e0acb865009512253a0
+09dcf866555c04add5484c8fa7d2a3455
+00d52022a1ea4c972d96cb43de840b07c
+018b86e983db8e7ce94cced3646d2ec63
+0979ebbeb0719fe25ef0614de73f3eca7
+0d07f8759f992539bad053383e68d7e86
+09ef5b19e1079d4777136238bd6ccd474
+0b7820c94f7d01eedf32c88283a8f4e0a
+0bf39c000b23d4aac390feae6df5b7395
+0c810a7e8ca7291e0116aa23d0180d511
+0e77ef72c5cf3ad25d6008aef31c53a23
+09e3ab57d653779d3be7212097f84de88
+06b29d785510549475f062f4a23f9b1e6
+0b9b4cfc7d24e642a8bd5a2986b09429b
+015e342fad6e03e393322ac83d42f743a
+0d49bbe555f813e1b4c26b64bf67c211c
+08bc784a59e94a69d7f037b89fdc45a4b
+06efbec67afdaa8c27eef7323689402ba
+077a2e8db58317419ffd2a7af38380ac3
+0348f01445a74ee793c337e66628336fb
+01a4bf97b4425f0c8c31ad7856b7eac31
+07110e6baea25a4772c8f236461295c87
+056d9ca5829bf21e0c546cd62d2c25c0d
+0dd74b4fa9ef6188d983cdc09e99c5f9f
+06dc6405324a4326be81a608ae6b4ff9e
+09bc55c76f18b2c76da87a29e0e9d1cba
+0c6cccee78d3a835275ea101cc463ac78
+0414972c26890cc830fc7d182ffe4f059
+036881d78ac33b1183bb123bb987d2553
+0cd56017e60da242124beb19109f84594
+07983e9deb14f92a0e17715ddff8dfccd
+0caca8bc0d20953c93b24c12185e909ad
+0464f439e7aca58c2f56592a6eeafb6f7
+09795a15abc8df41e2a9835807ced096a
+060690eb0eec336dac2d77c4b39b19277
+015b39da476b0629abd6520d8f6262423
+0ff00c2721b039e49c3de1a865e587de9
+006444c3dec6a07197c40b782f30c9ac5
+0328a1a9f2beb5842b7230ab170b4bc14
+04832d266722371ce58d392e3472855fa
+0bebc5b30a9f35389bbb95d5244c90f5c
+060f14ed65060b372cbd8c14f88eacd6f
+0898c4c198a438e6b1eac2d3a160ed271
+0c85ddb6ba15dc04c349727ce2d0887ff
+015da04ff5dcce25a490b07ac5f172503
+0b4c6d08b56e9c99ebba3a468d073c5ac
+06222dc80f67f1312ceefbbdd8410a6f4
+067ad7fe42c1a65a4a8391d97864ecd50
+068b8e3e0a40adfef6860d4d3a4b1f208
+047571498f094bbf7fa473f49b72f77c5
+0062ee68533cce62868fd1e52f9526c1d
+0ebf8e68edee987a0b005fd96c38bb753
+075dd14d097380fc619f8f621bca788fd
+0d028d9be9f9011dcb1bec09897d89da0
+04ec15c024ad38742f8eca8e89286e1f3
+05e6234814b5d4f6efae0c1289eef8cfa
+09d51361f2681e72ddfb07091230ae9b0
+0386fcf6c15a38f6da1741069ecdd4c69
+0653d98bf7d0d40a3e6256bf624247e69
+0447d08597e1ff1ec4043fed75e60b6a7
+0be08b24e6ac3e9404b7bad0cb96263cb
+0edd7f3fba71c53101bd0bb324288408d
+052a82efb4446c8f2223bfd62fec71d4f
+062394ddada3f354c628c5cbfa7163b57
+01f830194f89b6527104d6c70771a9b55
+0ef64d2476f8039029d50a059aee24280
+04096343715f94a6d3ebd8c545acf3167
+0557b2ceddf2daadc2f4e4ec9a6572cf1
+06d5e002c5cdc9772c99519e5592c853c
+0e3b3a32709346acd52501e60e673c7cd
+04842ad68e3f1ed813bd8b28a6f5758a5
+0dad9b684f92500163724015bc2d2e1e1
+029fc4ee30e1d47d1ef9e32b89a9806e4
+004811726550c1eab45d7634852116f15
+083bc53eff8d58c90a0232dd182f04ca1
+069269a2e0f00bde87577f45cd36d8148
+0c49f9c23bb4e18ebbbeaae0321c6c191
+0c7088f50bdcc36f5448ec0cc2ab5d837
+055c6856075cb1f27205daa900a85923f
+0f7095ed8abb919b366504d9362396cbf
+05b189ff109a3f8dc06a056e5f9a36842
+0eff1ff1ca2ac0774a3369da7888b8cd1
+0037e637b4920b236214c4fef75b5395e
+095909d524b177a27321f804bf648927f
+0d70fd0951d25ae7bd5fb9f060a51d4d7
+0598da1c8f07daa0aa65317a25f7dd183
+094eeb831141ae9ac38c9e6fcaad07dbf
+0235aaea9c21853c386067aca395b599a
+0f37f7a59660c7004353d99223374424c
+0e97634ae5fc737ebbb68e7737e39d51e
+0f572ec2e09c1b0cbaa126ccac5a7eaee
+08a9b6a0cd5978067df059a4921d47751
+08fee63566f7165e2a7cfbf3bceea4338
+073f3ac3d6cded5fb853b666b6e05d574
+0f6ad9aea777c5249efa45bfa461fea4c
+06ae546f12b3c0c8a47e23177d22d5c3f
+08a1fe328244deb29b88c6d4513dd7eb1
+0a236eb030a53679b3dd25226ec89ee4a
+0df8ec8c7bc1b17e13f77987165224e0c
+0a457061ff063f178abf5ca32d9d936b7
+050a8c7e677bf4c5675d096ddc67cc3a9
+0fd1547a4dc66d45da041f73e7e145117
+039bb28f5082a8eccfa4a15dc1c96cf62
+035482edd309ab2a663583b34b1e49e3a
+0fae6ec75b9c883ec25f6b49c0af1a3a9
+0ae3b188ec60e74e08c7c71f784201366
+034724417e6e1c6703511162fad27ad4b
+0c3e2639b869e74c25d59e7cc8fad6a00
+0ec78adb7a6244fb26b38b0f61f8e51ca
+02b965e86437d5f25d48e2a8939746508
+0f3970191d5111d03449fb2f00d49fff4
+0bd02774393ca6c0cc0a9c317c40a5ceb
+0e74f0b3ae285c55394f39e04ef1d4cc1
+00d08d927ee8179f79880f075db24b62a
+0f26a0039d3f1056ca2c26370c4e5d2fa
+072bd40a51435ac528a12b819b61944c7
+0a962c4257a701c3aa76aa67949034bee
+095b7984426b6ff1b252478375210bb19
+0b84b168e4db1705f793cd3b5303de924
+075ce27104972293cba7d62f8ef98e098
+0a54daa2236d1b83ecfcae286a8689dfa
+0204cfa2f24140dc9cf3b5ed6e7498ab4
+0981076018254ff19b0669a7d1c10bef2
+031e5370f5fd8b140a324c4b998399002
+0a1a85bd330979e2555c118be8b2e2984
+078bd577cb6575810dd753a1c00c8eaab
+0a1f1a38c775f705cc5d2b072e38790da
+0c4cf4da43fb4111deca6ba967d7ff3c0
+0eeedb296f5ce8ff6d64a4584f8d3609e
+0e8ccb7bda968267c49b4c571f084b995
+039441f913c489aaf648c59473f77b712
+097dd9b531b43400b3b49a59ad7b2f492
+04981b026ff6a34a599c59dbbf285566e
+0d7417e77b86b918689654d7c9b20097d
+05af0c96f9d14060b5847346ae5d637b8
+02a8cc4a2a00ccc13c7eb170ea607ffdf
+0183eb2b2cf1c5952df487a10bea3779a
+04c582e91f2e6e04ed55a66c17befdc54
+097647aa33f66f1d8cdd6984ed3ee4238
+0570576a3c9ec0115f7e94cdae4c2f831
+0f101caed63f22e46fe870593594f3812
+082b1dbff0bc922e591b9246af2d1c136
+0c5304bc0453950a1d700eb1f354d28fa
+0c60276de79baa22e25e7e400c04f9737
+0144b3d2404eea9a78038c608d12c9437
+0d13dfcba19f684ae19814dcf2b93050b
+0d0bca180ad96b673b04f9981907d09ce
+0264af38859d42e416db3213d6569392f
+005d26c503480f8af9f8baf87a70db9bd
+044e6d944e500f9c1efda936908364bed
+0894387f4620cff2134e33ebbf7c80b66
+09c8836d99a5608cd2bc83e3408fb15e6
+00cee6baf2c95e23d444c4140576cc2b0
+0820347a81a9f2beb7cb386f80363ce63
+00f8474bbea7e0292ce37da04d1c596b9
+038bdb19f04f59c66036dd33a3767a03f
+03236bf863d24dd5c93c9fa0ac69b951a
+0c2372efe2a5fb6d3996a1ced41067f3f
+048ea9ca5124a9449f840661fa0e5e46b
+018860345d9c58710b666fd8f99db194b
+009e7d9f8273560d1e504008b0f67ca95
+05ceab491a16f12fa0f3ebbfc91fc0c3d
+0bdb7076ddff1a4a638647526e331ec7c
+0b986d7aa9623a84e7d9b496199794219
+03cf3f19454f87e347a6acc25cc37ec3a
+0d22d6e26ada9ef16ac3ef655b757a6f6
+080704e9c5e18c21b9a482b4807ea0aba
+0901a524a4d3ee7dc6ba4d24920958385
+00951848ca65d11e2bbc139b3ef2535c3
+089a6effd7ddfc2c3304323f6f2a786dc
+0dc74f6ca4690a760c7351fb3b01148e0
+09067c184b38aee9dd28bdd675acb7366
+07d1c77409dd925d9432a81e04807f469
+07e499cd2b6f01555a539c10fd57fdac8
+0294d365a3881db93f434c78ae19058ef
+0e3f89e41f063d8a20f7f064b8ca8d178
+063121ee7973cc2dc5963b94c65a63905
+09b23e272007cbabef62022f2d4cb1bcf
+0d6520a698344e14a643726e7c9935ac8
+02058cc148d66ea9c80b2e707b983f16d
+0372aec85954ae27c63b6d1146424679c
+024b4d95d2a0c9df07df99732980c2e4d
+042b3bcda9b1dbea7faac0b1c4760fd97
+04a77e241d59a3c71815a5b9cd3aec9ac
+080be9342126e2a9a8e9a2d8c40d4d339
+072dbd9c4f6a2e78da53e681c8cbfa828
+00e6fd23410c6ae7bbf5c9d02008a329c
+092cc25e02d199316faf9d4d4d975a071
+0b4c8f75a25fae655fb20db3e1001de85
+03e4a759ee58dcf28fd91cbaace62be2a
+01ebe4c692693d22638b62ed612246842
+07e945e9d38dea0b28e661d827891c152
+0d04070f93ca991ff033df10fcb3233f4
+01149f6159655f11ed6eb9e76d633569e
+034706e5a0388a095115af6f6b7754356
+002d7f10bd2ad0145f113c9e3ad88731e
+026185a741e0cc47a8690c44e1b332489
+05d9117d3e48c2e6afa30599bda130313
+08040103c3428e1128a85df7834643029
+0b2f795772ecedab8e56a0b1feef8cbaf
+0e04e8f91d7cdf348c17c8a186888c34a
+0a119f244c699c90200b03bbff7a6b52c
+0ec5f55a83479c2b52596c53240d80303
+06f12f7f9769767c8cec40b579814ef54
+0b054c82c81c5ed7e3b1986a76d7ab005
+0a04881a99f4e465f9400a457c954cedc
+0c068f58a049d8369c1f00d712ca42264
+0ba068e5681ef55dc3cbcd65e51533512
+0ea9850bdf4e5d0c8f827b0c6f64d96cd
+052addbe4fe4b27824357d2b21d98d92b
+07f0bca79abe1337b8ce2bb7d7345bc56
+0e4b081fabd84d06c9c54e8449c4a5f06
+08526b47b91ff6c21856f942acb3f7ec2
+034ac2096d5631376b84da6cdb8ed38f2
+04559b8249db702d2f464ead540a47fa4
+0b732610d09e1f547b38336752496c554
+02acb564d263c12a22ead5b1ce53abf4a
+02ba98bc1bd0b082fe1c811dbdd89f66f
+0b458cee6538ed63ab218620c9e6ce3a5
+0b1a26584a04197584ea926d74ce96767
+0990d01eeceb8d1fdfca8bb144730f0e1
+075642399afbfb2a0b85c9bd97a29dc4e
+0959f0cba7fc7ac503de798efeaaca8fe
+05a8d22fb0751cbaaa41b58f3429c2273
+06e575e7956f1596718e007fb050935d2
+05d73205330c38cb1752711f58a8735af
+0ea74f9c632b755a78d4639a6d146f3d9
+067bff21c470a9ff6a0efb50944a7e435
+0f594c3b984c0aa59a3fa57767f5fde9f
+087c762fa388c06e7c97d6962be657b97
+0647e3d1b213e3b58e840f241e398381e
+094c3b48a7da1ce1f8fc9186355dc7681
+0f1d43881834e6945d4d79286ce291923
+0b7c828b79937facbd223efaef26e527a
+08147c35f9922f8f1dea79dd506b70190
+070e871f8f40bfc46d9d79ffb5543e2f6
+04bb778f5704e023a7faad443102d4be6
+02fb0304bc00d506c2dd35b865d4511d1
+06f9fd0b3165163450f1956d68008b4f7
+0d59705d4c3d431d7e0944ab32c690bed
+0a6c7c8e6630079e9ce1ae51e3bcd91c6
+0168922bff35529299e898baef4a960cc
+0f2535d3dc237a3a5b866b030642780ea
+0783e2d12a46974d1dd88ae804adcd4c9
+0ce4a4fe2ef7860f845a0caa4b77c3b53
+05d6fe91a33e7ade789af1a15633a4361
+022ec3c2f20137bf97bc2c17fe934b65d
+09de27a0e87e4140782b40ba2f6c83a48
+0a35aa75be04275c933e25345aac48d8d
+0a5461c0392fa6cb4ac03b0eac6c843a2
+0f642c71cb8590d28b6345ad578493ca8
+06be4041b4640da188fbe64e25b81d893
+01b7e8d55196808413314d2ea13ee69c3
+06eac777c80d576afe180d7bbc587e44e
+0bed1140fb2dedc70487ec466b028cddd
+096692b5caaefc9fd7724b901e4f15d37
+011505025944ea4b1c34e70bc408966d8
+0dcd6c35416bca250707edddeef1efba6
+055f8de04681c14328b8b5b3f276aa72f
+00cc4cafe7746d5da13f89fc169b5a10d
+05166e39e1e9cff27fc50256c88c5a15a
+04d5c996160c2fe5b308a16e517ecc71d
+091b96800c6136140bcf40d89232ae001
+0071f7aacb2d261761e2c608f152668eb
+0b76354213dd7bfc915c613aabc316aa0
+055cf3f9c4911811352f09af51309dba2
+0c32b100e42809510f38877e60563e8c4
+09463fbb968e368b8336f4d7d98813603
+0568012e0823d5cc727fbbd883a5d42d1
+0a8b400804087e2b30203944746414d22
+0f3b02a4d25b9ff4c40c24eacda8eaed4
+04f2027bb933c486f814551a12e395c45
+0c955cb92bac77990360899873fe12f0f
+0afe7e8c3d2c57739cef704c71b993733
+0cd65bf535babfeda3c65d63a4542bfd6
+02da2207a367702ee1dc3122da5743c50
+0ef440ffaadd672ab74aeda3a0bd050bf
+02521eb13ec73f2acf467b578dda5c2a5
+0cc8d12dcf3f0d80d1fd01bfbf26a3420
+02eefc18058cf359f72f95020191f4d4c
+0553810f272f4e1fdf8922a5a4c9e9516
+0bbe8a2c0b8d4dc11365fe67aefc29f3f
+03c75b33e9b732a216556d69de55592f4
+00d39713ad68e8c0c7ea328dbcfac299e
+0ab819bc334bc4811f10ee75ede81ec2d
+051780a05a17b72b3c79ccb1768732bc7
+021641b74c067ad3f3afc74e576f5b33b
+0f41f84ae4ee4ce4c271dfcf6be14ec60
+0462167d8e79927627f19e5f9cda1b9cd
+0bcd7ee09765f292f838bf43c240489b9
+0ad381ca0ec8929c89b8668ed8b006f29
+07002af0dcf326cef7597434d76804a9e
+07f012cdf3486eb71327bb74850fcc12d
+0a567baa5e9a17e7e687cd9570e4ae45d
+076eaa5f9727a12aae8adcbde5c8ff741
+075f264fec6e3eb9ed9f1d7778132d98e
+049d2e775ca66962150c1480143c29c72
+08abdaa185436ba397f4199b890aa662b
+016cd05c9391635769a2ff843f2cc6745
+0bc5c63a4d304fa150b576ff53f60d732
+04d580240eba9616381bd5a4526b3604c
+0ad2cc3a3455bae5280c212834f18fe09
+01ea68ca55336f2ae5ae8bf6943207d2d
+030ec901263704b51481b9e2d215b99ca
+0871846a8a2289e37f3d9dc251d6a1a3e
+00e392f63c4d04c7408e0359c034e6b42
+0310e5b06b8a0b7587536beed6045be2d
+0312d2b8c4a5a263382f7e2ba97eb2933
+059d21f0b1427d0df22f03bb596950b3c
+041eca9b6a749a09d426c4b7c6aa4e3ad
+06b2a73f0e2469756cacf94a5a12026af
+0fdf1033a0dd47b56bdcb77e0cbf7dc02
+06c8698258fcd3c3a3ada03eceb00834a
+06d7d9afac14355d8717a83d87ce29f78
+04073c8ea398a3373852822b2a0155edd
+046ea13c21e4b0c07bb4951f75b1c2631
+031ccc1a03affccd670dac040215be646
+0db81882feff40933e66c1e3d56fee175
+0e79f3de624c47d75bc3ae82258b33cc6
+0beaaed81e996c09d8fe445a8210ec331
+0b883e18059be98b45049991b6d86656f
+0dd87857b374cc94533190bf7d7efe6dd
+0768d309bd35a50eaf3f1c01e3ddef68a
+0c1c6f0b0a5c42213f4c110aa8e52f767
+023ddbb2762fef3029f70c920ad8bfb4b
+0fe054e964426c335c72bcb1d691a2477
+03eb9139895bd1bb2ee55ffe52e5aa506
+08f02e5e7d28e920859f7b5044d44f792
+016861a3efd04f16539f732217299cbb6
+073308e4ca8f2437379af23a6d5e9316e
+0bc9349a0d85013545318f31c9af61c34
+06c8eefb49ba8d4dee766df122c879142
+032f7902d5a0456f5271452c03f62087e
+035f0e2e5fffd5057a45cc57c66ef66ce
+0238391a7eb5ba781b9d3bc3077898dee
+07fe9a4e184b7ece2cfd516c58bdb7699
+0467f2958f44bafd01fc82f1dc94710df
+05c35a1c33710b44f320f38babcc04847
+05683ed4308a32413ea6c414539b7077f
+0e65e077262a595630d7187036bcacfc9
+0861c16cd4c990c3431992520ff7879de
+0e259e33ebc03c50d02a96664047f0287
+0c8c2db596273b22db3d5324e6b4a2f1c
+0999e107584c8ddfa9672a5ccf42fbb0b
+0b43342675a6c518988e73efbe47d8347
+0f580262f9bdb47de7f1b805e62850abb
+0b42040ef5f5fc5b1216c8cf781965e4f
+09e4b61cea98c3b98fa4a65f59a0cfb71
+075437eff717608f482637e1bcfb31c31
+01270823e22a4350b220b869b2518ecc0
+03bfc1d006d50812ebc0099c02f5f6d66
+0a47036f6798fdd43f41d60b393b9b898
+04360c68a9c13f43e8ec0e44ff699d487
+060e19277840fb77ee266ea77c06102e0
+038978e29315d92497d94049595068793
+0f60ef3e03d5da0b7d3ce76692f430b59
+04d2ede0b25ca423a22bdd123ef0c0f51
+02a20da67f565572c2c4243871491b3a2
+044671020e2a76ad1a84320c3d6fc13af
+01024fded39234fc7c085dc009935ac1f
+05cae0ced3458f5d32ddc2b3ceabad047
+0779005dcdf1ff7ff02a5143a12414747
+097d483379aad8eb48b1dd606cfa8ebcd
+018db27e662142ec21f07738e378456a7
+02d41ee75ad61b97184d1ad59114871b9
+044127aa9371a7c29ca0423ab1d7ce3f7
+030bbd5a10588ebfece27dc2dc1d22f87
+0fc2d4f8570b790990565184a06b350f7
+0e0c5ceca68d9139624921c7936a5e534
+09138d8d8ec19697b6a5593e6d4d242fa
+08ebb17449f4c08217960fccb2991462f
+0daced772a87c3ed155dc1869b6cae009
+0df21c72922a22125355e51e381fb1120
+0d5a7bdd8e4642b7c56c24a646ca8b0e7
+0806012901849cbc4946cfc9ec8d25939
+08e3cad0dc9f0611c699ed92319e5954e
+0248ea70d54ff3ae49fc0785ba3c3f2f2
+0f3ca1e5ec351150163b9ec238fcedb67
+072c914214ebd6c962062a87e3151b89e
+030f3e55fb3098b89070a4b5232d94959
+0830f80e24ca28f7fb2cfdd9db63d8d66
+0264622a60901e0716478eed17da2c2fe
+08eac7a1d1a582266a3a7096bc62aee3e
+05b1e0c072e8653a62c18124468e439e7
+0e99474d5bbc68fa815e68279cd92563e
+065352a3321f7a3b04eb4104be1b2c82c
+0a178dfbef4a138b3b5dc7b94e953d4db
+062442cba4c83301de79e77fd74d5a041
+062241c043ff1f306f55a5a6251ed7385
+0616130fd6f1cbcf6188d1c1f1ed24ada
+0f911136d53a5512db459284b9a7d0b32
+0be6a4d6258889d2bde9e5a46689872aa
+0cbf0915013da8b4f6be3be1f5d2bf161
+0e37087b57c943f56df8df7c784212aef
+0f7ebd101ae47a2df3285d26bd4084879
+0306a9c2be955db7824b2adb0966771ce
+09a0012d7afdd1afc74a2b5fecd4b72ad
+01c3fce5f81334c3027414eee8917cb42
+0cb320157f9e1fe0b69f71d3497457c68
+0cfcc8b642abfab54919c841eaff139f9
+0f81e66fe8da85f534d580176dcf0611d
+0a5834783c6bb820863163d041bcd4cd5
+071b32898b81ed0f9521d734dd3e92504
+0f3c3597630018c2087030e7144b3772c
+031bfc312aefe1d1ca69df7f93203b6d2
+0686ab707df1b4714d2b9e4ef5a4da5ed
+0340a905d340a3e26369b1b62e0f7ecd1
+005af9612854720fcacc20591c7398e38
+0874619a2c24a7c65a621e409cd3edfb1
+0ab63e588b4e8869b2535974289fa34eb
+05626a5b168fb162c862966a7eea816e5
+0f0adc9c1c83957e80de47c72b42786d2
+0435f30c37e34670327658b45fae4a1d9
+0187892c0676af654ed65444b38df37bf
