@@ -55,13 +55,13 @@
       "+case=fused4,pool2,fused4_groups +cases=tests/cases/eco",
       "+case=cout32,limits +cases=tests/cases/eco",
       "+case=cin32_stream,tall,shifts +cases=tests/cases/eco",
-      "+case=idle_pixels,config_mid +cases=tests/cases/eco",
-      "+case=westmost,eastmost +cases=tests/cases/eco",
+      "+case=idle_pixels,config_mid,westmost,eastmost +cases=tests/cases/eco",
       "+case=cin1 +bad_tag=12 +cases=tests/cases/eco",
       "+case=cin1,pool2 +late_word=0:13 +cases=tests/cases/eco",
       "+case=fused4,cout32,workload +credit_hold=150 +cases=tests/cases/eco",
       "+case=fused4,pool2,config_mid +ingress_gaps=30 +egress_stall=50 +starve=300 +seed=5 +cases=tests/cases/eco",
-      "+case=cout32,fused4 +reset_at=i40,e30,e90,i70s +verilator+rand+reset+2 +verilator+seed+7 +seed=7 +cases=tests/cases/eco"
+      "+case=cout32,fused4 +reset_at=i40,e30,e90,i70s +verilator+rand+reset+2 +verilator+seed+7 +seed=7 +cases=tests/cases/eco",
+      "+case=top_last_channel,top_unused_lane,top_layer3,top_cleared,top_held +egress_stall=90 +seed=11 +cases=tests/cases/eco"
     ]
   },
   "spec": "doc/plan.rst",
