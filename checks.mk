@@ -2,12 +2,21 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci signoff signoff-idle layout-stripe layout-pair formal lint model-check function-stripe function-pair mutants-stripe mutants-pair early-stripe
+.PHONY: ci signoff signoff-idle layout-stripe layout-pair formal lint model-check model-check-bad function-stripe function-pair mutants-stripe mutants-pair early-stripe
 
 # model self-test and generated cases
 model-check:
 	python3 model/cpe_model.py --selftest
 	python3 model/gen_cases.py --check
+
+# the case check on a copy whose drill workload lacks the top-code flags
+model-check-bad:
+	@mkdir -p build/checks/cases_bad
+	python3 tests/cases/check_cases_bad.py tests/cases build/checks/cases_bad/cases
+	@python3 model/gen_cases.py --check --out build/checks/cases_bad/cases > build/checks/cases_bad/check.log 2>&1; \
+	grep "differs" build/checks/cases_bad/check.log; \
+	if grep -q "^CHECK FAIL: 1 differences" build/checks/cases_bad/check.log && grep -q "cases_bad/cases/eco/workload/egress.hex: differs" build/checks/cases_bad/check.log; then \
+	  echo "$@: failed as expected"; else tail -8 build/checks/cases_bad/check.log; echo "$@: the check did not fail on its bad input"; exit 1; fi
 
 # lint of both levels with the kit models
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -94,5 +103,5 @@ formal:
 early-stripe: place_detail
 	signoff run signoff/cpe_stripe.toml --early $(BUILD)/place_detail.def --out $(SIGNOFF_OUT)/cpe_stripe.early
 
-ci: lint model-check function-stripe function-pair mutants-stripe mutants-pair gds check-floorplan check-floorplan-bad early-stripe layout-stripe equiv equiv-bad block-checks block-checks-bad check-fill-keepout check-fill-keepout-bad \
+ci: lint model-check model-check-bad function-stripe function-pair mutants-stripe mutants-pair gds check-floorplan check-floorplan-bad early-stripe layout-stripe equiv equiv-bad block-checks block-checks-bad check-fill-keepout check-fill-keepout-bad \
 	handoff check-liberty check-liberty-bad pair pair-early layout-pair pair-flat-timing pair-flat-timing-bad check-halo check-halo-bad check-pair check-pair-bad check-topmetal2 check-topmetal2-bad

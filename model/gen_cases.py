@@ -742,10 +742,9 @@ def generate(cases, root, verbose, top_code_flags):
         print(f"all cases, one run each: about {total} cycles")
 
 
-def compare(cases, fresh, committed):
+def compare(cases, fresh, committed, where):
     differences = []
     names = {name for name, *_ in cases}
-    where = committed.relative_to(CASES_DIR.parent)
     for name in sorted(names):
         comparison = filecmp.dircmp(fresh / name, committed / name) if (committed / name).is_dir() else None
         if comparison is None:
@@ -759,7 +758,7 @@ def compare(cases, fresh, committed):
 
     # skip the folder of the drill level's set, which is compared on its own
     for entry in committed.iterdir():
-        if entry.is_dir() and entry.name not in names and entry != ECO_DIR:
+        if entry.is_dir() and entry.name not in names and entry.name != ECO_DIR.name:
             differences.append(f"{where}/{entry.name}: folder not generated")
     return differences
 
@@ -770,7 +769,9 @@ def main():
                         help="regenerate both sets into a temporary folder and compare them with the committed ones")
     parser.add_argument("--top-code-flags", action="store_true",
                         help="give PASS_DONE the drill's top-code flags and write the drill level's set")
-    parser.add_argument("--out", type=Path, help="output folder (default tests/cases, or tests/cases/eco with the flags)")
+    parser.add_argument("--out", type=Path,
+                        help="output folder (default tests/cases, or tests/cases/eco with the flags); with --check, "
+                             "the folder to compare, whose eco folder holds the drill level's set")
     arguments = parser.parse_args()
     sets = case_sets()
 
@@ -780,16 +781,19 @@ def main():
         generate(cases, out, True, flags)
         print(f"wrote {len(cases)} cases of the {label} set to {out}")
         return 0
-    if arguments.out or arguments.top_code_flags:
-        parser.error("--check compares both sets with their committed folders and takes no other option")
+    if arguments.top_code_flags:
+        parser.error("--check compares both sets and takes no --top-code-flags")
 
     # compare a fresh copy of each set with the committed cases
+    root = arguments.out or CASES_DIR
     differences = []
     with tempfile.TemporaryDirectory() as scratch:
         for label, cases, folder, flags in sets:
+            committed = root / folder.relative_to(CASES_DIR)
             print(f"regenerating {len(cases)} cases of the {label} set into {scratch}/{label}")
             generate(cases, Path(scratch) / label, False, flags)
-            differences += compare(cases, Path(scratch) / label, folder)
+            where = committed.relative_to(model.ROOT) if committed.is_relative_to(model.ROOT) else committed
+            differences += compare(cases, Path(scratch) / label, committed, where)
     for line in differences[:20]:
         print(f"  {line}")
     if differences:
