@@ -279,7 +279,8 @@ class CaseBuilder:
             raise SystemExit(f"{self.name}: a pass on stored weights needs the shapes of the pass before")
 
         where = "no marker" if marker is None else f"marker {marker[0]} at row {marker[1]} column {marker[2]}"
-        self.notes.append(f"PASS {self.describe(config)}, {where}, " + "; ".join(spec.text() for spec in specs)
+        self.notes.append(f"PASS {self.describe(config)}, {where}, "
+                          + ", ".join(f"L{index} {spec.text()}" for index, spec in enumerate(specs))
                           + ("" if load else ", stored weights and parameters"))
         for copy, (west, east) in enumerate(self.flags):
             header = model.encode_pass(model.PassConfig(cin0, height, layers, west, east))
@@ -347,8 +348,9 @@ class Marked:
         return int(channel == (output + 1) % cin and (ky, kx) == (1, 1))
 
     def text(self):
-        copies = ", ".join(f"{output}" + (f" + {bias}" if bias else "") for output, bias in sorted(self.copies.items()))
-        return f"Cout {self.cout} copies channel 0 to {copies}"
+        copies = ", ".join(f"channel {output}" + (f" plus {bias}" if bias else "")
+                           for output, bias in sorted(self.copies.items()))
+        return f"copies input channel 0 into {copies}"
 
 
 def marked_words(spec, shape):
