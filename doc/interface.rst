@@ -329,3 +329,22 @@ Reset
 During reset, and until the synchronizer releases it, ``s_axis_tready`` and every other output but ``scan_out`` are 0: no ingress beat is accepted, no egress beat or halo word is sent, and credit pulses on ``east_credit`` are lost. The assertion of ``rst_n`` acts at once, between clock edges, so it can withdraw ``m_axis_tvalid`` or ``s_axis_tready`` while a beat waits, and a beat in flight at that moment is lost. The integration notes therefore reset the DMA channel and the egress consumer of a copy with it. A reset in mid-pass ends the pass without a status beat, clears all credit counters and leaves the weight store and the parameter table undefined. ``s_axis_tready`` rises within 4 cycles after ``rst_n`` rises, and the first beat accepted may be any beat: pixel beats are discarded until the next ``PASS`` packet. The macro has no other clock domain, so no transfer crosses clocks.
 
 A copy that is reset alone loses its pass, grants no credits and drops halo words until it is configured again, and its neighbours' passes are lost with it. The integration notes give the rule for resetting copies of a chain.
+
+Drill level
+-----------
+
+Release 1.3 proves its metal-only change flow on a drill change, which is signed off as its own level, cpe_stripe_eco, and is never shipped. The released cpe_stripe keeps bits 19:16 of every status beat at zero, as the status beat table gives. The drill differs from it in these bits of ``PASS_DONE`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Beat
+     - Fields added by the drill
+   * - 1
+     - ``PASS_DONE``
+     - bits 19:16, top-code flag of each layer, layer ``l`` in bit ``16 + l``
+
+The flag of layer ``l`` is set when a requantized value of that layer equals 127, taken after ReLU and before pooling, in an output channel below ``Cout_l`` and a column below ``W_l``. A value of 127 reached by saturation counts too. The lanes of the last group at or beyond ``Cout_l``, and the columns at or beyond ``W_l`` of a layer after a pooled one, are computed by the MAC array but never set a flag. Every flag is cleared when a pass starts, so a ``PASS_DONE`` beat reports the values of its own pass only.
+
+The next pass's configuration is accepted once ``PASS_DONE`` is first offered, so the next pass can start and clear the flags while that beat still waits on ``m_axis_tready``. The waiting beat keeps its bits 19:16 until it is taken. ``REJECTED``, ``BAD_OPCODE`` and ``HALO_ERROR`` beats keep bits 19:16 at zero in the drill too.
