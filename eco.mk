@@ -131,3 +131,17 @@ eco-density: eco-gds
 	test "$$failed" = "" || { echo "eco-density: FAIL, $$failed"; exit 1; }
 
 eco-layout: eco-synth eco-layers eco-density
+
+# The freeze check on a copy of the change with one cell moved by a site must fail.
+eco-frozen-bad: eco-route
+	@python3 tests/cases/eco_frozen_bad.py $(ECO_BUILD)/final.def $(ECO_BUILD)/frozen_bad.def
+	@if python3 scripts/eco/frozen.py $(BUILD)/final.def $(ECO_BUILD)/frozen_bad.def > $(ECO_BUILD)/frozen_bad.log 2>&1; then \
+	  cat $(ECO_BUILD)/frozen_bad.log; echo "$@: the check passed a moved cell"; rm -f $(ECO_BUILD)/frozen_bad.def; exit 1; \
+	else grep FAIL $(ECO_BUILD)/frozen_bad.log; echo "$@: failed as expected"; rm -f $(ECO_BUILD)/frozen_bad.def; fi
+
+# the clock tree and the timing with the fill, on the changed layout, as for the release
+eco-timing-checks: eco-layout
+	@CHECK_DESIGN=$(ECO_BUILD)/final.def $(MAKE) --no-print-directory -o eco check-clock CHECKS=$(ECO_BUILD)/checks
+	@$(MAKE) --no-print-directory -o eco check-fill-timing FILL_DEF=$(ECO_BUILD)/final.def FILL_CHECKS=$(ECO_BUILD)/checks/fill
+
+eco-checks: eco-layout eco-digest-bad eco-frozen-bad eco-timing-checks
