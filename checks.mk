@@ -47,16 +47,17 @@ layout-stripe: gds
 	signoff run signoff/cpe_stripe.toml --only placement,macros,grid,routing,antenna,slack,electrical,clocks --out $(SIGNOFF_OUT)/cpe_stripe.layout
 
 # whole sign-off of every level from the built layouts, then the project's own checks
-# SIGNOFF_FLAGS passes options to both runs, such as --release.
+# SIGNOFF_FLAGS passes options to every run, such as --release.
 SIGNOFF_FLAGS ?=
 # Every level and check runs, and the target fails at the end if any of them failed.
 # The pair and its fill are built after the stripe's run, which does not need them, and the pair's power takes
-# the stripe's from that run. SIGNOFF_RECORD=1 first renews each level's figures in runs/signoff.csv in a run of
+# the stripe's from that run. The drill change is built on the released stripe last and signed off as
+# cpe_stripe_eco. SIGNOFF_RECORD=1 first renews each level's figures in runs/signoff.csv in a run of
 # its own, because a release compares its figures with the record. A failed record run stops the target, since the
 # level's run would then compare with an older record. The routing check is among them for its wire length, which
 # release 1.2's reset tree and clock gates moved by 7.7%.
 RECORD_CHECKS := design,bench,size,placement,routing,slack,power,constrained,exceptions,sdc
-SIGNOFF_LEVELS := cpe_stripe cpe_pair
+SIGNOFF_LEVELS := cpe_stripe cpe_pair cpe_stripe_eco
 SIGNOFF_FOLDERS := $(foreach level,$(SIGNOFF_LEVELS),$(if $(SIGNOFF_RECORD),$(SIGNOFF_OUT)/$(level).record) $(SIGNOFF_OUT)/$(level))
 define record_run
 	if [ -n "$(SIGNOFF_RECORD)" ]; then \
@@ -82,7 +83,12 @@ signoff: signoff-idle gds handoff
 	$(call record_run,cpe_pair); \
 	signoff run signoff/cpe_pair.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cpe_pair || status=1; \
 	$(MAKE) -k project-checks project-checks-bad pair-flat-timing pair-flat-timing-bad || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: a level or a project check failed"; exit 1; fi; echo "signoff: both levels and every project check passed"
+	if $(MAKE) eco-layout; then \
+	  $(call record_run,cpe_stripe_eco); \
+	  signoff run signoff/cpe_stripe_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cpe_stripe_eco || status=1; \
+	  $(MAKE) -k eco-checks || status=1; \
+	else echo "signoff: the drill change could not be built, so cpe_stripe_eco is not signed off"; status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: a level or a project check failed"; exit 1; fi; echo "signoff: every level and every project check passed"
 
 # sign-off's placement, routing and timing checks of the routed pair
 layout-pair: pair
