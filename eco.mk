@@ -145,3 +145,7 @@ eco-timing-checks: eco-layout
 	@$(MAKE) --no-print-directory -o eco check-fill-timing FILL_DEF=$(ECO_BUILD)/final.def FILL_CHECKS=$(ECO_BUILD)/checks/fill
 
 eco-checks: eco-layout eco-digest-bad eco-frozen-bad eco-timing-checks
+
+# picture of the drill: the spares that it used and its new wiring
+eco-picture: eco-route
+	ECO_BUILD=$(ECO_BUILD) $(PICTURE) -gui flow/picture_eco.tcl

@@ -444,6 +444,8 @@ def main():
     args.report.write_text("\n".join(lines) + "\n")
     layout.write(args.output)
     args.changed.write_text("\n".join(sorted(layout.changed)) + "\n")
+    used_names = sorted(list(bound.values()) + [b[0] for b in buffers_used])
+    args.changed.with_name("used_spares.txt").write_text("\n".join(used_names) + "\n")
     print(f"bind: {len(bound)} spares bound, {len(buffers_used)} buffers on long nets, {len(layout.changed)} nets changed")
     print(f"bind: report in {args.report}")
 
