@@ -40,7 +40,7 @@ foreach name [read_list $eco_build/used_spares.txt] {
     if {$inst eq "NULL"} { error "picture_eco: no instance $name" }
     set box [$inst getBBox]
     set center [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    add_label -position $center -anchor center -color yellow -size 12 "o"
+    add_label -position $center -anchor center -color cyan -size 14 "o"
     incr spares
 }
 puts "picture_eco: $nets changed nets highlighted, $spares used spares marked"
@@ -49,8 +49,8 @@ puts "picture_eco: $nets changed nets highlighted, $spares used spares marked"
 set die [$block getDieArea]
 set key_x [expr {[$die xMax] / double($dbu) + 30}]
 set key_y [expr {[$die yMax] / double($dbu) - 200}]
-add_label -position [list $key_x $key_y] -anchor "left center" -color yellow -size 11 "o used spare"
-add_label -position [list $key_x [expr {$key_y - 100}]] -anchor "left center" -color white -size 11 "highlight: new wiring"
+add_label -position [list $key_x $key_y] -anchor "left center" -color cyan -size 11 "o used spare"
+add_label -position [list $key_x [expr {$key_y - 100}]] -anchor "left center" -color yellow -size 11 "new wiring"
 
 # draw the die at 3.3 um a pixel
 set area [list [expr {[$die xMin] / double($dbu) - 20}] [expr {[$die yMin] / double($dbu) - 20}] \
