@@ -534,6 +534,17 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 DRC markers, LVS clean
      - 118,186 synthesized, 143,961 placed
      - 59 minutes
+   * - a1, power by unit with the logic, on the release layout
+     - 2026-12-26
+     - e0302c0, on the power check of a rebuild of r27's layout
+     - ``make power-report`` and ``make power-report-bad``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 114,739 logic cells, 161,825 filler cells
+     - 151.8 mW, 19.0% without a unit
 
 Records
 -------
@@ -554,5 +565,6 @@ Records
 * ``r14_seam.rst``: run s1, the seam check of cpe_pair over the whole seam in overlapping clips, on the pair of release 1.1.
 * ``r15_power.rst``: runs r23 to r25 and t1, the clock gates on the registers' load conditions, the power by kind, unit and register group before and after, the planned reset tree, the trimmed fill, the tree with ``sg13g2_buf_2`` that was rejected, run v2 and the mutant draws of the gated RTL.
 * ``r16_release.rst``: runs r26, p6, r27, p7 and r28, the release sign-off of release 1.2 from a clean checkout, the failed first attempt and its two fixes, the project's checks on that build, and the kit's extra DRC rules on the same layout.
+* ``r17_power_units.rst``: run a1, the power report with the filler cells in a row of their own and every logic cell in a unit by its name or its register cones, on the release 1.2 layout.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.
