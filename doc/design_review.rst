@@ -643,3 +643,25 @@ Release 1.1 (commit 21c0540) was reviewed with its records and reported the faul
      - The stage enables keep the data into requantization and pooling steady while idle, and the MAC array's groups were gated already. Each SRAM is selected only on a read or write whose word is used.
      - the activity of sign-off's power run (SRAM enable duty in the record)
      - passes
+
+Review of release 1.2
+---------------------
+
+Release 1.2 (commit 3bd1978) was reviewed with its records and reported the fault below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - PW-5
+     - The power report counted 276,563 cells of other logic against 143,961 placed cells, because the filler cells were among them. It left 70.0 mW (46%) in ``others`` with no unit, because only registers, clock gates and SRAMs keep their unit's name through synthesis.
+     - medium
+     - The report reads the layout netlist. Cells without an output get a row of their own, and each logic cell goes to the unit that its name or its register cones give, or else to a shared row. The clock tree and the clock gates keep their own rows, and 19.0% of the power stays without a unit.
+     - power-report and power-report-bad (nine new damaged inputs), run a1
+     - passes

@@ -688,6 +688,8 @@ Each gated group is budgeted by how often its data changes on the workload, not 
 
 The activation window and weight registers change in every busy cycle, the broadcast registers of the array were gated already, and the port, SRAM and halo registers stay free, so the rest of the 44 mW of register power outside the array is not budgeted. The budget brings the copy to about 150 mW, 20 mW under the limit.
 
+Release 1.2 takes 151.8 mW on the workload (run r27). With each logic cell counted in the unit whose registers it reaches, the MAC array takes 88.6 mW of it, the row buffers 8.2 mW, the weight store 6.7 mW and the sequencer 6.1 mW (run a1). The clock tree takes 28.0 mW and serves every unit. The README's power section gives the whole table.
+
 Power grid
 ~~~~~~~~~~
 
