@@ -21,7 +21,7 @@ The report now reads the layout netlist and the typical Liberty views of the cel
 Each logic cell is then attributed in this order:
 
 #. A cell whose name lies inside a unit is in that unit. Only the SRAM wrappers' tie cells and the scan bypass multiplexer of the reset synchronizer keep such names (1,435 cells).
-#. Otherwise the cell belongs to the unit that holds more than half of the registers, clock gates and SRAMs that its output reaches through logic. Clock pins end no cone. A cell whose output reaches none goes by its input cone in the same way.
+#. Otherwise the cell belongs to the unit that holds more than half of the registers, clock gates and SRAMs that its output reaches through logic. A clock pin is not counted as a register input. A cell whose output reaches none goes by its input cone in the same way.
 #. A cell with no such unit goes to the ``shared logic`` row, and a cell whose cones reach no register in either direction to ``unreached logic``.
 
 Registers are counted, not weighted by activity. Within the MAC array the column group is chosen by the same rule among the array's registers, and logic with no majority group is listed as ``between groups``. The clock tree and the clock gates stay in their own rows. The tree is one balanced network that serves every unit, so only its leaves could be given to a unit, and the report does not split it.
@@ -118,7 +118,7 @@ Notes
 
 The five unreached cells are a tie-low cell that drives a chain of four buffers left by repair (``rebuffer209``, ``rebuffer267``, ``rebuffer268`` and ``rebuffer269``), whose last output has no load. They take no power on the workload.
 
-The 12 tie cells that hold the SRAMs' BIST clock pins low reach no register, because clock pins end the cones. Their names place them in their units.
+The 12 tie cells that hold the SRAMs' BIST clock pins low reach no register, because clock pins are not counted. Their names place them in their units.
 
 Scan paths are not told apart from data. A hold buffer between two flip-flops of one chain goes to the unit of the second one.
 
