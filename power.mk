@@ -9,7 +9,7 @@ POWER_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 POWER_BAD_CASES := header row total clock repeat table netlist twice cell pin loop driver liberty
 
-.PHONY: power-report power-report-bad
+.PHONY: power-report power-report-bad power-report-units power-report-units-bad
 
 # sign-off's power table, workload activity and layout netlist
 power-report:
@@ -38,3 +38,27 @@ power-report-bad:
 	done; \
 	if [ -n "$$failed" ]; then echo "$@: FAIL on$$failed"; exit 1; fi; \
 	echo "$@: every damaged input failed as expected"
+
+# A small netlist whose logic cells each have a known unit: one by its name, one by its input cone, one shared
+# between two units, one between two MAC column groups and one that reaches no register.
+POWER_UNITS := tests/cases/power_units
+power_units_run = python3 scripts/power_report.py $(1).tsv $(POWER_UNITS)_activity.tcl $(1).v \
+	$(POWER_OUT)/$(2)/report.txt --liberty $(firstword $(POWER_LIBERTY)) > $(POWER_OUT)/$(2)/report.log
+power_units_compare = awk 'NR == FNR { want[$$1] = $$2; next } /^Power by unit/ { table = 1 } /^Unattributed/ { table = 0 } \
+	table && ($$1 in want) { got[$$1] = $$(NF - 3) } \
+	END { for (row in want) if (got[row] != want[row]) { print "power-report-units: " row " has " got[row] " logic cells, expected " want[row]; wrong = 1 } exit wrong }' \
+	$(POWER_UNITS)_expected.txt $(POWER_OUT)/$(1)/report.txt
+
+power-report-units:
+	@mkdir -p $(POWER_OUT)/units
+	$(call power_units_run,$(POWER_UNITS),units)
+	@$(call power_units_compare,units) && echo "$@: every logic cell in its expected row"
+
+# Naming the shared cell inside u_egress must move it there, and the comparison must fail.
+power-report-units-bad:
+	@mkdir -p $(POWER_OUT)/units_bad
+	sed 's/ _2_ / \\u_egress.nand /' $(POWER_UNITS).v > $(POWER_OUT)/units_bad/renamed.v
+	sed 's/^_2_\t/u_egress.nand\t/' $(POWER_UNITS).tsv > $(POWER_OUT)/units_bad/renamed.tsv
+	$(call power_units_run,$(POWER_OUT)/units_bad/renamed,units_bad)
+	@if $(call power_units_compare,units_bad); then echo "$@: FAIL, the renamed cell kept its row"; exit 1; fi; \
+	echo "$@: the renamed cell left the shared row, as it must"

@@ -24,9 +24,9 @@ CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg1
 	check-scan check-scan-bad check-reset check-reset-bad check-clock check-clock-bad check-utilization check-utilization-bad \
 	check-liberty check-liberty-bad check-current check-current-bad check-current-pair check-pair check-pair-bad check-topmetal2 check-topmetal2-bad check-halo check-halo-bad
 
-project-checks: block-checks handoff-checks power-report
+project-checks: block-checks handoff-checks power-report power-report-units
 
-project-checks-bad: block-checks-bad handoff-checks-bad power-report-bad
+project-checks-bad: block-checks-bad handoff-checks-bad power-report-bad power-report-units-bad
 
 block-checks: check-scan check-reset check-clock check-utilization test-fill-extraction check-fill-timing fill-capacitance
 

@@ -178,11 +178,12 @@ def attribute(cones, index_rows):
             units[row.split(".")[0]] += count
         reached = sum(units.values())
         unit, most = units.most_common(1)[0]
-        if most < reached:
-            split.add(name)
         if 2 * most <= reached:
             result[name] = "shared logic"
-        elif unit != "u_mac_array":
+            continue
+        if most < reached:
+            split.add(name)
+        if unit != "u_mac_array":
             result[name] = unit
         else:
             groups = {row: count for row, count in counts.items() if row.startswith("u_mac_array.")}
