@@ -536,8 +536,8 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 59 minutes
    * - a1, power by unit with the logic, on the release layout
      - 2026-12-26
-     - e0302c0, on the power check of a rebuild of r27's layout
-     - ``make power-report`` and ``make power-report-bad``
+     - 054f234, on the power check of a rebuild of r27's layout
+     - ``make power-report``, ``make power-report-bad`` and the small netlist's check
      - -
      - -
      - -

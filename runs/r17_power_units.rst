@@ -1,7 +1,7 @@
 Power by unit with the logic
 ============================
 
-Run a1 is ``make power-report`` of commit e0302c0 on sign-off's power check of the release 1.2 layout. Its inputs are the power check's instance table, the workload activity and the layout netlist that the same check wrote, copied into ``build/signoff/cpe_stripe`` from a rebuild of the release layout. That rebuild holds the same 143,972 cells as run r27 but for one flip-flop of the activation broadcast of group 3, which is an ``sg13g2_sdfrbpq_2`` in place of an ``sg13g2_sdfrbpq_1``, and it has one filler cell more (305,797 instances against 305,796). Every kind of power matches run r27's record within 0.001 mW.
+Run a1 is ``make power-report`` of commit 054f234 on sign-off's power check of the release 1.2 layout. Its inputs are the power check's instance table, the workload activity and the layout netlist that the same check wrote, copied into ``build/signoff/cpe_stripe`` from a rebuild of the release layout. That rebuild holds the same 143,972 cells as run r27 but for one flip-flop of the activation broadcast of group 3, which is an ``sg13g2_sdfrbpq_2`` in place of an ``sg13g2_sdfrbpq_1``, and it has one filler cell more (305,797 instances against 305,796). Every kind of power matches run r27's record within 0.001 mW.
 
 Cause
 -----
@@ -26,7 +26,7 @@ Each logic cell is then attributed in this order:
 
 Registers are counted, not weighted by activity. Within the MAC array the column group is chosen by the same rule among the array's registers, and logic with no majority group is listed as ``between groups``. The clock tree and the clock gates stay in their own rows. The tree is one balanced network that serves every unit, so only its leaves could be given to a unit, and the report does not split it.
 
-The unit rows must add up to the table's total, in cells and in power. Thirteen damaged inputs must each stop the report with their own message (``make power-report-bad``). These are the four that stopped it before, with the nine below:
+The unit rows must add up to the table's total, in cells and in power. ``make power-report-units`` runs the report on a netlist of 11 logic cells whose rows are known, one for each rule above, and fails when a row differs, as it does on a copy with the shared cell renamed into ``u_egress``. Thirteen damaged inputs must each stop the report with their own message (``make power-report-bad``). These are the four that stopped it before, with the nine below:
 
 * a table row listed twice, so that the unit rows fall short of the total,
 * a table row or a netlist instance taken out,
@@ -39,7 +39,7 @@ The unit rows must add up to the table's total, in cells and in power. Thirteen 
 Result
 ------
 
-The report took 15 s, and ``make power-report-bad`` took 67 s::
+The report took 15 s, ``make power-report-bad`` took 67 s, and both targets of the small netlist passed::
 
     power_report: netlist and power table agree, 161825 physical cells without an output
     power_report: 23139 registers, clock gates and SRAMs end the cones of 114739 logic cells
@@ -47,6 +47,10 @@ The report took 15 s, and ``make power-report-bad`` took 67 s::
     power_report: unit rows add up to 151.784 mW in 305797 cells
     power-report-bad: case repeat: FAIL power_report: the unit rows, 305797 cells and 151.784 mW, do not add up to the total, 305798 cells and 153.808 mW
     power-report-bad: every damaged input failed as expected
+    power-report-units: every logic cell in its expected row
+    power-report-units: shared has 0 logic cells, expected 1
+    power-report-units: u_egress has 2 logic cells, expected 1
+    power-report-units-bad: the renamed cell left the shared row, as it must
 
 ::
 
@@ -87,7 +91,7 @@ The report took 15 s, and ``make power-report-bad`` took 67 s::
     physical cells              161825         0       0.000         0       0.000       0.000     0.0
     total                       305797     22960      74.247    114739      41.930     151.784   100.0
 
-    Logic cells whose cone reaches more than one unit, attributed by that majority: 3100, 0.576 mW.
+    Logic cells whose cone reaches more than one unit, attributed by that majority: 2085, 0.147 mW.
 
 Of the 41.9 mW of logic, 38.1 mW lies in the MAC array, with its multipliers and accumulators. 1.5 mW of that is in the buffers that carry the weight word from the activation window's ``window_weight`` register to all four column groups. Only 0.4 mW is shared between units, more than half of it in repair buffers and inverters. The upper levels of the reset tree are shared too, but take almost no power on the workload. 28.9 mW (19.0%) stays unattributed. The clock tree (28.0 mW) and the clock gates (0.4 mW) are left out by rule, and the shared logic takes the rest.
 
