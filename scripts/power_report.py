@@ -123,7 +123,7 @@ def read_liberty(paths):
 
 
 def read_netlist(path):
-    """Every instance with its cell and its pins' nets; escaped names lose their backslash and space."""
+    """Every instance with its cell and its pins' nets. Escaped names lose their backslash and space."""
     instances = {}
     try:
         text = Path(path).read_text()
@@ -362,8 +362,8 @@ def main():
         looped = sorted(name for name, count in waiting.items() if count > 0)
         fail(f"{len(looped)} logic cells lie on or behind a combinational loop, first {looped[0]}")
 
-    # A name that synthesis kept inside a unit decides; other logic goes by its output cone, or by its input
-    # cone where the output reaches no register.
+    # A name that synthesis kept inside a unit decides. Other logic goes by its output cone, or by its input cone
+    # where the output reaches no register.
     named = {name for name in logic if unit_of(name) != "others"}
     where = {name: row_of(name) for name in named}
     forward = cones_of(order, logic, endpoints, drivers, loads, liberty, instances, True)
