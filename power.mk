@@ -7,7 +7,7 @@ POWER_ACTIVITY := $(POWER_SIGNOFF)/activity/activity.tcl
 POWER_NETLIST := $(POWER_SIGNOFF)/layout/final.v
 POWER_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
-POWER_BAD_CASES := header row total clock repeat table netlist twice cell pin loop driver liberty
+POWER_BAD_CASES := header row total clock repeat table netlist twice cell master pin loop driver liberty
 
 .PHONY: power-report power-report-bad power-report-units power-report-units-bad
 
@@ -19,8 +19,8 @@ power-report:
 
 # Each damaged copy must stop the report with its own message: a renamed column, a cut row, a total raised by 1%,
 # a flop without clock activity, a row listed twice, a row or a netlist instance taken out, an instance written
-# twice, another cell or an unknown pin in the netlist, a combinational loop, a net with two drivers and a Liberty
-# view cut in half.
+# twice, another cell, a cell or a pin that no Liberty view has, a combinational loop, a net with two drivers and a
+# Liberty view cut in half.
 power-report-bad:
 	@mkdir -p $(POWER_OUT)/bad
 	python3 tests/cases/power_report_bad.py $(POWER_TABLE) $(POWER_ACTIVITY) $(POWER_NETLIST) $(POWER_OUT)/bad \

@@ -663,5 +663,5 @@ Release 1.2 (commit 3bd1978) was reviewed with its records and reported the faul
      - The power report counted 276,563 cells of other logic against 143,961 placed cells, because the filler cells were among them. It left 70.0 mW (46%) in ``others`` with no unit, because only registers, clock gates and SRAMs keep their unit's name through synthesis.
      - medium
      - The report reads the layout netlist. Cells without an output get a row of their own, and each logic cell goes to the unit that its name or its register cones give, or else to a shared row. The clock tree and the clock gates keep their own rows, and 19.0% of the power stays without a unit.
-     - power-report and power-report-bad (nine new damaged inputs), power-report-units and its bad copy, run a1
+     - power-report and power-report-bad (ten new damaged inputs), power-report-units and its bad copy, run a1
      - passes

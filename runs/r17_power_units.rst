@@ -26,12 +26,13 @@ Each logic cell is then attributed in this order:
 
 Registers are counted, not weighted by activity. Within the MAC array the column group is chosen by the same rule among the array's registers, and logic with no majority group is listed as ``between groups``. The clock tree and the clock gates stay in their own rows. The tree is one balanced network that serves every unit, so only its leaves could be given to a unit, and the report does not split it.
 
-The unit rows must add up to the table's total, in cells and in power. ``make power-report-units`` runs the report on a netlist of 11 logic cells whose rows are known, one for each rule above, and fails when a row differs, as it does on a copy with the shared cell renamed into ``u_egress``. Thirteen damaged inputs must each stop the report with their own message (``make power-report-bad``). These are the four that stopped it before, with the nine below:
+The unit rows must add up to the table's total, in cells and in power. ``make power-report-units`` runs the report on a netlist of 11 logic cells whose rows are known, one for each rule above, and fails when a row differs, as it does on a copy with the shared cell renamed into ``u_egress``. Fourteen damaged inputs must each stop the report with their own message (``make power-report-bad``). These are the four that stopped it before, with the ten below:
 
 * a table row listed twice, so that the unit rows fall short of the total,
 * a table row or a netlist instance taken out,
 * an instance written twice,
-* another cell or an unknown pin in the netlist,
+* another cell in the netlist,
+* a cell or a pin that no Liberty view has,
 * a combinational loop,
 * a net with two drivers,
 * a Liberty view cut in half.
@@ -39,7 +40,7 @@ The unit rows must add up to the table's total, in cells and in power. ``make po
 Result
 ------
 
-The report took 15 s, ``make power-report-bad`` took 67 s, and both targets of the small netlist passed::
+The report took 15 s, ``make power-report-bad`` took about 70 s, and both targets of the small netlist passed::
 
     power_report: netlist and power table agree, 161825 physical cells without an output
     power_report: 23139 registers, clock gates and SRAMs end the cones of 114739 logic cells

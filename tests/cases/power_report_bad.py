@@ -89,6 +89,8 @@ def main():
     write_case(folder, "twice", f"instance {name} appears twice", sources, **{"final.v": netlist_with(block + block)})
     write_case(folder, "cell", f"instance {name} is sg13g2_inv_1 in the power table and sg13g2_inv_2 in the netlist",
                sources, **{"final.v": netlist_with(block.replace("sg13g2_inv_1", "sg13g2_inv_2", 1))})
+    write_case(folder, "master", f"cell sg13g2_inv_0 of instance {name} is in no Liberty view", sources,
+               **{"final.v": netlist_with(block.replace("sg13g2_inv_1", "sg13g2_inv_0", 1))})
     write_case(folder, "pin", f"pin Z of instance {name} is no input or output", sources,
                **{"final.v": netlist_with(block.replace(".A(", ".Z(", 1))})
     write_case(folder, "loop", "lie on or behind a combinational loop", sources,
