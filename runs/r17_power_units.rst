@@ -40,7 +40,7 @@ The unit rows must add up to the table's total, in cells and in power. ``make po
 Result
 ------
 
-The report took 15 s, ``make power-report-bad`` took about 70 s, and both targets of the small netlist passed::
+The report took 15 s, ``make power-report-bad`` took 75 s, and both targets of the small netlist passed::
 
     power_report: netlist and power table agree, 161825 physical cells without an output
     power_report: 23139 registers, clock gates and SRAMs end the cones of 114739 logic cells
