@@ -4,6 +4,7 @@ set checkpoint route_detail
 set all_corners 1
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/spare_access.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_route_layer-$max_route_layer
 set block [ord::get_db_block]
@@ -219,10 +220,23 @@ for name, layer in json.load(open(sys.argv[1]))["layers"].items():
 
 # write the routed and filled design
 # The extraction drops the router's patches, so the database and the DEF are written before it.
+# The spare outputs' blockages stay for the routing rounds and are left out of what is written.
 proc write_design {} {
+    set layer [[ord::get_db_tech] findLayer Metal2]
+    set boxes {}
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        if {[[$obstruction getBBox] getTechLayer] eq $layer} {
+            lappend boxes [[$obstruction getBBox] getBox]
+        }
+    }
+    set released [release_spare_access]
     write_db $::build/eco.odb
     write_def $::build/final.def
     write_verilog $::build/final.v
+    foreach box $boxes {
+        odb::dbObstruction_create [ord::get_db_block] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    puts "eco: design written without the $released blockages above the spare outputs"
 }
 
 # time one round: without fill for hold, then with the fill grounded

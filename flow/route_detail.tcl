@@ -12,6 +12,10 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 filler_placement $fill_cells
 global_connect
 
+# keep room above the spare outputs
+source flow/spare_access.tcl
+reserve_spare_access
+
 # route
 detailed_route -output_drc $build/route_detail_drc.rpt \
     -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -or_seed $seed -verbose 1
