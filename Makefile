@@ -37,7 +37,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(CONSTRAINTS)
 ECO_SCRIPTS := $(wildcard eco/*.tcl)
 
-.PHONY: synth floorplan power scan place_global stitch place_detail place cts route_global route_detail eco gds image check-floorplan check-floorplan-bad clean-flow
+.PHONY: synth floorplan power scan place_global spares stitch place_detail place cts route_global route_detail eco gds image check-floorplan check-floorplan-bad clean-flow
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no sources in $(DESIGN); give FILE_LIST=one-source-a-line.f"; exit 1; }
@@ -59,8 +59,11 @@ scan: power
 place_global: scan
 	$(call stage,place_global,flow/place_global.tcl $(FLOW_COMMON) $(BUILD)/scan.stamp,$(LAYOUT) flow/place_global.tcl)
 
-stitch: place_global
-	$(call stage,stitch,flow/stitch.tcl $(FLOW_COMMON) $(BUILD)/place_global.stamp,$(LAYOUT) flow/stitch.tcl)
+spares: place_global
+	$(call stage,spares,flow/spares.tcl $(FLOW_COMMON) $(BUILD)/place_global.stamp,$(LAYOUT) flow/spares.tcl)
+
+stitch: spares
+	$(call stage,stitch,flow/stitch.tcl $(FLOW_COMMON) $(BUILD)/spares.stamp,$(LAYOUT) flow/stitch.tcl)
 
 place_detail: stitch
 	$(call stage,place_detail,flow/place_detail.tcl flow/reset_tree.tcl $(FLOW_COMMON) $(BUILD)/stitch.stamp,$(LAYOUT) flow/place_detail.tcl)

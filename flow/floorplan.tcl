@@ -123,7 +123,10 @@ cut_rows -halo_width_x [expr {$macro_gap + 1.0}] -halo_width_y $macro_halo
 
 # block the gaps between stacked macros
 # Cells in a gap of 20 um have their pins under the wires that pass between the banks, so the gaps carry wires only.
+# A gap that ends within the macro gap of the core edge is blocked up to the edge, because the pocket left
+# there is too small for a spare cell cluster and too far from the clusters around it.
 set stacked [concat $rowbufs $halos $weights]
+set edge_pocket [expr {int(($macro_gap + 1.0) * $dbu)}]
 foreach upper $stacked {
     foreach lower $stacked {
         set upper_box [$upper getBBox]
@@ -132,6 +135,8 @@ foreach upper $stacked {
         set left [expr {max([$upper_box xMin], [$lower_box xMin])}]
         set right [expr {min([$upper_box xMax], [$lower_box xMax])}]
         if {$gap <= 0 || $gap >= $read_channel || $right <= $left} continue
+        if {$left - [$core xMin] <= $edge_pocket} { set left [$core xMin] }
+        if {[$core xMax] - $right <= $edge_pocket} { set right [$core xMax] }
         create_blockage -region [list [expr {$left / double($dbu)}] [expr {[$lower_box yMax] / double($dbu)}] \
             [expr {$right / double($dbu)}] [expr {[$upper_box yMin] / double($dbu)}]]
     }

@@ -64,19 +64,21 @@ proc is_register {inst} {
     set master [$inst getMaster]
     expr {[$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]]}
 }
-proc register_count {} {
+proc is_spare {inst} { string match ${::spare_prefix}_* [$inst getName] }
+proc register_count {{spares 0}} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[is_register $inst]} { incr count }
+        if {[is_register $inst] && [is_spare $inst] == $spares} { incr count }
     }
     return $count
 }
 
 # stop a stage that lost registers since synthesis
+# Spare flops are counted apart, since synthesis never saw them.
 proc check_registers {stage} {
     set expected [[odb::dbIntProperty_find [ord::get_db_block] synth_registers] getValue]
     set count [register_count]
-    puts "$stage: $count registers, $expected from synthesis"
+    puts "$stage: $count registers, $expected from synthesis, [register_count 1] spare flops"
     if {$count != $expected} { error "$stage: [expr {$expected - $count}] registers lost since synthesis" }
 }
 

@@ -141,6 +141,50 @@ set scan_swap {
 # A chain never ends on a register of the reset synchronizer, so that its first stage is never last.
 set sync_pattern "*reset_sync*"
 
+# spare cells
+# Each cluster holds this mix, taken from the cell use of synthesis and from the count of the drill change.
+# Flops are the design's scan type, so that a fix that takes one finds it on the tree and a chain already.
+set spare_mix {
+    sg13g2_sdfrbpq_1 2
+    sg13g2_nand2_1 3
+    sg13g2_nor2_1 3
+    sg13g2_inv_1 3
+    sg13g2_a22oi_1 2
+    sg13g2_nand4_1 2
+    sg13g2_a21oi_1 1
+    sg13g2_o21ai_1 1
+    sg13g2_nor3_1 1
+    sg13g2_mux2_1 1
+    sg13g2_xor2_1 1
+    sg13g2_xnor2_1 1
+    sg13g2_buf_4 1
+    sg13g2_buf_8 1
+    sg13g2_tiehi 1
+    sg13g2_tielo 1
+}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+# Instances are named spare_<row>_<col>_<type>_<n>, where row and col give the cluster's south-west corner in
+# 10 um steps north and east of the die's origin and type is the master without its sg13g2_ prefix.
+set spare_prefix spare
+set spare_step 10.0
+# grid pitch in um over the whole core, and over the tiles of the control units
+set spare_pitch 200.0
+set spare_control_pitch 150.0
+set spare_control_units {u_sequencer u_ingress u_requant u_egress}
+# A tile of the control grid belongs to a unit's region when it holds at least this share of the unit's registers.
+set spare_region_share 0.02
+set spare_cluster_rows 3
+# Clusters keep this much room from keep-outs, from each other and from the halo port registers.
+set spare_clearance 5.0
+# A grid point that lands in a macro moves to the nearest free place, unless a cluster already stands within
+# this distance of it.
+set spare_merge 150.0
+# The stage adds clusters where the grid leaves a row farther than this from every cluster's centre. It keeps
+# 10 um under the check's limit for the sampling of the rows.
+set spare_reach_target 140.0
+
 # placement
 set place_density 0.72
 set min_route_layer Metal2

@@ -1,6 +1,6 @@
 # cpe_stripe scan stitching
 
-set checkpoint place_global
+set checkpoint spares
 source flow/load.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -64,6 +64,7 @@ proc output_net {inst pin} {
 
 # stitch each chain from its scan_in to its scan_out
 set lengths {}
+set spare_counts {}
 set crossings 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [group_order [lindex $stripes $chain] $band]
@@ -110,10 +111,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     $out_term connect $net
     lappend lengths [llength $order]
+    lappend spare_counts [llength [lsearch -all -glob [lmap register $order { lindex $register 3 }] ${spare_prefix}_*]]
 }
 
 # report and save
 puts "stitch: chain lengths $lengths"
+puts "stitch: spare flops by chain $spare_counts"
 puts "stitch: $crossings hops between clock groups"
 check_registers stitch
 write_db $build/stitch.odb
