@@ -94,5 +94,5 @@ formal:
 early-stripe: place_detail
 	signoff run signoff/cpe_stripe.toml --early $(BUILD)/place_detail.def --out $(SIGNOFF_OUT)/cpe_stripe.early
 
-ci: lint model-check function-stripe function-pair mutants-stripe mutants-pair gds check-floorplan check-floorplan-bad early-stripe layout-stripe equiv equiv-bad block-checks block-checks-bad check-fill-keepout check-fill-keepout-bad \
+ci: lint model-check function-stripe function-pair mutants-stripe mutants-pair gds check-floorplan check-floorplan-bad check-spares check-spares-bad early-stripe layout-stripe equiv equiv-bad block-checks block-checks-bad check-fill-keepout check-fill-keepout-bad \
 	handoff check-liberty check-liberty-bad pair pair-early layout-pair pair-flat-timing pair-flat-timing-bad check-halo check-halo-bad check-pair check-pair-bad check-topmetal2 check-topmetal2-bad

@@ -22,15 +22,16 @@ CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg1
 
 .PHONY: project-checks project-checks-bad block-checks block-checks-bad handoff-checks handoff-checks-bad \
 	check-scan check-scan-bad check-reset check-reset-bad check-clock check-clock-bad check-utilization check-utilization-bad \
+	check-spares check-spares-bad \
 	check-liberty check-liberty-bad check-current check-current-bad check-current-pair check-pair check-pair-bad check-topmetal2 check-topmetal2-bad check-halo check-halo-bad
 
 project-checks: block-checks handoff-checks power-report
 
 project-checks-bad: block-checks-bad handoff-checks-bad power-report-bad
 
-block-checks: check-scan check-reset check-clock check-utilization test-fill-extraction check-fill-timing fill-capacitance
+block-checks: check-scan check-reset check-clock check-utilization check-spares test-fill-extraction check-fill-timing fill-capacitance
 
-block-checks-bad: check-scan-bad check-reset-bad check-clock-bad check-utilization-bad test-fill-extraction-bad check-fill-timing-bad
+block-checks-bad: check-scan-bad check-reset-bad check-clock-bad check-utilization-bad check-spares-bad test-fill-extraction-bad check-fill-timing-bad
 
 handoff-checks: check-liberty check-current check-current-pair check-pair check-topmetal2 check-halo check-seam stripe-fill-density
 
@@ -127,6 +128,24 @@ check-utilization-bad: $(CHECK_STAGE)
 	@CHECK_DESIGN=$(CHECKS)/utilization_bad/final.def $(CHECK_LAYOUT) scripts/checks/utilization.tcl \
 	  > $(CHECKS)/utilization_bad/utilization.log 2>&1; \
 	$(call expect_fail,$(CHECKS)/utilization_bad/utilization.log,FAIL utilization)
+
+# complete, tied and stitched spare clusters, and the placed cell farthest from one
+check-spares: $(CHECK_STAGE)
+	@mkdir -p $(CHECKS)/spares
+	@$(CHECK_LAYOUT) scripts/checks/spares.tcl > $(CHECKS)/spares/spares.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|FIGURE|spares)" $(CHECKS)/spares/spares.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^PASS spares:" $(CHECKS)/spares/spares.log; then failed=yes; else failed=""; fi; $(call verdict,check-spares)
+
+# a copy of the DEF with a spare gate's input open, a spare cell removed and a spare flop taken off its chain
+check-spares-bad: $(CHECK_STAGE)
+	@mkdir -p $(CHECKS)/spares_bad
+	python3 tests/cases/check_spares_bad.py $(BUILD)/final.def $(CHECKS)/spares_bad/final.def
+	@CHECK_DESIGN=$(CHECKS)/spares_bad/final.def $(CHECK_LAYOUT) scripts/checks/spares.tcl \
+	  > $(CHECKS)/spares_bad/spares.log 2>&1; \
+	for item in "FAIL spare_.* input A is not tied low" "FAIL spare_.* holds 0 sg13g2_xor2_1" "FAIL spare_.* is on no scan chain"; do \
+	  grep -q "^$$item" $(CHECKS)/spares_bad/spares.log || { tail -8 $(CHECKS)/spares_bad/spares.log; echo "$@: no '$$item'"; exit 1; }; \
+	done; \
+	$(call expect_fail,$(CHECKS)/spares_bad/spares.log,FAIL spares:)
 
 # each timing view against flat timing of the routed block at every port, one session a side and corner, both on
 # the corner's own parasitics

@@ -26,17 +26,24 @@ set die_height [um [$die dy]]
 set aspect [expr {$die_height / $die_width}]
 result [expr {$aspect >= 1.999 && $aspect <= 2.001}] "die $die_width x $die_height um, height over width [format %.4f $aspect]"
 
-# utilization of cells and macros over the core
+# utilization of cells and macros over the core, with and without the spare cells
 set used 0.0
+set spare_used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match *fill* [$master getName]]} continue
-    set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+    set area [expr {[$master getWidth] * double([$master getHeight])}]
+    set used [expr {$used + $area}]
+    if {[is_spare $inst]} { set spare_used [expr {$spare_used + $area}] }
 }
 set placed_utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+set bare_utilization [expr {100.0 * ($used - $spare_used) / ([$core dx] * double([$core dy]))}]
 # The die is sized for the target once the tree, hold cells and repair have grown the placed cells, which
 # the routed block's own check measures, so the placed design lies up to 4 points under the target.
-result [expr {$placed_utilization <= 100.0 * $utilization && $placed_utilization >= 100.0 * $utilization - 4.0}] "utilization [format %.1f $placed_utilization]% placed, within 4 points under the target of [expr {100 * $utilization}]%"
+foreach {figure text} [list $placed_utilization "with spare cells" $bare_utilization "without spare cells"] {
+    result [expr {$figure <= 100.0 * $utilization && $figure >= 100.0 * $utilization - 4.0}] \
+        "utilization [format %.2f $figure]% placed $text, within 4 points under the target of [expr {100 * $utilization}]%"
+}
 
 # macros: count and orientation
 set macros {}
@@ -246,12 +253,15 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 set placed {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters} { dict set placed [string map {\\ {}} [$inst getName]] 1 }
+    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {[is_spare $inst]} { incr spare_flops; continue }
+    dict set placed [string map {\\ {}} [$inst getName]] 1
 }
 set missing [lmap name [dict keys $synthesized] { expr {[dict exists $placed $name] ? [continue] : $name} }]
 result [expr {[dict size $synthesized] > 0 && ![llength $missing] && [dict size $placed] == [dict size $synthesized]}] \
-    "[dict size $placed] placed scan registers for [dict size $synthesized] synthesized registers, [llength $missing] missing [lrange $missing 0 4]"
+    "[dict size $placed] placed scan registers for [dict size $synthesized] synthesized registers, [llength $missing] missing [lrange $missing 0 4], $spare_flops spare flops beside them"
 
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 result [expr {[llength $lengths] == 8 && $spread <= 1}] "[llength $lengths] chains of $lengths registers, within one of each other"

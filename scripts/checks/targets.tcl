@@ -13,3 +13,7 @@ set max_utilization_pct 68.0
 # scan chains
 set expected_chains 8
 set max_chain_spread 1
+
+# spare cells: farthest placed cell from a cluster's centre, and a cluster cell from it
+set max_spare_distance_um 150.0
+set max_spare_spread_um 25.0

@@ -16,10 +16,12 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 puts "utilization: read $design"
 
-# add up cells and macros, fill aside
+# add up cells, spare cells and macros, fill aside
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 set cells 0
+set spares 0
 set fill 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -28,6 +30,9 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {[$master getType] eq "CORE_SPACER" || [$master getName] in $fill_cells} {
         incr fill
+    } elseif {[string match ${spare_prefix}_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spares
     } else {
         set cell_area [expr {$cell_area + $area}]
         incr cells
@@ -39,18 +44,26 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
 puts "utilization: die [expr {[$die dx] / $dbu}] x [expr {[$die dy] / $dbu}] um, core [expr {[$core dx] / $dbu}] x [expr {[$core dy] / $dbu}] um"
-puts "utilization: $cells cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, $fill fill cells left out"
+puts "utilization: $cells cells [format %.0f $cell_area] um2, $spares spare cells [format %.0f $spare_area] um2, macros [format %.0f $macro_area] um2, $fill fill cells left out"
 if {$core_area <= 0} {
     puts "FAIL utilization: the core has no area"
     exit 1
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
+set bare_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts "FIGURE utilization_pct [format %.2f $utilization]"
+puts "FIGURE utilization_without_spares_pct [format %.2f $bare_utilization]"
+puts "FIGURE spare_share_pct [format %.2f [expr {100.0 * $spare_area / $core_area}]]"
 
-# verdict
-set text "utilization [format %.1f $utilization]% of a [format %.0f $core_area] um2 core, target $utilization_pct%, allowed $min_utilization_pct to $max_utilization_pct%"
-if {$utilization < $min_utilization_pct || $utilization > $max_utilization_pct} {
-    puts "FAIL $text"
-    exit 1
+# verdict on both figures
+set failed 0
+foreach figure [list $utilization $bare_utilization] label {"with spare cells" "without spare cells"} {
+    set text "utilization [format %.2f $figure]% $label of a [format %.0f $core_area] um2 core, target $utilization_pct%, allowed $min_utilization_pct to $max_utilization_pct%"
+    if {$figure < $min_utilization_pct || $figure > $max_utilization_pct} {
+        puts "FAIL $text"
+        incr failed
+    } else {
+        puts "PASS $text"
+    }
 }
-puts "PASS $text"
+if {$failed} { exit 1 }
