@@ -26,10 +26,10 @@ endef
 
 VIEW_TIMING := $(addprefix handoff-timing-,$(VIEW_CORNERS))
 
-.PHONY: handoff handoff-abstract handoff-sdc $(VIEW_SDC) handoff-timing $(VIEW_TIMING) handoff-gds check-halo check-halo-bad
+.PHONY: handoff handoff-abstract handoff-sdc $(VIEW_SDC) handoff-timing $(VIEW_TIMING) handoff-gds handoff-spares check-halo check-halo-bad
 
-handoff: handoff-abstract handoff-sdc handoff-timing handoff-gds
-	@ls -l $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP)_shift.sdc \
+handoff: handoff-abstract handoff-sdc handoff-timing handoff-gds handoff-spares
+	@ls -l $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP)_spares.csv \
 	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_latency_$(corner).tcl)
 
 # abstract, routed netlist and constraints
@@ -83,6 +83,10 @@ check-halo-bad: $(PAIR_STAGE) handoff-timing
 	  grep -q "^$$item" $(CHECKS)/halo_bad_early/func_slow.log || { tail -8 $(CHECKS)/halo_bad_early/func_slow.log; echo "$@: no '$$item'"; exit 1; }; \
 	done; \
 	$(call expect_fail,$(CHECKS)/halo_bad_early/func_slow.log,FAIL halo_timing:)
+
+# spare cells by cluster, with type and place
+handoff-spares: $(VIEW_STAGE)
+	$(call hashed_step,$(VIEWS),view_spares,flow/handoff_spares.tcl $(VIEW_COMMON),HANDOFF_VIEWS=$(VIEWS) $(LAYOUT) flow/handoff_spares.tcl)
 
 # layout with the SRAMs merged in
 handoff-gds: gds

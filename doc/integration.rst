@@ -153,7 +153,7 @@ After a reset the weight store and the parameter table of every copy are undefin
 Scan
 ----
 
-Every flip-flop of a copy is a scan flip-flop, and they form 8 chains of 2,870 flip-flops each, 22,960 in all. The project's scan check shifts a pattern through every chain of the routed netlist and gets it back after 2,870 cycles, with no inversion on any chain (check-scan, run r21). A load takes 2,870 cycles at 40 ns, 114.8 us.
+Every flip-flop of a copy is a scan flip-flop, and they form 8 chains of 2,907 or 2,908 flip-flops, 23,262 in all, of which 302 are spare flip-flops (section Spare cells). The project's scan check shifts a pattern through every chain of the routed netlist and gets it back after the chain's length in cycles, with no inversion on any chain (check-scan, run r29). A load takes 2,908 cycles at 40 ns, 116.3 us.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +186,44 @@ Every flip-flop captures on the rising edge of ``core_clk``, so ``scan_in`` is s
 The chains are stitched by placement, after the first global placement, not in the order of the RTL. The flip-flops are sorted from west to east and cut into 8 vertical bands of equal count, chain 0 in the westmost band. Each band is walked from north to south in rows 40 um tall, alternating east and west from row to row. No chain ends on a synchronizer flip-flop. Take the order of each chain from the routed netlist (``cpe_stripe.v``).
 
 In scan mode ``rst_n`` reaches the reset pin of every register through the bypass and the reset tree. The constraints time this path for 20 ns, half the shift period, and check no hold or removal, so the tester must change ``rst_n`` only between scan loads. In functional mode ``rst_n`` may change at any time.
+
+Spare cells
+-----------
+
+From release 1.3 on, the base layers of every copy contain spare cells, so that a late fix can be made in the metal masks alone. They stand in 151 clusters of 25 cells each, about 200 um apart over the whole copy and about 150 um apart over the sequencer, the ingress, the requantization and the egress, where control fixes land. Every placed cell of the copy lies within 139.4 um of a cluster's centre (check-spares, run r29). A cluster is 32.16 um wide and three rows tall, and holds the following cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - In a copy
+   * - ``sg13g2_sdfrbpq_1`` (scan flip-flop)
+     - 2
+     - 302
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 3 each
+     - 453 each
+   * - ``sg13g2_a22oi_1``, ``sg13g2_nand4_1``
+     - 2 each
+     - 302 each
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_nor3_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - 151 each
+   * - ``sg13g2_buf_4``, ``sg13g2_buf_8``
+     - 1 each
+     - 151 each
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+     - 151 each
+
+The hand-off list ``cpe_stripe_spares.csv`` gives every spare cell with its cluster, instance name, type, the south-west corner of the cell in um from the die's origin, and its orientation. The names follow ``spare_<row>_<col>_<type>_<n>``, where ``<row>`` and ``<col>`` give the cluster's south-west corner in 10 um steps north and east of the die's origin and ``<type>`` is the master without its ``sg13g2_`` prefix (``spare_148_48_nand2_1_2`` is the third NAND2 of the cluster at about x 480 um, y 1480 um). The cluster's tie nets are ``spare_<row>_<col>_low`` and ``spare_<row>_<col>_high``.
+
+A free spare gate has every input on its cluster's tie-low net and no net on its output. A free spare flip-flop has ``D`` on the tie-low net and ``RESET_B`` on the tie-high net, so it never leaves reset and holds 0. Its ``CLK`` hangs on the copy's clock tree like every register and was balanced with them, its ``SCE`` is on ``scan_en``, and it stands on the scan chain of its band.
+
+To make a metal-only change, you map the new logic onto the spare types alone and bind each new gate to a free spare of its type, taken by place from the list along the path from the gate's fan-in to its fan-out. Then you move the gate's inputs from the tie-low net to the new nets and connect its output. An x1 spare drives about 0.3 pF, so a new net longer than about 800 um gets a spare ``sg13g2_buf_4`` or ``sg13g2_buf_8`` of a cluster on its route. A flip-flop that a fix takes keeps its clock, its scan enable and its place in the chain, so neither the tree nor the chain lengths change, and its ``RESET_B`` moves to the reset net only if the new register needs a reset. Note that the test patterns must be generated again for the changed logic.
+
+Spare gates and tie cells are dont_touch in the copy's database, so the flow's repairs never size, move, remove or use them. Keep them so in your own tools, and never remove a spare, because every cell of the base layers is fixed once the copy is released. Spare cells are no part of the RTL. The netlist ``cpe_stripe.v`` contains them, and its equivalence with the RTL holds because no spare output reaches a functional path.
 
 Power
 -----
@@ -414,6 +452,10 @@ Hand-off views
      - ``cpe_stripe_shift.sdc``
      - written from ``constraints/shift.sdc`` after the tree in the same way: 40 ns on ``core_clk``, ``scan_en`` and ``scan_mode`` at 1, ``rst_n`` bounded by 20 ns
      - sign-off sdc and slack on ``constraints/shift.sdc`` (run r22)
+   * - spare cells
+     - ``cpe_stripe_spares.csv``
+     - every spare cell with its cluster, instance name, type and place (section Spare cells), from release 1.3 on
+     - check-spares on the final DEF (run r29)
 
 Each timing model contains the copy's own tree in every arc, so between registers of the top and registers of a copy the models give the real path. The port budgets count from the copies' registers only through the virtual clock of section Clock, which is how cpe_pair and check-halo time them.
 
