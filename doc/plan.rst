@@ -463,7 +463,7 @@ North pins. In the first plan half of the north pins sat above the row buffers, 
 
 Read channels. A channel holds the register bands of the two macros whose pin edges face it, 2 x 36 um. At 80 um that left 8 um, two cell rows, between the bands for the registers that then served both rows of a bank, and for the cells on the bank's read, ingress and write-back buses (about 380 nets in bank 0). The channels were widened to 120 um (run r2). The revised RTL gives every SRAM its own input registers, so no register is shared any more, but the buses still leave the bank through its channel.
 
-Gaps. Cells placed in a 20 um gap between two stacked macros have their pins under the wires that pass between the banks. With cells in the gaps, global routing overflowed by 29,445 tracks, mostly in the gaps and around the stack (run r3). Blocking the gaps to cells and keeping the 4 um pin halo brought it to 22,453 (run r4).
+Gaps. Cells placed in a 20 um gap between two stacked macros have their pins under the wires that pass between the banks. With cells in the gaps, global routing overflowed by 29,445 tracks, mostly in the gaps and around the stack (run r3). Blocking the gaps to cells and keeping the 4 um pin halo brought it to 22,453 (run r4). From release 1.3 on, a blocked gap that ends within 21 um of the core's edge is blocked up to the edge. The pocket left there, 20 x 13 um at the west edge, held four inverters 177 um from the nearest spare cell cluster that fits beside it (run r29).
 
 Column gap. With the two columns 20 um apart, the buses of the west column had to run the whole channel to its east mouth. At 100 um they drop south through the gap, and the overflow fell from 22,453 to 9,356 tracks (run r5). On the revised RTL the same floorplan left 83 tracks over the adjusted capacity, with free tracks on every gcell edge, against 329 with the columns 20 um apart (runs r6b and r7).
 
@@ -630,7 +630,175 @@ Hold and removal from ``rst_n`` are cut in both modes. In functional mode the ch
 Test
 ----
 
-Every flip-flop is a scan flip-flop. They form 8 chains of equal length, within one flip-flop, of about 2,870 flip-flops each. A chain is stitched by placement from its ``scan_in`` pin at the north edge to its ``scan_out`` pin at the south edge, and no chain ends on the first stage of a synchronizer. One load takes about 2,870 cycles at 40 ns, which is 115 us. ``scan_en`` has its own buffer tree.
+Every flip-flop is a scan flip-flop. They form 8 chains of equal length, within one flip-flop, of about 2,908 flip-flops each, the spare flip-flops included (section Spare cells). A chain is stitched by placement from its ``scan_in`` pin at the north edge to its ``scan_out`` pin at the south edge, and no chain ends on the first stage of a synchronizer. One load takes about 2,908 cycles at 40 ns, which is 116 us. ``scan_en`` has its own buffer tree.
+
+Spare cells
+-----------
+
+Release 1.3 puts spare cells into the base layers, so that a late fix can be made in the metal masks alone. The RTL, the clock, the outline, the pins and the function of release 1.2 stay as they are, and only the layout changes. The spare stage (``flow/spares.tcl``) runs after the first global placement and before the chains are stitched. Its settings are in ``flow/settings.tcl``, and the mix there (``spare_mix``) is the one list that the stage, the check and the hand-off list read.
+
+Grid
+~~~~
+
+A cluster at every point of a square grid of pitch ``p`` leaves no point of the open core farther than ``p / sqrt(2)`` from a cluster's centre. A pitch of about 200 um over the whole core gives at most 141 um, and about 150 um over the control units gives 106 um, because control fixes land there and their new nets must stay short. The core of 1569.6 x 3152.5 um takes 8 x 16 points at 196.2 x 197.0 um.
+
+The regions of the control units are found from the placed registers. The core is cut into 10 x 21 tiles of 157.0 x 150.1 um, and a tile belongs to a unit's region when it holds at least 2% of that unit's registers after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Tiles of its region
+   * - ``u_sequencer``
+     - 1,263
+     - 14
+   * - ``u_ingress``
+     - 685
+     - 13
+   * - ``u_requant``
+     - 4,789
+     - 20
+   * - ``u_egress``
+     - 3,209
+     - 19
+
+The 61 control tiles take a cluster at their centres, and every coarse point outside them takes one too. A cluster keeps 5 um from macros with their halos, from placement blockages, from the SRAM register fences, from the halo port registers and from other clusters. A point without room moves to the nearest place that fits, unless a cluster already stands within 150 um of that place. Every fourth row is then sampled every 15 um, and the farthest sample takes a cluster of its own until every sample lies within 140 um of a cluster's centre. That keeps 10 um of the check's limit of 150 um for the sampling.
+
+Run r29 placed 151 clusters: 61 on control tiles, 86 on the coarse grid and 4 for the reach. Of the grid points, 26 fell on keep-outs and moved, and 8 of them were dropped beside a cluster.
+
+Each cluster is three rows tall (11.34 um) and 32.16 um wide, its cells taken widest first into the row with the least width used. It stands FIRM on legal sites from the start, so that every later legalization moves the logic around it and never a spare cell.
+
+Mix
+~~~
+
+The gates follow the design's own cell use in synthesis, where ``sg13g2_a22oi_1`` (14,980), ``sg13g2_inv_1`` (11,476), ``sg13g2_o21ai_1`` (9,173), ``sg13g2_nand2_1`` (9,082), ``sg13g2_a21oi_1`` (7,021), ``sg13g2_nor2_1`` (6,360), ``sg13g2_xnor2_1`` (6,104) and ``sg13g2_xor2_1`` (5,244) lead. A change of the size of the drill (top-code flags of each layer in the ``PASS_DONE`` status beat) needs eight flip-flops and a few tens of gates, mostly compares and their AND and OR trees, so NAND2, NOR2 and the inverter come three to a cluster and the 4-input NAND two, beside one MUX2 for a select and one XOR2 and XNOR2 for a compare. The buffers drive the long nets of a change, because an x1 spare allows about 0.3 pF. The flip-flops are the design's scan type, so that a fix finds them on the tree and on a chain already.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - um2 in a cluster
+     - In the copy (run r29)
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 127.0
+     - 302
+   * - ``sg13g2_nand2_1``
+     - 3
+     - 21.8
+     - 453
+   * - ``sg13g2_nor2_1``
+     - 3
+     - 21.8
+     - 453
+   * - ``sg13g2_inv_1``
+     - 3
+     - 16.3
+     - 453
+   * - ``sg13g2_a22oi_1``
+     - 2
+     - 21.8
+     - 302
+   * - ``sg13g2_nand4_1``
+     - 2
+     - 21.8
+     - 302
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_nor3_1``
+     - 1 each
+     - 9.1 each
+     - 151 each
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.1
+     - 151
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - 14.5 each
+     - 151 each
+   * - ``sg13g2_buf_4``
+     - 1
+     - 14.5
+     - 151
+   * - ``sg13g2_buf_8``
+     - 1
+     - 23.6
+     - 151
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+     - 7.3 each
+     - 151 each
+   * - **cluster**
+     - **25**
+     - **357.4**
+     - **3,775 cells**
+
+Connections and names
+~~~~~~~~~~~~~~~~~~~~~
+
+Spare gates and tie cells are dont_touch, with every input on the cluster's tie-low net and no net on their outputs, so repair never sizes, moves or uses them. The tie nets are dont_touch too and keep their fanout, which the timer does not check on a constant net. Spare flip-flops are free of dont_touch, because it stops the tree builder. Their ``D`` is tied low, ``RESET_B`` is tied high by the cluster's tie-high cell, ``SCE`` is on ``scan_en``, and ``CLK`` is on the ungated root net of ``core_clk`` before the tree is built, so that the tree builder balances them with the registers. The stitch stage takes them into the chain of their band like any register (between 32 and 46 in each chain of run r29).
+
+Every spare cell is named ``spare_<row>_<col>_<type>_<n>``, where ``<row>`` and ``<col>`` give the cluster's south-west corner in 10 um steps north and east of the die's origin, ``<type>`` is the master without ``sg13g2_`` and ``<n>`` counts from 0 within the cluster. The tie nets are ``spare_<row>_<col>_low`` and ``spare_<row>_<col>_high``. The check, the change flow and the hand-off list find clusters and cells by this pattern.
+
+Results
+~~~~~~~
+
+``make check-spares`` reads the final DEF of run r29 and finds every cluster complete, every spare input tied and output open, and every spare flip-flop tied, clocked from the tree, enabled by ``scan_en`` and on a chain. ``make check-spares-bad`` opens a spare input, removes a spare cell and takes a spare flip-flop off its chain in a copy of the DEF, and the check fails on all three.
+
+Sign-off's slack and electrical checks pass on the layout of run r29 (``signoff run --only slack,electrical``), and the project's clock, scan, floorplan and utilization checks pass on it. The spare flip-flops add 302 clock sinks, and skew at the slow corner rises by 0.030 ns. Setup at the slow corner loses 0.022 ns against release 1.2 and ends on an egress path (``u_egress.read_pointer[5]`` to ``m_axis_tdata[22]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.2 (run r27)
+     - Run r29
+   * - clusters
+     -
+     - none
+     - 151
+   * - spare cells, area
+     -
+     - none
+     - 3,775 cells, 53,973 um2
+   * - share of the core (4,948,195 um2)
+     -
+     - none
+     - 1.09%
+   * - utilization of the core, routed, with spare cells
+     - 64 to 68%
+     - 66.6%
+     - 67.72%
+   * - utilization of the core, routed, without spare cells
+     - 64 to 68%
+     - 66.6%
+     - 66.63%
+   * - farthest placed cell from a cluster's centre
+     - 150 um
+     - none
+     - 139.4 um
+   * - scan chains
+     - 8, within one flip-flop
+     - 2,870 each
+     - 2,907 and 2,908
+   * - setup slack, func, slow, sign-off
+     - at least 0
+     - +0.291 ns
+     - +0.269 ns
+   * - hold slack, fast, sign-off
+     - at least 0
+     - +0.046 ns
+     - +0.050 ns
+   * - insertion delay, slow, typical, fast
+     - 3.0 ns
+     - 2.694, 1.716, 1.156 ns
+     - 2.662, 1.705, 1.152 ns
+   * - skew, slow, typical, fast
+     - 0.6 ns
+     - 0.373, 0.232, 0.152 ns
+     - 0.403, 0.251, 0.156 ns
 
 Power
 -----
