@@ -534,6 +534,17 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 DRC markers, LVS clean
      - 118,186 synthesized, 143,961 placed
      - 59 minutes
+   * - r29, spare cells
+     - 2026-12-26
+     - 699ac4a (RTL of 2ca474f)
+     - routed and filled stripe, GDS; sign-off's slack and electrical checks, not a release
+     - +0.269 sign-off, +0.101 with the fill
+     - 0.00
+     - +0.050 sign-off (fast), +0.069 with the fill
+     - 495 gcell edges over the adjusted capacity by 852 tracks, all with free tracks
+     - 0 router; DRC and LVS not run
+     - 118,186 synthesized, 144,429 placed and 3,775 spare cells
+     - die 1588.8 x 3177.6 um (5.05 mm2), 67.72% with spare cells, 66.63% without
 
 Records
 -------
@@ -554,5 +565,6 @@ Records
 * ``r14_seam.rst``: run s1, the seam check of cpe_pair over the whole seam in overlapping clips, on the pair of release 1.1.
 * ``r15_power.rst``: runs r23 to r25 and t1, the clock gates on the registers' load conditions, the power by kind, unit and register group before and after, the planned reset tree, the trimmed fill, the tree with ``sg13g2_buf_2`` that was rejected, run v2 and the mutant draws of the gated RTL.
 * ``r16_release.rst``: runs r26, p6, r27, p7 and r28, the release sign-off of release 1.2 from a clean checkout, the failed first attempt and its two fixes, the project's checks on that build, and the kit's extra DRC rules on the same layout.
+* ``r17_spares.rst``: run r29, the spare cells of release 1.3, their grid, the pockets at the west edge that the floorplan now blocks, and the layout's timing, clock, scan and utilization against release 1.2.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.
