@@ -94,7 +94,7 @@ proc fits {x y} {
     return 1
 }
 
-# offsets to try around a grid point, nearest first
+# list the offsets to try around a grid point, nearest first
 set search [dbu $spare_pitch]
 set x_step [expr {5 * $site_width}]
 set offsets {}
@@ -171,7 +171,7 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 puts "spares: [llength $points] grid points, coarse pitch [format %.1f [um $pitch_x]] x [format %.1f [um $pitch_y]] um"
 
-# centre of a cluster's box
+# find the centre of a cluster's box, and the nearest cluster to a point
 proc centre {box} {
     lassign $box x0 y0 x1 y1
     list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
@@ -244,7 +244,7 @@ while {1} {
     if {$distance <= $target} break
     lassign [free_corner $x $y] corner_x corner_y
     if {$corner_x eq ""} { error "spares: no free place near the row at [um $x] [um $y]" }
-    add_cluster fill $corner_x $corner_y
+    add_cluster reach $corner_x $corner_y
     incr added
     lassign [centre [lindex $clusters end 1]] cx cy
     set samples [lmap sample $samples {

@@ -158,7 +158,7 @@ foreach {inst cluster} $cluster_of {
     set low [tie_net $cluster $spare_tie_low L_LO]
     set high [tie_net $cluster $spare_tie_high L_HI]
 
-    # tie cells drive only their own cluster's inputs
+    # check that tie cells drive only their own cluster's inputs
     if {$master eq $spare_tie_low || $master eq $spare_tie_high} {
         set net [expr {$master eq $spare_tie_low ? $low : $high}]
         result [expr {$net ne "NULL"}] "$name drives no net"
@@ -172,7 +172,7 @@ foreach {inst cluster} $cluster_of {
         continue
     }
 
-    # flops: data low, reset high, clock on the tree, enable on scan_en, and on a chain
+    # check flops: data low, reset high, clock on the tree, enable on scan_en, and on a chain
     if {$master eq $spare_flop} {
         result [expr {$low ne "NULL" && [[$inst findITerm D] getNet] eq $low}] "$name D is not tied low by its cluster's $spare_tie_low"
         result [expr {$high ne "NULL" && [[$inst findITerm RESET_B] getNet] eq $high}] "$name RESET_B is not tied high by its cluster's $spare_tie_high"
@@ -186,7 +186,7 @@ foreach {inst cluster} $cluster_of {
         continue
     }
 
-    # gates: every input on the tie-low net, outputs open
+    # check gates: every input on the tie-low net, outputs open
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
         set pin [[$iterm getMTerm] getName]
