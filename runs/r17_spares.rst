@@ -97,4 +97,8 @@ Checks
     FAIL spare_109_146_sdfrbpq_1_0 is on no scan chain
     FAIL spares: 3 checks failed
 
-Not run on this layout: the whole sign-off (equivalence, rtl, placement, routing, antenna, power, IR drop, DRC and LVS among its checks), the other project checks, the hand-off views other than the spare list, and cpe_pair. The routed utilization of 67.72% leaves 0.28 points under the limit of 68%, so any later growth of the placed cells must be watched.
+Sign-off's placement, macros, grid, routing, antenna and clocks checks, those of CI's layout target, also pass on this layout (``--only placement,macros,grid,routing,antenna,clocks``). Its routed wire length is 8.555 m, 2.3% more than the 8.365 m of release 1.2. The routed netlist is proven equal to the RTL (``make equiv``), and the four-state reset simulation passes (check-reset).
+
+The final DEF of run r29 has the SHA-256 digest ``a96871b9cc626e63715b387f37f5a74e1486e976200fcf10795a1058c36900f6``. A rebuild after the last change to the spare stage, which only renamed a word of its log, gave the same digest.
+
+Not run on this layout: the rest of sign-off (equiv, rtl, structure, crossings, power, IR drop, DRC and LVS among its checks), the other project checks, the hand-off views other than the spare list, and cpe_pair. The routed utilization of 67.72% leaves 0.28 points under the limit of 68%, so any later growth of the placed cells must be watched.
