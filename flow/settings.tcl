@@ -157,7 +157,7 @@ set spare_mix {
     sg13g2_mux2_1 1
     sg13g2_xor2_1 1
     sg13g2_xnor2_1 1
-    sg13g2_buf_4 1
+    sg13g2_buf_4 2
     sg13g2_buf_8 1
     sg13g2_tiehi 1
     sg13g2_tielo 1
