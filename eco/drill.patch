@@ -10,24 +10,31 @@
  );
  
    localparam int PAIRS = COLS / 2;
-@@ -43,6 +44,22 @@
+@@ -43,6 +44,29 @@
    assign odd_column = result_column[0];
    assign in_row = {1'b0, result_column} < width;
  
 +  // top code in a used lane of the row
-+  logic [3:0] lanes;
-+  logic [1:0] layer;
++  // Column 0 takes the unit at the input and later columns the held unit. Both are tested apart and the choice
++  // comes last, which keeps the logic shallow enough for spare cells.
 +  logic [LANES-1:0] lane_top;
-+
-+  assign lanes = first_column ? result_unit.lanes : out_unit.lanes;
-+  assign layer = first_column ? result_unit.layer : out_unit.layer;
++  logic [LANES-1:0] first_lanes;
++  logic [LANES-1:0] later_lanes;
++  logic top_first;
++  logic top_later;
 +
 +  for (genvar lane = 0; lane < LANES; lane++) begin : gen_top
-+    assign lane_top[lane] = (4'(lane) < lanes) & (result_data[8*lane +: 8] == 8'd127);
++    assign lane_top[lane] = (result_data[8*lane +: 8] == 8'd127);
++    assign first_lanes[lane] = 4'(lane) < result_unit.lanes;
++    assign later_lanes[lane] = 4'(lane) < out_unit.lanes;
 +  end
 +
++  assign top_first = |(lane_top & first_lanes);
++  assign top_later = |(lane_top & later_lanes) & ({1'b0, result_column} < out_unit.width);
++
 +  for (genvar l = 0; l < LAYERS; l++) begin : gen_top_layer
-+    assign top_code[l] = result_valid & in_row & (layer == 2'(l)) & (|lane_top);
++    assign top_code[l] = result_valid & (first_column ? (top_first & (result_unit.layer == 2'(l)))
++                                                      : (top_later & (out_unit.layer == 2'(l))));
 +  end
 +
    always_ff @(posedge clk or negedge rst_n) begin
