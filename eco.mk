@@ -127,8 +127,14 @@ eco-layers: eco-gds
 # the kit's density rules on the changed layout, whose fill lost what lay beside the new wiring
 eco-density: eco-gds
 	@mkdir -p $(ECO_BUILD)/density
-	@$(call stripe_density,$(ECO_BUILD)/final.gds,$(ECO_BUILD)/density/density); \
-	test "$$failed" = "" || { echo "eco-density: FAIL, $$failed"; exit 1; }
+	@key=$$(cat $(ECO_BUILD)/gds.stamp | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_BUILD)/density.stamp ] && [ "$$(cat $(ECO_BUILD)/density.stamp)" = "$$key" ]; then \
+	  echo "eco-density: inputs unchanged"; exit 0; fi; \
+	python3 scripts/fill_density.py $(ECO_BUILD)/final.gds > $(ECO_BUILD)/density/figures.log 2>&1 \
+	  || { tail -5 $(ECO_BUILD)/density/figures.log; echo "$@: FAIL, no density figures"; exit 1; }; \
+	sed -n '/^layer/,/^fill_density: done/p' $(ECO_BUILD)/density/figures.log; \
+	$(call stripe_density,$(ECO_BUILD)/final.gds,$(ECO_BUILD)/density/density); \
+	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi; echo $$key > $(ECO_BUILD)/density.stamp; echo "$@: PASS"
 
 eco-layout: eco-synth eco-layers eco-density
 

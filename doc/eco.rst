@@ -8,7 +8,7 @@ The flow is proven on a drill change that is signed off as its own level, cpe_st
 Writing a change
 ----------------
 
-A change is a patch against ``rtl/`` kept in ``eco/``. ``make eco-rtl`` applies it to a copy of the RTL in ``build/eco/rtl``, and ``rtl/`` stays as it was released, so that ``make`` still rebuilds the released layout. Write the patch so that every register of the release keeps its name and so that a changed register's next state depends on as few registers as the function allows. Logic that is only reached in states that the design never enters still costs spares, because the change is taken register by register. The drill's status bits, for example, load with ``PASS_DONE`` and clear when the beat is taken, instead of being written by every status beat, which took their cones from 232 gates to a few.
+A change is a patch against ``rtl/`` kept in ``eco/``. ``make eco-rtl`` applies it to a copy of the RTL in ``build/eco/rtl``, and ``rtl/`` stays as it was released, so that ``make`` still rebuilds the released layout. Write the patch so that every register of the release keeps its name and so that a changed register's next state depends on as few registers as the function allows. Logic that is only reached in states that the design never enters still costs spares, because the change is taken register by register. The drill's status bits, for example, load with ``PASS_DONE`` and clear when the beat is taken, instead of being written by every status beat. That took the change from 232 to 166 gates on the plan's spare types, because the status bits no longer depend on the conditions of every other status beat.
 
 The change's synthesis
 ----------------------

@@ -49,6 +49,7 @@ class Layout:
                 self.registers[register_name(name)] = name
         self.changed = set()
         self.new_nets = []
+        self.released = {name: set(pins) for name, pins in self.connections.items()}
 
     def place(self, instance):
         _, x, y, _ = self.components[instance]
@@ -138,6 +139,12 @@ def main():
     parser.add_argument("--spares", default="spare_*", help="instance name pattern of the spare cells")
     parser.add_argument("--long-net", type=float, default=800.0, help="net length in um that gets a spare buffer")
     parser.add_argument("--buffer-step", type=float, default=600.0, help="distance in um between spare buffers")
+    parser.add_argument("--max-fanout", type=int, default=4, help="loads that a spare gate drives itself at most")
+    parser.add_argument("--drive-distance", type=float, default=100.0,
+                        help="distance in um from an x1 spare beyond which its net takes a spare buffer")
+    parser.add_argument("--improve-rounds", type=int, default=300, help="moves along the worst path at most")
+    parser.add_argument("--tap-distance", type=float, default=300.0,
+                        help="distance in um from a released driver beyond which its new loads take a buffer")
     parser.add_argument("--output", type=Path, required=True, help="layout with the change, DEF, changed nets unrouted")
     parser.add_argument("--changed", type=Path, required=True, help="names of the changed nets")
     parser.add_argument("--report", type=Path, required=True)
@@ -225,7 +232,7 @@ def main():
         if count > total_free.get(cell, 0):
             sys.exit(f"bind: the change needs {count} {cell} and {total_free.get(cell, 0)} are free")
 
-    # places of the fixed ends: register outputs, ports and the sinks
+    # places of the fixed ends: register outputs and ports
     def leaf_place(net):
         driver = patched.driver.get(net)
         if driver is None:
@@ -241,11 +248,83 @@ def main():
             return layout.place(layout.registers[register])
         return None
 
-    nodes = {}  # movable node (gate or new register) to its place
-    fixed = {}  # leaf or sink key to its place
-    edges = []  # (node, node-or-fixed key)
+    # Bind the gates in the order of their depth, each to the free spare of its type nearest to the mean place
+    # of its inputs, so that the logic follows its data from the registers that feed it. A new register then
+    # takes the free spare flip-flop nearest to the gate that drives its data.
+    def depth_of(name, memo={}):
+        if name not in memo:
+            inputs = [patched.driver.get(source(net)) for pin, net in patched.cells[name][1].items() if pin not in OUTPUTS]
+            memo[name] = 1 + max([depth_of(d[0]) for d in inputs if d is not None and d[0] in gates] or [0])
+        return memo[name]
 
-    def node_of(net):
+    bound = {}
+    places = {}
+
+    def input_places(name):
+        found = []
+        for pin, net in patched.cells[name][1].items():
+            if pin in OUTPUTS:
+                continue
+            net = source(net)
+            driver = patched.driver.get(net)
+            if driver is not None and driver[0] in gates:
+                if ("gate", driver[0]) in places:
+                    found.append(places[("gate", driver[0])])
+            elif driver is not None and patched.is_register(driver[0]) and register_name(driver[0]) in added:
+                if ("flop", register_name(driver[0])) in places:
+                    found.append(places[("flop", register_name(driver[0]))])
+            else:
+                place = leaf_place(net)
+                if place is not None:
+                    found.append(place)
+        return found
+
+    def nearest(cell, target):
+        choice = min(free[cell], key=lambda name: distance(layout.place(name), target))
+        free[cell].remove(choice)
+        return choice
+
+    # Gates fed only by new registers wait until those are bound.
+    waiting = []
+    for name in sorted(gates, key=lambda name: (depth_of(name), name)):
+        around = input_places(name)
+        if not around:
+            waiting.append(name)
+            continue
+        target = (sum(p[0] for p in around) / len(around), sum(p[1] for p in around) / len(around))
+        choice = nearest(gates[name], target)
+        bound[("gate", name)] = choice
+        places[("gate", name)] = layout.place(choice)
+    for register, instance in flops.items():
+        data = source(patched.cells[instance][1]["D"])
+        driver = patched.driver.get(data)
+        if driver is not None and driver[0] in gates:
+            target = places[("gate", driver[0])]
+        else:
+            target = leaf_place(data)
+        if target is None:
+            sys.exit(f"bind: no place for the new register {register}")
+        cell = SPARE_TYPE[patched.cells[instance][0]]
+        choice = nearest(cell, target)
+        bound[("flop", register)] = choice
+        places[("flop", register)] = layout.place(choice)
+    for name in waiting:
+        around = input_places(name)
+        if not around:
+            sys.exit(f"bind: gate {name} has no placed input")
+        target = (sum(p[0] for p in around) / len(around), sum(p[1] for p in around) / len(around))
+        choice = nearest(gates[name], target)
+        bound[("gate", name)] = choice
+        places[("gate", name)] = layout.place(choice)
+
+    # Improve the binding on an estimate of the change's worst path. Each driver's delay grows with the wire and
+    # pin load of its net, an x1 spare's net over the drive distance is taken as buffered, and a gate or new
+    # register moves to another free spare of its type while that shortens the worst path.
+    fanin = {}
+    loads_of = {}
+    fixed_place = {}
+
+    def node_for(net):
         net = source(net)
         driver = patched.driver.get(net)
         if driver is not None and driver[0] in gates:
@@ -255,56 +334,105 @@ def main():
         place = leaf_place(net)
         if place is None:
             return None
-        fixed[("leaf", net)] = place
+        fixed_place[("leaf", net)] = place
         return ("leaf", net)
 
     for name in gates:
-        nodes[("gate", name)] = None
+        node = ("gate", name)
+        fanin[node] = []
         for pin, net in patched.cells[name][1].items():
-            if pin not in OUTPUTS:
-                other = node_of(net)
-                if other:
-                    edges.append((("gate", name), other))
-    for register in flops:
-        nodes[("flop", register)] = None
+            if pin in OUTPUTS:
+                continue
+            other = node_for(net)
+            if other is not None:
+                fanin[node].append(other)
+                loads_of.setdefault(other, []).append(node)
     for point, net in sinks.items():
         register, pin = point.rsplit("/", 1)
-        owner = ("flop", register) if register in added else ("sink", point)
-        if owner[0] == "sink":
-            fixed[owner] = layout.place(layout.registers[register])
-        other = node_of(net)
-        if other:
-            edges.append((owner, other))
+        if pin != "D":
+            continue
+        node = ("flop", register) if register in added else ("sink", point)
+        if node[0] == "sink":
+            fixed_place[node] = layout.place(layout.registers[register])
+        other = node_for(net)
+        if other is not None:
+            fanin.setdefault(node, []).append(other)
+            loads_of.setdefault(other, []).append(node)
 
-    # settle the movable nodes between their neighbours, then bind each to the nearest free spare of its type
-    neighbours = {}
-    for a, b in edges:
-        neighbours.setdefault(a, []).append(b)
-        neighbours.setdefault(b, []).append(a)
-    centre = tuple(sum(c) / len(fixed) for c in zip(*fixed.values()))
-    places = dict(fixed)
-    for node in nodes:
-        places[node] = centre
+    def place_of(node):
+        return places[node] if node in places else fixed_place[node]
 
-    def settle(rounds):
-        for _ in range(rounds):
-            for node in nodes:
-                if node in bound:
-                    continue
-                around = [places[other] for other in neighbours.get(node, [])]
-                if around:
-                    places[node] = (sum(p[0] for p in around) / len(around), sum(p[1] for p in around) / len(around))
+    def drive_delay(node):
+        loads = loads_of.get(node, [])
+        here = place_of(node)
+        xs = [here[0]] + [place_of(load)[0] for load in loads]
+        ys = [here[1]] + [place_of(load)[1] for load in loads]
+        load = 0.2 * (max(xs) - min(xs) + max(ys) - min(ys)) + 3.0 * len(loads)
+        strength = 0.006 if node[0] in ("leaf", "flop") else 0.009
+        own = strength * load
+        buffered = strength * 5.0 + 0.25 + 0.003 * load
+        return (0.55 if node[0] in ("leaf", "flop") else 0.12) + min(own, buffered)
 
-    bound = {}
-    settle(200)
-    order = sorted(nodes, key=lambda node: (node[0] != "flop", node[1]))
-    for count, node in enumerate(order):
-        cell = SPARE_TYPE[patched.cells[flops[node[1]]][0]] if node[0] == "flop" else gates[node[1]]
-        choice = min(free[cell], key=lambda name: distance(layout.place(name), places[node]))
-        free[cell].remove(choice)
-        bound[node] = choice
-        places[node] = layout.place(choice)
-        settle(20)
+    def worst():
+        arrival = {}
+
+        def arrive(node):
+            if node not in arrival:
+                start = 0.0 if node[0] in ("leaf", "flop") else max([arrive(other) for other in fanin.get(node, [])] or [0.0])
+                arrival[node] = start + drive_delay(node)
+            return arrival[node]
+
+        ends = {}
+        for node, sources in fanin.items():
+            if node[0] in ("flop", "sink"):
+                ends[node] = max(arrive(other) for other in sources)
+        end = max(ends, key=ends.get)
+        return ends[end], end, arrival
+
+    def critical_path(end, arrival):
+        path = []
+        node = end
+        while fanin.get(node):
+            node = max(fanin[node], key=lambda other: arrival.get(other, 0.0))
+            if node[0] in ("gate", "flop"):
+                path.append(node)
+            if node[0] != "gate":
+                break
+        if end[0] == "flop":
+            path.append(end)
+        return path
+
+    def type_of(node):
+        return gates[node[1]] if node[0] == "gate" else SPARE_TYPE[patched.cells[flops[node[1]]][0]]
+
+    estimate, end, arrival = worst()
+    first_estimate = estimate
+    for _ in range(args.improve_rounds):
+        best = (estimate, None, None)
+        for node in critical_path(end, arrival):
+            neighbours = [place_of(other) for other in fanin.get(node, []) + loads_of.get(node, [])]
+            centre = (sum(p[0] for p in neighbours) / len(neighbours), sum(p[1] for p in neighbours) / len(neighbours))
+            cell = type_of(node)
+            candidates = sorted(free[cell], key=lambda name: distance(layout.place(name), centre))[:25]
+            old = places[node]
+            for name in candidates:
+                places[node] = layout.place(name)
+                trial = worst()[0]
+                if trial < best[0] - 1e-6:
+                    best = (trial, node, name)
+            places[node] = old
+        if best[1] is None:
+            break
+        _, node, name = best
+        cell = type_of(node)
+        free[cell].remove(name)
+        free[cell].append(bound[node])
+        bound[node] = name
+        places[node] = layout.place(name)
+        estimate, end, arrival = worst()
+    lines.append(f"estimated worst path of the change: {first_estimate:.2f} ns as first bound, {estimate:.2f} ns after "
+                 f"moving gates along it")
+    print(f"bind: estimated worst path {first_estimate:.2f} ns, {estimate:.2f} ns after improvement")
 
     # nets of the change in the layout
     layout_net = {}
@@ -368,14 +496,110 @@ def main():
         register, pin = point.rsplit("/", 1)
         instance = bound[("flop", register)] if register in added else layout.registers[register]
         here = layout.place(instance)
-        partner = min(partners, key=lambda name: distance(layout.place(layout.registers[name]), here))
-        net = layout.pin_net[(layout.registers[partner], pin)]
+        # The partner's net must have room under the fanout limit of 8. Where the nearest partners' nets are
+        # full, as the leaves of a buffer tree are, the net above them through buffers alone carries the same
+        # function and is taken instead.
+        def roomy_net(name):
+            net = layout.pin_net[(layout.registers[name], pin)]
+            while len(layout.connections[net]) > 8:
+                drivers = [(i, p) for i, p in layout.connections[net] if p in OUTPUTS and i in layout.components]
+                if len(drivers) != 1 or layout.components[drivers[0][0]][0] not in BUFFERS | {"sg13g2_buf_16"}:
+                    return None
+                net = layout.pin_net.get((drivers[0][0], "A"))
+                if net is None:
+                    return None
+            return net
+
+        partner = None
+        net = None
+        for name in sorted(partners, key=lambda name: distance(layout.place(layout.registers[name]), here))[:50]:
+            net = roomy_net(name)
+            if net is not None:
+                partner = name
+                break
+        if net is None:
+            sys.exit(f"bind: no net that {point} could share has room under the fanout limit")
         layout.connect(instance, pin, net)
         lines.append(f"{point} takes {net}, the net of {partner}/{pin}, whose function it shares")
 
+    # A released net whose new loads lie far from its driver reaches them through a spare buffer beside the
+    # driver, so that the released paths on it keep their load.
+    buffers_used = []
+    taps = []
+    for net in sorted(layout.changed):
+        if net in layout.new_nets:
+            continue
+        pins = layout.connections[net]
+        drivers = [(i, p) for i, p in pins if p in OUTPUTS and i in layout.components]
+        fresh = [(i, p) for i, p in pins if p not in OUTPUTS and i in layout.components and (i, p) not in layout.released[net]]
+        if len(drivers) != 1 or not fresh:
+            continue
+        start = layout.place(drivers[0][0])
+        if max(distance(layout.place(i), start) for i, _ in fresh) <= args.tap_distance:
+            continue
+        kinds = [cell for cell in ("sg13g2_buf_4", "sg13g2_buf_8") if free.get(cell)]
+        if not kinds:
+            sys.exit(f"bind: no free spare buffer for the new loads of {net}")
+        choice = min((name for cell in kinds for name in free[cell]), key=lambda name: distance(layout.place(name), start))
+        free[layout.components[choice][0]].remove(choice)
+        onward = layout.new_net(f"eco_net_{len(layout.new_nets)}")
+        layout.connect(choice, "A", net)
+        layout.connect(choice, "X", onward)
+        for instance, pin in fresh:
+            layout.connect(instance, pin, onward)
+        buffers_used.append((choice, net, onward))
+        taps.append(net)
+    lines.append(f"released nets whose new loads take a buffer beside the driver: {' '.join(taps) if taps else 'none'}")
+
+    # A new net with more loads than an x1 spare should drive reaches them through spare buffers, each taking a
+    # group of nearby loads, as synthesis buffered them before its buffers were left out.
+    for net in list(layout.new_nets):
+        pins = layout.connections[net]
+        drivers = [(i, p) for i, p in pins if p in OUTPUTS and i in layout.components]
+        loads = [(i, p) for i, p in pins if p not in OUTPUTS and i in layout.components]
+        if len(drivers) != 1 or len(loads) <= args.max_fanout:
+            continue
+        loads.sort(key=lambda pin: (round(layout.place(pin[0])[1] / 50.0), layout.place(pin[0])[0]))
+        for first in range(0, len(loads), args.max_fanout):
+            group = loads[first:first + args.max_fanout]
+            centre = tuple(sum(c) / len(group) for c in zip(*[layout.place(i) for i, _ in group]))
+            kinds = [cell for cell in ("sg13g2_buf_4", "sg13g2_buf_8") if free.get(cell)]
+            if not kinds:
+                sys.exit(f"bind: no free spare buffer for the loads of {net}")
+            choice = min((name for cell in kinds for name in free[cell]), key=lambda name: distance(layout.place(name), centre))
+            free[layout.components[choice][0]].remove(choice)
+            onward = layout.new_net(f"eco_net_{len(layout.new_nets)}")
+            layout.connect(choice, "A", net)
+            layout.connect(choice, "X", onward)
+            for instance, pin in group:
+                layout.connect(instance, pin, onward)
+            buffers_used.append((choice, net, onward))
+
+    # An x1 spare whose new net reaches beyond the drive distance drives it through the nearest spare buffer,
+    # because its own drive would spend a nanosecond or more on the wire.
+    for net in list(layout.new_nets):
+        pins = layout.connections[net]
+        drivers = [(i, p) for i, p in pins if p in OUTPUTS and i in layout.components]
+        loads = [(i, p) for i, p in pins if p not in OUTPUTS and i in layout.components]
+        if len(drivers) != 1 or not loads or layout.components[drivers[0][0]][0] in BUFFERS:
+            continue
+        start = layout.place(drivers[0][0])
+        if max(distance(layout.place(i), start) for i, _ in loads) <= args.drive_distance:
+            continue
+        kinds = [cell for cell in ("sg13g2_buf_8", "sg13g2_buf_4") if free.get(cell)]
+        if not kinds:
+            sys.exit(f"bind: no free spare buffer to drive {net}")
+        choice = min((name for cell in kinds for name in free[cell]), key=lambda name: distance(layout.place(name), start))
+        free[layout.components[choice][0]].remove(choice)
+        onward = layout.new_net(f"eco_net_{len(layout.new_nets)}")
+        layout.connect(choice, "A", net)
+        layout.connect(choice, "X", onward)
+        for instance, pin in loads:
+            layout.connect(instance, pin, onward)
+        buffers_used.append((choice, net, onward))
+
     # A new net over the long-net length gets spare buffers along its way, because the x1 spares drive
     # 0.3 pF at most.
-    buffers_used = []
     work = [net for net in layout.new_nets]
     steps = 0
     while work:
@@ -398,19 +622,168 @@ def main():
         kinds = [cell for cell in ("sg13g2_buf_8", "sg13g2_buf_4") if free.get(cell)]
         if not kinds:
             sys.exit(f"bind: no free spare buffer for {net}")
-        choice = min((name for cell in kinds for name in free[cell]),
-                     key=lambda name: distance(layout.place(name), target))
+        # the buffer that gains most on the way to the far load, with little detour, within a step and a half
+        span = distance(start, end)
+        candidates = []
+        for reach, gain in ((1.5, 3.0), (2.0, 6.0)):
+            candidates = [name for cell in kinds for name in free[cell]
+                          if distance(start, layout.place(name)) <= reach * args.buffer_step
+                          and distance(layout.place(name), end) < span - args.buffer_step / gain]
+            if candidates:
+                break
+        if not candidates:
+            sys.exit(f"bind: no free spare buffer on the way of {net} from {drivers[0][0]} at {start} to {far[0]} at {end}")
+        choice = min(candidates, key=lambda name: distance(layout.place(name), target)
+                     + 2 * (distance(start, layout.place(name)) + distance(layout.place(name), end) - span))
         free[layout.components[choice][0]].remove(choice)
         here = layout.place(choice)
         onward = layout.new_net(f"eco_net_{len(layout.new_nets)}")
         layout.connect(choice, "A", net)
         layout.connect(choice, "X", onward)
+        moved = 0
         for instance, pin in loads:
             if distance(layout.place(instance), here) < distance(layout.place(instance), start):
                 layout.connect(instance, pin, onward)
+                moved += 1
+        if not moved:
+            sys.exit(f"bind: the spare buffer {choice} for {net} is no nearer to any of its loads")
         buffers_used.append((choice, net, onward))
         work.append(onward)
-        work.append(net)
+
+    # Improve again on the layout's own connections, buffers included. Each driver's delay grows with its net's
+    # wire and pins and with the slew that it receives, by factors of each type read from sign-off's slow-corner
+    # reports, and any cell of the change moves to a free spare of its type while that shortens the worst path.
+    strength = {"sg13g2_inv_1": 0.007, "sg13g2_nand2_1": 0.0085, "sg13g2_nor2_1": 0.013, "sg13g2_nor3_1": 0.016,
+                "sg13g2_nand4_1": 0.012, "sg13g2_a21oi_1": 0.012, "sg13g2_a22oi_1": 0.012, "sg13g2_o21ai_1": 0.012,
+                "sg13g2_mux2_1": 0.006, "sg13g2_xor2_1": 0.008, "sg13g2_xnor2_1": 0.008, "sg13g2_buf_4": 0.0035,
+                "sg13g2_buf_8": 0.002, "sg13g2_sdfrbpq_1": 0.006}
+    movable = set(bound.values()) | {b[0] for b in buffers_used}
+    change_nets = [net for net in layout.changed if net in layout.connections]
+
+    def net_driver(net):
+        drivers = [(i, p) for i, p in layout.connections[net] if p in OUTPUTS and i in layout.components]
+        return drivers[0] if len(drivers) == 1 else None
+
+    def estimate_layout():
+        out_net = {}
+        in_nets = {}
+        for net in change_nets:
+            driver = net_driver(net)
+            if driver is None:
+                continue
+            out_net[driver[0]] = net
+            for instance, pin in layout.connections[net]:
+                if pin not in OUTPUTS and instance in layout.components:
+                    in_nets.setdefault(instance, []).append((net, pin))
+        timing = {}
+
+        def drive(instance):
+            if instance in timing:
+                return timing[instance]
+            cell = layout.components[instance][0]
+            sources = [net_driver(net) for net, pin in in_nets.get(instance, []) if pin not in ("CLK", "SCD", "SCE", "RESET_B")]
+            if instance not in movable or "dfrbp" in cell or not sources:
+                start, slew = 0.55, 0.1
+            else:
+                arrivals = [drive(d[0]) for d in sources if d is not None]
+                start, slew = max(arrivals) if arrivals else (0.55, 0.1)
+            net = out_net.get(instance)
+            load = 0.0
+            if net is not None:
+                points = [layout.place(i) for i, p in layout.connections[net] if i in layout.components]
+                xs = [p[0] for p in points]
+                ys = [p[1] for p in points]
+                load = 0.2 * (max(xs) - min(xs) + max(ys) - min(ys)) + 3.0 * (len(points) - 1)
+            k = strength.get(cell, 0.006)
+            timing[instance] = (start + 0.1 + k * load + 0.25 * slew, 1.8 * k * load)
+            return timing[instance]
+
+        worst_time, worst_end = 0.0, None
+        for instance, nets in in_nets.items():
+            if "dfrbp" not in layout.components[instance][0]:
+                continue
+            for net, pin in nets:
+                if pin != "D":
+                    continue
+                driver = net_driver(net)
+                if driver is not None and driver[0] in movable:
+                    arrival = drive(driver[0])[0]
+                    if arrival > worst_time:
+                        worst_time, worst_end = arrival, (instance, driver[0])
+        return worst_time, worst_end, timing, in_nets
+
+    def path_of(end, timing, in_nets):
+        path = []
+        instance = end[1]
+        while instance in movable:
+            path.append(instance)
+            sources = [net_driver(net) for net, pin in in_nets.get(instance, []) if pin not in ("CLK", "SCD", "SCE", "RESET_B")]
+            sources = [d[0] for d in sources if d is not None and d[0] in timing]
+            if not sources or "dfrbp" in layout.components[instance][0]:
+                break
+            instance = max(sources, key=lambda name: timing[name][0])
+        return path
+
+    # pins of each cell of the change and of each free spare, now and as released
+    pins_of = {}
+    released_of = {}
+    for (instance, pin), net in layout.pin_net.items():
+        if instance in layout.spares:
+            pins_of.setdefault(instance, set()).add(pin)
+    for net, pins in layout.released.items():
+        for instance, pin in pins:
+            if instance in layout.spares:
+                released_of.setdefault(instance, []).append((pin, net))
+
+    def rebind(old, new):
+        for pin in list(pins_of.get(old, ())):
+            net = layout.pin_net.get((old, pin))
+            if net is not None:
+                layout.connect(new, pin, net)
+                pins_of.setdefault(new, set()).add(pin)
+                layout.disconnect(old, pin)
+        pins_of[old] = set()
+        for pin, net in released_of.get(old, []):
+            layout.connect(old, pin, net)
+            pins_of[old].add(pin)
+            if net not in change_nets:
+                change_nets.append(net)
+
+    estimate, end, timing, in_nets = estimate_layout()
+    before = estimate
+    for _ in range(args.improve_rounds):
+        if end is None:
+            break
+        best = (estimate, None, None)
+        for instance in path_of(end, timing, in_nets):
+            cell = layout.components[instance][0]
+            here = layout.place(instance)
+            for name in sorted(free.get(cell, []), key=lambda name: distance(layout.place(name), here))[:12]:
+                rebind(instance, name)
+                movable.discard(instance)
+                movable.add(name)
+                trial = estimate_layout()[0]
+                rebind(name, instance)
+                movable.discard(name)
+                movable.add(instance)
+                if trial < best[0] - 1e-6:
+                    best = (trial, instance, name)
+        if best[1] is None:
+            break
+        _, instance, name = best
+        cell = layout.components[instance][0]
+        rebind(instance, name)
+        movable.discard(instance)
+        movable.add(name)
+        free[cell].remove(name)
+        free[cell].append(instance)
+        for node, spare in list(bound.items()):
+            if spare == instance:
+                bound[node] = name
+        buffers_used[:] = [(name if b == instance else b, n, o) for b, n, o in buffers_used]
+        estimate, end, timing, in_nets = estimate_layout()
+    lines.append(f"estimated worst path with buffers: {before:.2f} ns, {estimate:.2f} ns after moving cells along it")
+    print(f"bind: estimated worst path with buffers {before:.2f} ns, {estimate:.2f} ns after improvement")
 
     # a spare input left on no net would float: every input of a used spare must have been connected
     for instance in bound.values():
