@@ -56,7 +56,7 @@ def generate(survivor, build):
     script = open(os.path.join(HERE, "check.ys.in" if survivor.get("kind") == "rules" else "miter.ys.in")).read()
     for key, value in {"MODELS": os.path.join(HERE, "sram_models.v"), "RTL": os.path.join(ROOT, "rtl"),
                        "GOLD_FILES": " ".join(gold_files), "GATE_FILES": " ".join(gate_files),
-                       "UNIT": survivor["unit"], "OUT": os.path.join(folder, "miter_raw.json")}.items():
+                       "UNIT": survivor["unit"], "DEFINES": " ".join("-D" + d for d in survivor.get("defines", [])), "OUT": os.path.join(folder, "miter_raw.json")}.items():
         script = script.replace(f"@{key}@", value)
     open(os.path.join(folder, "miter.ys"), "w").write(script)
     with open(os.path.join(folder, "miter.log"), "w") as log:

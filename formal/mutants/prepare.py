@@ -14,6 +14,7 @@ class Netlist:
             [b for n in module["netnames"].values() for b in n["bits"] if isinstance(b, int)] +
             [b for c in self.cells.values() for bits in c["connections"].values() for b in bits if isinstance(b, int)])
         self.count = 0
+        self.state = {}
 
     def wire(self, width, name=None):
         bits = list(range(self.next_bit, self.next_bit + width))
@@ -89,6 +90,51 @@ def ungate(net):
     print(f"prepare: {len(gates)} clock gates, {moved} registers moved to enables")
 
 
+# Turn each register with an asynchronous reset into a register whose state takes the reset value in the
+# cycles of reset, with the reset value shown at once at its output. This is what the proof tools do, and
+# doing it here names the state, so that correspondence compares states and not outputs.
+def synchronous_resets(net):
+    count = 0
+    for name, cell in list(net.cells.items()):
+        kind = cell["type"]
+        if kind not in ("$adff", "$adffe", "$aldff", "$aldffe"):
+            continue
+        c = cell["connections"]
+        p = cell["parameters"]
+        width = len(c["Q"])
+        if kind.startswith("$adff"):
+            value = str(p["ARST_VALUE"]).rjust(width, "0")
+            reset_value = [value[-1 - i] if value[-1 - i] in "01" else "x" for i in range(width)]
+            trigger, polarity = "ARST", "ARST_POLARITY"
+        else:
+            reset_value = c["AD"]
+            trigger, polarity = "ALOAD", "ALOAD_POLARITY"
+        active = c[trigger] if int(str(p[polarity]), 2) else net.unary("$not", c[trigger])
+        state = net.wire(width)
+        net.state.update(zip(c["Q"], state))
+        loaded = net.wire(width)
+        net.cell("$mux", {"WIDTH": width}, {"A": c["D"], "B": reset_value, "S": active, "Y": loaded},
+                 {"A": "input", "B": "input", "S": "input", "Y": "output"})
+        net.cell("$mux", {"WIDTH": width}, {"A": state, "B": reset_value, "S": active, "Y": c["Q"]},
+                 {"A": "input", "B": "input", "S": "input", "Y": "output"})
+        cell["type"] = "$dffe" if kind.endswith("e") else "$dff"
+        for key in ("ARST_POLARITY", "ARST_VALUE", "ALOAD_POLARITY"):
+            p.pop(key, None)
+        for port in (trigger, "AD"):
+            c.pop(port, None)
+            cell["port_directions"].pop(port, None)
+        c["D"] = loaded
+        c["Q"] = state
+        if kind.endswith("e"):
+            # the reset loads in every cycle, enabled or not
+            own = c["EN"] if int(str(p["EN_POLARITY"]), 2) else net.unary("$not", c["EN"])
+            c["EN"] = net.binary("$or", own, active)
+            p["EN_POLARITY"] = "1"
+        cell["attributes"]["reset"] = "asynchronous"
+        count += 1
+    print(f"prepare: {count} registers with asynchronous reset made synchronous")
+
+
 # start both designs in reset
 def reset_first(net, reset):
     initial = net.wire(1)
@@ -124,18 +170,17 @@ def functional_mode(net):
             net.check("$assume", net.unary("$not", net.net(port)), f"functional_{port}")
 
 
-# assert from the second cycle on that every register of the original equals its namesake in the mutant,
-# except those named in differ, and outside reset where either has a reset; a failing one is a real difference or a relation that the survivor must state
+# assert from the second cycle on that every register state of the original equals its namesake in the mutant,
+# except those named in differ; a failing one is a real difference or a relation that the survivor must state
 def correspond(net, differ, reset):
-    flops = {}
+    flops = dict(net.state)
     for cell in net.cells.values():
-        if cell["type"].startswith("$") and "Q" in cell["connections"] and "CLK" in cell["connections"]:
+        if cell["type"] in ("$dff", "$dffe") and cell["attributes"].get("reset") != "asynchronous":
             for bit in cell["connections"]["Q"]:
-                flops[bit] = cell
+                flops[bit] = bit
     names = net.module["netnames"]
     initial = net.wire(1)
     net.cell("$initstate", {}, {"Y": initial}, {"Y": "output"})
-    excused = net.binary("$or", initial, net.unary("$not", net.net(reset)))
     count = 0
     for name in sorted(names):
         if not name.startswith("gold.") or any(re.search(pattern, name) for pattern in differ):
@@ -147,9 +192,8 @@ def correspond(net, differ, reset):
         gate_bits = names[partner]["bits"]
         if len(gate_bits) != len(gold_bits) or not all(b in flops for b in gate_bits) or gate_bits == gold_bits:
             continue
-        equal = net.binary("$eq", gold_bits, gate_bits)
-        resets = any(flops[b]["type"].startswith("$adff") for b in gold_bits + gate_bits)
-        net.check("$assert", net.binary("$or", excused if resets else initial, equal), f"same_register_{count}")
+        equal = net.binary("$eq", [flops[b] for b in gold_bits], [flops[b] for b in gate_bits])
+        net.check("$assert", net.binary("$or", initial, equal), f"same_register_{count}")
         count += 1
     print(f"prepare: {count} registers asserted equal to their namesakes")
 
@@ -199,7 +243,7 @@ def share_memories(net, macros):
 def same_start(net):
     unreset = set()
     for cell in net.cells.values():
-        if cell["type"] in ("$dff", "$dffe"):
+        if cell["type"] in ("$dff", "$dffe") and cell["attributes"].get("reset") != "asynchronous":
             unreset.update(cell["connections"]["Q"])
     names = net.module["netnames"]
     initial = None
@@ -230,6 +274,7 @@ def main():
     module = design["modules"]["miter"]
     net = Netlist(module)
     ungate(net)
+    synchronous_resets(net)
     reset_first(net, reset)
     functional_mode(net)
     for port, cycles in options.get("quiet", []):

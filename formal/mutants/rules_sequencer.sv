@@ -1,4 +1,4 @@
-// Sequencer rules that the halo receiver proof assumes
+// Sequencer rules that the halo receiver and ingress proofs assume
 
 module rules_sequencer
   import cpe_pkg::*;
@@ -30,6 +30,7 @@ module rules_sequencer
   logic west_present;
   logic row_free;
   logic [1:0] row_free_layer;
+  logic [ROW_BITS-1:0] ingress_rows_freed;
 
   /* verilator lint_off PINCONNECTEMPTY */
   cpe_sequencer u_sequencer (
@@ -53,7 +54,7 @@ module rules_sequencer
     .writeback_row_done  (writeback_row_done),
     .writeback_row_layer (writeback_row_layer),
     .halo_rows           (halo_rows),
-    .ingress_rows_freed  (),
+    .ingress_rows_freed  (ingress_rows_freed),
     .row_free            (row_free),
     .row_free_layer      (row_free_layer),
     .credit_available    (credit_available),
@@ -89,14 +90,17 @@ module rules_sequencer
   logic [1:0] previous_last;
   layer_cfg_t [LAYERS-1:0] previous_cfg;
   logic previous_present;
+  logic [ROW_BITS-1:0] previous_freed;
 
   always_ff @(posedge clk) begin
+    previous_freed <= ingress_rows_freed;
     previous_active <= pass_active;
     previous_last <= last_layer_index;
     previous_cfg <= layer_cfg;
     previous_present <= west_present;
   end
 
+`ifdef RULES_HALO
   // the rules of harness_halo_rx
   always_comb begin
     if (!rst_n) begin
@@ -120,5 +124,23 @@ module rules_sequencer
       end
     end
   end
+`endif
+
+`ifdef RULES_INGRESS
+  // the rules of harness_ingress
+  always_comb begin
+    if (!rst_n) begin
+      assert (!pass_active && !pass_start);
+    end
+    if (rst_n && pass_start) begin
+      assert (pass_active && ingress_rows_freed == '0);
+    end
+    if (rst_n && pass_active && !pass_start) begin
+      assert (previous_active && layer_cfg[0].pool == previous_cfg[0].pool);
+      assert (ingress_rows_freed == previous_freed || ingress_rows_freed == previous_freed + 10'd1);
+      assert (ingress_rows_freed != '1);
+    end
+  end
+`endif
 
 endmodule
