@@ -98,7 +98,7 @@ def main():
     build = os.path.abspath(sys.argv[2])
     table = os.path.abspath(sys.argv[3])
     names = sys.argv[4:]
-    chosen = [s for s in json.load(open(table)) if (names and s["name"] in names) or (not names and s["claim"] == "proven")]
+    chosen = [s for s in json.load(open(table)) if (names and s["name"] in names) or (not names and s["claim"] in ("proven", "bounded", "rule"))]
     if not chosen:
         sys.exit("mutant-proofs: nothing to prove")
     paths = []
