@@ -3,9 +3,10 @@
 
 import json
 import os
-import re
 import subprocess
 import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 HERE = os.path.join(ROOT, "formal", "mutants")
@@ -54,9 +55,11 @@ def generate(survivor, build):
 
     # build the miter
     script = open(os.path.join(HERE, "check.ys.in" if survivor.get("kind") == "rules" else "miter.ys.in")).read()
-    for key, value in {"MODELS": os.path.join(HERE, "sram_models.v"), "RTL": os.path.join(ROOT, "rtl"),
-                       "GOLD_FILES": " ".join(gold_files), "GATE_FILES": " ".join(gate_files),
-                       "UNIT": survivor["unit"], "DEFINES": " ".join("-D" + d for d in survivor.get("defines", [])), "OUT": os.path.join(folder, "miter_raw.json")}.items():
+    fields = {"MODELS": os.path.join(HERE, "sram_models.v"), "RTL": os.path.join(ROOT, "rtl"),
+              "GOLD_FILES": " ".join(gold_files), "GATE_FILES": " ".join(gate_files), "UNIT": survivor["unit"],
+              "DEFINES": " ".join("-D" + d for d in survivor.get("defines", [])),
+              "OUT": os.path.join(folder, "miter_raw.json")}
+    for key, value in fields.items():
         script = script.replace(f"@{key}@", value)
     open(os.path.join(folder, "miter.ys"), "w").write(script)
     with open(os.path.join(folder, "miter.log"), "w") as log:
@@ -64,7 +67,7 @@ def generate(survivor, build):
                        check=True, cwd=folder, env=dict(os.environ, TMPDIR="/tmp"))
         subprocess.run([sys.executable, os.path.join(HERE, "prepare.py"), os.path.join(folder, "miter_raw.json"),
                         os.path.join(folder, "miter.json"), survivor.get("reset", "in_rst_n"),
-                        json.dumps({k: survivor[k] for k in ("differ", "quiet") if k in survivor})],
+                        json.dumps({k: survivor[k] for k in ("differ", "quiet", "unless") if k in survivor})],
                        stdout=log, stderr=subprocess.STDOUT, check=True)
 
     # write the proof
@@ -81,24 +84,35 @@ def generate(survivor, build):
     return path
 
 
-def run(path):
+def run(survivor, path):
     folder = os.path.dirname(path)
     name = os.path.splitext(os.path.basename(path))[0]
+    started = time.time()
     with open(os.path.join(folder, "sby.log"), "w") as log:
         result = subprocess.run(["sby", "-f", os.path.basename(path)], cwd=folder, stdout=log, stderr=subprocess.STDOUT)
     status_file = os.path.join(folder, name, "status")
     status = open(status_file).read().split()[0] if os.path.exists(status_file) else "ERROR"
     if result.returncode != 0 and status == "PASS":
         status = "ERROR"
+    method = survivor.get("engine", "abc pdr")
+    if survivor.get("mode") == "bmc":
+        method += f", bounded to {survivor['depth']} cycles"
+    elif "depth" in survivor:
+        method += f", induction length {survivor['depth']}"
+    print(f"mutant-proofs: {survivor['name']}: {status} ({method}, {time.time() - started:.0f} s)", flush=True)
     return status
 
 
 def main():
     command = sys.argv[1]
     build = os.path.abspath(sys.argv[2])
-    table = os.path.abspath(sys.argv[3])
+    table = json.load(open(sys.argv[3]))
     names = sys.argv[4:]
-    chosen = [s for s in json.load(open(table)) if (names and s["name"] in names) or (not names and s["claim"] in ("proven", "bounded", "rule"))]
+    unknown = set(names) - {s["name"] for s in table}
+    if unknown:
+        sys.exit(f"mutant-proofs: no entry {', '.join(sorted(unknown))}")
+    claimed = ("proven", "bounded", "rule")
+    chosen = [s for s in table if s["name"] in names or (not names and s["claim"] in claimed)]
     if not chosen:
         sys.exit("mutant-proofs: nothing to prove")
     paths = []
@@ -109,14 +123,9 @@ def main():
         return
 
     # four proofs at a time
-    from concurrent.futures import ThreadPoolExecutor
     with ThreadPoolExecutor(max_workers=4) as pool:
-        results = list(pool.map(run, paths))
-    failed = 0
-    for survivor, status in zip(chosen, results):
-        method = survivor.get("engine", "abc pdr") + (f", bounded to {survivor['depth']} cycles" if survivor.get("mode") == "bmc" else "")
-        print(f"mutant-proofs: {survivor['name']}: {status} ({method})", flush=True)
-        failed += status != "PASS"
+        results = list(pool.map(run, chosen, paths))
+    failed = sum(status != "PASS" for status in results)
     if failed:
         sys.exit(f"mutant-proofs: {failed} of {len(chosen)} failed or ended undecided")
     print(f"mutant-proofs: all {len(chosen)} passed")

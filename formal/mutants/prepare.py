@@ -170,20 +170,19 @@ def functional_mode(net):
             net.check("$assume", net.unary("$not", net.net(port)), f"functional_{port}")
 
 
-# assert from the second cycle on that every register state of the original equals its namesake in the mutant,
-# except those named in differ; a failing one is a real difference or a relation that the survivor must state
-def correspond(net, differ, reset):
+# Assert from the second cycle on that every register state of the original equals its namesake in the
+# mutant. Bits reached by a name in differ are left out, and bits reached by a name in unless may differ
+# while the original's net that unless gives is high.
+def correspond(net, differ, unless):
     flops = dict(net.state)
     for cell in net.cells.values():
         if cell["type"] in ("$dff", "$dffe") and cell["attributes"].get("reset") != "asynchronous":
             for bit in cell["connections"]["Q"]:
                 flops[bit] = bit
     names = net.module["netnames"]
-    initial = net.wire(1)
-    net.cell("$initstate", {}, {"Y": initial}, {"Y": "output"})
-    count = 0
+    pairs = {}
     for name in sorted(names):
-        if not name.startswith("gold.") or any(re.search(pattern, name) for pattern in differ):
+        if not name.startswith("gold."):
             continue
         partner = "gate." + name[len("gold."):]
         gold_bits = names[name]["bits"]
@@ -192,10 +191,34 @@ def correspond(net, differ, reset):
         gate_bits = names[partner]["bits"]
         if len(gate_bits) != len(gold_bits) or not all(b in flops for b in gate_bits) or gate_bits == gold_bits:
             continue
-        equal = net.binary("$eq", [flops[b] for b in gold_bits], [flops[b] for b in gate_bits])
-        net.check("$assert", net.binary("$or", initial, equal), f"same_register_{count}")
-        count += 1
-    print(f"prepare: {count} registers asserted equal to their namesakes")
+        pairs[name] = list(zip(gold_bits, gate_bits))
+
+    # rules by bit, whatever name the bit is reached by
+    rule = {}
+    for name, bits in pairs.items():
+        for gold_bit, _ in bits:
+            if any(re.search(pattern, name) for pattern in differ):
+                rule[gold_bit] = None
+            for pattern, condition in unless.items():
+                if re.search(pattern, name) and rule.get(gold_bit, "") is not None:
+                    rule[gold_bit] = condition
+    initial = net.wire(1)
+    net.cell("$initstate", {}, {"Y": initial}, {"Y": "output"})
+    compared = set()
+    count = 0
+    for name, bits in pairs.items():
+        groups = {}
+        for gold_bit, gate_bit in bits:
+            if gold_bit in compared or rule.get(gold_bit, "") is None:
+                continue
+            compared.add(gold_bit)
+            groups.setdefault(rule.get(gold_bit, ""), []).append((gold_bit, gate_bit))
+        for condition, group in groups.items():
+            equal = net.binary("$eq", [flops[g] for g, _ in group], [flops[m] for _, m in group])
+            excused = net.binary("$or", initial, net.net(condition)) if condition else initial
+            net.check("$assert", net.binary("$or", excused, equal), f"same_register_{count}")
+            count += 1
+    print(f"prepare: {len(compared)} register bits asserted equal to their namesakes in {count} groups")
 
 
 # share each macro's stored word and prove that both macros see the same accesses
@@ -284,7 +307,7 @@ def main():
     share_memories(net, macros)
     same_start(net)
     if "differ" in options:
-        correspond(net, options["differ"], reset)
+        correspond(net, options["differ"], options.get("unless", {}))
     json.dump(design, open(target, "w"))
 
 
