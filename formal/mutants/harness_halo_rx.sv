@@ -79,4 +79,11 @@ module harness_halo_rx
     end
   end
 
+`ifdef COVER
+  // a ring offset that wraps under the rules
+  always_comb begin
+    cover (rst_n && u_rx.accept && u_rx.row_end && u_rx.offset_sum == {1'b0, layer_cfg[u_rx.in_layer].ring_words});
+  end
+`endif
+
 endmodule

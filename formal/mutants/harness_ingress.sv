@@ -81,4 +81,11 @@ module harness_ingress
     end
   end
 
+`ifdef COVER
+  // a row of more than 16 channels written past channel 16 under the rules
+  always_comb begin
+    cover (rst_n && pass_active && u_ingress.pixel_channel == 5'd16 && pixel_write && pixel_write_ready);
+  end
+`endif
+
 endmodule

@@ -65,10 +65,14 @@ module harness_param
   logic [5:0] following;
   assign following = param_address + 6'd1;
 
-  always_comb begin
-    if (rst_n && !param_write) begin
-      assert (u_requant.table_entries[40*param_address +: 40] == param_data[39:0]);
-      assert (u_requant.table_entries[40*following +: 40] == param_data[79:40]);
+  for (genvar entry = 0; entry < PARAM_ENTRIES; entry++) begin : g_entry
+    always_comb begin
+      if (rst_n && !param_write && param_address == 6'(entry)) begin
+        assert (u_requant.table_entries[40*entry +: 40] == param_data[39:0]);
+      end
+      if (rst_n && !param_write && following == 6'(entry)) begin
+        assert (u_requant.table_entries[40*entry +: 40] == param_data[79:40]);
+      end
     end
   end
 

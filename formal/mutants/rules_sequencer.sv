@@ -138,6 +138,14 @@ module rules_sequencer
     if (rst_n && pass_active && !pass_start) begin
       assert (previous_active && layer_cfg[0].pool == previous_cfg[0].pool);
       assert (ingress_rows_freed == previous_freed || ingress_rows_freed == previous_freed + 10'd1);
+    end
+  end
+`endif
+
+`ifdef RULES_INGRESS_BOUND
+  // the bound on freed rows of harness_ingress
+  always_comb begin
+    if (rst_n && pass_active) begin
       assert (ingress_rows_freed != '1);
     end
   end
