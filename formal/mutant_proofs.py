@@ -97,6 +97,8 @@ def run(survivor, path):
     method = survivor.get("engine", "abc pdr")
     if survivor.get("mode") == "bmc":
         method += f", bounded to {survivor['depth']} cycles"
+    elif survivor.get("mode") == "cover":
+        method += f", cover within {survivor['depth']} cycles"
     elif "depth" in survivor:
         method += f", induction length {survivor['depth']}"
     print(f"mutant-proofs: {survivor['name']}: {status} ({method}, {time.time() - started:.0f} s)", flush=True)
@@ -122,8 +124,8 @@ def main():
     if command == "generate":
         return
 
-    # four proofs at a time
-    with ThreadPoolExecutor(max_workers=4) as pool:
+    # four proofs at a time, or MUTANT_PROOF_JOBS
+    with ThreadPoolExecutor(max_workers=int(os.environ.get("MUTANT_PROOF_JOBS", "4"))) as pool:
         results = list(pool.map(run, chosen, paths))
     failed = sum(status != "PASS" for status in results)
     if failed:

@@ -209,7 +209,7 @@ def correspond(net, differ, unless):
     for name, bits in pairs.items():
         groups = {}
         for gold_bit, gate_bit in bits:
-            if gold_bit in compared or rule.get(gold_bit, "") is None:
+            if rule.get(gold_bit, "") is None:
                 continue
             compared.add(gold_bit)
             groups.setdefault(rule.get(gold_bit, ""), []).append((gold_bit, gate_bit))
