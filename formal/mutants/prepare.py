@@ -49,8 +49,9 @@ class Netlist:
         return self.module["netnames"][name]["bits"]
 
 
-FLOPS = {"$dff": "$dffe", "$adff": "$adffe", "$sdff": "$sdffe", "$dffsr": "$dffsre", "$aldff": "$aldffe"}
-ENABLED = set(FLOPS.values()) | {"$sdffce"}
+# A register type not named here stops the preparation if it sits behind a clock gate.
+FLOPS = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe"}
+ENABLED = set(FLOPS.values())
 
 
 # move every register behind a clock gate cell onto the gate's clock, with the gate's enable
