@@ -139,3 +139,4 @@ include seam.mk
 include stripe_fill.mk
 include power.mk
 include eco.mk
+include mutant_proofs.mk
