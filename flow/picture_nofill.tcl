@@ -50,12 +50,27 @@ foreach inst [$block getInsts] {
 }
 puts "picture: $gates clock gates marked"
 
+# mark each spare cluster at its middle
+set clusters {}
+foreach inst [$block getInsts] {
+    if {![regexp "^(${spare_prefix}_\\d+_\\d+)_" [$inst getName] -> cluster]} continue
+    lassign [center_of $inst $dbu] x y
+    dict lappend clusters $cluster [list $x $y]
+}
+dict for {cluster points} $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    add_label -position [list $x $y] -anchor center -color magenta -size 10 "s"
+}
+puts "picture: [dict size $clusters] spare clusters marked"
+
 # key beside the die, under the legend of the heat map
 set die [$block getDieArea]
 set key_x [expr {[$die xMax] / double($dbu) + 30}]
 set key_y [expr {[$die yMax] / double($dbu) - 600}]
 add_label -position [list $key_x $key_y] -anchor "left center" -color white -size 11 "cell density"
 add_label -position [list $key_x [expr {$key_y - 100}]] -anchor "left center" -color cyan -size 11 "+ clock gate"
+add_label -position [list $key_x [expr {$key_y - 200}]] -anchor "left center" -color magenta -size 11 "s spare cluster"
 
 # draw the die at 3.3 um a pixel
 # The legend of the heat map is drawn in the upper right corner of the picture, so a margin on the right keeps
