@@ -647,7 +647,7 @@ Release 1.1 (commit 21c0540) was reviewed with its records and reported the faul
 Review of release 1.2
 ---------------------
 
-Release 1.2 (commit 3bd1978) was reviewed with its records and reported the fault below.
+Release 1.2 (commit 3bd1978) was reviewed with its records, and the plan of release 1.3 (spare cells and a metal-only change flow, proven on a drill change) was reviewed before its layout work. Each fault below came with its failing case. The rows EC-1 and EC-2 are faults that the first drill runs showed.
 
 .. list-table::
    :header-rows: 1
@@ -659,6 +659,60 @@ Release 1.2 (commit 3bd1978) was reviewed with its records and reported the faul
      - Fix
      - Covered by
      - Status
+   * - DR-21
+     - The first drill, a flag on clipping, read nets inside the requantizer that have no names after synthesis. Rebuilt from the product and shift registers, its clip test came to about 2,450 gates with 1,105 MUX2, against about 21 gates and 2 MUX2 a cluster. The result register cannot stand in, because an exact 127 is not clipped and ReLU turns a clipped -128 into 0. A waiting ``PASS_DONE`` beat also needs its own status bits, or the next pass clears the flags before the beat leaves.
+     - high
+     - The drill is a top-code flag read from the result registers, and ``make eco-cones`` counts the change by type and depth from registers with release names before any spare is bound. The status bits are the release's own status register bits 19:16, which release 1.2 keeps as registers that hold zero, so the drill takes four spare flip-flops for the flags. The count fixed the mix at three inverters, NAND2 and NOR2 and two NAND4 a cluster.
+     - ``build/eco/cones.rpt`` (figures in ``runs/r19_drill.rst``), the limit case ``top_held``
+     - passes
+   * - DR-22
+     - The router also moves neighbouring nets and clock trunks on a routed block. A moved net can land on kept fill, joining two nets or breaking the fill spacing, and a moved clock trunk changes insertion delay and skew while the frozen check's clock tree item still passes. Hold is +0.046 ns at the fast corner, and no cell may be added to repair it.
+     - high
+     - Every untouched net, the clock nets included, is held as special wiring in a scratch layout, and only the changed nets are routed and spliced in. Fill closer than 0.42 um to the new wiring is taken out, and density is checked again. The freeze check compares every clock net's connections and wiring with the release.
+     - ``eco-check`` (freeze and router rules), ``eco-layers``, ``eco-density``, DRC and LVS of cpe_stripe_eco, ``eco-timing-checks``
+     - freeze, router rules, layers and density pass; the rest in ``runs/r19_drill.rst``
+   * - DR-23
+     - A status bit runs from the sequencer to the egress, 0.3 to 0.39 pF of wire at the slow corner, over what an x1 spare allows, and a net that long breaks antenna rules, whose usual repair adds a diode.
+     - medium
+     - A new net that reaches more than 800 um gets a spare buffer every 600 um, an x1 spare whose net reaches past 100 um drives it through a spare buffer, and a released net whose new loads lie over 300 um away reaches them through a buffer beside its driver. Antennas are cured by layer jumps alone, and the freeze check stops the stage on any added instance.
+     - sign-off's electrical and antenna checks of cpe_stripe_eco, ``eco-check``
+     - electrical passes; antenna in ``runs/r19_drill.rst``
+   * - DR-24
+     - After any later edit of a flow input, a tool or the kit, the rebuilt base differs from what was shipped, and the frozen check still passes because it compares the change with that same rebuild.
+     - medium
+     - ``runs/release_digests.txt`` gives the released DEF's and GDS's digests, ``make eco-digest`` compares the rebuild with them before the change and stops on a difference, and the frozen check starts from the released DEF.
+     - ``eco-digest``, ``eco-digest-bad`` (one Metal3 wire moved by 5 nm)
+     - passes
+   * - DR-25
+     - With the limits of cpe_stripe, a run list of new cases alone prints no ``row_cycles`` figure and measures power on a short case, and the locked cases fail on the changed RTL wherever a value reaches 127.
+     - medium
+     - cpe_stripe_eco runs cpe_stripe's whole run list on cases regenerated with the model's flag option, the workload included, beside the limit cases ``top_last_channel``, ``top_unused_lane``, ``top_layer3``, ``top_cleared`` and ``top_held``. The sign-off design check allows twelve runs, so two of cpe_stripe's case lists share one run.
+     - bench, coverage and mutants of cpe_stripe_eco
+     - passes; every run fails on the release RTL
+   * - MU-1
+     - The testbench notes said that the pair's six survivors of ``--seed 2``, and others, change no output for any input, which rested on reasoning alone.
+     - medium
+     - ``make mutant-proofs`` compares each mutated unit with the original from reset at its outputs, with SBY. Eight survivors are proven. The others rest on reasoning, each with the bounded depth or the time that the proof reached, and none was shown observable.
+     - ``make mutant-proofs``, ``make mutant-proofs-bad``, the survivor tables of ``tb/README.rst``
+     - passes
+   * - SP-1
+     - Release 1.2 had no spare cells, so a late functional fix needed new base layers.
+     - high
+     - 151 spare clusters of 26 cells on a 200 um grid and a 150 um grid over the sequencer, ingress, requantization and egress, 1.14% of the core. Spare gates are dont_touch with inputs tied and outputs open. Spare flip-flops are on the tree and on the chains, which stay equal within one.
+     - ``check-spares``, ``check-spares-bad``, ``check-utilization``, ``check-scan``, sign-off of cpe_stripe
+     - passes
+   * - EC-1
+     - The first drill route stopped (DRT-0073) with no way into 14 spare outputs, because the router gives an unconnected pin no access and had run other wires right over them.
+     - high
+     - Metal2 is blocked over each spare output's Metal1 shape farthest from the cell's inputs while the block is routed, and the blockages are left out of the written layout.
+     - the drill's route, ``eco-check``
+     - passes
+   * - EC-2
+     - The drill's top-code cone is 15 levels deep from the result registers, whose 64 bits lie along 1.1 mm of the requantizer, and each level runs through an x1 spare in clusters 150 um apart.
+     - high
+     - The drill's RTL tests column 0 and later columns apart, the binding follows the data flow and moves cells along the estimated worst path, and spare buffers drive every net past 100 um.
+     - sign-off's slack of cpe_stripe_eco
+     - fails at the slow corner by 2.578 ns, listed in ``signoff/pending``; typical and fast pass
    * - PW-5
      - The power report counted 276,563 cells of other logic against 143,961 placed cells, because the filler cells were among them. It left 70.0 mW (46%) in ``others`` with no unit, because only registers, clock gates and SRAMs keep their unit's name through synthesis.
      - medium

@@ -672,7 +672,7 @@ Each cluster is three rows tall (11.34 um) and 32.16 um wide, its cells taken wi
 Mix
 ~~~
 
-The gates follow the design's own cell use in synthesis, where ``sg13g2_a22oi_1`` (14,980), ``sg13g2_inv_1`` (11,476), ``sg13g2_o21ai_1`` (9,173), ``sg13g2_nand2_1`` (9,082), ``sg13g2_a21oi_1`` (7,021), ``sg13g2_nor2_1`` (6,360), ``sg13g2_xnor2_1`` (6,104) and ``sg13g2_xor2_1`` (5,244) lead. A change of the size of the drill (top-code flags of each layer in the ``PASS_DONE`` status beat) needs eight flip-flops and a few tens of gates, mostly compares and their AND and OR trees, so NAND2, NOR2 and the inverter come three to a cluster and the 4-input NAND two, beside one MUX2 for a select and one XOR2 and XNOR2 for a compare. The buffers drive the long nets of a change, because an x1 spare allows about 0.3 pF. The flip-flops are the design's scan type, so that a fix finds them on the tree and on a chain already.
+The gates follow the design's own cell use in synthesis, where ``sg13g2_a22oi_1`` (14,980), ``sg13g2_inv_1`` (11,476), ``sg13g2_o21ai_1`` (9,173), ``sg13g2_nand2_1`` (9,082), ``sg13g2_a21oi_1`` (7,021), ``sg13g2_nor2_1`` (6,360), ``sg13g2_xnor2_1`` (6,104) and ``sg13g2_xor2_1`` (5,244) lead. A change of the size of the drill (top-code flags of each layer in the ``PASS_DONE`` status beat) needs eight flip-flops and a few tens of gates, mostly compares and their AND and OR trees, so NAND2, NOR2 and the inverter come three to a cluster and the 4-input NAND two, beside one MUX2 for a select and one XOR2 and XNOR2 for a compare. The buffers drive the long nets of a change, because an x1 spare allows about 0.3 pF. The drill's binding (run r30, *Metal-only changes of cpe_stripe*) took one buffer for each gate, so each cluster holds two BUF_4 and one BUF_8, as the first plan had it, where run r29 had one BUF_4. The flip-flops are the design's scan type, so that a fix finds them on the tree and on a chain already.
 
 .. list-table::
    :header-rows: 1
@@ -680,7 +680,7 @@ The gates follow the design's own cell use in synthesis, where ``sg13g2_a22oi_1`
    * - Cell
      - In a cluster
      - um2 in a cluster
-     - In the copy (run r29)
+     - In the copy (run r30)
    * - ``sg13g2_sdfrbpq_1``
      - 2
      - 127.0
@@ -718,9 +718,9 @@ The gates follow the design's own cell use in synthesis, where ``sg13g2_a22oi_1`
      - 14.5 each
      - 151 each
    * - ``sg13g2_buf_4``
-     - 1
-     - 14.5
-     - 151
+     - 2
+     - 29.0
+     - 302
    * - ``sg13g2_buf_8``
      - 1
      - 23.6
@@ -730,14 +730,14 @@ The gates follow the design's own cell use in synthesis, where ``sg13g2_a22oi_1`
      - 7.3 each
      - 151 each
    * - **cluster**
-     - **25**
-     - **357.4**
-     - **3,775 cells**
+     - **26**
+     - **371.9**
+     - **3,926 cells**
 
 Connections and names
 ~~~~~~~~~~~~~~~~~~~~~
 
-Spare gates and tie cells are dont_touch, with every input on the cluster's tie-low net and no net on their outputs, so repair never sizes, moves or uses them. The tie nets are dont_touch too and keep their fanout, which the timer does not check on a constant net. Spare flip-flops are free of dont_touch, because it stops the tree builder. Their ``D`` is tied low, ``RESET_B`` is tied high by the cluster's tie-high cell, ``SCE`` is on ``scan_en``, and ``CLK`` is on the ungated root net of ``core_clk`` before the tree is built, so that the tree builder balances them with the registers. The stitch stage takes them into the chain of their band like any register (between 32 and 46 in each chain of run r29).
+Spare gates and tie cells are dont_touch, with every input on the cluster's tie-low net and no net on their outputs, so repair never sizes, moves or uses them. The tie nets are dont_touch too and keep their fanout, which the timer does not check on a constant net. Spare flip-flops are free of dont_touch, because it stops the tree builder. Their ``D`` is tied low, ``RESET_B`` is tied high by the cluster's tie-high cell, ``SCE`` is on ``scan_en``, and ``CLK`` is on the ungated root net of ``core_clk`` before the tree is built, so that the tree builder balances them with the registers. The stitch stage takes them into the chain of their band like any register (between 32 and 46 in each chain of run r29). While the block is routed, Metal2 is blocked over the Metal1 shape of each spare output that lies farthest from the cell's inputs, because the router gives an unconnected pin no way in and may run a wire right over it. The blockages are taken out before the layout is written, so the released DEF holds none and a change finds the room free.
 
 Every spare cell is named ``spare_<row>_<col>_<type>_<n>``, where ``<row>`` and ``<col>`` give the cluster's south-west corner in 10 um steps north and east of the die's origin, ``<type>`` is the master without ``sg13g2_`` and ``<n>`` counts from 0 within the cluster. The tie nets are ``spare_<row>_<col>_low`` and ``spare_<row>_<col>_high``. The check, the change flow and the hand-off list find clusters and cells by this pattern.
 

@@ -792,6 +792,10 @@ def main():
             if (instance, pin) not in layout.pin_net:
                 sys.exit(f"bind: input {instance}/{pin} is left open")
 
+    # A net whose connections end as released keeps its wiring, as a spare that was tried and given back leaves it.
+    layout.changed = {net for net in layout.changed
+                      if net in layout.new_nets or set(layout.connections[net]) != layout.released.get(net)}
+
     # report
     lines.append(f"gates bound: {len([n for n in bound if n[0] == 'gate'])}, flip-flops bound: {len(flops)}, "
                  f"buffers on long nets: {len(buffers_used)}")

@@ -1,0 +1,123 @@
+Runs r30 and e1 to e5: spare outputs kept reachable, and the drill change
+========================================================================
+
+Run r30 is the layout of release 1.3's spare cells as it stands after the first drill runs: the spare mix of run r29 with a second ``sg13g2_buf_4`` in each cluster, and Metal2 kept clear above every spare output while the block is routed. Runs e1 to e5 are the drill change (top-code flags in ``PASS_DONE`` bits 19:16, *Interface of cpe_stripe*, section Drill level) made metal-only on that layout with ``make eco-layout``, and judged by sign-off's slack and electrical checks of cpe_stripe_eco. No release was made from them.
+
+Spare outputs without a way in
+------------------------------
+
+The first route of the drill on the layout of run r29 stopped in the router:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for spare_248_101_inv_1_0/Y (sg13g2_inv_1). 14 pins have none
+   (sg13g2_a22oi_1/Y FS: 3, sg13g2_inv_1/Y FS: 3, sg13g2_inv_1/Y N: 8). Fixed metal, fill, blockages,
+   neighbours or the die's edge shut them in.
+
+A spare output drives no net, so the router of the release gave it no access and ran other nets over it. At ``spare_248_101_inv_1_0`` a Metal2 wire of ``net30282`` covers the whole of the output's Metal1 strip (x 1044.38 to 1044.58 um over the strip's 1044.375 to 1044.605 um), and the held wire cannot move. The route stage now blocks Metal2 over each spare output's Metal1 shape while the block is routed (``flow/spare_access.tcl``). A blockage over the whole pin box shut in 302 inputs of ``sg13g2_nand4_1``, whose output wraps around them, so the blockage covers only the output's Metal1 box that lies farthest from the cell's other pins. The blockages are taken out before the DEF is written. Run r30 routes with 3,322 of them, and the drill then routes with no access fault.
+
+The drill's count
+-----------------
+
+``make eco-cones`` compares the release RTL and the patched RTL, both synthesized onto the spare types, register by register. Four registers are added (``u_sequencer.top_flags[3:0]``), none removed, and 12 sinks change: the data input of the four flags and of the status register's bits 19:16, and the reset of the four flags. The release keeps bits 19:16 of the status register as registers that hold zero, so the drill uses them as its status bits and takes four spare flip-flops, not eight.
+
+The drill's first RTL let every status beat write bits 19:16, which tied their cones to the conditions of every beat: 232 gates on the plan's spare types, 166 once the bits loaded with ``PASS_DONE`` alone and cleared when a beat is taken. The first form of the flags muxed each unit field between column 0 and later columns ahead of the compares, 20 levels deep. Testing both units apart and choosing last gives the count that the drill keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Gates in the changed cones
+   * - ``sg13g2_inv_1``
+     - 56
+   * - ``sg13g2_nor2_1``
+     - 26
+   * - ``sg13g2_nand2_1``
+     - 20
+   * - ``sg13g2_nand4_1``
+     - 15
+   * - ``sg13g2_a21oi_1``
+     - 14
+   * - ``sg13g2_a22oi_1``, ``sg13g2_nor3_1``
+     - 9 each
+   * - ``sg13g2_o21ai_1``
+     - 7
+   * - ``sg13g2_mux2_1``
+     - 1
+   * - ``sg13g2_buf_4`` (left out in binding)
+     - 6
+   * - **all**
+     - **163, 15 levels from a register at most**
+
+Binding and timing
+------------------
+
+Each run binds the same cones to the spares of run r30 (of run r29 for e1 and e2), routes the changed nets alone and is judged by ``signoff run signoff/cpe_stripe_eco.toml --only slack,electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Binding
+     - Spares used
+     - Setup, slow (ns)
+     - Electrical
+   * - e1
+     - each cell settled between its neighbours, bound to the nearest free spare; synthesis buffers left out
+     - 159 and 1 buffer
+     - -12.028
+     - fanout 13 on a spare inverter
+   * - e2
+     - in order of depth, each gate at the mean of its inputs; loads over 4 split by spare buffers
+     - 159 and 50 buffers
+     - -11.576
+     - fanout 10 on a reset tree leaf
+   * - e3
+     - RTL with the choice last; a buffer for every x1 net past 80 um; the reset taken above the full leaves of its tree; moves along an estimated worst path with buffered nets
+     - 160 and 149 buffers
+     - -3.541
+     - passes
+   * - e4
+     - as e3, the estimate without buffers, to draw the gates together
+     - 160 and 151 buffers
+     - -5.283
+     - passes
+   * - e5
+     - as e3, then moves of every cell of the change, buffers included, along the worst path of the layout's own connections
+     - 160 and 149 buffers
+     - -2.577
+     - passes
+
+Run e1 kept none of synthesis's buffers, so a spare inverter drove 13 pins and 192 fF, and its 21-gate path took 17.6 ns. In run e2 each gate still drove 100 to 200 fF of wire between clusters 150 um apart. Run e3's worst path lost most of its time where an x1 spare drove a net to a buffer up to 310 um away, because the buffers near it were taken. Run e5 is the best and is the one in the build:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -2.5772 ns (at least 0), u_requant.result_column[1]$_DFF_PN0_/Q to
+   spare_218_86_sdfrbpq_1_0/D; 4 of 46924 endpoints miss, by 6.376 ns in all
+   figures: period_ns=6.45 setup_slack_ns=-2.5772 hold_slack_ns=0.061694
+   PASS  electrical   19 of 19 items passed
+
+The typical and fast corners pass, and only the four flags miss. Their cones start at the 64 result registers, which lie along 1.1 mm of the requantizer (x 1288 to 1486 um, y 673 to 1754 um), and at the unit fields of the pooling stage and the window (y 2294 to 2465 um), and each of their 15 levels is an x1 spare in a cluster. The miss stays in ``signoff/pending`` with this figure. What can still close it: a shallower form of the cone (the hand count from the result registers is about ten levels), spare clusters closer together over the requantizer's result registers, or a pipeline stage in spare flip-flops ahead of the flags, which the drill's specification would have to allow.
+
+Run e5 in figures
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run e5
+   * - spares used
+     - 156 gates, 4 flip-flops, 149 buffers (98 ``sg13g2_buf_4``, 51 ``sg13g2_buf_8``)
+   * - nets changed
+     - 479, of them 305 new
+   * - wire of the changed nets
+     - 108.4 mm (Metal2 12.6, Metal3 20.5, Metal4 52.4, Metal5 23.0)
+   * - instances added, moved, resized or removed
+     - none of 303,343; pins, blockages, supply wiring and all 6,533 clock nets unchanged
+   * - router rules, antennas and opens on the whole layout
+     - 0, 0 and 0
+   * - layers altered
+     - Metal1 to Metal5 and Via1 to Via4; Activ, GatPoly and every other layer unchanged
+   * - release digests
+     - the rebuilt DEF and GDS match ``runs/release_digests.txt``; the copy with one wire moved fails
