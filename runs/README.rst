@@ -557,6 +557,73 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 118,186 synthesized, 144,429 placed and 3,775 spare cells
      - die 1588.8 x 3177.6 um (5.05 mm2), 67.72% with spare cells, 66.63% without
 
+   * - r30, spare outputs kept reachable, two BUF_4 a cluster
+     - 2026-12-26
+     - 79a8ae0 (RTL of 2ca474f)
+     - whole sign-off of cpe_stripe, not a release; all but the record pass
+     - +0.340 sign-off
+     - 0.00
+     - +0.062 sign-off (fast)
+     - not read
+     - 0 router; DRC and LVS pass
+     - 118,186 synthesized, 146,459 placed, of them 3,926 spare cells
+     - die 1588.8 x 3177.6 um (5.05 mm2), 67.55% with spare cells, 66.42% without
+   * - e1, the drill bound to the spares of run r29
+     - 2026-12-26
+     - working tree of 4cac2e3
+     - drill routed and spliced; sign-off slack and electrical of cpe_stripe_eco
+     - -12.028 sign-off
+     - -59.44 over 8 ends
+     - +0.049 sign-off
+     - scratch route only
+     - 0 router on the whole layout
+     - 159 spares, 1 buffer
+     - as run r29
+   * - e2, along the data flow, loads split by four
+     - 2026-12-26
+     - working tree of 4cac2e3
+     - as e1
+     - -11.576 sign-off
+     - -49.99 over 8 ends
+     - +0.062 sign-off
+     - scratch route only
+     - 0 router
+     - 159 spares, 50 buffers
+     - as run r29
+   * - e3, choice last in the RTL, buffered nets, moves on an estimate
+     - 2026-12-26
+     - 4cac2e3 (bound on run r30)
+     - as e1
+     - -3.541 sign-off
+     - -12.31 over 4 ends
+     - +0.062 sign-off
+     - scratch route only
+     - 0 router
+     - 160 spares, 149 buffers
+     - as run r30
+   * - e4, the estimate without buffers
+     - 2026-12-26
+     - working tree of 4cac2e3
+     - as e1
+     - -5.283 sign-off
+     - -19.37 over 4 ends
+     - +0.062 sign-off
+     - scratch route only
+     - 0 router
+     - 160 spares, 151 buffers
+     - as run r30
+   * - e5, moves of every cell of the change on the layout's connections
+     - 2026-12-26
+     - 4dfaadd
+     - as e1; the drill in the build
+     - -2.577 sign-off
+     - -6.38 over 4 ends
+     - +0.062 sign-off
+     - scratch route only
+     - 0 router
+     - 160 spares, 149 buffers
+     - as run r30
+
 Records
 -------
 
@@ -577,6 +644,7 @@ Records
 * ``r15_power.rst``: runs r23 to r25 and t1, the clock gates on the registers' load conditions, the power by kind, unit and register group before and after, the planned reset tree, the trimmed fill, the tree with ``sg13g2_buf_2`` that was rejected, run v2 and the mutant draws of the gated RTL.
 * ``r16_release.rst``: runs r26, p6, r27, p7 and r28, the release sign-off of release 1.2 from a clean checkout, the failed first attempt and its two fixes, the project's checks on that build, and the kit's extra DRC rules on the same layout.
 * ``r18_power_units.rst``: run a1, the power report with the filler cells in a row of their own and every logic cell in a unit by its name or its register cones, on the release 1.2 layout.
+* ``r19_drill.rst``: run r30, which keeps room above the spare outputs and gives each cluster two BUF_4, with its whole sign-off, and runs e1 to e5, the drill change made metal-only and its setup miss.
 * ``r17_spares.rst``: run r29, the spare cells of release 1.3, their grid, the pockets at the west edge that the floorplan now blocks, and the layout's timing, clock, scan and utilization against release 1.2.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.

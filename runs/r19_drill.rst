@@ -16,6 +16,59 @@ The first route of the drill on the layout of run r29 stopped in the router:
 
 A spare output drives no net, so the router of the release gave it no access and ran other nets over it. At ``spare_248_101_inv_1_0`` a Metal2 wire of ``net30282`` covers the whole of the output's Metal1 strip (x 1044.38 to 1044.58 um over the strip's 1044.375 to 1044.605 um), and the held wire cannot move. The route stage now blocks Metal2 over each spare output's Metal1 shape while the block is routed (``flow/spare_access.tcl``). A blockage over the whole pin box shut in 302 inputs of ``sg13g2_nand4_1``, whose output wraps around them, so the blockage covers only the output's Metal1 box that lies farthest from the cell's other pins. The blockages are taken out before the DEF is written. Run r30 routes with 3,322 of them, and the drill then routes with no access fault.
 
+Run r30's sign-off
+------------------
+
+A whole sign-off of cpe_stripe on run r30's layout (not a release, commit 79a8ae0) passes every check but the record, which compares with release 1.2's figures in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 354 s
+   PASS  lvs          12 of 12 items passed, 1278 s
+   PASS  drc          3 of 3 items passed, 3642 s
+   PASS  goals        6 of 6 items passed, 0 s
+   FAIL  record       17 of 18 items passed, 0 s
+           fail power_mw: 156.14, recorded as 151.78 (within 3.04)
+   SIGNOFF FAIL cpe_stripe (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The spare flip-flops put 302 more sinks on the tree, whose power rises from 28.0 to 31.1 mW. The release run renews the record (``SIGNOFF_RECORD=1``), as each release does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Limit
+     - Release 1.2 (run r27)
+     - Run r30
+   * - setup slack, slow, functional
+     - 0 ns
+     - +0.291 ns
+     - +0.340 ns
+   * - hold slack, fast
+     - 0 ns
+     - +0.046 ns
+     - +0.062 ns
+   * - power on the workload, typical
+     - 170 mW
+     - 151.8 mW
+     - 156.1 mW
+   * - clock tree power
+     -
+     - 28.0 mW
+     - 31.1 mW
+   * - static IR drop
+     - 2.5%
+     - 0.115%
+     - 0.114%
+   * - placed cells, utilization
+     - 64 to 68%
+     - 143,961, 66.6%
+     - 146,459, 67.55% (66.42% without spare cells)
+   * - DRC and LVS
+     - no violation
+     - pass
+     - pass
+
 The drill's count
 -----------------
 
