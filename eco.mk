@@ -105,7 +105,9 @@ eco-route: eco-bind
 # The change is metal-only: no instance was added, moved, resized or removed, and no clock net was rewired. Its
 # wiring passes the router's rules, antennas and opens on the whole layout.
 eco-check: eco-route
-	@python3 scripts/eco/frozen.py $(BUILD)/final.def $(ECO_BUILD)/final.def | tee $(ECO_BUILD)/frozen.txt
+	@python3 scripts/eco/frozen.py $(BUILD)/final.def $(ECO_BUILD)/final.def > $(ECO_BUILD)/frozen.txt; status=$$?; \
+	cat $(ECO_BUILD)/frozen.txt; exit $$status
+	@python3 scripts/eco/frozen_except.py $(BUILD)/final.def $(ECO_BUILD)/final.def $(ECO_BUILD)/changed.txt $(ECO_BUILD)/frozen.toml
 	$(call eco_step,check,flow/eco_check.tcl $(ECO_BUILD)/route.stamp,ECO_CHECK_DEF=$(ECO_BUILD)/final.def ECO_CHECK_REPORT=$(ECO_BUILD)/check $(LAYOUT) flow/eco_check.tcl)
 	@drc=$$(grep -c "^violation type" $(ECO_BUILD)/check.drc); antenna=$$(grep -o "Found [0-9]* net violations" $(ECO_BUILD)/check.log | grep -o "[0-9]*"); \
 	faults=$$(sed -n 's/^eco_check: \([0-9]*\) wiring faults/\1/p' $(ECO_BUILD)/check.log); \

@@ -1,6 +1,7 @@
 # cpe_stripe_eco sign-off configuration: the drill change, metal-only on the released cpe_stripe layout
 
-include = "signoff/cpe_stripe_eco.limits.toml"
+# The change flow writes the nets that the change rewires into frozen.toml beside the changed layout.
+include = ["signoff/cpe_stripe_eco.limits.toml", "$eco/frozen.toml"]
 design = "designs/cpe_stripe_eco.json"
 
 # change results, and the released layout that they start from

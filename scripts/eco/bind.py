@@ -50,6 +50,7 @@ class Layout:
         self.changed = set()
         self.new_nets = []
         self.released = {name: set(pins) for name, pins in self.connections.items()}
+        self.removed = []
 
     def place(self, instance):
         _, x, y, _ = self.components[instance]
@@ -791,6 +792,30 @@ def main():
         for pin in input_pins.get(cell, []):
             if (instance, pin) not in layout.pin_net:
                 sys.exit(f"bind: input {instance}/{pin} is left open")
+
+    # A new register's output net takes the register's name, as synthesis names it, so that sign-off's
+    # equivalence pairs the spare flip-flop with the register by the net that it drives.
+    renamed = []
+    for register in sorted(flops):
+        instance = bound[("flop", register)]
+        old = layout.pin_net.get((instance, "Q"))
+        name = register.replace("[", "\\[").replace("]", "\\]")
+        if old is None or name in layout.connections:
+            sys.exit(f"bind: cannot name the output net of {instance} {register}")
+        layout.connections[name] = layout.connections.pop(old)
+        layout.properties[name] = layout.properties.pop(old)
+        for pin in layout.connections[name]:
+            layout.pin_net[pin] = name
+        layout.changed.discard(old)
+        if old in layout.new_nets:
+            layout.new_nets.remove(old)
+        else:
+            layout.design.net_order.remove(old)
+            layout.removed.append(old)
+        layout.new_nets.append(name)
+        layout.changed.add(name)
+        renamed.append((old, name))
+    lines += [f"net {old} renamed {name}" for old, name in renamed]
 
     # A net whose connections end as released keeps its wiring, as a spare that was tried and given back leaves it.
     layout.changed = {net for net in layout.changed
