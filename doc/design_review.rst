@@ -713,6 +713,12 @@ Release 1.2 (commit 3bd1978) was reviewed with its records, and the plan of rele
      - The drill's RTL tests column 0 and later columns apart, the binding follows the data flow and moves cells along the estimated worst path, and spare buffers drive every net past 100 um.
      - sign-off's slack of cpe_stripe_eco
      - fails at the slow corner by 2.578 ns, listed in ``signoff/pending``; typical and fast pass
+   * - EC-3
+     - Sign-off's equivalence pairs registers by name, so the spare flip-flops that hold the drill's flags had no partner and the four status bits that read them failed. Its frozen check holds every wire of the listed layers, so the change's own nets failed it too.
+     - medium
+     - A new register's output net takes the register's name. The change flow writes the nets that it rewires, and the fill, as the frozen check's exceptions, after its own check has found no other net changed.
+     - sign-off's equiv and frozen checks of cpe_stripe_eco
+     - pass
    * - PW-5
      - The power report counted 276,563 cells of other logic against 143,961 placed cells, because the filler cells were among them. It left 70.0 mW (46%) in ``others`` with no unit, because only registers, clock gates and SRAMs keep their unit's name through synthesis.
      - medium

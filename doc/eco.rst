@@ -28,6 +28,7 @@ Binding and routing
 - A changed sink whose net already feeds the same pin of an unchanged register takes that register's net in the layout. This is how a new flip-flop gets its reset from the reset tree. The leaves of that tree are full at eight loads, so the net is taken from the level above them through buffers alone, which carries the same function.
 - Every other gate is bound, in the order of its depth, to the free spare of its type nearest to the mean place of its inputs, so that the logic follows its data. A new register takes the free spare flip-flop nearest to the gate that drives its data. A spare is free while its inputs lie on a tie net and its output drives nothing.
 - Spare buffers then take the loads that synthesis buffered: a new net with more than four loads is split into groups of four, an x1 spare whose net reaches past 100 um drives it through a buffer, a released net whose new loads lie over 300 um from its driver reaches them through a buffer beside the driver, and a new net that reaches more than 800 um gets a buffer every 600 um, because the x1 spares allow 0.3 pF.
+- A new register's output net takes the register's name, so that sign-off's equivalence pairs the spare flip-flop with the register of the patched RTL.
 - Cells of the change then move, one at a time, to other free spares of their type while that shortens the worst path of an estimate in which each driver's delay grows with its net's wire and pins and with its input slew.
 
 ``make eco-route`` routes the changed nets alone. Every other net, the clock nets included, goes into a scratch layout as special wiring with its exact shapes, the fill is left out, and the router routes the changed nets between them. Antennas are cured by layer jumps alone (no diode can be added). The changed nets' wiring is then spliced into the released DEF, and each fill shape closer than 0.42 um to the new wiring is taken out.
@@ -56,4 +57,4 @@ The drill
 
 The drill adds four registers, the flags of ``u_sequencer.top_flags``, and changes 12 sinks: the flags' data and reset inputs and the data inputs of the status register's bits 19:16. Release 1.2 keeps those four bits as registers that hold zero, and the drill uses them as its status bits, so it takes four spare flip-flops. Its cones hold 163 gates, 15 levels deep at most. Run e5 (``runs/r19_drill.rst``) binds them to 156 spare gates, 4 spare flip-flops and 149 spare buffers, changes 479 nets (305 of them new) with 108.4 mm of wire, and alters Metal1 to Metal5 and Via1 to Via4 alone. Its four flags miss setup at the slow corner by 2.578 ns, because each level of their cone is an x1 spare in a cluster 150 um from the next, and the miss stays open in ``signoff/pending``.
 
-Sign-off of cpe_stripe_eco (``signoff/cpe_stripe_eco.toml``) reads the patched RTL, the patched RTL's synthesis as its synthesized netlist, the changed layout, and the released DEF as the start of its frozen check, which holds ports, pins, pin order, outline, base layers and the clock tree.
+Sign-off of cpe_stripe_eco (``signoff/cpe_stripe_eco.toml``) reads the patched RTL, the patched RTL's synthesis as its synthesized netlist, the changed layout, and the released DEF as the start of its frozen check, which holds ports, pins, pin order, outline, base layers and the clock tree, and every wire, via and fill shape from Metal1 to TopMetal1 but those of the nets that the change rewires. ``make eco-check`` writes those nets, and the fill, into ``build/eco/frozen.toml``, which the configuration includes, after it has checked that no other net differs from the release.
