@@ -712,7 +712,7 @@ Release 1.2 (commit 3bd1978) was reviewed with its records, and the plan of rele
      - high
      - The drill's RTL tests column 0 and later columns apart, the binding follows the data flow and moves cells along the estimated worst path, and spare buffers drive every net past 100 um.
      - sign-off's slack of cpe_stripe_eco
-     - fails at the slow corner by 2.578 ns, listed in ``signoff/pending``; typical and fast pass
+     - fails at the slow corner by 2.443 ns, listed in ``signoff/pending``; typical and fast pass
    * - EC-3
      - Sign-off's equivalence pairs registers by name, so the spare flip-flops that hold the drill's flags had no partner and the four status bits that read them failed. Its frozen check holds every wire of the listed layers, so the change's own nets failed it too.
      - medium

@@ -55,6 +55,6 @@ Checks of the change
 The drill
 ---------
 
-The drill adds four registers, the flags of ``u_sequencer.top_flags``, and changes 12 sinks: the flags' data and reset inputs and the data inputs of the status register's bits 19:16. Release 1.2 keeps those four bits as registers that hold zero, and the drill uses them as its status bits, so it takes four spare flip-flops. Its cones hold 163 gates, 15 levels deep at most. Run e5 (``runs/r19_drill.rst``) binds them to 156 spare gates, 4 spare flip-flops and 149 spare buffers, changes 479 nets (305 of them new) with 108.4 mm of wire, and alters Metal1 to Metal5 and Via1 to Via4 alone. Its four flags miss setup at the slow corner by 2.578 ns, because each level of their cone is an x1 spare in a cluster 150 um from the next, and the miss stays open in ``signoff/pending``.
+The drill adds four registers, the flags of ``u_sequencer.top_flags``, and changes 12 sinks: the flags' data and reset inputs and the data inputs of the status register's bits 19:16. Release 1.2 keeps those four bits as registers that hold zero, and the drill uses them as its status bits, so it takes four spare flip-flops. Its cones hold 163 gates, 15 levels deep at most. Run e5 (``runs/r19_drill.rst``) binds them to 156 spare gates, 4 spare flip-flops and 149 spare buffers, changes 479 nets (305 of them new) with 108.4 mm of wire, and alters Metal1 to Metal5 and Via1 to Via4 alone. Its four flags miss setup at the slow corner by 2.443 ns, because each level of their cone is an x1 spare in a cluster 150 um from the next, and the miss stays open in ``signoff/pending``.
 
 Sign-off of cpe_stripe_eco (``signoff/cpe_stripe_eco.toml``) reads the patched RTL, the patched RTL's synthesis as its synthesized netlist, the changed layout, and the released DEF as the start of its frozen check, which holds ports, pins, pin order, outline, base layers and the clock tree, and every wire, via and fill shape from Metal1 to TopMetal1 but those of the nets that the change rewires. ``make eco-check`` writes those nets, and the fill, into ``build/eco/frozen.toml``, which the configuration includes, after it has checked that no other net differs from the release.

@@ -616,7 +616,7 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 2026-12-26
      - 4dfaadd
      - as e1; the drill in the build
-     - -2.577 sign-off
+     - -2.577 sign-off, -2.443 with unchanged tie nets kept
      - -6.38 over 4 ends
      - +0.062 sign-off
      - scratch route only

@@ -152,6 +152,34 @@ Run e1 kept none of synthesis's buffers, so a spare inverter drove 13 pins and 1
 
 The typical and fast corners pass, and only the four flags miss. Their cones start at the 64 result registers, which lie along 1.1 mm of the requantizer (x 1288 to 1486 um, y 673 to 1754 um), and at the unit fields of the pooling stage and the window (y 2294 to 2465 um), and each of their 15 levels is an x1 spare in a cluster. The miss stays in ``signoff/pending`` with this figure. What can still close it: a shallower form of the cone (the hand count from the result registers is about ten levels), spare clusters closer together over the requantizer's result registers, or a pipeline stage in spare flip-flops ahead of the flags, which the drill's specification would have to allow.
 
+Sign-off of cpe_stripe_eco
+--------------------------
+
+A whole sign-off of cpe_stripe_eco on run e5's layout (before the two fixes below, not a release) passed the bench (15 of 15), coverage, mutants, gate-level simulation, structure, crossings, grid, antenna, routing, electrical, corners, power, IR drop, rtl and LVS:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -2.4433 ns (at least 0), u_requant.result_column[1]$_DFF_PN0_/Q to
+           spare_218_86_sdfrbpq_1_0/D; 4 of 46924 endpoints miss, by 6.426 ns in all
+   FAIL  frozen       8 of 17 items passed, 645 s
+           fail layer/Metal1: 457 changes: _093189_ (Via1_YY gone from 265.945 110.46), ...
+   FAIL  equiv        5 of 6 items passed, 926 s
+           fail registers: 4 of 22960 registers' next states differ from the synthesised netlist:
+           u_sequencer.status_data[16], u_sequencer.status_data[17], u_sequencer.status_data[18], u_sequencer.status_data[19]
+   PASS  rtl          7 of 7 items passed, 1227 s
+   PASS  lvs          12 of 12 items passed, 1373 s
+
+Sign-off's equivalence pairs registers by name, and the spare flip-flops that hold the flags had none of the patched RTL's (``points.txt``: "only in the final netlist: spare_218_101_sdfrbpq_1_1", "only in the synthesised netlist: u_sequencer.top_flags[0]"), so the status bits that read them differed. The binding now names each new register's output net after the register. The frozen check holds every wire, via and fill shape of Metal1 to TopMetal1, the change's own nets too, so ``make eco-check`` now writes the nets that the change rewires, and the fill, as its exceptions, once its own check finds no other net changed. With both fixes, on the same binding and wiring, ``signoff run --only frozen,equiv`` passes:
+
+.. code-block:: text
+
+   PASS  frozen       18 of 18 items passed
+           note: layer/Metal3: frozen.except allows 472 changes
+   PASS  equiv        6 of 6 items passed
+
+The setup slack of the layout in the build is -2.443 ns, a little better than run e5's first route (-2.577 ns), because tie nets of spares that the moves gave back keep their released wiring.
+
 Run e5 in figures
 -----------------
 
