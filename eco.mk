@@ -150,7 +150,8 @@ eco-frozen-bad: eco-route
 # the clock tree and the timing with the fill, on the changed layout, as for the release
 eco-timing-checks: eco-layout
 	@CHECK_DESIGN=$(ECO_BUILD)/final.def $(MAKE) --no-print-directory -o eco check-clock CHECKS=$(ECO_BUILD)/checks
-	@$(MAKE) --no-print-directory -o eco check-fill-timing FILL_DEF=$(ECO_BUILD)/final.def FILL_CHECKS=$(ECO_BUILD)/checks/fill
+	@$(MAKE) --no-print-directory -o eco check-fill-timing FILL_DEF=$(ECO_BUILD)/final.def FILL_CHECKS=$(ECO_BUILD)/checks/fill \
+	  FILL_VERDICT=eco-check-fill-timing
 
 eco-checks: eco-layout eco-digest-bad eco-frozen-bad eco-timing-checks
 

@@ -22,6 +22,8 @@ test-fill-extraction-bad:
 # final DEF with its metal fill
 FILL_DEF ?= $(BUILD)/final.def
 FILL_MODES := func shift
+# name under which signoff/pending may list a miss of the check
+FILL_VERDICT ?= check-fill-timing
 
 .PHONY: fill-capacitance check-fill-timing check-fill-timing-bad fill-power fill-power-bad
 
@@ -54,7 +56,7 @@ check-fill-timing: $(CHECK_STAGE)
 	  grep -E "^(PASS|FAIL|FIGURE|Error)" $$log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^PASS clock_tree:" $$log; then failed="$$failed clock/$$corner"; fi; \
 	done; \
-	$(call verdict,check-fill-timing)
+	$(call verdict,$(FILL_VERDICT))
 
 # The same layout under a period cut by a sixth and a 0.3 ns slew limit must fail setup and slew, and without
 # its FILLS section it must stop the check.
