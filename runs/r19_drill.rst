@@ -180,6 +180,20 @@ Sign-off's equivalence pairs registers by name, and the spare flip-flops that ho
 
 The setup slack of the layout in the build is -2.443 ns, a little better than run e5's first route (-2.577 ns), because tie nets of spares that the moves gave back keep their released wiring.
 
+The project's checks on the drill layout (``make eco-timing-checks`` and ``eco-density``, on the layout with both fixes) give the same miss and nothing else:
+
+.. code-block:: text
+
+   PASS corner slow insertion delay 2.698 ns with late derate, limit 3.0
+   PASS corner slow skew 0.417 ns over registers and SRAMs (arrivals 2.153 to 2.569), limit 0.6
+   PASS corner slow west and east port registers within 0.032 ns of each other, limit 0.1
+   FAIL mode func corner slow setup slack -2.517 ns with fill (-2.360 ns without)
+   PASS mode func corner fast hold slack 0.067 ns, the worse of 0.090 ns with fill and 0.067 ns without
+   eco-density: TM2.c broken, as the stripe has no TopMetal2
+   eco-density: PASS
+
+Every other mode and corner passes setup, hold, slew, capacitance and fanout with the fill, and the clock tree passes at all three corners (insertion 2.698, 1.723 and 1.160 ns, skew 0.417, 0.242 and 0.158 ns). The miss stands in ``signoff/pending`` as ``eco-check-fill-timing``. Metal2 keeps 36.90% density after the change took out the fill beside its wiring (Metal3 37.81%, Metal4 40.89%, Metal5 43.48%).
+
 Run e5 in figures
 -----------------
 
