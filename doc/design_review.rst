@@ -670,13 +670,13 @@ Release 1.2 (commit 3bd1978) was reviewed with its records, and the plan of rele
      - high
      - Every untouched net, the clock nets included, is held as special wiring in a scratch layout, and only the changed nets are routed and spliced in. Fill closer than 0.42 um to the new wiring is taken out, and density is checked again. The freeze check compares every clock net's connections and wiring with the release.
      - ``eco-check`` (freeze and router rules), ``eco-layers``, ``eco-density``, DRC and LVS of cpe_stripe_eco, ``eco-timing-checks``
-     - freeze, router rules, layers and density pass; the rest in ``runs/r19_drill.rst``
+     - freeze, router rules, layers, density, DRC, LVS and the clock check pass; the fill timing misses setup at slow with EC-2
    * - DR-23
      - A status bit runs from the sequencer to the egress, 0.3 to 0.39 pF of wire at the slow corner, over what an x1 spare allows, and a net that long breaks antenna rules, whose usual repair adds a diode.
      - medium
      - A new net that reaches more than 800 um gets a spare buffer every 600 um, an x1 spare whose net reaches past 100 um drives it through a spare buffer, and a released net whose new loads lie over 300 um away reaches them through a buffer beside its driver. Antennas are cured by layer jumps alone, and the freeze check stops the stage on any added instance.
      - sign-off's electrical and antenna checks of cpe_stripe_eco, ``eco-check``
-     - electrical passes; antenna in ``runs/r19_drill.rst``
+     - passes
    * - DR-24
      - After any later edit of a flow input, a tool or the kit, the rebuilt base differs from what was shipped, and the frozen check still passes because it compares the change with that same rebuild.
      - medium

@@ -155,7 +155,7 @@ The typical and fast corners pass, and only the four flags miss. Their cones sta
 Sign-off of cpe_stripe_eco
 --------------------------
 
-A whole sign-off of cpe_stripe_eco on run e5's layout (before the two fixes below, not a release) passed the bench (15 of 15), coverage, mutants, gate-level simulation, structure, crossings, grid, antenna, routing, electrical, corners, power, IR drop, rtl and LVS:
+A whole sign-off of cpe_stripe_eco on run e5's layout (before the two fixes below, not a release) passed the bench (15 of 15), coverage, mutants, gate-level simulation, structure, crossings, grid, antenna, routing, electrical, corners, power, IR drop, rtl, LVS, DRC and the goals:
 
 .. code-block:: text
 
@@ -169,6 +169,13 @@ A whole sign-off of cpe_stripe_eco on run e5's layout (before the two fixes belo
            u_sequencer.status_data[16], u_sequencer.status_data[17], u_sequencer.status_data[18], u_sequencer.status_data[19]
    PASS  rtl          7 of 7 items passed, 1227 s
    PASS  lvs          12 of 12 items passed, 1373 s
+   PASS  drc          3 of 3 items passed, 3556 s
+   PASS  goals        6 of 6 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for cpe_stripe_eco: run once with --record, and commit it
+   SIGNOFF FAIL cpe_stripe_eco (not signed off): 27 passed; failed: equiv, frozen, record; open: slack
+
+The goals pass (288 and 16 cycles, power 156.3 mW on the workload against 170 mW), and DRC and LVS pass on the changed layout. The record has no row for the new level until the release run's record run writes one.
 
 Sign-off's equivalence pairs registers by name, and the spare flip-flops that hold the flags had none of the patched RTL's (``points.txt``: "only in the final netlist: spare_218_101_sdfrbpq_1_1", "only in the synthesised netlist: u_sequencer.top_flags[0]"), so the status bits that read them differed. The binding now names each new register's output net after the register. The frozen check holds every wire, via and fill shape of Metal1 to TopMetal1, the change's own nets too, so ``make eco-check`` now writes the nets that the change rewires, and the fill, as its exceptions, once its own check finds no other net changed. With both fixes, on the same binding and wiring, ``signoff run --only frozen,equiv`` passes:
 
