@@ -6,13 +6,7 @@ Run r30 is the layout of release 1.3's spare cells as it stands after the first 
 Spare outputs without a way in
 ------------------------------
 
-The first route of the drill on the layout of run r29 stopped in the router:
-
-.. code-block:: text
-
-   [ERROR DRT-0073] No access point for spare_248_101_inv_1_0/Y (sg13g2_inv_1). 14 pins have none
-   (sg13g2_a22oi_1/Y FS: 3, sg13g2_inv_1/Y FS: 3, sg13g2_inv_1/Y N: 8). Fixed metal, fill, blockages,
-   neighbours or the die's edge shut them in.
+The first route of the drill on the layout of run r29 stopped in the router, which found no way into 14 spare outputs (8 inverters placed N, 3 placed FS and 3 ``sg13g2_a22oi_1``); the router's lines are in ``tools/logs/r19.txt``.
 
 A spare output drives no net, so the router of the release gave it no access and ran other nets over it. At ``spare_248_101_inv_1_0`` a Metal2 wire of ``net30282`` covers the whole of the output's Metal1 strip (x 1044.38 to 1044.58 um over the strip's 1044.375 to 1044.605 um), and the held wire cannot move. The route stage now blocks Metal2 over each spare output's Metal1 shape while the block is routed (``flow/spare_access.tcl``). A blockage over the whole pin box shut in 302 inputs of ``sg13g2_nand4_1``, whose output wraps around them, so the blockage covers only the output's Metal1 box that lies farthest from the cell's other pins. The blockages are taken out before the DEF is written. Run r30 routes with 3,322 of them, and the drill then routes with no access fault.
 
