@@ -547,7 +547,7 @@ Release 1.2 recovers power at the same clock, outline and function. Its plan was
      - The halo transmitter's credit register loads ``east_credit`` every cycle and is 0 on most cycles. Gated on the credit pulse it would hold its last 1, credits would climb past the window and the receiver would drop words. A gate on the port branch would also add its delay to the west and east spread, and the proofs of the link read its modules without gates.
      - high
      - No port register of any edge and no register of ``cpe_halo_rx`` or ``cpe_halo_tx`` is gated, and the port branch has buffers only. Every new enable comes from registers behind the ports.
-     - the benches of both levels, sign-off equiv and the project's eqcheck of the routed netlist, ``make formal`` (run v2, nine proofs and covers), check-clock's port spread at every corner
+     - the benches of both levels, sign-off equiv and the project's equivalence check of the routed netlist, ``make formal`` (run v2, nine proofs and covers), check-clock's port spread at every corner
      - passes
    * - DR-17
      - The gates lead their registers by about 0.8 ns at the slow corner by design, so counting their clock pins in the 0.6 ns skew would fail release 1.1 itself. A tree split near the root ends the common path there, and 5% derates on about 1 ns of uncommon clock cost about 0.1 ns of hold at the fast corner against +0.049 ns.
@@ -702,7 +702,7 @@ Release 1.2 (commit 3bd1978) was reviewed with its records, and the plan of rele
      - ``check-spares``, ``check-spares-bad``, ``check-utilization``, ``check-scan``, sign-off of cpe_stripe
      - passes
    * - EC-1
-     - The first drill route stopped (DRT-0073) with no way into 14 spare outputs, because the router gives an unconnected pin no access and had run other wires right over them.
+     - The first drill route stopped with no way into 14 spare outputs, because the router gives an unconnected pin no access and had run other wires right over them.
      - high
      - Metal2 is blocked over each spare output's Metal1 shape farthest from the cell's inputs while the block is routed, and the blockages are left out of the written layout.
      - the drill's route, ``eco-check``
