@@ -10,13 +10,14 @@
  );
  
    localparam int PAIRS = COLS / 2;
-@@ -43,6 +44,29 @@
+@@ -43,6 +44,37 @@
    assign odd_column = result_column[0];
    assign in_row = {1'b0, result_column} < width;
  
 +  // top code in a used lane of the row
-+  // Column 0 takes the unit at the input and later columns the held unit. Both are tested apart and the choice
-+  // comes last, which keeps the logic shallow enough for spare cells.
++  // Column 0 takes the unit at the input and later columns the held unit. Both are tested apart and registered,
++  // and the layer is taken a cycle later from the unit register, which by then holds the unit of the tested
++  // column in either case. The register stage splits the logic in two halves that spare cells can carry.
 +  logic [LANES-1:0] lane_top;
 +  logic [LANES-1:0] first_lanes;
 +  logic [LANES-1:0] later_lanes;
@@ -29,12 +30,19 @@
 +    assign later_lanes[lane] = 4'(lane) < out_unit.lanes;
 +  end
 +
-+  assign top_first = |(lane_top & first_lanes);
-+  assign top_later = |(lane_top & later_lanes) & ({1'b0, result_column} < out_unit.width);
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      top_first <= 1'b0;
++      top_later <= 1'b0;
++    end else begin
++      top_first <= first_column & |(lane_top & first_lanes);
++      top_later <= result_valid & (result_column != 4'd0) & |(lane_top & later_lanes)
++                   & ({1'b0, result_column} < out_unit.width);
++    end
++  end
 +
 +  for (genvar l = 0; l < LAYERS; l++) begin : gen_top_layer
-+    assign top_code[l] = result_valid & (first_column ? (top_first & (result_unit.layer == 2'(l)))
-+                                                      : (top_later & (out_unit.layer == 2'(l))));
++    assign top_code[l] = (top_first | top_later) & (out_unit.layer == 2'(l));
 +  end
 +
    always_ff @(posedge clk or negedge rst_n) begin
@@ -70,13 +78,16 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        state <= S_IDLE;
-@@ -355,6 +369,15 @@
+@@ -355,6 +369,18 @@
  
          default: state <= S_IDLE;
        endcase
 +
 +      // Top-code bits load with PASS_DONE and clear when a beat is taken, so other beats carry zero there.
++      // The pool registers a top code before it reaches the flags, and the pass finishes only once its last
++      // results have left the pool and egress, so every top code of the pass is in the flags by then.
 +      if ((state == S_DONE) && !status_valid && !halo_error_valid) begin
++        top_code_settled: assert (top_code == '0);
 +        status_data[19:16] <= top_flags;
 +      end else if (status_valid && status_taken) begin
 +        status_data[19:16] <= '0;
