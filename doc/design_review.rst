@@ -647,7 +647,7 @@ Release 1.1 (commit 21c0540) was reviewed with its records and reported the faul
 Review of release 1.2
 ---------------------
 
-Release 1.2 (commit 3bd1978) was reviewed with its records, and the plan of release 1.3 (spare cells and a metal-only change flow, proven on a drill change) was reviewed before its layout work. Each fault below came with its failing case. The rows EC-1 and EC-2 are faults that the first drill runs showed.
+Release 1.2 (commit 3bd1978) was reviewed with its records, and the plan of release 1.3 (spare cells and a metal-only change flow, proven on a drill change) was reviewed before its layout work. Each fault below came with its failing case. The rows EC-1 to EC-4 are faults that the drill runs showed.
 
 .. list-table::
    :header-rows: 1
@@ -662,7 +662,7 @@ Release 1.2 (commit 3bd1978) was reviewed with its records, and the plan of rele
    * - DR-21
      - The first drill, a flag on clipping, read nets inside the requantizer that have no names after synthesis. Rebuilt from the product and shift registers, its clip test came to about 2,450 gates with 1,105 MUX2, against about 21 gates and 2 MUX2 a cluster. The result register cannot stand in, because an exact 127 is not clipped and ReLU turns a clipped -128 into 0. A waiting ``PASS_DONE`` beat also needs its own status bits, or the next pass clears the flags before the beat leaves.
      - high
-     - The drill is a top-code flag read from the result registers, and ``make eco-cones`` counts the change by type and depth from registers with release names before any spare is bound. The status bits are the release's own status register bits 19:16, which release 1.2 keeps as registers that hold zero, so the drill takes four spare flip-flops for the flags. The count fixed the mix at three inverters, NAND2 and NOR2 and two NAND4 a cluster.
+     - The drill is a top-code flag read from the result registers, and ``make eco-cones`` counts the change by type and depth from registers with release names before any spare is bound. The status bits are the release's own status register bits 19:16, which release 1.2 keeps as registers that hold zero, so the drill takes spare flip-flops only for the flags and, since run e6, for the two test registers of its pipeline stage. The count fixed the mix at three inverters, NAND2 and NOR2 and two NAND4 a cluster.
      - ``build/eco/cones.rpt`` (figures in ``runs/r19_drill.rst``), the limit case ``top_held``
      - passes
    * - DR-22
@@ -670,7 +670,7 @@ Release 1.2 (commit 3bd1978) was reviewed with its records, and the plan of rele
      - high
      - Every untouched net, the clock nets included, is held as special wiring in a scratch layout, and only the changed nets are routed and spliced in. Fill closer than 0.42 um to the new wiring is taken out, and density is checked again. The freeze check compares every clock net's connections and wiring with the release.
      - ``eco-check`` (freeze and router rules), ``eco-layers``, ``eco-density``, DRC and LVS of cpe_stripe_eco, ``eco-timing-checks``
-     - freeze, router rules, layers, density, DRC, LVS and the clock check pass; the fill timing misses setup at slow with EC-2
+     - freeze, router rules, layers, density, DRC, LVS, the clock check and the fill timing pass (run e6)
    * - DR-23
      - A status bit runs from the sequencer to the egress, 0.3 to 0.39 pF of wire at the slow corner, over what an x1 spare allows, and a net that long breaks antenna rules, whose usual repair adds a diode.
      - medium
@@ -710,15 +710,21 @@ Release 1.2 (commit 3bd1978) was reviewed with its records, and the plan of rele
    * - EC-2
      - The drill's top-code cone is 15 levels deep from the result registers, whose 64 bits lie along 1.1 mm of the requantizer, and each level runs through an x1 spare in clusters 150 um apart.
      - high
-     - The drill's RTL tests column 0 and later columns apart, the binding follows the data flow and moves cells along the estimated worst path, and spare buffers drive every net past 100 um.
-     - sign-off's slack of cpe_stripe_eco
-     - fails at the slow corner by 2.443 ns, listed in ``signoff/pending``; typical and fast pass
+     - The drill's RTL tests column 0 and later columns apart, the binding follows the data flow and moves cells along the estimated worst path, and spare buffers drive every net past 100 um. Five bindings of that cone missed by 2.44 ns or more (runs e1 to e5). The pool now registers its two tests in spare flip-flops and takes the layer a cycle later, which splits the cone; an assertion where ``PASS_DONE`` loads shows that no top code is still on its way, and it failed on a copy whose test register holds its value.
+     - sign-off's slack of cpe_stripe_eco, ``eco-timing-checks``, the bench's assertion ``top_code_settled``
+     - passes: +0.333 ns at sign-off, +0.114 ns with the fill (run e6)
    * - EC-3
      - Sign-off's equivalence pairs registers by name, so the spare flip-flops that hold the drill's flags had no partner and the four status bits that read them failed. Its frozen check holds every wire of the listed layers, so the change's own nets failed it too.
      - medium
      - A new register's output net takes the register's name. The change flow writes the nets that it rewires, and the fill, as the frozen check's exceptions, after its own check has found no other net changed.
      - sign-off's equiv and frozen checks of cpe_stripe_eco
      - pass
+   * - EC-4
+     - The frozen check fails on an exception that matches no change. With the register stage, the binding renamed six spare output nets after their registers, and one of them kept every wire, its new wiring joining it by a via alone, so its old name changed nothing.
+     - medium
+     - The change flow lists a renamed net only where its wires lost a shape or a new wire on the same layer touches one and reaches beyond it.
+     - sign-off's frozen check of cpe_stripe_eco (run e6)
+     - passes
    * - PW-5
      - The power report counted 276,563 cells of other logic against 143,961 placed cells, because the filler cells were among them. It left 70.0 mW (46%) in ``others`` with no unit, because only registers, clock gates and SRAMs keep their unit's name through synthesis.
      - medium

@@ -8,7 +8,7 @@ The flow is proven on a drill change that is signed off as its own level, cpe_st
 Writing a change
 ----------------
 
-A change is a patch against ``rtl/`` kept in ``eco/``. ``make eco-rtl`` applies it to a copy of the RTL in ``build/eco/rtl``, and ``rtl/`` stays as it was released, so that ``make`` still rebuilds the released layout. Write the patch so that every register of the release keeps its name and so that a changed register's next state depends on as few registers as the function allows. Logic that is only reached in states that the design never enters still costs spares, because the change is taken register by register. The drill's status bits, for example, load with ``PASS_DONE`` and clear when the beat is taken, instead of being written by every status beat. That took the change from 232 to 166 gates on the plan's spare types, because the status bits no longer depend on the conditions of every other status beat.
+A change is a patch against ``rtl/`` kept in ``eco/``. ``make eco-rtl`` applies it to a copy of the RTL in ``build/eco/rtl``, and ``rtl/`` stays as it was released, so that ``make`` still rebuilds the released layout. Write the patch so that every register of the release keeps its name and so that a changed register's next state depends on as few registers as the function allows. Logic that is only reached in states that the design never enters still costs spares, because the change is taken register by register. The drill's status bits, for example, load with ``PASS_DONE`` and clear when the beat is taken, instead of being written by every status beat. That took the change from 232 to 166 gates on the plan's spare types, because the status bits no longer depend on the conditions of every other status beat. Each level of a cone is an x1 spare with a wire to the next cluster, about 0.55 ns at the slow corner, so a cone of more than about ten levels misses the clock however it is bound. Where a result is read later than it is formed, as the drill's flags are read only at ``PASS_DONE``, a register stage in spare flip-flops splits the cone, and an assertion where the result is read shows that nothing is still on its way.
 
 The change's synthesis
 ----------------------
@@ -55,6 +55,6 @@ Checks of the change
 The drill
 ---------
 
-The drill adds four registers, the flags of ``u_sequencer.top_flags``, and changes 12 sinks: the flags' data and reset inputs and the data inputs of the status register's bits 19:16. Release 1.2 keeps those four bits as registers that hold zero, and the drill uses them as its status bits, so it takes four spare flip-flops. Its cones hold 163 gates, 15 levels deep at most. Run e5 (``runs/r19_drill.rst``) binds them to 156 spare gates, 4 spare flip-flops and 149 spare buffers, changes 479 nets (305 of them new) with 108.4 mm of wire, and alters Metal1 to Metal5 and Via1 to Via4 alone. Its four flags miss setup at the slow corner by 2.443 ns, because each level of their cone is an x1 spare in a cluster 150 um from the next, and the miss stays open in ``signoff/pending``.
+The drill adds six registers, the two top-code tests of the pool (``u_pool.top_first`` and ``u_pool.top_later``) and the flags of ``u_sequencer.top_flags``, and changes 16 sinks: the new registers' data and reset inputs and the data inputs of the status register's bits 19:16. Release 1.2 keeps those four bits as registers that hold zero, and the drill uses them as its status bits, so it takes six spare flip-flops. The register stage in the pool splits the cone, which was 15 levels deep through x1 spares 150 um apart and missed setup by 2.443 ns in every binding tried (runs e1 to e5). Its cones now hold 145 gates, 13 levels deep at most. Run e6 (``runs/r19_drill.rst``) binds them to 137 spare gates, 6 spare flip-flops and 137 spare buffers, changes 450 nets (280 of them new) with 104.5 mm of wire, alters Metal1 to Metal5 and Via1 to Via4 alone, and meets setup at the slow corner with +0.333 ns at sign-off and +0.114 ns with the fill.
 
 Sign-off of cpe_stripe_eco (``signoff/cpe_stripe_eco.toml``) reads the patched RTL, the patched RTL's synthesis as its synthesized netlist, the changed layout, and the released DEF as the start of its frozen check, which holds ports, pins, pin order, outline, base layers and the clock tree, and every wire, via and fill shape from Metal1 to TopMetal1 but those of the nets that the change rewires. ``make eco-check`` writes those nets, and the fill, into ``build/eco/frozen.toml``, which the configuration includes, after it has checked that no other net differs from the release.

@@ -623,6 +623,17 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 router
      - 160 spares, 149 buffers
      - as run r30
+   * - e6, a register stage in the drill's pool
+     - 2026-12-26
+     - 779a504 (frozen exceptions of a691a05)
+     - drill routed and spliced; sign-off bench, coverage, mutants, slack, electrical, equiv and frozen of cpe_stripe_eco
+     - +0.333 sign-off, +0.114 with the fill
+     - 0.00
+     - +0.062 sign-off
+     - scratch route only
+     - 0 router
+     - 143 spares, 137 buffers
+     - as run r30
 
 Records
 -------
@@ -644,7 +655,7 @@ Records
 * ``r15_power.rst``: runs r23 to r25 and t1, the clock gates on the registers' load conditions, the power by kind, unit and register group before and after, the planned reset tree, the trimmed fill, the tree with ``sg13g2_buf_2`` that was rejected, run v2 and the mutant draws of the gated RTL.
 * ``r16_release.rst``: runs r26, p6, r27, p7 and r28, the release sign-off of release 1.2 from a clean checkout, the failed first attempt and its two fixes, the project's checks on that build, and the kit's extra DRC rules on the same layout.
 * ``r18_power_units.rst``: run a1, the power report with the filler cells in a row of their own and every logic cell in a unit by its name or its register cones, on the release 1.2 layout.
-* ``r19_drill.rst``: run r30, which keeps room above the spare outputs and gives each cluster two BUF_4, with its whole sign-off, and runs e1 to e5, the drill change made metal-only and its setup miss.
+* ``r19_drill.rst``: run r30, which keeps room above the spare outputs and gives each cluster two BUF_4, with its whole sign-off, and runs e1 to e6, the drill change made metal-only, the setup miss of its first form and the register stage that meets it.
 * ``r17_spares.rst``: run r29, the spare cells of release 1.3, their grid, the pockets at the west edge that the floorplan now blocks, and the layout's timing, clock, scan and utilization against release 1.2.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.

@@ -1,7 +1,7 @@
-Runs r30 and e1 to e5: spare outputs kept reachable, and the drill change
+Runs r30 and e1 to e6: spare outputs kept reachable, and the drill change
 ========================================================================
 
-Run r30 is the layout of release 1.3's spare cells as it stands after the first drill runs: the spare mix of run r29 with a second ``sg13g2_buf_4`` in each cluster, and Metal2 kept clear above every spare output while the block is routed. Runs e1 to e5 are the drill change (top-code flags in ``PASS_DONE`` bits 19:16, *Interface of cpe_stripe*, section Drill level) made metal-only on that layout with ``make eco-layout``, and judged by sign-off's slack and electrical checks of cpe_stripe_eco. No release was made from them.
+Run r30 is the layout of release 1.3's spare cells as it stands after the first drill runs: the spare mix of run r29 with a second ``sg13g2_buf_4`` in each cluster, and Metal2 kept clear above every spare output while the block is routed. Runs e1 to e6 are the drill change (top-code flags in ``PASS_DONE`` bits 19:16, *Interface of cpe_stripe*, section Drill level) made metal-only on that layout with ``make eco-layout``, and judged by sign-off's slack and electrical checks of cpe_stripe_eco. Runs e1 to e5 bind the same RTL in five ways and miss setup; run e6 puts a register stage into the drill's RTL and meets it. No release was made from them.
 
 Spare outputs without a way in
 ------------------------------
@@ -217,3 +217,79 @@ Run e5 in figures
      - Metal1 to Metal5 and Via1 to Via4; Activ, GatPoly and every other layer unchanged
    * - release digests
      - the rebuilt DEF and GDS match ``runs/release_digests.txt``; the copy with one wire moved fails
+
+Run e6: a register stage in the drill
+-------------------------------------
+
+Runs e1 to e5 changed only how the same 15-level cone is bound, and the best left 2.443 ns. Run e6 changes the cone: the pool registers its two top-code tests, column 0 against the unit at the input and later columns against the held unit, in two spare flip-flops (``u_pool.top_first`` and ``u_pool.top_later``), and takes the layer a cycle later from its unit register, which by then holds the unit of the tested column in either case, since it loads at column 0. The flags see each top code one cycle later than before. ``PASS_DONE`` is loaded only once the pass has finished, which waits for the last results to leave the pool and the egress, so every top code of a pass still reaches its flags first, and the patched RTL asserts this where the status bits load (``top_code_settled``: no top code on its way at that cycle). The specification of the drill (*Interface of cpe_stripe*, section Drill level) gives the flags at ``PASS_DONE`` and is unchanged. The drill now takes six spare flip-flops (two stages and four flags) against the eight that its specification counted, since the status bits are the release's own registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run e5
+     - Run e6
+   * - changed sinks, gates in the cones, depth
+     - 12, 163, 15 levels
+     - 16, 145, 13 levels at most (``make eco-cones``)
+   * - spares used
+     - 156 gates, 4 flip-flops, 149 buffers
+     - 137 gates, 6 flip-flops, 137 buffers (90 ``sg13g2_buf_4``, 47 ``sg13g2_buf_8``)
+   * - nets changed
+     - 479, of them 305 new
+     - 450, of them 280 new, 6 spare outputs renamed after their registers
+   * - wire of the changed nets
+     - 108.4 mm
+     - 104.5 mm (Metal2 12.4, Metal3 20.4, Metal4 52.8, Metal5 18.9), 7,877 vias
+   * - instances added, moved, resized or removed
+     - none of 303,343
+     - none of 303,343; pins, blockages, supply wiring and all 6,533 clock nets unchanged
+   * - router rules, antennas and opens on the whole layout
+     - 0, 0 and 0
+     - 0, 0 and 0
+   * - layers altered
+     - Metal1 to Metal5, Via1 to Via4
+     - Metal1 to Metal5, Via1 to Via4; Activ, GatPoly and every other layer unchanged
+   * - sign-off setup, slow, functional
+     - -2.443 ns on the four flags
+     - +0.333 ns, on a path of the release (``m_axis_tready`` to the egress); the drill's endpoints: ``u_pool.top_later`` +0.582, ``u_pool.top_first`` +0.940, flags +3.27 to +3.63, status bits +1.72 to +1.99 ns
+   * - sign-off hold
+     - +0.062 ns
+     - +0.062 ns (fast)
+   * - ``eco-timing-checks``, slow setup with the fill
+     - -2.517 ns
+     - +0.114 ns (+0.292 without); hold +0.067 ns at fast; shift +14.83 ns; clock tree 2.682, 1.712 and 1.154 ns of insertion, 0.427, 0.246 and 0.157 ns of skew, ports within 0.033 ns
+   * - density of the changed copy
+     - passes
+     - passes (Metal2 36.87%, Metal3 37.84%, Metal4 40.78%, Metal5 43.52%)
+
+Sign-off's checks of cpe_stripe_eco on run e6, each with ``--only`` in an output folder of its own (commits 779a504 and a691a05, not a release):
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 11 s
+   PASS  coverage     3 of 3 items passed, 11 s
+   PASS  mutants      2 of 2 items passed, 169 s
+   PASS  electrical   19 of 19 items passed, 226 s
+   FAIL  slack        39 of 40 items passed, 227 s
+           fail pending/*: nothing fails under the pending row cpe_stripe_eco:slack: remove the row
+   figures: period_ns=6.45 setup_slack_ns=0.33286 hold_slack_ns=0.061694
+   PASS  equiv        6 of 6 items passed, 91 s
+
+The slack check failed only on the pending row of run e5, which is now removed, as is the row of ``eco-check-fill-timing``. The mutant draw of the patched RTL has one survivor, 19, the same change of ``cpe_ingress.sv`` as mutant 19 of cpe_stripe's default draw, whose proof is in ``tb/README.rst``.
+
+The assertion was seen to fail on a bad input: a copy of the patched RTL whose ``top_first`` holds its value instead of taking each column's test keeps a top code on its way at ``PASS_DONE``, and sign-off's bench of that copy failed every one of its 15 runs with ``Assertion failed in cpe_stripe_tb.dut.u_sequencer.top_code_settled``.
+
+The frozen check first failed on one item: ``listed: 1 frozen.except names that match no change: spare_203_101_sdfrbpq_1_1_scan_q``. The change's list named every spare output net that the binding renamed after its register, and this one kept all its wires: its new wiring joins it by a via alone. The check names a change after the net that held the shape, and it named one for ``spare_254_88_sdfrbpq_1_0_scan_q``, whose old Metal3 wire a new Metal3 wire prolongs. ``make eco-check`` now lists a renamed net only where its wires lost a shape or a new wire on the same layer touches one and reaches beyond it.
+With that list, on the same layout:
+
+.. code-block:: text
+
+   PASS  frozen       18 of 18 items passed, 164 s
+           note: layer/Metal3: frozen.except allows 441 changes
+
+.. image:: e6_drill.png
+   :alt: Run e6, the drill on the released layout: the spare cells that it used ringed and its new wiring drawn
+   :width: 300
+
+The picture (``make eco-picture``) rings the 280 spare cells that run e6 uses and draws its 450 changed nets. North is at the top. No cell moved: the rings mark spare cells placed with the release.
