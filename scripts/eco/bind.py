@@ -121,8 +121,9 @@ class Layout:
                     if name not in self.changed:
                         target.writelines(self.design.nets[name])
                         continue
+                    # in a fixed order, since connections move through sets whose order varies from run to run
                     pins = " ".join(f"( {escaped.get(instance, instance)} {pin} )"
-                                    for instance, pin in self.connections[name])
+                                    for instance, pin in sorted(self.connections[name]))
                     clauses = " ".join(self.properties[name])
                     target.write(f"    - {name} {pins} {clauses} ;\n")
                 target.write(body[-1])
@@ -737,7 +738,7 @@ def main():
                 released_of.setdefault(instance, []).append((pin, net))
 
     def rebind(old, new):
-        for pin in list(pins_of.get(old, ())):
+        for pin in sorted(pins_of.get(old, ())):
             net = layout.pin_net.get((old, pin))
             if net is not None:
                 layout.connect(new, pin, net)
