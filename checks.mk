@@ -2,7 +2,7 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci signoff signoff-idle layout-stripe layout-pair formal lint model-check model-check-bad function-stripe function-pair mutants-stripe mutants-pair early-stripe
+.PHONY: ci signoff signoff-eco signoff-idle layout-stripe layout-pair formal lint model-check model-check-bad function-stripe function-pair mutants-stripe mutants-pair early-stripe
 
 # model self-test and generated cases
 model-check:
@@ -56,7 +56,8 @@ SIGNOFF_FLAGS ?=
 # its own, because a release compares its figures with the record. A failed record run stops the target, since the
 # level's run would then compare with an older record. The routing check is among them for its wire length, which
 # release 1.2's reset tree and clock gates moved by 7.7%.
-RECORD_CHECKS := design,bench,size,placement,routing,slack,power,constrained,exceptions,sdc
+# goals gives die_aspect, which a level's first record lacked without it (cpe_stripe_eco in the release run of 1.3).
+RECORD_CHECKS := design,bench,size,placement,routing,slack,power,constrained,exceptions,sdc,goals
 SIGNOFF_LEVELS := cpe_stripe cpe_pair cpe_stripe_eco
 SIGNOFF_FOLDERS := $(foreach level,$(SIGNOFF_LEVELS),$(if $(SIGNOFF_RECORD),$(SIGNOFF_OUT)/$(level).record) $(SIGNOFF_OUT)/$(level))
 define record_run
@@ -83,12 +84,16 @@ signoff: signoff-idle gds handoff
 	$(call record_run,cpe_pair); \
 	signoff run signoff/cpe_pair.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cpe_pair || status=1; \
 	$(MAKE) -k project-checks project-checks-bad pair-flat-timing pair-flat-timing-bad || status=1; \
-	if $(MAKE) eco-layout; then \
-	  $(call record_run,cpe_stripe_eco); \
-	  signoff run signoff/cpe_stripe_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cpe_stripe_eco || status=1; \
-	  $(MAKE) -k eco-checks || status=1; \
-	else echo "signoff: the drill change could not be built, so cpe_stripe_eco is not signed off"; status=1; fi; \
+	$(MAKE) signoff-eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or a project check failed"; exit 1; fi; echo "signoff: every level and every project check passed"
+
+# the drill level alone, on the released layout that the build holds
+signoff-eco: signoff-idle
+	@if $(MAKE) eco-layout; then \
+	  $(call record_run,cpe_stripe_eco); \
+	  status=0; signoff run signoff/cpe_stripe_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cpe_stripe_eco || status=1; \
+	  $(MAKE) -k eco-checks || status=1; exit $$status; \
+	else echo "signoff: the drill change could not be built, so cpe_stripe_eco is not signed off"; exit 1; fi
 
 # sign-off's placement, routing and timing checks of the routed pair
 layout-pair: pair
