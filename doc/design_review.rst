@@ -647,7 +647,7 @@ Release 1.1 (commit 21c0540) was reviewed with its records and reported the faul
 Review of release 1.2
 ---------------------
 
-Release 1.2 (commit 3bd1978) was reviewed with its records, and the plan of release 1.3 (spare cells and a metal-only change flow, proven on a drill change) was reviewed before its layout work. Each fault below came with its failing case. The rows EC-1 to EC-4 are faults that the drill runs showed.
+Release 1.2 (commit 3bd1978) was reviewed with its records, and the plan of release 1.3 (spare cells and a metal-only change flow, proven on a drill change) was reviewed before its layout work. Each fault below came with its failing case. The rows EC-1 to EC-5 are faults that the drill runs and the release run showed.
 
 .. list-table::
    :header-rows: 1
@@ -725,6 +725,12 @@ Release 1.2 (commit 3bd1978) was reviewed with its records, and the plan of rele
      - The change flow lists a renamed net only where its wires lost a shape or a new wire on the same layer touches one and reaches beyond it.
      - sign-off's frozen check of cpe_stripe_eco (run e6)
      - passes
+   * - EC-5
+     - The release run's record runs left out the goals check, so the drill level's first record had no ``die_aspect`` and its release sign-off failed on the record alone (run e7). The rebuilt drill also wrote 20 tie nets' pins in an order that the hash seed set, so two builds of one commit differed.
+     - medium
+     - The record runs include the goals check, ``make signoff-eco`` signs off the drill level alone, and the binding writes every changed net's pins in a fixed order.
+     - the drill level's release sign-off, run e8; two bindings under different hash seeds give the same file
+     - passes (run e8)
    * - PW-5
      - The power report counted 276,563 cells of other logic against 143,961 placed cells, because the filler cells were among them. It left 70.0 mW (46%) in ``others`` with no unit, because only registers, clock gates and SRAMs keep their unit's name through synthesis.
      - medium

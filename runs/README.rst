@@ -634,6 +634,50 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 router
      - 143 spares, 137 buffers
      - as run r30
+   * - r31, release sign-off of cpe_stripe
+     - 2026-12-26
+     - ad064c0 from a clean checkout (layout of r30 byte for byte)
+     - sign-off with ``--release``, both modes, three corners: SIGNOFF PASS
+     - +0.340 without the fill (sign-off), +0.116 with it
+     - 0.00
+     - +0.062 without the fill (sign-off), +0.093 with it
+     - none (routed)
+     - 0 router, 0 DRC markers (main deck, with the fill), LVS clean
+     - 118,186 synthesized, 146,459 placed, of them 3,926 spare cells
+     - die 1588.8 x 3177.6 um (5.05 mm2), 67.55% (66.42% without spare cells), 156.1 mW
+   * - p8, release sign-off of cpe_pair
+     - 2026-12-26
+     - ad064c0 from a clean checkout, filled in its margin, on the views of r31
+     - sign-off with ``--release``, both modes, three corners, density rules: SIGNOFF PASS
+     - +0.406 through the views
+     - 0.00
+     - +0.126 through the views
+     - none (routed)
+     - 0 router, 0 DRC markers counted with the extra and density rules, LVS clean
+     - 2 copies and 494 cells
+     - die 11.2 mm2, grid drop 0.374%, 312.4 mW
+   * - e7, release sign-off of cpe_stripe_eco
+     - 2026-12-26
+     - ad064c0 from a clean checkout, on the layout of r31
+     - sign-off with ``--release``: every check but the record passes, SIGNOFF FAIL (die_aspect never recorded)
+     - +0.333 sign-off, +0.114 with the fill
+     - 0.00
+     - +0.062 sign-off
+     - scratch route only
+     - 0 router, 0 DRC markers (main deck), LVS clean
+     - 143 spares, 137 buffers
+     - as run r31, 156.3 mW
+   * - e8, release sign-off of cpe_stripe_eco, record fixed
+     - 2026-12-27
+     - 56b359a in the checkout of r31, on its layout
+     - sign-off with ``--release``: SIGNOFF PASS; the change flow's checks pass
+     - +0.334 sign-off, +0.114 with the fill
+     - 0.00
+     - +0.062 sign-off
+     - scratch route only
+     - 0 router, 0 DRC markers (main deck), LVS clean
+     - 143 spares, 137 buffers
+     - as run r31, 156.2 mW
 
 Records
 -------
@@ -656,6 +700,7 @@ Records
 * ``r16_release.rst``: runs r26, p6, r27, p7 and r28, the release sign-off of release 1.2 from a clean checkout, the failed first attempt and its two fixes, the project's checks on that build, and the kit's extra DRC rules on the same layout.
 * ``r18_power_units.rst``: run a1, the power report with the filler cells in a row of their own and every logic cell in a unit by its name or its register cones, on the release 1.2 layout.
 * ``r19_drill.rst``: run r30, which keeps room above the spare outputs and gives each cluster two BUF_4, with its whole sign-off, and runs e1 to e6, the drill change made metal-only, the setup miss of its first form and the register stage that meets it.
+* ``r20_release.rst``: runs r31, p8, e7 and e8, the release sign-off of release 1.3 from a clean checkout, the drill level's record fixed and signed off again, the project's checks and the power on that build.
 * ``r17_spares.rst``: run r29, the spare cells of release 1.3, their grid, the pockets at the west edge that the floorplan now blocks, and the layout's timing, clock, scan and utilization against release 1.2.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.

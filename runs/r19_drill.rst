@@ -1,5 +1,5 @@
 Runs r30 and e1 to e6: spare outputs kept reachable, and the drill change
-========================================================================
+=========================================================================
 
 Run r30 is the layout of release 1.3's spare cells as it stands after the first drill runs: the spare mix of run r29 with a second ``sg13g2_buf_4`` in each cluster, and Metal2 kept clear above every spare output while the block is routed. Runs e1 to e6 are the drill change (top-code flags in ``PASS_DONE`` bits 19:16, *Interface of cpe_stripe*, section Drill level) made metal-only on that layout with ``make eco-layout``, and judged by sign-off's slack and electrical checks of cpe_stripe_eco. Runs e1 to e5 bind the same RTL in five ways and miss setup; run e6 puts a register stage into the drill's RTL and meets it. No release was made from them.
 

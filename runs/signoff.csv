@@ -6,27 +6,43 @@ cpe_pair,core_area_um2,1.07161e+07
 cpe_pair,die_area_um2,1.12015e+07
 cpe_pair,excepted_endpoints,8
 cpe_pair,exceptions,8
-cpe_pair,hold_slack_ns,0.145741
+cpe_pair,hold_slack_ns,0.125795
 cpe_pair,max_delays_ns,23
 cpe_pair,period_ns,6.45
-cpe_pair,power_mw,303.678
-cpe_pair,setup_slack_ns,0.359463
+cpe_pair,power_mw,312.391
+cpe_pair,setup_slack_ns,0.406018
 cpe_pair,synth_cells,0
 cpe_pair,timed_endpoints,1042
 cpe_pair,wire_length_um,48647.9
 cpe_stripe,bench_cin1_row_cycles,16
 cpe_stripe,bench_row_cycles,288
-cpe_stripe,cell_area_um2,2.65434e+06
+cpe_stripe,cell_area_um2,2.70273e+06
 cpe_stripe,core_area_um2,4.9482e+06
 cpe_stripe,die_area_um2,5.04857e+06
 cpe_stripe,die_aspect,2
 cpe_stripe,excepted_endpoints,45926
 cpe_stripe,exceptions,8
-cpe_stripe,hold_slack_ns,0.046118
+cpe_stripe,hold_slack_ns,0.061694
 cpe_stripe,max_delays_ns,23
 cpe_stripe,period_ns,6.45
-cpe_stripe,power_mw,151.783
-cpe_stripe,setup_slack_ns,0.290538
+cpe_stripe,power_mw,156.143
+cpe_stripe,setup_slack_ns,0.340214
 cpe_stripe,synth_cells,118186
-cpe_stripe,timed_endpoints,139365
-cpe_stripe,wire_length_um,8.36501e+06
+cpe_stripe,timed_endpoints,139969
+cpe_stripe,wire_length_um,8.52718e+06
+cpe_stripe_eco,bench_cin1_row_cycles,16
+cpe_stripe_eco,bench_row_cycles,288
+cpe_stripe_eco,cell_area_um2,2.70273e+06
+cpe_stripe_eco,core_area_um2,4.9482e+06
+cpe_stripe_eco,die_area_um2,5.04857e+06
+cpe_stripe_eco,die_aspect,2
+cpe_stripe_eco,excepted_endpoints,45938
+cpe_stripe_eco,exceptions,8
+cpe_stripe_eco,hold_slack_ns,0.061694
+cpe_stripe_eco,max_delays_ns,23
+cpe_stripe_eco,period_ns,6.45
+cpe_stripe_eco,power_mw,156.247
+cpe_stripe_eco,setup_slack_ns,0.333663
+cpe_stripe_eco,synth_cells,118289
+cpe_stripe_eco,timed_endpoints,139993
+cpe_stripe_eco,wire_length_um,8.61037e+06
