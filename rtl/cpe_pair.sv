@@ -1,6 +1,8 @@
 // Two abutted stripe engines
 
-module cpe_pair
+`include "cpe_config.svh"
+
+module `CPE_PAIR_TOP
   import cpe_pkg::*;
 (
   input  logic core_clk,
@@ -54,7 +56,7 @@ module cpe_pair
   logic inner_halo_valid;
   logic [LAYERS-1:0] inner_credit;
 
-  cpe_stripe u_stripe0 (
+  `CPE_STRIPE_TOP u_stripe0 (
     .core_clk        (core_clk),
     .rst_n           (rst0_n),
     .s_axis_tdata    (s0_axis_tdata),
@@ -81,7 +83,7 @@ module cpe_pair
     .scan_mode       (scan_mode)
   );
 
-  cpe_stripe u_stripe1 (
+  `CPE_STRIPE_TOP u_stripe1 (
     .core_clk        (core_clk),
     .rst_n           (rst1_n),
     .s_axis_tdata    (s1_axis_tdata),

@@ -1,9 +1,11 @@
 // Stripe engine package
 
+`include "cpe_config.svh"
+
 package cpe_pkg;
 
   // sizes
-  localparam int LANES = 8;
+  localparam int LANES = `CPE_LANES;
   localparam int COLS = 16;
   localparam int LAYERS = 4;
   localparam int MAX_CIN = 32;

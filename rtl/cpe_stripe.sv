@@ -1,6 +1,8 @@
 // Stripe engine top
 
-module cpe_stripe
+`include "cpe_config.svh"
+
+module `CPE_STRIPE_TOP
   import cpe_pkg::*;
 (
   input  logic core_clk,
