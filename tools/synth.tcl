@@ -1,5 +1,5 @@
 # Synthesis of cpe_stripe
-# Words: top, file list (one source a line, +incdir+FOLDER for includes), mode SDC, output folder.
+# Words: top, file list (one source a line, +incdir+FOLDER for includes, +define+NAME=VALUE for options), mode SDC, output folder.
 lassign $argv top file_list sdc out
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -36,6 +36,8 @@ foreach line [split [read $channel] \n] {
     set line [string trim $line]
     if {[string match +incdir+* $line]} {
         lappend includes -include [string range $line 8 end]
+    } elseif {[string match +define+* $line]} {
+        lappend includes -define [string range $line 8 end]
     } elseif {$line ne ""} {
         lappend sources $line
     }

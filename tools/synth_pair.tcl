@@ -1,5 +1,5 @@
 # Synthesis of cpe_pair
-# Words: top, file list (one source a line, +incdir+FOLDER for includes), mode SDC, block view folder, output folder.
+# Words: top, file list (one source a line, +incdir+FOLDER for includes, +define+NAME=VALUE for options), mode SDC, block view folder, output folder.
 lassign $argv top file_list sdc views out
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -25,6 +25,8 @@ foreach line [split [read $channel] \n] {
     set line [string trim $line]
     if {[string match +incdir+* $line]} {
         lappend includes -include [string range $line 8 end]
+    } elseif {[string match +define+* $line]} {
+        lappend includes -define [string range $line 8 end]
     } elseif {$line ne ""} {
         lappend sources $line
     }

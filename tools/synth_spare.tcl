@@ -42,6 +42,8 @@ foreach line [split [read $channel] \n] {
     set line [string trim $line]
     if {[string match +incdir+* $line]} {
         lappend includes -include [string range $line 8 end]
+    } elseif {[string match +define+* $line]} {
+        lappend includes -define [string range $line 8 end]
     } elseif {$line ne ""} {
         lappend sources $line
     }
