@@ -2,9 +2,22 @@
 
 include tools/tools.mk
 
-TOP := cpe_stripe
-DESIGN := designs/cpe_stripe.json
-BUILD := build/flow
+# level: the release macro cpe_stripe, or its four-lane derivative cpe_stripe_l4 (make LEVEL=cpe_stripe_l4)
+LEVEL ?= cpe_stripe
+ifeq ($(LEVEL),cpe_stripe)
+LEVEL_BUILD := build
+PAIR_TOP := cpe_pair
+else ifeq ($(LEVEL),cpe_stripe_l4)
+LEVEL_BUILD := build/l4
+PAIR_TOP := cpe_pair_l4
+else
+$(error LEVEL must be cpe_stripe or cpe_stripe_l4)
+endif
+TOP := $(LEVEL)
+DESIGN := designs/$(TOP).json
+PAIR_DESIGN := designs/$(PAIR_TOP).json
+BUILD := $(LEVEL_BUILD)/flow
+export FLOW_LEVEL := $(LEVEL)
 export FLOW_BUILD := $(BUILD)
 
 # A stage is redone when the hash of its inputs differs from its stamp. Contents count, not dates,
