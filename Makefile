@@ -46,8 +46,11 @@ RTL_LIST := $(BUILD)/synth/files.f
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 endif
 
+# Build options live in headers, which no design file lists.
+RTL_HEADERS := $(wildcard rtl/*.svh)
+
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.sdc
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/settings.tcl $(wildcard flow/$(LEVEL).tcl) flow/load.tcl $(CONSTRAINTS)
 ECO_SCRIPTS := $(wildcard eco/*.tcl)
 
 .PHONY: synth floorplan power scan place_global spares stitch place_detail place cts route_global route_detail eco gds image check-floorplan check-floorplan-bad clean-flow
@@ -56,9 +59,11 @@ synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no sources in $(DESIGN); give FILE_LIST=one-source-a-line.f"; exit 1; }
 	@mkdir -p $(BUILD)/synth
 ifndef FILE_LIST
-	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' $(DESIGN) > $(RTL_LIST)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + ["+define+" + o for o in d.get("defines") or [] if o != "FUNCTIONAL"] + d["files"]))' \
+	  $(DESIGN) > $(RTL_LIST)
 endif
-	$(call stage,synth,tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(CONSTRAINTS),$(SYNTH) $(TOP) $(RTL_LIST) constraints/func.sdc $(BUILD)/synth)
+	$(call stage,synth,tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(RTL_HEADERS) $(CONSTRAINTS),$(SYNTH) $(TOP) $(RTL_LIST) constraints/func.sdc $(BUILD)/synth)
 
 floorplan: synth
 	$(call stage,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/synth.stamp,$(LAYOUT) flow/floorplan.tcl)

@@ -257,6 +257,12 @@ set fill_pin_clearance 2.0
 set fill_sram_clearance 1.0
 set fill_sram_layers {Metal1 Metal2 Metal3 Metal4}
 
+# level
+# A derivative sources its own file, which sets only what differs from cpe_stripe.
+if {[info exists ::env(FLOW_LEVEL)] && [file exists flow/$::env(FLOW_LEVEL).tcl]} {
+    source flow/$::env(FLOW_LEVEL).tcl
+}
+
 # take the metal fill out of the session
 proc remove_fill {} {
     set block [ord::get_db_block]
