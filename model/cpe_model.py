@@ -2,7 +2,7 @@
 # Stripe engine reference model
 
 import argparse
-import re
+import random
 import sys
 from collections import namedtuple
 from dataclasses import dataclass, field
@@ -11,21 +11,15 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 
-def read_lanes():
-    package = ROOT / "rtl" / "cpe_pkg.sv"
-    match = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", package.read_text())
-    if match is None:
-        raise SystemExit(f"LANES not found in {package}")
-    return int(match.group(1))
-
-
 # sizes
-LANES = read_lanes()
+LANES = 8
 COLUMNS = 16
 MAX_LAYERS = 4
 MAX_CIN = 32
 MAX_COUT = 64
-TAP_WORDS = 512
+STORE_BYTES = 4096
+STORE_ROWS = 256
+TAP_WORDS = STORE_BYTES // LANES
 PARAM_ENTRIES = 64
 RING_WORDS = 256
 ACC_BITS = 24
@@ -46,6 +40,15 @@ MASK_ROWBUF = 1 << 3
 MASK_HALO = 1 << 4
 
 Beat = namedtuple("Beat", "user last data")
+
+
+def set_lanes(lanes):
+    """Size the model for a build of 4 or 8 lanes, the two whose tap words divide a 64-bit SRAM row."""
+    global LANES, TAP_WORDS
+    if lanes not in (4, 8):
+        raise ValueError(f"LANES {lanes} is not 4 or 8")
+    LANES = lanes
+    TAP_WORDS = STORE_BYTES // lanes
 
 
 @dataclass
@@ -128,6 +131,10 @@ def layer_shapes(config):
     return shapes
 
 
+def tap_words(config):
+    return sum(9 * shape.cin * shape.groups for shape in layer_shapes(config))
+
+
 def capacity_mask(config):
     mask = 0
     layers = config.layers
@@ -145,7 +152,7 @@ def capacity_mask(config):
 
     # weights
     shapes = layer_shapes(config)
-    if sum(9 * shape.cin * shape.groups for shape in shapes) > TAP_WORDS:
+    if tap_words(config) > TAP_WORDS:
         mask |= MASK_WEIGHTS
 
     # parameters
@@ -184,14 +191,25 @@ def tap_address(base, cin, group, channel, ky, kx):
     return base + ((group * cin + channel) * 3 + ky) * 3 + kx
 
 
-def weights_packet(start_pair, words):
-    header = OP_WEIGHTS | (start_pair & 0xFF) << 8
+def weights_packet(start_row, words):
+    header = OP_WEIGHTS | (start_row & 0xFF) << 8
+    count = 16 // LANES
+    width = 8 * LANES
     beats = []
-    for index in range(0, len(words), 2):
-        low = words[index]
-        high = words[index + 1] if index + 1 < len(words) else 0
-        beats.append(low | high << 64)
+    for index in range(0, len(words), count):
+        data = 0
+        for position, word in enumerate(words[index:index + count]):
+            if word >> width:
+                raise ValueError(f"tap word {word:#x} is wider than {LANES} lanes")
+            data |= word << (width * position)
+        beats.append(data)
     return packet(header, beats)
+
+
+def word_place(address):
+    """SRAM, row and bit offset in the 64-bit row from which the array reads a tap word."""
+    per_row = 8 // LANES
+    return address // per_row % 2, address // (2 * per_row), 8 * LANES * (address % per_row)
 
 
 def param_entry(bias, scale):
@@ -417,11 +435,13 @@ class Copy:
         self.top_code_flags = top_code_flags
 
     def write_weights(self, beats):
-        pair = beats[0].data >> 8 & 0xFF
+        count = 16 // LANES
+        width = 8 * LANES
+        row = beats[0].data >> 8 & 0xFF
         for beat in beats[1:]:
-            self.store[2 * pair] = beat.data & (1 << 64) - 1
-            self.store[2 * pair + 1] = beat.data >> 64 & (1 << 64) - 1
-            pair = (pair + 1) % (TAP_WORDS // 2)
+            for position in range(count):
+                self.store[count * row + position] = beat.data >> (width * position) & (1 << width) - 1
+            row = (row + 1) % STORE_ROWS
 
     def write_params(self, beats):
         entry = beats[0].data >> 8 & 0x3F
@@ -520,8 +540,8 @@ def check(name, seen, expected, failures):
         failures.append(name)
 
 
-def selftest():
-    failures = []
+def selftest_lanes(failures):
+    print(f"LANES {LANES}")
 
     # one layer, one channel, hand-computed
     print("hand example: Cin 1, Cout 1, H 3, west halo, taps (0,0) = 2, (1,2) = -1, (2,2) = 1")
@@ -577,8 +597,8 @@ def selftest():
     halo_at = PassConfig(cin0=32, height=8, layers=[Layer(cout=8, pool=True), Layer(cout=4, pool=True), Layer(cout=8)])
     halo_past = PassConfig(cin0=31, height=8, layers=[Layer(cout=8, pool=True), Layer(cout=6, pool=True), Layer(cout=8)])
     bank_at = PassConfig(cin0=32, height=8, layers=[Layer(cout=4, pool=True), Layer(cout=16), Layer(cout=1)])
-    check("504 tap words", capacity_mask(weights_at), 0, failures)
-    check("513 tap words", capacity_mask(weights_past), MASK_WEIGHTS, failures)
+    check(f"{tap_words(weights_at)} tap words", capacity_mask(weights_at), 0, failures)
+    check(f"{tap_words(weights_past)} tap words", capacity_mask(weights_past), MASK_WEIGHTS, failures)
     check("halo store at 256", capacity_mask(halo_at), 0, failures)
     check("halo store at 258", capacity_mask(halo_past), MASK_HALO, failures)
     check("bank 0 at 256", capacity_mask(bank_at), MASK_HALO, failures)
@@ -611,6 +631,96 @@ def selftest():
     same = [beat for beat in flagged.egress if not beat.user] == [beat for beat in plain.egress if not beat.user]
     check("data beats alike with and without", same, True, failures)
 
+    weights_format(failures)
+    group_order(failures)
+
+
+def weights_format(failures):
+    count = 16 // LANES
+    width = 8 * LANES
+    mask = (1 << width) - 1
+    print(f"WEIGHTS packing: {count} tap words of {width} bits a beat, {TAP_WORDS} words in {STORE_ROWS} rows")
+
+    # fill the store from row 0 and read every word back through its SRAM row
+    generator = random.Random(LANES)
+    words = [generator.getrandbits(width) for _ in range(TAP_WORDS)]
+    beats = weights_packet(0, words)
+    check("data beats for a full store", len(beats) - 1, STORE_ROWS, failures)
+    row_k = 101
+    seen = [f"{beats[1 + row_k].data >> (width * position) & mask:x}" for position in range(count)]
+    check(f"beat of row {row_k} holds words {count * row_k} to {count * row_k + count - 1}", seen,
+          [f"{word:x}" for word in words[count * row_k:count * row_k + count]], failures)
+    srams = [[beat.data >> (64 * sram) & (1 << 64) - 1 for beat in beats[1:]] for sram in range(2)]
+    placed = [srams[sram][row] >> offset & mask for sram, row, offset in map(word_place, range(TAP_WORDS))]
+    check("every word read back from its SRAM, row and half", placed == words, True, failures)
+    copy = Copy()
+    copy.write_weights(beats)
+    check("store after the packet", copy.store == words, True, failures)
+
+    # read-side address bits
+    if LANES == 4:
+        rule = [(address >> 1 & 1, address >> 2, 32 * (address & 1)) for address in range(TAP_WORDS)]
+        label = "SRAM a[1], row a[9:2], half a[0]"
+    else:
+        rule = [(address & 1, address >> 1, 0) for address in range(TAP_WORDS)]
+        label = "SRAM a[0], row a[8:1]"
+    check(label, [word_place(address) for address in range(TAP_WORDS)] == rule, True, failures)
+    check("place of the last word", word_place(TAP_WORDS - 1), rule[-1], failures)
+
+    # row k wraps from 255 to 0
+    extra = [generator.getrandbits(width) for _ in range(count)]
+    copy.write_weights(weights_packet(0, words + extra))
+    check(f"beat {STORE_ROWS + 1} of a packet from row 0 rewrites row 0", copy.store[:count] == extra, True, failures)
+    copy.write_weights(weights_packet(STORE_ROWS - 1, words[:2 * count]))
+    check("packet from row 255 ends in row 0", copy.store[-count:] + copy.store[:count] == words[:2 * count], True,
+          failures)
+
+    # Every layer takes a multiple of 9 words, so no pass uses exactly the store's size or one word past it.
+    most = 9 * (TAP_WORDS // 9)
+    print(f"weights capacity: {TAP_WORDS} words, the largest pass fits {most} and the smallest past it needs {most + 9}")
+    if LANES == 4:
+        full = PassConfig(cin0=32, height=4, layers=[Layer(cout=7), Layer(cout=28)])
+        past = PassConfig(cin0=19, height=4, layers=[Layer(cout=24)])
+    else:
+        full = PassConfig(cin0=24, height=4, layers=[Layer(cout=8), Layer(cout=32)])
+        past = PassConfig(cin0=19, height=4, layers=[Layer(cout=24)])
+    check("store size", TAP_WORDS, {4: 1024, 8: 512}[LANES], failures)
+    check("words of the largest pass", tap_words(full), most, failures)
+    check(f"{most} words accepted", capacity_mask(full), 0, failures)
+    check("words of the smallest pass past", tap_words(past), most + 9, failures)
+    check(f"{most + 9} words rejected", capacity_mask(past), MASK_WEIGHTS, failures)
+
+
+def group_order(failures):
+    # Cout 6 takes one group of 6 lanes at LANES 8, and two groups, the second of 2 lanes, at LANES 4.
+    print("egress groups: Cin 1 to Cout 6, H 1, tap (2,2) = 1, scale o + 1")
+    groups = ceil_div(6, LANES)
+    words = [tap_word([int(ky == 2 and kx == 2)] * LANES) for _ in range(groups) for ky in range(3) for kx in range(3)]
+    config = PassConfig(cin0=1, height=1, layers=[Layer(cout=6)])
+    stream = weights_packet(0, words) + params_packet(0, [(0, output + 1) for output in range(6)])
+    stream += pass_packet(config) + pixel_beats([[list(range(COLUMNS))]])
+    egress = Copy().run(stream).egress
+    expected = []
+    for group in range(groups):
+        for x in range(COLUMNS):
+            data = 0
+            for lane in range(LANES):
+                output = group * LANES + lane
+                if output < 6:
+                    data |= x * (output + 1) << (8 * lane)
+            expected.append(Beat(0, int(x == COLUMNS - 1), data))
+    check("data beats", len(egress) - 1, 16 * groups, failures)
+    check("beats of each group in order, unused lanes zero", egress[:-1] == expected, True, failures)
+    check("column 15 of the last group", f"{egress[-2].data:#x}", f"{expected[-1].data:#x}", failures)
+
+
+def selftest(lanes_list):
+    failures = []
+    for lanes in lanes_list:
+        set_lanes(lanes)
+        selftest_lanes(failures)
+    set_lanes(8)
+
     if failures:
         print(f"SELFTEST FAIL ({len(failures)} failed: {', '.join(failures)})")
         return 1
@@ -621,9 +731,11 @@ def selftest():
 def main():
     parser = argparse.ArgumentParser(description="Reference model of cpe_stripe")
     parser.add_argument("--selftest", action="store_true", help="run the built-in checks")
+    parser.add_argument("--lanes", type=int, choices=(4, 8),
+                        help="output-channel lanes (default 8); --selftest runs at 8 and then 4 without it")
     arguments = parser.parse_args()
     if arguments.selftest:
-        return selftest()
+        return selftest([arguments.lanes] if arguments.lanes else [8, 4])
     parser.print_help()
     return 0
 
