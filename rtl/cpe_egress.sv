@@ -9,7 +9,7 @@ module cpe_egress
   input  logic                  out_valid,
   input  logic [LANES*8-1:0]    out_data,
   input  logic                  out_last_layer,
-  input  logic [3:0]            out_lanes,
+  input  logic [LANE_COUNT_BITS-1:0] out_lanes,
   input  logic                  out_end,
   input  logic                  status_valid,
   input  logic [63:0]           status_data,
@@ -41,7 +41,7 @@ module cpe_egress
 
   for (genvar lane = 0; lane < 8; lane++) begin : gen_lane
     if (lane < LANES) begin : gen_used
-      assign push_data[8*lane +: 8] = (4'(lane) < out_lanes) ? out_data[8*lane +: 8] : 8'd0;
+      assign push_data[8*lane +: 8] = (LANE_COUNT_BITS'(lane) < out_lanes) ? out_data[8*lane +: 8] : 8'd0;
     end else begin : gen_unused
       assign push_data[8*lane +: 8] = 8'd0;
     end

@@ -37,7 +37,7 @@ module cpe_halo_tx
   // capture of the last two columns
   logic [LANES*8-1:0] capture_low;
   logic [LANES*8-1:0] capture_high;
-  logic [3:0] capture_count;
+  logic [LANE_COUNT_BITS-1:0] capture_count;
   logic [7:0] capture_tag;
   logic [4:0] row_width;
   logic capture_push;
@@ -54,10 +54,10 @@ module cpe_halo_tx
 
   assign row_width = out_unit.pool ? (out_unit.width >> 1) : out_unit.width;
   // The link drains a word every cycle and each source pushes at most one, so one stage holds every word.
-  assign capture_push = (capture_count != 4'd0);
-  assign ingress_halo_ready = (capture_count == 4'd0);
+  assign capture_push = (capture_count != '0);
+  assign ingress_halo_ready = (capture_count == '0);
   assign queue_push = capture_push || ingress_halo_valid;
-  assign push_word = (capture_count != 4'd0) ? {capture_tag, capture_high[7:0], capture_low[7:0]} :
+  assign push_word = (capture_count != '0) ? {capture_tag, capture_high[7:0], capture_low[7:0]} :
                                                {ingress_halo_tag, ingress_halo_data};
 
   // capture columns W' - 2 and W' - 1, then queue one word per lane
@@ -78,7 +78,7 @@ module cpe_halo_tx
       end else if (capture_push) begin
         capture_low <= capture_low >> 8;
         capture_high <= capture_high >> 8;
-        capture_count <= capture_count - 4'd1;
+        capture_count <= capture_count - LANE_COUNT_BITS'(1);
       end
     end
   end
@@ -109,7 +109,7 @@ module cpe_halo_tx
     end
   end
 
-  assign halo_tx_idle = !queue_valid && (capture_count == 4'd0) && !east_halo_valid;
+  assign halo_tx_idle = !queue_valid && (capture_count == '0) && !east_halo_valid;
 
   // credit counters, saturating at the deepest ring
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,7 +142,7 @@ module cpe_halo_tx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      assert (!(out_valid && out_unit.halo_send && {1'b0, out_column} == row_width - 5'd2 && capture_count != 4'd0))
+      assert (!(out_valid && out_unit.halo_send && {1'b0, out_column} == row_width - 5'd2 && capture_count != '0))
         else $error("halo capture overwritten before it was queued");
       assert (!(ingress_halo_valid && !ingress_halo_ready))
         else $error("ingress halo word while the capture queues");

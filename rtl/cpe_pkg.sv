@@ -10,10 +10,18 @@ package cpe_pkg;
   localparam int LAYERS = 4;
   localparam int MAX_CIN = 32;
   localparam int MAX_COUT = 64;
-  localparam int TAP_WORDS = 512;
+  localparam int WEIGHT_BYTES = 4096;
+  localparam int TAP_WORDS = WEIGHT_BYTES / LANES;
   localparam int PARAM_ENTRIES = 64;
   localparam int RING_WORDS = 256;
   localparam int ROW_BITS = 10;
+
+  // counts derived from the lanes
+  localparam int MAX_GROUPS = (MAX_COUT + LANES - 1) / LANES;
+  localparam int GROUP_BITS = $clog2(MAX_GROUPS);
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int LANE_COUNT_BITS = $clog2(LANES + 1);
+  localparam int TAP_BITS = $clog2(TAP_WORDS);
 
   // request to read data at the read registers
   localparam int RD_LATENCY = 3;
@@ -35,7 +43,7 @@ package cpe_pkg;
   // one group-row of work, carried from issue to write-back or egress
   typedef struct packed {
     logic [1:0] layer;
-    logic [2:0] group;
+    logic [GROUP_BITS-1:0] group;
     logic [ROW_BITS-1:0] row;
     logic last_layer;
     logic pool;
@@ -43,7 +51,7 @@ package cpe_pkg;
     logic [5:0] shift;
     logic [4:0] width;
     logic [5:0] param_base;
-    logic [3:0] lanes;
+    logic [LANE_COUNT_BITS-1:0] lanes;
     logic last_group;
     logic wb_bank;
     logic [7:0] wb_addr;

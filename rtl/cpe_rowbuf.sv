@@ -39,12 +39,12 @@ module cpe_rowbuf
   logic [1:0] buffer_full;
   logic [1:0] buffer_bank;
   logic [7:0] buffer_address [2];
-  logic [3:0] buffer_lanes [2];
+  logic [LANE_COUNT_BITS-1:0] buffer_lanes [2];
   logic [1:0] buffer_last_group;
   logic [1:0] buffer_layer [2];
   logic fill_select;
   logic drain_select;
-  logic [2:0] drain_lane;
+  logic [LANE_BITS-1:0] drain_lane;
   logic writeback_valid;
   logic writeback_bank;
   logic [7:0] writeback_address;
@@ -120,8 +120,8 @@ module cpe_rowbuf
   // one channel word per lane
   assign writeback_valid = buffer_full[drain_select];
   assign writeback_bank = buffer_bank[drain_select];
-  assign writeback_address = buffer_address[drain_select] + {5'd0, drain_lane};
-  assign writeback_last_word = ({1'b0, drain_lane} == buffer_lanes[drain_select] - 4'd1);
+  assign writeback_address = buffer_address[drain_select] + 8'(drain_lane);
+  assign writeback_last_word = (LANE_COUNT_BITS'(drain_lane) == buffer_lanes[drain_select] - LANE_COUNT_BITS'(1));
   assign writeback_grant = writeback_valid && !(rowbuf_read && rowbuf_read_bank == writeback_bank);
 
   always_comb begin
@@ -144,7 +144,7 @@ module cpe_rowbuf
           drain_lane <= '0;
           drain_select <= !drain_select;
         end else begin
-          drain_lane <= drain_lane + 3'd1;
+          drain_lane <= drain_lane + LANE_BITS'(1);
         end
       end
     end

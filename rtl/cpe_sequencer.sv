@@ -66,7 +66,7 @@ module cpe_sequencer
   output logic halo_read,
   output logic [7:0] halo_read_address,
   output logic weight_read,
-  output logic [8:0] weight_read_address
+  output logic [TAP_BITS-1:0] weight_read_address
 );
 
   typedef enum logic [2:0] {
@@ -78,19 +78,23 @@ module cpe_sequencer
     S_DONE
   } state_t;
 
+  // The check counts the groups of any Cout field up to 127 before it rejects the pass, so its
+  // group counters are sized for that and not for MAX_GROUPS.
+  localparam int CHECK_GROUP_BITS = $clog2((127 + LANES - 1) / LANES + 1);
+
   state_t state;
   layer_field_t [LAYERS-1:0] layer_fields;
 
   // per-layer configuration
   logic [5:0] cfg_cin [LAYERS];
   logic [6:0] cfg_cout [LAYERS];
-  logic [2:0] cfg_groups_last [LAYERS];
+  logic [GROUP_BITS-1:0] cfg_groups_last [LAYERS];
   logic [ROW_BITS-1:0] cfg_height [LAYERS];
   logic [4:0] cfg_width [LAYERS];
   logic [7:0] cfg_ring_base [LAYERS];
   logic [7:0] cfg_halo_base [LAYERS];
   logic [7:0] cfg_ring_words [LAYERS];
-  logic [8:0] cfg_weight_base [LAYERS];
+  logic [TAP_BITS-1:0] cfg_weight_base [LAYERS];
   logic [5:0] cfg_param_base [LAYERS];
   logic [8:0] cfg_nine_cin [LAYERS];
   logic [8:0] cfg_period_last [LAYERS];
@@ -98,7 +102,7 @@ module cpe_sequencer
 
   // capacity check
   logic [1:0] check_layer;
-  logic [4:0] check_group;
+  logic [CHECK_GROUP_BITS-1:0] check_group;
   logic [6:0] check_cin;
   logic [10:0] check_nine_cin;
   logic [ROW_BITS-1:0] check_height;
@@ -115,15 +119,15 @@ module cpe_sequencer
 
   logic [6:0] check_cout;
   logic check_pool;
-  logic [4:0] check_groups;
+  logic [CHECK_GROUP_BITS-1:0] check_groups;
   logic check_layer_end;
   logic [9:0] check_ring;
   logic [10:0] next_nine_cin;
 
   assign check_cout = layer_fields[check_layer].cout;
   assign check_pool = layer_fields[check_layer].pool;
-  assign check_groups = 5'(({1'b0, check_cout} + 8'd7) >> 3);
-  assign check_layer_end = (check_group + 5'd1 >= check_groups);
+  assign check_groups = CHECK_GROUP_BITS'(({1'b0, check_cout} + 8'(LANES - 1)) >> LANE_BITS);
+  assign check_layer_end = (check_group + CHECK_GROUP_BITS'(1) >= check_groups);
   assign check_ring = check_pool ? ({1'b0, check_cin, 2'b00} + {2'b00, check_cin, 1'b0}) : {1'b0, check_cin, 2'b00};
   assign broken_rules = {halo_sum > 12'(RING_WORDS),
                          (bank_sum[0] > 11'(RING_WORDS)) || (bank_sum[1] > 11'(RING_WORDS)),
@@ -135,10 +139,10 @@ module cpe_sequencer
 
   // pass scheduling state per layer
   logic [ROW_BITS-1:0] next_row [LAYERS];
-  logic [2:0] next_group [LAYERS];
+  logic [GROUP_BITS-1:0] next_group [LAYERS];
   logic [7:0] read_offset [LAYERS];
   logic [7:0] writeback_offset [LAYERS];
-  logic [8:0] weight_group_base [LAYERS];
+  logic [TAP_BITS-1:0] weight_group_base [LAYERS];
   logic [LAYERS-1:0] layer_done;
   logic [ROW_BITS-1:0] rows_present [LAYERS];
   logic [ROW_BITS-1:0] rows_freed [LAYERS];
@@ -150,21 +154,21 @@ module cpe_sequencer
   logic select_valid;
   logic [1:0] select_layer;
   logic [ROW_BITS-1:0] select_row;
-  logic [2:0] select_group;
+  logic [GROUP_BITS-1:0] select_group;
   logic [7:0] select_read_offset;
   logic [7:0] select_writeback_offset;
-  logic [8:0] select_weight_base;
+  logic [TAP_BITS-1:0] select_weight_base;
 
   logic unit_valid;
   unit_t unit_next;
   logic [ROW_BITS-1:0] unit_row_next;
-  logic [2:0] unit_group_next;
+  logic [GROUP_BITS-1:0] unit_group_next;
   logic [7:0] unit_read_offset;
   logic [7:0] unit_read_offset_next;
   logic [7:0] unit_pair_offset;
   logic [7:0] unit_writeback_offset_next;
-  logic [8:0] unit_weight_base;
-  logic [8:0] unit_weight_base_next;
+  logic [TAP_BITS-1:0] unit_weight_base;
+  logic [TAP_BITS-1:0] unit_weight_base_next;
   logic unit_done_next;
   logic unit_take_credit;
   logic unit_single_channel;
@@ -175,7 +179,7 @@ module cpe_sequencer
   logic [8:0] engine_period_last;
   logic pair_pending;
   logic [7:0] pair_offset;
-  logic [8:0] pair_weight;
+  logic [TAP_BITS-1:0] pair_weight;
   logic a_valid;
   logic [4:0] a_channel;
   logic [1:0] a_ky;
@@ -188,7 +192,7 @@ module cpe_sequencer
   logic [7:0] a_next_offset;
   logic [7:0] a_ring_base;
   logic [7:0] a_halo_base;
-  logic [8:0] a_weight;
+  logic [TAP_BITS-1:0] a_weight;
   logic [2:0] a_zero;
   logic a_free;
   logic a_row_zero;
@@ -285,7 +289,7 @@ module cpe_sequencer
 
         // walk the layers, one group of tap words a cycle
         S_CHECK: begin
-          if (check_groups != 5'd0) begin
+          if (check_groups != '0) begin
             weight_sum <= weight_sum + 17'(check_nine_cin);
           end
           if (check_layer_end) begin
@@ -311,7 +315,7 @@ module cpe_sequencer
               check_layer <= check_layer + 2'd1;
             end
           end else begin
-            check_group <= check_group + 5'd1;
+            check_group <= check_group + CHECK_GROUP_BITS'(1);
           end
         end
 
@@ -364,13 +368,13 @@ module cpe_sequencer
     logic cfg_clk;
     logic [5:0] cin;
     logic [6:0] cout;
-    logic [2:0] groups_last;
+    logic [GROUP_BITS-1:0] groups_last;
     logic [ROW_BITS-1:0] height;
     logic [4:0] width;
     logic [7:0] ring_base;
     logic [7:0] halo_base;
     logic [7:0] ring_words;
-    logic [8:0] weight_base;
+    logic [TAP_BITS-1:0] weight_base;
     logic [5:0] param_base;
     logic [8:0] nine_cin;
     logic [8:0] period_last;
@@ -397,13 +401,13 @@ module cpe_sequencer
         nine_cin <= '0;
         period_last <= '0;
       end else begin
-        if (check_group == 5'd0) begin
-          weight_base <= weight_sum[8:0];
+        if (check_group == '0) begin
+          weight_base <= weight_sum[TAP_BITS-1:0];
         end
         if (check_layer_end) begin
           cin <= check_cin[5:0];
           cout <= check_cout;
-          groups_last <= 3'(check_groups - 5'd1);
+          groups_last <= GROUP_BITS'(check_groups - CHECK_GROUP_BITS'(1));
           height <= check_height;
           width <= check_width;
           ring_base <= bank_sum[l%2][7:0];
@@ -467,7 +471,7 @@ module cpe_sequencer
       if (2'(l) == last_layer_index) begin
         output_ok = ({1'b0, egress_reserved} + 7'(out_beats)) <= 7'(EGRESS_DEPTH);
       end else begin
-        output_ok = (next_group[l] != 3'd0) || slot_ok;
+        output_ok = (next_group[l] != '0) || slot_ok;
       end
       ready[l] = !layer_done[l] && rows_ok && halo_ok && output_ok;
     end
@@ -525,7 +529,7 @@ module cpe_sequencer
   assign select_pool = layer_fields[select_layer].pool;
   assign select_last_group = (select_group == cfg_groups_last[select_layer]);
   assign select_last_layer = (select_layer == last_layer_index);
-  assign select_lanes_left = cfg_cout[select_layer] - {1'b0, select_group, 3'b000};
+  assign select_lanes_left = cfg_cout[select_layer] - 7'({select_group, LANE_BITS'(0)});
   assign select_row_after = select_row + (select_pool ? 10'd2 : 10'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -554,18 +558,18 @@ module cpe_sequencer
       unit_next.relu <= layer_fields[select_layer].relu;
       unit_next.shift <= layer_fields[select_layer].shift;
       unit_next.width <= cfg_width[select_layer];
-      unit_next.param_base <= cfg_param_base[select_layer] + {select_group, 3'b000};
-      unit_next.lanes <= (select_lanes_left >= 7'd8) ? 4'd8 : select_lanes_left[3:0];
+      unit_next.param_base <= cfg_param_base[select_layer] + 6'({select_group, LANE_BITS'(0)});
+      unit_next.lanes <= (select_lanes_left >= 7'(LANES)) ? LANE_COUNT_BITS'(LANES) : select_lanes_left[LANE_COUNT_BITS-1:0];
       unit_next.last_group <= select_last_group;
       unit_next.wb_bank <= following_layer[0];
-      unit_next.wb_addr <= cfg_ring_base[following_layer] + select_writeback_offset + {2'b00, select_group, 3'b000};
+      unit_next.wb_addr <= cfg_ring_base[following_layer] + select_writeback_offset + 8'({select_group, LANE_BITS'(0)});
       unit_next.halo_send <= east_present && !select_last_layer;
       unit_next.halo_row <= select_pool ? select_row[6:1] : select_row[5:0];
 
       unit_read_offset <= select_read_offset;
       unit_pair_offset <= ring_step(select_read_offset, {2'b00, cfg_cin[select_layer]}, cfg_ring_words[select_layer]);
       unit_weight_base <= select_weight_base;
-      unit_take_credit <= (select_group == 3'd0) && !select_last_layer && east_present;
+      unit_take_credit <= (select_group == '0) && !select_last_layer && east_present;
       unit_single_channel <= (cfg_cin[select_layer] == 6'd1);
       if (select_last_group) begin
         unit_group_next <= '0;
@@ -578,7 +582,7 @@ module cpe_sequencer
         unit_weight_base_next <= cfg_weight_base[select_layer];
         unit_done_next <= (select_row_after >= cfg_height[select_layer]);
       end else begin
-        unit_group_next <= select_group + 3'd1;
+        unit_group_next <= select_group + GROUP_BITS'(1);
         unit_row_next <= select_row;
         unit_read_offset_next <= select_read_offset;
         unit_writeback_offset_next <= select_writeback_offset;
@@ -744,7 +748,7 @@ module cpe_sequencer
           engine_cycle <= engine_cycle + 9'd1;
         end
         if (a_valid) begin
-          a_weight <= a_weight + 9'd1;
+          a_weight <= a_weight + TAP_BITS'(1);
           if (a_kx == 2'd2) begin
             a_kx <= '0;
             if (a_ky == 2'd2) begin
