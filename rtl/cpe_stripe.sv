@@ -95,7 +95,7 @@ module `CPE_STRIPE_TOP
   logic [7:0] halo_read_address;
   logic [15:0] halo_read_data;
   logic weight_read;
-  logic [8:0] weight_read_address;
+  logic [TAP_BITS-1:0] weight_read_address;
   logic [LANES*8-1:0] weight_read_data;
 
   // ingress writes
