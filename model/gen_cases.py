@@ -17,7 +17,11 @@ import cpe_model as model  # noqa: E402
 
 CASES_DIR = model.ROOT / "tests" / "cases"
 ECO_DIR = CASES_DIR / "eco"
-STRIPE_DESIGN = model.ROOT / "designs" / "cpe_stripe.json"
+L4_DIR = CASES_DIR / "l4"
+DESIGNS = model.ROOT / "designs"
+STRIPE_DESIGN = DESIGNS / "cpe_stripe.json"
+PAIR_DESIGN = DESIGNS / "cpe_pair.json"
+L4_DESIGNS = [DESIGNS / "cpe_stripe_l4.json", DESIGNS / "cpe_pair_l4.json"]
 TARGET_SPREAD = 48
 
 # copy flags (west_present, east_present) along a chain, and which copies are written
@@ -191,20 +195,29 @@ class CaseBuilder:
             return model.weights_packet(0, words) + model.params_packet(0, entries)
         if mode == "params_first":
             return model.params_packet(0, entries) + model.weights_packet(0, words)
+        if mode == "full":
+            return model.weights_packet(0, self.fill_store(words)) + model.params_packet(0, entries)
 
-        # write the upper half first, then wrap the lower half round from pair 253
-        assert len(words) <= 506 and len(entries) <= 62
-        pairs = (len(words) + 1) // 2
-        middle = pairs // 2
-        junk_words = [self.random.getrandbits(64) for _ in range(6)]
-        beats = model.weights_packet(middle, words[2 * middle:])
-        beats += model.weights_packet(253, junk_words + words[:2 * middle])
+        # write the upper half first, then wrap the lower half round from row 253
+        count = 16 // model.LANES
+        assert len(words) <= 253 * count and len(entries) <= 62
+        rows = -(-len(words) // count)
+        middle = rows // 2
+        junk_words = [self.random.getrandbits(8 * model.LANES) for _ in range(3 * count)]
+        beats = model.weights_packet(middle, words[count * middle:])
+        beats += model.weights_packet(253, junk_words + words[:count * middle])
 
         # wrap the first entries round from entry 62
         junk_entries = [(self.random.getrandbits(24), self.random.getrandbits(16)) for _ in range(2)]
         beats += model.params_packet(62, junk_entries + entries[:2])
         beats += model.params_packet(2, entries[2:])
         return beats
+
+    def fill_store(self, words):
+        """Pad a pass's tap words with random ones up to the size of the weight store."""
+        left = model.TAP_WORDS - len(words)
+        self.notes.append(f"WEIGHTS packet of {model.TAP_WORDS} tap words from row 0, {left} of them unused")
+        return words + [self.random.getrandbits(8 * model.LANES) for _ in range(left)]
 
     def run_pass(self, cin0, height, plans, expect=0, rows=None, load="plain", extra_beat=False,
                  junk_fields=False):
@@ -309,10 +322,11 @@ class CaseBuilder:
             if copies is None or copy in copies:
                 stream += beats
 
-    def empty_weights(self, start_pair):
-        self.notes.append(f"WEIGHTS header without data at pair {start_pair}")
+    def empty_weights(self, start_row):
+        where = "pair" if model.LANES == 8 else "row"
+        self.notes.append(f"WEIGHTS header without data at {where} {start_row}")
         for stream in self.streams:
-            stream += model.weights_packet(start_pair, [])
+            stream += model.weights_packet(start_row, [])
 
     @staticmethod
     def describe(config):
@@ -413,7 +427,7 @@ TOP_CODE_CASES = [
 # Cases
 
 def build_workload(case):
-    case.run_pass(32, 20, [conv(model.LANES)])
+    case.run_pass(32, 20, [conv(8)])
 
 
 def build_fused4(case):
@@ -442,6 +456,7 @@ def build_limits(case):
     case.bad_packet(0, 0)
 
     # weights at 504 words, loaded in wrapping packets, then 513
+    # At LANES 4 the same passes take 1008 and 1026 words of 1024, and 32 to 33 takes 2664, so every mask stays.
     case.run_pass(24, 4, [conv(8, relu=True), conv(32)], load="split")
     case.empty_weights(7)
     case.run_pass(19, 4, [conv(24)], expect=model.MASK_WEIGHTS)
@@ -488,7 +503,7 @@ def build_pool2(case):
 
 
 def build_cin32_stream(case):
-    case.run_pass(32, 12, [conv(model.LANES)])
+    case.run_pass(32, 12, [conv(8)])
 
 
 def build_idle_pixels(case):
@@ -537,7 +552,7 @@ def build_chain_cout12(case):
 
 
 def build_pair_cin32(case):
-    case.run_pass(32, 12, [conv(model.LANES)])
+    case.run_pass(32, 12, [conv(8)])
 
 
 def build_chain_config(case):
@@ -599,6 +614,39 @@ CASES = [
 ]
 
 
+# Limit cases of the four-lane derivative
+
+def build_l4_cout8(case):
+    case.run_pass(3, 8, [conv(8)])
+
+    # an inner layer of two groups written back, then a last group of two lanes
+    case.run_pass(8, 8, [conv(8, relu=True), conv(6, pool=True)])
+
+
+def build_l4_cout64(case):
+    case.run_pass(4, 8, [conv(64, extremes=True)])
+    case.run_pass(2, 4, [conv(64, pool=True, relu=True)])
+
+
+def build_words1017(case):
+    case.run_pass(32, 4, [conv(7, relu=True), conv(28)], load="full")
+
+
+def build_words1026(case):
+    # one layer past the store, then two layers that fit alone and not together
+    case.run_pass(19, 4, [conv(24)], expect=model.MASK_WEIGHTS, rows=True)
+    case.run_pass(32, 4, [conv(5, relu=True), conv(40)], expect=model.MASK_WEIGHTS, rows=True)
+    case.run_pass(2, 4, [conv(8)])
+
+
+FOUR_LANE_CASES = [
+    ("l4_cout8", 1201, SINGLE, build_l4_cout8),
+    ("l4_cout64", 1202, SINGLE, build_l4_cout64),
+    ("words1017", 1203, SINGLE, build_words1017),
+    ("words1026", 1204, SINGLE, build_words1026),
+]
+
+
 # Output
 
 def ingress_line(beat):
@@ -648,7 +696,8 @@ def write_case(name, seed, chain, build, root, verbose, top_code_flags=False):
     folder.mkdir(parents=True)
 
     summary = []
-    option = " --top-code-flags" if top_code_flags else ""
+    option = f" --lanes {model.LANES}" if model.LANES != 8 else ""
+    option += " --top-code-flags" if top_code_flags else ""
     notes = [f"{name}: generated by model/gen_cases.py{option} (seed {seed})", "", "Steps, in ingress order:"]
     notes += [f"  {number}. {step}" for number, step in enumerate(case.notes, 1)]
     notes.append("")
@@ -707,27 +756,45 @@ def write_case(name, seed, chain, build, root, verbose, top_code_flags=False):
     return summary
 
 
-def stripe_run_cases():
-    """Cases named in the +case plusargs of cpe_stripe's bench runs, in the order of CASES."""
+def named_cases(design):
     named = set()
-    for run in json.loads(STRIPE_DESIGN.read_text())["bench"]["plusargs"]:
+    for run in json.loads(design.read_text())["bench"]["plusargs"]:
         for word in run.split():
             if word.startswith("+case="):
                 named.update(word[len("+case="):].split(","))
-    unknown = named - {name for name, *_ in CASES}
+    return named
+
+
+def run_cases(designs, known):
+    """Cases named in the +case plusargs of the designs' bench runs, in the order of known."""
+    named = set().union(*(named_cases(design) for design in designs))
+    unknown = named - {name for name, *_ in known}
     if unknown:
-        raise SystemExit(f"{STRIPE_DESIGN.name} runs cases that the generator does not know: {sorted(unknown)}")
-    return [entry for entry in CASES if entry[0] in named]
+        files = " and ".join(design.name for design in designs)
+        raise SystemExit(f"{files} run cases that the generator does not know: {sorted(unknown)}")
+    return [entry for entry in known if entry[0] in named]
+
+
+def four_lane_cases():
+    cases = run_cases([STRIPE_DESIGN, PAIR_DESIGN], CASES) + FOUR_LANE_CASES
+
+    # stop on a derivative run that names a case outside its set
+    for design in L4_DESIGNS:
+        run_cases([design], cases)
+    return cases
 
 
 # The release cases keep PASS_DONE bits 19:16 at zero. The drill level's set holds cpe_stripe's run list again with
-# the flags, on the same seeds and so the same ingress beats, and the top-code cases.
+# the flags, on the same seeds and so the same ingress beats, and the top-code cases. The four-lane set holds the run
+# lists of cpe_stripe and cpe_pair at LANES 4, on the same seeds and shapes, and the derivative's limit cases.
 def case_sets():
-    return [("release", CASES, CASES_DIR, False),
-            ("drill", stripe_run_cases() + TOP_CODE_CASES, ECO_DIR, True)]
+    return [("release", CASES, CASES_DIR, 8, False),
+            ("drill", run_cases([STRIPE_DESIGN], CASES) + TOP_CODE_CASES, ECO_DIR, 8, True),
+            ("four-lane", four_lane_cases(), L4_DIR, 4, False)]
 
 
-def generate(cases, root, verbose, top_code_flags):
+def generate(cases, root, verbose, top_code_flags, lanes):
+    model.set_lanes(lanes)
     root.mkdir(parents=True, exist_ok=True)
     total = 0
     rows = []
@@ -758,9 +825,12 @@ def compare(cases, fresh, committed, where):
             if not filecmp.cmp(fresh / name / file, committed / name / file, shallow=False):
                 differences.append(f"{where}/{name}/{file}: differs")
 
-    # skip the folder of the drill level's set, which is compared on its own
+    if not committed.is_dir():
+        return differences
+
+    # skip the folders of the drill level's and four-lane sets, which are compared on their own
     for entry in committed.iterdir():
-        if entry.is_dir() and entry.name not in names and entry.name != ECO_DIR.name:
+        if entry.is_dir() and entry.name not in names and entry.name not in (ECO_DIR.name, L4_DIR.name):
             differences.append(f"{where}/{entry.name}: folder not generated")
     return differences
 
@@ -768,32 +838,42 @@ def compare(cases, fresh, committed, where):
 def main():
     parser = argparse.ArgumentParser(description="Write the bench cases of cpe_stripe and cpe_pair")
     parser.add_argument("--check", action="store_true",
-                        help="regenerate both sets into a temporary folder and compare them with the committed ones")
+                        help="regenerate every set into a temporary folder and compare them with the committed ones")
     parser.add_argument("--top-code-flags", action="store_true",
                         help="give PASS_DONE the drill's top-code flags and write the drill level's set")
+    parser.add_argument("--lanes", type=int, choices=(4, 8),
+                        help="output-channel lanes (default 8); 4 writes the set of cpe_stripe_l4 and cpe_pair_l4")
     parser.add_argument("--out", type=Path,
-                        help="output folder (default tests/cases, or tests/cases/eco with the flags); with --check, "
-                             "the folder to compare, whose eco folder holds the drill level's set")
+                        help="output folder (default tests/cases, tests/cases/eco with the flags, tests/cases/l4 with "
+                             "--lanes 4); with --check, the folder to compare, whose eco and l4 folders hold the "
+                             "drill level's and four-lane sets")
     arguments = parser.parse_args()
     sets = case_sets()
 
     if not arguments.check:
-        label, cases, folder, flags = sets[1] if arguments.top_code_flags else sets[0]
+        if arguments.top_code_flags and arguments.lanes == 4:
+            parser.error("the drill level's set has 8 lanes and takes no --lanes 4")
+        if arguments.top_code_flags:
+            label, cases, folder, lanes, flags = sets[1]
+        elif arguments.lanes == 4:
+            label, cases, folder, lanes, flags = sets[2]
+        else:
+            label, cases, folder, lanes, flags = sets[0]
         out = arguments.out or folder
-        generate(cases, out, True, flags)
+        generate(cases, out, True, flags, lanes)
         print(f"wrote {len(cases)} cases of the {label} set to {out}")
         return 0
-    if arguments.top_code_flags:
-        parser.error("--check compares both sets and takes no --top-code-flags")
+    if arguments.top_code_flags or arguments.lanes:
+        parser.error("--check compares every set and takes no --top-code-flags or --lanes")
 
     # compare a fresh copy of each set with the committed cases
     root = arguments.out or CASES_DIR
     differences = []
     with tempfile.TemporaryDirectory() as scratch:
-        for label, cases, folder, flags in sets:
+        for label, cases, folder, lanes, flags in sets:
             committed = root / folder.relative_to(CASES_DIR)
-            print(f"regenerating {len(cases)} cases of the {label} set into {scratch}/{label}")
-            generate(cases, Path(scratch) / label, False, flags)
+            print(f"regenerating {len(cases)} cases of the {label} set at LANES {lanes} into {scratch}/{label}")
+            generate(cases, Path(scratch) / label, False, flags, lanes)
             where = committed.relative_to(model.ROOT) if committed.is_relative_to(model.ROOT) else committed
             differences += compare(cases, Path(scratch) / label, committed, where)
     for line in differences[:20]:
@@ -801,7 +881,7 @@ def main():
     if differences:
         print(f"CHECK FAIL: {len(differences)} differences")
         return 1
-    print("CHECK PASS: both sets match model/gen_cases.py")
+    print(f"CHECK PASS: all {len(sets)} sets match model/gen_cases.py")
     return 0
 
 
