@@ -2,6 +2,11 @@
 
 `timescale 1ns / 1ps
 
+// module under test
+`ifndef CPE_PAIR_TOP
+`define CPE_PAIR_TOP cpe_pair
+`endif
+
 module cpe_pair_tb;
 
   import cpe_tb_pkg::*;
@@ -46,7 +51,7 @@ module cpe_pair_tb;
   logic [3:0]   east_credit;
   logic [15:0]  scan_out;
 
-  cpe_pair dut (
+  `CPE_PAIR_TOP dut (
     .core_clk        (core_clk),
     .rst0_n          (rst0_n),
     .rst1_n          (rst1_n),

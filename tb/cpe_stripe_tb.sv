@@ -2,6 +2,11 @@
 
 `timescale 1ns / 1ps
 
+// module under test
+`ifndef CPE_STRIPE_TOP
+`define CPE_STRIPE_TOP cpe_stripe
+`endif
+
 package cpe_tb_pkg;
 
   // egress check modes
@@ -1278,7 +1283,7 @@ module cpe_stripe_tb;
   logic [7:0]   scan_out;
   logic         scan_mode;
 
-  cpe_stripe dut (
+  `CPE_STRIPE_TOP dut (
     .core_clk        (core_clk),
     .rst_n           (rst_n),
     .s_axis_tdata    (s_axis_tdata),
