@@ -348,3 +348,32 @@ Release 1.3 proves its metal-only change flow on a drill change, which is signed
 The flag of layer ``l`` is set when a requantized value of that layer equals 127, taken after ReLU and before pooling, in an output channel below ``Cout_l`` and a column below ``W_l``. A value of 127 reached by saturation counts too. The lanes of the last group at or beyond ``Cout_l``, and the columns at or beyond ``W_l`` of a layer after a pooled one, are computed by the MAC array but never set a flag. Every flag is cleared when a pass starts, so a ``PASS_DONE`` beat reports the values of its own pass only.
 
 The next pass's configuration is accepted once ``PASS_DONE`` is first offered, so the next pass can start and clear the flags while that beat still waits on ``m_axis_tready``. The waiting beat keeps its bits 19:16 until it is taken. ``REJECTED``, ``BAD_OPCODE`` and ``HALO_ERROR`` beats keep bits 19:16 at zero in the drill too.
+
+Four-lane derivative
+--------------------
+
+cpe_stripe_l4 is cpe_stripe built with ``LANES`` = 4, and cpe_pair_l4 is its pair. The derivative has the ports, widths, pin edges, handshakes, packets, status beats, halo link and reset of cpe_stripe, and everything on this page holds for it with ``LANES`` = 4, except where this section says otherwise. Its results are bit-exact to the reference model run with ``--lanes 4``. Its ``PASS_DONE`` beat keeps bits 19:16 at zero, since the drill level is built only from cpe_stripe.
+
+A tap word is 32 bits, byte ``i`` for output channel ``4g + i``. The ``WEIGHTS`` header gives the start row ``k`` in bits 15:8, and each data beat carries four tap words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat bits
+     - Tap word
+   * - 31:0
+     - ``4k``
+   * - 63:32
+     - ``4k + 1``
+   * - 95:64
+     - ``4k + 2``
+   * - 127:96
+     - ``4k + 3``
+
+``k`` advances by one each beat, modulo 256, so one packet of 256 beats from row 0 writes all 1024 words, and a 257th beat writes words 0 to 3 again. The words of a layer lie where `Configuration packets`_ places them, with ``G_l = ceil(Cout_l / 4)`` groups, up to 16 at ``Cout_l`` = 64. The last group has ``Cout_l - 4 x (G_l - 1)`` lanes in use, and parameter entry ``P_l + 4g + i`` serves lane ``i`` of group ``g``.
+
+The weights rule (mask bit 1) allows at most 1024 tap words, the sum over layers of ``9 x Cin_l x G_l``. Every other capacity rule is cpe_stripe's. Since each layer takes a multiple of 9 words, the largest pass that fits uses 1017 words and the smallest that is rejected uses 1026. A layer takes at most twice its words at ``LANES`` = 8, so every configuration that cpe_stripe accepts is accepted here too. The reverse does not hold. A pass of Cin0 32 to 7 and 7 to 28 uses 540 words at 8 lanes and 1017 at 4, so only the derivative accepts it.
+
+A data beat carries the four channels of one group at one column. Byte ``i`` (bits ``8i + 7:8i``, ``i`` from 0 to 3) is output channel ``4g + i``, bytes of channels at or beyond ``Cout_(L-1)`` are zero, and bits 63:32 are always zero. For each output row the macro sends ``G_(L-1)`` groups of ``Wout`` beats in order, each group ending with ``m_axis_tlast``, so an output row of 8 channels takes two group-rows.
+
+A group-row of 16 columns by 4 channels is issued every ``max(9 x Cin_l, 16)`` cycles, as at 8 lanes. On one unpooled layer with ``Cin = 32`` and ``Cout = 8``, with ingress and egress never stalled, successive group-rows leave at most 288 cycles apart, so successive output rows leave at most 576 cycles apart. On one unpooled layer with ``Cin = 1``, a group-row of 16 beats leaves every 16 cycles. The write-back of a group-row gives 4 halo words. Row ``r`` of layer ``l`` is freed as `Halo link`_ states, once group ``G_l - 1`` of output row ``r + 2`` has read the row's last channel.

@@ -1134,3 +1134,90 @@ Verification
 ------------
 
 The reference model comes before the RTL, and the self-checking testbench is written from the interface specification without reading the RTL. The testbench reads cases that the model generates into tests/cases/. One of its runs is the sustained workload that measures ``row_cycles`` and gives the activity for power. The credit and hop rules of the halo link are proved with SBY, in short properties strengthened with auxiliary invariants. Each level is signed off in both modes. The project's own scripts cover the scan shift through every chain, a four-state simulation of reset, the flat timing of cpe_pair, insertion delay, skew, utilization, pin placement, current density, the Liberty views against flat timing, and the abutted pair. The findings of the design review and the tests that cover them are listed in *Design review of cpe_stripe*.
+
+Four-lane derivative
+--------------------
+
+cpe_stripe_l4 is cpe_stripe with four output-channel lanes, hardened as a macro of its own for a smaller vision microcontroller of the same family. Its NPU abuts four copies as cpe_stripe's does, and two abutted copies form cpe_pair_l4 (u_stripe0 west, u_stripe1 east). The derivative keeps cpe_stripe's ports, pins, clock, modes, reset, halo link and eleven SRAMs, and every requirement and limit of cpe_stripe applies to it. Its function is bit-exact to the reference model run with ``LANES`` = 4. What changes with the lane count is given below, and what you see at its ports in *Interface of cpe_stripe*, section Four-lane derivative.
+
+Build options
+~~~~~~~~~~~~~
+
+Both macros are built from one set of RTL. ``rtl/cpe_config.svh`` holds three build options, whose defaults give cpe_stripe and cpe_pair as released. The derivative's design files, ``designs/cpe_stripe_l4.json`` and ``designs/cpe_pair_l4.json``, define them as below, and ``make LEVEL=cpe_stripe_l4`` builds the derivative in ``build/l4/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Default
+     - Derivative
+     - Sets
+   * - ``CPE_LANES``
+     - 8
+     - 4
+     - ``LANES`` in ``cpe_pkg``, from which every count of lanes and groups and the width of every group and tap-word field derive
+   * - ``CPE_STRIPE_TOP``
+     - ``cpe_stripe``
+     - ``cpe_stripe_l4``
+     - the macro's module name, which the pair instantiates
+   * - ``CPE_PAIR_TOP``
+     - ``cpe_pair``
+     - ``cpe_pair_l4``
+     - the pair's module name
+
+The derivative's modules carry their own names in the netlist and in every view, so that one library can hold both macros. ``LANES`` can be 4 or 8 only, because a tap word must fill an SRAM row or half of one for a ``WEIGHTS`` beat to write whole rows, and the weight store stops elaboration at any other value. Every edit made for the derivative must fold to the released logic at ``LANES`` = 8, so the 8-lane netlist stays the release's. The reference model and the case generator no longer read ``cpe_pkg``. They take the lane count as an option (``--lanes 4``, default 8).
+
+Weight store of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The weight store keeps its two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and its 4 KiB, which hold 1024 tap words of four lanes (32 bits). Two 512x32 SRAMs would hold the same words in a narrower strip, but the kit's slow view gives them 6.38 to 6.52 ns from clock to read data, more than the period leaves, against 5.15 to 5.29 ns for the 256x64.
+
+A ``WEIGHTS`` beat writes row ``k`` of both SRAMs whole, as at 8 lanes, and ``k`` counts up by one a beat. At 4 lanes the beat carries words ``4k`` to ``4k + 3``, word ``4k + j`` in bits ``32j + 31:32j``. SRAM 0 takes beat bits 63:0 (words ``4k`` and ``4k + 1``) and SRAM 1 bits 127:64 (words ``4k + 2`` and ``4k + 3``). The ingress, its beat count and the SRAM wrapper therefore stay as they are, and no bit mask is used. A masked write of half a row would add 128 SRAM inputs, each needing up to 1.05 ns of hold at the slow corner.
+
+The array reads one tap word a cycle with a 10-bit word address ``a``. Bit ``a[1]`` selects the SRAM and ``a[9:2]`` the row, and ``a[0]`` selects the half of the 64-bit row, bits 31:0 for 0 and 63:32 for 1. The half is chosen after the read register, which stays at the SRAM pins with nothing between, so the read path keeps the budget in Timing budget. ``a[0]`` is delayed with the SRAM select to meet the read data three cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 8 lanes
+     - 4 lanes
+   * - tap words
+     - 512 of 64 bits
+     - 1024 of 32 bits
+   * - word address
+     - 9 bits
+     - 10 bits
+   * - SRAM
+     - ``a[0]``
+     - ``a[1]``
+   * - row
+     - ``a[8:1]``
+     - ``a[9:2]``
+   * - part of the row
+     - all 64 bits
+     - bits 31:0 if ``a[0]`` = 0, bits 63:32 if ``a[0]`` = 1
+   * - words in a ``WEIGHTS`` beat
+     - ``2k`` and ``2k + 1``
+     - ``4k`` to ``4k + 3``
+
+Words ``4k`` and ``4k + 1`` lie in one row of SRAM 0, so at 4 lanes the array often reads one SRAM in two cycles in a row, each time as a read of its own. Each SRAM has its own enable and address register, as at 8 lanes, so the order of reads is free.
+
+Capacity of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Layer ``l`` has ``G_l = ceil(Cout_l / 4)`` groups, up to 16 at ``Cout_l`` = 64, and its last group has ``Cout_l - 4 x (G_l - 1)`` lanes, from 1 to 4. Parameter entries and write-back words step by 4 a group. The layer uses ``9 x Cin_l x G_l`` tap words, at most twice its words at 8 lanes, and the weights rule reads 1024 words where cpe_stripe's reads 512, so every configuration that cpe_stripe accepts fits the derivative. The other rules are cpe_stripe's.
+
+Every layer takes a multiple of 9 words, so no pass uses exactly 1024 words. The largest pass that fits uses 1017 and the smallest that is rejected uses 1026. The sequencer must sum the words of all layers without truncation, up to ``4 x 9 x 32 x 16 = 18,432`` words, because a sum kept to the 10 bits of a word address would read 1026 as 2 and accept the pass.
+
+Rate of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The MAC array has 16 columns by 4 lanes and performs 64 multiply-accumulates a cycle. A group-row still takes ``max(9 x Cin_l, 16)`` cycles, 288 at ``Cin_l`` = 32 and 16 at ``Cin_l`` = 1, but an output row of ``Cout_l`` channels takes ``G_l`` group-rows, twice as many as at 8 lanes where ``Cout_l`` is a multiple of 8. On the workload, one unpooled layer of ``Cin = 32`` to ``Cout = 8`` at H 20, each output row is two group-rows of 288 cycles. The testbench's ``row_cycles`` figure counts group-rows and must stay at most 288, and its ``cin1_row_cycles`` figure at most 16. In a group-row of 288 cycles the row buffers, the halo store and the weight store are read as often as in cpe_stripe (see Throughput), while the ingress, halo and write-back words are half as many, so none of the memories limits the rate.
+
+The egress keeps its 64-bit stream and its 48-beat buffer. A data beat carries the 4 channels of one group at one column in bits 31:0, with bits 63:32 zero, and a group-row is still 16 beats, so the buffer's depth, derived in Egress buffer, holds the rate at ``Cin = 1``.
+
+Verification of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative runs cpe_stripe's and cpe_pair's testbenches, which take the module under test from a define whose default is the released name. Its cases, in ``tests/cases/l4/``, are those of the released runs, regenerated by the model at ``LANES`` = 4 from the same seeds and shapes, and four limit cases: ``l4_cout8`` and ``l4_cout64`` (Cout 8 and Cout 64 in one layer, 2 and 16 groups), ``words1017`` (a store filled with 1024 words and a pass that reads 1017 of them) and ``words1026`` (passes one step past the store, rejected with mask 0b00010). *Bench cases*, section Four-lane cases, lists them.
