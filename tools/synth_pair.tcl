@@ -1,9 +1,9 @@
-# Synthesis of cpe_pair
+# Synthesis of the pair
 # Words: top, file list (one source a line, +incdir+FOLDER for includes, +define+NAME=VALUE for options), mode SDC, block view folder, output folder.
 lassign $argv top file_list sdc views out
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set block cpe_stripe
+set block [expr {[info exists ::env(PAIR_BLOCK)] ? $::env(PAIR_BLOCK) : "cpe_stripe"}]
 
 set_thread_count 8
 
