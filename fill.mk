@@ -1,6 +1,6 @@
-# cpe_pair metal fill
+# Metal fill of the pair
 
-FILL := build/fill
+FILL := $(LEVEL_BUILD)/fill
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
 .PHONY: pair-fill pair-fill-keepout-bad pair-fill-density
@@ -29,7 +29,7 @@ DENSITY_GDS ?= $(PAIR)/final_filled.gds
 pair-fill-density: pair-fill
 	@rm -rf $(FILL)/density
 	@echo "pair-fill-density: the kit's density rules on $(DENSITY_GDS), log in $(FILL)/density.log"
-	@python3 $(KIT_DRC) --path=$(abspath $(DENSITY_GDS)) --topcell=cpe_pair --run_dir=$(abspath $(FILL)/density) \
+	@python3 $(KIT_DRC) --path=$(abspath $(DENSITY_GDS)) --topcell=$(PAIR_TOP) --run_dir=$(abspath $(FILL)/density) \
 	  --density_only --density_thr=4 > $(FILL)/density.log 2>&1; status=$$?; \
 	sed -n 's/^.*: Memory Usage ([0-9]*K) : //p' $(FILL)/density.log | grep -E "Density %|completed in"; \
 	if [ $$status -eq 0 ] && grep -q "No DRC violations detected" $(FILL)/density.log; then echo "pair-fill-density: PASS"; \

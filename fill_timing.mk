@@ -1,6 +1,6 @@
 # Metal fill in extraction and timing
 
-FILL_CHECKS := build/checks/fill
+FILL_CHECKS := $(CHECKS)/fill
 
 .PHONY: test-fill-extraction test-fill-extraction-bad
 
@@ -80,12 +80,13 @@ check-fill-timing-bad: $(CHECK_STAGE)
 
 # power of the workload with the fill grounded and without it, at the typical corner
 # Sign-off's power reads the layout without its fill. This takes sign-off's activity of the workload onto both
-# extractions and holds the filled power to the specification's limit.
-FILL_POWER_LIMIT_MW ?= 170
-FILL_POWER_ACTIVITY ?= build/signoff/cpe_stripe/activity/activity.tcl
+# extractions and holds the filled power to the specification's limit of the level, from its limits file.
+FILL_POWER_LIMIT_MW ?= $(shell python3 -c 'import sys, tomllib; print(next(goal["max"] for goal in tomllib.load(open(sys.argv[1], "rb"))["goal"] if goal["figure"] == "power_mw"))' signoff/$(TOP).limits.toml 2>/dev/null)
+FILL_POWER_ACTIVITY ?= build/signoff/$(TOP)/activity/activity.tcl
 FILL_POWER_OUT ?= $(FILL_CHECKS)/power
 
 fill-power: $(CHECK_STAGE)
+	@test -n "$(FILL_POWER_LIMIT_MW)" || { echo "fill-power: FAIL, no power_mw goal in signoff/$(TOP).limits.toml"; exit 1; }
 	@mkdir -p $(FILL_POWER_OUT)
 	@echo "fill-power: extraction of $(FILL_DEF), log in $(FILL_POWER_OUT)/spef.log"
 	@CHECK_CORNER=typ CHECK_DESIGN=$(FILL_DEF) CHECK_PARASITICS=scripts/checks/fill_parasitics.tcl \
@@ -105,12 +106,13 @@ fill-power: $(CHECK_STAGE)
 	if [ $$status -ne 0 ]; then echo "fill-power: FAIL, filled power over $(FILL_POWER_LIMIT_MW) mW"; exit 1; fi; \
 	echo "fill-power: PASS, filled power within $(FILL_POWER_LIMIT_MW) mW"
 
-# A limit far below the power must fail it.
+# A limit 70 mW under the specification's, far below the power, must fail it.
+FILL_POWER_BAD_MW = $(shell echo $$(( $(FILL_POWER_LIMIT_MW) - 70 )))
 fill-power-bad: $(CHECK_STAGE)
-	@if $(MAKE) --no-print-directory -o $(CHECK_STAGE) fill-power FILL_POWER_LIMIT_MW=100 FILL_POWER_OUT=$(FILL_CHECKS)/power_bad \
+	@if $(MAKE) --no-print-directory -o $(CHECK_STAGE) fill-power FILL_POWER_LIMIT_MW=$(FILL_POWER_BAD_MW) FILL_POWER_OUT=$(FILL_CHECKS)/power_bad \
 	  > $(FILL_CHECKS)/power_bad.log 2>&1; then \
-	  echo "$@: the check passed a limit of 100 mW"; exit 1; \
-	elif grep -q "filled power over 100 mW" $(FILL_CHECKS)/power_bad.log; then \
+	  echo "$@: the check passed a limit of $(FILL_POWER_BAD_MW) mW"; exit 1; \
+	elif grep -q "filled power over $(FILL_POWER_BAD_MW) mW" $(FILL_CHECKS)/power_bad.log; then \
 	  grep "FIGURE\|FAIL" $(FILL_CHECKS)/power_bad.log; echo "$@: failed as expected"; \
 	else \
 	  tail -5 $(FILL_CHECKS)/power_bad.log; echo "$@: the check did not run to its verdict"; exit 1; \

@@ -1,8 +1,8 @@
-# cpe_stripe hand-off views
+# Hand-off views of the block
 
-VIEWS := build/views
+VIEWS := $(LEVEL_BUILD)/views
 VIEW_CORNERS := slow typ fast
-VIEW_COMMON := flow/settings.tcl constraints/views.sdc $(BUILD)/eco.stamp
+VIEW_COMMON := flow/settings.tcl $(wildcard flow/$(LEVEL).tcl) constraints/views.sdc $(BUILD)/eco.stamp
 
 # stages that the views and the pair's timing start from; set them empty to take the built ones as they are
 VIEW_STAGE ?= eco

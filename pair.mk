@@ -1,12 +1,11 @@
-# cpe_pair build
+# Pair build: two abutted copies of the block
 
 include tools/pair.mk
 
-PAIR := build/pair
-PAIR_DESIGN := designs/cpe_pair.json
-PAIR_VIEWS := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib
+PAIR := $(LEVEL_BUILD)/pair
+PAIR_VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib
 PAIR_LATENCY := $(foreach corner,slow typ fast,$(VIEWS)/$(TOP)_latency_$(corner).tcl)
-PAIR_COMMON := flow/settings.tcl flow/pair_settings.tcl flow/pair_load.tcl constraints/pair_func.sdc constraints/pair_interface.sdc
+PAIR_COMMON := flow/settings.tcl $(wildcard flow/$(LEVEL).tcl) flow/pair_settings.tcl flow/pair_load.tcl constraints/pair_func.sdc constraints/pair_interface.sdc
 PAIR_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PAIR_DESIGN) 2>/dev/null)
 
 .PHONY: pair pair-feed $(PAIR_FEED) pair-synth pair-floorplan pair-power pair-route pair-gds pair-image pair-flat-timing pair-flat-timing-bad pair-early
@@ -17,12 +16,20 @@ pair: pair-gds pair-feed
 # reader of the pair's constraints needs the feed of its corner.
 PAIR_UNTIMED := PAIR_FEED_UNTIMED=1
 
+# The pair's scripts and constraints take the names and folders of the level from these.
+export PAIR_TOP
+export PAIR_BLOCK := $(TOP)
+export PAIR_BUILD := $(PAIR)
+export PAIR_VIEWS := $(VIEWS)
+
 # synthesis with the copies as boxes of the block's views
+# The file list takes the design file's build options, but not the simulation models' FUNCTIONAL.
 pair-synth: handoff-abstract handoff-timing
 	@mkdir -p $(PAIR)/synth
-	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' \
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + ["+define+" + o for o in d.get("defines") or [] if o != "FUNCTIONAL"] + d["files"]))' \
 	  $(PAIR_DESIGN) > $(PAIR)/synth/files.f
-	$(call hashed_step,$(PAIR),pair_synth,tools/synth_pair.tcl $(PAIR)/synth/files.f $(PAIR_RTL) $(PAIR_VIEWS) $(PAIR_LATENCY) constraints/pair_func.sdc constraints/pair_interface.sdc,$(PAIR_UNTIMED) $(SYNTH_PAIR) cpe_pair $(PAIR)/synth/files.f constraints/pair_func.sdc $(VIEWS) $(PAIR)/synth)
+	$(call hashed_step,$(PAIR),pair_synth,tools/synth_pair.tcl $(PAIR)/synth/files.f $(PAIR_RTL) $(RTL_HEADERS) $(PAIR_VIEW_FILES) $(PAIR_LATENCY) constraints/pair_func.sdc constraints/pair_interface.sdc,$(PAIR_UNTIMED) $(SYNTH_PAIR) $(PAIR_TOP) $(PAIR)/synth/files.f constraints/pair_func.sdc $(VIEWS) $(PAIR)/synth)
 
 # copies, pins, port buffers and the clock feed
 pair-floorplan: pair-synth
@@ -55,7 +62,7 @@ pair-gds: pair-route handoff-gds
 
 # constraints of the placed pair, with the copies as their views
 pair-early: pair-feed
-	signoff run signoff/cpe_pair.toml --early $(PAIR)/final.def --out $(PAIR)/early
+	signoff run signoff/$(PAIR_TOP).toml --early $(PAIR)/final.def --out $(PAIR)/early
 
 # flat timing of both copies and the pair's own nets, each mode and corner in a session of its own, on the
 # corner's parasitics of the copies

@@ -1,7 +1,7 @@
 # Power by kind, unit and register group
 
-POWER_SIGNOFF ?= build/signoff/cpe_stripe
-POWER_OUT ?= build/power
+POWER_SIGNOFF ?= build/signoff/$(TOP)
+POWER_OUT ?= $(LEVEL_BUILD)/power
 POWER_TABLE := $(POWER_SIGNOFF)/power/instances.tsv
 POWER_ACTIVITY := $(POWER_SIGNOFF)/activity/activity.tcl
 POWER_NETLIST := $(POWER_SIGNOFF)/layout/final.v

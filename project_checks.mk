@@ -2,17 +2,23 @@
 
 include tools/checks.mk
 
-CHECKS := build/checks
+CHECKS := $(LEVEL_BUILD)/checks
 CHECK_STAGE ?= eco
 CHECK_NETLIST ?= $(BUILD)/final.v
 CHECK_CORNERS := slow typ fast
 
+# Scripts that are given no folder write under the level's check folder.
+export CHECK_DIR := $(CHECKS)
+
+# the block's module name for the benches of the netlist
+SIM_DEFINES := +define+CPE_STRIPE_TOP=$(TOP)
+
 # hand-off views and the pair
-CHECK_VIEW_DIR ?= build/views
+CHECK_VIEW_DIR ?= $(LEVEL_BUILD)/views
 CHECK_BLOCK_LEF ?= $(CHECK_VIEW_DIR)/$(TOP).lef
-CHECK_PAIR_DEF ?= build/pair/final.def
-CHECK_PAIR_GDS ?= build/pair/final.gds
-CHECK_CURRENT_DIR ?= build/signoff/cpe_stripe/ir
+CHECK_PAIR_DEF ?= $(LEVEL_BUILD)/pair/final.def
+CHECK_PAIR_GDS ?= $(LEVEL_BUILD)/pair/final.gds
+CHECK_CURRENT_DIR ?= build/signoff/$(TOP)/ir
 CHECK_CURRENT_DEF ?= $(BUILD)/final.def
 
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -61,7 +67,7 @@ check-scan: $(CHECK_STAGE)
 	@mkdir -p $(CHECKS)/scan
 	python3 scripts/checks/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECKS)/scan/chains.f
 	@echo "check-scan: shift simulation, log in $(CHECKS)/scan/shift.log"
-	@$(CHECK_SIM) scan_shift_tb $(CELL_MODELS) $(CHECK_NETLIST) scripts/checks/scan_shift_tb.sv \
+	@$(CHECK_SIM) scan_shift_tb $(SIM_DEFINES) $(CELL_MODELS) $(CHECK_NETLIST) scripts/checks/scan_shift_tb.sv \
 	  $$(cat $(CHECKS)/scan/chains.f) > $(CHECKS)/scan/shift.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|ERROR)" $(CHECKS)/scan/shift.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^PASS scan_shift:" $(CHECKS)/scan/shift.log; then failed=yes; else failed=""; fi; $(call verdict,check-scan)
@@ -72,7 +78,7 @@ check-scan-bad: check-scan
 	python3 tests/cases/check_scan_bad.py $(CHECK_NETLIST) $(CHECKS)/scan_bad/cut.v
 	@python3 scripts/checks/scan_chains.py $(CHECKS)/scan_bad/cut.v > $(CHECKS)/scan_bad/trace.log 2>&1; \
 	$(call expect_fail,$(CHECKS)/scan_bad/trace.log,FAIL scan_chains:)
-	@$(CHECK_SIM) scan_shift_tb $(CELL_MODELS) $(CHECKS)/scan_bad/cut.v scripts/checks/scan_shift_tb.sv \
+	@$(CHECK_SIM) scan_shift_tb $(SIM_DEFINES) $(CELL_MODELS) $(CHECKS)/scan_bad/cut.v scripts/checks/scan_shift_tb.sv \
 	  $$(cat $(CHECKS)/scan/chains.f) > $(CHECKS)/scan_bad/shift.log 2>&1; \
 	$(call expect_fail,$(CHECKS)/scan_bad/shift.log,FAIL scan_shift:)
 
@@ -80,7 +86,7 @@ check-scan-bad: check-scan
 check-reset: $(CHECK_STAGE)
 	@mkdir -p $(CHECKS)/reset
 	@echo "check-reset: four-state reset simulation, log in $(CHECKS)/reset/reset.log"
-	@$(CHECK_SIM) reset_x_tb $(CELL_MODELS) $(CHECK_NETLIST) scripts/checks/reset_x_tb.sv \
+	@$(CHECK_SIM) reset_x_tb $(SIM_DEFINES) $(CELL_MODELS) $(CHECK_NETLIST) scripts/checks/reset_x_tb.sv \
 	  > $(CHECKS)/reset/reset.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|ERROR|reset_x)" $(CHECKS)/reset/reset.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^PASS reset_x:" $(CHECKS)/reset/reset.log; then failed=yes; else failed=""; fi; $(call verdict,check-reset)
@@ -89,7 +95,7 @@ check-reset: $(CHECK_STAGE)
 check-reset-bad: $(CHECK_STAGE)
 	@mkdir -p $(CHECKS)/reset_bad
 	python3 tests/cases/check_reset_bad.py $(CHECK_NETLIST) $(CHECKS)/reset_bad/netlist.v
-	@$(CHECK_SIM) reset_x_tb $(CELL_MODELS) $(CHECKS)/reset_bad/netlist.v scripts/checks/reset_x_tb.sv \
+	@$(CHECK_SIM) reset_x_tb $(SIM_DEFINES) $(CELL_MODELS) $(CHECKS)/reset_bad/netlist.v scripts/checks/reset_x_tb.sv \
 	  > $(CHECKS)/reset_bad/reset.log 2>&1; \
 	$(call expect_fail,$(CHECKS)/reset_bad/reset.log,FAIL reset_x:)
 
@@ -190,7 +196,7 @@ check-current: $(CHECK_STAGE)
 	if [ $$status -ne 0 ] || ! grep -q "^PASS current_density:" $(CHECKS)/current/current.log; then failed=yes; else failed=""; fi; $(call verdict,check-current)
 
 # current density of the pair's TopMetal2 grid, its vias and the copies' TopMetal1 pins, from the pair's sign-off run
-CHECK_PAIR_CURRENT_DIR ?= build/signoff/cpe_pair/ir
+CHECK_PAIR_CURRENT_DIR ?= build/signoff/$(PAIR_TOP)/ir
 check-current-pair:
 	@mkdir -p $(CHECKS)/current_pair
 	@CHECK_DESIGN=$(CHECK_PAIR_DEF) CHECK_CURRENT_DIR=$(CHECK_PAIR_CURRENT_DIR) CHECK_BLOCK_LEFS=$(CHECK_BLOCK_LEF) \

@@ -1,6 +1,6 @@
-# cpe_pair seam check
+# Seam check of the pair
 
-SEAM := build/seam
+SEAM := $(LEVEL_BUILD)/seam
 SEAM_GDS ?= $(PAIR)/final_filled.gds
 SEAM_CLIP := python3 scripts/checks/seam_clip.py
 

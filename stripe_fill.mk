@@ -1,6 +1,6 @@
-# cpe_stripe fill checks
+# Fill checks of the block
 
-STRIPE_FILL := build/stripe_fill
+STRIPE_FILL := $(LEVEL_BUILD)/stripe_fill
 STRIPE_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
 .PHONY: check-fill-keepout check-fill-keepout-bad stripe-fill-density stripe-fill-density-bad stripe-fill-rules stripe-fill-rules-bad \

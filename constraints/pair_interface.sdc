@@ -24,14 +24,16 @@ set_load 0.010 $halo_outputs
 # source latency is the clock's arrival at the copies' core_clk pins plus their mean register arrival from the
 # views, derated early and late like the copies' own trees. The chip's tree must clock the neighbours' registers
 # with that latency too. The corner comes from sign-off or from the project's own timing scripts, and is slow
-# otherwise.
+# otherwise. The block, its views and the pair's build come from PAIR_BLOCK, PAIR_VIEWS and PAIR_BUILD, which
+# make sets for each level and a level's sign-off modes set as variables.
+set latency_block [expr {[info exists ::env(PAIR_BLOCK)] ? $::env(PAIR_BLOCK) : "cpe_stripe"}]
 set latency_views [expr {[info exists ::env(PAIR_VIEWS)] ? $::env(PAIR_VIEWS) : "build/views"}]
 set latency_build [expr {[info exists ::env(PAIR_BUILD)] ? $::env(PAIR_BUILD) : "build/pair"}]
 set latency_corner slow
 foreach variable {SIGNOFF_CORNER PAIR_CORNER HALO_CORNER} {
     if {[info exists ::env($variable)]} { set latency_corner [lindex [split $::env($variable) _] 0] }
 }
-source $latency_views/cpe_stripe_latency_$latency_corner.tcl
+source $latency_views/${latency_block}_latency_$latency_corner.tcl
 set register_latency [dict get $stripe_latency $latency_corner]
 
 # clock feed from the port to the copies' pins

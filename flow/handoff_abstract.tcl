@@ -16,6 +16,7 @@ foreach master $macro_masters {
     read_liberty $lib
 }
 read_db $build/eco.odb
+if {[[ord::get_db_block] getName] ne $top} { error "handoff: $build/eco.odb holds [[ord::get_db_block] getName], not $top" }
 
 # write the abstract
 # Every layer that the block uses is closed over its whole outline, because the top routes over the block only

@@ -19,6 +19,7 @@ foreach master $macro_masters {
     read_liberty $lib
 }
 read_db $build/eco.odb
+if {[[ord::get_db_block] getName] ne $top} { error "handoff: $build/eco.odb holds [[ord::get_db_block] getName], not $top" }
 
 # write the mode's constraints as timed after the tree
 # The port budgets then count from the mean clock arrival on the extracted wires, as in sign-off, and the

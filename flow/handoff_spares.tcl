@@ -10,6 +10,7 @@ foreach lef $macro_lefs {
     read_lef $lef
 }
 read_db $build/eco.odb
+if {[[ord::get_db_block] getName] ne $top} { error "handoff: $build/eco.odb holds [[ord::get_db_block] getName], not $top" }
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 

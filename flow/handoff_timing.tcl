@@ -23,6 +23,7 @@ foreach master $macro_masters {
 
 # read the routed block
 read_db $build/eco.odb
+if {[[ord::get_db_block] getName] ne $top} { error "handoff: $build/eco.odb holds [[ord::get_db_block] getName], not $top" }
 read_sdc constraints/views.sdc
 set_propagated_clock [all_clocks]
 

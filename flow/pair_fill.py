@@ -1,4 +1,4 @@
-# cpe_pair metal fill
+# Pair metal fill
 
 import multiprocessing
 import os
@@ -9,6 +9,7 @@ import time
 import pya
 
 kit_tech = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech")
+block = os.environ.get("PAIR_BLOCK", "cpe_stripe")
 workers = int(globals().get("threads", "4"))
 start = time.time()
 
@@ -72,10 +73,10 @@ PIN_LAYERS = (8, 10, 30, 50, 67, 126, 134)
 keepout = {layer: pya.Region() for layer in (1, 5, 8, 10, 30, 50, 67, 126, 134)}
 for layer in SRAM_LAYERS:
     keepout[layer] += sram_region
-stripe = layout.cell("cpe_stripe")
-stripe_places = [instance.cplx_trans for instance in top.each_inst() if instance.cell.name == "cpe_stripe"]
+stripe = layout.cell(block)
+stripe_places = [instance.cplx_trans for instance in top.each_inst() if instance.cell.name == block]
 if len(stripe_places) != 2:
-    sys.exit("pair_fill: %d copies of cpe_stripe in %s, expected 2" % (len(stripe_places), top.name))
+    sys.exit("pair_fill: %d copies of %s in %s, expected 2" % (len(stripe_places), block, top.name))
 for layer in PIN_LAYERS:
     index = layout.find_layer(layer, 2)
     if index is None:
@@ -162,7 +163,7 @@ for layer in (126, 134):
     fill = pya.Region()
     if index is not None:
         shapes = kit_layout.top_cell().begin_shapes_rec(index)
-        shapes.unselect_cells("cpe_stripe")
+        shapes.unselect_cells(block)
         fill = pya.Region(shapes)
     top.shapes(layer_index(layer, FILLER)).insert(fill)
     report("kit fill on %d/22: %d shapes" % (layer, fill.count()))

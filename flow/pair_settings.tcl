@@ -2,8 +2,8 @@
 
 # run
 source flow/settings.tcl
-set top cpe_pair
-set block_master cpe_stripe
+set top [expr {[info exists ::env(PAIR_TOP)] ? $::env(PAIR_TOP) : "cpe_pair"}]
+set block_master [expr {[info exists ::env(PAIR_BLOCK)] ? $::env(PAIR_BLOCK) : "cpe_stripe"}]
 set copies {u_stripe0 u_stripe1}
 set build [expr {[info exists ::env(PAIR_BUILD)] ? $::env(PAIR_BUILD) : "build/pair"}]
 set views [expr {[info exists ::env(PAIR_VIEWS)] ? $::env(PAIR_VIEWS) : "build/views"}]

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "$build/final.def"}]
-set current_dir [expr {[info exists ::env(CHECK_CURRENT_DIR)] ? $::env(CHECK_CURRENT_DIR) : "build/signoff/cpe_stripe/ir"}]
+set current_dir [expr {[info exists ::env(CHECK_CURRENT_DIR)] ? $::env(CHECK_CURRENT_DIR) : "build/signoff/$top/ir"}]
 set supply_nets [expr {[info exists ::env(CHECK_NETS)] ? $::env(CHECK_NETS) : {VDD VSS}}]
 set unmatched_listed 20
 set failures 0

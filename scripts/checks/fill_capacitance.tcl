@@ -3,7 +3,8 @@
 source flow/settings.tcl
 set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "$build/final.def"}]
-set out [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks/fill/capacitance"}]
+set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
+set out [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "$check_dir/fill/capacitance"}]
 if {![file exists $design]} { error "fill_capacitance: no routed design $design" }
 file mkdir $out
 

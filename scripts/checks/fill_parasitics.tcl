@@ -1,6 +1,7 @@
 # Corner extraction of the filled layout
 
-set spef_folder [expr {[info exists ::env(CHECK_SPEF_DIR)] ? $::env(CHECK_SPEF_DIR) : "build/checks/fill"}]
+set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
+set spef_folder [expr {[info exists ::env(CHECK_SPEF_DIR)] ? $::env(CHECK_SPEF_DIR) : "$check_dir/fill"}]
 file mkdir $spef_folder
 
 # count the fill by layer

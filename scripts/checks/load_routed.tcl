@@ -6,6 +6,7 @@ set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREAD
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
 set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "$build/eco.odb"}]
 if {![file exists $design]} { error "no routed design $design" }
+set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
 
 # read views of the corner
 read_lef $tech_lef
@@ -37,6 +38,6 @@ if {[info exists ::env(CHECK_PARASITICS)]} {
     source $::env(CHECK_PARASITICS)
 } else {
     puts "load: [ground_fill] fill shapes taken as grounded wires"
-    extract_corner $corner [expr {[info exists ::env(CHECK_SPEF_DIR)] ? $::env(CHECK_SPEF_DIR) : "build/checks/spef"}]
+    extract_corner $corner [expr {[info exists ::env(CHECK_SPEF_DIR)] ? $::env(CHECK_SPEF_DIR) : "$check_dir/spef"}]
 }
 puts "load: $design at corner $corner ($cells), wires extracted"

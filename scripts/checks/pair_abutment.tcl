@@ -1,9 +1,8 @@
 # Abutted pair check
 
-source flow/settings.tcl
-set design [expr {[info exists ::env(CHECK_PAIR_DEF)] ? $::env(CHECK_PAIR_DEF) : "build/pair/final.def"}]
-set block_lef [expr {[info exists ::env(CHECK_BLOCK_LEF)] ? $::env(CHECK_BLOCK_LEF) : "build/views/$top.lef"}]
-set copies {u_stripe0 u_stripe1}
+source flow/pair_settings.tcl
+set design [expr {[info exists ::env(CHECK_PAIR_DEF)] ? $::env(CHECK_PAIR_DEF) : "$build/final.def"}]
+set block_lef [expr {[info exists ::env(CHECK_BLOCK_LEF)] ? $::env(CHECK_BLOCK_LEF) : $block_lef}]
 set failures 0
 
 proc result {ok text} {
@@ -40,7 +39,7 @@ if {$west eq "NULL" || $east eq "NULL"} {
 }
 set west_box [$west getBBox]
 set east_box [$east getBBox]
-result [expr {[[$west getMaster] getName] eq $top && [[$east getMaster] getName] eq $top}] "both copies are $top"
+result [expr {[[$west getMaster] getName] eq $block_master && [[$east getMaster] getName] eq $block_master}] "both copies are $block_master"
 result [expr {[$west getOrient] eq [$east getOrient]}] "copies in one orientation ([$west getOrient], [$east getOrient])"
 result [expr {[$west_box xMax] == [$east_box xMin] && [$west_box yMin] == [$east_box yMin] && [$west_box yMax] == [$east_box yMax]}] \
     "east edge of [$west getName] at x [expr {[$west_box xMax] / $dbu}] on the west edge of [$east getName] at x [expr {[$east_box xMin] / $dbu}], bottoms at y [expr {[$west_box yMin] / $dbu}] and [expr {[$east_box yMin] / $dbu}]"

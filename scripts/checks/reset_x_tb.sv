@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// module under test
+`ifndef CPE_STRIPE_TOP
+`define CPE_STRIPE_TOP cpe_stripe
+`endif
+
 module reset_x_tb;
 
   localparam int AFTER_CYCLES = 32;
@@ -19,7 +24,7 @@ module reset_x_tb;
   wire [7:0] east_halo_tag;
   wire east_halo_valid;
 
-  cpe_stripe dut (
+  `CPE_STRIPE_TOP dut (
     .core_clk (core_clk),
     .rst_n (rst_n),
     .s_axis_tdata ('0),

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Seam clip DRC of cpe_pair"""
+"""Seam clip DRC of the pair"""
 
 import argparse
 import json
@@ -15,7 +15,7 @@ import klayout.rdb as krdb
 
 KIT_DRC = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc",
                        "run_drc.py")
-BLOCK = "cpe_stripe"
+BLOCK = os.environ.get("PAIR_BLOCK", "cpe_stripe")
 TOP = "seam_clip"
 BOUNDARY = (189, 4)
 CUT_LAYERS = {6, 19, 29, 49, 66, 125, 129, 133}

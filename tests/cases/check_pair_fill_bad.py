@@ -1,19 +1,22 @@
 #!/usr/bin/env python3
 """Pair fill inside the keep-outs"""
 
+import os
 import sys
 
 import klayout.db as kdb
+
+BLOCK = os.environ.get("PAIR_BLOCK", "cpe_stripe")
 
 
 def main():
     pair = kdb.Layout()
     pair.read(sys.argv[1])
     top = pair.top_cell()
-    copies = sorted((instance.dbbox() for instance in top.each_inst() if instance.cell.name == "cpe_stripe"),
+    copies = sorted((instance.dbbox() for instance in top.each_inst() if instance.cell.name == BLOCK),
                     key=lambda box: box.left)
     if len(copies) != 2:
-        sys.exit(f"check_pair_fill_bad: {len(copies)} copies of cpe_stripe in {sys.argv[1]}, expected 2")
+        sys.exit(f"check_pair_fill_bad: {len(copies)} copies of {BLOCK} in {sys.argv[1]}, expected 2")
     west, east = copies
     pin = min((shape.dbbox() for shape in top.shapes(pair.layer(30, 2)).each()), key=lambda box: box.left)
     middle = west.center().x

@@ -1,7 +1,8 @@
 # Metal fill in the router's extraction
 
 source flow/settings.tcl
-set out [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks/fill_extraction"}]
+set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
+set out [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "$check_dir/fill_extraction"}]
 set place [expr {[info exists ::env(CHECK_FILL_PLACE)] ? $::env(CHECK_FILL_PLACE) : "beside"}]
 if {$place ni {beside far}} { error "fill_extraction: CHECK_FILL_PLACE must be beside or far, not $place" }
 file mkdir $out
