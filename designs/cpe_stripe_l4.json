@@ -55,8 +55,8 @@
     "plusargs": [
       "+case=workload +figure=row_cycles +figure_max=288 +cases=tests/cases/l4",
       "+case=cin1 +figure=cin1_row_cycles +figure_max=16 +cases=tests/cases/l4",
-      "+case=fused4,pool2,fused4_groups +cases=tests/cases/l4",
-      "+case=cout32,limits +cases=tests/cases/l4",
+      "+case=fused4,pool2,fused4_groups,l4_cout8,l4_cout64 +cases=tests/cases/l4",
+      "+case=cout32,limits,words1017,words1026 +cases=tests/cases/l4",
       "+case=cin32_stream,tall,shifts +cases=tests/cases/l4",
       "+case=idle_pixels,config_mid +cases=tests/cases/l4",
       "+case=westmost,eastmost +cases=tests/cases/l4",
