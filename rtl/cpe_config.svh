@@ -3,17 +3,13 @@
 `ifndef CPE_CONFIG_SVH
 `define CPE_CONFIG_SVH
 
-// output-channel lanes, 4 to 8
+// output-channel lanes, 4 or 8
 `ifndef CPE_LANES
 `define CPE_LANES 8
 `endif
 
-// module names of the macro and its pair
-`ifndef CPE_STRIPE_TOP
-`define CPE_STRIPE_TOP cpe_stripe
-`endif
-`ifndef CPE_PAIR_TOP
-`define CPE_PAIR_TOP cpe_pair
-`endif
+// CPE_STRIPE_TOP and CPE_PAIR_TOP rename the macro and its pair. Their defaults, cpe_stripe and
+// cpe_pair, are written out where the modules are declared and instantiated, because sign-off
+// finds a macro's module by its name in the source text.
 
 `endif

@@ -2,7 +2,11 @@
 
 `include "cpe_config.svh"
 
+`ifdef CPE_PAIR_TOP
 module `CPE_PAIR_TOP
+`else
+module cpe_pair
+`endif
   import cpe_pkg::*;
 (
   input  logic core_clk,
@@ -56,7 +60,11 @@ module `CPE_PAIR_TOP
   logic inner_halo_valid;
   logic [LAYERS-1:0] inner_credit;
 
+`ifdef CPE_STRIPE_TOP
   `CPE_STRIPE_TOP u_stripe0 (
+`else
+  cpe_stripe u_stripe0 (
+`endif
     .core_clk        (core_clk),
     .rst_n           (rst0_n),
     .s_axis_tdata    (s0_axis_tdata),
@@ -83,7 +91,11 @@ module `CPE_PAIR_TOP
     .scan_mode       (scan_mode)
   );
 
+`ifdef CPE_STRIPE_TOP
   `CPE_STRIPE_TOP u_stripe1 (
+`else
+  cpe_stripe u_stripe1 (
+`endif
     .core_clk        (core_clk),
     .rst_n           (rst1_n),
     .s_axis_tdata    (s1_axis_tdata),

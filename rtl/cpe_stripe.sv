@@ -2,7 +2,11 @@
 
 `include "cpe_config.svh"
 
+`ifdef CPE_STRIPE_TOP
 module `CPE_STRIPE_TOP
+`else
+module cpe_stripe
+`endif
   import cpe_pkg::*;
 (
   input  logic core_clk,
