@@ -100,20 +100,81 @@ proc parent_nets {nets} {
     }
     return [dict keys $parents]
 }
+
+# latest arrival of the sinks below a net of the tree, through its buffers and clock gates
+proc latest_below {net} {
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf* $master]} {
+            set latest [expr {max($latest, [latest_below [[$inst findITerm X] getNet]])}]
+        } elseif {[string match *lgcp* $master]} {
+            set latest [expr {max($latest, [latest_below [[$inst findITerm GCLK] getNet]])}]
+        } else {
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+    }
+    return $latest
+}
+
+# time the sinks below a net while it carries an SRAM clock pin, its driver sized as it would be
+proc sram_clock_trial {clock_pin net} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [$driver getMaster]
+    if {[lsearch -exact $::clock_buffers [$master getName]] < [lsearch -exact $::clock_buffers $::sram_clock_driver]} {
+        $driver swapMaster [[ord::get_db] findMaster $::sram_clock_driver]
+    }
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set latest [latest_below $net]
+    $clock_pin disconnect
+    if {[$driver getMaster] ne $master} { $driver swapMaster $master }
+    return $latest
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {$sram_clock_margin ne ""} {
+    set tree_latest [latest_below $clock_port_net]
+    puts "cts: latest sink at [format %.3f $tree_latest] ns before the SRAM clock pins"
+}
 foreach clock_pin $macro_clocks {
+    if {$sram_clock_margin ne ""} { estimate_parasitics -placement }
     set best ""
+    set least ""
     lassign [port_clock_nets $clock_pin] read_nets input_nets
     foreach nets [list [concat $read_nets [parent_nets $read_nets]] $input_nets] {
-        set best_time 1e9
+        set ranked {}
         foreach net $nets {
             set loads [expr {[llength [$net getITerms]] - 1}]
             if {$loads >= $clock_cluster_size} continue
             set time [get_property [sta::find_pin "[[[$net getFirstOutput] getInst] getName]/X"] arrival_max_rise]
-            if {$time < $best_time} { set best $net; set best_time $time; set best_loads $loads }
+            lappend ranked [list $time $net $loads]
+        }
+
+        # take the earliest net that keeps the sinks below it within the margin
+        foreach candidate [lsort -real -index 0 $ranked] {
+            lassign $candidate time net loads
+            if {$sram_clock_margin ne ""} {
+                set latest [sram_clock_trial $clock_pin $net]
+                if {$least eq "" || $latest < [lindex $least 0]} { set least [list $latest $time $net $loads] }
+                if {$latest > $tree_latest + $sram_clock_margin} continue
+            }
+            set best $net
+            set best_time $time
+            set best_loads $loads
+            break
         }
         if {$best ne ""} break
+    }
+
+    # Where every net with room would delay its sinks too far, the one that delays them least takes the pin.
+    if {$best eq "" && $least ne ""} {
+        lassign $least latest best_time best best_loads
+        puts "cts: every net with room puts sinks past the margin, the least to [format %.3f $latest] ns"
     }
     set name "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"
     if {$best eq ""} { error "cts: no leaf with room for $name" }
@@ -279,18 +340,34 @@ proc remove_trim {buffer} {
 
 # tap the tree where the branch, trimmed, lands nearest the register mean
 # The tap's own load and wire move the tree, so each of the best ranked nets is timed while it carries the branch.
+# A tap must not delay the sinks below it past the tree's latest sink, because it would then set the
+# insertion delay. Where every trial does, the tap that lands nearest the mean is taken all the same.
+set branch_latest [latest_below $clock_port_net]
+puts "cts: latest sink at [format %.3f $branch_latest] ns before the port branch"
 set best ""
 set best_offset 1e9
 set best_trims 0
+set fallback ""
+set fallback_offset 1e9
+set fallback_trims 0
 foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$port_branch_trials - 1}]] {
     set net [lindex $candidate 1]
     [$root findITerm A] connect $net
     estimate_parasitics -placement
     set offset [expr {[port_mean] - [tree_register_mean]}]
     lassign [trim_branch $offset] trimmed trims
+    estimate_parasitics -placement
+    set latest [latest_below $net]
     puts "cts: branch on [$net getName] lands [format %+.3f $offset] ns from the register mean,\
-        [format %+.3f $trimmed] ns with [llength $trims] trim buffers"
-    if {abs($trimmed) < abs($best_offset)} {
+        [format %+.3f $trimmed] ns with [llength $trims] trim buffers, sinks below it to [format %.3f $latest] ns"
+    if {abs($trimmed) < abs($fallback_offset)} {
+        set fallback $net
+        set fallback_offset $trimmed
+        set fallback_trims [llength $trims]
+    }
+    if {$latest > $branch_latest + $port_branch_margin} {
+        puts "cts: branch on [$net getName] passed over, it delays the tree past its latest sink"
+    } elseif {abs($trimmed) < abs($best_offset)} {
         set best $net
         set best_offset $trimmed
         set best_trims [llength $trims]
@@ -299,6 +376,12 @@ foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$port_bran
         remove_trim $buffer
     }
     [$root findITerm A] disconnect
+}
+if {$best eq ""} {
+    puts "cts: every tap delays the tree past its latest sink, so the nearest to the mean is taken"
+    set best $fallback
+    set best_offset $fallback_offset
+    set best_trims $fallback_trims
 }
 [$root findITerm A] connect $best
 estimate_parasitics -placement

@@ -217,6 +217,9 @@ set clock_cluster_size 8
 set clock_cluster_diameter 100
 set clock_max_skew 0.4
 set sram_clock_driver sg13g2_buf_8
+# An SRAM clock pin takes the earliest net whose sinks it delays no further than this past the tree's latest
+# sink, in ns. Empty takes the earliest net with room, as release 1.3's layout was built.
+set sram_clock_margin ""
 # port registers' branch: buffers, chain length, leaf inset from the core edge and reach of the tap in um,
 # the tree nets tried as its tap, and the most buffers that trim an early branch
 set port_branch_root sg13g2_buf_16
@@ -227,6 +230,8 @@ set port_branch_inset 30.0
 set port_branch_reach 400.0
 set port_branch_trials 8
 set port_branch_trims 6
+# A tap may delay the sinks below it no further than this past the tree's latest sink, in ns.
+set port_branch_margin 0.02
 
 # routing
 # Metal2 and Metal3 keep spare tracks at global route, because the detailed router spends most of its time
