@@ -7,7 +7,7 @@ EQUIV_THREADS := 4
 EQUIV_BUDGET := 900
 
 # eqcheck refuses a path through a symbolic link, so every path that it reads is resolved first.
-EQUIV_DIR = $(shell readlink -f build)/equiv
+EQUIV_DIR = $(shell readlink -f $(LEVEL_BUILD))/equiv
 EQUIV_STAGES = $(shell readlink -f $(BUILD))/synth/stages
 EQUIV_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQUIV_LIBS := $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
