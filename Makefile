@@ -45,6 +45,8 @@ else
 RTL_LIST := $(BUILD)/synth/files.f
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 endif
+# build options of the design file, without the simulation models' FUNCTIONAL
+RTL_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(o for o in json.load(open(sys.argv[1])).get("defines") or [] if o != "FUNCTIONAL"))' $(DESIGN) 2>/dev/null)
 
 # Build options live in headers, which no design file lists.
 RTL_HEADERS := $(wildcard rtl/*.svh)

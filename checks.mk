@@ -18,47 +18,47 @@ model-check-bad:
 	if grep -q "^CHECK FAIL: 1 differences" build/checks/cases_bad/check.log && grep -q "cases_bad/cases/eco/workload/egress.hex: differs" build/checks/cases_bad/check.log; then \
 	  echo "$@: failed as expected"; else tail -8 build/checks/cases_bad/check.log; echo "$@: the check did not fail on its bad input"; exit 1; fi
 
-# lint of both levels with the kit models
+# lint of the macro and its pair with the kit models
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := $(addprefix $(KIT_VIEWS)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_256x16_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
 	$(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 LINT_SOURCES := rtl/lint.vlt rtl/cpe_pkg.sv $(filter-out rtl/cpe_pkg.sv,$(wildcard rtl/*.sv))
 
 lint:
-	verilator --lint-only -Wall -DFUNCTIONAL -Irtl $(LINT_SOURCES) $(KIT_MODELS) --top-module cpe_stripe
-	verilator --lint-only -Wall -DFUNCTIONAL -Irtl $(LINT_SOURCES) $(KIT_MODELS) --top-module cpe_pair
+	verilator --lint-only -Wall -DFUNCTIONAL $(addprefix -D,$(RTL_DEFINES)) -Irtl $(LINT_SOURCES) $(KIT_MODELS) --top-module $(TOP)
+	verilator --lint-only -Wall -DFUNCTIONAL $(addprefix -D,$(RTL_DEFINES)) -Irtl $(LINT_SOURCES) $(KIT_MODELS) --top-module $(PAIR_TOP)
 
 # specification checks of sources, bench and lock at both levels
 function-stripe:
-	signoff run signoff/cpe_stripe.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/cpe_stripe.function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(TOP).function
 
 function-pair:
-	signoff run signoff/cpe_pair.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/cpe_pair.function
+	signoff run signoff/$(PAIR_TOP).toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(PAIR_TOP).function
 
 # mutants of each level against its bench
 mutants-stripe:
-	signoff run signoff/cpe_stripe.toml --only mutants --out $(SIGNOFF_OUT)/cpe_stripe.mutants
+	signoff run signoff/$(TOP).toml --only mutants --out $(SIGNOFF_OUT)/$(TOP).mutants
 
 mutants-pair:
-	signoff run signoff/cpe_pair.toml --only mutants --out $(SIGNOFF_OUT)/cpe_pair.mutants
+	signoff run signoff/$(PAIR_TOP).toml --only mutants --out $(SIGNOFF_OUT)/$(PAIR_TOP).mutants
 
 # sign-off's placement, routing and timing checks of the routed stripe
 layout-stripe: gds
-	signoff run signoff/cpe_stripe.toml --only placement,macros,grid,routing,antenna,slack,electrical,clocks --out $(SIGNOFF_OUT)/cpe_stripe.layout
+	signoff run signoff/$(TOP).toml --only placement,macros,grid,routing,antenna,slack,electrical,clocks --out $(SIGNOFF_OUT)/$(TOP).layout
 
 # whole sign-off of every level from the built layouts, then the project's own checks
 # SIGNOFF_FLAGS passes options to every run, such as --release.
 SIGNOFF_FLAGS ?=
 # Every level and check runs, and the target fails at the end if any of them failed.
-# The pair and its fill are built after the stripe's run, which does not need them, and the pair's power takes
-# the stripe's from that run. The drill change is built on the released stripe last and signed off as
-# cpe_stripe_eco. SIGNOFF_RECORD=1 first renews each level's figures in runs/signoff.csv in a run of
-# its own, because a release compares its figures with the record. A failed record run stops the target, since the
-# level's run would then compare with an older record. The routing check is among them for its wire length, which
-# release 1.2's reset tree and clock gates moved by 7.7%.
+# Each macro is signed off before its pair, whose views and power come from the macro's run, and the project's
+# checks with their bad inputs follow on both. The drill change is built on the released stripe and signed off as
+# cpe_stripe_eco before the derivative cpe_stripe_l4 and its pair cpe_pair_l4. SIGNOFF_RECORD=1 first renews each
+# level's figures in runs/signoff.csv in a run of its own, because a release compares its figures with the record.
+# A failed record run stops its macro's part, since the level's run would then compare with an older record. The
+# routing check is among them for its wire length, which release 1.2's reset tree and clock gates moved by 7.7%.
 # goals gives die_aspect, which a level's first record lacked without it (cpe_stripe_eco in the release run of 1.3).
 RECORD_CHECKS := design,bench,size,placement,routing,slack,power,constrained,exceptions,sdc,goals
-SIGNOFF_LEVELS := cpe_stripe cpe_pair cpe_stripe_eco
+SIGNOFF_LEVELS := cpe_stripe cpe_pair cpe_stripe_eco cpe_stripe_l4 cpe_pair_l4
 SIGNOFF_FOLDERS := $(foreach level,$(SIGNOFF_LEVELS),$(if $(SIGNOFF_RECORD),$(SIGNOFF_OUT)/$(level).record) $(SIGNOFF_OUT)/$(level))
 define record_run
 	if [ -n "$(SIGNOFF_RECORD)" ]; then \
@@ -76,16 +76,24 @@ signoff-idle:
 	if [ -n "$$busy" ]; then echo "signoff-idle: another signoff run is writing$$busy; let it finish or stop it first"; exit 1; fi; \
 	echo "signoff-idle: no other run in $(strip $(SIGNOFF_FOLDERS))"
 
-signoff: signoff-idle gds handoff
+.PHONY: signoff-macro
+signoff: signoff-idle
 	@status=0; \
-	$(call record_run,cpe_stripe); \
-	signoff run signoff/cpe_stripe.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cpe_stripe || status=1; \
-	$(MAKE) pair pair-fill || status=1; \
-	$(call record_run,cpe_pair); \
-	signoff run signoff/cpe_pair.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cpe_pair || status=1; \
-	$(MAKE) -k project-checks project-checks-bad pair-flat-timing pair-flat-timing-bad || status=1; \
-	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) --no-print-directory LEVEL=cpe_stripe signoff-macro || status=1; \
+	$(MAKE) --no-print-directory LEVEL=cpe_stripe signoff-eco || status=1; \
+	$(MAKE) --no-print-directory LEVEL=cpe_stripe_l4 signoff-macro || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or a project check failed"; exit 1; fi; echo "signoff: every level and every project check passed"
+
+# the macro that LEVEL selects and its pair, with the project's checks
+signoff-macro: gds handoff
+	@status=0; \
+	$(call record_run,$(TOP)); \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	$(MAKE) pair pair-fill || status=1; \
+	$(call record_run,$(PAIR_TOP)); \
+	signoff run signoff/$(PAIR_TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PAIR_TOP) || status=1; \
+	$(MAKE) -k project-checks project-checks-bad pair-flat-timing pair-flat-timing-bad || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: $(TOP), $(PAIR_TOP) or a project check of theirs failed"; fi; exit $$status
 
 # the drill level alone, on the released layout that the build holds
 signoff-eco: signoff-idle
@@ -97,7 +105,7 @@ signoff-eco: signoff-idle
 
 # sign-off's placement, routing and timing checks of the routed pair
 layout-pair: pair
-	signoff run signoff/cpe_pair.toml --only placement,macros,grid,routing,antenna,parasitics,slack,electrical,clocks --out $(SIGNOFF_OUT)/cpe_pair.layout
+	signoff run signoff/$(PAIR_TOP).toml --only placement,macros,grid,routing,antenna,parasitics,slack,electrical,clocks --out $(SIGNOFF_OUT)/$(PAIR_TOP).layout
 
 # SBY proofs of the halo link, about 16 minutes, outside CI
 FORMAL_OUT := build/formal
@@ -112,8 +120,20 @@ formal:
 
 # constraints and taps of the placed stripe
 early-stripe: place_detail
-	signoff run signoff/cpe_stripe.toml --early $(BUILD)/place_detail.def --out $(SIGNOFF_OUT)/cpe_stripe.early
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place_detail.def --out $(SIGNOFF_OUT)/$(TOP).early
 
-ci: lint model-check model-check-bad function-stripe function-pair mutants-stripe mutants-pair gds check-floorplan check-floorplan-bad check-spares check-spares-bad early-stripe layout-stripe equiv equiv-bad block-checks block-checks-bad check-fill-keepout check-fill-keepout-bad \
-	handoff check-liberty check-liberty-bad pair pair-early layout-pair pair-flat-timing pair-flat-timing-bad check-halo check-halo-bad check-pair check-pair-bad check-topmetal2 check-topmetal2-bad \
-	power-report-units power-report-units-bad
+# the checks of one macro and its pair, for the level that LEVEL selects
+LEVEL_CHECKS := lint function-stripe function-pair mutants-stripe mutants-pair gds check-floorplan check-floorplan-bad \
+	check-spares check-spares-bad early-stripe layout-stripe equiv equiv-bad block-checks block-checks-bad \
+	check-fill-keepout check-fill-keepout-bad handoff check-liberty check-liberty-bad pair pair-early layout-pair \
+	pair-flat-timing pair-flat-timing-bad check-halo check-halo-bad check-pair check-pair-bad check-topmetal2 \
+	check-topmetal2-bad
+
+.PHONY: level-checks ci-derivative
+level-checks: $(LEVEL_CHECKS)
+
+# The derivative runs the same checks in a make of its own, since the level fixes every folder and name.
+ci-derivative:
+	$(MAKE) --no-print-directory LEVEL=cpe_stripe_l4 level-checks
+
+ci: model-check model-check-bad power-report-units power-report-units-bad level-checks ci-derivative

@@ -31,14 +31,14 @@ define eco_step
 	fi
 endef
 
-# apply the change to a copy of the RTL, which stays as it is in rtl/
+# apply the change to a copy of the RTL and its build options, which stay as they are in rtl/
 eco-rtl:
 	@mkdir -p $(ECO_BUILD)
-	@key=$$(cat $(ECO_PATCH) rtl/*.sv | sha256sum | cut -d' ' -f1); \
+	@key=$$(cat $(ECO_PATCH) rtl/*.sv rtl/*.svh | sha256sum | cut -d' ' -f1); \
 	if [ -f $(ECO_BUILD)/rtl.stamp ] && [ "$$(cat $(ECO_BUILD)/rtl.stamp)" = "$$key" ]; then \
 	  echo "eco-rtl: inputs unchanged"; \
 	else \
-	  rm -rf $(ECO_RTL) $(ECO_BUILD)/rtl.stamp; mkdir -p $(ECO_RTL); cp rtl/*.sv $(ECO_RTL)/; \
+	  rm -rf $(ECO_RTL) $(ECO_BUILD)/rtl.stamp; mkdir -p $(ECO_RTL); cp rtl/*.sv rtl/*.svh $(ECO_RTL)/; \
 	  patch --quiet --no-backup-if-mismatch -p2 -d $(ECO_RTL) < $(ECO_PATCH) || { echo "eco-rtl: the patch does not apply"; exit 1; }; \
 	  echo $$key > $(ECO_BUILD)/rtl.stamp; echo "eco-rtl: patched copy in $(ECO_RTL)"; \
 	fi
