@@ -22,3 +22,9 @@ set sram_clock_margin 0.02
 # under bank 1. At 0.66, the utilization that the die is sized for, it spreads, and global route overflowed by
 # 2,122 tracks instead of 3,945.
 set place_density 0.66
+
+# spare cells
+# The stage samples every fourth row, and beside the rows that the halo store cuts short a hold cell stood
+# 151.1 um from its nearest cluster while every sample was within 138.3 um. The target keeps 20 um under the
+# check's 150 um for that step.
+set spare_reach_target 130.0
