@@ -639,11 +639,24 @@ def build_words1026(case):
     case.run_pass(2, 4, [conv(8)])
 
 
+def build_l4_cin7_cout64(case):
+    # 16 groups at Cin 7 take 1008 words, so one group more would pass the store
+    case.run_pass(7, 4, [conv(64)])
+
+
+def build_l4_fused4_groups(case):
+    # fused4_groups with a last layer of one group at four lanes after one of four
+    case.run_pass(1, 4, [conv(8, relu=True), conv(8, relu=True), conv(8, relu=True), conv(16)])
+    case.run_pass(1, 8, [conv(8, pool=True, relu=True), conv(16, relu=True), conv(8, pool=True, relu=True), conv(4)])
+
+
 FOUR_LANE_CASES = [
     ("l4_cout8", 1201, SINGLE, build_l4_cout8),
     ("l4_cout64", 1202, SINGLE, build_l4_cout64),
     ("words1017", 1203, SINGLE, build_words1017),
     ("words1026", 1204, SINGLE, build_words1026),
+    ("l4_cin7_cout64", 1205, SINGLE, build_l4_cin7_cout64),
+    ("l4_fused4_groups", 1206, SINGLE, build_l4_fused4_groups),
 ]
 
 
