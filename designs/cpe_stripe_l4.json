@@ -55,14 +55,14 @@
     "plusargs": [
       "+case=workload +figure=row_cycles +figure_max=288 +cases=tests/cases/l4",
       "+case=cin1 +figure=cin1_row_cycles +figure_max=16 +cases=tests/cases/l4",
-      "+case=fused4,pool2,fused4_groups,l4_cout8,l4_cout64 +cases=tests/cases/l4",
-      "+case=cout32,limits,words1017,words1026 +cases=tests/cases/l4",
+      "+case=fused4,pool2,fused4_groups,l4_cout8,l4_cout64,l4_fused4_groups +cases=tests/cases/l4",
+      "+case=cout32,limits,words1017,words1026,l4_cin7_cout64 +cases=tests/cases/l4",
       "+case=cin32_stream,tall,shifts +cases=tests/cases/l4",
       "+case=idle_pixels,config_mid +cases=tests/cases/l4",
       "+case=westmost,eastmost +cases=tests/cases/l4",
       "+case=cin1 +bad_tag=12 +cases=tests/cases/l4",
       "+case=cin1,pool2 +late_word=0:13 +cases=tests/cases/l4",
-      "+case=fused4,cout32,workload +credit_hold=150 +cases=tests/cases/l4",
+      "+case=fused4,cout32,workload +credit_hold=300 +cases=tests/cases/l4",
       "+case=fused4,pool2,config_mid +ingress_gaps=30 +egress_stall=50 +starve=300 +seed=5 +cases=tests/cases/l4",
       "+case=cout32,fused4 +reset_at=i40,e30,e90,i70s +verilator+rand+reset+2 +verilator+seed+7 +seed=7 +cases=tests/cases/l4"
     ]
