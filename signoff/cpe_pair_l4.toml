@@ -71,6 +71,200 @@ stage = "layout"
 reason = "the scan chains are swapped in and stitched by the layout flow of each copy"
 
 # The chip feeds its TopMetal2 straps at the west and east edge of every pair, so the drop is taken from both
-# ends of each strap. The power stage of the flow writes these feed points for the current outline to
-# build/l4/pair/power_sources.toml. The derivative's outline is not frozen yet, so no [power] sources are
-# listed, and the grid and drop checks of this level fail until they are.
+# ends of each strap. VDD straps lie every 60 um, VSS straps 30 um above them. The power stage of the flow
+# writes this list to build/l4/pair/power_sources.toml, here for copies of 1372.8 x 2745.6 um in a pair of
+# 2913.6 x 2916.12 um. Another outline of cpe_stripe_l4 moves the straps, and the list is then taken again
+# from that file.
+[power]
+sources.VDD = [
+    ["TopMetal2", 8.00, 72.19],
+    ["TopMetal2", 8.00, 132.19],
+    ["TopMetal2", 8.00, 192.19],
+    ["TopMetal2", 8.00, 252.19],
+    ["TopMetal2", 8.00, 312.19],
+    ["TopMetal2", 8.00, 372.19],
+    ["TopMetal2", 8.00, 432.19],
+    ["TopMetal2", 8.00, 492.19],
+    ["TopMetal2", 8.00, 552.19],
+    ["TopMetal2", 8.00, 612.19],
+    ["TopMetal2", 8.00, 672.19],
+    ["TopMetal2", 8.00, 732.19],
+    ["TopMetal2", 8.00, 792.19],
+    ["TopMetal2", 8.00, 852.19],
+    ["TopMetal2", 8.00, 912.19],
+    ["TopMetal2", 8.00, 972.19],
+    ["TopMetal2", 8.00, 1032.19],
+    ["TopMetal2", 8.00, 1092.19],
+    ["TopMetal2", 8.00, 1152.19],
+    ["TopMetal2", 8.00, 1212.19],
+    ["TopMetal2", 8.00, 1272.19],
+    ["TopMetal2", 8.00, 1332.19],
+    ["TopMetal2", 8.00, 1392.19],
+    ["TopMetal2", 8.00, 1452.19],
+    ["TopMetal2", 8.00, 1512.19],
+    ["TopMetal2", 8.00, 1572.19],
+    ["TopMetal2", 8.00, 1632.19],
+    ["TopMetal2", 8.00, 1692.19],
+    ["TopMetal2", 8.00, 1752.19],
+    ["TopMetal2", 8.00, 1812.19],
+    ["TopMetal2", 8.00, 1872.19],
+    ["TopMetal2", 8.00, 1932.19],
+    ["TopMetal2", 8.00, 1992.19],
+    ["TopMetal2", 8.00, 2052.19],
+    ["TopMetal2", 8.00, 2112.19],
+    ["TopMetal2", 8.00, 2172.19],
+    ["TopMetal2", 8.00, 2232.19],
+    ["TopMetal2", 8.00, 2292.19],
+    ["TopMetal2", 8.00, 2352.19],
+    ["TopMetal2", 8.00, 2412.19],
+    ["TopMetal2", 8.00, 2472.19],
+    ["TopMetal2", 8.00, 2532.19],
+    ["TopMetal2", 8.00, 2592.19],
+    ["TopMetal2", 8.00, 2652.19],
+    ["TopMetal2", 8.00, 2712.19],
+    ["TopMetal2", 8.00, 2772.19],
+    ["TopMetal2", 8.00, 2832.19],
+    ["TopMetal2", 2905.60, 72.19],
+    ["TopMetal2", 2905.60, 132.19],
+    ["TopMetal2", 2905.60, 192.19],
+    ["TopMetal2", 2905.60, 252.19],
+    ["TopMetal2", 2905.60, 312.19],
+    ["TopMetal2", 2905.60, 372.19],
+    ["TopMetal2", 2905.60, 432.19],
+    ["TopMetal2", 2905.60, 492.19],
+    ["TopMetal2", 2905.60, 552.19],
+    ["TopMetal2", 2905.60, 612.19],
+    ["TopMetal2", 2905.60, 672.19],
+    ["TopMetal2", 2905.60, 732.19],
+    ["TopMetal2", 2905.60, 792.19],
+    ["TopMetal2", 2905.60, 852.19],
+    ["TopMetal2", 2905.60, 912.19],
+    ["TopMetal2", 2905.60, 972.19],
+    ["TopMetal2", 2905.60, 1032.19],
+    ["TopMetal2", 2905.60, 1092.19],
+    ["TopMetal2", 2905.60, 1152.19],
+    ["TopMetal2", 2905.60, 1212.19],
+    ["TopMetal2", 2905.60, 1272.19],
+    ["TopMetal2", 2905.60, 1332.19],
+    ["TopMetal2", 2905.60, 1392.19],
+    ["TopMetal2", 2905.60, 1452.19],
+    ["TopMetal2", 2905.60, 1512.19],
+    ["TopMetal2", 2905.60, 1572.19],
+    ["TopMetal2", 2905.60, 1632.19],
+    ["TopMetal2", 2905.60, 1692.19],
+    ["TopMetal2", 2905.60, 1752.19],
+    ["TopMetal2", 2905.60, 1812.19],
+    ["TopMetal2", 2905.60, 1872.19],
+    ["TopMetal2", 2905.60, 1932.19],
+    ["TopMetal2", 2905.60, 1992.19],
+    ["TopMetal2", 2905.60, 2052.19],
+    ["TopMetal2", 2905.60, 2112.19],
+    ["TopMetal2", 2905.60, 2172.19],
+    ["TopMetal2", 2905.60, 2232.19],
+    ["TopMetal2", 2905.60, 2292.19],
+    ["TopMetal2", 2905.60, 2352.19],
+    ["TopMetal2", 2905.60, 2412.19],
+    ["TopMetal2", 2905.60, 2472.19],
+    ["TopMetal2", 2905.60, 2532.19],
+    ["TopMetal2", 2905.60, 2592.19],
+    ["TopMetal2", 2905.60, 2652.19],
+    ["TopMetal2", 2905.60, 2712.19],
+    ["TopMetal2", 2905.60, 2772.19],
+    ["TopMetal2", 2905.60, 2832.19]
+]
+sources.VSS = [
+    ["TopMetal2", 8.00, 102.19],
+    ["TopMetal2", 8.00, 162.19],
+    ["TopMetal2", 8.00, 222.19],
+    ["TopMetal2", 8.00, 282.19],
+    ["TopMetal2", 8.00, 342.19],
+    ["TopMetal2", 8.00, 402.19],
+    ["TopMetal2", 8.00, 462.19],
+    ["TopMetal2", 8.00, 522.19],
+    ["TopMetal2", 8.00, 582.19],
+    ["TopMetal2", 8.00, 642.19],
+    ["TopMetal2", 8.00, 702.19],
+    ["TopMetal2", 8.00, 762.19],
+    ["TopMetal2", 8.00, 822.19],
+    ["TopMetal2", 8.00, 882.19],
+    ["TopMetal2", 8.00, 942.19],
+    ["TopMetal2", 8.00, 1002.19],
+    ["TopMetal2", 8.00, 1062.19],
+    ["TopMetal2", 8.00, 1122.19],
+    ["TopMetal2", 8.00, 1182.19],
+    ["TopMetal2", 8.00, 1242.19],
+    ["TopMetal2", 8.00, 1302.19],
+    ["TopMetal2", 8.00, 1362.19],
+    ["TopMetal2", 8.00, 1422.19],
+    ["TopMetal2", 8.00, 1482.19],
+    ["TopMetal2", 8.00, 1542.19],
+    ["TopMetal2", 8.00, 1602.19],
+    ["TopMetal2", 8.00, 1662.19],
+    ["TopMetal2", 8.00, 1722.19],
+    ["TopMetal2", 8.00, 1782.19],
+    ["TopMetal2", 8.00, 1842.19],
+    ["TopMetal2", 8.00, 1902.19],
+    ["TopMetal2", 8.00, 1962.19],
+    ["TopMetal2", 8.00, 2022.19],
+    ["TopMetal2", 8.00, 2082.19],
+    ["TopMetal2", 8.00, 2142.19],
+    ["TopMetal2", 8.00, 2202.19],
+    ["TopMetal2", 8.00, 2262.19],
+    ["TopMetal2", 8.00, 2322.19],
+    ["TopMetal2", 8.00, 2382.19],
+    ["TopMetal2", 8.00, 2442.19],
+    ["TopMetal2", 8.00, 2502.19],
+    ["TopMetal2", 8.00, 2562.19],
+    ["TopMetal2", 8.00, 2622.19],
+    ["TopMetal2", 8.00, 2682.19],
+    ["TopMetal2", 8.00, 2742.19],
+    ["TopMetal2", 8.00, 2802.19],
+    ["TopMetal2", 8.00, 2862.19],
+    ["TopMetal2", 2905.60, 102.19],
+    ["TopMetal2", 2905.60, 162.19],
+    ["TopMetal2", 2905.60, 222.19],
+    ["TopMetal2", 2905.60, 282.19],
+    ["TopMetal2", 2905.60, 342.19],
+    ["TopMetal2", 2905.60, 402.19],
+    ["TopMetal2", 2905.60, 462.19],
+    ["TopMetal2", 2905.60, 522.19],
+    ["TopMetal2", 2905.60, 582.19],
+    ["TopMetal2", 2905.60, 642.19],
+    ["TopMetal2", 2905.60, 702.19],
+    ["TopMetal2", 2905.60, 762.19],
+    ["TopMetal2", 2905.60, 822.19],
+    ["TopMetal2", 2905.60, 882.19],
+    ["TopMetal2", 2905.60, 942.19],
+    ["TopMetal2", 2905.60, 1002.19],
+    ["TopMetal2", 2905.60, 1062.19],
+    ["TopMetal2", 2905.60, 1122.19],
+    ["TopMetal2", 2905.60, 1182.19],
+    ["TopMetal2", 2905.60, 1242.19],
+    ["TopMetal2", 2905.60, 1302.19],
+    ["TopMetal2", 2905.60, 1362.19],
+    ["TopMetal2", 2905.60, 1422.19],
+    ["TopMetal2", 2905.60, 1482.19],
+    ["TopMetal2", 2905.60, 1542.19],
+    ["TopMetal2", 2905.60, 1602.19],
+    ["TopMetal2", 2905.60, 1662.19],
+    ["TopMetal2", 2905.60, 1722.19],
+    ["TopMetal2", 2905.60, 1782.19],
+    ["TopMetal2", 2905.60, 1842.19],
+    ["TopMetal2", 2905.60, 1902.19],
+    ["TopMetal2", 2905.60, 1962.19],
+    ["TopMetal2", 2905.60, 2022.19],
+    ["TopMetal2", 2905.60, 2082.19],
+    ["TopMetal2", 2905.60, 2142.19],
+    ["TopMetal2", 2905.60, 2202.19],
+    ["TopMetal2", 2905.60, 2262.19],
+    ["TopMetal2", 2905.60, 2322.19],
+    ["TopMetal2", 2905.60, 2382.19],
+    ["TopMetal2", 2905.60, 2442.19],
+    ["TopMetal2", 2905.60, 2502.19],
+    ["TopMetal2", 2905.60, 2562.19],
+    ["TopMetal2", 2905.60, 2622.19],
+    ["TopMetal2", 2905.60, 2682.19],
+    ["TopMetal2", 2905.60, 2742.19],
+    ["TopMetal2", 2905.60, 2802.19],
+    ["TopMetal2", 2905.60, 2862.19]
+]
