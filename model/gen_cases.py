@@ -650,6 +650,12 @@ def build_l4_fused4_groups(case):
     case.run_pass(1, 8, [conv(8, pool=True, relu=True), conv(16, relu=True), conv(8, pool=True, relu=True), conv(4)])
 
 
+def build_l4_pair_groups(case):
+    # an inner layer of eight groups before a pooled last layer of one, then layers 2 and 3 of one group
+    case.run_pass(4, 8, [conv(32, relu=True), conv(4, pool=True)])
+    case.run_pass(1, 8, [conv(8, relu=True), conv(8, relu=True), conv(4, relu=True), conv(4)])
+
+
 FOUR_LANE_CASES = [
     ("l4_cout8", 1201, SINGLE, build_l4_cout8),
     ("l4_cout64", 1202, SINGLE, build_l4_cout64),
@@ -657,6 +663,7 @@ FOUR_LANE_CASES = [
     ("words1026", 1204, SINGLE, build_words1026),
     ("l4_cin7_cout64", 1205, SINGLE, build_l4_cin7_cout64),
     ("l4_fused4_groups", 1206, SINGLE, build_l4_fused4_groups),
+    ("l4_pair_groups", 1207, PAIR, build_l4_pair_groups),
 ]
 
 
