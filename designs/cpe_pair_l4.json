@@ -55,7 +55,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=pass +case=pair_dr1 +cases=tests/cases/l4",
+      "+test=pass +case=pair_dr1,l4_pair_groups +cases=tests/cases/l4",
       "+test=pass +case=pair_cout16,pair_cin32 +figure=row_cycles +figure_max=288 +cases=tests/cases/l4",
       "+test=depth +case=pair_depth +egress_stall0=85 +cases=tests/cases/l4",
       "+test=reset +case=pair_basic +verilator+rand+reset+2 +verilator+seed+3 +seed=3 +cases=tests/cases/l4",
@@ -66,7 +66,7 @@
       "+test=pass +case=chain_fused4,chain_config +cases=tests/cases/l4",
       "+test=pass +case=chain_cout12 +ingress_gaps=20 +egress_stall=30 +egress_stall1=85 +starve=200 +seed=6 +cases=tests/cases/l4",
       "+test=reset +case=chain_fused4 +verilator+rand+reset+2 +verilator+seed+5 +seed=5 +cases=tests/cases/l4",
-      "+test=pass +case=chain_config +ingress_gaps=90 +egress_stall1=98 +seed=6 +cases=tests/cases/l4"
+      "+test=pass +case=chain_config +ingress_gaps=95 +egress_stall1=98 +seed=6 +cases=tests/cases/l4"
     ]
   },
   "spec": "doc/plan.rst",
