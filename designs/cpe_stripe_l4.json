@@ -27,6 +27,7 @@
   "defines": [
     "FUNCTIONAL",
     "CPE_LANES=4",
+    "CPE_L4_NAMES",
     "CPE_STRIPE_TOP=cpe_stripe_l4",
     "CPE_PAIR_TOP=cpe_pair_l4"
   ],

@@ -8,8 +8,8 @@
 `define CPE_LANES 8
 `endif
 
-// CPE_STRIPE_TOP and CPE_PAIR_TOP rename the macro and its pair. Their defaults, cpe_stripe and
-// cpe_pair, are written out where the modules are declared and instantiated, because sign-off
-// finds a macro's module by its name in the source text.
+// CPE_L4_NAMES names the macro and its pair cpe_stripe_l4 and cpe_pair_l4. The names are spelled out
+// where the modules are declared and instantiated, because sign-off finds a macro's module, and the copy
+// of it that each mutant changes, by its name in the source text.
 
 `endif

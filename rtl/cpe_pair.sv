@@ -2,8 +2,8 @@
 
 `include "cpe_config.svh"
 
-`ifdef CPE_PAIR_TOP
-module `CPE_PAIR_TOP
+`ifdef CPE_L4_NAMES
+module cpe_pair_l4
 `else
 module cpe_pair
 `endif
@@ -60,8 +60,8 @@ module cpe_pair
   logic inner_halo_valid;
   logic [LAYERS-1:0] inner_credit;
 
-`ifdef CPE_STRIPE_TOP
-  `CPE_STRIPE_TOP u_stripe0 (
+`ifdef CPE_L4_NAMES
+  cpe_stripe_l4 u_stripe0 (
 `else
   cpe_stripe u_stripe0 (
 `endif
@@ -91,8 +91,8 @@ module cpe_pair
     .scan_mode       (scan_mode)
   );
 
-`ifdef CPE_STRIPE_TOP
-  `CPE_STRIPE_TOP u_stripe1 (
+`ifdef CPE_L4_NAMES
+  cpe_stripe_l4 u_stripe1 (
 `else
   cpe_stripe u_stripe1 (
 `endif

@@ -2,8 +2,8 @@
 
 `include "cpe_config.svh"
 
-`ifdef CPE_STRIPE_TOP
-module `CPE_STRIPE_TOP
+`ifdef CPE_L4_NAMES
+module cpe_stripe_l4
 `else
 module cpe_stripe
 `endif
