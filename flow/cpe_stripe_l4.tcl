@@ -4,8 +4,9 @@
 set top cpe_stripe_l4
 
 # floorplan: outline
-# The floorplan sizes the die from the netlist until the outline is frozen with the derivative's RTL.
-set die_width ""
+# Frozen with the derivative's RTL at the width that run l2 sized from its netlist, 66.9% utilization when
+# routed with the spare cells.
+set die_width 1372.8
 # Repair, port buffers, the clock and reset trees and the SRAM hold cells grow the synthesized and scan cells by
 # 13.5% in the derivative against 9% in cpe_stripe, because they scale with the registers and SRAM pins, which
 # the narrower MAC array keeps.
