@@ -2,7 +2,7 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci signoff signoff-eco signoff-idle layout-stripe layout-pair formal lint model-check model-check-bad function-stripe function-pair mutants-stripe mutants-pair early-stripe
+.PHONY: ci signoff signoff-eco signoff-idle layout-stripe layout-pair formal lint model-check model-check-bad model-check-bad-l4 function-stripe function-pair mutants-stripe mutants-pair early-stripe
 
 # model self-test and generated cases
 model-check:
@@ -17,6 +17,15 @@ model-check-bad:
 	grep "differs" build/checks/cases_bad/check.log; \
 	if grep -q "^CHECK FAIL: 1 differences" build/checks/cases_bad/check.log && grep -q "cases_bad/cases/eco/workload/egress.hex: differs" build/checks/cases_bad/check.log; then \
 	  echo "$@: failed as expected"; else tail -8 build/checks/cases_bad/check.log; echo "$@: the check did not fail on its bad input"; exit 1; fi
+
+# the same check on a copy whose four-lane workload holds the 8-lane results
+model-check-bad-l4:
+	@mkdir -p build/checks/cases_bad_l4
+	python3 tests/cases/check_cases_bad.py --four-lane tests/cases build/checks/cases_bad_l4/cases
+	@python3 model/gen_cases.py --check --out build/checks/cases_bad_l4/cases > build/checks/cases_bad_l4/check.log 2>&1; \
+	grep "differs" build/checks/cases_bad_l4/check.log; \
+	if grep -q "^CHECK FAIL: 1 differences" build/checks/cases_bad_l4/check.log && grep -q "cases_bad_l4/cases/l4/workload/egress.hex: differs" build/checks/cases_bad_l4/check.log; then \
+	  echo "$@: failed as expected"; else tail -8 build/checks/cases_bad_l4/check.log; echo "$@: the check did not fail on its bad input"; exit 1; fi
 
 # lint of the macro and its pair with the kit models
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -117,6 +126,10 @@ formal:
 	cd formal && sby -f -d ../$(FORMAL_OUT)/credit_cover halo_credit.sby cover
 	cd formal && sby -f -d ../$(FORMAL_OUT)/hop_prove halo_hop.sby prove
 	for task in $(LINK_TASKS); do (cd formal && sby -f -d ../$(FORMAL_OUT)/link_$$task halo_link.sby $$task) || exit 1; done
+	cd formal && sby -f -d ../$(FORMAL_OUT)/credit_prove_l4 halo_credit.sby prove_l4
+	cd formal && sby -f -d ../$(FORMAL_OUT)/credit_cover_l4 halo_credit.sby cover_l4
+	cd formal && sby -f -d ../$(FORMAL_OUT)/hop_prove_l4 halo_hop.sby prove_l4
+	for task in $(LINK_TASKS); do (cd formal && sby -f -d ../$(FORMAL_OUT)/link_$${task}_l4 halo_link.sby $${task}_l4) || exit 1; done
 
 # constraints and taps of the placed stripe
 early-stripe: place_detail
@@ -136,4 +149,4 @@ level-checks: $(LEVEL_CHECKS)
 ci-derivative:
 	$(MAKE) --no-print-directory LEVEL=cpe_stripe_l4 level-checks
 
-ci: model-check model-check-bad power-report-units power-report-units-bad level-checks ci-derivative
+ci: model-check model-check-bad model-check-bad-l4 power-report-units power-report-units-bad level-checks ci-derivative
