@@ -46,3 +46,19 @@ cpe_stripe_eco,setup_slack_ns,0.333663
 cpe_stripe_eco,synth_cells,118289
 cpe_stripe_eco,timed_endpoints,139993
 cpe_stripe_eco,wire_length_um,8.61037e+06
+cpe_stripe_l4,bench_cin1_row_cycles,16
+cpe_stripe_l4,bench_row_cycles,288
+cpe_stripe_l4,cell_area_um2,1.8239e+06
+cpe_stripe_l4,core_area_um2,3.68396e+06
+cpe_stripe_l4,die_area_um2,3.76916e+06
+cpe_stripe_l4,die_aspect,2
+cpe_stripe_l4,excepted_endpoints,32450
+cpe_stripe_l4,exceptions,8
+cpe_stripe_l4,hold_slack_ns,0.07874
+cpe_stripe_l4,max_delays_ns,23
+cpe_stripe_l4,period_ns,6.45
+cpe_stripe_l4,power_mw,100.094
+cpe_stripe_l4,setup_slack_ns,0.269665
+cpe_stripe_l4,synth_cells,71858
+cpe_stripe_l4,timed_endpoints,96417
+cpe_stripe_l4,wire_length_um,5.92215e+06
