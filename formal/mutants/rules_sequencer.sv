@@ -31,6 +31,9 @@ module rules_sequencer
   logic row_free;
   logic [1:0] row_free_layer;
   logic [ROW_BITS-1:0] ingress_rows_freed;
+  logic tap_valid;
+  logic tap_first;
+  logic weight_read;
 
   /* verilator lint_off PINCONNECTEMPTY */
   cpe_sequencer u_sequencer (
@@ -68,8 +71,8 @@ module rules_sequencer
     .status_valid        (),
     .status_data         (),
     .status_taken        (status_taken),
-    .tap_valid           (),
-    .tap_first           (),
+    .tap_valid           (tap_valid),
+    .tap_first           (tap_first),
     .tap_last            (),
     .tap_kx              (),
     .tap_row_zero        (),
@@ -80,7 +83,7 @@ module rules_sequencer
     .rowbuf_read_address (),
     .halo_read           (),
     .halo_read_address   (),
-    .weight_read         (),
+    .weight_read         (weight_read),
     .weight_read_address ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -91,8 +94,10 @@ module rules_sequencer
   layer_cfg_t [LAYERS-1:0] previous_cfg;
   logic previous_present;
   logic [ROW_BITS-1:0] previous_freed;
+  logic previous_tap_valid;
 
   always_ff @(posedge clk) begin
+    previous_tap_valid <= tap_valid;
     previous_freed <= ingress_rows_freed;
     previous_active <= pass_active;
     previous_last <= last_layer_index;
@@ -147,6 +152,28 @@ module rules_sequencer
   always_comb begin
     if (rst_n && pass_active) begin
       assert (ingress_rows_freed != '1);
+    end
+  end
+`endif
+
+`ifdef RULES_TAPS
+  // the tap rules of harness_weight
+  always_comb begin
+    if (!rst_n) begin
+      assert (!tap_valid && !tap_first);
+    end
+    assert (weight_read == tap_valid);
+    if (tap_first) begin
+      assert (tap_valid);
+    end
+    if (rst_n && tap_valid && !tap_first) begin
+      assert (previous_tap_valid);
+    end
+
+    // A tap past the first of its run follows a tap, because only an issue starts the counters at zero.
+    if (rst_n && u_sequencer.a_valid &&
+        (u_sequencer.a_channel != '0 || u_sequencer.a_ky != '0 || u_sequencer.a_kx != '0)) begin
+      assert (tap_valid);
     end
   end
 `endif
