@@ -3,7 +3,7 @@ Interface of cpe_stripe
 
 cpe_stripe takes pixel rows and configuration packets on one 128-bit AXI4-Stream, computes up to four fused 3x3 convolution layers with requantization and optional 2x2 max pooling, and returns the last layer's rows on a 64-bit AXI4-Stream. Abutted copies exchange the last two columns of every layer's input rows over the halo link. This page gives everything that you can observe at the ports, so that you can drive and check the macro from it alone. The bit-exact arithmetic is the project's reference model's, and is restated in `Arithmetic`_.
 
-``LANES`` is 8 in this design. Figures below that depend on it are given per group-row, which is 16 columns by ``LANES`` output channels.
+``LANES`` is 8 in cpe_stripe and 4 in its derivative cpe_stripe_l4 (section Four-lane derivative). Figures below that depend on it are given per group-row, which is 16 columns by ``LANES`` output channels.
 
 Ports
 -----

@@ -5,7 +5,7 @@ cpe_stripe is one copy of the NPU's fused convolution and pooling engine, harden
 
 What you can observe at the ports (packets, data and status beats, credits, reset) is specified in *Interface of cpe_stripe*, and the rules for the NPU top are in *Integration of cpe_stripe*.
 
-The sizing parameter ``LANES`` is the number of output-channel lanes. It is 8 (``cpe_pkg``), and every rate below is given per group-row, which is 16 columns by ``LANES`` output channels.
+The sizing parameter ``LANES`` is the number of output-channel lanes. It is 8 by default (``cpe_pkg``), and every rate below is given per group-row, which is 16 columns by ``LANES`` output channels.
 
 Function and schedule
 ---------------------
@@ -320,7 +320,7 @@ The placed area follows from the synthesized netlist. In run r15, 22,960 scan fl
 Sizing parameter
 ----------------
 
-``LANES`` stays 8. The trial synthesis gave about 137,000 cells and the revised RTL gives 122,045 (run r15), both within the locked ceiling of 210,000 cells and the sign-off capacity of about 150,000 cells at this node, and the die of the revised RTL fits the 7 mm2 outline (see Floorplan). The 105,000 cells named in the requirements are an estimate and not a target. A value below 8 would cost more rate than it saves area. At 7 lanes an 8-channel output needs two group-rows a row, so it runs at half the rate, and the layer with ``Cin = 32`` and ``Cout = 8`` needs ``9 x 32 x 2 = 576`` tap words and is rejected. At 4 lanes about 40% of the cells go and the throughput halves. If ``LANES`` ever changes, you change it in ``cpe_pkg``, from which the model and the testbench take it too.
+``LANES`` stays 8. The trial synthesis gave about 137,000 cells and the revised RTL gives 122,045 (run r15), both within the locked ceiling of 210,000 cells and the sign-off capacity of about 150,000 cells at this node, and the die of the revised RTL fits the 7 mm2 outline (see Floorplan). The 105,000 cells named in the requirements are an estimate and not a target. A value below 8 would cost more rate than it saves area. At 7 lanes an 8-channel output needs two group-rows a row, so it runs at half the rate, and the layer with ``Cin = 32`` and ``Cout = 8`` needs ``9 x 32 x 2 = 576`` tap words and is rejected. At 4 lanes about 40% of the cells go and the throughput halves. ``LANES`` is set by a build option, and the model takes it as an option (section on the four-lane derivative).
 
 Floorplan
 ---------
@@ -1143,7 +1143,7 @@ cpe_stripe_l4 is cpe_stripe with four output-channel lanes, hardened as a macro 
 Build options
 ~~~~~~~~~~~~~
 
-Both macros are built from one set of RTL. ``rtl/cpe_config.svh`` holds three build options, whose defaults give cpe_stripe and cpe_pair as released. The derivative's design files, ``designs/cpe_stripe_l4.json`` and ``designs/cpe_pair_l4.json``, define them as below, and ``make LEVEL=cpe_stripe_l4`` builds the derivative in ``build/l4/``.
+Both macros are built from one set of RTL. Three build options, whose defaults give cpe_stripe and cpe_pair as released, select the derivative. The derivative's design files, ``designs/cpe_stripe_l4.json`` and ``designs/cpe_pair_l4.json``, define them as below, and ``make LEVEL=cpe_stripe_l4`` builds the derivative in ``build/l4/``.
 
 .. list-table::
    :header-rows: 1
@@ -1153,17 +1153,19 @@ Both macros are built from one set of RTL. ``rtl/cpe_config.svh`` holds three bu
      - Derivative
      - Sets
    * - ``CPE_LANES``
-     - 8
+     - 8 (``rtl/cpe_config.svh``)
      - 4
      - ``LANES`` in ``cpe_pkg``, from which every count of lanes and groups and the width of every group and tap-word field derive
-   * - ``CPE_STRIPE_TOP``
-     - ``cpe_stripe``
-     - ``cpe_stripe_l4``
-     - the macro's module name, which the pair instantiates
-   * - ``CPE_PAIR_TOP``
-     - ``cpe_pair``
-     - ``cpe_pair_l4``
-     - the pair's module name
+   * - ``CPE_L4_NAMES``
+     - undefined
+     - defined
+     - the module names ``cpe_stripe_l4`` and ``cpe_pair_l4`` in the RTL, and the copies' module in the pair
+   * - ``CPE_STRIPE_TOP``, ``CPE_PAIR_TOP``
+     - ``cpe_stripe``, ``cpe_pair``
+     - ``cpe_stripe_l4``, ``cpe_pair_l4``
+     - the module under test of each testbench and of the project's netlist simulations
+
+The RTL spells both names of each module in its declaration, because sign-off finds a macro's module, and the copy that each mutant changes, by its name in the source text. Define ``CPE_L4_NAMES`` and the two bench options together, or the bench names a module that the RTL does not declare and fails to elaborate.
 
 The derivative's modules carry their own names in the netlist and in every view, so that one library can hold both macros. ``LANES`` can be 4 or 8 only, because a tap word must fill an SRAM row or half of one for a ``WEIGHTS`` beat to write whole rows, and the weight store stops elaboration at any other value. Every edit made for the derivative must fold to the released logic at ``LANES`` = 8, so the 8-lane netlist stays the release's. The reference model and the case generator no longer read ``cpe_pkg``. They take the lane count as an option (``--lanes 4``, default 8).
 
