@@ -737,3 +737,79 @@ Release 1.2 (commit 3bd1978) was reviewed with its records, and the plan of rele
      - The report reads the layout netlist. Cells without an output get a row of their own, and each logic cell goes to the unit that its name or its register cones give, or else to a shared row. The clock tree and the clock gates keep their own rows, and 19.0% of the power stays without a unit.
      - power-report and power-report-bad (ten new damaged inputs), power-report-units and its bad copy, run a1
      - passes
+
+Review of release 1.4
+---------------------
+
+The plan of release 1.4, the four-lane derivative cpe_stripe_l4 and its pair cpe_pair_l4, was reviewed against the requirements, the kit's SRAM views and the released RTL, model, benches, flow and limits before any RTL edit. Rows DR-26 to DR-30 are its findings. Rows D4-1 to D4-5 give the run or test that answers each part of the release's work. The derivative's runs are recorded in ``runs/r21_derivative.rst`` and ``runs/r22_pair_l4.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-26
+     - Two 512x32 SRAMs would hold 1024 four-lane words in a narrower die, but the kit's slow view gives 6.38 to 6.52 ns from clock to read data, against a period of 6.45 ns with 0.2 ns of uncertainty and a scan flip-flop's setup.
+     - high
+     - The derivative keeps the two 256x64 SRAMs (5.15 to 5.29 ns) and stores two four-lane words in each half row. The read side takes a 10-bit word address and selects the half after the read register.
+     - setup slack of the 128 weight read registers at the slow corner on sign-off's parasitics of run d1, with 5% OCV
+     - passes: +0.41 ns (worst of the block +0.27 ns)
+   * - DR-27
+     - ``LANES`` was a package constant that no design file could set, the RTL was locked, and the model read ``LANES`` from the package text. An edit that changes no logic could still rename cells, and the rebuilt 8-lane layout would then miss the release digests, which stops the drill.
+     - high
+     - The build options ``CPE_LANES`` and ``CPE_L4_NAMES`` (``rtl/cpe_config.svh``, the module declarations) select the lanes and the names, with defaults of release 1.3. The model and the generator take ``--lanes``. After every RTL edit the 8-lane netlist was compared with release 1.3's and found byte for byte equal, and the rebuilt layout and drill match their digests.
+     - netlist comparison after each RTL commit, ``make eco-digest`` on run r32, the drill rebuild e9
+     - passes: no fallback taken
+   * - DR-28
+     - At four lanes a layer of Cout 8 got ``(Cout + 7) >> 3 = 1`` group of 8 lanes, and parameter and write-back addresses stepped by 8, so channels 4 to 7 were wrong with no status beat.
+     - high
+     - Every count of groups and lanes, the group and lane-count fields and the tap-word width derive from ``LANES`` in ``cpe_pkg``.
+     - the four-lane run list (``tests/cases/l4``) with ``l4_cout8`` (two groups), ``l4_cout64`` (16 groups), ``l4_cin7_cout64``, ``l4_fused4_groups`` and ``l4_pair_groups``, bit-exact against the model at both derivative levels
+     - passes
+   * - DR-29
+     - A ``WEIGHTS`` beat carried two 64-bit words with an 8-bit row, so 512 words were the most that could be written, and the limits case needs 1,008 four-lane words.
+     - high
+     - At four lanes a beat carries words ``4k`` to ``4k + 3`` and writes row ``k`` of both SRAMs whole. The capacity rule reads 1024 words. No layer can use exactly 1024 or 1025 words, because every layer takes a multiple of 9, so the limit cases are the nearest on either side.
+     - ``words1017`` (accepted, bit-exact) and ``words1026`` (rejected with a status beat, engine idle), the model's self-test of the packing and read addressing
+     - passes
+   * - DR-30
+     - Both benches instantiated cpe_stripe and cpe_pair by name, so the derivative's benches would not elaborate under its own names, and one name for two macros would clash in a chip library.
+     - high
+     - The benches take the module under test from ``CPE_STRIPE_TOP`` and ``CPE_PAIR_TOP``, whose defaults are the release's names, and change in nothing else. Each bench gains four lines and one changed line, the instance of ``dut``. The derivative's cases live in ``tests/cases/l4``, and the locked workload of cpe_stripe is unchanged.
+     - bench and gate simulation of all four levels in sign-off, the lock check
+     - passes
+   * - D4-1
+     - One RTL for both macros, with the 8-lane build unmoved.
+     - high
+     - As DR-27 and DR-28. The RTL of the derivative is frozen at commit d90ac20, its outline at 1372.8 x 2745.6 um (commit 1a5d6c3).
+     - netlist comparison, runs r32 and e9, lint at both widths
+     - passes
+   * - D4-2
+     - Function of the derivative: the whole run list at four lanes, limit cases, coverage and mutants, the halo hop.
+     - high
+     - Cases regenerated by the model at ``--lanes 4``. Survivors get cases (seven were caught by new cases or run settings) or proofs.
+     - sign-off bench, coverage and mutants of both derivative levels with the default draw and ``--seed 2``, ``make formal`` at both widths
+     - passes, but the pair's ``--seed 2`` draw, 24 of 30 as in release 1.3 (``tb/README.rst``)
+   * - D4-3
+     - Layout of cpe_stripe_l4 at every target of cpe_stripe.
+     - high
+     - The same flow scripts with the level's settings (``flow/cpe_stripe_l4.tcl``): repair growth 13.5%, placement density 0.66, the clock stage's SRAM and branch rule, spare reach 130 um.
+     - runs l1 to l4, sign-off run d1, the project's checks on the derivative
+     - passes (run d1: every check but mutants and record, both answered since)
+   * - D4-4
+     - cpe_pair_l4: abutment, DRC of the filled pair, the seam, halo timing through the models and flat, port budgets, grid drop.
+     - high
+     - The pair's scripts read the block's name and size from its views.
+     - ``runs/r22_pair_l4.rst``
+     - see the record
+   * - D4-5
+     - ``make signoff`` and CI cover all five levels, every project check with its bad input on both macros, and the kit's extra DRC rules once on the drill and the derivative.
+     - medium
+     - ``make signoff`` runs cpe_stripe, cpe_pair, cpe_stripe_eco, cpe_stripe_l4 and cpe_pair_l4, and ``make ci`` runs the derivative's bench, mutants and layout checks as cpe_stripe's.
+     - sign-off's DRC with the extra rules of the drill (run e9) and of run l4 (run d1); CI
+     - extra rules pass on both; the release run of release 1.4 is not run yet
