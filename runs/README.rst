@@ -678,6 +678,94 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 router, 0 DRC markers (main deck), LVS clean
      - 143 spares, 137 buffers
      - as run r31, 156.2 mW
+   * - r32, 8-lane rebuild from the sources of release 1.4
+     - 2026-12-27
+     - b7e8add
+     - filled GDS, ``make eco-digest``
+     - as run r31
+     - 0.00
+     - as run r31
+     - as run r31
+     - as run r31
+     - 118,186 synthesized (netlist byte for byte release 1.3's)
+     - DEF and GDS byte for byte release 1.3's
+   * - e9, drill rebuilt on run r32, and the kit's extra DRC rules
+     - 2026-12-27
+     - f424fb5
+     - drill change; sign-off drc with the extra rules
+     - as run e8
+     - 0.00
+     - as run e8
+     - scratch route only
+     - 0 DRC markers with the main deck and the extra rules (862 rules)
+     - 143 spares, 137 buffers
+     - DEF and GDS byte for byte the release run's drill
+   * - l1, first layout of cpe_stripe_l4
+     - 2026-12-27
+     - f0d751d (RTL of the working tree, 71,037 cells)
+     - filled GDS
+     - +0.105 after the ECO
+     - 0.00
+     - +0.052
+     - 1,938 tracks (none over the raw capacity)
+     - 3,376 router violations, 0 after detailed route
+     - 89,380 placed and 3,120 spare cells
+     - die 1344.0 x 2688.0 um, 69.23% (over 68%), insertion 3.077 ns (over 3.0)
+   * - l2, growth 13.5%, SRAM clock and branch rule
+     - 2026-12-27
+     - b7e8add (working tree)
+     - filled GDS
+     - +0.134 after the ECO
+     - 0.00
+     - +0.067
+     - 3,945 tracks
+     - 0 router
+     - 89,134 and 3,068 spare cells
+     - die 1372.8 x 2745.6 um, 66.34% (65.15% without spare cells)
+   * - l3, placement density 0.66
+     - 2026-12-27
+     - b7e8add, RTL of 0f08169
+     - filled GDS
+     - +0.101 after the ECO
+     - 0.00
+     - +0.044
+     - 2,122 tracks
+     - 0 router
+     - 90,636 and 3,016 spare cells
+     - as l2, 66.68% (65.51%); one cell 151.1 um from a spare cluster
+   * - l4, spare reach 130 um
+     - 2026-12-27
+     - 390fb1d; the freeze at 1a5d6c3 rebuilds it byte for byte
+     - filled GDS; sign-off layout checks
+     - +0.109 after the ECO, +0.270 sign-off
+     - 0.00
+     - +0.083, +0.079 sign-off
+     - 1,766 tracks
+     - 0 router
+     - 71,869 synthesized, 90,873 placed and 3,588 spare cells
+     - as l2, 66.88% (65.48%)
+   * - d1, whole sign-off of run l4
+     - 2026-12-27
+     - 1a5d6c3 (RTL before d90ac20, netlist the same)
+     - every check: SIGNOFF FAIL on mutants (names behind a define) and record (no row yet), both answered since
+     - +0.270 sign-off
+     - 0.00
+     - +0.079 sign-off
+     - none (routed)
+     - 0 DRC markers with the main deck and the extra rules, LVS clean
+     - 71,858 synthesized
+     - die 3.77 mm2, drop 0.091%, 100.1 mW
+   * - q1, first build of cpe_pair_l4
+     - 2026-12-27
+     - 18ef378 on the views of run l4
+     - pair routed and filled; the project's checks
+     - +0.109 flat with the fill
+     - 0.00
+     - +0.096 flat with the fill
+     - none (routed)
+     - 0 router
+     - 2 copies
+     - die 2913.6 x 2916.12 um, grid drop 0.264%
 
 Records
 -------
@@ -701,6 +789,8 @@ Records
 * ``r18_power_units.rst``: run a1, the power report with the filler cells in a row of their own and every logic cell in a unit by its name or its register cones, on the release 1.2 layout.
 * ``r19_drill.rst``: run r30, which keeps room above the spare outputs and gives each cluster two BUF_4, with its whole sign-off, and runs e1 to e6, the drill change made metal-only, the setup miss of its first form and the register stage that meets it.
 * ``r20_release.rst``: runs r31, p8, e7 and e8, the release sign-off of release 1.3 from a clean checkout, the drill level's record fixed and signed off again, the project's checks and the power on that build.
+* ``r21_derivative.rst``: runs l1 to l4, the first layouts of the four-lane derivative cpe_stripe_l4, its first whole sign-off d1, and runs r32 and e9, which rebuild release 1.3's macro and drill from the same sources.
+* ``r22_pair_l4.rst``: run q1, the first build of cpe_pair_l4, and the project's checks on the derivative and on cpe_stripe again.
 * ``r17_spares.rst``: run r29, the spare cells of release 1.3, their grid, the pockets at the west edge that the floorplan now blocks, and the layout's timing, clock, scan and utilization against release 1.2.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.
