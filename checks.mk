@@ -101,7 +101,7 @@ signoff-macro: gds handoff
 	$(MAKE) pair pair-fill || status=1; \
 	$(call record_run,$(PAIR_TOP)); \
 	signoff run signoff/$(PAIR_TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PAIR_TOP) || status=1; \
-	$(MAKE) -k project-checks project-checks-bad pair-flat-timing pair-flat-timing-bad || status=1; \
+	$(MAKE) -k project-checks project-checks-bad pair-flat-timing pair-flat-timing-bad fill-power fill-power-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: $(TOP), $(PAIR_TOP) or a project check of theirs failed"; fi; exit $$status
 
 # the drill level alone, on the released layout that the build holds
