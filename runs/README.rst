@@ -755,6 +755,17 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 DRC markers with the main deck and the extra rules, LVS clean
      - 71,858 synthesized
      - die 3.77 mm2, drop 0.091%, 100.1 mW
+   * - d2, whole sign-off of run l4 again
+     - 2026-12-27
+     - 04b27e9 (RTL of d90ac20, layout of run l4)
+     - every check: SIGNOFF PASS, not a release
+     - +0.270 sign-off
+     - 0.00
+     - +0.079 sign-off
+     - none (routed)
+     - 0 DRC markers with the main deck and the extra rules, LVS clean
+     - 71,858 synthesized
+     - as run d1
    * - q1, first build of cpe_pair_l4
      - 2026-12-27
      - 18ef378 on the views of run l4

@@ -160,6 +160,20 @@ Sign-off's DRC ran the kit's main deck and its extra rules (not a release, so th
      - clean, no waiver
      - clean with the main deck and the extra rules; clean
 
+Run d2
+~~~~~~
+
+Run d2 is the whole sign-off again at commit 04b27e9, after the RTL spelled the derivative's names and the level's first record was written, on the same layout. It is not a release. It gives SIGNOFF PASS, every check passed or not applicable, with run d1's figures::
+
+    PASS  mutants      2 of 2 items passed, 571 s
+    PASS  lvs          12 of 12 items passed, 1425 s
+    PASS  drc          3 of 3 items passed, 3483 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cpe_stripe_l4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its DRC again ran the extra rules with the main deck, with no marker. Mutants catch 28 of 30 over all modules and 19 of 20 in control logic.
+
 Release 1.3 from the same sources (runs r32 and e9)
 ---------------------------------------------------
 
@@ -173,4 +187,4 @@ Run e9 rebuilt the drill with ``make eco-layout`` at commit f424fb5 on that layo
 Not run
 -------
 
-The whole sign-off of the derivative was not run again after commit d90ac20, whose layout is run l4's byte for byte. No release sign-off of any level was run, and ``make signoff`` was not run whole. The pair cpe_pair_l4 and the project's checks on the derivative are recorded in ``r22_pair_l4.rst``.
+No release sign-off of any level was run, and ``make signoff`` was not run whole. The pair cpe_pair_l4 and the project's checks on the derivative are recorded in ``r22_pair_l4.rst``.

@@ -14,6 +14,21 @@ cpe_pair,setup_slack_ns,0.406018
 cpe_pair,synth_cells,0
 cpe_pair,timed_endpoints,1042
 cpe_pair,wire_length_um,48647.9
+cpe_pair_l4,bench_row_cycles_c0,288
+cpe_pair_l4,bench_row_cycles_c1,288
+cpe_pair_l4,cell_area_um2,7192.28
+cpe_pair_l4,core_area_um2,8.06668e+06
+cpe_pair_l4,die_area_um2,8.49641e+06
+cpe_pair_l4,excepted_endpoints,8
+cpe_pair_l4,exceptions,8
+cpe_pair_l4,hold_slack_ns,0.12957
+cpe_pair_l4,max_delays_ns,23
+cpe_pair_l4,period_ns,6.45
+cpe_pair_l4,power_mw,200.283
+cpe_pair_l4,setup_slack_ns,0.404237
+cpe_pair_l4,synth_cells,0
+cpe_pair_l4,timed_endpoints,1042
+cpe_pair_l4,wire_length_um,47764.1
 cpe_stripe,bench_cin1_row_cycles,16
 cpe_stripe,bench_row_cycles,288
 cpe_stripe,cell_area_um2,2.70273e+06
