@@ -799,14 +799,14 @@ The plan of release 1.4, the four-lane derivative cpe_stripe_l4 and its pair cpe
      - Layout of cpe_stripe_l4 at every target of cpe_stripe.
      - high
      - The same flow scripts with the level's settings (``flow/cpe_stripe_l4.tcl``): repair growth 13.5%, placement density 0.66, the clock stage's SRAM and branch rule, spare reach 130 um.
-     - runs l1 to l4, sign-off run d1, the project's checks on the derivative
-     - passes (run d1: every check but mutants and record, both answered since)
+     - runs l1 to l4, sign-off runs d1 and d2, the project's checks on the derivative
+     - passes: run d2 gives SIGNOFF PASS without the release bars
    * - D4-4
      - cpe_pair_l4: abutment, DRC of the filled pair, the seam, halo timing through the models and flat, port budgets, grid drop.
      - high
      - The pair's scripts read the block's name and size from its views.
-     - ``runs/r22_pair_l4.rst``
-     - see the record
+     - check-pair, check-seam, check-halo, ``make pair-flat-timing``, sign-off of cpe_pair_l4 (run q2, ``runs/r22_pair_l4.rst``)
+     - passes: 29 of 29 pins, drop 0.264%, SIGNOFF PASS without the release bars
    * - D4-5
      - ``make signoff`` and CI cover all five levels, every project check with its bad input on both macros, and the kit's extra DRC rules once on the drill and the derivative.
      - medium

@@ -777,6 +777,17 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 router
      - 2 copies
      - die 2913.6 x 2916.12 um, grid drop 0.264%
+   * - q2, whole sign-off of cpe_pair_l4
+     - 2026-12-27
+     - eb5a2d7, on pair q1 and the views of run l4
+     - every check, density rules too: SIGNOFF PASS, not a release
+     - +0.404 through the views
+     - 0.00
+     - +0.130 through the views
+     - none (routed)
+     - 0 DRC markers with the extra and density rules, LVS clean
+     - 2 copies and 494 cells
+     - die 8.50 mm2, grid drop 0.264%, 200.3 mW
 
 Records
 -------
@@ -801,7 +812,7 @@ Records
 * ``r19_drill.rst``: run r30, which keeps room above the spare outputs and gives each cluster two BUF_4, with its whole sign-off, and runs e1 to e6, the drill change made metal-only, the setup miss of its first form and the register stage that meets it.
 * ``r20_release.rst``: runs r31, p8, e7 and e8, the release sign-off of release 1.3 from a clean checkout, the drill level's record fixed and signed off again, the project's checks and the power on that build.
 * ``r21_derivative.rst``: runs l1 to l4, the first layouts of the four-lane derivative cpe_stripe_l4, its first whole sign-off d1, and runs r32 and e9, which rebuild release 1.3's macro and drill from the same sources.
-* ``r22_pair_l4.rst``: run q1, the first build of cpe_pair_l4, and the project's checks on the derivative and on cpe_stripe again.
+* ``r22_pair_l4.rst``: run q1, the first build of cpe_pair_l4, its whole sign-off q2, and the project's checks on the derivative and on cpe_stripe again.
 * ``r17_spares.rst``: run r29, the spare cells of release 1.3, their grid, the pockets at the west edge that the floorplan now blocks, and the layout's timing, clock, scan and utilization against release 1.2.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.

@@ -77,7 +77,23 @@ At run l3 the pair's flat timing missed by 0.017 ns at the slow corner on ``m0_a
 
 The pair's grid drop, from sign-off's ``grid``, ``power`` and ``ir`` checks on the committed configuration, is 0.264% on VDD and 0.250% on VSS at 200.3 mW, against 0.5%.
 
-Sign-off of cpe_pair_l4
------------------------
+Sign-off of cpe_pair_l4 (run q2)
+--------------------------------
 
-Not run: ``stripe-fill-rules``, ``stripe-fill-clip``, ``pair-fill-density`` and ``pair-early`` on the derivative.
+Run q2 is ``signoff run signoff/cpe_pair_l4.toml`` at commit eb5a2d7 on pair q1, filled in its margin, after the level's first record run and run d2 of the copy. It is not a release. It gives SIGNOFF PASS::
+
+    PASS  slack        36 of 36 items passed, 36 s
+    PASS  ir           2 of 2 items passed, 124 s
+    PASS  lvs          10 of 10 items passed, 547 s
+    PASS  mutants      2 of 2 items passed, 641 s
+    PASS  drc          3 of 3 items passed, 1852 s
+            note: black boxes, not checked inside: cpe_stripe_l4 (passed in build/signoff/cpe_stripe_l4/report.json)
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cpe_pair_l4: 30 passed; not applicable: frozen, rebuilt, goals, faults
+
+Through the views and the virtual clock at the copies' register arrival, the pair's ports keep +0.404 ns of setup and +0.130 ns of hold. Its DRC ran the main deck, the extra rules and the density rules on the pair filled in its margin. The grid drops 0.264% on VDD and 0.250% on VSS at 200.3 mW, and ``make LEVEL=cpe_stripe_l4 check-current-pair`` on this run's currents passes with the worst segment at 20.7% of its limit.
+
+An earlier start of this sign-off ran beside run d2 of the copy, whose report it reads for ``lvs`` and ``levels``, and stopped with an error in ``lvs`` because that report was being rewritten. It was stopped, and run q2 started after run d2 had passed.
+
+Not run: ``stripe-fill-rules``, ``stripe-fill-clip`` and ``pair-fill-density`` on the derivative, and no release sign-off of either derivative level.
