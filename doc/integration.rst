@@ -138,7 +138,7 @@ Pixel beats that reach a copy with no active pass are accepted and discarded, so
 Reset
 -----
 
-Reset every copy of a connected chain together, and send configuration to a copy only after the resets of every copy have been released. In the NPU the four copies form one chain, so a reset of any copy is a reset of all four. Hold each ``rst_n`` low for at least 2 cycles of ``core_clk``. The releases need not fall in the same cycle, because a copy with no pass sends no credits and no halo words.
+Reset every copy of a connected chain together, and send configuration to a copy only after the resets of every copy have been released (every ``rst_n`` high; no further wait is needed). In the NPU the four copies form one chain, so a reset of any copy is a reset of all four. Hold each ``rst_n`` low for at least 2 cycles of ``core_clk``. The releases need not fall in the same cycle, because a copy with no pass sends no credits and no halo words.
 
 A reset of one copy loses the pass in the whole chain. A copy in reset clears its credit counters, stops sending halo words and stops granting credits, and credit pulses that reach it during reset are lost. Its west neighbour then waits for credits and its east neighbour for halo words, and each of them holds its own ingress, so the stall spreads along the chain. A copy in a pass accepts no configuration until the pass has drained, so only a reset frees it.
 

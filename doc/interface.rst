@@ -115,7 +115,7 @@ A pixel beat carries 16 signed 8-bit pixels of one row and one channel, byte ``x
 
 The macro returns the last layer's output rows as data beats, then one ``PASS_DONE`` status beat. The pass has then drained and the macro is idle.
 
-Configuration packets that arrive while a pass is active wait until the pass has drained, which is when its ``PASS_DONE`` beat is first offered on ``m_axis``. No configuration beat is accepted earlier. Pixel beats that arrive while no pass is active (after reset, after a rejected ``PASS`` packet, or after the last ``PASS_DONE``) are accepted and discarded, without credits and without halo traffic. Once all ``H x Cin0`` pixel beats of a pass have been accepted, further beats wait until the pass has drained: up to 3 pixel beats can be accepted into the ingress buffer, and a configuration beat sees ``s_axis_tready`` low. Send every row of a pass before the next configuration packet: a configuration beat that comes earlier waits, the rows behind it never arrive, and the macro stays blocked until reset.
+Configuration packets that arrive while a pass is active wait until the pass has drained, which is when its ``PASS_DONE`` beat is first offered on ``m_axis``. No configuration beat is accepted earlier, except the further beats of the ``PASS`` packet itself, which are taken during the pass and ignored. A pixel beat between them is the pass's first. Pixel beats that arrive while no pass is active (after reset, after a rejected ``PASS`` packet, or after the last ``PASS_DONE``) are accepted and discarded, without credits and without halo traffic. Once all ``H x Cin0`` pixel beats of a pass have been accepted, further beats wait until the pass has drained: up to 3 pixel beats can be accepted into the ingress buffer, and a configuration beat sees ``s_axis_tready`` low. Send every row of a pass before the next configuration packet: a configuration beat that comes earlier waits, the rows behind it never arrive, and the macro stays blocked until reset.
 
 ``s_axis_tuser`` is read on every beat. A pixel beat that comes between the beats of a configuration packet is taken as a pixel beat, and the packet goes on with its next configuration beat.
 
@@ -144,9 +144,9 @@ A configuration packet is one or more beats with ``s_axis_tuser`` = 1, ending wi
    * - 3
      - ``PASS``
      - the whole pass, see below
-     - none; any further beats of the packet are ignored
+     - none; the pass starts at the header, and further beats of the packet are taken during the pass and ignored
 
-Any other opcode is discarded with its packet and answered by a ``BAD_OPCODE`` status beat.
+Any other opcode is discarded with its packet and answered by a ``BAD_OPCODE`` status beat. Unlisted bits of every configuration beat are ignored.
 
 A tap word is 64 bits and holds one tap of one input channel for ``LANES`` output channels, byte ``i`` for output channel ``group x LANES + i``. Layer ``l`` uses ``9 x Cin_l x G_l`` tap words, where ``G_l = ceil(Cout_l / LANES)``, starting at word ``B_l``, the sum of the words of the layers before it. Within a layer, the word of group ``g``, input channel ``c``, row tap ``ky`` and column tap ``kx`` is at
 
@@ -258,18 +258,18 @@ A status beat has ``m_axis_tuser`` = 1 and ``m_axis_tlast`` = 1. Bits 7:0 give i
    * - 4
      - ``HALO_ERROR``
      - bits 11:8 and 15:12, as in ``PASS_DONE``
-     - when a halo flag is first set in a pass, at the next group-row boundary, or at once if no group-row is under way; flags set while it waits join it
+     - once a pass, for its first flag, at the first group-row boundary on ``m_axis`` from 4 cycles after the word at ``west_halo_*`` that set it (at once if no group-row is under way), ahead of data beats still in the egress buffer; flags set while it waits join it, and flags set after it has been sent appear in ``PASS_DONE`` only
 
 Halo link
 ---------
 
 Each copy sends, for every input row of every layer, one halo word per channel, in channel order. The word holds the row's columns ``W_l - 2`` (bits 7:0) and ``W_l - 1`` (bits 15:8) of that channel. Its tag is ``{l[1:0], row[5:0]}``, the row index modulo 64. Words of one layer come in row order and, within a row, in channel order. Words of different layers may interleave in any order. ``east_halo_valid`` marks a word for one cycle, and there is no back-pressure.
 
-Credits govern the link. A credit line at 1 in a cycle carries one credit, so back-to-back credits keep the line at 1 for several cycles. The receiver grants ``min(R_l, H_l)`` credits on line ``l`` of ``west_credit`` when its pass starts, one a cycle, and one more each time it frees a row of layer ``l`` while ungranted rows remain. It frees row ``r`` once it no longer needs it, after the last group of output row ``r + 2`` has read the row's last channel. The last two rows of a layer have no such output row, and are released with every other ring slot when the pass ends. Over a pass the receiver therefore grants exactly ``H_l`` credits on each line, and both ends hold none when the pass ends. A copy with ``west_present`` = 0 grants no credits.
+Credits govern the link. A credit line at 1 in a cycle carries one credit, so back-to-back credits keep the line at 1 for several cycles. The receiver grants ``min(R_l, H_l)`` credits on line ``l`` of ``west_credit`` when its pass starts, one a cycle, and one more each time it frees a row of layer ``l`` while ungranted rows remain. When no status beat waits, the first credit comes 6 cycles plus one cycle for each group of the pass's layers after the ``PASS`` header is accepted, at most 17 cycles at 8 lanes and 25 at 4. Otherwise its delay is free. It frees row ``r`` once it no longer needs it, after the last group of output row ``r + 2`` has read the row's last channel. The last two rows of a layer have no such output row, and are released with every other ring slot when the pass ends. Over a pass the receiver therefore grants exactly ``H_l`` credits on each line, and both ends hold none when the pass ends. A copy with ``west_present`` = 0 grants no credits.
 
 The sender counts the credits of each line in a counter that saturates at 6, is cleared only by reset, and is neither cleared nor reloaded when a pass is configured, starts or ends. Credits can therefore arrive before the sender's own pass starts, and a pass can start at either copy first. A row of layer 0 takes one credit before its first pixel beat is accepted. A row of a later layer takes one credit when the first group of the unit that produces it is issued. With ``east_present`` = 0 no credits are needed and nothing is sent.
 
-The receiver takes each word's layer from bits 7:6 of its tag and checks bits 5:0 against the row that it expects on that layer. A mismatch sets that layer's tag mismatch flag, and the word is still stored. A word that arrives on a layer with no credit outstanding (more rows than granted) is dropped and sets that layer's overrun flag. Words that arrive while no pass is active (the cycle in which the pass starts included), or while ``west_present`` = 0, are dropped without a flag. Halo columns of a copy with ``west_present`` = 0 read as zero.
+The receiver takes each word's layer from bits 7:6 of its tag and checks bits 5:0 against the row that it expects on that layer. A mismatch sets that layer's tag mismatch flag, and the word is still stored. A word that arrives on a layer with no credit outstanding (more rows than granted) is dropped and sets that layer's overrun flag. Words that arrive while no pass is active (up to the cycle in which the ``PASS`` header is accepted; a word after it and before the pass's first credit is forbidden), or while ``west_present`` = 0, are dropped without a flag. Halo columns of a copy with ``west_present`` = 0 read as zero.
 
 A halo word takes at most 4 cycles from the sender's port register to the receiver's halo store write: the sender's port register, the receiver's port register, the address register and the write.
 

@@ -1210,7 +1210,7 @@ Capacity of the derivative
 
 Layer ``l`` has ``G_l = ceil(Cout_l / 4)`` groups, up to 16 at ``Cout_l`` = 64, and its last group has ``Cout_l - 4 x (G_l - 1)`` lanes, from 1 to 4. Parameter entries and write-back words step by 4 a group. The layer uses ``9 x Cin_l x G_l`` tap words, at most twice its words at 8 lanes, and the weights rule reads 1024 words where cpe_stripe's reads 512, so every configuration that cpe_stripe accepts fits the derivative. The other rules are cpe_stripe's.
 
-Every layer takes a multiple of 9 words, so no pass uses exactly 1024 words. The largest pass that fits uses 1017 and the smallest that is rejected uses 1026. The sequencer must sum the words of all layers without truncation, up to ``4 x 9 x 32 x 16 = 18,432`` words, because a sum kept to the 10 bits of a word address would read 1026 as 2 and accept the pass.
+Every layer takes a multiple of 9 words, so no pass uses exactly 1024 words. The largest pass that fits uses 1017 and the smallest that is rejected uses 1026. The sequencer sums the words of all layers exactly, for every header, up to 127,872 words (``Cin0`` = 63 and every ``Cout`` 127), because a sum kept to the 10 bits of a word address would read 1026 as 2 and accept the pass.
 
 Rate of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
