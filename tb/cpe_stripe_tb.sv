@@ -93,6 +93,20 @@ package cpe_tb_pkg;
       end
   endfunction
 
+  // rows that the ring of layer l holds, from the PASS header
+  function automatic int ring_depth(input logic [127:0] header, input int l);
+    return header[32 + 16 * l + 14] ? 6 : 4;
+  endfunction
+
+  // Rows of a layer that a receiver can have freed once a number of its rows have arrived. Row r
+  // is freed after output row r + 2, which a pooled layer computes only together with the odd
+  // row of its pair.
+  function automatic int rows_freed(input int arrived, input bit pool);
+    int ready;
+    ready = pool ? arrived & ~1 : arrived;
+    return ready > 2 ? ready - 2 : 0;
+  endfunction
+
   function automatic string offer_text(input int offer);
     if (offer == OFFER_PIXEL)
       return "pixel";
@@ -235,6 +249,7 @@ module cpe_tb_copy (
   int pass_rows [PASS_MAX][4];
   int pass_channels [PASS_MAX][4];
   int pass_ring [PASS_MAX][4];
+  bit pass_pool [PASS_MAX][4];
   longint pass_configured_at [PASS_MAX];
   longint pass_done_at [PASS_MAX];
   int accepted_list [PASS_MAX];
@@ -296,6 +311,7 @@ module cpe_tb_copy (
   int east_granted [4];
   int east_rows [4];
   int east_rows_done [4];
+  int east_freed [4];
   int east_in_row [4];
   int east_ptr [4];
   longint row_count;
@@ -410,7 +426,8 @@ module cpe_tb_copy (
     for (int l = 0; l < 4; l++) begin
       pass_rows[pass_count][l] = height;
       pass_channels[pass_count][l] = channels;
-      pass_ring[pass_count][l] = header[32 + 16 * l + 14] ? 6 : 4;
+      pass_ring[pass_count][l] = ring_depth(header, l);
+      pass_pool[pass_count][l] = header[32 + 16 * l + 14];
       if (header[32 + 16 * l + 14])
         height = height / 2;
       channels = int'(header[32 + 16 * l +: 7]);
@@ -645,6 +662,7 @@ module cpe_tb_copy (
     for (int l = 0; l < 4; l++) begin
       east_granted[l] = 0;
       east_rows_done[l] = 0;
+      east_freed[l] = 0;
       east_in_row[l] = 0;
     end
   endfunction
@@ -1003,12 +1021,15 @@ module cpe_tb_copy (
     if (east_in_row[l] < pass_channels[east_pass][l])
       return;
 
-    // row complete: free it and grant the next row
+    // row complete: grant a credit for each row that the neighbour frees now
     east_in_row[l] = 0;
     east_rows_done[l]++;
-    if (east_granted[l] < pass_rows[east_pass][l]) begin
-      east_due[l].push_back('{cycle + neighbour_wait(), east_pass});
-      east_granted[l]++;
+    while (east_freed[l] < rows_freed(east_rows_done[l], pass_pool[east_pass][l])) begin
+      east_freed[l]++;
+      if (east_granted[l] < pass_rows[east_pass][l]) begin
+        east_due[l].push_back('{cycle + neighbour_wait(), east_pass});
+        east_granted[l]++;
+      end
     end
     for (int k = 0; k < pass_layers[east_pass]; k++)
       if (east_rows_done[k] < pass_rows[east_pass][k])
@@ -1249,6 +1270,9 @@ module cpe_tb_copy (
       if (west_link && west_credits[l] != west_released[l])
         report_error($sformatf("%s: %0d west credits on layer %0d for %0d rows", label, west_credits[l], l,
                                west_released[l]));
+      if (east_link && east_ptr[l] != east_count[l])
+        report_error($sformatf("%s: %0d east halo words on layer %0d, %0d expected", label, east_ptr[l], l,
+                               east_count[l]));
     end
   endfunction
 
