@@ -45,6 +45,13 @@ package cpe_tb_pkg;
   // cycles from the west port register to the halo store write
   localparam int HALO_HOP = 4;
 
+  // output-channel lanes of the build, which only the rate bound reads
+`ifdef CPE_LANES
+  localparam int LANES = `CPE_LANES;
+`else
+  localparam int LANES = 8;
+`endif
+
   // cycles for which the last data beat of a pass is held before its PASS_DONE
   localparam int LATE_HOLD = 8;
 
@@ -218,10 +225,12 @@ module cpe_tb_copy (
   int hold_line = -1;
   int hold_spacing = 1;
   int late_word = -1;
+  bit row_rate = 1'b0;
   bit started = 1'b0;
 
   // case contents
   string case_name;
+  string case_label;
   logic [131:0] ingress [INGRESS_MAX];
   logic [67:0] egress [EGRESS_MAX];
   logic [24:0] west_words [4][HALO_MAX];
@@ -250,6 +259,9 @@ module cpe_tb_copy (
   int pass_channels [PASS_MAX][4];
   int pass_ring [PASS_MAX][4];
   bit pass_pool [PASS_MAX][4];
+  int pass_out_rows [PASS_MAX];
+  int pass_out_groups [PASS_MAX];
+  int pass_bound [PASS_MAX];
   longint pass_configured_at [PASS_MAX];
   longint pass_done_at [PASS_MAX];
   int accepted_list [PASS_MAX];
@@ -318,6 +330,7 @@ module cpe_tb_copy (
   longint row_first;
   longint row_last;
   longint row_gap_max;
+  longint rate_ends [$];
   bit done_offered [PASS_MAX];
   int done_offers;
   int configured_list [PASS_MAX];
@@ -400,6 +413,7 @@ module cpe_tb_copy (
     logic [127:0] header;
     int height;
     int channels;
+    int last;
     header = ingress[index][127:0];
     if (pass_count >= PASS_MAX) begin
       report_error("too many passes in the case");
@@ -432,6 +446,21 @@ module cpe_tb_copy (
         height = height / 2;
       channels = int'(header[32 + 16 * l +: 7]);
     end
+
+    // cycles that an output row may take: every group-row that it needs, at max(9 x Cin, 16) each
+    last = pass_layers[pass_count] - 1;
+    pass_out_rows[pass_count] = pass_pool[pass_count][last] ? pass_rows[pass_count][last] / 2
+                                                            : pass_rows[pass_count][last];
+    pass_out_groups[pass_count] = (int'(header[32 + 16 * last +: 7]) + LANES - 1) / LANES;
+    pass_bound[pass_count] = 0;
+    if (pass_out_rows[pass_count] > 0)
+      for (int l = 0; l <= last; l++) begin
+        int groups;
+        int group_row;
+        groups = (int'(header[32 + 16 * l +: 7]) + LANES - 1) / LANES;
+        group_row = 9 * pass_channels[pass_count][l] > 16 ? 9 * pass_channels[pass_count][l] : 16;
+        pass_bound[pass_count] += pass_rows[pass_count][l] / pass_out_rows[pass_count] * groups * group_row;
+      end
     pass_count++;
   endfunction
 
@@ -442,6 +471,12 @@ module cpe_tb_copy (
     bit in_packet;
 
     case_name = directory;
+    case_label = directory;
+    for (int i = directory.len() - 1; i >= 0; i--)
+      if (directory[i] == "/") begin
+        case_label = directory.substr(i + 1, directory.len() - 1);
+        break;
+      end
 
     // counts
     path = {directory, "/counts", suffix, ".hex"};
@@ -689,6 +724,7 @@ module cpe_tb_copy (
     row_first = 0;
     row_last = 0;
     row_gap_max = 0;
+    rate_ends.delete();
     for (int p = 0; p < PASS_MAX; p++) begin
       pass_configured_at[p] = -1;
       pass_done_at[p] = -1;
@@ -962,9 +998,13 @@ module cpe_tb_copy (
           if (beat[7:0] == 8'd1 || beat[7:0] == 8'd2) begin
             if (status_index < PASS_MAX)
               pass_done_at[status_index] = cycle;
+            if (row_rate && beat[7:0] == 8'd1 && status_index < pass_count)
+              judge_rate(status_index);
+            rate_ends.delete();
             status_index++;
           end
         end else if (beat[64]) begin
+          rate_ends.push_back(cycle);
           if (row_count == 0)
             row_first = cycle;
           else if (cycle - row_last > row_gap_max)
@@ -1253,6 +1293,36 @@ module cpe_tb_copy (
                              label, figure, mean, row_gap_max, figure_max));
   endfunction
 
+  // Hold the output rows of a pass to the bound of its header, over the middle half of the image
+  function automatic void judge_rate(input int pass);
+    longint rows;
+    longint groups;
+    longint first;
+    longint last;
+    longint span;
+    longint tenths;
+    string name;
+    rows = longint'(pass_out_rows[pass]);
+    groups = longint'(pass_out_groups[pass]);
+    name = $sformatf("%s_p%0d", case_label, pass);
+    if (rows < 4 || longint'(rate_ends.size()) != rows * groups) begin
+      report_error($sformatf("%s: %s: %0d group-rows seen for %0d output rows of %0d groups, no rate figure", label,
+                             name, rate_ends.size(), rows, groups));
+      return;
+    end
+    first = rows / 4;
+    last = first + rows / 2;
+    span = rate_ends[(last + 1) * groups - 1] - rate_ends[(first + 1) * groups - 1];
+    tenths = (10 * span + last - first - 1) / (last - first);
+    $display("%s: pass %0d, output rows %0d to %0d of %0d: %0d cycles, %0d.%0d a row, bound %0d", label, pass, first,
+             last, rows, span, tenths / 10, tenths % 10, pass_bound[pass]);
+    $display("FIGURE %s %0d.%0d", name, tenths / 10, tenths % 10);
+    $display("FIGURE %s_bound %0d", name, pass_bound[pass]);
+    if (span > longint'(pass_bound[pass]) * (last - first))
+      report_error($sformatf("%s: %s: output rows %0d.%0d cycles apart on average, the bound is %0d", label, name,
+                             tenths / 10, tenths % 10, pass_bound[pass]));
+  endfunction
+
   // Checks at the end of a case
   function automatic void final_checks();
     $display("%s: at most %0d beats accepted ahead of a PASS_DONE, %0d ahead of layer-0 credits, %0d ahead of ring slots",
@@ -1469,6 +1539,7 @@ module cpe_stripe_tb;
     void'($value$plusargs("bad_tag=%d", bad_tag));
     credit_hold = 0;
     void'($value$plusargs("credit_hold=%d", credit_hold));
+    copy.row_rate = $test$plusargs("row_rate");
     late_range = "";
     late_first = -1;
     late_last = -1;
