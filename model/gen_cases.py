@@ -30,6 +30,7 @@ WESTMOST = ([(False, True)], [0])
 EASTMOST = ([(False, True), (True, False)], [1])
 PAIR = ([(False, True), (True, False)], [0, 1])
 MIDDLE_PAIR = ([(False, True), (True, True), (True, True), (True, False)], [1, 2])
+ALONE = ([(False, False)], [0])
 
 # header bits that every PASS packet ignores
 IGNORED_HEADER_BITS = (0b11 << 14) | (0x3F << 26) | (0xFFFFFFFF << 96)
@@ -583,6 +584,23 @@ def build_fused4_groups(case):
     case.run_pass(1, 8, [conv(8, pool=True, relu=True), conv(16, relu=True), conv(8, pool=True, relu=True), conv(8)])
 
 
+def build_narrow_halo(case):
+    # an unpooled inner layer of one channel at 8 columns, then one at 4 columns
+    case.run_pass(8, 8, [conv(8), conv(1, pool=True), conv(1), conv(7)])
+    case.run_pass(1, 16, [conv(10, pool=True), conv(1, pool=True), conv(9), conv(2, pool=True)])
+
+
+def build_fused_rate(case):
+    # two unpooled layers whose last one has a single group, at each lane count
+    for cin0, cout0 in ((1, 1), (2, 2), (2, 8), (3, 3), (8, 2)):
+        case.run_pass(cin0, 48, [conv(cout0), conv(model.LANES)])
+
+    # a pooled first layer, a pooled last layer, and three layers of Cin 2
+    case.run_pass(2, 48, [conv(2, pool=True), conv(model.LANES)])
+    case.run_pass(3, 48, [conv(3), conv(model.LANES, pool=True)])
+    case.run_pass(2, 48, [conv(2), conv(2), conv(model.LANES)])
+
+
 def build_chain_fused4(case):
     case.run_pass(1, 16, [conv(8, pool=True, relu=True, weights="small", params="coarse"),
                           conv(16, relu=True), conv(8, pool=True, relu=True), conv(5)])
@@ -611,6 +629,9 @@ CASES = [
     ("pair_cin32", 1020, PAIR, build_pair_cin32),
     ("chain_config", 1021, MIDDLE_PAIR, build_chain_config),
     ("fused4_groups", 1022, SINGLE, build_fused4_groups),
+    ("narrow_halo", 1023, WESTMOST, build_narrow_halo),
+    ("pair_narrow_halo", 1024, MIDDLE_PAIR, build_narrow_halo),
+    ("fused_rate", 1025, ALONE, build_fused_rate),
 ]
 
 

@@ -1,0 +1,1390 @@
+200000000000000000000000000000001
+2b8940651b7721bedf87d39d522c01001
+2ca4512c1f54230fb189735f430e01bd7
+26050cd681a69f1029e9fbc5418293edc
+25582be181933e4fedb4d7cd1020c9919
+20a0bc711cff5f405bb573066bbb77835
+208080726eac5da111d2e010d19fc1415
+2f80108ef1002eb11faedf5e418fa37fc
+2ea170b06f4800b2bef1938fb1bbb10f7
+3f207f40effe118250ed7081ffe2aeee9
+200000000000000000000000000000002
+20000007293fffd5e000000486f000856
+2000000288b001c5100000055cbfffc77
+20000007816fffd5d00000071330004be
+20000006a84fff8ae00000057930003e8
+300000000000000000000008d53000495
+300000000000000000a880a8100300113
+02db3a316c537752144fff530e9969deb
+09228fe275124db2e9f930a83b9bf19e9
+08d20f3fc041d243af980813949924bda
+0e22e6678936051c7e3a91b8af7ee03da
+057b58f0a3a8f5db3b93751624a49ca37
+0821252b7beb2d2b4cef777f7e2d480c0
+0560e878d03cccb04d4b82a4f12d038fa
+0d1243e7a920796fdac08b1b1dd70cfd6
+03c942678539f7aeb8b82cc4cfd6e5c72
+0d14e290d41d2507568c2f58824229c2c
+0d2580d34cc804d72b2740e60267b8e42
+036606f57464b0ef53a7196973667c70b
+0adb1a97ef93ef922674b3c59b7bdee29
+06e1e2fa8df5ba6b55851300bf3fd4664
+0792c89fd88b77fed40e3148224b7ff35
+007552fecc65f2fa0aa9344caa406fcc1
+0669e1f2d573e30500e180bbfb5d1c8c9
+0dbbe0893f5b00e4b39fb743bcd1b8ac4
+000f4ca81381c9a0e02fcc4aad815e9b0
+0bfaa761242e937a4825b1b7761b4d1ab
+0741d5f29e25b6935fb943ba49b660118
+01daae7d829e603cab8a9640d27e36d85
+08a93c884c8bec634f485738351b52833
+056e88227be65fae115e53fcaa111866d
+0ae92c5f6c258c815034caad64a6c0e2b
+0f18f41b613d2021d3238a61575d564c6
+067eca5ed3681a07af9e80a34a33efd4b
+0c65439432ece2590421e0999defba7ec
+095f59131ed2c653fd7ae17fcab3f8a24
+04910e861bf53a377dd9a4848652f8a35
+08378426b04afb9bd1ffccc5d1920d009
+048592840eca79ecae039f1a07159e201
+0a9d3e41e71f21970d603bab1e06a6873
+0b2f46121da8f7bcde43df07c29236bbb
+094706e5d305c823f245dcf5d9ba13cc5
+06302465bef97eb4f5df474b13cfb9173
+08e4960f3161a16aa87f09dcbea757722
+0f63fc412223439f8ce0314b641e84a4f
+0c649f1b468e0580a2a4c76c836ccecf5
+0f8df5d376c35ad56794bf4c8b413faeb
+039bcd04315f45ef6f857e5f64a53e92b
+0f36928d79bc4be62bc9e1177e3458f24
+0a184c16692d7601e4db0465cc5a5772a
+0851bded8b96193750ef77cec76516c23
+06a24e48e09b7e8256d9aed60811ecf85
+0e03fab14935a3978b91f6e5e4a2ce563
+098bc13f5e02b85705fee5bac1b3026fa
+080397ca793ebba5441f6bdf8fc723f6c
+200000000000000000000000000000001
+2af6712ccf6681a02e840b0afd86206e0
+2cbfbbf5b0e4413f281eb6d15e63e00fb
+207e7ff545e04f3e6d8a1ddb09e76fff7
+2fa3c29d2e76d05e0365a0afd132f0624
+26dd1f322180ddb0cedc99f07032cd40c
+23104bf820ddc0bf8023ab7f7d29a183a
+2be0752e30031d81d31a24af0773431ed
+21efce53823d90917968cfb9fd1befcec
+2b51e1d645ffc00ef114fe72c889af605
+207ee15111301188021fa020bdc120208
+2da7f2626fa07042a17de32f1d3f17f0c
+280e102fc1607001113e8fbebfd18fde9
+2db2a1a2a0d12ffe72b1f230bfe0001f6
+2ef0c8013e5fc07e211f8ff070d1b01ec
+2cae0ed03010d0e0efa0bf11109e211dd
+204f1f5d202e80cf9fb0e3d1814f0d006
+2f4e310f02222e8ff0601ecf6e80ff404
+3dade390bf4f7ec13fcefdb0d1a1106f2
+200000000000000000000000000000002
+20000007bb6fffeab00000063ecffff52
+2000000644c00064c0000007a43ffff59
+2000000de56fffcc6000000e14dffffaf
+20000004e3c000eac000000f1af00063b
+30000005634fff7d60000007ff5fff9ff
+300000000000000000b080b0200300213
+0a6ffdc40b6e49462b4af5ab1ccda9a0a
+0ff713f19b563b3fc70c8eed86be13651
+08521401cec7775fb7a393a93d94a9adb
+0091a766fc37cc2e46d8d5ea020c49f3e
+00c89428e7775add8f47c4b7aba9177a5
+0bc3d98097517391b8e434af2e8730ad5
+0ad871d4ac65a3794753116185f7bfe33
+01b6e23480deb66701287c3650f2124d0
+083754bacc757e74c74824245c055c041
+0451e9a000e19f933db1e32013176862a
+0df416f877210a729e5d4cc0e262292bb
+09f1c41502ee3327c373076f0022d9a84
+07d8b0cc1eac7dd46c928d8f7b2a79ea5
+04d46aa416b112d8c35703c1899e265db
+0928af1092134d471a53a8646c686c50d
+0362e0cf321f958a8701a349eabfdf098
+0538c35ae4030d6bb1af1b42e2ace1ed1
+0ceb7bd412dad87fe086d24cb99d221f5
+07ad42c30c6ca926533f8fe19a2d9d64c
+09a5053a1bfa1017550ba74b418d28a1e
+0a741269f893647a5cf569b2a913b56f4
+03ca66ce28ed6dce2ff97ade06506a5a2
+0d15980f5de869e9e83e3d73f7f30968b
+0807df14756b90837041a8160ca542d37
+0bd0ccfabcc6970ca9a61d022f6dda2f5
+01925f3dde8be8d97f3a61a6812118179
+01dbf1259a7f0f7cb8071f0d4330a0d91
+0f30e95ef217ca8025e8cb317ad699b65
+083e5ad124ecb12cff5ce785347db9cd0
+00ba574c145cd1b316462c75c771e1a50
+0de1f58d551d3b1fdf7f06e00c9ebcf7a
+017708cdbb65100505568103cb3cb65d1
+088134d15b0477da7ea3384d884c44a82
+035fa190ba798f4550dd80c054f9eef5e
+0840a15541aede04402878fe7972558d0
+0093f841e11d4671963d2897ec5a94793
+07ea62b32f0c858bd86befd86b7d3a5d5
+012d2d3930d08adfb578e5924a5f45b4c
+0b2e24ebec85042e32de8b01446878d47
+04882b9b172bd2d528e20e71235afb683
+0f618e3a5a1f1d6906f689e9f63cd7497
+07013cdabd806e3cb3ec1c401f1799d8d
+0c8bdccc0207a6314f333d41e3972dfe1
+07836ac75ef664e53e747b1593f77e375
+00897e444ef9fc566bce85d2f73075f87
+05aef00f5bb3fe08e26167ec596399353
+02548a506f7b2433076ca704220aa9afa
+075e5c2ed2ee1108248c3401b34202f19
+0d2e247008db38a7de33cd3341b0eda2a
+0d9cecfde8ae4c7d53b28622e7b7cb319
+015610ab47d064d584be8453fd88782eb
+0f0ad6f6c0c9782f2fa18761edc990753
+04659ffbd060c48b7565f93187aeceb92
+006d9387621869d1aa4b88325ba6fcf9a
+0b21fd6958cdb88a55e09241b2a6547c8
+014897af7b016828bb5ff03979941be98
+08278f46bb5da161558183e3cea4f8ccc
+063130e67b4c85fa617dc9b8112627347
+0c02ce7b8e8b852ba5d2783947cd5a82e
+012c2f81f5c6f9cfe932ea1f859ea4011
+02762d326497e1a7fb48faea096f13fef
+0624947f338c19534c91247aa11a4ea9c
+0e71dc94957791236d8ed3553e81f954e
+027329b8abb6b86835e4c42d811e05cea
+0ad6084d614935b6078f82972ca134e0b
+00367ff87f123c172def8b31258ded9cc
+07d8fe547b03ff1324d66fe7da0faf9e2
+052baa36d971ace0a90addc3c8373e7e0
+065c25e112ab2adf1ec7990e1d7b4e46e
+0f1a9b4569fd2f1157766a83d3d57d55b
+0aba00264f15afb95803fd6f3b81f2e60
+0c4f695aa6797f34125d58a3893d8cd68
+0b9c5a8ea2d32f6edbc65a7d5f00ce6b9
+057e5906831d0e6a5c48c283ca34f9ccc
+03bf891f779aa2855484d1b5a07cda767
+014a959b3ee0c868e613b0cbd2d8cbc0c
+0e57cca2fe324df7869bcbc0da673d3d0
+0ce3ad7410624e9aa7e7083ec4b9eca98
+05498e2c9f11cbd0886a89eeb0a2ea769
+01ee6d94f887b321aaa73c9294fc5ab62
+052e4f6aca4d4baefb409436494783c19
+0512849b385ce38896d996d3526a8a92d
+0c9cb2ac6be330b9c091ad589b89793c7
+078738d7d247c989c1b8d73ff59f5d024
+0ecd8e619fd76aafcfe10b96de4a45f94
+074f41dbed563ddcb5b3f0e44911b058d
+02db26c4fdc7502b5c7e511fe70d4e65d
+036329739cc2794064e86b0f043bda0b7
+09eeb6be5f97b2967ef260450637ff00e
+01e1ef41cecfbbc656748e46f8f3665c3
+02d8530dfd24954cb239309791eff4794
+0039493a851aab601e9afff30e69f48d2
+00638d4c8fdc2e71ff0126aa18d65e429
+079cbf879e08cc9688bd0c8da36d4d8fc
+0404ab9db703c66ca0e970676190e75d6
+0e3bcfb50ef4a50b8c0c457dcc2b85621
+200000000000000000000000000000001
+2f4f4def818090bfdfe0b05ef15de11e2
+212f1e608160d800bf9061780022705cb
+2f01610fcf0d720240111f1e0230e1f02
+27f0f350b7f0a0bc6de1a32e3f0f9fefa
+2fc1b01ed093c121412fd150214e7d206
+2e20f803214ecf117fe0e0bfff8ff16df
+202f009f425fd1305ed08ed0c071a01ff
+2e4ef0105dbee19d0e511151e1329cd0d
+20806e5d1d502fdf8fdea2b02147f012d
+2fbe801e9e0f5f5fce74cd9f8c31ee31a
+20fe7dd2a080905e4ede1f1f5e4098014
+2ede27fcc241418dcf4e32c08fa292320
+22aeb02e000ecfcfd0af9f6f3160880ff
+22dfee61e0027f5f3ec0b22ef2f19062c
+23f26f9eff0378004e82d17f2130cf0f2
+2fb211ff8f81eee0b0b01f4f0090d1bfd
+207f4080807fb3efbef02f9ed210ed308
+2e1fce4d2fbd942eaf7010cf503fd03f9
+2f42e0ffaf605fce2130c34eefa07d806
+2182200030225eff5c70a04351ceaeefd
+207150d24f31b1b0012f600ed0ff415f6
+2f638fffe03ca1419cf2400f2dc15cbe9
+2ff27021f080ddbecee1220160e08d605
+2e61cfeedf4e9e006fb09161c1608f1fe
+2f1f518ef287fe3e10728f6eb282af9eb
+2160c10e51e34e70dd7fcf407e30208f9
+215000a470614f5070deb020bf80901fd
+21ff0210e163b2a252413d1e54dc9fbf6
+20e0a0b1ed7fef5de2309ee0d19fdd215
+221d8fae71214fd7f8012f0f3eaf7eb06
+2e6ef12fe07f01cfc0ac60900f644dcf7
+2dc03e9f80effef03effbf2ebea2dc41d
+2201c02c7f1060b1afc0c01fff3ff030e
+21706fde216f4faf0d5eaf503e204f204
+2edf2e6e9f41106cafcf30ce8ef04faee
+2010d20100b0a28f312ffdcee2910e90f
+2d720eaed0310ea010b16f9c3f0fc1512
+2ffd71924e1d214f41217fdfd18ebf9ec
+2eafb13f0faeff423150c1c19c11bdbf7
+21004edfaf9f2e80ae605f7f6e802f90c
+2fe2fea1a17f71e0a1d051bf80efa0511
+2ee1d0103171ff8f080f8f3c3000505fb
+212e2031419f20016fc2b1812d813f6fc
+210031de903f5c0fffa0d0730f502051f
+3ddf3eae8c80b09e3edef0717e0f00ce6
+200000000000000000000000000000002
+20000003e4200132e0000006793000032
+200000039f5fff5c90000003f26fff8ac
+20000003732fff7a10000005193fff24a
+20000004946fff7a80000007fa10007c4
+2000000278afffbba0000004be6000ed7
+20000004fbb00045f000000572f000a48
+200000056f8fffd8f0000006dfa000f58
+3000000475afffa2c0000004a14fff832
+300000000000000000b080b0800300213
+0848ff60cd91577bab96d4891c86614ce
+041e1884c113041a30c5760540adec7ee
+08124b0414420bd64a39436ca526c814a
+03c29d17aaa5bddac1aadc1bab5f1b310
+07105291433d379a940b01b02e6b8cff9
+01577df2122061572fbdd34f70ca0571f
+0f9d2cca1bafa55a18c0ffed28576fdc9
+0eb30917f76600bf23cc957df65c08005
+0cc5ff70bb5ce651283de2f4ecc112d51
+0573ffa66979b0ef54d4259194efabd17
+00975b9a22efe4da86662b05d91ab4edd
+00733c5b47f831e920047659c64b6e04c
+01c69ea5ee51f4027db7e0b946227b74d
+09e95b54acfa80cbb4e33992a57b3fe4b
+066b1161007bf2f15501f60f3da5105e1
+0d5068d88ccade7c1c04cd3966397af39
+016a0260e682b9ddf865dddef476deb1e
+0a92060e28b08881d7134f081907e2a98
+0e6d6b538e15123bd6683f636af34f9a0
+093cdc6d238d85978b05787f000c8e6a9
+0d14b5e811a504b53a8add655ab8dbd37
+09de9a2e3d0ad6942f5dd3813ad86f75b
+06b5d59cfa42d57ac737000bb60e0c6a9
+083e4553852be98c85513b3c116c55355
+00cddc0af99f5099f7705ffae0c9853ed
+0656fef10bd02f9620052e89c69602a62
+0bbb2b9e11b96881a9221eb91c72f7a56
+0a501ed2fd3e112bff7b225b3d6458b71
+08f3ac7c0d8271b3e64c06297890268c2
+0ec7718df4d5c6195a10072caad0ff534
+0c1bdad20421f4cc5d845c8a463e0ef4a
+0f6b251d2cbca9e8c318836bcbd0de61b
+017c182fe4111e2c99ee47650a292415e
+06848557c758a9ba0333395dbcd26df42
+0a130bcf6db1458e2bd4d30bd24416df0
+05bbea175000834a89972c671e1dbaaab
+0dd65004d4bf0e8343ab0ca2076ab96a4
+05e98b3dc5217149bde75733f40641811
+0a0bf9f10419b334b1707c7ac2241ab44
+08c265c8dce8fe0db77bbdb1dafd4c8f8
+06541257c2eb4f9df4a2997b5e5d279f0
+00b6136449242ddae1ae7de95f15b7c3b
+0e8e1b5e3fcd7efe76c82e5f723a7dbc5
+078a747e2e1bece82131f0bf0116e15d9
+0fc95874318c8a7a07983a664cc212852
+002ec6c33fc65388341df01c140feb42c
+0bf0e1a6b88f43521fd7fc10b93ff0579
+047e065e4d1e7f5d2a878e03f1f80f7f4
+05e31d8cfa50dd10aac63fc7a9432c7b7
+0d9ea7c7b7551c1c504d744ba1411ed00
+02e04fed57e93b28455f65bd7277c7543
+08def3e8675b92b9442bc717bfa27db7c
+0dadf2e34ff0afe295d7cd9591b98cbe0
+014595ca70f889b96947d8093bd0ab823
+029d3f8612337339e4d17dc8cf855c4fd
+0811969fbc9f1fdc8211d24aea00480eb
+02c3723da086366a6a1766689855d16d7
+07ffd7f6016d2951469518a3c7369ad8d
+096fd48548917abc38a769c56d43b10d2
+03be8d70b7bf92559ea4b296c96bafae8
+0bfd14b8503b78e4a287f1dd7ccb6ca9d
+03ab243c5c1333fc4a2ee3380e91c225a
+082438c0212c43a317fc946910cf1a2bb
+01d84f0f1ddd1b1304fdea8bec6743a30
+073201f131d707f98ef479c488ec44cc9
+0997b4f5f6bcc1d0561e84f8f75caa056
+036d306edef639f9280e9d6522b29acdf
+0f8801c1be6c0de47041e5fdc942d891c
+0e1f2cc2bc098144d0279c6b856f4717b
+0e97f5ad49e18f78674590eeb89a730b3
+0564f6d94de1e985b6db6cb6d15a01ecd
+0115ce80ed9330ec85aed5fba6cbf0b75
+041322c99940ce3a29ab498ab9fef3ba7
+0e5013535de3b3148e6b272d6b731ebec
+02984a6dd5be44f33f4fafa2110007c96
+076c51b7f3c75c08e8d44d02e27559264
+0f9be81f1aa94dd31123f042bd91d830a
+0dd154a884ee7b3c2ba9db5a4e2f863e0
+0d92e1990e06589ee1d1f3e11d2ab59d9
+03f15ead5c3af382f3192c6d22803397f
+0331da8354f67407c661834b0b69c374b
+06c094a872e196f204726ca04839feedd
+02f518a328ec58194db5fe97de93d16f5
+085c66c301035eb6846b160d9a936fee3
+05337bb48bd4d93ee9ef51eb0d082755c
+040b6385f9d20b14b8563ccfb58f0ed03
+08c18463ffdf8f7cc49dab31579a0115c
+0cd253891d34095be2b6fea669a0d130e
+0779bdb8fb027c0333d0b15ed14945927
+03acbeb19421dcab1226e0f73d774d910
+0802f6cebf704cc3362649e5a30a704fb
+053afb27245613b890b1cdf4becb6a663
+02c1e242bb2b9f06a14a03ad9ed54f491
+0857461c16d2425083efd45b0149a88c0
+07e648585614e936cf3c26db50dec2914
+08a57e03d2197cd1b5cdf0bbbc41f20e4
+200000000000000000000000000000001
+2c7e80a570806efff82712575ad08e71c
+281680a5c1e11470f158c40967ef1f1fa
+259481a818b09f9d7d41eba93eae6ec14
+2c79735feca1ce6d27c1472ea0efc3eff
+234b11c86e2f01b285d11542f9a1920f0
+219449f1de90b151166b485221e011cfb
+25139a14ec00409e41348f578c8f2041b
+29ea092ff04dbf1ea62a6467313070110
+23cfa5382e6f9eaf81f7a1f459500eeed
+27665cbae84f40127377c3c313837fc05
+2af83c8d139d60bda36b6461d56fd010b
+2033f3eb35afa80fe4e9e0ef0240bfdf8
+223dddb51b4fa0af812ba07b79bfa1f06
+2f41ae9f8231af31c7c66da0524ef2afe
+2f0160a1f01ebebcee11ef5802d20ec0b
+2db05e904f61f0d030512da13062302e6
+2fc01101d0ce41201dae11500ff18e7fd
+2dd00ec24fcf4edfef919f8e21d0402e9
+23a20fdfa04ff252013fe1d07f9f2ef16
+2fa4306e9ed147f161aeff4fbe213e5f2
+208d1eeec17e10ef4d6caf6c4e3f027e4
+2050519fbfae52818320402f3e5ff151f
+2c3f580e5fc27f20e061b17ddf10b0a09
+2e7e902e8d9e91eea1017faf000f6df0d
+2edec0503daecef3ec701fbee0fe30080
+2d5e4fbf624d60604041dbb001ecdf6ff
+303f780e9c1e112191a23edfaf6d41c15
+200000000000000000000000000000002
+200000042dffff465000000678ffff8d0
+20000005590000f4e0000006341fff9a7
+20000008b2bfff40200000070ce0004cd
+20000005776fff31b0000008d38000584
+20000007da2fffdf70000004d1affefa2
+300000000000000000000006263fff294
+300000000000000000b080b0300300313
+00683eeb15c2b0c638c277de159011dbf
+06aff5eb779dfd5cb8235438d4a57f2c0
+0923581a09efc366e1aece22bd53fe25a
+0dd73e8476ed015c6ece69bb594a95e86
+0410f1b43a2829666d9365c16345d854c
+00fbadc5ef0b0a4e5c1a51e437c92139b
+033eb1950b60fb6a7b35c5e545706421f
+08bf35136839ceba50abd0a1e6f43c35e
+03734c3d0d1a63b82571c5e37a6de3765
+0b1027330f804e00d04e405983134a5ba
+06e0cbd63e09edb3fb8cb15bf48770b7b
+0bff63576d6fa16c7478d0d4840b32559
+09c123456802b54d447f1d30b42d02212
+06cd7690157bd93a3eb590b430f739675
+00ce61eb7c47f59da628b5a3e72d3999f
+0ee1601ae7f9ae2b85a6861eb1cffbaf3
+0beb09f4fb52bab29abb20f230a07bfa4
+09c04ab450fcfd3fd6d424bc31b933dc0
+078350004dfcc2aacefd9df08b82404df
+01254506a2d0211c1d04abb01dc3011a0
+0aaa5b1ea812246ff8b447dab29358aa6
+069132169016edabfce6397866a832dc5
+09d9e6c08963c88815ac927d950404555
+009d88cca6dc2d78f9119e899bb616d90
+090bc5aedca117e7e1df7cdde6ca9074d
+0428c1903802657e333123276a33468b1
+02d97852d8b75dabfb8feec6b3e24c972
+0fb672886068f13c7f9ad810d1acdb030
+0af599809ad40d4d7096813673664a3da
+0a047bc9b6a61734719d59e051ebcdd35
+0882e1a927ef75bdd59628a241681eca9
+07a81ae82c70b73c4e2bc2f19e00231fd
+0234f6fe0db82a66ebcd8f4d726db950d
+0e80a237f7e28f55824c3bacc9f8e2a54
+0fd1a95d8c033afed2c10fc9a1947c99b
+0b1e9e6014a480e44f184dc09ab29bbf9
+09bf53d614307088ef2b0060266981af5
+0dc9a0314f6335a59430cf977fba763e0
+0d7eb063cdc1bd5247137cd2e83e52448
+01b43efbee864ed17b42dfe9e5857d555
+0a668a27bb0b3d481fc6b93d6a760859e
+0e3e6dee496756b0664b0398982066f39
+09c200a008684c0a701cc55b798536856
+034e61d3ebe71ba4207a11cde45477b72
+0f934a9e13f76538c20acefb758f52c4a
+0d35cdffa8495fbc6f79e77e1ae88bfe8
+0194c1ea95734ff0a3ace84549c577b65
+08f0d18d365f47623206cae176c85de86
+09deea15da550f4798ef803ad712a20b5
+028e68cf97abff493666c92432532848b
+0c77f43cb9a64b456a564b1a3e41bbfdf
+01073a9302dfc71f09ff6437f5f382451
+08091942de599dd292b6224f13ac615bc
+07f67271d9bca787cb02b617bea98655b
+0fc02c97e3bbf1dbd54f410dbc1b3523a
+0383f88ca6c57303c1a977cbf36e2cb66
+053a793091f15dab79c416acfc1eccd85
+0ec8c83dc2595e4feb428465ff5d2b714
+0da1fb409a26b413ac4261d567eab327e
+06d61ccedb06081319a3fd0866c57eb1f
+00a3c1df3934196dd7b94cca26df41ba2
+02672de3b4fd54cf6d1fcbb8668523d80
+03cb32b68b2583deb321ea06565a14e21
+0900b04a40e8f6f286eb89c1a0acd374d
+09483f51c8f17d3c4a9163641253ba540
+0ced3838f4270e84529235b0df763ae8a
+0fc112ba7339d8f4ec872c2e95c5e1b20
+0a9cf5f3db83685b1374b0076482df4ee
+000449f7064073d4644f0369f29b2ef69
+05fb31d3e7e2075852e019ab8d9cff001
+044291d3e9e7ac0d85a2877f1fd747048
+0aca05bf8037310f595265bb8b3d2cf80
+08e773847620ded86daa5339e25929a02
+0cd9b161d14b45400ede0944033e9c81b
+0c2d64b56132741620b87ef4eb1170937
+035fe3e06c5a3c86c4bbe61c80e1cb8f8
+0b4b552d67dfb5d6c74d4e97fc5c1dd6f
+0112b6f34b4bd84131d19a84ab108e98b
+081d5f426c4d64e6ba7872ac621ff9fb4
+009cc988220800b62df399476f3f20298
+0e563645d2c5ef30d0a5d827ab1eace68
+00922ae2836ce0a4e28530c014cbcb320
+016a872ee919d813fa1ed0fb036d2da4d
+0f467d73998386774abe16d1adac3cbae
+00150a8bcf7743956e4413af796577cd5
+00da29f29d40bb911ebe59b9307437c9b
+0b01e78a3715bc371f601a4889d0c3ae1
+0ed9982d85fc14862bbface46ca109876
+0da22ac98b7883f5027cc2e06f341316d
+06f178615d86f90fd48e0fda489f95435
+0d4bfe8a8cd5f2d7079cf490bc9f0e03a
+001711df0c9fbb4ed60fdd2d53ae04eda
+039c3d67b3552c2650c356cdbbdd6299d
+0271af71c5617a6dd747e1984c57b7788
+0a26ad3c58addc07b69171636d107e6ce
+0121bf25c6f6a94977d0caf1a76b358c5
+023aad311e6e0991e61fb8ab4dd9af1df
+04b6f8205778a9944405ab400df3f5c6f
+0f37fd68c6d6c694adf88b30a77428039
+0c66e12cf06948ac83e00459ee10edb64
+03fdc4273b86d1fb5e3d14b230e106870
+00becbdbeb2c95ff2cb03f5fc5012d3ea
+0f30faa5d68936bc27f6a4cf8e5fe339b
+0e3d3f8f18306c6873b4e06b580332bac
+0dcad01e0e7bc601aad648282c3743657
+00aeb5cfec0abcd744d0d25266b69e42b
+0e1657ff6c8505f9b1978ab5a9dfb1bf0
+0143238520917b6c6a8e8ec4650a77b62
+0664ce164f2a104003f464a7742c4aa1a
+0ae317c17f49915ecb773e21f4902d25f
+04a7e2ba9964e0ce474787385b5946cb0
+0b4b8f0bb6e76a1aff7d2aca554ebe689
+05ccf4f38f151f18e34739f4936035a14
+0a36ef94a93c1882eb8e7e188c965e06c
+01c3dd5204941c056a3bd8ee85ca5a09e
+088d1a370fa63650080be53cefdcb6b97
+0763ceba4a7b955ef1bd41d21201ec541
+0c76518bcd84d150bd5621eceb91d83bb
+0dfad6df8508ede2218f101642d9e69fe
+06b365403e0bbc59836c20afd5abc3d85
+02a126bb9bfbee7f816f44375caf2f9e6
+05ab4afa866c72573c08903a60a948edc
+024a55456ac9af0d701faa0674c59e215
+06d860f6a162f9d020b8f7ecaf0a4ea94
+06a6e943bf462a71b82aa9a959a9aa746
+0bd18d0e620303544201e18624dae06f1
+0477c870b3cb027a0d7916003b11f6bed
+065c12e2c4b60a0fecb2091678728156d
+05037f85e0517bd08b925b0e2d4d4145d
+006755983900a3eab31ce5e66958b5ec4
+00e5ebc48a4393d4de68b6323b829ae2b
+08c19ec25bfac150ab3a07479be5a020d
+03a50e9cf6aaa6ff2f7210dde3915e219
+0917ac7f86d6e759958bede01c6ba424f
+011f9891749fef449fbf855ae30e10a5d
+0266ef9c6dbfed831677ef14bdec9fedd
+079c87a7779d5ff7d80637b02e05aa854
+0b7c10e78733f24f53f216a8de41d11ee
+05551c50a38e9abb0ea6d3c2fb364e3bc
+0e9453e04b2504dd9a8658b2cc1b6a8a1
+0ea6d3f54c1c0504c6e9bbe68777d9c6a
+020d114ccfc6cb3c10347a74f2d40190f
+0f8ac5a766b58b8db6da59493ea97450d
+0255c89fea31b4ace6018fd3cbcff3abd
+200000000000000000000000000000001
+2e117aa7078c4dd0e20b7ca79d25eec08
+29943056f3f0bf0fd8637086028c6fe1a
+2755bf9fafba61ce501bc0519a3f416e8
+22e7626eb8964f406792d232fa66ff632
+2b529f46f193c20e3108b444bcb1afb1d
+23222bb2e325125f264a14a303dbbec37
+29290d48fb21bf8ff5fdf46e395e1e310
+2208313acb0e7f721dffcd5c2152f1b10
+22ed41c8156ccd3024d243142b16003fe
+25841d4d1021205163f78e0127777eff1
+2109398ec765c082a62d83139a7fc0af1
+2ed05e031ef5bfa06641c7e08c681e512
+211a40b614e85f00715b413c16743d229
+23b7eadd60241f2f82b3a6be80141ff1c
+2f6faa86201be1af0c4fbb0c6762d1ee3
+228f620ccb801ea11edb12bf63e12fdf4
+2f7b6af357cf2dfe24727a123e43d1804
+206937a31602a1fdb4f2bb04f543df409
+2418cd96530d213fdaa9391a9a65c2dfe
+283da59ca39470ecab957b18a725c3ff4
+2454a390307b9fbe600f40217ddbdff17
+2da673026019903131ebec824d3d20fce
+2ef35bdbedb6dd3f09bce1296a645fdeb
+26bd0e38225d2d201faa7b4c3a16b081a
+24987684ab26af6e50759d7141334f7ee
+2dcf38f15ec2ef80f1042d3d28a2ee704
+271ccdfece49de4dfb04ad7b68c03d1f1
+21c2624670d462412dae42a8c4d2509e9
+25a7b3fe11ff7f044571604f9a0260012
+2521df0222e543104da74596cd4a3fc04
+2ea67fc67dd5cf4e427f6fa964f63062e
+2c03c2182978c08dfdfe6a14651cdf21c
+2cfa6bd9dea2e08c3a952c77e0a08f519
+2a39201c3f0c5150d845e2561def3f31d
+2ee2bceadc3a20bf6047345397763ebdb
+22e3e751bc195f8fb68a08d02feba19e3
+209fcf8080cfaf918d27fe917f90e2ae2
+20bff180bedf6df191503f4f42003017f
+2f3ea04e406d7260d2001170118ef151e
+2ffe5091c8004021607fb012d807f1e07
+2d02df5e3f91016f70ce3eb090f0bfef2
+211f5ececfc128006fceff80beaf9e7e3
+2d97ff780e80fe914f810e4f9cedf0327
+21cf920f70917261bd9e01e0efdf003db
+3eff7e122f9f114f821f3d207fd0f2d26
+200000000000000000000000000000002
+2000000805e00052b00000061defff9f8
+20000006a78fff7cd0000006123000470
+2000000539400093c000000834dffff30
+2000000a02200014c0000007124000836
+30000007af70003ee0000006165000134
+300000000000000000b080b8200300813
+0c7f18fc141d61e5a8733be67b480ab5e
+01ba3b558e101fc49c8f9e9bef43d7bc6
+00bb47d7f2bbd86546dacb4fb4ed7fc06
+014ae6d275765e64e0893e4d7215e4d85
+02c7d7bd21fa874bbe5187a8e4f51a6a8
+032c3a3ba211fce72adf3a7ce29256ef4
+0d2b285202e98c8904fa2a0d47c49bbaa
+0f6d37c0139bb865bdae79494cddcfabd
+0c0a4d7a0a594d091073744327d0db08c
+0165ca459c6f5e43029ed9cc17678fcf9
+007894885458ed4f68d87524fcb162471
+0b33837498dab6136655b3a9715a288c4
+0cb95cc8fdd1bfd017491de6750f0cc89
+063c260aa0be00458171b3aee6281381c
+03f305faa10f686d457bca8c01895320b
+07919f03a764e1954219775c5d5865243
+0d0730dbc6720768c15d9a82b434edbeb
+061a610bda2f40d050289d918910d0f26
+08bd44494237408dabf8d5e251fc62539
+0995f275eb4982e9a58b6b0c5d05da944
+0449a9a5a6033a8609c1f60aecc2b21a6
+0e49df94472b602d2098d6508d3676a3c
+07000c08afaae61a451dc7d90ccd8bb0b
+0a94411c364db7a4fed899c13582384ba
+0d17b7b4efba2aedbeb6c5b044e51ce95
+07c5465c4cd5371400d6b7108c732f367
+0cbfe2c1ecbb87d2e9e7f46a2e760a05d
+0164f6301d57b4c5ea6f48fd0d0e9b488
+09e0dbcaf11c2b5029b1afd22859bc4b2
+089bd1f5db5adabf3406bb7cefc3b5fc0
+0ca8fc92d0491daf55760900380144ef6
+041a8640d00c032798b527d4ffb150598
+0443537ada11c35e5e91d09473dbc057c
+01ccf47188600db3dcfa50cdcdc6844be
+03b73e10cd46bd6ca043b1194833d6bb4
+00bed29e7e108c51407a50a55416734aa
+0e0bd70ad97895024efdf74fe3d27eb41
+0ecb60028f4059c79ded7a59545990b5b
+0a07030db187f8ac4371450727d0ab25e
+0cf11800d89a5738aaffd2418fbf1293b
+0c235ae72c00f70ebdc82149c5e86b6a2
+0eb06e7443b7c302b93d3c6f61f370829
+03a0fbc7d933d440ff8b92f0f0bd0c02f
+01055615ac63b1af87e3942ba887855ea
+08421dfe5c8f41bd72cbc9e86db10a956
+0bc0b8d0f5687b2adb51b1cce0b0778f3
+0998791ef01db250dd011ae7404ecc8d4
+0fab1fd1ac90bf8d7d6880f4c8cb463b2
+09eccb642796e554ae7b24de1873425e7
+021c209accd9e0d4ccffe001443800895
+0191a2e04c620ddcbece1dda227b7fcf4
+017442eebe95284c1423eddad3f5b28bd
+0478fe5cae4e517edc4ea3aa9c06863f7
+06a8e470e6760c30e06ff0a8481c82f09
+01ab0f5413366bb676fe5d02d645f2611
+0c03da0e6411d62591c8dbca03d8b1755
+0f9db971afa929c9c63f9913c0250ccfd
+097c1d6e03db2bd4a7807b4d1259e7d03
+049a5f9e19a1d33bede6e87f1f49b40a2
+002051df6aa098e9fa413d270bfe79114
+043fe1372eb162be821ac18b218562ded
+0cddd74beb8f36a401e4fab4c10ec97db
+010abab1bb75bf71534f960f01901e42c
+054394807bb8be473343480c8dd0f0e0a
+03356b5b7e2c43891b94e9f330d83c15c
+0fd335cf0feb73cc0190fc1e98808d14a
+0d07d1317d4f3d6c6fd610a6152676659
+0057e1e52ebbefef8a07f0e8e2fd4e7b3
+00be33c54ff9846538722e1ed3d9c0538
+0a7218da92b52a5dce3999b49a4756c4b
+0acd1d196d6ef0d9f6b7537604d5ec513
+0ad8c958fbd3e191170c27dfba1dd7e2d
+059452394078657491950b5cdaa6e791c
+02693e4531e01ab7eb4d1b7c949013f7f
+02e8522cfe1e3e2b8907cd98b494ee757
+03b20ea315dc99945c6136c9028bc4d17
+0c6ec4bf002637da0a0aa1ead4211cc50
+0a53fa9b170e351c9426bb590823f6c82
+07585daeb9ba4d0500cd3c1862113afa3
+0fae205b7d7c9ffc06db3cfc0ce96b286
+011877832b0442a0f9611ac82b95986d8
+0de7d8180afcde1df9bc2e05b9f5b675e
+09b7b29217c452b14113b7c2be3727a77
+07ea66123f5b3baea3e2c980e61717775
+0b561d26688255c1251f17ffd23f5eabe
+059e9f1b7e32af6068b9080ca90f1a8f6
+0cbd61f95df3aa13777d6f4c3130abd8a
+08d6730a8f228d4dfed384b9b87ddbc3e
+0e402c442656d1901204257f8d04ba793
+0f575e65c74f13a966f2bf960a0d2e4ca
+07c33e8f93e974e68e813f3d560f91ca1
+0d7294450bb6788107fd0415b5280b10d
+08cc12beef8ba8f3b8b922767d7ba7935
+0ceab76aa9553f49d7f76602e0a09f209
+00c8850ac10af6e899fd9415912470715
+0af82b08f821b0ce20279d30d08eeb4a7
+040e99e1486afcbcde731e3eb57d41078
+082bcf8b9f552f8ebb5250924ddf1e39c
+03b202b84512f586535320e01e254ac6a
+0913f35ae4bd80b0c63ca194a52f0d0eb
+0e656ade1f717880e47bac494ca4a1c87
+0684eeb7639c138eeb6f1a58025d04d5c
+04d388049abea4f9174e30ac8dadc6077
+00baf604a79f6084e4fd08a152f9ad749
+06c06f04c4809016b3f60fc3d02650319
+0d233dbdae838e594ef9d6904680e9e34
+08c3794aa1d9424a7e87c2cfa8eb4b05c
+02ccd391a15cb1682a5e3ef6fe5a92532
+04b3aa59f933ad6cad87008df8614ee37
+04fbfb2a818b34f4e1ec65ae658ed5133
+0ad4ee87ff3cba43aed48e646fc03a234
+0c1e5fe459202f4c9f70bde80a11507e6
+0614d6d17948fa4d7ced7950f84f7d5c9
+0b85b6686c4f6a81832041447167349da
+0047829247f8d25fb922263239621a97e
+06f607e5b97366f5d3710cf1230bc0c01
+0cf3713be7b191c818902a9bebf22a098
+06ae5577c334ab5c933dccb546cf3aaca
+007bc58810eb69f4d2efaa4beb08a87a2
+05bdd9b4eb4b1adfd616886756aa528ba
+0d8286d5ae5b5e93188b43b3b4a062859
+0aebf809beb1b2b4a3de98cb4d8fa643a
+0b7bb5d2a5781ebf182c3226b71ff7ab5
+09effab986311bbd26e8000c1c253fca8
+001c8991884a86036971abfc04597ea23
+0da0beb034747dab1c97b067d554cac5b
+0cf96f452e4662e0dc9a8f2970491d8ea
+02b444a96aff9cf35f0ef03c704a2c8b6
+03fc258999912c2efa0b5c5c589a23383
+0d02cab50dba2489e9cbd8fc34ec16c19
+0ea233e1e71a129cc4f3f45d82739a5d5
+0933958c88985faaf6cbc87272bd95f75
+0b0b04bb2a60564b558311dabd67c8a23
+06516d4233e366ade05c9b3bc94cc7c68
+0af2c4e93e7f5d8323457735873b028e0
+082c07668c7440a715e762112849ad15c
+039dc36b8eedae5b0e1b08d3f6374caf6
+0f5b22430364998c94772436846c44e10
+085e3d031604541e991d001a604d1c952
+08080db80d768bdb0eadcb9d5d997d7b8
+0bed33a3390ae1d107bf94dffbf09b4ce
+07abfb2ee85003b2492676ce7e042a4be
+0c323893658910672e2e672ab60b2efb0
+0e965e28c9d16edfb6c73fb282ad2f599
+0c525ef2ef4cb770b548873e9f73a7fa5
+0e6c57e7d8c5323eb02690b20f5216abf
+0aada075d623eca339e7c314c8e0266aa
+0befb79b5cac4c4c9a44f9ed7a7f328a3
+026976b5e83a5ff9e7d04c0e3cdb31202
+065b2a377b76f3322754ea8116cf408fb
+09c7393e71aaf8c154e20a64c1d7e39d6
+0836b261840594b5014edb25d6c994657
+0796391594586364d8ff629d5deb617a9
+0edb08c3eda308bacb257905baa9b9640
+051921308b34c8c0a62671f418c650b46
+00470849f61d13f259bdfd7aef714c65b
+0704d545a8670f388ec502b76225c0f57
+0a1ecc3392b64446ff9773b21b77d5681
+04bc4af2cd0b0f56f362f4694ede96e97
+0e54ccf43577a7683d5e7d396cfb74cf8
+0deadf774e46e1b8d13e10d1a6fdfc863
+05587c5754db3a517ed249b4de8d3caa7
+088d1165eaece7c3169f0f83d8eb25614
+00032c49b7a06c3de24fb2c38553e2eae
+0e010740419634589d7c5878f29dbbe85
+05837f9050f114904940f90d917877bee
+0c9ca29cf5d6f696a7dceb5ecfb3ef3bc
+05ce16e139868ca181d4afaa348d9dab8
+0980f2a3bdb500909085e08c495d072c4
+0f308a98e432cd2524c644e96b87dc410
+07978e58ec565ef0afbfcfd81f3a7593b
+0e5af63b9363fb3d5b4a6341c7eeafa15
+0f762e056d6bba86cbb84e2f7ff6f7d48
+0126f82439b2a95bcfe610bd53e61d7ca
+0a8038b99f8493df3cf669cad3ed1bbfb
+0174409d38780821e400a85bb69441675
+0c4f62c809734dfc9421a3ee945a87337
+0c4d27937ad07f441be473ec8283368d4
+0c357517eaca0e24365d7ee43a5a44a3e
+01e89c1fc2986536098778d18b753284c
+04928172688c0ac5a9cba6ea5b6eba4da
+05098821e10d66235aa39e59c2c1729ac
+026450ce7822e7ab09dec44b908fb02bb
+04278bcd283b633d5daec401c1d7fe391
+001bf38ff0af9ce28fb785ddccfd38017
+04893c473c748963caf4d0384fc81cf9b
+015ca885f607363d67a197b28d5bb033e
+0d512e6e198c63ac757a587d62b18f7fa
+0acdf4df1396edaed01c1cb0dc067d7cd
+0f5119fe59f4fee03717e101f1c15653a
+0779ae01417e31fe1dc3c069bf62cca35
+064090b3654d86d56ab9f9fc9461b7381
+0173e8b744999b193403da72c72ba9686
+05235c6bdb2526592588e626c1a86f32a
+0cadf64a10babe8071a66317b44383e23
+0002a29463839b0458088b7955a221215
+0458482ba4e9e01af3a7e63dc9405cef1
+0edec700a4cc5fce37c722ac2ade230d7
+024b74788ab22328551905432aed3c90d
+07ebd727f8cf9e60c6157a89837508ae0
+07a01555f11c5358c84ba6b5e3a3ae12f
+0d47305df3717ef35137fe809f1e4f547
+0ab27ba3fba6b54c28377e5a938a98b44
+06768c5445182cfb6806ca38b9ece648c
+0fab6641882870e124874fe25def61dc3
+0201c8cf9722436a2133e81ab57117fa3
+014431ce2a63fca99661653cb8bd7cf8a
+0bc1f22a1793c17c696b341c96f132f0b
+0332de92a9399018d7ba328d809a8db93
+07ee4d5237129cb0dde5ca66d2a071a38
+0b5e8c943079f93b1b3baed81d54daa81
+0cd7ccb9cd9b37b99db9f6bcfb8fb0496
+038efb7dfd56747ea0bf87c7743c25a12
+07461c522b32c1d400a1368c9ebb7fd77
+04366bcfe916ab5f1c0682374ee0aff17
+064d063fe1fa8fbb700c6d78d22fe3c50
+0f8a4deb1d621f4cbb822df9479a2fb70
+0ce06544777ae6ea75ac5b1b7858aee25
+0ddcd70be1390190494a8d66b29c35897
+0adb2f7647f535ece1ffaa4649dca8644
+0ff20d44dc9603c172f83555c90e59cab
+025664d796deb6a3d102d8ef5870d0fb4
+0cc631092d31039b3bdc93e7084600606
+06c29f94c91502a59914adeda7c46ca4f
+0f486fa62413609ad704d70aca007c3f9
+09657d65813e6c9ae05a3117affa25893
+01d5d3b98dc4f74d8b1348bc1e45edf46
+0c97c42f964d5fd039c28113058645a55
+0b1b61cf0afb91f94833210820553ddc3
+049c8393939adec05bcb4ed039853085e
+07aa67bb162b53a50cff85128215fb309
+0bd429b13cf808bff9c9c742132bfe4da
+05baa739edb547bea207bdf8320faa151
+0cb09a07f0c86c6a091e95385db0f871e
+01bca63f1eb5f66c2165a4fe674f22187
+059f18b6d0713c95a864139d8eb5fa001
+096f1517e9203276ae87f944bb9ee6d99
+0cf796fa0c079905dc2e0c6215a8bbc42
+0ad50a299a878e03c3b766b7685b470b4
+0245bd2af49f1fa562e4cb690613dafc5
+0ec8cbd8d1bc9e4045767321bf77282cd
+0399c27f036868629def832378d76b5c5
+00fe364a3461caa2e2611dc7b801a8546
+00e547c51cbe0958de7eb484a742f5ef7
+034776501cf7e25107c293642f2482f25
+0726856a1070850318cf4d9fd5645fdc2
+03bf5bcab0919063afd987e336fe25681
+012c862d444e3156bbb80fdfade72fa0d
+089a85cc4fb65fdee89addb5f79748fca
+0099c858f468ab624f74a4cdf7ee146b4
+0d887cb57a578e2ba0857b2e25739e98c
+0ebfa1ef9ea9e4ca15e2cff9bd43ae1ed
+04fe0c8fc5845e2820319a72371448619
+0f7a7c48c336cd05cecc94c2b6e17b11a
+0061e0896ab1791dde87623467de3d50e
+06aa0f1f77352fe819d36df510bf8dd6f
+0164a3b7bffbc64108cb7ac63e28c1857
+0c44d71e1344b7803e8b1f5d19791f302
+0a2456af900af1676a349e0078355d7b5
+0da70c267a69b372b65743135c61def50
+051d0933e9a59230a36ffebc5d3d7f92f
+010b53d4b515d35b349cc3e3a2716b4ba
+0b528cb27ada4707e44d7b5135a9072d1
+07bc04ce90b20208c3a3b9470ac2050df
+0200f5239057fae5b6f016deee123b36b
+06d196f5e238bb167f52682afaada5ccd
+0f00f3dd24505d64fbb05f3654f959368
+092d3621074623815d67921241b694c8d
+0a2c04ce1869faae476b64f5c3b20ec3b
+0df3e4cfc281907ef688c638114baec09
+03af0f2553eb7a2c23447534f3f7ea19c
+09549c87c8cc684052accdb40848976c6
+010097db8dd72e83d11165a57298a21c9
+087f888aebefa5c937b723e98ab00577c
+0c9c8f5fe9083324d34be3e2f8394ef30
+0f0a7e55436695fc9af2ec9767e8c1765
+0bc0e5585a2fae32d253cd30c1b0f65be
+0c7c6640b8a2db23ccf959bb986f8ca7e
+0423f1c353dae20c6b950059ca234a8f7
+072c4020c9f9fd801d6495d3fa779d5f5
+0c968125d7efb4dcacf50edc47af83c50
+058a589242488f29cf77e49386374655d
+08dc667e917ee1be64129f44292f518ec
+08d21caf396206093b9f65a313e053108
+058cde759fc9792f33a88dc71252c198b
+00404bac26290f8a3db2b0d3bae84e2e9
+0dca44f20de84967a3fd2ebfec3844950
+092d65762577dc9c64e4ee661fbadf829
+0b99ddd7b7969bfdf00160fef34a185f2
+03093aa0676bc63caa6d45ad0d0591e38
+0212cbc793ef2113973af78bfd9349aac
+04b4643a2b455198896440924048170aa
+08774c8d8ab9378a89e95ca3f3798588f
+0db37634e51980169fddfe0b9c61fd924
+08d1bfd36b40c443be680dbd148d03075
+03e1749777544c51a32413dd1e5adc620
+0227772cf1e3abf15f4ea61720d8cf372
+007ffdc5f61c85b083cd025fbca3a567d
+0bca60ad4ec6999a78c5c3047af625ddf
+03faa1c3cd7cf0ee039dd6df0302285f6
+03579a772ea0ab6aca9c1ff1b575b5c44
+0dd98934d73d6ff74d8e79cfd0faa94f5
+00d91ed779e54be3ac6897cad7e4afeb3
+01c618ee1be327252cb5385f870fca671
+0ea005290f185a0946389408320bb4f06
+0892329b2a72b195ef9a0162b9706f165
+097603f1d4154db6657695d0be437a304
+036594843adee17254ae2656b122deaac
+0b43085eeb65baac874bcca3fcb792108
+08a9be7f4af679a7f21900e8d0351e4d9
+023cff55538d5936e306df63f2ce21545
+0738563b89658e6b15a46f2e78d4dd7d7
+02a27ca122875d7def2e21f42e4543854
+00718d26e6b348e826b94591971494483
+0853224cf3304aadeba14e924c8657b64
+038ea1bed48be9a6021f5926ee54c7794
+0e7a1fe5630dd3deb65d478e32195ba0d
+0d3693d4081b0d7bdb58ce47802816db2
+06b2322a176669a2257e89b4153b69e85
+0b2dd0c2bdce8505234dc940eb4e5cd65
+074b1aa8add5cc010f388831fb9329da1
+02f918b0cdf827718eb9c29b250a779b9
+056c121d17a060c5bd8069ac9b11bd5ab
+030120b202b738dac89103fbf8df8359c
+0fc5fac9f41cbf7665204febaf94acfc6
+0a3eb15d63bbb563cd6202bdafc33b817
+01047dead9ea6bff4495c3bbbe6a8d654
+0fbeda161d406c5acfd032bded8934e43
+07a2546b03c7d2286e8fd3d512be3d708
+0e84ffa77562a01e925ff70cd476b3b69
+03f1372ce5ea0d1efa359a193fb6e1262
+0d4782d8a704de97b3ea24e0fa1ca1ccc
+04e796ccce0a17dd122a81c2ccc5dde7e
+034f21510fa2b34cd93896e7ea10f2a92
+09f06568eb3c9372f227f93bafd60c075
+057c8f9a7027d5eeb56b254eac30ef747
+0970a1e4ad1fd21cd0d08e3907d3b2fa1
+0d0df3ba7cc203cc4b0c0e2fdc609c26e
+0207c76192d3357c7ca7ee3549f1feca4
+0b4d0b6cb503adb58c7c7273fed6ab866
+0c5b454aa17ad440021519e6bcbadc483
+057014bb4ae4d0efc97e3c8ad2582bbd9
+00c141121b05665fbbd02cacc7a24bd3b
+0566863e2b742b1d84519c0ff8533f1ed
+02c3287cf0a9d1e73aac7a02e530670f8
+0d92b5b4f71484bc1af36e1f418b6ccdf
+05f1887add8f6649c888ade6e7311c839
+0c35508b0e0565012fc8466b581989249
+019db0de09296cb3b70a504376b3e619a
+0019621f8ecc0001786af1fbd34ba9970
+04a2ec18d6211708b35b88c9b9a72066f
+0ce26569b567723e25182e913b2e29495
+063431d03e5d3deece74af2cac37c366d
+0359b8c8db8801c3b8ce9e2ac40c218b7
+01ba540112c3982a5f9cd11f80dadb64c
+00eb4288e954d4470fc485d98eec01bc9
+0cff6db75b7db6456038100cedfccabbd
+0b3b9a14c8f7eca160fc5185e7af6dc96
+0f7329741b7201c9fda1193af49822024
+03b25884d720dd8318520c20277680e3a
+0dd39b89ee59aaa1985a2cf28e1ea5ac2
+035a71d0b5da84893b1f8d94f790f1d4f
+07ff641489a9adfcd5201fa965e6b2f7a
+04df749c552e52089d9ff0ab2fc8c469b
+07a2d8e58475fe728ed8824c4e1c61db0
+08943b30429419f71167a9509c94b3472
+0c32371d8af48cd406ae4434487a46027
+010531cbfbc4a46ad08c94708a58f8753
+046c4200baa2a6dd42a896969f6183fb3
+06970a152b847f0e874ba548c3f9ba5a1
+026048787ebddd94ecb2f793aeb6bc749
+08fe48cd4e127a494d8d05c44b0be66ce
+0a782ac2ed66e51788b731f69fafad16b
+0508781bed5975fc58ce15c6c4d143fcf
+087b1a0d58e162dd1d6fc3a675ac2ab67
+01263075019155fa1f68a0a0e8ef2be49
+039661f901d5be1130e3501eba7e48d3d
+0a8420f5e7a528c50ccb5340e63fafa4f
+0bf0b8cb28be67fe3c0bdcaf150be2ba9
+0dee926f0f25c33d0056e97bc97570d30
+09cb0baba54171b3fe2e412e8dd67980b
+0aa6f2ab9d268d5f4e4177e99675a0d0f
+01e7ca23217aaffb1b571362f582e5a08
+0618ce4badc20bb3af25aa2b7ee56cdc4
+200000000000000000000000000000001
+2c353e7332542ea01a6c5c7721aad05eb
+233a432fda7b41113892ad7bf0bcd13ee
+273902cddb249ee32eae8c27a805bf3dd
+2d80d5a850667fc046751e06041fbe308
+2d0a739b245bde0e1dde635b8cde31cdb
+20936c8a83e532004bde436b61aaee7e3
+26e9e853c4816f91c85e12922582808e9
+2b6de6a8f611a0002328cd6784a5af019
+2921d5d3f6e95fe01a1710c9fd82cff0c
+2df09ef7feed9f1fd050ef8fce6fe0f16
+2ff2af82a03e1ec010903f3f6fc020b29
+2fa071df307ff1e8007ef2b1b7f1a1adb
+20112ebdee30e03d218e908fff005ddf4
+2d9000df3f03de3c903280ff00f00d7f9
+2180e022b1380153016ff2c18160f06e6
+2e3eef5e4f705263ae21019f90438040c
+209fe1b0eea04e7037f1303022a29ec08
+30808f0e30cf2d37f12110af7071f0a0b
+200000000000000000000000000000002
+2000000a1450000e50000006c5cfff188
+20000006644000d490000003418ffddd0
+2000000535affee360000003a94fffeae
+200000059f1ffeba0000000504dfff637
+30000003f5dffe9ca00000083a0ffef60
+300000000000000000a884b0200300213
+0ded7644bf9f2564c5b72acf79303d1ae
+05f663cfe0994f940c1941ea6ac7be0cc
+06add4d8bfb1dbd049fcded86c8ffcb85
+0157f6cbd7344b12f93fce0af3a95b08f
+00325d16a66c849f27db33875f1664149
+0dd748dbb549d25d2b7e98efb4199eb4d
+0a3fc3cf3636673a654aed9b2f84017c9
+0552739f447381f2b14f79cd705357f8a
+018c95c0b7c9b02565f68b71121072101
+05718a89a9d8190a494c1372d84044a9e
+032ddf43f1fe89b60267fc0c944834d68
+04120b9361dfbdf16e4956f634908a158
+025734427ce7e1cbabbfa1b934a87eb79
+00ef6be1f064594c071690765f12f27db
+0ffb101615b469542210bde067780ef34
+08d13a1fa52e5e705a87ee3ac7faa3469
+09c081c58a3691fa5da9017ff8294d652
+0008446e88c0e03569dd753d6593c99c0
+060b746d5ea3ec3d12fa28b0e0e9ea9bf
+00d817d2b8169b1d5ffa13ef150b1fe86
+03508502a8269611e4ca32c451ad5e3e3
+02d4c6ed6fd10a21e01686656839bf0aa
+0dcb3eadf2b9972dbf6fb2802e5ab02ae
+00cec5e33f007541ae20635f5c252583c
+059ce28f4bc6fd8b91a9d314c5c5ec83b
+0efe654b8ba02dbcab398c2c4683e1dc3
+0909f982bc506580676f403b8056eb0a1
+0ceb973235434f35744d79b1d041a2c1a
+09bf8b02c4d645e26aee23cba4492c49b
+012d4d928f0f714cb73c6bf12f5b1becc
+0b5b8f43bcd643e019fff46039089a043
+04525439e05908ee5ec575179e7d3db61
+023e3fef5066544b97457423bfc667c2c
+0361caa751a0aca6ad255988ed792bfac
+0e6d75939e536317b257509136eeaf5ba
+0590eaff74ef1a3062af67874c873a01b
+046298eeb591595e13deda6e47e4736af
+0a0ed598b932ba2e9431113d35f66a237
+02120e4e25ddcb51afcd7b6b5ff78723b
+0b31f6743aa67f671190afc685bc7308c
+083a69f60c24f482c23c0897df15b0d63
+0a3aa9643ebd6632eeeff95a4b5be5966
+0a72d78bc28e6ca2346dee9f02bf254c8
+0c3b0a12267e57d48ae5becfd2b0698ed
+04da9ab5bba5925345574cb8ead763d35
+0ecda51164d7b15cfa666e43a3bba2546
+0f853eac676f8c350e9f68af1211ed404
+02e5d7490c34e72de5e8d1ac81d741cd7
+0c4cdee66afbd5fbbfe80a8e3c785d609
+02731816d3144ad97dd4381359a94d571
+02fe0f921b5871a6dd5b5c7fce00ca1f9
+0e4df714d5e06bd2fddc1544c9c77d166
+08b31f655591bbcc6277e384e848df9ee
+06129f0f6cd7ccfd22a88eb2413670250
+06cfea400c4287408f9631c0002b86223
+0f57723673ca1e6ca6262d429dcae4cb5
+03233f75696c73836c9e2d8846e3fdc45
+0ecf01d78d981fe4b33b0cee8d537c0cf
+0ac7c4d572b2cf0b927d3f9d07b99e39e
+0f77b2bfa2f913c87ea9049dbb06caf63
+0d0976e8695b9178f9ebcf79cd57c978f
+051cdc9c94a013cc53fee061c889c74a8
+029b4fefd6fc515f52ce3a3acbc096db1
+05f774e0740e61e04dcf7e52c27065ad2
+0a56baf5ab18a6fc7b1585b9956e1a9e6
+0f85987c3ec6995a7710d4ac8c9d4272c
+06346e8f849b3319566efda40f1137315
+0805973a1bcd65eda517d60386ccef12f
+0f45f345867c08d4c5313bd6dce30e8ab
+05f7d13824831ae304cd5672d6d3c1cfa
+02d3e11b3d47fe96da6b3207f115987d3
+03c31cdf9feb74ae8c84ee1e70e4326aa
+053005bb6e3e55d9a3548145450f15a3d
+0b2e45ecd69934768018e6de6cba414e7
+0b5abceddbd3f3288c6b0c6e0bb363937
+027a87a0ccbb55955c5f2150be82b0a8f
+0669342fc0c0b3cc61fbe8b237b90e0b2
+0595d0149cad475681ea1a9faa576ed27
+0cf0c54c6e2bd013ce24e0a10ef3a5f88
+004aec5aac268780de9c29c20706e6261
+0ebae07a8726a756261f898eda925e607
+001e60be253661b05625675eb56d3ef2b
+0024598e2ffc126bfb7aba0ac5226d6de
+049c267fca707069dc4d78d6b6445eca8
+0343cdcfa0d91725d5b8ade48926caffa
+0fb5e7c2dffc6f649d4ad9b407983316a
+00d47a3c21bb21a4cdeaa7c766fcfac23
+04f38227b39fcf0dc113eb607fb02ad21
+0478063b67689a9a03e7393e80242647d
+0bcb14ce09ff77d63c292db4bd0fdef88
+0a5697b1a0c40a060f8cd1ca39ea0cf2e
+086fdba6634c74dd6ad256d0ca407ac89
+0b262d19803d0823221853f675de3e10f
+0f42d038594fd81abedff02d0ccc1b7df
+0f3712fc76ab1b00b7bfd1d8c7ec170e3
+02442376d0c8103af82578b630fdb2f80
+200000000000000000000000000000001
+2a836413a891a361f48d54780cb8001e2
+237942894100eea091a19e594a0e151c7
+22cd02f2758fa0a147b3dc6c930e52ff4
+27cd43c8312fae60f8ba6a211cb03f503
+273fb1597211707033b8a58cc64e81af8
+2103ba54eb6eadd11d2bc20a444e3eb10
+2f56e44cfaceb03ff9af8e7ea68f3d909
+21002451def0c02130671677b26f60816
+20d51253d051ef3808b3f211aaffbfb0a
+27bd0104689202c1b947270f84f11db00
+25208ae8bac2a352259c72a6320f6f220
+20715b12408ef07231cda53b8c3801706
+2341f3b5b22177fd9e676274430f0edf8
+21936ff2200ea3bf566ec0cefdffef803
+202d2d5f8031325d5030504f7f7e6f403
+2f212050ff100f31dfdf9110709f4e3e6
+20727f6f714ee0805e1d62fe8f0071409
+2e9dc1ded0b09f10cf505e9132fecfe23
+2f7fefc05f9ecdefb1ff3f91300ebf402
+21d0c270604fa0d80e6f53612032910f8
+208fd1114e5f8e30312e4320403d60616
+2f339fddaf60723fbffff0dea04ee18cd
+2f715c42507e80106ede3f60cf00cf0d4
+2f51016dff821cee8ede9e4f7ebe7f8f6
+208032d0280f780f7dd1ef5ff1d260bf8
+213dc351b24071109de0302f7c400040f
+3f2f024072cdbeaf52bfbf5fcc529ed11
+200000000000000000000000000000002
+200000079a5fff3070000009095fffb32
+200000067b1ffe0890000005dec00169b
+2000000761dfffa0300000059fbfff995
+2000000972e0000a50000005f8f000428
+200000057f4ffed2000000070b9000367
+30000000000000000000000a19500028c
+300000000000000004b080b8300300313
+03555a15f78d26de09837648a4d7c2acf
+0de60129ef1baa6f22becc20360b82760
+05856c1141c015a4648dfd0e2b491c6ad
+02b074b3e3b735af3d0bd580cf3747e25
+0bcf9ed3ccdfcfe783ddaa2d3867b6d66
+00b04a640f2f02fa6e737d7900aaf8d00
+07989873ca4dcdbbf0e70c8843b787d26
+0ce03abde8538674fda2bfa337f2f7c11
+0ec78134a4a7aa3326459d80044dd76d4
+0243f7eeb43808764073775a764552ec4
+0a329d6248b3d97b5ad8f448314069b73
+052002b7e8fa9f7bb9d4d8ed2d390c734
+0ff3246cac1682e4b9ce1a12cd9d792aa
+058611d14e9889d4d549c3209031e272c
+05be43bff27870652bf4661357c912ac0
+04a42c98b08ef042d9eed0d485159db06
+06ac7717f1be75b84e835bd2c503a27ff
+006ced9f0dd300e31c16bac3cf560e6f8
+052b8a3c06e6fb2a034a985c87452ed24
+0c4bdf3f981272abdebe56aa1744f6ac9
+084c7924d5710867994dc0eed15513e1f
+07441cb2919f0a53440380c88428308e2
+0e56f4a9a5f658d9dd656198cbed82b8c
+0218dcdd02af7d80d0955c08a8f684625
+0879b07924a03bcff4a9a2883ac04e8f9
+0670d10305e0d52b748ffddc47417134c
+071a41c68622a64eff5722763d0e470d6
+01b5cc534f584eafb1f9031362511dc67
+0731968ea11895bc0eab3ef7440cc999b
+0b56ab2b7ecd5249d77dfe130ae22f62b
+0b837f6d25468a879a366d5e32ec7b5f4
+0086d56e635b641543ee1e768cd1fdb71
+0f1c8ff68c601760f1ac89abf23fed829
+0d33b6efa450a9f7ff8a09f079ac29dec
+09f152d65cdb08ebf923eccb3258c290f
+0851b7652f3c5dedd1e2e58ee8d9695be
+07de68ee3170948f6f073ce509bc5c8f9
+0e6a2d64ca72ff3df4a7ad9ec74b6ea58
+0ac5b77772b026ac121ad81f66b5bcc4b
+0772e4b0f86be56b1b8c75cbaa412fc9e
+0b373eccc0dcc93474ccc9f4a0a3b4c76
+0e9a8105f4cd2b571e15efe83aebd6d09
+054d7b97877a9b59bce9e7686ca2af825
+098268c15f327b2cd4765bc29e41fc8f7
+02391947afcc345d5a5b55de060751847
+0447b6caf69c88deb012e83108f21b61c
+01b7ee6b8d70cd590f4a694eb223099c2
+0aa661f642bb31618e72ba878c4465bfe
+0ce2eec68cf9ce2a38616b57e71281623
+0914e68efa0d18100fc0850d42a76e3af
+0fa786748e8bd6a970bceee42be11969e
+02c27550c0844a17042eb08c781a0e499
+0ba254341600a7fcd885aa25c6d49621a
+0dca087413d757ed8518163bbd0aa200e
+05791a3ae1cffb573d174c7075c1d3d8e
+0105781b2da68557236f2b04ee7173731
+0bd5e5f4e5f77fbf9308618e69ca664ca
+0bc93bba899cc4c11059a5181eb00d0ca
+0ca43069daded050ea52939defb25928f
+08208b7fb728c810aaa9fb83463649934
+009777e195ff84122a4468f8fd9e7905b
+03541380576941dc3e727c266eb00d12d
+0dab196408c6c78e728ab4fa78c4ca7b9
+03815ace59d2975f40b7b9346e3d183a6
+0fe31c62d7c6cd8193ed058f275823f63
+06c19139aeab7e62c1a80884c0cdc97b7
+09916065e55f69d92b6c449484040c75c
+02b96446eb87be9d1fe2751adb88b1dd7
+0b5527a94232a31301075466e5f90ce34
+0a3ea3e8d88c12383ec57996c2bc2daf6
+0fb849adf2e4322666b299f9be67f08c7
+0d3f8b98a7aa5ba12daeaf2b333cd7a84
+0cf6c3b1d4aacd1c94059611709a0244a
+034865b6c04e6df73df44d30572cceafb
+0e9d51b8dbaffd03f18968d6b49807281
+0e5acd9901fe910137e19f6665828503a
+036f66f2abb925a3ad13e0811142f2651
+069d9384d7a7baf03b4ebdb09d2e6862e
+071e86fe2823e86d1a9765009f4d3e31c
+0778cb5d9cdbe653f3a419e6e2bcaedfa
+0efb8f33507f87b09c8b7058074c41639
+069c846c49f130c11d6bd71cd9e6ce360
+0e6355b7d0499fc0dbbf9a376f9d265ce
+0f04c555a8774b5c96a07dc5c43507192
+0e539f7a629e01df3e5722452c5b40ea5
+01ca7a9fa2033a89dd18830d9bedabd59
+096a75b8f2a80c614f70a3fd28a122950
+0eaa79968f8482cb32bb3be1ff5b3a4ae
+0e426858064695483193eada7515057c6
+0829f80a6fe9a4b65a365801e735f11f5
+0543fc5cf55efd9a1dde4d9dcb06a0a15
+0d23025a038f11bf5a3fdcd014ad213e7
+0a74fc205e6d19ffa165957f089236d66
+07511616f35a53d7089826bc258e30fc8
+0dc8f307e8f3aca62ec73a08eb7e6bf40
+0dae371df4dd9d65abb0950613b6b0b5d
+0e4b7e4de5b9c91e5edba9b9607587f5b
+0403d22505c5167f3e39c9e2198b7c626
+0d1eb98f1a828dca3ff6e8a7b3bb25e3d
+0455f79efb91d9445b11478dc1aecad0e
+0a131b061445cd78e7653026ed15a34a6
+0cd0b3fd5229b986fdf6227dedac815ce
+0696a1c80a25d4fe7e23fd243bc8bb8e2
+0d973957554b036afde6e2cb8f36fd061
+0edda1e9c947a948a8e5d933c9caa1bb9
+03c9f8d6024b19fe33fc209d128c141b5
+06a35eec268d08b27ff92761718d9a8ad
+0bb6a78cab9c5ebf57c0e79003d68ec3b
+0a826d64dfbea1db8713f9f70dec4968c
+083d9cf73cd811aa391d8874dcf9e0977
+0047e9786e54c2b70e30adbe305be9202
+0b39aed9bb93f37d11c901fc459d31793
+09a3fcee7dd9e1c3b12290c88fb471370
+023d139735a1b6d4944df9401c2ee597b
+01ecc04ca0a4b5f6b8297f1afef5e0511
+0a45225077353074693e8399b485630c6
+0e0cf3cf16d7afa431c040f31b0417c0e
+0bab0b90317531754b8ec22763a5036e9
+062621753d018e98a0f5990ec5229fc5e
+09be5bb0e5b6acae72588a01f22cc4eea
+02f20469e9b400b515d2afad795b902a6
+06e1b92c9bb70088622ad8d89342d3756
+0146f177a3d6fb6e9c2ccfc706a9da8d3
+0d247c60fbe77c9482d863d589b466fc1
+0903d7f0df7b2d233a540913d77ea74e7
+0007ee9a6054502cde759cab9eff5e4af
+0b7b3e1dca044eb36df54bcffbf1c1773
+0549f28cd687ffb7ce36b279407c146cb
+067971e85588cfb4d385a0f19d2461e81
+0808ba06358dfeae845f96f47a144321b
+0f39e5b25631ed4f449b8cd02e88039d0
+04ac76ac9e92a48bc3043e038e2258322
+0262c4bae96ad63167d37ba7587d8dd49
+0d16e76fb60c91c8a30653503c3769cbe
+0b30ed3a0ca4c308c58fda487c8363004
+003c141974349af8780b34af529fc3898
+08480b524d83869e721502d61e6cf6df2
+035852abf322ca348207f2b58267a6343
+002293c9fbaedc58bccc9b2bec57da16d
+0173292b576d1a855c834ccf3898de9b8
+062df2baf2375be7b8d8c1f086ce50c2a
+01c4681d43ad9c94fd21432d821cee219
+0601edb99f39279e7b2ceab57ec345f00
+0f5810b10a8487d406788e11faedbfa0a
+200000000000000000000000000000001
+2a8582c4b3c183fe89e2111e00b721408
+2a18da156f466f1111b9937fc7cbae11e
+2a3a92106489e2bec4a5a6ddc99c4fbfc
+2bf10bb6c21cdf736eb6076e81dbde5ef
+2525d88920034e10e6a6cbfb07c40f21a
+23dfb40c34ecef502650dadec57c0fb18
+2dd6999e75f710db9e48d4ce369992e07
+206c5ff74013a12f795bfcd12709b0519
+26aa10bf3f33d04db61a33e617bf5fc0e
+2cac4b668eba6d6d734569742e07dfce3
+20784c07b54780c084f04cb33c204f529
+25ad78696e5b90ff8c968180e332a27e6
+2a51a0f312c3505f36c40854c847afdea
+204c590d7744ff4ee4f50a4db5e13f6f7
+257dc9256d5a0eadeb5ae3146419c1f26
+2114ed98d24c505eff1ee90c5bda72ffb
+2baaef2359f8af5f64e5ff4ce65e6e5e2
+2bf200a75ad14fc0de2fc9d2041d50c18
+2fc253522e80b36f9ed0e30d706f80810
+2d3070ddd0f1be61d11fbe800100a22e0
+21ae6efff042eff171010220415faf813
+2380c04ddf8ed0ecf05fbfe0a0b14f732
+2eaea23fdfdeefa14d905ff7f21f2e9f1
+22314f005252ff80d3f8029f517081e2e
+2fb2605ea13fcf9d544eae3dff7faff15
+2f7f41221291801ef190cf809ebf2ffe7
+3092603060e1af506fac8f615e4d9e8fc
+200000000000000000000000000000002
+200000059ef0004be00000053a5000cb9
+2000000602dfffece0000006490000de8
+200000073f0fffa5f0000005083fffa4c
+20000003fdffff998000000599dfff678
+20000005d5f00004200000033fc000877
+3000000569c0007a10000003468fff80e
+30000000000000a880a820b0200300223
+0c414f20de07a5aca2283a0f66a501c5f
+0c09a35b67e542d5c819ee6c1426e67be
+076e71c2db4e1be8387dfa8d89a982d10
+0ea801e9e060a19c41b65f8cd32610d10
+02adaf2ae74fd90d58469a8fd7b16b28c
+0bbf2f6cb461e6362020f276081efc574
+0e480168713f40accad93d08946010e9b
+07dfe3a3bfcc25a0e1dee9694224f101e
+0fc1b3294b927f1171289c7f1f485c788
+0698360844e62568ccd4ca6f6ecb75c83
+0536361a0ea872d547d1e639799b8ea6a
+0dac680a6dfb82625d61590add6ce9620
+0d8387cbeb929e6cc28c9994876c48a3d
+00285d4782321f00991c4a609fa5ddc4a
+0aad2111235a7fbeee3012b000465d78e
+04e05f91d0cbf824244c648d51f1b9f3e
+00d326718dc329583e56bbd05ecbc3990
+039603afb679bdc6acf4a2f9a24d85493
+06b4d81ed9526e9bd42a9196466f894e0
+08aebcec1957cf57b5096d11407d541fa
+0b012d73edaf93d8a853c77ef5b72447f
+072f7f75622b05e7c0d1e738639876a85
+0b73d687682dd93f5946a3d6cf55cf323
+0b4c01d3a8d40f5922c09929cc1a95f25
+05c323db090f4aa0eceebbf7e39f2f59a
+0620ae978f2ef1151f3b1f1c96e0343df
+0fad1e5152778ccbbf7097b8d8d5e64e9
+0d4f55c08cd2953531402b33aee85d265
+0bea5b219e4c226dab3299bc3cab8d001
+01f30956717277bc812d71711901c5162
+0d988a92b8cd5e3e405c9cef919feef9e
+041e30e857e179d5bf90ef5b6f4ccc9ee
+0103a725d85566542902957664b47323e
+069a76f20bdb76dfe1d101e46815ac507
+0ca80ea765c58b0231327fd57e261ae94
+05bb1c9af2c60c1160aef07c3936d34d2
+01cc1973127237230d373e69035e1099b
+066fa0c2913d8055d53508be0f4ba85fc
+0c4fe9a0623f1331d00ef0af8abfe20ab
+08cdae0138381528722d0c72988581c41
+0f35500d0a4c9db6aff09ee9929d1cc5b
+0f42c9ce06f25ccfc5f5bc77430af80f8
+0d92d75b0125f7ab4369e483db722a5e2
+0840c7288670e5c62d243c7214b3e6305
+01ba6141cacb371a2434137bf858a68fd
+04ae64ad3bf93252484882ae7de81f1ab
+07a76473dee2c48575d7becba5f9eb9ee
+022c4f0b5fd821aa76eb69b80c3613d95
+0ab224ffd4aaa784fb582d49098583b69
+0c815281f2eb3a52254d63a87236c9039
+0dedbf54679af89ad21f809661f1338ab
+0c3624273e1cad824967ea6bb4369e4ee
+0affcc9d06d27bd0cd53744396f093793
+018bbed7a8788c377b11cd8519687c89d
+0e4888ed403bbd740764cf5a65ec1027d
+06dc616945444af2094ff6a41f6d7e184
+07326904a3688b395865ef40a5eb5f172
+0b072385e0a936d14e2f8c7cb1f3432d3
+0aaad9d62262f79a19538bdf643b3606f
+0e37044f125763a34bd53506b8e9ebe56
+0e8b3b660a5603aa4dd5b36bf7ebc5a0b
+0914626c2aaf0194eb467a4574593e681
+0aa09e0795cd27cb687abf095b9c30a1e
+0245cda162cea9ab4e84a1357c76ba14f
+0630c5db4bc3355a8c7eb63c3684c1c39
+03bdb121248d5fd326fffc430c81662a1
+0fc4972f31fc10210e5cc886bdd4bf48b
+0635c9104dddf1246f4e670a0279c521e
+0488dd03075c9c5a1d2a3e418e1a6f01f
+0b1c57614176d32e408643dfa7f238760
+02b248000b74a6c355d9fa0333e79858f
+0594d5b2618afd16b78990e48bcf21e96
+0471f8ccb1819ca873dd5d046e60a409f
+01d961f45bd87aef4e467c52c81948bb1
+0bbbd5f9a8be8ce363c3a24276d4c5d2e
+03a399d2551a467094118e4df1f16f12d
+045f8695d2dd868bc7aabdc8dcb7c0830
+0e587faa18cc3bd0dd4658cff0b190e25
+0a220e39bf207181f2024db132993bafc
+0254c2497abaa7b8fdde12336679a5ea5
+079f93f4ba279e861f208b17ff3c58958
+00329bcbb3565382bc43d6595a8ee4ef3
+0361dbfa765d49ff6ea0ac2abac47b47b
+00890d0858c9cfaf1697ae5cfa3bb466e
+0c3c6a85a640945ada28e1c2e4da50be1
+015a196ab4402cf70a424a99244d34e7e
+01c76525a6eef574bc260f84b1a321533
+0a8250102f5710c0e55b95cd1d00f24b9
+065c75734ebb6b8b91d80d51fdfa95d41
+0a3bef973a7298362a9345405beb7427a
+015041bb6591ed7550a1616509c34419c
+00d6a87bdb1072b63605684a2b556743d
+00dda94c2a830870a60f6292771066ce6
+0d9f098e94760be4b241c9fda8e8abd80
+0a73904b20f3aae195a1a6701dd5dcd1a
+0e922ad068020d1b52a4730d47c0d1016

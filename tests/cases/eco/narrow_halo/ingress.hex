@@ -1,0 +1,291 @@
+200000000000000000000000000000001
+2011502fe18630ef3f716f20e13ef10fb
+2fdfa7f1cfc0ae68000fb0ee9cffa02f2
+2fef1f3f025f606fbf7fc28cff50417fb
+2cef8fe431a23fd22ed01fc14f7fe162c
+2f9fe16ea052209fbf90e0d0e090cfff0
+2fe0c03f2f303fef10f010208290ff619
+21c06f3e41a0ef8f5f3f948dde00b0912
+2f10feaf5e0caeceb1af1f3f2fcecfdf1
+21614170f03e7f917f6ff13e4181bebe1
+201270c19d8e30f13ec0518fddffa01da
+2070d08f910fbfc0fdf1726192af0f111
+21bf2ddf2f1f5210b15eb15e81819e6dd
+20610f5d105da0706fd03ff1125041111
+2e97f10e40a210a0312d3effdf331efff
+2e7052af40ef308ffe9fb14fb01f8e305
+2eeca01f817fddb070ee910f8e6d308e6
+21bd6fc16141cec19f9150ef9ff320706
+231f502fbccf3f8fe0dff220033ff3327
+2ffed0ff4f9e90000e0ef7f11fe0bbcdb
+201fefaed002c091ec9ead106ed06d902
+21e11f9f811e5fb0517f903e70e35fb7f
+2162be4db7ffc00fd19231919e523f8f2
+202f7dbf3cc080afb05f005f53380e37f
+2fce70ad9e61b11efdce4efeffafefef6
+219071d000b02faf1fcf9f2eae8fa31fd
+2e8efe7dff8ea0bded8eb20f4eaf7f00f
+2fc19f30af907e6d7eb17fcf2f0ee07f1
+2f0e70afa0bf20f0f2a061b08f2eb0814
+21117212efa151bdc030afdff23200af4
+207be1704ea1bfa031419bf12d2fafded
+20d7f020306fe08f80a04f9fe0af6fa02
+20d0205f814040302fdd216f800f4eb29
+2140f16ebf7e61d7f1dc81bf70ce513f8
+21204f8f9de2608f1fd0a0f12f4eb39f6
+239030120062816e727e7e20cf6fbf5f5
+2f4c0ec1cfc0e29f0feead6fa0beb7ff1
+2e264ff1f006ba505b1e1956d2c5bb7f0
+2e286b13ebe4eba18f28ca341752674f1
+229293aa897ae070421d26e8007b10eda
+2c757705ac257e3474498b80c3f0184f4
+27a28434da0be29ea2bef9e35f9be68ee
+299d46fd68622d3d273ca579173cbd3f6
+2989c4c5c32859b22c64bcc4571fee530
+2d72f1f6832579a149768ff675d454115
+226a4f5d9a9ffa61595e8d8604b425af6
+23e014e07416f832300422fc682b337ec
+24a07c4efd806b5edfe21ceaad80ee6ed
+2ea9850cce04ffb2b78d34b489a1a1a3d
+2ed74f7bacc0ff1ca1b1bd58e1fc12a14
+2ac9634b1a2f052f9da31b3ebf079ceee
+24529d6471a2b9d10322d5fff0818e7e7
+2354f9e9b64f93d0b1dab48475d057cdc
+2007a3ef76f296404fdc38e6526f01307
+2e6739b980e03050adbb3a0938227f2fa
+2e0f0e4132c2e1409dc69980b9bc89fdf
+255bd7a6e596c5bf29b51c6ae25032734
+2fbb67603b1aa19f2213d7cd85705ac21
+276e896c047ff40e5d33c23f6cae12223
+2d44b94ba9334ac22ad615b4915822102
+21d96d0d04e621aebfeb74172fc8b11d6
+241841b0356125ef2d792cca46a72d116
+2db95947d833af0e66d65fe4c43991fe5
+20963a4b1852a671af9f6313685156518
+210214472b19b33039fe4aa6371a3daf4
+2d7dd271846a1cd0f21d463dd98f092f4
+26ce7f8be27154de8cc08925f87449dfb
+24f7a519f6ed6ddf80147c319d9dc74fc
+27f95c8fb67a308e6c06c4673077f820a
+2866e1a520c5797f18c4fcced9a2c040c
+2b7b10e65f565161831d6467ad50eb612
+25535564246ea79fca47789e0b331cd03
+21fee3b33b755381ad02fb84ff60aeb23
+2053bb1f177689a125c52f9736eb648f7
+23b245549c05971145b519279cc05a3e7
+2876f2d6ec594ac273db9a465f26f2ae5
+21bca437e52bd9728ced458fa2b1a8c13
+24bda1dcc3cef13f5852baa14ce7a3312
+298ec0a1011ffec0a1638f8ef010efbf5
+2f710edfe11fd0ee80316f903f8f21a21
+2f2ee800a08eb07fd0c0be5e501111fd7
+3ccd57f170e16deebca0506eceb143709
+200000000000000000000000000000002
+2000000813b0008090000003f920009fc
+20000007761fffc3d00000053330003ef
+20000005213000af20000006eb40001d5
+200000078c60015520000006cc7001854
+20000004665fff8ce0000004e63ffeb43
+200000036150008cc0000004f0c0002e0
+20000007c2700039b0000006a2000027c
+200000026510000d800000064c0fffe1a
+30000000000000000000000467100010b
+3000000000a070a014b010b88000808b3
+008a10d54493c383056811f58c074677a
+0d0ce311a05645a59dd5ff468baa9a220
+00d209d0629e1e475a0440f6259d47d97
+0f075a6c731b2046e43fc9f2ec87850c4
+0608a63aedd1030f6ce78db7b9afdff99
+01ab0882d0f1efe0605ef92413918e578
+049857ee5cdf879b98892c6d16fd498f3
+075d39a31c0c932c419e9976ea7bfbbd0
+0bb62ea702b436c22062fb4e8e3d6b56d
+0aacb285a20e4fdbe09de397c45b4be08
+0aaa175c746b18c70e0abf41e02c930eb
+0c051288080288b0e772e7d1a4251a558
+062e666379b1be0f2ce074bec8db39d4c
+028f80eb332856e2f082ae6de8609aaed
+03e08f6e64419f0f08c28a2c90dd071e3
+0a651dc2422646286632296d3c329888f
+0ccf1714189f09ef42ae1526b307b186e
+02a9754e916083bb14502bce95dd9957b
+066635c5f9b672517023eec145ca0d685
+0a44d0522922f688eba3f66ca9d93bce7
+0a0ad13afbab615ec17ccc9463bb5de91
+0f3b85c6f92af6028fd843bbdc44bff7f
+0b3e8f1286842ca77ff000a350ff90e86
+096ec388f129021a848b6159eddb4b400
+09fe43b37295dbac3d76108273d58c94a
+042c39e0947e0b1c034e1dbdf4d186574
+023efc3a7bf37f41e0b9783a5e243b4f9
+0068553af9bddfade5a67bb7089aa6c00
+01de77309055df0c4da0a82140aa75f26
+0abeac9f33211c26402c16f4b94cc33bf
+0abe5cde02bb6de195434cfbce0d03e81
+017c2525350a3103c21f833fc99cc465f
+0b9a51497c85294584630321760681ef3
+0d5ecc791ba59b5a79934ad90b13fefb2
+05173d0fdda0a0ddb7792688c19e778ef
+06756d466f837cdfc036fccc732948b0b
+06c513d708ad1e2aa748c7d069e8e5482
+091d21a4162f89052a9b281685aa19472
+05ae35922391b0072a279b6050b979157
+0c839333b4fe73325c7956f80cfe2a2e9
+0d293fa833fd1c34ef5e997548b92aa39
+0c99d3fb001674c7255e2818ed4be92ae
+0d4a008bfe3482f74f5b47de4f78d61a4
+04fb4c54b6c877c58982b688b2c481988
+0c60412d54e71275e8c85a5bc43974d24
+0ad1717a76902ed82cd66d9ef0a9dec1f
+063748757e5772ff7556672b014a2b259
+055d2307f1d764373788598bc9450d1a0
+0276a60b47b288c2e12099801bc896a64
+07e89b331000a52d5387c974daf0638f4
+0b299c3f48b291dd6dda01a361fc56976
+01442f84074451d81ad09458dff15305d
+07b7ad0cf1f148c2f98e00618cb9bd786
+09aa8103bdbf2d2d52bb68d9a28f4d55f
+073c97341d6844adf828241968b4c3a38
+0e634b79dafc24bf08813e2215fdb3899
+02d4d7be263d20a007139ce685368d061
+0cd10931413991de9a49c2fb9532f8767
+038b579b53b8a5c22b34e47b7faffaf3b
+046a3234607cc079ea881328791df9ce0
+0a707214eca01b1083072df75bf584f41
+0ae1aca17dfa706c4cb17410de6752209
+0ba5ab30e12c5204d3b9a1681c03447f8
+0cf03e3909085093c9c0c536b72698a33
+200000000000000000000000000000001
+2ceebf8ec071707f7ee1314f8fadb04fc
+20a1ccf14f4fd033e10fafdbe231e2113
+2f8c9fe05deccfde006def2fced1ff820
+2eb03f509f5fce612db190815f2e706f7
+22577f209c46b16ef02e10303fcf6f814
+2e3469c69540e0e7fae92253da1382010
+28facde689baff9fb2440b9f09f61fd17
+27f43cfe5a9801f07d8bad50e5da715fe
+286db33e63ca3f8fce1be2ae54b6310fe
+25fe0612280101d15fee868f4bd2e6c0c
+2bd0c73fb88d3640b446ab0e6a8c740ed
+252d277399182b02202cfe537eace6122
+2d04c77accb7ad007461124c9b2178880
+203a6715e70324cf0346b536bd7e84707
+2e84b12f24cf26adaf10e629d1546090f
+2053a761eb210a37ff518e3e3d7eb77ec
+26dd1f632494b4bf1f7dac944344a0612
+2b887d48cce4b712b879c61cfc5a5dee2
+27ef685a7d506e77f1ab01523baaa900f
+28672c72173d02d19c6107e929f788407
+2e8b160170337daea79fe849200b2960f
+253fa53e1eb55d1fa4ac48a5528901bd5
+2bf0882d9f0e0f6dcbc283bfdf1ed841c
+20b4c4456873907f631cbfd1cb5e0eee1
+21b64be4cfbcd193773d38e02f8679c08
+2b9ff56bef99cd8f67e5d9ead67e0f412
+276af147263fdc4158109c8b46b9a3e13
+2deac1e94cf9286d48dbf2c5062acec09
+23da83a83a860a31a6f1b11692c07b11d
+2b3f6e0029ca63dfe08a21f59ef787e02
+2a127c32b726cd8dd64ad19cdffd266ee
+230245e5edeec6ff0693c0f7d1bffab07
+21fabea9734a1d90e3ed1f059043aee19
+23a9ac775576a82f8d9a9d3b91e9bbc09
+20bdc8c8995d6761194209b515f125cef
+2c5bde7f27757720050cb8465511d0606
+2637d8a11ccdbe2ffd02638575204d716
+2b3b28e7d39ca74fa5594a183e96e03f9
+2f2f406211cd29b11d5c4da2c0f1ade0b
+2ce8016d2656bdd35dee840e97373b5fc
+2f6c95cc0ab35feeb579dfe99522ed3f3
+22dbdf2c036d2091001d9633a92f312fe
+2e7716305543417024964c04de5711bf8
+25d748f490062bae59d9ce33f82f1f602
+2930892587ca75b19467514bf017b981b
+283cc7f9ddf923501351900b3d7014910
+20cedefb3f203c2f923c6d659464d25ea
+278a62ffa5aaad7fb7bdf9fb5bb34faff
+28ff4d49a91c545e6384bd0a31d5354e0
+2152a39bd6477750a66b322bed10e99e2
+29f68c6a3ba96df1db8132ca5eb01a11b
+236da2602b63f28130f38757c50a00580
+291613d7c62feb3ee7460e5b65dcb8f02
+2210adc68902f460c41160946b3339eff
+2f9040325fd14f51d10f9e303faf1e510
+228dff3f3fde3110dfc341be106f77f07
+20e1afbd20b7f130f00f70e18360000fc
+2f506fd1aefee0e14ef110d1704f7dc03
+29cfd4c668c1d2bfcd3f9ee26e6130c7f
+2d1c76ff563bae70e1e7eafcb8e8a4d07
+21d8af965e6f1fbf234fc37098f9674e3
+2d36b6907c0b3cb02e3c0151cb6510517
+26706eb3d325175f55ce3ff69dae90a30
+20676632294f8e30aecde5b99f8b0f47f
+28731fbf6978a1506e92b13598c52127f
+24f3bc50b818d080cc7a8cd9c8ffdec20
+2f7d9074a4ed080fdfd1354ae77bd0d17
+20563b5d458c4fbc4c192dbf44cc37f2a
+2883f7966c923e4f6a8a30b66238928d2
+22583c6a9d340151b7a8ae4048fcedcfb
+295e3e4bb9e370d011d7001e9d1a9160c
+292c995f30d710ceefafe4fce7533e020
+264374d0b17b24cffc77fa1b4a8e92b0e
+274941ae860e8f60268c0ee7091f31de7
+202c34d39e03cee0541ac164b083d1b17
+276ab08edf99d0722d55c582387a6d21c
+20931e07af50f19df87a18716dd1c0ad6
+24b628ebdced304f1bd132393a7b8fff0
+23844f2dbbef113dc738b7fe867a8ee08
+2fb20a066cb5c02fc38745b3d088a08f4
+2316512e5cef9140f88b0d44109a105f5
+260ca091f8cf520cb2300fbd12a0d03fa
+2866a2db905a108fe7f7a9a64df3b11f6
+221f287f07243f2eea6bc1ec3e1ade712
+2786e0ec785790deadec2b28049120910
+2419846e26f83e7136f5e10f714befbe8
+2b4290f9e1a0b140330f0bff38ad00903
+2b088483a891012e6b858e3dbb7771202
+2baf83f4a47b0e4df7796b0577fc712f1
+2ee8883ed726df41afa79ff93138ef4ed
+2efef5e6b0976fc2752c9305911f20616
+287eca3fe935e340e85750fae0f2af223
+2225014f29e0dd6f625f40e3b0a3ce506
+2d7c65f2948660f0b3a9a993e9b96e025
+245c360a7517905f8f1aa0582c02a0601
+2f30eafc85b22e92dd509289be8e20105
+23110f15030aff30396cb87df10470001
+271fe7ec1ade804f7bebcda2ee04b13e5
+267d705344b9d12e7d45a3c323eb909e8
+229e7b1d4466712db323eaeb91adfdf0d
+2979b0a9a59e6fa20758b42d1c70c0907
+2ff68cf71d99bf30bb662ffb96be607c9
+2af04eaf5ad2a0c05cae9fbf5f6432602
+300000000000000004a545eaa8840f7fc
+200000000000000000000000000000002
+20000007c70fffc5a000000411cfffa17
+20000006724fff95a0000004461ffef73
+20000005ad3fff6550000005642fff49f
+20000005b2700016c0000004a02fffbc8
+200000068c7fffec0000000319ffff90c
+20000002c03ffebdd0000003b55ffeff9
+2000000242cfffaf6000000325afff720
+20000004199fffe5800000069fb00003a
+200000077c2fffd11000000c08400015e
+20000007cc4fffee70000004c74000786
+3000000521fffeb4d000000496c000190
+3000000004b020a094b014a8a001001b3
+024373ce762d7f71aace4be98eca2e14f
+0ee9436fd4c78865a734b331694e46f62
+0b4a9cb84cd1f56701b7b96bc010d0453
+0f5017501ce03c75051d08d63b05b630e
+0c8d7e3de7a95b5abaae9577134ec3626
+0b700fbc161ced133422bb14a7a1dc3c1
+012cab2c88ad660eaae3f33d9955aff49
+0ecf59b4a0c1a3592c1df47affcc57ce8
+08342959cb36139c69c75425e4b42aae2
+0c41edc3c514f29074b291c23296a0dc4
+08422f1c91228a64cc271bbbdfc133b49
+07193e2c31be588e7a22f015c713566bd
+00aba94b4aa88523471c9708486c20e11
+0b2ad4a56d3c787d859a802d2f650e58a
+080345994728287343eb738a67e912b5a
+03bd651f3fccbaf89446c0a47744bcc48
