@@ -34,13 +34,23 @@ module cpe_halo_tx
   output logic halo_tx_idle
 );
 
-  // capture of the last two columns
-  logic [LANES*8-1:0] capture_low;
-  logic [LANES*8-1:0] capture_high;
-  logic [LANE_COUNT_BITS-1:0] capture_count;
-  logic [7:0] capture_tag;
+  // capture slot
+  logic [LANES*8-1:0] slot_low;
+  logic [LANES*8-1:0] slot_high;
+  logic [LANE_COUNT_BITS-1:0] slot_lanes;
+  logic [7:0] slot_tag;
+  logic slot_full;
   logic [4:0] row_width;
-  logic capture_push;
+  logic capture_low;
+  logic capture_high;
+  logic slot_move;
+
+  // word queue, one word a lane
+  logic [LANES*8-1:0] words_low;
+  logic [LANES*8-1:0] words_high;
+  logic [LANE_COUNT_BITS-1:0] words_left;
+  logic [7:0] words_tag;
+  logic words_push;
 
   // transmit stage
   logic queue_valid;
@@ -53,32 +63,60 @@ module cpe_halo_tx
   logic [2:0] credit_count [LAYERS];
 
   assign row_width = out_unit.pool ? (out_unit.width >> 1) : out_unit.width;
-  // The link drains a word every cycle and each source pushes at most one, so one stage holds every word.
-  assign capture_push = (capture_count != '0);
-  assign ingress_halo_ready = (capture_count == '0);
-  assign queue_push = capture_push || ingress_halo_valid;
-  assign push_word = (capture_count != '0) ? {capture_tag, capture_high[7:0], capture_low[7:0]} :
-                                               {ingress_halo_tag, ingress_halo_data};
+  assign capture_low = out_valid && out_unit.halo_send && {1'b0, out_column} == row_width - 5'd2;
+  assign capture_high = out_valid && out_unit.halo_send && {1'b0, out_column} == row_width - 5'd1;
 
-  // capture columns W' - 2 and W' - 1, then queue one word per lane
+  // The next group-row can drain right behind this one and reach its column W' - 2 while the words
+  // before it still queue, so a full slot waits and moves in as the last of them leaves.
+  assign slot_move = slot_full && (words_left <= LANE_COUNT_BITS'(1));
+
+  // The link drains a word every cycle and each source pushes at most one, so one stage holds every word.
+  assign words_push = (words_left != '0);
+  assign ingress_halo_ready = (words_left == '0);
+  assign queue_push = words_push || ingress_halo_valid;
+  assign push_word = words_push ? {words_tag, words_high[7:0], words_low[7:0]} :
+                                  {ingress_halo_tag, ingress_halo_data};
+
+  // capture the last two columns
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_low <= '0;
-      capture_high <= '0;
-      capture_count <= '0;
-      capture_tag <= '0;
+      slot_low <= '0;
+      slot_high <= '0;
+      slot_lanes <= '0;
+      slot_tag <= '0;
+      slot_full <= 1'b0;
     end else begin
-      if (out_valid && out_unit.halo_send && {1'b0, out_column} == row_width - 5'd2) begin
-        capture_low <= out_data;
+      if (capture_low) begin
+        slot_low <= out_data;
       end
-      if (out_valid && out_unit.halo_send && {1'b0, out_column} == row_width - 5'd1) begin
-        capture_high <= out_data;
-        capture_count <= out_unit.lanes;
-        capture_tag <= {out_unit.layer + 2'd1, out_unit.halo_row};
-      end else if (capture_push) begin
-        capture_low <= capture_low >> 8;
-        capture_high <= capture_high >> 8;
-        capture_count <= capture_count - LANE_COUNT_BITS'(1);
+      if (capture_high) begin
+        slot_high <= out_data;
+        slot_lanes <= out_unit.lanes;
+        slot_tag <= {out_unit.layer + 2'd1, out_unit.halo_row};
+        slot_full <= 1'b1;
+      end else if (slot_move) begin
+        slot_full <= 1'b0;
+      end
+    end
+  end
+
+  // queue one word per lane
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_low <= '0;
+      words_high <= '0;
+      words_left <= '0;
+      words_tag <= '0;
+    end else begin
+      if (slot_move) begin
+        words_low <= slot_low;
+        words_high <= slot_high;
+        words_left <= slot_lanes;
+        words_tag <= slot_tag;
+      end else if (words_push) begin
+        words_low <= words_low >> 8;
+        words_high <= words_high >> 8;
+        words_left <= words_left - LANE_COUNT_BITS'(1);
       end
     end
   end
@@ -109,7 +147,7 @@ module cpe_halo_tx
     end
   end
 
-  assign halo_tx_idle = !queue_valid && (capture_count == '0) && !east_halo_valid;
+  assign halo_tx_idle = !queue_valid && (words_left == '0) && !slot_full && !east_halo_valid;
 
   // credit counters, saturating at the deepest ring
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,7 +180,7 @@ module cpe_halo_tx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      assert (!(out_valid && out_unit.halo_send && {1'b0, out_column} == row_width - 5'd2 && capture_count != '0))
+      assert (!((capture_low || capture_high) && slot_full && !slot_move))
         else $error("halo capture overwritten before it was queued");
       assert (!(ingress_halo_valid && !ingress_halo_ready))
         else $error("ingress halo word while the capture queues");
