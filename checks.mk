@@ -116,9 +116,9 @@ signoff-eco: signoff-idle
 layout-pair: pair
 	signoff run signoff/$(PAIR_TOP).toml --only placement,macros,grid,routing,antenna,parasitics,slack,electrical,clocks --out $(SIGNOFF_OUT)/$(PAIR_TOP).layout
 
-# SBY proofs of the halo link, about 16 minutes, outside CI
+# SBY proofs of the halo link and the transmitter's capture, about 17 minutes, outside CI
 FORMAL_OUT := build/formal
-LINK_TASKS := structure credits words window addresses cover
+LINK_TASKS := structure credits words window addresses cover capture capture_cover
 
 formal:
 	@mkdir -p $(FORMAL_OUT)

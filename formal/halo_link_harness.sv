@@ -30,7 +30,20 @@ module halo_link_harness
   input logic [4:0] read_channel,
   input logic free_request,
   input logic [1:0] free_layer,
-  input logic error_ready
+  input logic error_ready,
+
+  // group-rows drained into the transmitter's capture
+  input logic drain_request,
+  input logic [1:0] choose_width,
+  input logic choose_unit_pool,
+  input logic choose_odd_row,
+  input logic [LANE_COUNT_BITS-1:0] choose_lanes,
+  input logic choose_halo_send,
+  input logic [1:0] choose_layer,
+  input logic [5:0] choose_halo_row,
+  input logic [LANES*8-1:0] choose_column,
+  input logic watch_request,
+  input logic [LANE_BITS-1:0] watch_lane
 );
 
   // reset for the first cycle only
@@ -150,6 +163,11 @@ module halo_link_harness
   logic [7:0] push_tag;
   logic push_ready;
 
+  logic column_valid;
+  logic [3:0] column_index;
+  logic [LANES*8-1:0] column_data;
+  unit_t column_unit;
+
   logic row_free;
   logic halo_read;
   logic [7:0] halo_read_address;
@@ -165,10 +183,10 @@ module halo_link_harness
     .ingress_halo_data  (push_word_data),
     .ingress_halo_tag   (push_tag),
     .ingress_halo_ready (push_ready),
-    .out_valid          (1'b0),
-    .out_column         (4'd0),
-    .out_data           ('0),
-    .out_unit           ('0),
+    .out_valid          (column_valid),
+    .out_column         (column_index),
+    .out_data           (column_data),
+    .out_unit           (column_unit),
     .credit_take        (credit_take),
     .credit_available   (credit_available),
     .first_line_credits (first_line_credits),
@@ -217,6 +235,13 @@ module halo_link_harness
     end
   end
 
+`ifdef LINK_CAPTURE
+  // only the ingress pushes, and only words of layer 0
+  always_comb begin
+    assume (push_layer == 2'd0);
+  end
+`endif
+
   assign push = push_request && sender_running && used[push_layer] && push_ready &&
                 ({1'b0, sent_row[push_layer]} < {1'b0, taken[push_layer]} + {10'd0, credit_take[push_layer]});
   assign push_word_data = push_data;
@@ -249,6 +274,68 @@ module halo_link_harness
       end
     end
   end
+
+  //--------------------------------------------------------------------
+  // post-pool column stream, idle except in the capture task
+
+`ifdef LINK_CAPTURE
+  logic draining;
+  logic [3:0] drain_column;
+  logic drain_odd_row;
+  logic drain_start;
+  logic [4:0] out_width;
+  logic [4:0] low_column;
+  logic [4:0] high_column;
+
+  // Drains of 16 columns start at any time, but never before the last column of the one before.
+  assign drain_start = drain_request && (!draining || drain_column == 4'd15);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+      drain_column <= '0;
+      drain_odd_row <= 1'b0;
+      column_unit <= '0;
+    end else if (drain_start) begin
+      draining <= 1'b1;
+      drain_column <= '0;
+      drain_odd_row <= choose_odd_row;
+      column_unit <= '0;
+      column_unit.width <= 5'd16 >> choose_width;
+      column_unit.pool <= choose_unit_pool;
+      column_unit.lanes <= choose_lanes;
+      column_unit.halo_send <= choose_halo_send;
+      column_unit.layer <= choose_layer;
+      column_unit.halo_row <= choose_halo_row;
+    end else if (draining) begin
+      draining <= (drain_column != 4'd15);
+      drain_column <= drain_column + 4'd1;
+    end
+  end
+
+  // widths 16, 8 and 4, any lanes, and only the layers that send halo words
+  always_comb begin
+    if (drain_start) begin
+      assume (choose_width <= 2'd2);
+      assume (choose_lanes >= LANE_COUNT_BITS'(1) && choose_lanes <= LANE_COUNT_BITS'(LANES));
+      assume (choose_layer <= 2'd2);
+    end
+  end
+
+  // unpooled rows give every column, pooled pairs one column in two of their odd row
+  assign column_valid = draining && {1'b0, drain_column} < column_unit.width &&
+                        (!column_unit.pool || (drain_odd_row && drain_column[0]));
+  assign column_index = column_unit.pool ? {1'b0, drain_column[3:1]} : drain_column;
+  assign column_data = choose_column;
+  assign out_width = column_unit.pool ? (column_unit.width >> 1) : column_unit.width;
+  assign low_column = out_width - 5'd2;
+  assign high_column = out_width - 5'd1;
+`else
+  assign column_valid = 1'b0;
+  assign column_index = '0;
+  assign column_data = '0;
+  assign column_unit = '0;
+`endif
 
   //--------------------------------------------------------------------
   // abstract window: reads rows present and not freed, frees row r after it holds row r + 2
@@ -472,7 +559,7 @@ module halo_link_harness
       `STRUCTURE_RULE (!pass_start || receiver_phase == 2'd1);
 
       // transmitter holds at most one word
-      `STRUCTURE_RULE (u_tx.capture_count == '0);
+      `STRUCTURE_RULE (u_tx.words_left == '0 && !u_tx.slot_full);
       if (!sender_running) begin
         `STRUCTURE_RULE (!u_tx.queue_valid && !link_valid && !u_rx.in_valid);
       end
@@ -577,6 +664,211 @@ module halo_link_harness
                 u_rx.u_store.u_macro.A_MEN && u_rx.u_store.u_macro.A_WEN &&
                 u_rx.u_store.u_macro.B_MEN && u_rx.u_store.u_macro.B_REN &&
                 u_rx.u_store.u_macro.A_ADDR == u_rx.u_store.u_macro.B_ADDR));
+    end
+  end
+`endif
+
+`ifdef LINK_CAPTURE
+  // One word of one group-row, chosen freely, is followed from its two columns to the east port.
+  // Capture words leave in capture order, so it must be the next capture word to leave once the
+  // words captured before it have left.
+  logic capture_low;
+  logic capture_high;
+  logic port_capture;
+  logic port_ingress;
+  logic queue_capture;
+  logic queue_ingress;
+  logic [5:0] pending;
+  logic [1:0] ingress_on_the_way;
+  logic [2:0] watch_state;
+  logic [LANE_BITS-1:0] watched_lane;
+  logic [7:0] expected_low;
+  logic [7:0] expected_high;
+  logic [7:0] expected_tag;
+  logic [5:0] ahead;
+  logic watched_narrow;
+  logic watched_behind;
+  logic previous_wide;
+  logic slot_latest;
+  logic words_latest;
+
+  localparam logic [2:0] WATCH_FREE = 3'd0;
+  localparam logic [2:0] WATCH_CHOSEN = 3'd1;
+  localparam logic [2:0] WATCH_LOW = 3'd2;
+  localparam logic [2:0] WATCH_QUEUED = 3'd3;
+  localparam logic [2:0] WATCH_SENT = 3'd4;
+
+  assign capture_low = column_valid && column_unit.halo_send && {1'b0, column_index} == low_column;
+  assign capture_high = column_valid && column_unit.halo_send && {1'b0, column_index} == high_column;
+  assign port_capture = link_valid && link_tag[7:6] != 2'd0;
+  assign port_ingress = link_valid && link_tag[7:6] == 2'd0;
+  assign queue_capture = u_tx.queue_valid && u_tx.queue_word[23:22] != 2'd0;
+  assign queue_ingress = u_tx.queue_valid && u_tx.queue_word[23:22] == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+      ingress_on_the_way <= '0;
+      watch_state <= WATCH_FREE;
+      watched_lane <= '0;
+      expected_low <= '0;
+      expected_high <= '0;
+      expected_tag <= '0;
+      ahead <= '0;
+      watched_narrow <= 1'b0;
+      watched_behind <= 1'b0;
+      previous_wide <= 1'b0;
+      slot_latest <= 1'b0;
+      words_latest <= 1'b0;
+    end else begin
+      pending <= pending + (capture_high ? 6'(column_unit.lanes) : 6'd0) - (port_capture ? 6'd1 : 6'd0);
+      ingress_on_the_way <= ingress_on_the_way + (push ? 2'd1 : 2'd0) - (port_ingress ? 2'd1 : 2'd0);
+
+      // whether the slot and the queue hold the group-row that drains now
+      if (drain_start) begin
+        slot_latest <= 1'b0;
+        words_latest <= 1'b0;
+      end else begin
+        if (capture_high) begin
+          slot_latest <= 1'b1;
+        end
+`ifndef CAPTURE_PORTS_ONLY
+        if (u_tx.slot_move && slot_latest) begin
+          words_latest <= 1'b1;
+        end
+`endif
+      end
+
+      // remember a full-width halo row whose drain ends right before the next one starts
+      if (drain_start) begin
+        previous_wide <= choose_halo_send && choose_width == 2'd0 && !choose_unit_pool && choose_lanes == LANE_COUNT_BITS'(LANES);
+      end
+
+      case (watch_state)
+        WATCH_FREE: begin
+          if (drain_start && watch_request && choose_halo_send && (!choose_unit_pool || choose_odd_row) &&
+              LANE_COUNT_BITS'(watch_lane) < choose_lanes) begin
+            watch_state <= WATCH_CHOSEN;
+            watched_lane <= watch_lane;
+            expected_tag <= {choose_layer + 2'd1, choose_halo_row};
+            watched_narrow <= choose_width != 2'd0;
+            watched_behind <= draining && drain_column == 4'd15 && previous_wide;
+          end
+        end
+        WATCH_CHOSEN: begin
+          if (capture_low) begin
+            watch_state <= WATCH_LOW;
+            expected_low <= column_data[8*watched_lane +: 8];
+          end
+        end
+        WATCH_LOW: begin
+          if (capture_high) begin
+            watch_state <= WATCH_QUEUED;
+            expected_high <= column_data[8*watched_lane +: 8];
+            ahead <= pending - (port_capture ? 6'd1 : 6'd0) + 6'(watched_lane);
+          end
+        end
+        WATCH_QUEUED: begin
+          if (port_capture) begin
+            if (ahead == '0) begin
+              watch_state <= WATCH_SENT;
+            end else begin
+              ahead <= ahead - 6'd1;
+            end
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+`ifndef CAPTURE_PORTS_ONLY
+  // place of the watched word in the word queue and in the slot
+  logic [5:0] words_index;
+  logic [5:0] slot_index;
+  assign words_index = ahead - 6'(port_capture) - 6'(queue_capture);
+  assign slot_index = words_index - 6'(u_tx.words_left);
+`endif
+
+  always_comb begin
+    if (rst_n) begin
+      // the watched word leaves with its own columns and tag, and no capture word comes from nowhere
+      if (watch_state == WATCH_QUEUED && port_capture && ahead == '0) begin
+        assert (link_data == {expected_high, expected_low});
+        assert (link_tag == expected_tag);
+      end
+      assert (!port_capture || pending != '0);
+
+      // the drain model's own bounds
+      if (draining) begin
+        assert (column_unit.width == 5'd16 || column_unit.width == 5'd8 || column_unit.width == 5'd4);
+        assert (column_unit.lanes >= LANE_COUNT_BITS'(1) && column_unit.lanes <= LANE_COUNT_BITS'(LANES));
+        assert (column_unit.layer <= 2'd2);
+      end
+
+      // no ingress word is lost to a capture
+      assert (ingress_on_the_way == 2'({1'b0, queue_ingress} + {1'b0, port_ingress}));
+
+`ifndef CAPTURE_PORTS_ONLY
+      // helpers: every capture word is in the slot, the queue, the transmit stage or the port register
+      assert (pending == 6'(u_tx.slot_full ? u_tx.slot_lanes : '0) + 6'(u_tx.words_left) + 6'(queue_capture) +
+                         6'(port_capture));
+      assert (u_tx.words_left <= LANE_COUNT_BITS'(LANES));
+      assert (!u_tx.slot_full || (u_tx.slot_lanes >= LANE_COUNT_BITS'(1) && u_tx.slot_lanes <= LANE_COUNT_BITS'(LANES)));
+      assert (!u_tx.slot_full || u_tx.slot_tag[7:6] != 2'd0);
+      assert (u_tx.words_left == '0 || u_tx.words_tag[7:6] != 2'd0);
+
+      // helpers: a slot of the group-row before moves in the first cycle of the next drain, the words
+      // before the current group-row's are queued by its column 8, and the current group-row's slot
+      // fills only after its column W - 1
+      if (u_tx.slot_full && !slot_latest) begin
+        assert (draining && drain_column == 4'd0 && u_tx.words_left <= LANE_COUNT_BITS'(1));
+      end
+      if (slot_latest && draining) begin
+        assert ({1'b0, drain_column} > column_unit.width - 5'd1);
+      end
+      assert (!words_latest || slot_latest);
+      if (u_tx.words_left != '0 && !words_latest) begin
+        assert (draining && 5'(drain_column) + 5'(u_tx.words_left) <= 5'd9);
+      end
+      assert (!(words_latest && u_tx.slot_full));
+
+      // helpers: where the watched word is
+      if (watch_state == WATCH_CHOSEN || watch_state == WATCH_LOW) begin
+        assert (draining && column_unit.halo_send && expected_tag == {column_unit.layer + 2'd1, column_unit.halo_row});
+        assert (LANE_COUNT_BITS'(watched_lane) < column_unit.lanes);
+        assert (!column_unit.pool || drain_odd_row);
+      end
+      if (watch_state == WATCH_CHOSEN) begin
+        assert (column_unit.pool ? {1'b0, drain_column} <= 5'(2 * low_column + 1) : {1'b0, drain_column} <= low_column);
+      end
+      if (watch_state == WATCH_LOW) begin
+        assert (column_unit.pool ? {1'b0, drain_column} > 5'(2 * low_column + 1) && {1'b0, drain_column} <= 5'(2 * high_column + 1) :
+                                   {1'b0, drain_column} == high_column);
+        assert (u_tx.slot_low[8*watched_lane +: 8] == expected_low);
+      end
+      if (watch_state == WATCH_QUEUED) begin
+        assert (ahead < pending);
+        if (ahead < 6'(port_capture)) begin
+          assert (link_data == {expected_high, expected_low} && link_tag == expected_tag);
+        end else if (ahead < 6'(port_capture) + 6'(queue_capture)) begin
+          assert (u_tx.queue_word == {expected_tag, expected_high, expected_low});
+        end else if (words_index < 6'(u_tx.words_left)) begin
+          assert (u_tx.words_tag == expected_tag);
+          assert (u_tx.words_low[8*words_index +: 8] == expected_low);
+          assert (u_tx.words_high[8*words_index +: 8] == expected_high);
+        end else begin
+          assert (u_tx.slot_full && u_tx.slot_tag == expected_tag);
+          assert (u_tx.slot_low[8*slot_index +: 8] == expected_low);
+          assert (u_tx.slot_high[8*slot_index +: 8] == expected_high);
+        end
+      end
+
+      // a narrow group-row drained right behind a full-width one of all lanes takes its column W' - 2
+      // while the words of that one still queue
+      cover (watch_state == WATCH_CHOSEN && watched_narrow && watched_behind && capture_low && u_tx.words_left != '0);
+`endif
     end
   end
 `endif
