@@ -139,11 +139,11 @@ The third round reviewed the interface specification and the plan against the fi
      - cin1 (``FIGURE cin1_row_cycles``, at most 16)
      - passes (16)
    * - DR3-4
-     - The halo transmit buffer had no size and no rule against overflow.
-     - low
-     - The write-back's words of a group-row go in first while the ingress waits, at most one word enters a cycle, and the link drains one a cycle. A first buffer of 16 words was cut to one register stage once the SBY proof of the link showed that it never holds a second word. An RTL assertion checks that the ingress never offers a word while write-back words are queued.
-     - every bench run, with the assertion
-     - passes
+     - The halo transmit buffer had no size and no rule against overflow. A group-row of a narrow layer with Cin 1 or 2 drains right behind the one before it, so its columns ``W' - 2`` and ``W' - 1`` arrive while the words of the earlier group-row still queue (L 4, Cin0 8, H 8, Cout 8, 1, 1, 7, pool on layer 1 only, ``east_present`` = 1). Taken into the registers that queue those words, the new column or the queued words were lost.
+     - high
+     - A capture slot takes columns ``W' - 2`` and ``W' - 1`` of a group-row and moves into the word queue in a cycle in which the queue holds at most one word. The queue sends one word a cycle and the ingress waits while it holds words, so at most one word enters the transmit register in a cycle, and one register stage ahead of the east port is enough because the link drains one a cycle. The slot always moves before the next capture starts, as derived in the specification (Halo transmit stage). RTL assertions check the ingress and the slot.
+     - narrow_halo (cpe_stripe), l4/narrow_halo (cpe_stripe_l4), pair_narrow_halo, every bench run with the assertions, SBY proof of the capture (task ``capture`` at 8 and 4 lanes)
+     - bench runs and proof pass, narrow_halo and pair_narrow_halo to run
    * - DR3-5
      - A reset is asserted asynchronously, so it withdraws ``m_axis_tvalid`` and ``s_axis_tready`` between clock edges, while the DMA and the egress consumer may not be in reset and see a handshake broken.
      - low

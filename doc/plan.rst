@@ -168,7 +168,40 @@ The room is released beat by beat as the beats leave through ``m_axis``. At ``Ci
 Halo transmit stage
 -------------------
 
-The east halo words of a copy come from two sources. The write-back of every group-row except the last layer's gives ``LANES`` words, which are queued one a cycle. The ingress gives one word for each layer-0 pixel beat, and it waits while write-back words are queued. At most one word therefore enters in a cycle, and the link drains one word a cycle, since every word was sent under a credit reserved at issue. One register stage ahead of the east port registers is therefore enough, and the SBY proof of the link shows that it never has to hold a second word. An RTL assertion checks that the ingress never offers a word while write-back words are queued, and every bench run carries it.
+The east halo words of a copy come from two sources. Every group-row of a layer other than the last gives one word for each of its lanes, holding that lane's output columns ``W' - 2`` and ``W' - 1``, where ``W'`` is the layer's width after its pool. The ingress gives one word for each layer-0 pixel beat. Both feed one transmit register ahead of the east port registers, and at most one word enters it in a cycle. The link drains one word a cycle, because every word was sent under a credit reserved at issue, so the transmit register never has to hold a second word.
+
+The words of a group-row pass two register sets in ``cpe_halo_tx`` on their way to the transmit register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Hold
+     - Loaded
+     - Released
+   * - capture slot (``slot_*``)
+     - columns ``W' - 2`` and ``W' - 1`` of one group-row, its lane count and its tag
+     - at column ``W' - 2`` (low bytes) and at column ``W' - 1`` (high bytes), which marks the slot full
+     - whole, into the queue, in a cycle in which the queue holds at most one word
+   * - word queue (``words_*``)
+     - the words of one group-row that are not yet sent
+     - from the slot
+     - one word a cycle, into the transmit register
+
+The ingress waits while the queue holds words, and the capture never waits for the ingress.
+
+The slot is needed because a group-row can drain right behind the one before it, so that its capture starts while the earlier words still queue. Drains start at least 16 cycles apart. If group-row ``U`` starts to drain in cycle ``s``, its column ``W' - 1`` arrives by ``s + 15``. The queue then holds only words of the group-row before ``U``, which moved into the queue by cycle ``s`` and have left by ``s + LANES``, so ``U`` moves into the queue by ``s + 16``. The next group-row starts to drain in ``s + 16`` or later, and its column ``W' - 2`` comes one cycle after that at the earliest, in a pooled layer of width 4 (``W'`` = 2). The slot is therefore empty or moving whenever a capture arrives, with no cycle to spare in that case. At 8 lanes a capture waits in the slot for at most 4 cycles, when column ``W' - 1`` of a layer of width 4 meets the last 5 words of a full-width group-row of 8 lanes. At 4 lanes it never waits. When the queue is empty, a group-row's first word is at the east port 4 cycles after its column ``W' - 1`` leaves the pool.
+
+Two RTL assertions check the stage, and every bench run carries them: the ingress never offers a word while the queue holds words, and no capture column arrives while the slot is full and not moving.
+
+The SBY proof of the link covers the capture in its task ``capture``, at 8 and 4 lanes. It drives the transmitter's column port with abstract drains of 16 columns, each starting in any cycle after the last column of the one before. Each drain is a group-row of width 16, 8 or 4, pooled (every second column of its odd row) or not, with 1 to ``LANES`` lanes, any layer that sends halo words, any tag and any data, while the harness's abstract sender pushes words of layer 0 through the ingress port. For every such sequence from reset, the proof shows that each captured word leaves the east port in capture order with its own two columns and its tag, that no other capture word leaves, and that no ingress word is lost. A cover shows a group-row of width 4 taking its column ``W' - 2`` while the words of a full-width group-row of ``LANES`` lanes still queue.
+
+The proof does not cover the following:
+
+* The real drain timing. The 16-cycle spacing of drains is assumed, and the MAC array asserts it in simulation.
+* The requantizer and the pool that form the columns, and the sequencer that sets ``halo_send``, the tag and the lane count of each group-row.
+* The link beyond the east port while group-rows are captured. The other tasks of the link proof have the ingress port as the only source, with an abstract sender that pushes the words of any layer in row and channel order.
+* A reset after the first cycle.
 
 Halo hop
 ~~~~~~~~
@@ -285,7 +318,7 @@ The cell counts below come from a trial synthesis of the first RTL with the modu
      - 3,000
      - 2,884
    * - ``cpe_halo_tx``
-     - east port registers, one transmit stage, credit counters
+     - east port registers, one transmit stage, capture slot and word queue, credit counters
      - 3,000 with ``cpe_halo_rx``
      - 2,590
    * - ``cpe_pool``
@@ -1133,7 +1166,7 @@ The views read the hop hold 65 to 155 ps better than flat timing, because flat t
 Verification
 ------------
 
-The reference model comes before the RTL, and the self-checking testbench is written from the interface specification without reading the RTL. The testbench reads cases that the model generates into tests/cases/. One of its runs is the sustained workload that measures ``row_cycles`` and gives the activity for power. The credit and hop rules of the halo link are proved with SBY, in short properties strengthened with auxiliary invariants. Each level is signed off in both modes. The project's own scripts cover the scan shift through every chain, a four-state simulation of reset, the flat timing of cpe_pair, insertion delay, skew, utilization, pin placement, current density, the Liberty views against flat timing, and the abutted pair. The findings of the design review and the tests that cover them are listed in *Design review of cpe_stripe*.
+The reference model comes before the RTL, and the self-checking testbench is written from the interface specification without reading the RTL. The testbench reads cases that the model generates into tests/cases/. One of its runs is the sustained workload that measures ``row_cycles`` and gives the activity for power. The credit and hop rules of the halo link, and the capture of the halo transmitter, are proved with SBY, in short properties strengthened with auxiliary invariants. Each level is signed off in both modes. The project's own scripts cover the scan shift through every chain, a four-state simulation of reset, the flat timing of cpe_pair, insertion delay, skew, utilization, pin placement, current density, the Liberty views against flat timing, and the abutted pair. The findings of the design review and the tests that cover them are listed in *Design review of cpe_stripe*.
 
 Four-lane derivative
 --------------------
