@@ -478,15 +478,27 @@ module cpe_sequencer
   end
 
   //--------------------------------------------------------------------
-  // unit selection: ready flags, deepest layer, unit descriptor
+  // unit selection: ready flags, rotating choice, unit descriptor
 
-  logic [1:0] deepest;
+  // Rotate from the layer after the one that last finished a row, and let a layer keep its
+  // turn for the other groups of its row. A layer then runs a row ahead of the layer that it
+  // feeds, and the units of that layer cover the write-back of its next input row.
+  logic [1:0] first_layer;
+  logic [1:0] chosen_layer;
   always_comb begin
-    deepest = '0;
-    for (int l = 0; l < LAYERS; l++) begin
-      if (ready_q[l]) begin
-        deepest = 2'(l);
+    chosen_layer = '0;
+    for (int k = LAYERS - 1; k >= 0; k--) begin
+      if (ready_q[2'(first_layer + 2'(k))]) begin
+        chosen_layer = 2'(first_layer + 2'(k));
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_layer <= '0;
+    end else if (issue_unit) begin
+      first_layer <= unit_next.last_group ? unit_next.layer + 2'd1 : unit_next.layer;
     end
   end
 
@@ -509,12 +521,12 @@ module cpe_sequencer
         ready_q <= ready;
         select_valid <= |ready_q;
       end
-      select_layer <= deepest;
-      select_row <= next_row[deepest];
-      select_group <= next_group[deepest];
-      select_read_offset <= read_offset[deepest];
-      select_writeback_offset <= writeback_offset[deepest];
-      select_weight_base <= weight_group_base[deepest];
+      select_layer <= chosen_layer;
+      select_row <= next_row[chosen_layer];
+      select_group <= next_group[chosen_layer];
+      select_read_offset <= read_offset[chosen_layer];
+      select_writeback_offset <= writeback_offset[chosen_layer];
+      select_weight_base <= weight_group_base[chosen_layer];
     end
   end
 
