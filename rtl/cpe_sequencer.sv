@@ -201,6 +201,7 @@ module cpe_sequencer
   logic issue_unit;
   logic [3:0] last_tap_age;
   logic issue_pair;
+  logic taps_over;
   logic period_end;
   logic a_last_tap;
   logic pass_finished;
@@ -609,9 +610,14 @@ module cpe_sequencer
 
   assign period_end = engine_busy && (engine_cycle == engine_period_last);
   assign issue_pair = period_end && pair_pending;
+  assign taps_over = !a_valid || a_last_tap;
+
   // A single-channel unit ends 9 cycles after it starts, so it waits until its shadow
-  // capture falls at least 16 cycles after the previous one.
-  assign issue_unit = unit_valid && (!engine_busy || (period_end && !pair_pending)) &&
+  // capture falls at least 16 cycles after the previous one. A longer unit captures at
+  // least 18 cycles after it starts, so it may follow the last tap of a single-channel
+  // unit without waiting for the rest of that unit's 16-cycle period.
+  assign issue_unit = unit_valid &&
+                      (!engine_busy || ((period_end || (taps_over && !unit_single_channel)) && !pair_pending)) &&
                       (!unit_single_channel || (!a_valid && last_tap_age >= 4'd7));
 
   always_comb begin
