@@ -73,12 +73,18 @@ module halo_link_harness
     halo_base[0] = '0;
     for (int l = 0; l < LAYERS; l++) begin
       height[l] = (l == 0) ? height_in : (pool[l - 1] ? (height[l - 1] >> 1) : height[l - 1]);
-      depth[l] = pool[l] ? 3'd6 : 3'd4;
+      if (pool[l]) begin
+        depth[l] = 3'd6;
+      end else if (l > 0 && !pool[l - 1] && cin[l] <= 6'd15) begin
+        depth[l] = 3'd5;
+      end else begin
+        depth[l] = 3'd4;
+      end
       slot_offset[l][0] = '0;
       for (int k = 1; k < 8; k++) begin
         slot_offset[l][k] = slot_offset[l][k - 1] + {2'b00, cin[l]};
       end
-      ring_words[l] = pool[l] ? slot_offset[l][6] : slot_offset[l][4];
+      ring_words[l] = slot_offset[l][depth[l]];
       used[l] = (2'(l) <= last_layer);
       halo_base[l + 1] = halo_base[l] + (used[l] ? {2'b00, ring_words[l]} : 10'd0);
     end
@@ -105,6 +111,7 @@ module halo_link_harness
       layer_cfg[l].ring_base = '0;
       layer_cfg[l].halo_base = halo_base[l][7:0];
       layer_cfg[l].ring_words = ring_words[l];
+      layer_cfg[l].ring_rows = depth[l];
     end
   end
 

@@ -24,6 +24,9 @@ PARAM_ENTRIES = 64
 RING_WORDS = 256
 ACC_BITS = 24
 
+# largest Cin of an unpooled ring of 5 rows, filled by the write-back of an unpooled layer
+DEEP_RING_CIN = 15
+
 # opcodes and status codes
 OP_WEIGHTS = 1
 OP_PARAMS = 2
@@ -111,6 +114,14 @@ def ceil_div(value, divisor):
 
 # Shapes and capacity
 
+def ring_rows(index, cin, pool, previous_pool):
+    if pool:
+        return 6
+    if index > 0 and not previous_pool and cin <= DEEP_RING_CIN:
+        return 5
+    return 4
+
+
 def layer_shapes(config):
     shapes = []
     cin = config.cin0
@@ -118,9 +129,11 @@ def layer_shapes(config):
     height = config.height
     word_base = 0
     param_base = 0
-    for layer in config.layers:
+    previous_pool = False
+    for index, layer in enumerate(config.layers):
         groups = ceil_div(layer.cout, LANES)
-        ring = 6 if layer.pool else 4
+        ring = ring_rows(index, cin, layer.pool, previous_pool)
+        previous_pool = layer.pool
         shapes.append(LayerShape(cin, layer.cout, width, height, groups, ring, word_base, param_base))
         word_base += 9 * cin * groups
         param_base += layer.cout
@@ -602,6 +615,17 @@ def selftest_lanes(failures):
     check("halo store at 256", capacity_mask(halo_at), 0, failures)
     check("halo store at 258", capacity_mask(halo_past), MASK_HALO, failures)
     check("bank 0 at 256", capacity_mask(bank_at), MASK_HALO, failures)
+
+    # rings of 4, 5 and 6 rows, and the fifth row at the halo store's limit
+    print("ring depths")
+    rings = PassConfig(cin0=2, height=8, layers=[Layer(cout=15), Layer(cout=16), Layer(cout=8)])
+    pooled_rings = PassConfig(cin0=2, height=8, layers=[Layer(cout=4, pool=True), Layer(cout=4), Layer(cout=8)])
+    deep_at = PassConfig(cin0=32, height=8, layers=[Layer(cout=6, pool=True), Layer(cout=8), Layer(cout=8)])
+    deep_past = PassConfig(cin0=32, height=8, layers=[Layer(cout=6, pool=True), Layer(cout=9), Layer(cout=8)])
+    check("rows of Cin 2, 15 and 16", [shape.ring for shape in layer_shapes(rings)], [4, 5, 4], failures)
+    check("rows of Cin 2 pooled, 4 and 4", [shape.ring for shape in layer_shapes(pooled_rings)], [6, 4, 5], failures)
+    check("halo store at 256 with a ring of 5", capacity_mask(deep_at), 0, failures)
+    check("halo store at 261 with a ring of 5", capacity_mask(deep_past), MASK_HALO, failures)
 
     # status of a bad packet
     stream = packet(0x7, [0x1234, 0x5678])

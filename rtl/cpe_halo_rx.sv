@@ -171,10 +171,10 @@ module cpe_halo_rx
           west_credit[l] <= 1'b0;
           credits_sent[l] <= '0;
           if (west_present && 2'(l) <= last_layer_index) begin
-            if (layer_cfg[l].height < (layer_cfg[l].pool ? 10'd6 : 10'd4)) begin
+            if (layer_cfg[l].height < 10'(layer_cfg[l].ring_rows)) begin
               credits_granted[l] <= layer_cfg[l].height;
             end else begin
-              credits_granted[l] <= layer_cfg[l].pool ? 10'd6 : 10'd4;
+              credits_granted[l] <= 10'(layer_cfg[l].ring_rows);
             end
           end else begin
             credits_granted[l] <= '0;

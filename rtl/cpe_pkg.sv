@@ -85,6 +85,7 @@ package cpe_pkg;
     logic [7:0] ring_base;
     logic [7:0] halo_base;
     logic [7:0] ring_words;
+    logic [2:0] ring_rows;
   } layer_cfg_t;
 
 endpackage

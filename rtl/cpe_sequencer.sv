@@ -82,6 +82,10 @@ module cpe_sequencer
   // group counters are sized for that and not for MAX_GROUPS.
   localparam int CHECK_GROUP_BITS = $clog2((127 + LANES - 1) / LANES + 1);
 
+  // An unpooled ring that an unpooled layer fills by write-back holds a fifth row up to this
+  // Cin, so that the layer before can run a row further ahead and cover the write-back.
+  localparam int DEEP_RING_CIN = 15;
+
   state_t state;
   layer_field_t [LAYERS-1:0] layer_fields;
 
@@ -94,6 +98,7 @@ module cpe_sequencer
   logic [7:0] cfg_ring_base [LAYERS];
   logic [7:0] cfg_halo_base [LAYERS];
   logic [7:0] cfg_ring_words [LAYERS];
+  logic [2:0] cfg_ring_rows [LAYERS];
   logic [TAP_BITS-1:0] cfg_weight_base [LAYERS];
   logic [5:0] cfg_param_base [LAYERS];
   logic [8:0] cfg_nine_cin [LAYERS];
@@ -121,6 +126,8 @@ module cpe_sequencer
   logic check_pool;
   logic [CHECK_GROUP_BITS-1:0] check_groups;
   logic check_layer_end;
+  logic check_deep;
+  logic [2:0] check_rows;
   logic [9:0] check_ring;
   logic [10:0] next_nine_cin;
 
@@ -128,7 +135,11 @@ module cpe_sequencer
   assign check_pool = layer_fields[check_layer].pool;
   assign check_groups = CHECK_GROUP_BITS'(({1'b0, check_cout} + 8'(LANES - 1)) >> LANE_BITS);
   assign check_layer_end = (check_group + CHECK_GROUP_BITS'(1) >= check_groups);
-  assign check_ring = check_pool ? ({1'b0, check_cin, 2'b00} + {2'b00, check_cin, 1'b0}) : {1'b0, check_cin, 2'b00};
+  assign check_deep = !check_pool && (check_layer != 2'd0) && !layer_fields[check_layer - 2'd1].pool &&
+                      (check_cin <= 7'(DEEP_RING_CIN));
+  assign check_rows = check_pool ? 3'd6 : check_deep ? 3'd5 : 3'd4;
+  assign check_ring = check_pool ? ({1'b0, check_cin, 2'b00} + {2'b00, check_cin, 1'b0}) :
+                      check_deep ? ({1'b0, check_cin, 2'b00} + {3'b000, check_cin}) : {1'b0, check_cin, 2'b00};
   assign broken_rules = {halo_sum > 12'(RING_WORDS),
                          (bank_sum[0] > 11'(RING_WORDS)) || (bank_sum[1] > 11'(RING_WORDS)),
                          (param_sum > 9'(PARAM_ENTRIES)) || param_bad,
@@ -375,6 +386,7 @@ module cpe_sequencer
     logic [7:0] ring_base;
     logic [7:0] halo_base;
     logic [7:0] ring_words;
+    logic [2:0] ring_rows;
     logic [TAP_BITS-1:0] weight_base;
     logic [5:0] param_base;
     logic [8:0] nine_cin;
@@ -397,6 +409,7 @@ module cpe_sequencer
         ring_base <= '0;
         halo_base <= '0;
         ring_words <= '0;
+        ring_rows <= '0;
         weight_base <= '0;
         param_base <= '0;
         nine_cin <= '0;
@@ -414,6 +427,7 @@ module cpe_sequencer
           ring_base <= bank_sum[l%2][7:0];
           halo_base <= halo_sum[7:0];
           ring_words <= check_ring[7:0];
+          ring_rows <= check_rows;
           param_base <= param_sum[5:0];
           nine_cin <= check_nine_cin[8:0];
           period_last <= (check_nine_cin < 11'd16) ? 9'd15 : 9'(check_nine_cin - 11'd1);
@@ -429,6 +443,7 @@ module cpe_sequencer
     assign cfg_ring_base[l] = ring_base;
     assign cfg_halo_base[l] = halo_base;
     assign cfg_ring_words[l] = ring_words;
+    assign cfg_ring_rows[l] = ring_rows;
     assign cfg_weight_base[l] = weight_base;
     assign cfg_param_base[l] = param_base;
     assign cfg_nine_cin[l] = nine_cin;
@@ -445,6 +460,7 @@ module cpe_sequencer
       layer_cfg[l].ring_base = cfg_ring_base[l];
       layer_cfg[l].halo_base = cfg_halo_base[l];
       layer_cfg[l].ring_words = cfg_ring_words[l];
+      layer_cfg[l].ring_rows = cfg_ring_rows[l];
     end
   end
 
@@ -465,8 +481,7 @@ module cpe_sequencer
       halo_ok = !west_present || (halo_rows[l] > need_row);
       slot_ok = 1'b0;
       if (l < LAYERS - 1) begin
-        slot_ok = ({1'b0, produced_row} <
-                   ({1'b0, rows_freed[(l + 1) % LAYERS]} + (layer_fields[(l + 1) % LAYERS].pool ? 11'd6 : 11'd4))) &&
+        slot_ok = ({1'b0, produced_row} < ({1'b0, rows_freed[(l + 1) % LAYERS]} + 11'(cfg_ring_rows[(l + 1) % LAYERS]))) &&
                   (!east_present || credit_available[(l + 1) % LAYERS]);
       end
       if (2'(l) == last_layer_index) begin
@@ -646,7 +661,7 @@ module cpe_sequencer
         layer_done[l] <= (2'(l) > last_layer_index);
         next_row[l] <= '0;
         next_group[l] <= '0;
-        read_offset[l] <= layer_fields[l].pool ? {cfg_cin[l], 2'b00} : {1'b0, cfg_cin[l], 1'b0};
+        read_offset[l] <= cfg_ring_words[l] - {1'b0, cfg_cin[l], 1'b0};
         writeback_offset[l] <= '0;
         weight_group_base[l] <= cfg_weight_base[l];
         rows_present[l] <= '0;
@@ -837,8 +852,7 @@ module cpe_sequencer
     if (!rst_n) begin
     end else if (issue_unit && !unit_next.last_layer && unit_next.group == '0) begin
       assert ({1'b0, (unit_next.pool ? (unit_next.row >> 1) : unit_next.row)} <
-              {1'b0, rows_freed[unit_next.layer + 2'd1]} +
-              (layer_fields[unit_next.layer + 2'd1].pool ? 11'd6 : 11'd4))
+              {1'b0, rows_freed[unit_next.layer + 2'd1]} + 11'(cfg_ring_rows[unit_next.layer + 2'd1]))
         else $error("output slot of layer %0d not free", unit_next.layer + 2'd1);
     end
   end
