@@ -137,7 +137,11 @@ module cpe_rowbuf
       writeback_row_done <= 1'b0;
       writeback_row_layer <= '0;
     end else begin
-      writeback_row_done <= writeback_grant && writeback_last_word && buffer_last_group[drain_select];
+      // Count a row present when the first word of its last group is written. The next layer
+      // issues 5 cycles later at the earliest and reads channel c of the row 9 x c + 13 cycles
+      // or more after that word, while the word of channel c is written within 2 x c + 2
+      // cycles, because window reads take at most one cycle in three.
+      writeback_row_done <= writeback_grant && (drain_lane == '0) && buffer_last_group[drain_select];
       writeback_row_layer <= buffer_layer[drain_select];
       if (writeback_grant) begin
         if (writeback_last_word) begin
@@ -236,6 +240,14 @@ module cpe_rowbuf
     end else begin
       assert (!(capture && buffer_full[fill_select]))
         else $error("write-back buffer overrun");
+
+      // no window read of a word that still waits in a write-back buffer
+      for (int b = 0; b < 2; b++) begin
+        assert (!(rowbuf_read && buffer_full[b] && rowbuf_read_bank == buffer_bank[b] &&
+                  8'(rowbuf_read_address - buffer_address[b]) < 8'(buffer_lanes[b]) &&
+                  (1'(b) != drain_select || 8'(rowbuf_read_address - buffer_address[b]) >= 8'(drain_lane))))
+          else $error("row buffer word at %0d read before its write-back", rowbuf_read_address);
+      end
     end
   end
 
