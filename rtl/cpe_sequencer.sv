@@ -498,9 +498,17 @@ module cpe_sequencer
 
   // Rotate from the layer after the one that last finished a row, and let a layer keep its
   // turn for the other groups of its row. A layer then runs a row ahead of the layer that it
-  // feeds, and the units of that layer cover the write-back of its next input row.
+  // feeds, and the units of that layer cover the write-back of its next input row. A layer
+  // that feeds a pooled layer also keeps its turn after an even row, because each unit of
+  // the pooled layer takes two of its rows.
   logic [1:0] first_layer;
   logic [1:0] chosen_layer;
+  logic feeds_pool;
+  logic produced_odd;
+
+  assign feeds_pool = !unit_next.last_layer && layer_fields[unit_next.layer + 2'd1].pool;
+  assign produced_odd = unit_next.pool ? unit_next.row[1] : unit_next.row[0];
+
   always_comb begin
     chosen_layer = '0;
     for (int k = LAYERS - 1; k >= 0; k--) begin
@@ -514,7 +522,7 @@ module cpe_sequencer
     if (!rst_n) begin
       first_layer <= '0;
     end else if (issue_unit) begin
-      first_layer <= unit_next.last_group ? unit_next.layer + 2'd1 : unit_next.layer;
+      first_layer <= (unit_next.last_group && (!feeds_pool || produced_odd)) ? unit_next.layer + 2'd1 : unit_next.layer;
     end
   end
 
