@@ -183,6 +183,7 @@ module cpe_sequencer
   logic unit_done_next;
   logic unit_take_credit;
   logic unit_single_channel;
+  logic unit_hold;
 
   // tap engine, stage A
   logic engine_busy;
@@ -541,16 +542,18 @@ module cpe_sequencer
       if (issue_unit || pass_start || state != S_RUN) begin
         ready_q <= '0;
         select_valid <= 1'b0;
-      end else begin
+      end else if (!unit_hold) begin
         ready_q <= ready;
         select_valid <= |ready_q;
       end
-      select_layer <= chosen_layer;
-      select_row <= next_row[chosen_layer];
-      select_group <= next_group[chosen_layer];
-      select_read_offset <= read_offset[chosen_layer];
-      select_writeback_offset <= writeback_offset[chosen_layer];
-      select_weight_base <= weight_group_base[chosen_layer];
+      if (!unit_hold) begin
+        select_layer <= chosen_layer;
+        select_row <= next_row[chosen_layer];
+        select_group <= next_group[chosen_layer];
+        select_read_offset <= read_offset[chosen_layer];
+        select_writeback_offset <= writeback_offset[chosen_layer];
+        select_weight_base <= weight_group_base[chosen_layer];
+      end
     end
   end
 
@@ -634,6 +637,12 @@ module cpe_sequencer
   assign period_end = engine_busy && (engine_cycle == engine_period_last);
   assign issue_pair = period_end && pair_pending;
   assign taps_over = !a_valid || a_last_tap;
+
+  // Keep the choice of a single-channel unit while the array waits out its spacing. A unit
+  // chosen in its place would start only after those cycles, and the single-channel unit
+  // would then wait for its spacing a second time. A unit stays ready until it is issued, so
+  // the kept unit issues within 7 cycles.
+  assign unit_hold = unit_valid && unit_single_channel && !a_valid && (last_tap_age < 4'd7);
 
   // A single-channel unit ends 9 cycles after it starts, so it waits until its shadow
   // capture falls at least 16 cycles after the previous one. A longer unit captures at
