@@ -157,11 +157,11 @@ The third round reviewed the interface specification and the plan against the fi
      - static drop of cpe_pair
      - to run
    * - DR3-7
-     - At Cin 1 an intermediate layer runs at 16 cycles a group-row, not at the 9 x Cin = 9 that the requirements ask for.
-     - low
-     - The specification records the deviation. Requantization drains one column a cycle (DR-3), so a group-row takes ``max(9 x Cin, 16)`` cycles, and the required rate holds for Cin of 2 and more.
-     - cin1
-     - passes
+     - At Cin 1 an intermediate layer runs at 16 cycles a group-row, not at the 9 x Cin = 9 that the requirements ask for. Passes of several layers fell short at Cin 2 as well. Two unpooled layers, ``Cin0`` 2 to 2 and then 2 to ``LANES``, took 44.5 cycles an output row against 36, because the deepest ready layer went first and rings of 4 rows let the layer before it run only one row ahead of its write-back.
+     - medium
+     - The specification records the deviation at Cin 1. Requantization drains one column a cycle (DR-3), so a group-row takes ``max(9 x Cin, 16)`` cycles. Units are issued in turns, unpooled rings of up to 15 channels that an unpooled layer writes back hold 5 rows, and a written-back row counts as present at the first word of its last group (FR-1 to FR-4). A fused pass then takes the sum over its layers of ``N_l x G_l x max(9 x Cin_l, 16)`` cycles an output row (*Interface of cpe_stripe*, Throughput).
+     - cin1, and the fused_rate runs of the stripe bench at both lane counts
+     - cin1 passes, fused_rate to run
    * - DR3-8
      - The specification said that weight reads alternate between the two weight SRAMs. At Cin 1 a unit ends on tap word 8 and the next starts on word 0, both in SRAM 0.
      - low
@@ -813,3 +813,43 @@ The plan of release 1.4, the four-lane derivative cpe_stripe_l4 and its pair cpe
      - ``make signoff`` runs cpe_stripe, cpe_pair, cpe_stripe_eco, cpe_stripe_l4 and cpe_pair_l4, and ``make ci`` runs the derivative's bench, mutants and layout checks as cpe_stripe's.
      - sign-off's DRC with the extra rules of the drill (run e9) and of run l4 (run d1); CI
      - extra rules pass on both; the release run of release 1.4 is not run yet
+
+Rate of fused passes
+--------------------
+
+The schedule and ring depths of DR3-7 were measured on passes of two to four layers at both lane counts, on one copy and on a chain of four copies, before their review. The rows below are the faults that the measurement showed in the first form of the change, the turn order with a fifth ring row up to 8 channels. Each was fixed in the plan and the RTL, and the status stays "to review" until the change has been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - FR-1
+     - A unit of one channel that followed a longer unit took 23 cycles of array time, 7 cycles of waiting for the drain and then its whole period of 16. ``Cin0`` 1 to 8 and then 8 to ``LANES`` ran at 95 cycles an output row against 88 at 8 lanes, and 111 against 104 at 4.
+     - medium
+     - A unit of two or more channels starts at the last tap of a unit of one channel (*Specification of cpe_stripe*, Throughput).
+     - fused_rate
+     - to review
+   * - FR-2
+     - A chosen unit of one channel was replaced during its wait of 7 cycles by a layer ahead of it in the turn, and then waited again after that layer's unit. ``Cin0`` 2 to 3, 3 to 1 and 1 to 8 pooled ran at 125.5 cycles an output row against 122.
+     - low
+     - The selection keeps the choice of a unit of one channel while it waits.
+     - fused_rate
+     - to review
+   * - FR-3
+     - A layer that feeds a pooled layer ran one row ahead of it after some units and three rows after others, and the pooled unit then waited for the write-back of the row issued just before it. ``Cin0`` 1 to 2 and then 2 to ``LANES`` pooled ran at 69 cycles an output row against 68, and ``Cin0`` 1 to 3 pooled and 3 to 5 pooled at 120 against 118.
+     - low
+     - A layer that feeds a pooled layer keeps its turn after an even row.
+     - fused_rate
+     - to review
+   * - FR-4
+     - On a chain the freed slot returns to the layer before as the east neighbour's credit, 3 cycles later than in one copy, so with rings of 4 rows that layer cannot run its next row straight after the consumer's unit. With the fifth row only up to 8 channels, two unpooled layers with a consumer of 9 to 12 channels after a producer of 1 or 2 ran up to 2% slower on a chain of four copies at 8 lanes (``Cin0`` 1 to 12 and then 12 to 8: 142.5 cycles an output row against 140).
+     - medium
+     - The fifth row is given up to 15 channels, and a written-back row counts as present at the first word of its last group, which an RTL assertion in the row buffer guards. A consumer of 16 channels after a producer of 2 at 8 lanes keeps rings of 4 rows and runs about 1% slower on a chain (181.75 cycles against 180), because a fifth row of 16 channels would reject passes at the row buffer limit that rings of 4 accept.
+     - no bench of this level runs a chain of four copies, and the pair bench prints a rate only for ``pair_cin32``
+     - to review, 16 channels open

@@ -195,7 +195,7 @@ The ``PASS`` header:
      - ``pool_l``
      - 2x2 max pool at stride 2 after ReLU
 
-Fields of layers at or beyond ``L`` and unlisted bits are ignored. The shapes of the other layers follow: ``Cin_l = Cout_(l-1)`` for ``l`` > 0, ``W_0 = 16``, ``H_0 = H``, and a pooled layer halves width and height for the next one (``W_(l+1) = W_l / 2``, ``H_(l+1) = H_l / 2``). ``R_l`` is 6 for a pooled layer and 4 otherwise.
+Fields of layers at or beyond ``L`` and unlisted bits are ignored. The shapes of the other layers follow: ``Cin_l = Cout_(l-1)`` for ``l`` > 0, ``W_0 = 16``, ``H_0 = H``, and a pooled layer halves width and height for the next one (``W_(l+1) = W_l / 2``, ``H_(l+1) = H_l / 2``). ``R_l``, the ring depth of layer ``l``, is 6 for a pooled layer, 5 for an unpooled layer ``l`` > 0 with ``Cin_l`` of 15 or fewer whose layer ``l - 1`` does not pool, and 4 for every other layer.
 
 Capacity rules
 --------------
@@ -294,6 +294,12 @@ Throughput
 
 The MAC array spends ``9 x Cin`` cycles on a group-row of a layer with ``Cin`` input channels, and the requantizer drains a group-row in 16 cycles, one column a cycle, so a group-row is issued every ``max(9 x Cin, 16)`` cycles. On one unpooled layer with ``Cin = 32`` and ``Cout = LANES``, with ingress and egress never stalled, successive output rows leave at most 288 cycles apart. On one unpooled layer with ``Cin = 1``, a group-row of 16 beats leaves every 16 cycles. A pooled last layer sends a row of half the width for every two group-rows.
 
+A pass of several layers keeps the same rate for each of its layers. With ingress and egress never stalled, and neighbours that run the same pass without stalls, its output rows leave on average
+
+``sum over l of N_l x G_l x max(9 x Cin_l, 16)``
+
+cycles apart, where ``G_l = ceil(Cout_l / LANES)`` and ``N_l`` is 2 to the power of the number of pooled layers from ``l`` to the last. For example, layers of ``Cin0`` 2 to 2 and 2 to ``LANES`` take 36 cycles an output row, and ``Cin0`` 2 pooled to 2 and then 2 to ``LANES`` take ``2 x 18 + 18 = 54``. The one exception is a copy with an east neighbour at ``LANES`` = 8, where an unpooled layer of 16 input channels after an unpooled layer of 2 input channels can take about 1% longer.
+
 Shared resources
 ----------------
 
@@ -376,4 +382,4 @@ The weights rule (mask bit 1) allows at most 1024 tap words, the sum over layers
 
 A data beat carries the four channels of one group at one column. Byte ``i`` (bits ``8i + 7:8i``, ``i`` from 0 to 3) is output channel ``4g + i``, bytes of channels at or beyond ``Cout_(L-1)`` are zero, and bits 63:32 are always zero. For each output row the macro sends ``G_(L-1)`` groups of ``Wout`` beats in order, each group ending with ``m_axis_tlast``, so an output row of 8 channels takes two group-rows.
 
-A group-row of 16 columns by 4 channels is issued every ``max(9 x Cin_l, 16)`` cycles, as at 8 lanes. On one unpooled layer with ``Cin = 32`` and ``Cout = 8``, with ingress and egress never stalled, successive group-rows leave at most 288 cycles apart, so successive output rows leave at most 576 cycles apart. On one unpooled layer with ``Cin = 1``, a group-row of 16 beats leaves every 16 cycles. The write-back of a group-row gives 4 halo words. Row ``r`` of layer ``l`` is freed as `Halo link`_ states, once group ``G_l - 1`` of output row ``r + 2`` has read the row's last channel.
+A group-row of 16 columns by 4 channels is issued every ``max(9 x Cin_l, 16)`` cycles, as at 8 lanes. On one unpooled layer with ``Cin = 32`` and ``Cout = 8``, with ingress and egress never stalled, successive group-rows leave at most 288 cycles apart, so successive output rows leave at most 576 cycles apart. A pass of several layers takes the time that `Throughput`_ gives, with ``G_l`` counted at four lanes and without its exception. On one unpooled layer with ``Cin = 1``, a group-row of 16 beats leaves every 16 cycles. The write-back of a group-row gives 4 halo words. Row ``r`` of layer ``l`` is freed as `Halo link`_ states, once group ``G_l - 1`` of output row ``r + 2`` has read the row's last channel.

@@ -14,7 +14,7 @@ A pass is a set of configuration packets followed by the rows of one stripe. Lay
 
 The MAC array has 16 columns and ``LANES`` lanes. It computes one group-row of layer ``l`` in ``9 x Cin_l`` cycles and takes the taps in the order channel, ``ky``, ``kx``. In every cycle the activation window broadcasts one byte for each column to all lanes, and the weight store broadcasts one byte for each lane to all columns. The row buffer and the halo store are read once for every ``ky``, which is once in three cycles. At the last tap the sums move into shadow registers and the next group-row starts without a bubble. The requantizer drains the shadow registers one column a cycle. The output rows of every layer but the last are written back into the other row buffer bank as the next layer's input rows, and their last two columns are sent east as halo words. The last layer's rows leave through the egress.
 
-The sequencer issues work in units. An unpooled layer's unit is one group-row. A pooled layer's unit is rows ``2n`` and ``2n + 1`` of one group, issued back to back, so that the pool has to hold only one even row. A unit is issued only when its input rows, its halo rows and its output slot are all present and it holds the halo credit that it needs. Nothing stalls inside a unit, so no stall signal reaches the MAC array. When several layers are ready, the deepest goes first, because it frees ring slots that the layers above it are waiting for.
+The sequencer issues work in units. An unpooled layer's unit is one group-row. A pooled layer's unit is rows ``2n`` and ``2n + 1`` of one group, issued back to back, so that the pool has to hold only one even row. A unit is issued only when its input rows, its halo rows and its output slot are all present and it holds the halo credit that it needs. Nothing stalls inside a unit, so no stall signal reaches the MAC array. When several layers are ready, the turn goes round. It starts at the layer after the one that last finished a row, and a layer keeps it for the other groups of its row. A layer that feeds a pooled layer also keeps it after an even row, because each unit of the pooled layer takes two of its rows. Each layer then runs ahead of the layer that it feeds, whose units cover the write-back of the next row (Ring depths). A unit of one input channel that has been chosen stays chosen while the array waits for its spacing (Throughput).
 
 Pipeline
 --------
@@ -85,6 +85,8 @@ The four SRAMs of a bank are read and written together, so a bank is a 256 x 128
 
 A slot is freed only after the last group of the last output row that uses it has read its channel ``Cin_l - 1``. That read comes at cycle ``9 x (Cin_l - 1)`` of that group-row, with ``ky = 0``. Freeing the slot earlier, for example when the unit is issued, lets the next row overwrite channels that are still to be read.
 
+A row that the write-back fills counts as present for the next layer once the first word of its last group is written, and the words of earlier groups are written by then. The next layer's unit is issued 5 cycles later at the earliest, and it reads channel ``c`` of its newest row, at ``ky = 2``, at least ``9 x c + 13`` cycles after that first word. The write-back writes the word of channel ``c`` within ``2 x c + 2`` cycles, because the array's reads go first but take at most one cycle in three. No word is therefore read before it is written, and an RTL assertion in the row buffer fails on any read of a word that still waits in a write-back buffer.
+
 Weight store
 ~~~~~~~~~~~~
 
@@ -122,23 +124,57 @@ The configuration limits and their status bits are listed in the interface speci
      - ``D_l x Cin_l`` words for every layer
      - 256 words
 
-The halo store rule implies both row buffer rules. A bank sums the same terms ``R_l x Cin_l`` as the halo store does, but only over half of the layers, so no bank can exceed 256 words while the halo store fits. The halo store rule holds in every copy, with or without a west neighbour, so that every copy of a chain accepts the same configurations.
+``R_l`` is the ring depth of layer ``l`` (Ring depths). The halo store rule implies both row buffer rules. A bank sums the same terms ``R_l x Cin_l`` as the halo store does, but only over half of the layers, so no bank can exceed 256 words while the halo store fits. The halo store rule holds in every copy, with or without a west neighbour, so that every copy of a chain accepts the same configurations.
 
 The weight store bounds a pass to about 56 input channels over all its layers (``512 / 9``), but it does not bound the output channels, because one tap word serves ``LANES`` of them. The requantization table therefore has a rule of its own. Since ``Cin_(l+1) = Cout_l`` and an input layer has at most 32 channels, every layer but the last has ``Cout_l`` at most 32.
 
 Ring depths
 ~~~~~~~~~~~
 
-An unpooled ring holds ``R = 4`` rows. Output row ``y`` reads rows ``y - 2`` to ``y``, and row ``y + 1`` must be written meanwhile so that the next output row can start at once. The slot that row ``y + 1`` takes was freed during output row ``y - 1``, so the ingress or the write-back has at least a whole group-row time to fill it. With three slots the slot would be freed only at cycle ``9 x (Cin - 1)`` of the last group of output row ``y``, which leaves 9 cycles to write ``Cin`` words, and the array would wait for every row when ``Cin`` is above 9.
+.. list-table::
+   :header-rows: 1
 
-A pooled ring holds ``R = 6`` rows. A pooled unit computes output rows ``2n`` and ``2n + 1`` and so reads the four rows ``2n - 2`` to ``2n + 1``, while rows ``2n + 2`` and ``2n + 3`` arrive for the next unit. The halo rings have the same depths for the same reason.
+   * - Layer ``l``
+     - ``R_l``
+   * - pooled
+     - 6
+   * - unpooled, ``l`` > 0, layer ``l - 1`` unpooled and ``Cin_l`` at most 15
+     - 5
+   * - every other unpooled layer, layer 0 among them
+     - 4
+
+Output row ``y`` reads rows ``y - 2`` to ``y``, and the slot of row ``r`` is freed during output row ``r + 2``, so the row that takes a freed slot is ``R - 2`` rows ahead of the output row that freed it. Layer 0's slots are filled by the ingress. With ``R = 4`` the slot of row ``y + 1`` is freed during output row ``y - 1``, which leaves a whole group-row time to write ``Cin`` words. With three slots it would be freed only at cycle ``9 x (Cin - 1)`` of the last group of output row ``y``, which leaves 9 cycles, and the array would wait for every row when ``Cin`` is above 9.
+
+A pooled ring holds 6 rows. A pooled unit computes output rows ``2n`` and ``2n + 1`` and so reads the four rows ``2n - 2`` to ``2n + 1``, while rows ``2n + 2`` and ``2n + 3`` arrive for the next unit.
+
+A later layer, the consumer, gets its rows from the write-back of the layer before it, the producer. A row counts as present ``9 x Cin_p + 30`` cycles after the producer's last group for the row was issued (39 cycles at ``Cin_p = 1``), and the selection takes 4 more cycles, so the consumer's unit for the row can start ``W = 9 x Cin_p + 34`` cycles after the producer's. The producer's unit for row ``r`` needs the slot of row ``r - R``, which the consumer frees in its unit for row ``r - R + 2``. That unit of the consumer, the producer's units for row ``r`` and the latency ``W`` must therefore fit into ``R - 2`` row times ``P``, where ``P`` is the time of all units for one row of the consumer:
+
+``(R - 2) x P >= G_c x u_c + (G_p - 1) x u_p + W``
+
+Here ``u = max(9 x Cin, 16)`` is a group-row and ``G`` the groups of a layer. A producer of one channel that follows a longer unit adds 7 cycles, because its capture waits for the drain (Throughput).
+
+In a copy without an east neighbour, the freed slot reaches the selection 3 cycles before the consumer's unit ends, so the producer's unit can follow it directly, as the turn order does. With two layers ``P = G_p x u_p + G_c x u_c``, and rings of 4 rows need ``(G_p + 1) x u_p + G_c x u_c >= W``. That holds for every pair of layers, but with no cycle to spare at ``Cin_p = 2`` and ``Cin_c = 1`` (52 against 52) and at ``Cin_p = 1`` and ``Cin_c = 2`` (50 against 50, the 7 cycles included).
+
+With an east neighbour, the slot returns as the neighbour's credit, which takes 3 more cycles through the port registers and the sender's counter, so the producer's unit cannot follow the consumer's unit directly. The producer then runs two rows back to back after two rows of the consumer, and the consumer waits unless the producer's next row and one more group cover the latency and the halo hop, roughly ``(G_p + 1) x u_p >= W + 5``. That fails for small producers. With rings of 4 rows, passes of two unpooled layers on a chain of four copies ran up to 25% slower than the rate (mean over the middle half of 48 rows), with producers of 1 to 4 channels and consumers of up to 12 channels at 8 lanes and up to 8 at 4 lanes (``Cin0`` 2 to 2: 45 cycles an output row against 36). A fifth row gives the loop a third row time, ``3 x P``, and every such pass then meets the rate.
+
+The fifth row is given up to 15 channels, where it costs at most 15 words of a bank and of the halo store for each layer. At 16 channels a producer of 1 channel still meets the rate with 4 rows, but one of 2 channels at 8 lanes runs about 1% slower on a chain (181.75 cycles an output row against 180). A ring of 16 channels with a fifth row would reject passes at the row buffer limit that rings of 4 accept, such as a bank holding a pooled ring of 32 channels and a ring of 16 (192 + 64 words), so the rule stops at 15. At 4 lanes a producer for a consumer above 8 channels has 3 groups or more and covers the latency, so the rule of 15 only spends words there, and it is kept so that both macros have one rule.
+
+A pooled producer does two rows of work for each row that it writes, and its consumers meet the rate with rings of 4 rows on a chain at both lane counts (measured for consumers of 1 to 16 channels), so their rings keep 4 rows. That also keeps the halo store limit of a pass such as ``Cin0`` 32 pooled to 8, pooled to 4 and then 4 to 8, which fills 256 words. The halo rings have the same depths as the row buffer rings, ``D_l = R_l``.
 
 Throughput
 ~~~~~~~~~~
 
 A group-row takes ``max(9 x Cin_l, 16)`` cycles. The first term is the MAC array, which performs ``16 x LANES = 128`` multiply-accumulates a cycle. The second is the drain of 16 columns through the requantizer at one column a cycle. At ``Cin_l = 1`` the 64-bit egress sets the same bound on an unpooled last layer, since a group-row is 16 beats of 8 bytes.
 
-This deviates from the rate in the requirements, one group-row every ``9 x Cin`` cycles, for layers with ``Cin = 1`` only. Such a layer, whether it is the last or an intermediate one, takes 16 cycles a group-row and not 9. A second requantization column would remove the bound for intermediate layers but cost about 20,000 cells, so the drain stays at one column a cycle. The required rate holds for every layer with ``Cin`` of 2 or more.
+This deviates from the rate in the requirements, one group-row every ``9 x Cin`` cycles, for layers with ``Cin = 1`` only. Such a layer, whether it is the last or an intermediate one, takes 16 cycles a group-row and not 9. A second requantization column would remove the bound for intermediate layers but cost about 20,000 cells, so the drain stays at one column a cycle.
+
+A unit of one channel has 9 taps, and it starts only when its capture will come at least 16 cycles after the previous one. A unit of more channels captures at least 18 cycles after it starts, so it may start right after the last tap of a unit of one channel. A unit of one channel therefore takes 16 cycles of array time, its 9 taps and 7 cycles before them after a longer unit or after them before another unit of one channel. Once chosen, it is not replaced while the array waits out those 7 cycles, because a unit chosen in its place would start only after them and the unit of one channel would then wait again.
+
+A fused pass issues its units in turns, and the array is never idle while a unit is ready. With ingress and egress never stalled, and neighbours that keep pace, an output row of the pass takes on average
+
+``sum over l of N_l x G_l x max(9 x Cin_l, 16)`` cycles,
+
+where ``G_l = ceil(Cout_l / LANES)`` and ``N_l`` is the number of rows of layer ``l`` for one output row, 2 to the power of the number of pooled layers from ``l`` to the last. The ring depths give every layer its next unit in time (Ring depths). The required rate therefore holds for every layer with ``Cin`` of 2 or more. The one exception measured is on a chain at 8 lanes, where an unpooled layer of 16 channels after an unpooled layer of 2 channels runs about 1% slower (Ring depths).
 
 On one unpooled layer with ``Cin = 32`` and ``Cout = LANES`` a group-row is ``9 x 32 = 288`` cycles, which is the throughput target. In those 288 cycles the memories are used as follows, so none of them limits the rate.
 
@@ -1215,7 +1251,7 @@ Every layer takes a multiple of 9 words, so no pass uses exactly 1024 words. The
 Rate of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The MAC array has 16 columns by 4 lanes and performs 64 multiply-accumulates a cycle. A group-row still takes ``max(9 x Cin_l, 16)`` cycles, 288 at ``Cin_l`` = 32 and 16 at ``Cin_l`` = 1, but an output row of ``Cout_l`` channels takes ``G_l`` group-rows, twice as many as at 8 lanes where ``Cout_l`` is a multiple of 8. On the workload, one unpooled layer of ``Cin = 32`` to ``Cout = 8`` at H 20, each output row is two group-rows of 288 cycles. The testbench's ``row_cycles`` figure counts group-rows and must stay at most 288, and its ``cin1_row_cycles`` figure at most 16. In a group-row of 288 cycles the row buffers, the halo store and the weight store are read as often as in cpe_stripe (see Throughput), while the ingress, halo and write-back words are half as many, so none of the memories limits the rate.
+The MAC array has 16 columns by 4 lanes and performs 64 multiply-accumulates a cycle. A group-row still takes ``max(9 x Cin_l, 16)`` cycles, 288 at ``Cin_l`` = 32 and 16 at ``Cin_l`` = 1, but an output row of ``Cout_l`` channels takes ``G_l`` group-rows, twice as many as at 8 lanes where ``Cout_l`` is a multiple of 8. On the workload, one unpooled layer of ``Cin = 32`` to ``Cout = 8`` at H 20, each output row is two group-rows of 288 cycles. The testbench's ``row_cycles`` figure counts group-rows and must stay at most 288, and its ``cin1_row_cycles`` figure at most 16. In a group-row of 288 cycles the row buffers, the halo store and the weight store are read as often as in cpe_stripe (see Throughput), while the ingress, halo and write-back words are half as many, so none of the memories limits the rate. A fused pass takes the time that Throughput gives, with ``G_l`` counted at four lanes, and the ring depths are cpe_stripe's. The exception of 16 channels on a chain does not arise at four lanes.
 
 The egress keeps its 64-bit stream and its 48-beat buffer. A data beat carries the 4 channels of one group at one column in bits 31:0, with bits 63:32 zero, and a group-row is still 16 beats, so the buffer's depth, derived in Egress buffer, holds the rate at ``Cin = 1``.
 
