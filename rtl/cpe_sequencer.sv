@@ -82,6 +82,10 @@ module cpe_sequencer
   // group counters are sized for that and not for MAX_GROUPS.
   localparam int CHECK_GROUP_BITS = $clog2((127 + LANES - 1) / LANES + 1);
 
+  // An unpooled ring that an unpooled layer fills by write-back holds a fifth row up to this
+  // Cin, so that the layer before can run a row further ahead and cover the write-back.
+  localparam int DEEP_RING_CIN = 15;
+
   state_t state;
   layer_field_t [LAYERS-1:0] layer_fields;
 
@@ -94,6 +98,7 @@ module cpe_sequencer
   logic [7:0] cfg_ring_base [LAYERS];
   logic [7:0] cfg_halo_base [LAYERS];
   logic [7:0] cfg_ring_words [LAYERS];
+  logic [2:0] cfg_ring_rows [LAYERS];
   logic [TAP_BITS-1:0] cfg_weight_base [LAYERS];
   logic [5:0] cfg_param_base [LAYERS];
   logic [8:0] cfg_nine_cin [LAYERS];
@@ -121,6 +126,8 @@ module cpe_sequencer
   logic check_pool;
   logic [CHECK_GROUP_BITS-1:0] check_groups;
   logic check_layer_end;
+  logic check_deep;
+  logic [2:0] check_rows;
   logic [9:0] check_ring;
   logic [10:0] next_nine_cin;
 
@@ -128,7 +135,11 @@ module cpe_sequencer
   assign check_pool = layer_fields[check_layer].pool;
   assign check_groups = CHECK_GROUP_BITS'(({1'b0, check_cout} + 8'(LANES - 1)) >> LANE_BITS);
   assign check_layer_end = (check_group + CHECK_GROUP_BITS'(1) >= check_groups);
-  assign check_ring = check_pool ? ({1'b0, check_cin, 2'b00} + {2'b00, check_cin, 1'b0}) : {1'b0, check_cin, 2'b00};
+  assign check_deep = !check_pool && (check_layer != 2'd0) && !layer_fields[check_layer - 2'd1].pool &&
+                      (check_cin <= 7'(DEEP_RING_CIN));
+  assign check_rows = check_pool ? 3'd6 : check_deep ? 3'd5 : 3'd4;
+  assign check_ring = check_pool ? ({1'b0, check_cin, 2'b00} + {2'b00, check_cin, 1'b0}) :
+                      check_deep ? ({1'b0, check_cin, 2'b00} + {3'b000, check_cin}) : {1'b0, check_cin, 2'b00};
   assign broken_rules = {halo_sum > 12'(RING_WORDS),
                          (bank_sum[0] > 11'(RING_WORDS)) || (bank_sum[1] > 11'(RING_WORDS)),
                          (param_sum > 9'(PARAM_ENTRIES)) || param_bad,
@@ -172,6 +183,7 @@ module cpe_sequencer
   logic unit_done_next;
   logic unit_take_credit;
   logic unit_single_channel;
+  logic unit_hold;
 
   // tap engine, stage A
   logic engine_busy;
@@ -201,6 +213,7 @@ module cpe_sequencer
   logic issue_unit;
   logic [3:0] last_tap_age;
   logic issue_pair;
+  logic taps_over;
   logic period_end;
   logic a_last_tap;
   logic pass_finished;
@@ -374,6 +387,7 @@ module cpe_sequencer
     logic [7:0] ring_base;
     logic [7:0] halo_base;
     logic [7:0] ring_words;
+    logic [2:0] ring_rows;
     logic [TAP_BITS-1:0] weight_base;
     logic [5:0] param_base;
     logic [8:0] nine_cin;
@@ -396,6 +410,7 @@ module cpe_sequencer
         ring_base <= '0;
         halo_base <= '0;
         ring_words <= '0;
+        ring_rows <= '0;
         weight_base <= '0;
         param_base <= '0;
         nine_cin <= '0;
@@ -413,6 +428,7 @@ module cpe_sequencer
           ring_base <= bank_sum[l%2][7:0];
           halo_base <= halo_sum[7:0];
           ring_words <= check_ring[7:0];
+          ring_rows <= check_rows;
           param_base <= param_sum[5:0];
           nine_cin <= check_nine_cin[8:0];
           period_last <= (check_nine_cin < 11'd16) ? 9'd15 : 9'(check_nine_cin - 11'd1);
@@ -428,6 +444,7 @@ module cpe_sequencer
     assign cfg_ring_base[l] = ring_base;
     assign cfg_halo_base[l] = halo_base;
     assign cfg_ring_words[l] = ring_words;
+    assign cfg_ring_rows[l] = ring_rows;
     assign cfg_weight_base[l] = weight_base;
     assign cfg_param_base[l] = param_base;
     assign cfg_nine_cin[l] = nine_cin;
@@ -444,6 +461,7 @@ module cpe_sequencer
       layer_cfg[l].ring_base = cfg_ring_base[l];
       layer_cfg[l].halo_base = cfg_halo_base[l];
       layer_cfg[l].ring_words = cfg_ring_words[l];
+      layer_cfg[l].ring_rows = cfg_ring_rows[l];
     end
   end
 
@@ -464,8 +482,7 @@ module cpe_sequencer
       halo_ok = !west_present || (halo_rows[l] > need_row);
       slot_ok = 1'b0;
       if (l < LAYERS - 1) begin
-        slot_ok = ({1'b0, produced_row} <
-                   ({1'b0, rows_freed[(l + 1) % LAYERS]} + (layer_fields[(l + 1) % LAYERS].pool ? 11'd6 : 11'd4))) &&
+        slot_ok = ({1'b0, produced_row} < ({1'b0, rows_freed[(l + 1) % LAYERS]} + 11'(cfg_ring_rows[(l + 1) % LAYERS]))) &&
                   (!east_present || credit_available[(l + 1) % LAYERS]);
       end
       if (2'(l) == last_layer_index) begin
@@ -478,15 +495,35 @@ module cpe_sequencer
   end
 
   //--------------------------------------------------------------------
-  // unit selection: ready flags, deepest layer, unit descriptor
+  // unit selection: ready flags, rotating choice, unit descriptor
 
-  logic [1:0] deepest;
+  // Rotate from the layer after the one that last finished a row, and let a layer keep its
+  // turn for the other groups of its row. A layer then runs a row ahead of the layer that it
+  // feeds, and the units of that layer cover the write-back of its next input row. A layer
+  // that feeds a pooled layer also keeps its turn after an even row, because each unit of
+  // the pooled layer takes two of its rows.
+  logic [1:0] first_layer;
+  logic [1:0] chosen_layer;
+  logic feeds_pool;
+  logic produced_odd;
+
+  assign feeds_pool = !unit_next.last_layer && layer_fields[unit_next.layer + 2'd1].pool;
+  assign produced_odd = unit_next.pool ? unit_next.row[1] : unit_next.row[0];
+
   always_comb begin
-    deepest = '0;
-    for (int l = 0; l < LAYERS; l++) begin
-      if (ready_q[l]) begin
-        deepest = 2'(l);
+    chosen_layer = '0;
+    for (int k = LAYERS - 1; k >= 0; k--) begin
+      if (ready_q[2'(first_layer + 2'(k))]) begin
+        chosen_layer = 2'(first_layer + 2'(k));
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_layer <= '0;
+    end else if (issue_unit) begin
+      first_layer <= (unit_next.last_group && (!feeds_pool || produced_odd)) ? unit_next.layer + 2'd1 : unit_next.layer;
     end
   end
 
@@ -505,16 +542,18 @@ module cpe_sequencer
       if (issue_unit || pass_start || state != S_RUN) begin
         ready_q <= '0;
         select_valid <= 1'b0;
-      end else begin
+      end else if (!unit_hold) begin
         ready_q <= ready;
         select_valid <= |ready_q;
       end
-      select_layer <= deepest;
-      select_row <= next_row[deepest];
-      select_group <= next_group[deepest];
-      select_read_offset <= read_offset[deepest];
-      select_writeback_offset <= writeback_offset[deepest];
-      select_weight_base <= weight_group_base[deepest];
+      if (!unit_hold) begin
+        select_layer <= chosen_layer;
+        select_row <= next_row[chosen_layer];
+        select_group <= next_group[chosen_layer];
+        select_read_offset <= read_offset[chosen_layer];
+        select_writeback_offset <= writeback_offset[chosen_layer];
+        select_weight_base <= weight_group_base[chosen_layer];
+      end
     end
   end
 
@@ -597,9 +636,20 @@ module cpe_sequencer
 
   assign period_end = engine_busy && (engine_cycle == engine_period_last);
   assign issue_pair = period_end && pair_pending;
+  assign taps_over = !a_valid || a_last_tap;
+
+  // Keep the choice of a single-channel unit while the array waits out its spacing. A unit
+  // chosen in its place would start only after those cycles, and the single-channel unit
+  // would then wait for its spacing a second time. A unit stays ready until it is issued, so
+  // the kept unit issues within 7 cycles.
+  assign unit_hold = unit_valid && unit_single_channel && !a_valid && (last_tap_age < 4'd7);
+
   // A single-channel unit ends 9 cycles after it starts, so it waits until its shadow
-  // capture falls at least 16 cycles after the previous one.
-  assign issue_unit = unit_valid && (!engine_busy || (period_end && !pair_pending)) &&
+  // capture falls at least 16 cycles after the previous one. A longer unit captures at
+  // least 18 cycles after it starts, so it may follow the last tap of a single-channel
+  // unit without waiting for the rest of that unit's 16-cycle period.
+  assign issue_unit = unit_valid &&
+                      (!engine_busy || ((period_end || (taps_over && !unit_single_channel)) && !pair_pending)) &&
                       (!unit_single_channel || (!a_valid && last_tap_age >= 4'd7));
 
   always_comb begin
@@ -628,7 +678,7 @@ module cpe_sequencer
         layer_done[l] <= (2'(l) > last_layer_index);
         next_row[l] <= '0;
         next_group[l] <= '0;
-        read_offset[l] <= layer_fields[l].pool ? {cfg_cin[l], 2'b00} : {1'b0, cfg_cin[l], 1'b0};
+        read_offset[l] <= cfg_ring_words[l] - {1'b0, cfg_cin[l], 1'b0};
         writeback_offset[l] <= '0;
         weight_group_base[l] <= cfg_weight_base[l];
         rows_present[l] <= '0;
@@ -819,8 +869,7 @@ module cpe_sequencer
     if (!rst_n) begin
     end else if (issue_unit && !unit_next.last_layer && unit_next.group == '0) begin
       assert ({1'b0, (unit_next.pool ? (unit_next.row >> 1) : unit_next.row)} <
-              {1'b0, rows_freed[unit_next.layer + 2'd1]} +
-              (layer_fields[unit_next.layer + 2'd1].pool ? 11'd6 : 11'd4))
+              {1'b0, rows_freed[unit_next.layer + 2'd1]} + 11'(cfg_ring_rows[unit_next.layer + 2'd1]))
         else $error("output slot of layer %0d not free", unit_next.layer + 2'd1);
     end
   end
