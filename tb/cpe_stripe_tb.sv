@@ -102,7 +102,13 @@ package cpe_tb_pkg;
 
   // rows that the ring of layer l holds, from the PASS header
   function automatic int ring_depth(input logic [127:0] header, input int l);
-    return header[32 + 16 * l + 14] ? 6 : 4;
+    int channels;
+    if (header[32 + 16 * l + 14])
+      return 6;
+    if (l == 0 || header[32 + 16 * (l - 1) + 14])
+      return 4;
+    channels = int'(header[32 + 16 * (l - 1) +: 7]);
+    return (channels <= 15) ? 5 : 4;
   endfunction
 
   // Rows of a layer that a receiver can have freed once a number of its rows have arrived. Row r
