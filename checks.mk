@@ -60,14 +60,13 @@ layout-stripe: gds
 SIGNOFF_FLAGS ?=
 # Every level and check runs, and the target fails at the end if any of them failed.
 # Each macro is signed off before its pair, whose views and power come from the macro's run, and the project's
-# checks with their bad inputs follow on both. The drill change is built on the released stripe and signed off as
-# cpe_stripe_eco before the derivative cpe_stripe_l4 and its pair cpe_pair_l4. SIGNOFF_RECORD=1 first renews each
+# checks with their bad inputs follow on both, for cpe_stripe and then for the derivative cpe_stripe_l4. SIGNOFF_RECORD=1 first renews each
 # level's figures in runs/signoff.csv in a run of its own, because a release compares its figures with the record.
 # A failed record run stops its macro's part, since the level's run would then compare with an older record. The
 # routing check is among them for its wire length, which release 1.2's reset tree and clock gates moved by 7.7%.
 # goals gives die_aspect, which a level's first record lacked without it (cpe_stripe_eco in the release run of 1.3).
 RECORD_CHECKS := design,bench,size,placement,routing,slack,power,constrained,exceptions,sdc,goals
-SIGNOFF_LEVELS := cpe_stripe cpe_pair cpe_stripe_eco cpe_stripe_l4 cpe_pair_l4
+SIGNOFF_LEVELS := cpe_stripe cpe_pair cpe_stripe_l4 cpe_pair_l4
 SIGNOFF_FOLDERS := $(foreach level,$(SIGNOFF_LEVELS),$(if $(SIGNOFF_RECORD),$(SIGNOFF_OUT)/$(level).record) $(SIGNOFF_OUT)/$(level))
 define record_run
 	if [ -n "$(SIGNOFF_RECORD)" ]; then \
@@ -89,7 +88,6 @@ signoff-idle:
 signoff: signoff-idle
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=cpe_stripe signoff-macro || status=1; \
-	$(MAKE) --no-print-directory LEVEL=cpe_stripe signoff-eco || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cpe_stripe_l4 signoff-macro || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or a project check failed"; exit 1; fi; echo "signoff: every level and every project check passed"
 
@@ -104,7 +102,8 @@ signoff-macro: gds handoff
 	$(MAKE) -k project-checks project-checks-bad pair-flat-timing pair-flat-timing-bad fill-power fill-power-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: $(TOP), $(PAIR_TOP) or a project check of theirs failed"; fi; exit $$status
 
-# the drill level alone, on the released layout that the build holds
+# The drill level alone, on the released layout that the build holds. The layout has moved since release 1.4, so
+# make eco-digest stops here, and the drill is built and signed off at commit 71ce87b, outside make signoff and CI.
 signoff-eco: signoff-idle
 	@if $(MAKE) eco-layout; then \
 	  $(call record_run,cpe_stripe_eco); \
