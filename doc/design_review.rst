@@ -143,7 +143,7 @@ The third round reviewed the interface specification and the plan against the fi
      - high
      - A capture slot takes columns ``W' - 2`` and ``W' - 1`` of a group-row and moves into the word queue in a cycle in which the queue holds at most one word. The queue sends one word a cycle and the ingress waits while it holds words, so at most one word enters the transmit register in a cycle, and one register stage ahead of the east port is enough because the link drains one a cycle. The slot always moves before the next capture starts, as derived in the specification (Halo transmit stage). RTL assertions check the ingress and the slot.
      - narrow_halo (cpe_stripe), l4/narrow_halo (cpe_stripe_l4), pair_narrow_halo, every bench run with the assertions, SBY proof of the capture (task ``capture`` at 8 and 4 lanes)
-     - bench runs and proof pass, narrow_halo and pair_narrow_halo to run
+     - passes
    * - DR3-5
      - A reset is asserted asynchronously, so it withdraws ``m_axis_tvalid`` and ``s_axis_tready`` between clock edges, while the DMA and the egress consumer may not be in reset and see a handshake broken.
      - low
@@ -161,7 +161,7 @@ The third round reviewed the interface specification and the plan against the fi
      - medium
      - The specification records the deviation at Cin 1. Requantization drains one column a cycle (DR-3), so a group-row takes ``max(9 x Cin, 16)`` cycles. Units are issued in turns, unpooled rings of up to 15 channels that an unpooled layer writes back hold 5 rows, and a written-back row counts as present at the first word of its last group (FR-1 to FR-4). A fused pass then takes the sum over its layers of ``N_l x G_l x max(9 x Cin_l, 16)`` cycles an output row (*Interface of cpe_stripe*, Throughput).
      - cin1, and the fused_rate runs of the stripe bench at both lane counts
-     - cin1 passes, fused_rate to run
+     - passes (fused_rate at its bound for all eight passes at both lane counts)
    * - DR3-8
      - The specification said that weight reads alternate between the two weight SRAMs. At Cin 1 a unit ends on tap word 8 and the next starts on word 0, both in SRAM 0.
      - low
@@ -817,7 +817,7 @@ The plan of release 1.4, the four-lane derivative cpe_stripe_l4 and its pair cpe
 Rate of fused passes
 --------------------
 
-The schedule and ring depths of DR3-7 were measured on passes of two to four layers at both lane counts, on one copy and on a chain of four copies, before their review. The rows below are the faults that the measurement showed in the first form of the change, the turn order with a fifth ring row up to 8 channels. Each was fixed in the plan and the RTL, and the status stays "to review" until the change has been reviewed.
+The schedule and ring depths of DR3-7 were measured on passes of two to four layers at both lane counts, on one copy and on a chain of four copies, before their review. The rows below are the faults that the measurement showed in the first form of the change, the turn order with a fifth ring row up to 8 channels. Each was fixed in the plan and the RTL. The changed plan was then reviewed on its own (halo transmit stage, turn order, write-back presence and ring depths), and FR-5 is that review's one finding.
 
 .. list-table::
    :header-rows: 1
@@ -834,22 +834,28 @@ The schedule and ring depths of DR3-7 were measured on passes of two to four lay
      - medium
      - A unit of two or more channels starts at the last tap of a unit of one channel (*Specification of cpe_stripe*, Throughput).
      - fused_rate
-     - to review
+     - passes
    * - FR-2
      - A chosen unit of one channel was replaced during its wait of 7 cycles by a layer ahead of it in the turn, and then waited again after that layer's unit. ``Cin0`` 2 to 3, 3 to 1 and 1 to 8 pooled ran at 125.5 cycles an output row against 122.
      - low
      - The selection keeps the choice of a unit of one channel while it waits.
      - fused_rate
-     - to review
+     - passes
    * - FR-3
      - A layer that feeds a pooled layer ran one row ahead of it after some units and three rows after others, and the pooled unit then waited for the write-back of the row issued just before it. ``Cin0`` 1 to 2 and then 2 to ``LANES`` pooled ran at 69 cycles an output row against 68, and ``Cin0`` 1 to 3 pooled and 3 to 5 pooled at 120 against 118.
      - low
      - A layer that feeds a pooled layer keeps its turn after an even row.
      - fused_rate
-     - to review
+     - passes
    * - FR-4
      - On a chain the freed slot returns to the layer before as the east neighbour's credit, 3 cycles later than in one copy, so with rings of 4 rows that layer cannot run its next row straight after the consumer's unit. With the fifth row only up to 8 channels, two unpooled layers with a consumer of 9 to 12 channels after a producer of 1 or 2 ran up to 2% slower on a chain of four copies at 8 lanes (``Cin0`` 1 to 12 and then 12 to 8: 142.5 cycles an output row against 140).
      - medium
-     - The fifth row is given up to 15 channels, and a written-back row counts as present at the first word of its last group, which an RTL assertion in the row buffer guards. A consumer of 16 channels after a producer of 2 at 8 lanes keeps rings of 4 rows and runs about 1% slower on a chain (181.75 cycles against 180), because a fifth row of 16 channels would reject passes at the row buffer limit that rings of 4 accept.
+     - The fifth row is given up to 15 channels, and a written-back row counts as present at the first word of its last group, which an RTL assertion in the row buffer guards. A consumer of 16 channels after a producer of 2 at 8 lanes keeps rings of 4 rows and runs about 1% slower on a chain (181.75 cycles against 180), because a fifth row of 16 channels would reject passes at the halo store limit that rings of 4 accept.
      - no bench of this level runs a chain of four copies, and the pair bench prints a rate only for ``pair_cin32``
-     - to review, 16 channels open
+     - open at 16 channels on a chain
+   * - FR-5
+     - The specification gave, as the reason to stop the fifth row at 15 channels, a bank holding a pooled ring of 32 channels and a ring of 16 (192 + 64 words). Such a pass is rejected with rings of 4 as well, because the halo store then also holds the layer between them and passes 256 words.
+     - low
+     - The reason is the halo store rule, with a pass that fits with rings of 4 and would not with a fifth row at 16 channels (241 against 257 words).
+     - none, a fault of the text
+     - fixed

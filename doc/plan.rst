@@ -157,7 +157,7 @@ In a copy without an east neighbour, the freed slot reaches the selection 3 cycl
 
 With an east neighbour, the slot returns as the neighbour's credit, which takes 3 more cycles through the port registers and the sender's counter, so the producer's unit cannot follow the consumer's unit directly. The producer then runs two rows back to back after two rows of the consumer, and the consumer waits unless the producer's next row and one more group cover the latency and the halo hop, roughly ``(G_p + 1) x u_p >= W + 5``. That fails for small producers. With rings of 4 rows, passes of two unpooled layers on a chain of four copies ran up to 25% slower than the rate (mean over the middle half of 48 rows), with producers of 1 to 4 channels and consumers of up to 12 channels at 8 lanes and up to 8 at 4 lanes (``Cin0`` 2 to 2: 45 cycles an output row against 36). A fifth row gives the loop a third row time, ``3 x P``, and every such pass then meets the rate.
 
-The fifth row is given up to 15 channels, where it costs at most 15 words of a bank and of the halo store for each layer. At 16 channels a producer of 1 channel still meets the rate with 4 rows, but one of 2 channels at 8 lanes runs about 1% slower on a chain (181.75 cycles an output row against 180). A ring of 16 channels with a fifth row would reject passes at the row buffer limit that rings of 4 accept, such as a bank holding a pooled ring of 32 channels and a ring of 16 (192 + 64 words), so the rule stops at 15. At 4 lanes a producer for a consumer above 8 channels has 3 groups or more and covers the latency, so the rule of 15 only spends words there, and it is kept so that both macros have one rule.
+The fifth row is given up to 15 channels, where it costs at most 15 words of a bank and of the halo store for each layer. At 16 channels a producer of 1 channel still meets the rate with 4 rows, but one of 2 channels at 8 lanes runs about 1% slower on a chain (181.75 cycles an output row against 180). A ring of 16 channels with a fifth row would reject passes at the halo store limit that rings of 4 accept, such as ``Cin0`` 1, then 1 to 16, 16 to 1, 1 to 28 and 28 to 1 pooled, which takes 241 words with the rings of the table and would take 257, so the rule stops at 15. At 4 lanes a producer for a consumer above 8 channels has 3 groups or more and covers the latency, so the rule of 15 only spends words there, and it is kept so that both macros have one rule.
 
 A pooled producer does two rows of work for each row that it writes, and its consumers meet the rate with rings of 4 rows on a chain at both lane counts (measured for consumers of 1 to 16 channels), so their rings keep 4 rows. That also keeps the halo store limit of a pass such as ``Cin0`` 32 pooled to 8, pooled to 4 and then 4 to 8, which fills 256 words. The halo rings have the same depths as the row buffer rings, ``D_l = R_l``.
 
