@@ -45,10 +45,12 @@ handoff-checks-bad: check-liberty-bad check-current-bad check-pair-bad check-top
 	pair-fill-keepout-bad stripe-fill-density-bad
 
 # A miss of the project's own check passes CI only while signoff/pending lists it under the check's name, and a
-# listed check that passes fails, so that no row outlives its miss.
+# listed check that passes fails, so that no row outlives its miss. The derivative's rows take the suffix -l4, so
+# that a miss of one macro is not read as a miss of the other.
+PENDING_SUFFIX := $(if $(filter cpe_stripe_l4,$(LEVEL)),-l4)
 # $(1) check name
 define verdict
-	row=$$(grep -E "^$(1)[[:space:]]" signoff/pending 2>/dev/null); \
+	row=$$(grep -E "^$(1)$(PENDING_SUFFIX)[[:space:]]" signoff/pending 2>/dev/null); \
 	if [ -n "$$failed" ]; then \
 	  if [ -n "$$row" ]; then echo "$(1): FAIL, listed in signoff/pending: $$row"; else echo "$(1): FAIL"; exit 1; fi; \
 	elif [ -n "$$row" ]; then echo "$(1): PASS, but signoff/pending still lists it: remove the row"; exit 1; \
