@@ -52,7 +52,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=pass +case=pair_dr1",
+      "+test=pass +case=pair_dr1,pair_cout64,pair_layer2_groups",
       "+test=pass +case=pair_cout16,pair_cin32 +figure=row_cycles +figure_max=288",
       "+test=depth +case=pair_depth +egress_stall0=85",
       "+test=reset +case=pair_basic +verilator+rand+reset+2 +verilator+seed+3 +seed=3",

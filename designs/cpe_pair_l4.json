@@ -56,7 +56,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=pass +case=pair_dr1,l4_pair_groups +cases=tests/cases/l4",
+      "+test=pass +case=pair_dr1,l4_pair_groups,pair_cout64,pair_layer2_groups +cases=tests/cases/l4",
       "+test=pass +case=pair_cout16,pair_cin32 +figure=row_cycles +figure_max=288 +cases=tests/cases/l4",
       "+test=depth +case=pair_depth +egress_stall0=85 +cases=tests/cases/l4",
       "+test=reset +case=pair_basic +verilator+rand+reset+2 +verilator+seed+3 +seed=3 +cases=tests/cases/l4",

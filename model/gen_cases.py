@@ -606,6 +606,21 @@ def build_chain_fused4(case):
                           conv(16, relu=True), conv(8, pool=True, relu=True), conv(5)])
 
 
+def build_pair_cout64(case):
+    # eight groups at Cin 7 fill 504 of the 512 tap words, so one group more would pass the store
+    case.run_pass(7, 4, [conv(64, relu=True)])
+
+    # 13 groups take 468 words, so only the shape and parameter rules reject the layer
+    case.run_pass(4, 4, [conv(100)], expect=model.MASK_SHAPE | model.MASK_PARAMS, rows=True)
+    case.run_pass(7, 4, [], load="reuse")
+
+
+def build_pair_layer2_groups(case):
+    # layer 2 of four groups as the last layer, then of three groups before layer 3
+    case.run_pass(2, 8, [conv(8, relu=True), conv(8, pool=True, relu=True), conv(28)])
+    case.run_pass(1, 8, [conv(8, relu=True), conv(8, relu=True), conv(20, relu=True), conv(8)])
+
+
 CASES = [
     ("workload", 1001, SINGLE, build_workload),
     ("fused4", 1002, SINGLE, build_fused4),
@@ -632,6 +647,8 @@ CASES = [
     ("narrow_halo", 1023, WESTMOST, build_narrow_halo),
     ("pair_narrow_halo", 1024, MIDDLE_PAIR, build_narrow_halo),
     ("fused_rate", 1025, ALONE, build_fused_rate),
+    ("pair_cout64", 1026, PAIR, build_pair_cout64),
+    ("pair_layer2_groups", 1027, PAIR, build_pair_layer2_groups),
 ]
 
 
