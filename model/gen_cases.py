@@ -620,6 +620,9 @@ def build_pair_layer2_groups(case):
     case.run_pass(2, 8, [conv(8, relu=True), conv(8, pool=True, relu=True), conv(28)])
     case.run_pass(1, 8, [conv(8, relu=True), conv(8, relu=True), conv(20, relu=True), conv(8)])
 
+    # a last layer 2 of five groups at 8 lanes and ten at 4
+    case.run_pass(1, 4, [conv(8, relu=True), conv(8, relu=True), conv(40)])
+
 
 CASES = [
     ("workload", 1001, SINGLE, build_workload),
