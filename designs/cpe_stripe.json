@@ -59,7 +59,7 @@
       "+case=fused_rate +row_rate",
       "+case=cin1 +bad_tag=12",
       "+case=cin1,pool2 +late_word=0:13",
-      "+case=fused4,cout32,workload +credit_hold=150",
+      "+case=fused4,cout32,workload +credit_hold=300",
       "+case=fused4,pool2,config_mid +ingress_gaps=30 +egress_stall=50 +starve=300 +seed=5",
       "+case=cout32,fused4 +reset_at=i40,e30,e90,i70s +verilator+rand+reset+2 +verilator+seed+7 +seed=7"
     ]
