@@ -3,7 +3,7 @@ Metal-only changes of cpe_stripe
 
 A released cpe_stripe can take a late functional fix in its metal masks alone. Its base layers hold spare cell clusters (see *Specification of cpe_stripe*, section Spare cells), and ``make eco-layout`` turns an RTL change into new wiring between those spares and the released cells. No cell is added, moved, resized or removed, so the front-end masks stay as they were and only the masks from Metal1 to TopMetal1 and their vias are recut.
 
-The flow is proven on a drill change that is signed off as its own level, cpe_stripe_eco, and never shipped. The drill is specified in *Interface of cpe_stripe*, section Drill level.
+The flow is proven on a drill change that is signed off as its own level, cpe_stripe_eco, and never shipped. The drill is specified in *Interface of cpe_stripe*, section Drill level. It starts from release 1.4's layout and builds at commit 71ce87b. The mended RTL after it moves the layout, so ``make eco-digest`` stops there, and ``make signoff`` leaves the drill out.
 
 Writing a change
 ----------------

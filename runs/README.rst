@@ -788,6 +788,83 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 DRC markers with the extra and density rules, LVS clean
      - 2 copies and 494 cells
      - die 8.50 mm2, grid drop 0.264%, 200.3 mW
+   * - r33, release sign-off of cpe_stripe (release 1.4)
+     - 2026-12-27
+     - 71ce87b, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.340 sign-off
+     - 0.00
+     - +0.062 sign-off
+     - as run r31
+     - 0 DRC markers with the main deck, LVS clean
+     - 118,186 synthesized, 146,459 placed
+     - DEF and GDS byte for byte release 1.3's, 156.1 mW
+   * - p9, release sign-off of cpe_pair (release 1.4)
+     - 2026-12-27
+     - 71ce87b, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.406 through the views
+     - 0.00
+     - +0.126 through the views
+     - none (routed)
+     - 0 DRC markers with the main, extra and density rules, LVS clean
+     - 2 copies
+     - grid drop 0.374%, 312.4 mW
+   * - e10, release sign-off of cpe_stripe_eco (release 1.4)
+     - 2026-12-27
+     - 71ce87b, clean checkout
+     - drill change; every check, ``--release``: SIGNOFF PASS
+     - +0.334 sign-off
+     - 0.00
+     - +0.062 sign-off
+     - scratch route only
+     - 0 DRC markers with the main deck, LVS clean
+     - 118,289 synthesized
+     - GDS byte for byte run e9's, 156.2 mW
+   * - d3, release sign-off of cpe_stripe_l4 (release 1.4)
+     - 2026-12-27
+     - 71ce87b, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.270 sign-off
+     - 0.00
+     - +0.079 sign-off
+     - as run l4
+     - 0 DRC markers with the main deck, LVS clean
+     - 71,858 synthesized, 94,461 placed
+     - DEF and GDS byte for byte run l4's, 100.1 mW
+   * - q3, release sign-off of cpe_pair_l4 (release 1.4)
+     - 2026-12-27
+     - 71ce87b, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.404 through the views
+     - 0.00
+     - +0.130 through the views
+     - none (routed)
+     - 0 DRC markers with the main, extra and density rules, LVS clean
+     - 2 copies
+     - grid drop 0.263%, 200.3 mW
+   * - r34, cpe_stripe from the mended RTL
+     - 2026-12-27
+     - 02b91b4 (RTL freeze 92314b2); one synthesis draw at 4e42987 before it
+     - filled GDS; CI's sign-off layout checks and project checks
+     - +0.12 after the ECO, +0.251 sign-off, +0.108 with the fill
+     - 0.00
+     - +0.09 after the ECO, +0.060 sign-off
+     - 484 tracks after incremental routing
+     - 0 router, 0 antenna
+     - 118,474 synthesized, 145,082 placed and 3,926 spare cells
+     - 68.10% with spare cells (over 68%), 66.97% without; one draw gave 68.24%
+   * - l5, cpe_stripe_l4 from the mended RTL
+     - 2026-12-27
+     - 02b91b4 (RTL freeze 92314b2)
+     - filled GDS; CI's sign-off layout checks and project checks
+     - +0.14 after the ECO
+     - 0.00
+     - +0.06 after the ECO
+     - 322 tracks after incremental routing
+     - 0 router, 0 antenna
+     - 71,690 synthesized, 91,545 placed and 141 spare clusters
+     - 67.30% with spare cells, 65.88% without
 
 Records
 -------
@@ -813,6 +890,8 @@ Records
 * ``r20_release.rst``: runs r31, p8, e7 and e8, the release sign-off of release 1.3 from a clean checkout, the drill level's record fixed and signed off again, the project's checks and the power on that build.
 * ``r21_derivative.rst``: runs l1 to l4, the first layouts of the four-lane derivative cpe_stripe_l4, its first whole sign-off d1, and runs r32 and e9, which rebuild release 1.3's macro and drill from the same sources.
 * ``r22_pair_l4.rst``: run q1, the first build of cpe_pair_l4, its whole sign-off q2, and the project's checks on the derivative and on cpe_stripe again.
+* ``r23_release14.rst``: runs r33, p9, e10, d3 and q3, the release sign-off of release 1.4 from a clean checkout, with the derivative's digests and the project's checks on both macros.
+* ``r24_mend.rst``: the mend of the halo capture and the fused-pass rate, its tests and review, and runs r34 and l5, the layouts of both macros from the mended RTL, with the utilization miss of r34.
 * ``r17_spares.rst``: run r29, the spare cells of release 1.3, their grid, the pockets at the west edge that the floorplan now blocks, and the layout's timing, clock, scan and utilization against release 1.2.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.
