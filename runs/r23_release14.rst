@@ -117,7 +117,11 @@ Project checks
 
 Every project check passed on both macros, and every bad input failed as it must. On cpe_stripe the figures are release 1.3's (``runs/r20_release.rst``): setup +0.116 ns and hold +0.093 ns with the fill, 159.7 mW with the fill, insertion 2.661, 1.697 and 1.145 ns, utilization 67.55%. The drill's own checks passed: ``eco-digest-bad`` and ``eco-frozen-bad`` failed as they must and ``eco-check-fill-timing`` passed. On cpe_stripe_l4 they are run l4's (``runs/r22_pair_l4.rst``):
 
-L4_CHECKS
+* check-scan, check-reset, check-clock (insertion 2.787 ns and skew 0.311 ns at slow), check-utilization (66.88%), check-spares, test-fill-extraction, check-fill-timing (setup +0.109 ns, hold +0.096 ns with the fill), check-fill-keepout and fill-power (102.5 mW with the fill) passed.
+* check-liberty (2.9 ps at slow), check-current (22.3% of the limit), check-current-pair (20.7%), check-pair, check-topmetal2, check-halo, check-seam, stripe-fill-density and the pair's flat timing passed.
+* Every bad input of these checks, the power report's damaged inputs and the seam edge case failed as they must.
+
+The target ended with "signoff: every level and every project check passed" and exit 0, 4 hours 34 minutes after it started. The record runs wrote the same figures that ``runs/signoff.csv`` held, so the file did not change.
 
 Not run
 -------
