@@ -800,19 +800,19 @@ The plan of release 1.4, the four-lane derivative cpe_stripe_l4 and its pair cpe
      - high
      - The same flow scripts with the level's settings (``flow/cpe_stripe_l4.tcl``): repair growth 13.5%, placement density 0.66, the clock stage's SRAM and branch rule, spare reach 130 um.
      - runs l1 to l4, sign-off runs d1 and d2, the project's checks on the derivative
-     - passes: run d2 gives SIGNOFF PASS without the release bars
+     - passes: run d2 gives SIGNOFF PASS without the release bars, and run d3 with them in the release run of release 1.4
    * - D4-4
      - cpe_pair_l4: abutment, DRC of the filled pair, the seam, halo timing through the models and flat, port budgets, grid drop.
      - high
      - The pair's scripts read the block's name and size from its views.
      - check-pair, check-seam, check-halo, ``make pair-flat-timing``, sign-off of cpe_pair_l4 (run q2, ``runs/r22_pair_l4.rst``)
-     - passes: 29 of 29 pins, drop 0.264%, SIGNOFF PASS without the release bars
+     - passes: 29 of 29 pins, drop 0.264%, SIGNOFF PASS without the release bars (q2) and with them (q3)
    * - D4-5
      - ``make signoff`` and CI cover all five levels, every project check with its bad input on both macros, and the kit's extra DRC rules once on the drill and the derivative.
      - medium
-     - ``make signoff`` runs cpe_stripe, cpe_pair, cpe_stripe_eco, cpe_stripe_l4 and cpe_pair_l4, and ``make ci`` runs the derivative's bench, mutants and layout checks as cpe_stripe's.
+     - At release 1.4, ``make signoff`` runs cpe_stripe, cpe_pair, cpe_stripe_eco, cpe_stripe_l4 and cpe_pair_l4, and ``make ci`` runs the derivative's bench, mutants and layout checks as cpe_stripe's. After the mended RTL, the drill builds at that commit only.
      - sign-off's DRC with the extra rules of the drill (run e9) and of run l4 (run d1); CI
-     - extra rules pass on both; the release run of release 1.4 is not run yet
+     - passes: extra rules clean on both; the release run of release 1.4 gives SIGNOFF PASS at all five levels (``runs/r23_release14.rst``)
 
 Rate of fused passes
 --------------------
