@@ -193,11 +193,13 @@ set route_adjustment 0.05
 
 # reset tree
 # Every buffer of the reset tree keeps to Liberty's fanout limit of 8. It takes the first size whose load in pF
-# holds its pins and wire, which keeps its slew near 0.15 ns at the slow corner. No buffer drives a wire longer
-# than 1000 um to one of its loads, because such a wire adds about 0.18 ns of its own, as much as a buffer.
-# A tree that needs more than 14 levels stops the stage.
+# holds its pins and wire, which keeps its slew at about 0.2 ns or less at the slow corner: sg13g2_buf_2 up to
+# 0.06 pF, the larger sizes near 0.15 ns. A leaf with its eight reset pins loads 0.045 to 0.06 pF, which
+# sg13g2_buf_2 drives at 9.1 um2 where sg13g2_buf_4 took 14.5, and the tree has over 2,800 leaves. No buffer
+# drives a wire longer than 1000 um to one of its loads, because such a wire adds about 0.18 ns of its own, as
+# much as a buffer. A tree that needs more than 14 levels stops the stage.
 set reset_fanout 8
-set reset_buffer_loads {sg13g2_buf_4 0.08 sg13g2_buf_8 0.16 sg13g2_buf_16 0.3}
+set reset_buffer_loads {sg13g2_buf_2 0.06 sg13g2_buf_4 0.08 sg13g2_buf_8 0.16 sg13g2_buf_16 0.3}
 set reset_wire 1000
 set reset_levels 14
 
