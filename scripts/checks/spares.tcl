@@ -88,8 +88,9 @@ proc tie_net {cluster master pin} {
     return NULL
 }
 
-# follow a net back through buffers and inverters to the port that drives it
-# Returns the port, the cells passed and the inversions among them.
+# follow a net back through buffers, delay cells and inverters to the port that drives it
+# Returns the port, the cells passed and the inversions among them. Hold repair pads scan_en, and can size its
+# port buffer into a delay cell, which passes the enable as a buffer does.
 proc source_port {net} {
     set cells 0
     set inversions 0
@@ -98,7 +99,7 @@ proc source_port {net} {
             if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $cells $inversions] }
         }
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind]} break
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [[[$driver getInst] getMaster] getName] -> kind]} break
         incr cells
         if {$kind eq "inv"} { incr inversions }
         set net [[[$driver getInst] findITerm A] getNet]

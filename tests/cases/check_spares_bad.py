@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""DEF with three spare cells damaged"""
+"""DEF with four spare cells damaged"""
 
 import re
 import sys
@@ -40,18 +40,19 @@ def main():
     start = {name: next(i for i, line in enumerate(lines) if line.startswith(name)) for name in ("COMPONENTS", "NETS")}
     end = {name: next(i for i, line in enumerate(lines) if line.startswith("END " + name)) for name in ("COMPONENTS", "NETS")}
 
-    # pick the clusters: the first for the open input, the second for the missing cell, the third for the flop
+    # pick the clusters: the first for the open input, the second for the missing cell, the third and fourth for flops
     components = list(statements(lines[start["COMPONENTS"] + 1:end["COMPONENTS"]]))
     clusters = []
     for statement in components:
         found = SPARE.match(statement[0].split()[1])
         if found and found.group(1, 2) not in clusters:
             clusters.append(found.group(1, 2))
-    if len(clusters) < 3:
-        sys.exit("check_spares_bad: fewer than three spare clusters in the DEF")
+    if len(clusters) < 4:
+        sys.exit("check_spares_bad: fewer than four spare clusters in the DEF")
     open_gate = "spare_{}_{}_nand2_1_0".format(*clusters[0])
     missing = "spare_{}_{}_xor2_1_0".format(*clusters[1])
     flop = "spare_{}_{}_sdfrbpq_1_0".format(*clusters[2])
+    enable_flop = "spare_{}_{}_sdfrbpq_1_0".format(*clusters[3])
 
     # drop the missing cell from the components
     kept = [statement for statement in components if statement[0].split()[1] != missing]
@@ -59,7 +60,8 @@ def main():
         sys.exit(f"check_spares_bad: no component {missing}")
     header = re.sub(r"\d+", str(len(kept)), lines[start["COMPONENTS"]], count=1)
 
-    # open the gate's input, drop the missing cell's pins and take the flop off its chain
+    # open the gate's input, drop the missing cell's pins, take the flop off its chain and tie the other flop's
+    # scan enable low
     # The flop's scan input is cut, and the loads of its output move to the net that fed it. Pins stand ahead of the
     # first '+' of a net, and only that part is edited.
     nets = ["".join(statement) for statement in statements(lines[start["NETS"] + 1:end["NETS"]])]
@@ -67,11 +69,14 @@ def main():
     feed = next(i for i, text in enumerate(nets) if (flop, "SCD") in pins(text))
     output = next(i for i, text in enumerate(nets) if (flop, "Q") in pins(text))
     moved = [p for p in pins(nets[output]) if p != (flop, "Q")]
+    tie = next(i for i, text in enumerate(nets) if (enable_flop, "D") in pins(text))
     if any(inst == "PIN" for inst, _ in moved):
         sys.exit(f"check_spares_bad: {flop} drives a port")
     changes = 0
     for index, text in enumerate(nets):
-        kept_pins = [p for p in pins(text) if p != (open_gate, "A") and p[0] != missing]
+        kept_pins = [p for p in pins(text) if p != (open_gate, "A") and p[0] != missing and p != (enable_flop, "SCE")]
+        if index == tie:
+            kept_pins.append((enable_flop, "SCE"))
         if index == feed:
             kept_pins = [p for p in kept_pins if p != (flop, "SCD")] + moved
         if index == output:
@@ -90,7 +95,8 @@ def main():
         out.writelines(lines[end["COMPONENTS"]:start["NETS"] + 1])
         out.writelines(nets)
         out.writelines(lines[end["NETS"]:])
-    print(f"check_spares_bad: {open_gate} input A open, {missing} removed, {flop} off its chain, {changes} nets changed, in {target}")
+    print(f"check_spares_bad: {open_gate} input A open, {missing} removed, {flop} off its chain, {enable_flop} SCE tied low, "
+          f"{changes} nets changed, in {target}")
 
 
 if __name__ == "__main__":
