@@ -8,14 +8,19 @@ MUTANT_PROOFS := build/mutant_proofs
 mutant-proofs:
 	python3 formal/mutant_proofs.py run $(MUTANT_PROOFS) formal/mutants/survivors.json
 
-# The same check on a mutant that the testbench catches must fail with a trace.
+# The same check on a mutant that the testbench catches, and the halo rules on a sequencer that breaks
+# them, must each fail with a trace.
+MUTANT_PROOFS_BAD := tests/cases/mutant_proofs_bad.json
+
 mutant-proofs-bad:
 	@mkdir -p $(MUTANT_PROOFS)/bad
-	@if python3 formal/mutant_proofs.py run $(MUTANT_PROOFS)/bad tests/cases/mutant_proofs_bad.json \
+	@entries=$$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))))' $(MUTANT_PROOFS_BAD)); \
+	if python3 formal/mutant_proofs.py run $(MUTANT_PROOFS)/bad $(MUTANT_PROOFS_BAD) \
 	    > $(MUTANT_PROOFS)/bad/run.log 2>&1; then \
-	  echo "mutant-proofs-bad: the check passed an observable mutant"; exit 1; \
-	elif grep -q ": FAIL (" $(MUTANT_PROOFS)/bad/run.log; then \
-	  grep ": FAIL (" $(MUTANT_PROOFS)/bad/run.log; echo "mutant-proofs-bad: failed as expected"; \
+	  echo "mutant-proofs-bad: the check passed every bad input"; exit 1; \
+	elif [ "$$(grep -c ': FAIL (' $(MUTANT_PROOFS)/bad/run.log)" = "$$entries" ]; then \
+	  grep ": FAIL (" $(MUTANT_PROOFS)/bad/run.log; echo "mutant-proofs-bad: all $$entries failed as expected"; \
 	else \
-	  tail -5 $(MUTANT_PROOFS)/bad/run.log; echo "mutant-proofs-bad: the check did not run to its verdict"; exit 1; \
+	  grep "^mutant-proofs: " $(MUTANT_PROOFS)/bad/run.log | tail -5; \
+	  echo "mutant-proofs-bad: a bad input passed or did not run to its verdict"; exit 1; \
 	fi

@@ -54,9 +54,12 @@ def generate(survivor, build):
             sys.exit(f"{survivor['name']}: {edit['file']} is not read for {survivor['unit']}")
 
     # build the miter
-    script = open(os.path.join(HERE, "check.ys.in" if survivor.get("kind") == "rules" else "miter.ys.in")).read()
+    # A rules check reads the edited copy, which is the original unless a bad input edits it.
+    rules = survivor.get("kind") == "rules"
+    script = open(os.path.join(HERE, "check.ys.in" if rules else "miter.ys.in")).read()
     fields = {"MODELS": os.path.join(HERE, "sram_models.v"), "RTL": os.path.join(ROOT, "rtl"),
-              "GOLD_FILES": " ".join(gold_files), "GATE_FILES": " ".join(gate_files), "UNIT": survivor["unit"],
+              "GOLD_FILES": " ".join(gate_files if rules else gold_files), "GATE_FILES": " ".join(gate_files),
+              "UNIT": survivor["unit"],
               "DEFINES": " ".join("-D" + d for d in survivor.get("defines", [])),
               "OUT": os.path.join(folder, "miter_raw.json")}
     for key, value in fields.items():

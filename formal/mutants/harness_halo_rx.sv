@@ -41,7 +41,8 @@ module harness_halo_rx
   end
 
   // A pass starts with pass_start and keeps its configuration until it ends. Each layer of the pass has
-  // 1 to 32 channels and a ring of 4 rows, or 6 rows when pooled, and rows are freed only on its layers.
+  // 1 to 32 channels and a ring of 6 rows when pooled, 5 rows when it follows an unpooled layer and has at
+  // most 15 channels, and 4 rows otherwise. Rows are freed only on the layers of the pass.
   always_comb begin
     if (!rst_n) begin
       assume (!pass_active && !pass_start);
@@ -59,8 +60,10 @@ module harness_halo_rx
     for (int l = 0; l < LAYERS; l++) begin
       if (pass_active && 2'(l) <= last_layer_index) begin
         assume (layer_cfg[l].cin != '0 && layer_cfg[l].cin <= 6'(MAX_CIN));
-        assume ({1'b0, layer_cfg[l].ring_words} ==
-                (layer_cfg[l].pool ? 9'(layer_cfg[l].cin) * 9'd6 : 9'(layer_cfg[l].cin) * 9'd4));
+        assume (layer_cfg[l].ring_rows == (layer_cfg[l].pool ? 3'd6 :
+                                           (l != 0 && !layer_cfg[(l + LAYERS - 1) % LAYERS].pool &&
+                                            layer_cfg[l].cin <= 6'd15) ? 3'd5 : 3'd4));
+        assume ({1'b0, layer_cfg[l].ring_words} == 9'(layer_cfg[l].cin) * 9'(layer_cfg[l].ring_rows));
       end
     end
   end
@@ -80,9 +83,11 @@ module harness_halo_rx
   end
 
 `ifdef COVER
-  // a ring offset that wraps under the rules
+  // ring offsets that wrap under the rules, one of them in a ring of 5 rows
   always_comb begin
     cover (rst_n && u_rx.accept && u_rx.row_end && u_rx.offset_sum == {1'b0, layer_cfg[u_rx.in_layer].ring_words});
+    cover (rst_n && u_rx.accept && u_rx.row_end && u_rx.offset_sum == {1'b0, layer_cfg[u_rx.in_layer].ring_words} &&
+           layer_cfg[u_rx.in_layer].ring_rows == 3'd5);
   end
 `endif
 

@@ -124,8 +124,10 @@ module rules_sequencer
     for (int l = 0; l < LAYERS; l++) begin
       if (rst_n && pass_active && 2'(l) <= last_layer_index) begin
         assert (layer_cfg[l].cin != '0 && layer_cfg[l].cin <= 6'(MAX_CIN));
-        assert ({1'b0, layer_cfg[l].ring_words} ==
-                (layer_cfg[l].pool ? 9'(layer_cfg[l].cin) * 9'd6 : 9'(layer_cfg[l].cin) * 9'd4));
+        assert (layer_cfg[l].ring_rows == (layer_cfg[l].pool ? 3'd6 :
+                                           (l != 0 && !layer_cfg[(l + LAYERS - 1) % LAYERS].pool &&
+                                            layer_cfg[l].cin <= 6'd15) ? 3'd5 : 3'd4));
+        assert ({1'b0, layer_cfg[l].ring_words} == 9'(layer_cfg[l].cin) * 9'(layer_cfg[l].ring_rows));
       end
     end
   end
