@@ -498,6 +498,13 @@ def build_limits(case):
     case.run_pass(32, 8, [conv(8, pool=True, relu=True), conv(4, pool=True, relu=True), conv(8)],
                   junk_fields=True)
 
+    # A layer of 13 groups at Cin 4 takes 468 tap words, so only the shape and parameter rules reject it. At LANES 4
+    # its 25 groups take 900 of 1024.
+    case.run_pass(4, 4, [conv(100)], expect=model.MASK_SHAPE | model.MASK_PARAMS)
+
+    # halo store at 252 words, with a ring of 4 rows for layer 1 after the pooled layer 0 and of 5 for layer 2
+    case.run_pass(22, 8, [conv(8, pool=True, relu=True), conv(8, relu=True), conv(8, relu=True), conv(8, pool=True)])
+
 
 def build_pool2(case):
     case.run_pass(1, 16, [conv(8, pool=True, relu=True), conv(8, pool=True)], junk_fields=True)
@@ -599,6 +606,11 @@ def build_fused_rate(case):
     case.run_pass(2, 48, [conv(2, pool=True), conv(model.LANES)])
     case.run_pass(3, 48, [conv(3), conv(model.LANES, pool=True)])
     case.run_pass(2, 48, [conv(2), conv(2), conv(model.LANES)])
+
+    # layers that feed a pooled layer, which must keep their turn after an even row
+    case.run_pass(1, 48, [conv(2), conv(model.LANES, pool=True)])
+    case.run_pass(1, 48, [conv(3, pool=True), conv(5, pool=True)])
+    case.run_pass(1, 48, [conv(5), conv(8, pool=True), conv(1)])
 
 
 def build_chain_fused4(case):

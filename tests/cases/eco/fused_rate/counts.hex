@@ -1,5 +1,5 @@
-0000056e
-00001388
+00000676
+0000153b
 00000000
 00000000
 00000000

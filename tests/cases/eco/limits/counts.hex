@@ -1,10 +1,10 @@
-00000498
-00000360
-00000197
-000000d0
-00000008
-00000000
-00000197
-000000d0
-00000008
-00000000
+0000062b
+0000036a
+00000247
+000000f0
+00000028
+00000020
+00000247
+000000f0
+00000028
+00000020

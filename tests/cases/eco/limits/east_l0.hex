@@ -405,3 +405,179 @@
 07e92e
 0728a1
 07aaa7
+00a750
+0032a0
+00c783
+00352f
+00d328
+001657
+001054
+004be4
+00f143
+00507e
+002a64
+004be8
+00ec96
+0003a8
+00706a
+007183
+0080ff
+005167
+00c344
+00c226
+00b543
+00bc39
+01204d
+01dbbb
+01ae36
+014b8b
+01d866
+01ddcd
+019d62
+019019
+0128bd
+0139cf
+013bf7
+01ac0e
+01cb8d
+011519
+01c92a
+0188f1
+01cb92
+01ea4c
+014ff2
+010405
+012eb3
+015d44
+0229ff
+02a07d
+02729b
+022e8c
+02333f
+0289df
+02694b
+029c52
+02b78d
+02dade
+0285fd
+02ca39
+0200f9
+02b8cb
+0294c2
+023227
+02ddd4
+0201a5
+02e785
+02d3f7
+022e73
+029b58
+03b4f4
+03a32c
+034d49
+03f269
+037e51
+03cd83
+0350c4
+0387a9
+03697c
+0367fe
+038e94
+031d0e
+038240
+0392b4
+038102
+03f209
+03c31e
+032863
+03bca7
+03a812
+03a9d5
+03e885
+04de7f
+048c22
+04ec5d
+04c060
+04da8b
+041703
+040668
+04e9a1
+044a60
+0431e1
+043b7e
+040e1c
+040cae
+04110e
+04efeb
+040845
+040074
+040cd1
+046335
+049e33
+042ba2
+0467ab
+05573b
+050572
+051fbf
+05bd89
+058618
+053ae8
+052aa8
+0565ad
+05f328
+0523dd
+05163a
+05d479
+057696
+05e6ea
+05d4f9
+05a712
+05c1cc
+05090c
+05e707
+05a3fa
+05a791
+0555ca
+06ebd5
+06d772
+06d1b7
+068d33
+063dc4
+06f7f7
+0680e1
+061f55
+068ae2
+068315
+06f51d
+0699fd
+0650f5
+06b3a9
+06179e
+06cbef
+06cfcf
+067cc8
+06f6bc
+069e4f
+0635c2
+060162
+070450
+0713a7
+07fadb
+072d0a
+07c751
+07a03d
+07eba0
+07bf73
+07b36d
+07f67d
+076582
+0742dc
+07b921
+0720d3
+07163b
+0776db
+076c73
+07c490
+07b5b7
+07e35b
+07d434
+07b668

@@ -206,3 +206,35 @@
 433520
 433051
 431416
+40351f
+400700
+403c3f
+404e16
+400a02
+400056
+40000b
+402914
+413800
+41381a
+413509
+41754f
+410d00
+410000
+41000d
+41003b
+422b62
+42132f
+422436
+421050
+420038
+42131a
+420000
+422f16
+430310
+431100
+431838
+433107
+431d0d
+432800
+431925
+435053

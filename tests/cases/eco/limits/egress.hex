@@ -862,3 +862,13 @@
 00121fae73de34ff7
 1a612fe485bf2484d
 30000000000070001
+30000000000000502
+0051ae62deb1b1942
+03b592129fb1c2a2d
+0336d34500be03b52
+1ff39e83adffd1871
+031e4516a73071f4e
+04cf8051a7f111d68
+07f1d1a1e53325504
+1f8104d7a3f25152a
+300000000000b0001

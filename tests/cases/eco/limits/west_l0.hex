@@ -405,3 +405,179 @@
 072c91
 070642
 07e0a1
+003de1
+00ba3f
+009691
+00eab1
+0046aa
+00a6f5
+008204
+00b28e
+003307
+005ea5
+000af7
+00a4c1
+00833a
+009f72
+006c3a
+0083a4
+00ea7f
+00c3d0
+009025
+0064c7
+00ac36
+008665
+014b61
+011cbd
+010d70
+01d0e7
+0167cf
+013811
+01343a
+015c80
+01917b
+01f223
+01cd41
+015f83
+013176
+01209b
+0156fb
+01a9e5
+014c84
+014bd7
+01a48b
+015b77
+01a652
+01bd31
+021727
+02c580
+02a6aa
+0295be
+0219a3
+02d26d
+02901e
+02c6bf
+020906
+0227ca
+02be1b
+022549
+025095
+024f7b
+02e189
+023f56
+02945c
+02cb02
+023e5b
+02ef89
+0273d8
+022bd1
+03096c
+035bc2
+037f09
+0395b2
+034c24
+03768b
+03ef0c
+03b537
+03742e
+03f311
+038c09
+031185
+03d16d
+0367f7
+03eeb9
+03400a
+0350bf
+033653
+031f68
+037a44
+0389b1
+03c1bc
+04a8f3
+04795f
+041abc
+048715
+04b101
+048c7e
+048329
+04cb92
+04574a
+0423a1
+044ea8
+04080d
+048f04
+0411ed
+040294
+040dbb
+040a7d
+041009
+04f8e8
+04ff4e
+04adf8
+042c3f
+051c92
+053833
+0532ad
+051714
+051e2d
+05d0e7
+05b833
+0501ea
+05201f
+059c6f
+052460
+05b235
+05267e
+056d32
+054f24
+0535e3
+05cdff
+05c0eb
+058a74
+058b90
+056035
+056152
+06131c
+0645c6
+06e3b9
+066017
+0648fb
+06ac85
+067cf8
+061634
+06b2c3
+066480
+060b1d
+062638
+060d85
+06580c
+06f22a
+06363a
+06cefb
+06a15f
+063f9b
+067866
+066e33
+069344
+071716
+07871a
+07279b
+078842
+070520
+076c5b
+078e63
+07ed6a
+07e109
+072ef7
+076986
+07ab49
+073ea6
+0781e4
+073255
+07912d
+07cf6f
+070fc0
+07fc64
+07dd04
+07c2fe
+07e493
