@@ -859,3 +859,25 @@ The schedule and ring depths of DR3-7 were measured on passes of two to four lay
      - The reason is the halo store rule, with a pass that fits with rings of 4 and would not with a fifth row at 16 channels (241 against 257 words).
      - none, a fault of the text
      - fixed
+
+Layout of the mended RTL
+------------------------
+
+The mended RTL was laid out again with the frozen outlines. The row below is the fault that its first layout showed, with the change of the flow that answers it. The change sizes cells of the reset tree and leaves the RTL, the clock tree and the constraints as they were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - ML-1
+     - Run r34 of cpe_stripe came out at 68.10% utilization with the spare cells, over the limit of 68%. The capture slot and the sequencer's mend add about 0.3% of the core, and four synthesis draws and taking the synthesis buffers out before placement (68.07%) did not make it up. Of the 2,890 leaves of the reset tree, 2,875 were ``sg13g2_buf_4`` for loads of 0.045 to 0.06 pF.
+     - medium
+     - A reset tree buffer takes ``sg13g2_buf_2`` up to 0.06 pF, at a slew of about 0.2 ns at the slow corner. cpe_stripe ends at 67.51% (66.38% without the spare cells) and cpe_stripe_l4 at 66.95%. The worst recovery behind the synchronizer stays at +3.05 ns at the slow corner, and removal rises to +0.81 ns at the fast corner.
+     - check-utilization, sign-off slack (recovery and removal), release run of runs r35 and d4
+     - passes

@@ -22,7 +22,7 @@ Each copy has one ``core_clk`` pin at the centre of its north edge, which carrie
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Balance your tree against the mean register arrival of each copy, counted from its ``core_clk`` pin. Each timing view records it in ``cpe_stripe_latency_<corner>.tcl``, and the project's clock check gives the range around it. Figures of run r21, on the filled layout at sign-off's RC corners, in ns:
+Balance your tree against the mean register arrival of each copy, counted from its ``core_clk`` pin. Each timing view records it in ``cpe_stripe_latency_<corner>.tcl``, and the project's clock check gives the range around it. Figures of run r35 (release 1.5), on the filled layout at sign-off's RC corners, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -33,22 +33,22 @@ Balance your tree against the mean register arrival of each copy, counted from i
      - Insertion delay, latest clock pin with the late derate (check-clock, limit 3.0)
      - Skew (check-clock, limit 0.6)
    * - slow
-     - 2.278
-     - 2.097 to 2.493
-     - 2.618
-     - 0.396
+     - 2.520
+     - 2.362 to 2.746
+     - 2.883
+     - 0.383
    * - typical
-     - 1.476
-     - 1.350 to 1.600
-     - 1.680
-     - 0.251
+     - 1.639
+     - 1.521 to 1.781
+     - 1.870
+     - 0.260
    * - fast
-     - 1.015
-     - 0.926 to 1.114
-     - 1.169
-     - 0.188
+     - 1.126
+     - 1.039 to 1.215
+     - 1.276
+     - 0.176
 
-The clock check reads the arrivals at the registers alone, without derates and without the SRAMs' clock pins, and gives means of 2.366, 1.527 and 1.044 ns. Use the latency files, which the constraints of cpe_pair read.
+The clock check reads the arrivals at the registers alone, without derates and without the SRAMs' clock pins, and gives means of 2.598, 1.684 and 1.151 ns. Use the latency files, which the constraints of cpe_pair read.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -69,7 +69,7 @@ Here ``feed`` is the time at which your tree reaches the copies' ``core_clk`` pi
 Skew between abutted copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Halo words run from the east port registers of one copy to the west port registers of the next, and credits run back, both through the copies' own trees. Inside a copy the 58 port registers hang on a balanced branch of their own and arrive within 0.027 ns of each other at the slow corner, 0.018 ns at typical and 0.012 ns at fast, and within 0.061 ns of the mean of the other registers (check-clock, run r27), so both directions see nearly the same clock. Two checks time the 29 hops of cpe_pair, whose two pins are fed alike. check-halo times them through the timing views, and ``make pair-flat-timing`` times both routed copies flat, each copy with its fill. Worst slack over the hops in functional mode, run r27, in ns:
+Halo words run from the east port registers of one copy to the west port registers of the next, and credits run back, both through the copies' own trees. Inside a copy the 58 port registers hang on a balanced branch of their own and arrive within 0.028 ns of each other at the slow corner, 0.017 ns at typical and 0.011 ns at fast (check-clock, run r35), so both directions see nearly the same clock. Two checks time the 29 hops of cpe_pair, whose two pins are fed alike. check-halo times them through the timing views, and ``make pair-flat-timing`` times both routed copies flat, each copy with its fill. Worst slack over the hops in functional mode, release 1.5 (run p10), in ns:
 
 .. list-table::
    :header-rows: 1
@@ -80,24 +80,24 @@ Halo words run from the east port registers of one copy to the west port registe
      - Setup, flat
      - Hold, flat
    * - slow
-     - 4.088
-     - 1.276
-     - 3.935
-     - 1.123
+     - 4.353
+     - 1.220
+     - 4.192
+     - 1.060
    * - typical
-     - 4.906
-     - 0.770
-     - 4.810
-     - 0.672
+     - 5.070
+     - 0.728
+     - 4.968
+     - 0.625
    * - fast
-     - 5.366
-     - 0.499
-     - 5.301
-     - 0.432
+     - 5.478
+     - 0.466
+     - 5.408
+     - 0.395
 
 The slacks include 5% OCV and the 50 ps hold uncertainty. Scan shift gives the same hold and more than 37 ns of setup.
 
-The skew that you may add between the ``core_clk`` pins of two abutted copies is the worst hold slack of the hops, 0.432 ns (flat timing at the fast corner, halo words into the east copy). A later clock at the east copy takes it from the halo words, and a later clock at the west copy takes it from the credits, which hold with 0.443 ns. Setup leaves more than 4 ns, so hold alone bounds the skew. Only abutted copies exchange signals, so the bound applies to each pair of neighbours in the row.
+The skew that you may add between the ``core_clk`` pins of two abutted copies is the worst hold slack of the hops, 0.395 ns (flat timing at the fast corner, halo words into the east copy). A later clock at the east copy takes it from the halo words, and a later clock at the west copy takes it from the credits, which hold with 0.428 ns. Setup leaves more than 4 ns, so hold alone bounds the skew. Only abutted copies exchange signals, so the bound applies to each pair of neighbours in the row.
 
 Chain configuration
 -------------------
@@ -434,8 +434,8 @@ Hand-off views
      - check-liberty, every port within 2.6 ps slow, 2.0 ps typical and 1.6 ps fast of flat timing against 50 ps, and check-halo (run r21)
    * - mean register arrival
      - ``cpe_stripe_latency_slow.tcl``, ``cpe_stripe_latency_typ.tcl``, ``cpe_stripe_latency_fast.tcl``
-     - 2.278, 1.476 and 1.015 ns, the copies' part of the source latency of the virtual clock (section Clock)
-     - check-halo and ``make pair-flat-timing`` (run r21)
+     - 2.520, 1.639 and 1.126 ns in release 1.5, the copies' part of the source latency of the virtual clock (section Clock)
+     - check-halo and ``make pair-flat-timing`` (run r35)
    * - netlist
      - ``cpe_stripe.v``
      - the routed netlist, SRAMs as instances

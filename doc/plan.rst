@@ -692,7 +692,7 @@ In scan mode ``scan_mode`` bypasses the synchronizer, so that the tester control
 
 In functional mode the bound is the time that a north input has for its wire to the first register, 6.45 - 3.2 - 0.2 = 3.05 ns, rounded down. The reset tree behind the synchronizer is timed as an ordinary path from its second stage, with recovery and removal at every register. In scan shift the 3.0 ns bound cannot hold, since the path runs through the whole reset tree. With 3.0 ns in both modes, recovery in shift missed by 3.58 ns on 23,236 of 23,332 registers (run r11). The shift bound is half the 40 ns period, which leaves the other half to the tester.
 
-The detailed placement stage builds the reset tree behind the synchronizer by plan, before any repair. It clusters the reset pins by location into groups of at most 8, the Liberty fanout limit, places a buffer at each cluster's centre, sizes it from ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` by its load (a leaf of eight reset pins, 0.045 to 0.06 pF, takes ``sg13g2_buf_2`` at a slew of about 0.2 ns at the slow corner), and repeats up to the synchronizer, so that every register is the same number of levels down (eight in run r24). Repair then leaves the tree alone. Before, repair built the tree for slew and left a chain of 33 buffers to the farthest registers, with 0.65 ns of recovery at the slow corner. The planned tree keeps 3.06 ns of recovery and 0.78 ns of removal at their worst corners (run r24).
+The detailed placement stage builds the reset tree behind the synchronizer by plan, before any repair. It clusters the reset pins by location into groups of at most 8, the Liberty fanout limit, places a buffer at each cluster's centre, sizes it from ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` by its load (a leaf of eight reset pins, 0.045 to 0.06 pF, takes ``sg13g2_buf_2`` at a slew of about 0.2 ns at the slow corner), and repeats up to the synchronizer, so that every register is the same number of levels down (eight in run r24). Repair then leaves the tree alone. Before, repair built the tree for slew and left a chain of 33 buffers to the farthest registers, with 0.65 ns of recovery at the slow corner. The planned tree keeps 3.05 ns of recovery and 0.81 ns of removal at their worst corners (run r35).
 
 Hold and removal from ``rst_n`` are cut in both modes. In functional mode the chip asserts and releases ``rst_n`` at any time, the assertion needs no clock and the synchronizer retimes the release, so no fixed relation to ``core_clk`` exists to check. In scan shift the tester changes ``rst_n`` only between loads, so no shift edge comes near the change. Timing ``rst_n`` against the clock for setup with its hold cut was rejected by sign-off as a port without a hold check (run r10), so the bound is a maximum delay alone.
 
