@@ -865,6 +865,61 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 router, 0 antenna
      - 71,690 synthesized, 91,545 placed and 141 spare clusters
      - 67.30% with spare cells, 65.88% without
+   * - r35, cpe_stripe of release 1.5 with the reset tree's lighter leaves, and its release sign-off
+     - 2026-12-27
+     - 0f7f680, clean checkout; rebuilt byte for byte at df676bb
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.11 after the ECO, +0.269 sign-off, +0.107 with the fill
+     - 0.00
+     - +0.09 after the ECO, +0.067 sign-off
+     - 178 tracks after incremental routing
+     - 0 router, 0 antenna; 0 DRC markers with the main deck, LVS clean
+     - 118,463 synthesized, 147,301 placed
+     - 67.51% with spare cells, 66.38% without; 154.8 mW
+   * - p10, release sign-off of cpe_pair (release 1.5)
+     - 2026-12-27
+     - 0f7f680, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.375 through the views
+     - 0.00
+     - +0.137 through the views
+     - none (routed)
+     - 0 DRC markers with the main, extra and density rules, LVS clean
+     - 2 copies
+     - grid drop 0.371%, 309.8 mW
+   * - l6, cpe_stripe_l4 of release 1.5 with the reset tree's lighter leaves
+     - 2026-12-27
+     - 0f7f680; rebuilt byte for byte at df676bb (run d4)
+     - filled GDS
+     - +0.10 after the ECO
+     - 0.00
+     - +0.10 after the ECO
+     - 301 tracks after incremental routing
+     - 0 router, 0 antenna
+     - 71,679 synthesized, 95,385 placed
+     - 66.95% with spare cells, 65.52% without
+   * - d4, release sign-off of cpe_stripe_l4 (release 1.5)
+     - 2026-12-28
+     - df676bb, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.252 sign-off
+     - 0.00
+     - +0.059 sign-off
+     - as run l6
+     - 0 DRC markers with the main deck, LVS clean
+     - 71,679 synthesized, 95,385 placed
+     - DEF and GDS byte for byte run l6's, 100.5 mW
+   * - q4, release sign-off of cpe_pair_l4 (release 1.5)
+     - 2026-12-28
+     - df676bb, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.377 through the views
+     - 0.00
+     - +0.107 through the views
+     - none (routed)
+     - 0 DRC markers with the main, extra and density rules, LVS clean
+     - 2 copies
+     - grid drop 0.262%, 201.2 mW
 
 Records
 -------
@@ -892,6 +947,7 @@ Records
 * ``r22_pair_l4.rst``: run q1, the first build of cpe_pair_l4, its whole sign-off q2, and the project's checks on the derivative and on cpe_stripe again.
 * ``r23_release14.rst``: runs r33, p9, e10, d3 and q3, the release sign-off of release 1.4 from a clean checkout, with the derivative's digests and the project's checks on both macros.
 * ``r24_mend.rst``: the mend of the halo capture and the fused-pass rate, its tests and review, and runs r34 and l5, the layouts of both macros from the mended RTL, with the utilization miss of r34.
+* ``r25_release15.rst``: runs r35, p10, l6, d4 and q4, release 1.5's layouts of the mended RTL with the reset tree's lighter leaves, their sign-off with ``--release`` level by level in two clean checkouts, the spare check's trace through delay cells, and the memory fault that stopped the one-run release sign-off.
 * ``r17_spares.rst``: run r29, the spare cells of release 1.3, their grid, the pockets at the west edge that the floorplan now blocks, and the layout's timing, clock, scan and utilization against release 1.2.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.

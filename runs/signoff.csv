@@ -1,19 +1,19 @@
 name,figure,value
 cpe_pair,bench_row_cycles_c0,288
 cpe_pair,bench_row_cycles_c1,288
-cpe_pair,cell_area_um2,7192.28
+cpe_pair,cell_area_um2,7186.84
 cpe_pair,core_area_um2,1.07161e+07
 cpe_pair,die_area_um2,1.12015e+07
 cpe_pair,excepted_endpoints,8
 cpe_pair,exceptions,8
-cpe_pair,hold_slack_ns,0.125795
+cpe_pair,hold_slack_ns,0.137258
 cpe_pair,max_delays_ns,23
 cpe_pair,period_ns,6.45
-cpe_pair,power_mw,312.391
-cpe_pair,setup_slack_ns,0.406018
+cpe_pair,power_mw,309.799
+cpe_pair,setup_slack_ns,0.375025
 cpe_pair,synth_cells,0
 cpe_pair,timed_endpoints,1042
-cpe_pair,wire_length_um,48647.9
+cpe_pair,wire_length_um,48643.1
 cpe_pair_l4,bench_row_cycles_c0,288
 cpe_pair_l4,bench_row_cycles_c1,288
 cpe_pair_l4,cell_area_um2,7192.28
@@ -21,30 +21,46 @@ cpe_pair_l4,core_area_um2,8.06668e+06
 cpe_pair_l4,die_area_um2,8.49641e+06
 cpe_pair_l4,excepted_endpoints,8
 cpe_pair_l4,exceptions,8
-cpe_pair_l4,hold_slack_ns,0.12957
+cpe_pair_l4,hold_slack_ns,0.107476
 cpe_pair_l4,max_delays_ns,23
 cpe_pair_l4,period_ns,6.45
-cpe_pair_l4,power_mw,200.283
-cpe_pair_l4,setup_slack_ns,0.404237
+cpe_pair_l4,power_mw,201.196
+cpe_pair_l4,setup_slack_ns,0.377402
 cpe_pair_l4,synth_cells,0
 cpe_pair_l4,timed_endpoints,1042
-cpe_pair_l4,wire_length_um,47764.1
+cpe_pair_l4,wire_length_um,47800.1
 cpe_stripe,bench_cin1_row_cycles,16
+cpe_stripe,bench_fused_rate_p0,32
+cpe_stripe,bench_fused_rate_p0_bound,32
+cpe_stripe,bench_fused_rate_p1,36
+cpe_stripe,bench_fused_rate_p1_bound,36
+cpe_stripe,bench_fused_rate_p2,90
+cpe_stripe,bench_fused_rate_p2_bound,90
+cpe_stripe,bench_fused_rate_p3,54
+cpe_stripe,bench_fused_rate_p3_bound,54
+cpe_stripe,bench_fused_rate_p4,90
+cpe_stripe,bench_fused_rate_p4_bound,90
+cpe_stripe,bench_fused_rate_p5,54
+cpe_stripe,bench_fused_rate_p5_bound,54
+cpe_stripe,bench_fused_rate_p6,108
+cpe_stripe,bench_fused_rate_p6_bound,108
+cpe_stripe,bench_fused_rate_p7,54
+cpe_stripe,bench_fused_rate_p7_bound,54
 cpe_stripe,bench_row_cycles,288
-cpe_stripe,cell_area_um2,2.70273e+06
+cpe_stripe,cell_area_um2,2.70094e+06
 cpe_stripe,core_area_um2,4.9482e+06
 cpe_stripe,die_area_um2,5.04857e+06
 cpe_stripe,die_aspect,2
-cpe_stripe,excepted_endpoints,45926
+cpe_stripe,excepted_endpoints,46236
 cpe_stripe,exceptions,8
-cpe_stripe,hold_slack_ns,0.061694
+cpe_stripe,hold_slack_ns,0.06686
 cpe_stripe,max_delays_ns,23
 cpe_stripe,period_ns,6.45
-cpe_stripe,power_mw,156.143
-cpe_stripe,setup_slack_ns,0.340214
-cpe_stripe,synth_cells,118186
-cpe_stripe,timed_endpoints,139969
-cpe_stripe,wire_length_um,8.52718e+06
+cpe_stripe,power_mw,154.827
+cpe_stripe,setup_slack_ns,0.268728
+cpe_stripe,synth_cells,118463
+cpe_stripe,timed_endpoints,140899
+cpe_stripe,wire_length_um,8.51614e+06
 cpe_stripe_eco,bench_cin1_row_cycles,16
 cpe_stripe_eco,bench_row_cycles,288
 cpe_stripe_eco,cell_area_um2,2.70273e+06
@@ -62,18 +78,34 @@ cpe_stripe_eco,synth_cells,118289
 cpe_stripe_eco,timed_endpoints,139993
 cpe_stripe_eco,wire_length_um,8.61037e+06
 cpe_stripe_l4,bench_cin1_row_cycles,16
+cpe_stripe_l4,bench_fused_rate_p0,32
+cpe_stripe_l4,bench_fused_rate_p0_bound,32
+cpe_stripe_l4,bench_fused_rate_p1,36
+cpe_stripe_l4,bench_fused_rate_p1_bound,36
+cpe_stripe_l4,bench_fused_rate_p2,108
+cpe_stripe_l4,bench_fused_rate_p2_bound,108
+cpe_stripe_l4,bench_fused_rate_p3,54
+cpe_stripe_l4,bench_fused_rate_p3_bound,54
+cpe_stripe_l4,bench_fused_rate_p4,90
+cpe_stripe_l4,bench_fused_rate_p4_bound,90
+cpe_stripe_l4,bench_fused_rate_p5,54
+cpe_stripe_l4,bench_fused_rate_p5_bound,54
+cpe_stripe_l4,bench_fused_rate_p6,108
+cpe_stripe_l4,bench_fused_rate_p6_bound,108
+cpe_stripe_l4,bench_fused_rate_p7,54
+cpe_stripe_l4,bench_fused_rate_p7_bound,54
 cpe_stripe_l4,bench_row_cycles,288
-cpe_stripe_l4,cell_area_um2,1.8239e+06
+cpe_stripe_l4,cell_area_um2,1.82648e+06
 cpe_stripe_l4,core_area_um2,3.68396e+06
 cpe_stripe_l4,die_area_um2,3.76916e+06
 cpe_stripe_l4,die_aspect,2
-cpe_stripe_l4,excepted_endpoints,32450
+cpe_stripe_l4,excepted_endpoints,32630
 cpe_stripe_l4,exceptions,8
-cpe_stripe_l4,hold_slack_ns,0.07874
+cpe_stripe_l4,hold_slack_ns,0.059415
 cpe_stripe_l4,max_delays_ns,23
 cpe_stripe_l4,period_ns,6.45
-cpe_stripe_l4,power_mw,100.094
-cpe_stripe_l4,setup_slack_ns,0.269665
-cpe_stripe_l4,synth_cells,71858
-cpe_stripe_l4,timed_endpoints,96417
-cpe_stripe_l4,wire_length_um,5.92215e+06
+cpe_stripe_l4,power_mw,100.547
+cpe_stripe_l4,setup_slack_ns,0.252031
+cpe_stripe_l4,synth_cells,71679
+cpe_stripe_l4,timed_endpoints,96969
+cpe_stripe_l4,wire_length_um,5.9523e+06
