@@ -920,6 +920,50 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 DRC markers with the main, extra and density rules, LVS clean
      - 2 copies
      - grid drop 0.262%, 201.2 mW
+   * - r36, release sign-off of cpe_stripe (release 1.5), one release run
+     - 2026-12-28
+     - 51ead2c, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.269 sign-off, +0.107 with the fill
+     - 0.00
+     - +0.067 sign-off
+     - as run r35
+     - 0 DRC markers with the main deck, LVS clean
+     - 118,463 synthesized, 147,301 placed
+     - DEF and GDS byte for byte run r35's, 154.8 mW
+   * - p11, release sign-off of cpe_pair (release 1.5), one release run
+     - 2026-12-28
+     - 51ead2c, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.375 through the views
+     - 0.00
+     - +0.137 through the views
+     - none (routed)
+     - 0 DRC markers with the main, extra and density rules, LVS clean
+     - 2 copies
+     - grid drop 0.371%, 309.8 mW
+   * - d5, release sign-off of cpe_stripe_l4 (release 1.5), one release run
+     - 2026-12-28
+     - 51ead2c, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.252 sign-off
+     - 0.00
+     - +0.059 sign-off
+     - as run l6
+     - 0 DRC markers with the main deck, LVS clean
+     - 71,679 synthesized, 95,385 placed
+     - DEF and GDS byte for byte run l6's, 100.5 mW
+   * - q5, release sign-off of cpe_pair_l4 (release 1.5), one release run
+     - 2026-12-28
+     - 51ead2c, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.377 through the views
+     - 0.00
+     - +0.107 through the views
+     - none (routed)
+     - 0 DRC markers with the main, extra and density rules, LVS clean
+     - 2 copies
+     - grid drop 0.262%, 201.2 mW
 
 Records
 -------
@@ -948,6 +992,7 @@ Records
 * ``r23_release14.rst``: runs r33, p9, e10, d3 and q3, the release sign-off of release 1.4 from a clean checkout, with the derivative's digests and the project's checks on both macros.
 * ``r24_mend.rst``: the mend of the halo capture and the fused-pass rate, its tests and review, and runs r34 and l5, the layouts of both macros from the mended RTL, with the utilization miss of r34.
 * ``r25_release15.rst``: runs r35, p10, l6, d4 and q4, release 1.5's layouts of the mended RTL with the reset tree's lighter leaves, their sign-off with ``--release`` level by level in two clean checkouts, the spare check's trace through delay cells, and the memory fault that stopped the one-run release sign-off.
+* ``r26_release15_run.rst``: runs r36, p11, d5 and q5, the one-run release sign-off of release 1.5 from a clean checkout, with the project's checks on both macros, and the bad input of the equivalence check that CI found without an answer.
 * ``r17_spares.rst``: run r29, the spare cells of release 1.3, their grid, the pockets at the west edge that the floorplan now blocks, and the layout's timing, clock, scan and utilization against release 1.2.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.

@@ -9,7 +9,7 @@ Each level gives SIGNOFF PASS with ``--release`` from a clean checkout with an e
 * The second run, from commit df676bb at 22:48, which differs from 0f7f680 in the spare check's script and its bad input alone, rebuilt the same layouts. The machine ran out of memory while a DRC run of the same layout with the kit's extra rules and a rehearsal of CI ran beside it, and the kernel killed cpe_stripe's sign-off during its drc and lvs steps, after 24 checks had passed. cpe_pair's run then found no report of cpe_stripe, so its lvs could not take the copies as clean, and its drc was killed in the same way. Both were stopped, and the run went on with the project's checks on cpe_stripe and its pair, which it finished. It was stopped before the derivative.
 * cpe_stripe_l4 (run d4) and cpe_pair_l4 (run q4), with the project's checks on them, ran as ``make LEVEL=cpe_stripe_l4 signoff-macro SIGNOFF_FLAGS=--release SIGNOFF_RECORD=1`` in a third clean checkout of commit df676bb, started at 00:31 on 2026-12-28, while the second run finished its checks. Both levels give SIGNOFF PASS, and every project check on cpe_stripe_l4 and its pair passed and failed on its bad input. The target ended with exit 0 at 02:09.
 
-The one-run release sign-off of release 1.5 is still to be made, alone on the machine. ``runs/signoff.csv`` takes cpe_stripe's and cpe_pair's figures from the record runs of the first checkout and the derivative's from the third. The second checkout's record of cpe_pair counted no power of the copies (0.146 mW in all), because cpe_stripe's report was missing, and was not kept. The digests of both layouts are in ``runs/release15_digests.txt`` and ``runs/release15_digests_l4.txt``, and ``make eco-digest`` with them matches the working build.
+The one-run release sign-off of release 1.5 was made later, alone on the machine, at commit 51ead2c (``runs/r26_release15_run.rst``). ``runs/signoff.csv`` took cpe_stripe's and cpe_pair's figures from the record runs of the first checkout and the derivative's from the third, until that run renewed it. The second checkout's record of cpe_pair counted no power of the copies (0.146 mW in all), because cpe_stripe's report was missing, and was not kept. The digests of both layouts are in ``runs/release15_digests.txt`` and ``runs/release15_digests_l4.txt``, and ``make eco-digest`` with them matches the working build.
 
 Reset tree leaves
 -----------------

@@ -33,6 +33,8 @@ cpe_stripe,bench_cin1_row_cycles,16
 cpe_stripe,bench_fused_rate_p0,32
 cpe_stripe,bench_fused_rate_p0_bound,32
 cpe_stripe,bench_fused_rate_p1,36
+cpe_stripe,bench_fused_rate_p10,194
+cpe_stripe,bench_fused_rate_p10_bound,194
 cpe_stripe,bench_fused_rate_p1_bound,36
 cpe_stripe,bench_fused_rate_p2,90
 cpe_stripe,bench_fused_rate_p2_bound,90
@@ -46,6 +48,10 @@ cpe_stripe,bench_fused_rate_p6,108
 cpe_stripe,bench_fused_rate_p6_bound,108
 cpe_stripe,bench_fused_rate_p7,54
 cpe_stripe,bench_fused_rate_p7_bound,54
+cpe_stripe,bench_fused_rate_p8,68
+cpe_stripe,bench_fused_rate_p8_bound,68
+cpe_stripe,bench_fused_rate_p9,118
+cpe_stripe,bench_fused_rate_p9_bound,118
 cpe_stripe,bench_row_cycles,288
 cpe_stripe,cell_area_um2,2.70094e+06
 cpe_stripe,core_area_um2,4.9482e+06
@@ -81,6 +87,8 @@ cpe_stripe_l4,bench_cin1_row_cycles,16
 cpe_stripe_l4,bench_fused_rate_p0,32
 cpe_stripe_l4,bench_fused_rate_p0_bound,32
 cpe_stripe_l4,bench_fused_rate_p1,36
+cpe_stripe_l4,bench_fused_rate_p10,316
+cpe_stripe_l4,bench_fused_rate_p10_bound,316
 cpe_stripe_l4,bench_fused_rate_p1_bound,36
 cpe_stripe_l4,bench_fused_rate_p2,108
 cpe_stripe_l4,bench_fused_rate_p2_bound,108
@@ -94,6 +102,10 @@ cpe_stripe_l4,bench_fused_rate_p6,108
 cpe_stripe_l4,bench_fused_rate_p6_bound,108
 cpe_stripe_l4,bench_fused_rate_p7,54
 cpe_stripe_l4,bench_fused_rate_p7_bound,54
+cpe_stripe_l4,bench_fused_rate_p8,68
+cpe_stripe_l4,bench_fused_rate_p8_bound,68
+cpe_stripe_l4,bench_fused_rate_p9,172
+cpe_stripe_l4,bench_fused_rate_p9_bound,172
 cpe_stripe_l4,bench_row_cycles,288
 cpe_stripe_l4,cell_area_um2,1.82648e+06
 cpe_stripe_l4,core_area_um2,3.68396e+06
