@@ -850,7 +850,7 @@ The schedule and ring depths of DR3-7 were measured on passes of two to four lay
    * - FR-4
      - On a chain the freed slot returns to the layer before as the east neighbour's credit, 3 cycles later than in one copy, so with rings of 4 rows that layer cannot run its next row straight after the consumer's unit. With the fifth row only up to 8 channels, two unpooled layers with a consumer of 9 to 12 channels after a producer of 1 or 2 ran up to 2% slower on a chain of four copies at 8 lanes (``Cin0`` 1 to 12 and then 12 to 8: 142.5 cycles an output row against 140).
      - medium
-     - The fifth row is given up to 15 channels, and a written-back row counts as present at the first word of its last group, which an RTL assertion in the row buffer guards. A consumer of 16 channels after a producer of 2 at 8 lanes keeps rings of 4 rows and runs about 1% slower on a chain (181.75 cycles against 180), because a fifth row of 16 channels would reject passes at the halo store limit that rings of 4 accept.
+     - The fifth row is given up to 15 channels, and a written-back row counts as present at the first word of its last group, which an RTL assertion in the row buffer guards. A consumer of 16 channels after a producer of 2 at 8 lanes keeps rings of 4 rows and runs about 1% slower on a chain (181.75 cycles against 180), because a fifth row of 16 channels would reject passes at the halo store limit that rings of 4 accept. A chain of four copies simulated outside the committed benches gives 182.0 cycles over output rows 12 to 36, and 326 against 324 for layers of 2, 16 and 16 channels. The shape meets its bound at four lanes.
      - no bench of this level runs a chain of four copies, and the pair bench prints a rate only for ``pair_cin32``
      - open at 16 channels on a chain
    * - FR-5
@@ -879,5 +879,5 @@ The mended RTL was laid out again with the frozen outlines. The row below is the
      - Run r34 of cpe_stripe came out at 68.10% utilization with the spare cells, over the limit of 68%. The capture slot and the sequencer's mend add about 0.3% of the core, and four synthesis draws and taking the synthesis buffers out before placement (68.07%) did not make it up. Of the 2,890 leaves of the reset tree, 2,875 were ``sg13g2_buf_4`` for loads of 0.045 to 0.06 pF.
      - medium
      - A reset tree buffer takes ``sg13g2_buf_2`` up to 0.06 pF, at a slew of about 0.2 ns at the slow corner. cpe_stripe ends at 67.51% (66.38% without the spare cells) and cpe_stripe_l4 at 66.95%. The worst recovery behind the synchronizer stays at +3.05 ns at the slow corner, and removal rises to +0.81 ns at the fast corner.
-     - check-utilization, sign-off slack (recovery and removal), release run of runs r35 and d4
+     - check-utilization, sign-off slack (recovery and removal), sign-off runs r35 and d4, and the release run of commit 51ead2c (runs r36 and d5)
      - passes

@@ -5,7 +5,7 @@ The NPU top places four copies of cpe_stripe in one row, abutted from west to ea
 
 The port behaviour is specified in *Interface of cpe_stripe* and the design in *Specification of cpe_stripe*. The rules below are the ones that you must keep in the top, because no copy can check them alone. cpe_pair, two abutted copies, checks them for one pair of the row.
 
-These notes are for release 1.1, which ships the copy filled. The layout figures come from run r21 (commit d2456cf and later, RTL frozen at 87fd1f2), its hand-off views and the project's checks on them. Power, IR drop, DRC and LVS come from the release run of commit 21c0540, run r22 of cpe_stripe and run p5 of cpe_pair, which rebuilt the same layout from a clean checkout.
+These notes are for release 1.5, which ships the copy filled. The layout is run r35 (commit 0f7f680, RTL frozen at 92314b2). The release run of commit 51ead2c rebuilt it byte for byte from a clean checkout, signed off cpe_stripe (run r36) and cpe_pair (run p11), and ran the project's checks on both, and the figures below come from that run unless another run is named.
 
 Pins
 ----
@@ -153,7 +153,7 @@ After a reset the weight store and the parameter table of every copy are undefin
 Scan
 ----
 
-Every flip-flop of a copy is a scan flip-flop, and they form 8 chains of 2,907 or 2,908 flip-flops, 23,262 in all, of which 302 are spare flip-flops (section Spare cells). The project's scan check shifts a pattern through every chain of the routed netlist and gets it back after the chain's length in cycles, with no inversion on any chain (check-scan, run r29). A load takes 2,908 cycles at 40 ns, 116.3 us.
+Every flip-flop of a copy is a scan flip-flop, and they form 8 chains of 2,927 or 2,928 flip-flops, 23,417 in all, of which 302 are spare flip-flops (section Spare cells). The project's scan check shifts a pattern through every chain of the routed netlist and gets it back after the chain's length in cycles, with no inversion on any chain (check-scan, run r35). A load takes 2,928 cycles at 40 ns, 117.1 us.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ In scan mode ``rst_n`` reaches the reset pin of every register through the bypas
 Spare cells
 -----------
 
-From release 1.3 on, the base layers of every copy contain spare cells, so that a late fix can be made in the metal masks alone. They stand in 151 clusters of 25 cells each, about 200 um apart over the whole copy and about 150 um apart over the sequencer, the ingress, the requantization and the egress, where control fixes land. Every placed cell of the copy lies within 139.4 um of a cluster's centre (check-spares, run r29). A cluster is 32.16 um wide and three rows tall, and holds the following cells.
+From release 1.3 on, the base layers of every copy contain spare cells, so that a late fix can be made in the metal masks alone. They stand in 151 clusters of 26 cells each, 3,926 cells and 56,165 um2 in all, about 200 um apart over the whole copy and about 150 um apart over the sequencer, the ingress, the requantization and the egress, where control fixes land. Every placed cell of the copy lies within 141.6 um of a cluster's centre (check-spares, run r35). A cluster is 32.16 um wide and three rows tall, and holds the following cells.
 
 .. list-table::
    :header-rows: 1
@@ -210,9 +210,12 @@ From release 1.3 on, the base layers of every copy contain spare cells, so that 
    * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_nor3_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
      - 1 each
      - 151 each
-   * - ``sg13g2_buf_4``, ``sg13g2_buf_8``
-     - 1 each
-     - 151 each
+   * - ``sg13g2_buf_4``
+     - 2
+     - 302
+   * - ``sg13g2_buf_8``
+     - 1
+     - 151
    * - ``sg13g2_tiehi``, ``sg13g2_tielo``
      - 1 each
      - 151 each
@@ -254,22 +257,22 @@ Figures of the release run:
      - Source
    * - power of one copy on the workload, typical corner
      - none
-     - 151.8 mW, about 126 mA at 1.2 V
-     - sign-off power, run r27
+     - 154.8 mW, about 129 mA at 1.2 V
+     - sign-off power, run r36
    * - power of cpe_pair on the workload, typical corner
      - none
-     - 303.7 mW
-     - sign-off power, run p7
+     - 309.8 mW
+     - sign-off power, run p11
    * - static drop inside cpe_stripe, fed at the TopMetal1 pins
      - 2.5% (30 mV)
-     - 0.105% (1.26 mV) on ``VDD``, 0.068% (0.82 mV) on ``VSS``
-     - sign-off ir, run r27
+     - 0.070% (0.84 mV) on ``VDD``, 0.069% (0.83 mV) on ``VSS``
+     - sign-off ir, run r36
    * - static drop in the TopMetal2 grid of cpe_pair
      - 0.5% (6 mV)
-     - 0.363% (4.36 mV) on ``VDD``, 0.363% (4.35 mV) on ``VSS``
-     - sign-off ir, run p7
+     - 0.371% (4.45 mV) on ``VDD``, 0.370% (4.43 mV) on ``VSS``
+     - sign-off ir, run p11
 
-TopMetal2 lines wider than 5 um that run side by side for more than 50 um must be 5 um apart (the kit's rule TM2.bR). The project's spacing check of the pair's layout finds no fault over its 113 TopMetal2 lines wider than 5 um (check-topmetal2, run r21).
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um must be 5 um apart (the kit's rule TM2.bR). The project's spacing check of the pair's layout finds no fault over its 113 TopMetal2 lines wider than 5 um (check-topmetal2, run p11).
 
 Metal fill
 ----------
@@ -328,7 +331,7 @@ Inside a copy the fill keeps the following clearances, so that the copy's fill m
 
 Sign-off's DRC of cpe_pair takes each copy as a black box with its drawn metal and without its fill, so it does not see the fill across the seam. ``make check-seam`` runs the kit's main deck and its extra rules flat on clips 56 um wide across the seam of two filled copies and the pair's margin. The clips cover the seam over the whole height of the die, which the check reads from the pair's GDS. The height is shared into equal cores of at most 420 um, eight for cpe_pair, and each clip runs on past its core by at least 10 um where it is cut, so neighbouring clips overlap by 20 um or more. A marker that a cut makes lies within the widest minimum width of the fill rules (5 um, TM1Fil.a) of the cut edge, and the deepest one reached 4.98 um in run s1, so 10 um keeps such markers out of the cores. A marker counts in every clip whose core it reaches, and a marker wholly outside a clip's core is judged by the neighbour whose core holds it, so no marker along the seam is set aside. Only markers of minimum width, area, extension and enclosure rules within 1 um of a clip's long sides, 28 um from the seam, are set aside, because the cut makes them and the copy's own DRC sees those shapes whole.
 
-On the filled pair of release 1.1 (run p5), the eight clips found no marker in their cores and took 197 s in all (run s1). ``make check-seam-bad`` shows that the check fails when the fill of both copies is moved to the seam, and when a Metal2 fill square narrower than M2Fil.a1 lies 0.2 um inside the top edge of one clip, where the next clip finds it.
+On the filled pair of release 1.1 (run p5), the eight clips found no marker in their cores and took 197 s in all (run s1). On the filled pair of release 1.5 they found none either and took 229 s (run p11). ``make check-seam-bad`` shows that the check fails when the fill of both copies is moved to the seam, and when a Metal2 fill square narrower than M2Fil.a1 lies 0.2 um inside the top edge of one clip, where the next clip finds it.
 
 Density
 ~~~~~~~
@@ -347,51 +350,51 @@ A copy alone meets every rule of the kit's density deck but TM2.c, the minimum o
    * - Activ
      - 35 to 55% (AFil.g, AFil.g1)
      - 25 to 65% (AFil.g2, AFil.g3)
-     - 35.59%
-     - 36.39%
-     - 35.90%
+     - 35.80%
+     - 36.61%
+     - 36.09%
    * - GatPoly
      - at least 15% (GFil.g)
      -
-     - 21.01%
-     - 21.50%
-     - 22.20%
+     - 20.90%
+     - 21.39%
+     - 22.10%
    * - Metal1
      - 35 to 60% (M1.j, M1.k)
      - 25 to 75% (M1Fil.h, M1Fil.k)
-     - 30.36%
-     - 44.63%
-     - 46.84%
+     - 30.66%
+     - 45.48%
+     - 47.61%
    * - Metal2
      - 35 to 60%
      - 25 to 75%
-     - 13.00%
-     - 36.23%
-     - 40.42%
+     - 13.08%
+     - 37.00%
+     - 41.11%
    * - Metal3
      - 35 to 60%
      - 25 to 75%
-     - 15.27%
-     - 37.81%
-     - 41.86%
+     - 15.82%
+     - 38.02%
+     - 42.05%
    * - Metal4
      - 35 to 60%
      - 25 to 75%
-     - 15.61%
-     - 42.56%
-     - 45.94%
+     - 16.83%
+     - 41.82%
+     - 45.28%
    * - Metal5
      - 35 to 60%
      - 25 to 75%
-     - 10.89%
-     - 45.54%
-     - 45.69%
+     - 11.65%
+     - 44.22%
+     - 44.50%
    * - TopMetal1
      - 25 to 70% (TM1.c, TM1.d)
      -
      - 10.57%
-     - 50.52%
-     - 48.34%
+     - 51.12%
+     - 48.87%
    * - TopMetal2
      - 25 to 70% (TM2.c, TM2.d)
      -
@@ -399,19 +402,19 @@ A copy alone meets every rule of the kit's density deck but TM2.c, the minimum o
      - none
      - 35.29% (the pair's straps and fill)
 
-The copy's figures are those of run r21 and the pair's those of run f2 (the kit's density deck, ``run_drc.py --density_only``). The die of cpe_pair, 3345.6 x 3348.12 um, includes a margin of 84 um round the copies. Every 800 um window of the filled copy holds at least 32.3% of Metal2, the sparsest layer.
+The copy's figures are those of ``make stripe-fill-density`` in run r36 and the pair's those of sign-off's density rules in run p11 (the kit's density deck). The die of cpe_pair, 3345.6 x 3348.12 um, includes a margin of 84 um round the copies. Every 800 um window of the filled copy holds at least 31.57% of Metal3 and 31.69% of Metal2, the sparsest layers in a window.
 
 Timing
 ~~~~~~
 
 The timing views, the SPEF and the latency files are extracted from the filled layout, with every fill shape taken as a grounded wire. Grounded fill is the largest load that fill can add, and so bounds setup. For hold the project's checks take the worse of the layout with and without fill, because fill can slow the launching or the capturing branch of the clock. Fill that you add outside the copies changes only your own wires.
 
-The fill adds 13.1% to the total wire capacitance of a copy, and 0.28 fF to the median net, 13.5 fF to the 99th percentile and 71 fF at most (``make fill-capacitance``, run r21). At the slow corner it takes 0.15 ns from the worst setup slack. Sign-off's own extraction reads the database without the fill, so sign-off's slack of cpe_stripe is that of the unfilled layout, and ``make check-fill-timing`` times the filled layout in both modes at every corner (section Hand-off views).
+The fill adds 11.76% to the total wire capacitance of a copy, and 0.27 fF to the median net, 13.4 fF to the 99th percentile and 72 fF at most (``make fill-capacitance``, run r36). At the slow corner it takes 0.13 ns from the worst setup slack, from +0.236 ns to +0.107 ns (``make check-fill-timing``, run r36). Sign-off's own extraction reads the database without the fill, so sign-off's slack of cpe_stripe is that of the unfilled layout, and ``make check-fill-timing`` times the filled layout in both modes at every corner (section Hand-off views).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed, repaired and filled layout and writes them to ``build/views/``. The views of run r21 are listed below with the check that covers each. The NPU top takes the layout, the abstract, the netlist, the three timing models and the latency files, and times the copies with the parasitics and constraints where it needs them.
+``make handoff`` builds the views from the routed, repaired and filled layout and writes them to ``build/views/``. The views of release 1.5 are listed below with the check that covers each. The NPU top takes the layout, the abstract, the netlist, the three timing models and the latency files, and times the copies with the parasitics and constraints where it needs them.
 
 .. list-table::
    :header-rows: 1
@@ -423,15 +426,15 @@ Hand-off views
    * - layout
      - ``cpe_stripe.gds``
      - with the SRAMs merged in, and fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 (section Metal fill)
-     - sign-off drc and lvs, clean with the kit's main deck and extra rules (run r21) and in the release (run r22); check-fill-keepout, ``make stripe-fill-density`` and check-seam
+     - sign-off drc and lvs, clean with the kit's main deck in the release (run r36), which leaves the extra rules out of a block of over 10,000 cells; check-fill-keepout, ``make stripe-fill-density`` and check-seam. The extra rules ran clean on release 1.3's layout (run r30) and have not run on release 1.5's
    * - abstract
      - ``cpe_stripe.lef``
      - pins on Metal3, Metal4 and TopMetal1, obstructions on Metal1 to Metal5 with each signal pin cut out, and on TopMetal1 with each supply strap cut out
-     - check-pair, 29 of 29 halo pins meet their partners (run r21), and sign-off drc and lvs of cpe_pair on the views (run p5)
+     - check-pair, 29 of 29 halo pins meet their partners (run p11), and sign-off drc and lvs of cpe_pair on the views (run p11)
    * - timing models
      - ``cpe_stripe_slow.lib``, ``cpe_stripe_typ.lib``, ``cpe_stripe_fast.lib``
      - 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C, functional mode, each arc with the copy's tree from the ``core_clk`` pin
-     - check-liberty, every port within 2.6 ps slow, 2.0 ps typical and 1.6 ps fast of flat timing against 50 ps, and check-halo (run r21)
+     - check-liberty, every port within 2.5 ps slow, 1.8 ps typical and 1.1 ps fast of flat timing against 50 ps, and check-halo (run r36)
    * - mean register arrival
      - ``cpe_stripe_latency_slow.tcl``, ``cpe_stripe_latency_typ.tcl``, ``cpe_stripe_latency_fast.tcl``
      - 2.520, 1.639 and 1.126 ns in release 1.5, the copies' part of the source latency of the virtual clock (section Clock)
@@ -439,24 +442,24 @@ Hand-off views
    * - netlist
      - ``cpe_stripe.v``
      - the routed netlist, SRAMs as instances
-     - equivalence with the RTL (run r21 and sign-off equiv of run r22), and sign-off lvs (run r22)
+     - sign-off equiv, rtl and lvs (run r36), and ``make equiv`` of the routed netlist with the RTL on the same layout (CI of commit 51ead2c)
    * - parasitics
      - ``cpe_stripe_slow.spef``, ``cpe_stripe_typ.spef``, ``cpe_stripe_fast.spef``
      - one extraction with the kit's rules and every fill shape as a grounded wire, capacitance scaled by 1.12 at slow and 0.88 at fast as in sign-off, each timing model written from its own corner's file
-     - check-liberty and ``make pair-flat-timing`` (run r21)
+     - check-liberty and ``make pair-flat-timing`` (run r36)
    * - constraints, functional mode
      - ``cpe_stripe.sdc``
      - written from ``constraints/func.sdc`` after the tree, each budget referred to the clock pin of a register at the mean arrival (``-reference_pin``)
-     - sign-off sdc and slack on ``constraints/func.sdc`` (run r22)
+     - sign-off sdc and slack on ``constraints/func.sdc`` (run r36)
    * - constraints, scan shift
      - ``cpe_stripe_shift.sdc``
      - written from ``constraints/shift.sdc`` after the tree in the same way: 40 ns on ``core_clk``, ``scan_en`` and ``scan_mode`` at 1, ``rst_n`` bounded by 20 ns
-     - sign-off sdc and slack on ``constraints/shift.sdc`` (run r22)
+     - sign-off sdc and slack on ``constraints/shift.sdc`` (run r36)
    * - spare cells
      - ``cpe_stripe_spares.csv``
      - every spare cell with its cluster, instance name, type and place (section Spare cells), from release 1.3 on
-     - check-spares on the final DEF (run r29)
+     - check-spares on the final DEF (run r36)
 
 Each timing model contains the copy's own tree in every arc, so between registers of the top and registers of a copy the models give the real path. The port budgets count from the copies' registers only through the virtual clock of section Clock, which is how cpe_pair and check-halo time them.
 
-cpe_pair checks the abutted pair before hand-off. Every halo pin meets its partner without routing, and the hops meet setup and hold through the views and flat (section Clock). Its release sign-off (run p5, on the views of run r22) gives SIGNOFF PASS: DRC with the kit's density and extra rules on the pair filled in its margin, LVS, the drop in its TopMetal2 grid and every port budget through the views. Sign-off takes each copy as a black box there, so ``make check-seam`` checks the copies' fill across the seam.
+cpe_pair checks the abutted pair before hand-off. Every halo pin meets its partner without routing, and the hops meet setup and hold through the views and flat (section Clock). Its release sign-off (run p11, on the views of run r36) gives SIGNOFF PASS: DRC with the kit's density and extra rules on the pair filled in its margin, LVS, the drop in its TopMetal2 grid and every port budget through the views. Sign-off takes each copy as a black box there, so ``make check-seam`` checks the copies' fill across the seam.
