@@ -138,12 +138,13 @@ CI stopped at that target, so its later targets did not run at 51ead2c. They ran
 
 The benches, coverage and mutants of cpe_stripe_l4 and cpe_pair_l4, the GDS, and every project check with its bad input ran in the release run.
 
+After the release run, a rehearsal of CI from a clean clone of commit 091fce0, with an empty ``HOME`` and an empty ``build/``, alone on the machine, passed every target of ``make ci`` at both lane counts in 79 minutes (exit 0), equiv-bad among them.
+
 Not run
 -------
 
 * ``make formal`` and ``make mutant-proofs``, which are not part of the release target (``runs/r24_mend.rst``, ``tb/README.rst``).
 * The kit's extra DRC rules on r35 and l6, which the release bars leave out of levels over 10,000 cells and which take about 17 GB.
 * Pictures were not drawn again, since the layouts are those of runs r35 and l6 (``r35_final.png``, ``r35_nofill.png`` and ``l6_nofill.png``).
-* A whole rehearsal of CI at the final commit.
 * A chain's rate. Review row FR-4 stays open (README, Open items).
 * The drill level, which builds at commit 71ce87b alone.
