@@ -613,6 +613,12 @@ def build_fused_rate(case):
     case.run_pass(1, 48, [conv(5), conv(8, pool=True), conv(1)])
 
 
+def build_pair_rate(case):
+    # a last layer of one group, then one of 16 channels, with an east neighbour inside the pair
+    case.run_pass(2, 48, [conv(16), conv(model.LANES)])
+    case.run_pass(2, 48, [conv(16), conv(16)])
+
+
 def build_chain_fused4(case):
     case.run_pass(1, 16, [conv(8, pool=True, relu=True, weights="small", params="coarse"),
                           conv(16, relu=True), conv(8, pool=True, relu=True), conv(5)])
@@ -664,6 +670,7 @@ CASES = [
     ("fused_rate", 1025, ALONE, build_fused_rate),
     ("pair_cout64", 1026, PAIR, build_pair_cout64),
     ("pair_layer2_groups", 1027, PAIR, build_pair_layer2_groups),
+    ("pair_rate", 1028, PAIR, build_pair_rate),
 ]
 
 

@@ -244,7 +244,9 @@ module cpe_pair_tb;
     string case_list;
     string cases_dir;
     string figure;
+    string rate_list;
     string names[$];
+    string rate_names[$];
     longint figure_max;
     int seed;
     int ingress_gaps;
@@ -258,6 +260,7 @@ module cpe_pair_tb;
     case_list = "pair_basic";
     figure = "";
     figure_max = 0;
+    rate_list = "";
     cases_dir = "tests/cases";
     seed = 1;
     reset_cycles = 2;
@@ -272,6 +275,7 @@ module cpe_pair_tb;
     void'($value$plusargs("case=%s", case_list));
     void'($value$plusargs("figure=%s", figure));
     void'($value$plusargs("figure_max=%d", figure_max));
+    void'($value$plusargs("row_rate=%s", rate_list));
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
@@ -295,16 +299,43 @@ module cpe_pair_tb;
     copy0.neighbour_delay = delay;
     copy1.neighbour_delay = delay;
     copy1.starve = starve;
+    copy0.rate_suffix = "_c0";
+    copy1.rate_suffix = "_c1";
     $display("cpe_pair bench: test %s, cases %s, seed %0d, period %0.3f ns", test, case_list, seed, clock.period_ns);
 
     // Each case of the list runs the whole test, starting with a reset of both copies. The
     // figure is judged on the last case alone.
     split_list(case_list, names);
+    split_list(rate_list, rate_names);
+
+    // Stop on a +row_rate name that the case list lacks, because that case would go unjudged.
+    foreach (rate_names[r]) begin
+      bit listed;
+      listed = 1'b0;
+      foreach (names[n])
+        if (names[n] == rate_names[r])
+          listed = 1'b1;
+      if (!listed)
+        report_error($sformatf("+row_rate names %s, which is not in the case list", rate_names[r]));
+    end
+    if (errors > 0)
+      finish_bench();
+
     foreach (names[n]) begin
       copy0.load_case({cases_dir, "/", names[n]}, "_c0");
       copy1.load_case({cases_dir, "/", names[n]}, "_c1");
       if (errors > 0)
         finish_bench();
+
+      // judge the row rate of the listed cases only
+      copy0.row_rate = 1'b0;
+      foreach (rate_names[r])
+        if (rate_names[r] == names[n])
+          copy0.row_rate = 1'b1;
+      copy1.row_rate = copy0.row_rate;
+      if (copy0.row_rate)
+        $display("case %s: output row rate judged on both copies", names[n]);
+
       clock.quiet_expected = 1'b0;
       run_test(test);
       if (figure != "" && n == names.size() - 1) begin

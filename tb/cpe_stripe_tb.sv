@@ -232,6 +232,7 @@ module cpe_tb_copy (
   int hold_spacing = 1;
   int late_word = -1;
   bit row_rate = 1'b0;
+  string rate_suffix = "";
   bit started = 1'b0;
 
   // case contents
@@ -1310,7 +1311,7 @@ module cpe_tb_copy (
     string name;
     rows = longint'(pass_out_rows[pass]);
     groups = longint'(pass_out_groups[pass]);
-    name = $sformatf("%s_p%0d", case_label, pass);
+    name = $sformatf("%s%s_p%0d", case_label, rate_suffix, pass);
     if (rows < 4 || longint'(rate_ends.size()) != rows * groups) begin
       report_error($sformatf("%s: %s: %0d group-rows seen for %0d output rows of %0d groups, no rate figure", label,
                              name, rate_ends.size(), rows, groups));
