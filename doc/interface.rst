@@ -265,7 +265,7 @@ Halo link
 
 Each copy sends, for every input row of every layer, one halo word per channel, in channel order. The word holds the row's columns ``W_l - 2`` (bits 7:0) and ``W_l - 1`` (bits 15:8) of that channel. Its tag is ``{l[1:0], row[5:0]}``, the row index modulo 64. Words of one layer come in row order and, within a row, in channel order. Words of different layers may interleave in any order. ``east_halo_valid`` marks a word for one cycle, and there is no back-pressure.
 
-Credits govern the link. A credit line at 1 in a cycle carries one credit, so back-to-back credits keep the line at 1 for several cycles. The receiver grants ``min(R_l, H_l)`` credits on line ``l`` of ``west_credit`` when its pass starts, one a cycle, and one more each time it frees a row of layer ``l`` while ungranted rows remain. When no status beat waits, the first credit comes 6 cycles plus one cycle for each group of the pass's layers after the ``PASS`` header is accepted, at most 17 cycles at 8 lanes and 25 at 4. Otherwise its delay is free. It frees row ``r`` once it no longer needs it, after the last group of output row ``r + 2`` has read the row's last channel. The last two rows of a layer have no such output row, and are released with every other ring slot when the pass ends. Over a pass the receiver therefore grants exactly ``H_l`` credits on each line, and both ends hold none when the pass ends. A copy with ``west_present`` = 0 grants no credits.
+Credits govern the link. A credit line at 1 in a cycle carries one credit, so back-to-back credits keep the line at 1 for several cycles. The receiver grants ``min(R_l, H_l)`` credits on line ``l`` of ``west_credit`` when its pass starts, one a cycle, and one more each time it frees a row of layer ``l`` while ungranted rows remain. When no status beat waits, the first credit comes 6 cycles plus one cycle for each group of the pass's layers after the ``PASS`` header is accepted, at most 17 cycles at 8 lanes and 25 at 4. Otherwise its delay is free. It frees row ``r`` once it no longer needs it, after the last group of output row ``r + 2`` has read the row's last channel, or its last but one channel for a layer ``l`` > 0 of 16 input channels or more. Such a layer reads the last channel 9 cycles later, before the 16th word of the next row can arrive. The last two rows of a layer have no such output row, and are released with every other ring slot when the pass ends. Over a pass the receiver therefore grants exactly ``H_l`` credits on each line, and both ends hold none when the pass ends. A copy with ``west_present`` = 0 grants no credits.
 
 The sender counts the credits of each line in a counter that saturates at 6, is cleared only by reset, and is neither cleared nor reloaded when a pass is configured, starts or ends. Credits can therefore arrive before the sender's own pass starts, and a pass can start at either copy first. A row of layer 0 takes one credit before its first pixel beat is accepted. A row of a later layer takes one credit when the first group of the unit that produces it is issued. With ``east_present`` = 0 no credits are needed and nothing is sent.
 
@@ -298,7 +298,7 @@ A pass of several layers keeps the same rate for each of its layers. With ingres
 
 ``sum over l of N_l x G_l x max(9 x Cin_l, 16)``
 
-cycles apart, where ``G_l = ceil(Cout_l / LANES)`` and ``N_l`` is 2 to the power of the number of pooled layers from ``l`` to the last. For example, layers of ``Cin0`` 2 to 2 and 2 to ``LANES`` take 36 cycles an output row, and ``Cin0`` 2 pooled to 2 and then 2 to ``LANES`` take ``2 x 18 + 18 = 54``. The one exception is a copy with an east neighbour at ``LANES`` = 8, where an unpooled layer of 16 input channels after an unpooled layer of 2 input channels can take about 1% longer.
+cycles apart, where ``G_l = ceil(Cout_l / LANES)`` and ``N_l`` is 2 to the power of the number of pooled layers from ``l`` to the last. For example, layers of ``Cin0`` 2 to 2 and 2 to ``LANES`` take 36 cycles an output row, and ``Cin0`` 2 pooled to 2 and then 2 to ``LANES`` take ``2 x 18 + 18 = 54``.
 
 Shared resources
 ----------------
@@ -382,4 +382,4 @@ The weights rule (mask bit 1) allows at most 1024 tap words, the sum over layers
 
 A data beat carries the four channels of one group at one column. Byte ``i`` (bits ``8i + 7:8i``, ``i`` from 0 to 3) is output channel ``4g + i``, bytes of channels at or beyond ``Cout_(L-1)`` are zero, and bits 63:32 are always zero. For each output row the macro sends ``G_(L-1)`` groups of ``Wout`` beats in order, each group ending with ``m_axis_tlast``, so an output row of 8 channels takes two group-rows.
 
-A group-row of 16 columns by 4 channels is issued every ``max(9 x Cin_l, 16)`` cycles, as at 8 lanes. On one unpooled layer with ``Cin = 32`` and ``Cout = 8``, with ingress and egress never stalled, successive group-rows leave at most 288 cycles apart, so successive output rows leave at most 576 cycles apart. A pass of several layers takes the time that `Throughput`_ gives, with ``G_l`` counted at four lanes and without its exception. On one unpooled layer with ``Cin = 1``, a group-row of 16 beats leaves every 16 cycles. The write-back of a group-row gives 4 halo words. Row ``r`` of layer ``l`` is freed as `Halo link`_ states, once group ``G_l - 1`` of output row ``r + 2`` has read the row's last channel.
+A group-row of 16 columns by 4 channels is issued every ``max(9 x Cin_l, 16)`` cycles, as at 8 lanes. On one unpooled layer with ``Cin = 32`` and ``Cout = 8``, with ingress and egress never stalled, successive group-rows leave at most 288 cycles apart, so successive output rows leave at most 576 cycles apart. A pass of several layers takes the time that `Throughput`_ gives, with ``G_l`` counted at four lanes. On one unpooled layer with ``Cin = 1``, a group-row of 16 beats leaves every 16 cycles. The write-back of a group-row gives 4 halo words. Row ``r`` of layer ``l`` is freed as `Halo link`_ states, when group ``G_l - 1`` of output row ``r + 2`` reads it.

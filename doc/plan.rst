@@ -83,7 +83,7 @@ Row buffers
 
 The four SRAMs of a bank are read and written together, so a bank is a 256 x 128-bit memory and SRAM ``i`` holds columns ``4i`` to ``4i + 3``. The input rows of layer ``l`` live in bank ``l mod 2``. Layer 0's rows arrive from the ingress, and the rows of every later layer are written back by the layer before it, which therefore always writes the bank that it does not read. Each layer has a ring of ``R_l`` row slots in its bank, and a slot holds the ``Cin_l`` channel words of one row. The rings of the layers in one bank lie one after the other from address 0. When the MAC array, the write-back and the ingress want one bank in the same cycle, the read goes first, then the write-back, then the ingress, which waits through ``s_axis_tready``.
 
-A slot is freed only after the last group of the last output row that uses it has read its channel ``Cin_l - 1``. That read comes at cycle ``9 x (Cin_l - 1)`` of that group-row, with ``ky = 0``. Freeing the slot earlier, for example when the unit is issued, lets the next row overwrite channels that are still to be read.
+A slot is freed only after the last group of the last output row that uses it has read its channel ``Cin_l - 1``. That read comes at cycle ``9 x (Cin_l - 1)`` of that group-row, with ``ky = 0``. Freeing the slot earlier, for example when the unit is issued, lets the next row overwrite channels that are still to be read. The one exception is a layer after the first with 16 input channels or more, which frees the slot at the read of channel ``Cin_l - 2``, 9 cycles before the last read, so that a chain keeps the rate (Ring depths). The next row's write-back comes from a unit issued after that last read, so it never reaches the slot in time.
 
 A row that the write-back fills counts as present for the next layer once the first word of its last group is written, and the words of earlier groups are written by then. The next layer's unit is issued 5 cycles later at the earliest, and it reads channel ``c`` of its newest row, at ``ky = 2``, at least ``9 x c + 13`` cycles after that first word. The write-back writes the word of channel ``c`` within ``2 x c + 2`` cycles, because the array's reads go first but take at most one cycle in three. No word is therefore read before it is written, and an RTL assertion in the row buffer fails on any read of a word that still waits in a write-back buffer.
 
@@ -95,7 +95,7 @@ A tap word holds one tap of one input channel for ``LANES`` output channels. Eve
 Halo store
 ~~~~~~~~~~
 
-The receiver keeps a ring of ``D_l`` rows for each layer, with ``D_l = R_l``, and each ring slot holds one word for each of the ``Cin_l`` channels. The rings of all layers lie one after the other from address 0. The halo store is never read and written on one address in one cycle, because a slot is written only under a credit that was granted after the slot was freed. The macro does not resolve such a conflict, so the testbench asserts that it never happens.
+The receiver keeps a ring of ``D_l`` rows for each layer, with ``D_l = R_l``, and each ring slot holds one word for each of the ``Cin_l`` channels. The rings of all layers lie one after the other from address 0. The halo store is never read and written on one address in one cycle, because a slot is written only under a credit that was granted after the slot was freed. A layer that frees its slot 9 cycles before the last read (Ring depths) still reads its last channel first, because the word of that channel is at least the 16th of the next row, and it arrives more than 16 cycles after the credit. The macro does not resolve such a conflict, so the testbench asserts that it never happens.
 
 Derivations
 -----------
@@ -153,11 +153,11 @@ A later layer, the consumer, gets its rows from the write-back of the layer befo
 
 Here ``u = max(9 x Cin, 16)`` is a group-row and ``G`` the groups of a layer. A producer of one channel that follows a longer unit adds 7 cycles, because its capture waits for the drain (Throughput).
 
-In a copy without an east neighbour, the freed slot reaches the selection 3 cycles before the consumer's unit ends, so the producer's unit can follow it directly, as the turn order does. With two layers ``P = G_p x u_p + G_c x u_c``, and rings of 4 rows need ``(G_p + 1) x u_p + G_c x u_c >= W``. That holds for every pair of layers, but with no cycle to spare at ``Cin_p = 2`` and ``Cin_c = 1`` (52 against 52) and at ``Cin_p = 1`` and ``Cin_c = 2`` (50 against 50, the 7 cycles included).
+In a copy without an east neighbour, the freed slot reaches the selection 3 cycles before the consumer's unit ends (12 cycles for a consumer that frees early, below), so the producer's unit can follow it directly, as the turn order does. With two layers ``P = G_p x u_p + G_c x u_c``, and rings of 4 rows need ``(G_p + 1) x u_p + G_c x u_c >= W``. That holds for every pair of layers, but with no cycle to spare at ``Cin_p = 2`` and ``Cin_c = 1`` (52 against 52) and at ``Cin_p = 1`` and ``Cin_c = 2`` (50 against 50, the 7 cycles included).
 
 With an east neighbour, the slot returns as the neighbour's credit, which takes 3 more cycles through the port registers and the sender's counter, so the producer's unit cannot follow the consumer's unit directly. The producer then runs two rows back to back after two rows of the consumer, and the consumer waits unless the producer's next row and one more group cover the latency and the halo hop, roughly ``(G_p + 1) x u_p >= W + 5``. That fails for small producers. With rings of 4 rows, passes of two unpooled layers on a chain of four copies ran up to 25% slower than the rate (mean over the middle half of 48 rows), with producers of 1 to 4 channels and consumers of up to 12 channels at 8 lanes and up to 8 at 4 lanes (``Cin0`` 2 to 2: 45 cycles an output row against 36). A fifth row gives the loop a third row time, ``3 x P``, and every such pass then meets the rate.
 
-The fifth row is given up to 15 channels, where it costs at most 15 words of a bank and of the halo store for each layer. At 16 channels a producer of 1 channel still meets the rate with 4 rows, but one of 2 channels at 8 lanes runs about 1% slower on a chain (181.75 cycles an output row against 180). A ring of 16 channels with a fifth row would reject passes at the halo store limit that rings of 4 accept, such as ``Cin0`` 1, then 1 to 16, 16 to 1, 1 to 28 and 28 to 1 pooled, which takes 241 words with the rings of the table and would take 257, so the rule stops at 15. At 4 lanes a producer for a consumer above 8 channels has 3 groups or more and covers the latency, so the rule of 15 only spends words there, and it is kept so that both macros have one rule.
+The fifth row is given up to 15 channels, where it costs at most 15 words of a bank and of the halo store for each layer. At 16 channels a producer of 1 channel still meets the rate with 4 rows, but one of 2 channels at 8 lanes ran 182 cycles an output row against 180 on a chain of four copies, because the credit came 3 cycles after the consumer's unit ended. A later layer of 16 channels or more therefore frees each row at the read of its last but one channel, 9 cycles before the last read, and that pass meets the rate on a chain. No word of the next row reaches the last channel's slot in those 9 cycles. A write-back comes from a unit issued after the consumer's last read, and a halo word for that slot is at least the 16th word of its row after the credit. Assertions in the sequencer and the halo receiver check both, and the halo link proofs let the abstract window read the last channel up to 9 cycles after the free. A ring of 16 channels with a fifth row would reject passes at the halo store limit that rings of 4 accept, such as ``Cin0`` 1, then 1 to 16, 16 to 1, 1 to 28 and 28 to 1 pooled, which takes 241 words with the rings of the table and would take 257, so the rule stops at 15. At 4 lanes a producer for a consumer above 8 channels has 3 groups or more and covers the latency, so the rule of 15 only spends words there, and it is kept so that both macros have one rule.
 
 A pooled producer does two rows of work for each row that it writes, and its consumers meet the rate with rings of 4 rows on a chain at both lane counts (measured for consumers of 1 to 16 channels), so their rings keep 4 rows. That also keeps the halo store limit of a pass such as ``Cin0`` 32 pooled to 8, pooled to 4 and then 4 to 8, which fills 256 words. The halo rings have the same depths as the row buffer rings, ``D_l = R_l``.
 
@@ -174,7 +174,7 @@ A fused pass issues its units in turns, and the array is never idle while a unit
 
 ``sum over l of N_l x G_l x max(9 x Cin_l, 16)`` cycles,
 
-where ``G_l = ceil(Cout_l / LANES)`` and ``N_l`` is the number of rows of layer ``l`` for one output row, 2 to the power of the number of pooled layers from ``l`` to the last. The ring depths give every layer its next unit in time (Ring depths). The required rate therefore holds for every layer with ``Cin`` of 2 or more. The one exception measured is on a chain at 8 lanes, where an unpooled layer of 16 channels after an unpooled layer of 2 channels runs about 1% slower (Ring depths).
+where ``G_l = ceil(Cout_l / LANES)`` and ``N_l`` is the number of rows of layer ``l`` for one output row, 2 to the power of the number of pooled layers from ``l`` to the last. The ring depths give every layer its next unit in time (Ring depths). The required rate therefore holds for every layer with ``Cin`` of 2 or more.
 
 On one unpooled layer with ``Cin = 32`` and ``Cout = LANES`` a group-row is ``9 x 32 = 288`` cycles, which is the throughput target. In those 288 cycles the memories are used as follows, so none of them limits the rate.
 
@@ -1284,7 +1284,7 @@ Every layer takes a multiple of 9 words, so no pass uses exactly 1024 words. The
 Rate of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The MAC array has 16 columns by 4 lanes and performs 64 multiply-accumulates a cycle. A group-row still takes ``max(9 x Cin_l, 16)`` cycles, 288 at ``Cin_l`` = 32 and 16 at ``Cin_l`` = 1, but an output row of ``Cout_l`` channels takes ``G_l`` group-rows, twice as many as at 8 lanes where ``Cout_l`` is a multiple of 8. On the workload, one unpooled layer of ``Cin = 32`` to ``Cout = 8`` at H 20, each output row is two group-rows of 288 cycles. The testbench's ``row_cycles`` figure counts group-rows and must stay at most 288, and its ``cin1_row_cycles`` figure at most 16. In a group-row of 288 cycles the row buffers, the halo store and the weight store are read as often as in cpe_stripe (see Throughput), while the ingress, halo and write-back words are half as many, so none of the memories limits the rate. A fused pass takes the time that Throughput gives, with ``G_l`` counted at four lanes, and the ring depths are cpe_stripe's. The exception of 16 channels on a chain does not arise at four lanes.
+The MAC array has 16 columns by 4 lanes and performs 64 multiply-accumulates a cycle. A group-row still takes ``max(9 x Cin_l, 16)`` cycles, 288 at ``Cin_l`` = 32 and 16 at ``Cin_l`` = 1, but an output row of ``Cout_l`` channels takes ``G_l`` group-rows, twice as many as at 8 lanes where ``Cout_l`` is a multiple of 8. On the workload, one unpooled layer of ``Cin = 32`` to ``Cout = 8`` at H 20, each output row is two group-rows of 288 cycles. The testbench's ``row_cycles`` figure counts group-rows and must stay at most 288, and its ``cin1_row_cycles`` figure at most 16. In a group-row of 288 cycles the row buffers, the halo store and the weight store are read as often as in cpe_stripe (see Throughput), while the ingress, halo and write-back words are half as many, so none of the memories limits the rate. A fused pass takes the time that Throughput gives, with ``G_l`` counted at four lanes, and the ring depths are cpe_stripe's.
 
 The egress keeps its 64-bit stream and its 48-beat buffer. A data beat carries the 4 channels of one group at one column in bits 31:0, with bits 63:32 zero, and a group-row is still 16 beats, so the buffer's depth, derived in Egress buffer, holds the rate at ``Cin = 1``.
 

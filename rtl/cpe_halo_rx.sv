@@ -234,4 +234,32 @@ module cpe_halo_rx
     end
   end
 
+  // A row of a later layer above DEEP_RING_CIN channels is freed at the read of its last but
+  // one channel. Its last channel's word must not be overwritten before that word is read.
+  logic early_read_pending;
+  logic [7:0] early_read_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_read_pending <= 1'b0;
+      early_read_address <= '0;
+    end else if (pass_start) begin
+      early_read_pending <= 1'b0;
+    end else if (row_free && halo_read && (row_free_layer != 2'd0) &&
+                 (layer_cfg[row_free_layer].cin > 6'(DEEP_RING_CIN))) begin
+      early_read_pending <= 1'b1;
+      early_read_address <= halo_read_address + 8'd1;
+    end else if (input_read_enable && input_read_address == early_read_address) begin
+      early_read_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (!(input_write_enable && early_read_pending && input_write_address == early_read_address))
+        else $error("halo store word %0d written before its last read", input_write_address);
+    end
+  end
+
 endmodule

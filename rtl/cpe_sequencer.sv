@@ -82,10 +82,6 @@ module cpe_sequencer
   // group counters are sized for that and not for MAX_GROUPS.
   localparam int CHECK_GROUP_BITS = $clog2((127 + LANES - 1) / LANES + 1);
 
-  // An unpooled ring that an unpooled layer fills by write-back holds a fifth row up to this
-  // Cin, so that the layer before can run a row further ahead and cover the write-back.
-  localparam int DEEP_RING_CIN = 15;
-
   state_t state;
   layer_field_t [LAYERS-1:0] layer_fields;
 
@@ -207,6 +203,9 @@ module cpe_sequencer
   logic [TAP_BITS-1:0] a_weight;
   logic [2:0] a_zero;
   logic a_free;
+  logic [4:0] a_free_channel;
+  logic early_read_pending;
+  logic [7:0] early_read_address;
   logic a_row_zero;
   unit_t a_unit;
 
@@ -718,6 +717,16 @@ module cpe_sequencer
   //--------------------------------------------------------------------
   // tap engine, stage A: counters
 
+  // Free a row of a later layer above DEEP_RING_CIN channels at the read of its last but one
+  // channel, 9 cycles before its last read. On a chain the freed slot returns to the layer
+  // before as the east neighbour's credit, 3 cycles later than in one copy, and only the
+  // earlier free lets that layer's unit follow the consumer's unit at once. The slot of the
+  // last channel stays safe, because a write-back into it comes from a unit issued after the
+  // last read, and the next row's halo word for it comes at least 16 words after the credit.
+  logic early_free;
+
+  assign early_free = (unit_next.layer != 2'd0) && (cfg_cin[unit_next.layer] > 6'(DEEP_RING_CIN));
+
   assign a_row_zero = (a_ky == 2'd0) ? a_zero[0] : (a_ky == 2'd1) ? a_zero[1] : a_zero[2];
   assign a_last_tap = a_valid && (a_channel == a_cin_last) && (a_ky == 2'd2) && (a_kx == 2'd2);
 
@@ -745,6 +754,7 @@ module cpe_sequencer
       a_weight <= '0;
       a_zero <= '0;
       a_free <= 1'b0;
+      a_free_channel <= '0;
       a_unit <= '0;
     end else begin
       a_next_offset <= ring_step(a_row_offset, {2'b00, a_cin}, a_ring_words);
@@ -776,6 +786,7 @@ module cpe_sequencer
         a_weight <= unit_weight_base;
         a_zero <= {1'b0, unit_next.row == '0, unit_next.row < 10'd2};
         a_free <= unit_next.last_group && (unit_next.row >= 10'd2);
+        a_free_channel <= early_free ? 5'(cfg_cin[unit_next.layer] - 6'd2) : 5'(cfg_cin[unit_next.layer] - 6'd1);
         a_unit <= unit_next;
       end else if (issue_pair) begin
         // odd row of a pooled pair, straight after the even row
@@ -856,13 +867,34 @@ module cpe_sequencer
       halo_read_address <= a_halo_base + a_row_offset + {3'b000, a_channel};
       weight_read <= a_valid;
       weight_read_address <= a_weight;
-      row_free <= a_valid && a_free && (a_channel == a_cin_last) && (a_ky == 2'd0) && (a_kx == 2'd0);
+      row_free <= a_valid && a_free && (a_channel == a_free_channel) && (a_ky == 2'd0) && (a_kx == 2'd0);
       row_free_layer <= a_unit.layer;
     end
   end
 
   //--------------------------------------------------------------------
   // checks
+
+  // Hold the last read of an early freed row ahead of every later unit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_read_pending <= 1'b0;
+      early_read_address <= '0;
+    end else if (row_free && (a_free_channel != a_cin_last)) begin
+      early_read_pending <= 1'b1;
+      early_read_address <= rowbuf_read_address + 8'd1;
+    end else if (rowbuf_read && rowbuf_read_address == early_read_address) begin
+      early_read_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (!(issue_unit && early_read_pending))
+        else $error("unit issued before the last read of an early freed row");
+    end
+  end
 
   // A unit that writes the next layer's ring must find its slot freed.
   always_ff @(posedge clk or negedge rst_n) begin
