@@ -30,6 +30,7 @@ module halo_link_harness
   input logic [4:0] read_channel,
   input logic free_request,
   input logic [1:0] free_layer,
+  input logic read_late,
   input logic error_ready,
 
   // group-rows drained into the transmitter's capture
@@ -347,31 +348,54 @@ module halo_link_harness
   //--------------------------------------------------------------------
   // abstract window: reads rows present and not freed, frees row r after it holds row r + 2
 
+  // A layer after the first with more than DEEP_RING_CIN channels frees a row at the read of
+  // its last but one channel, and reads the last channel up to LATE_READ_CYCLES later.
+`ifndef LATE_MIN_CIN
+  `define LATE_MIN_CIN DEEP_RING_CIN
+`endif
+`ifndef LATE_CYCLES
+  `define LATE_CYCLES 9
+`endif
+  localparam int LATE_READ_CYCLES = `LATE_CYCLES;
+
   logic [ROW_BITS-1:0] freed [LAYERS];
   logic [2:0] free_slot [LAYERS];
   logic [ROW_BITS-1:0] rows_received [LAYERS];
+  logic [LAYERS-1:0] late_layer;
+  logic [3:0] late_age [LAYERS];
+  logic [2:0] late_slot [LAYERS];
   logic [3:0] read_slot_sum;
   logic [2:0] read_slot;
+  logic early_read;
+  logic late_read;
 
   always_comb begin
     for (int l = 0; l < LAYERS; l++) begin
       rows_received[l] = u_rx.rows_complete[l];
+      late_layer[l] = (l != 0) && (cin[l] > 6'(`LATE_MIN_CIN));
+      late_slot[l] = (free_slot[l] == 3'd0) ? depth[l] - 3'd1 : free_slot[l] - 3'd1;
     end
   end
 
-  assign row_free = free_request && pass_active && used[free_layer] &&
+  assign row_free = free_request && pass_active && used[free_layer] && (late_age[free_layer] == '0) &&
                     ({1'b0, freed[free_layer]} + 11'd2 < {1'b0, height[free_layer]}) &&
                     ({1'b0, freed[free_layer]} + 11'd3 <= {1'b0, rows_received[free_layer]}) &&
                     ({1'b0, freed[free_layer]} + 11'd3 <= {1'b0, taken[free_layer]});
 
-  assign halo_read = read_request && pass_active && used[read_layer] && (read_distance < depth[read_layer]) &&
-                     (free_slot[read_layer] < depth[read_layer]) &&
-                     ({1'b0, freed[read_layer]} + {8'd0, read_distance} < {1'b0, rows_received[read_layer]}) &&
-                     ({1'b0, read_channel} < cin[read_layer]);
+  // reads of rows not freed, and the late read of the last channel of the row just freed
+  assign early_read = !read_late && (read_distance < depth[read_layer]) &&
+                      (free_slot[read_layer] < depth[read_layer]) &&
+                      ({1'b0, freed[read_layer]} + {8'd0, read_distance} < {1'b0, rows_received[read_layer]}) &&
+                      ({1'b0, read_channel} < cin[read_layer]);
+  assign late_read = read_late && (late_age[read_layer] != '0) && late_layer[read_layer] &&
+                     (freed[read_layer] != '0) && (free_slot[read_layer] < depth[read_layer]);
+  assign halo_read = read_request && pass_active && used[read_layer] && (early_read || late_read);
   assign read_slot_sum = {1'b0, free_slot[read_layer]} + {1'b0, read_distance};
-  assign read_slot = (read_slot_sum >= {1'b0, depth[read_layer]}) ? 3'(read_slot_sum - {1'b0, depth[read_layer]}) :
+  assign read_slot = late_read ? late_slot[read_layer] :
+                     (read_slot_sum >= {1'b0, depth[read_layer]}) ? 3'(read_slot_sum - {1'b0, depth[read_layer]}) :
                                                                    read_slot_sum[2:0];
-  assign halo_read_address = 8'(halo_base[read_layer] + {2'b00, slot_offset[read_layer][read_slot]} + {5'd0, read_channel});
+  assign halo_read_address = 8'(halo_base[read_layer] + {2'b00, slot_offset[read_layer][read_slot]} +
+                                (late_read ? {2'b00, cin[read_layer] - 6'd1} : {5'd0, read_channel}));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -382,6 +406,18 @@ module halo_link_harness
     end else if (row_free) begin
       freed[free_layer] <= freed[free_layer] + 10'd1;
       free_slot[free_layer] <= (free_slot[free_layer] == depth[free_layer] - 3'd1) ? 3'd0 : free_slot[free_layer] + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LAYERS; l++) begin
+      if (!rst_n) begin
+        late_age[l] <= '0;
+      end else if (row_free && free_layer == 2'(l) && late_layer[l]) begin
+        late_age[l] <= 4'd1;
+      end else if (late_age[l] != '0) begin
+        late_age[l] <= (late_age[l] == 4'(LATE_READ_CYCLES)) ? '0 : late_age[l] + 4'd1;
+      end
     end
   end
 
@@ -627,6 +663,14 @@ module halo_link_harness
   end
 `endif
 
+  // row that takes the slot of the row freed last
+  logic [10:0] late_row [LAYERS];
+  always_comb begin
+    for (int l = 0; l < LAYERS; l++) begin
+      late_row[l] = {1'b0, freed[l]} + {8'd0, depth[l]} - 11'd1;
+    end
+  end
+
 `ifdef WINDOW_RULE
   // ring pointers
   always_comb begin
@@ -641,6 +685,25 @@ module halo_link_harness
             `WINDOW_RULE (receive_slot[l] == '0);
           end
         end
+      end
+
+      // late read of the row freed last: the row that takes its slot has sent no more than
+      // one word a cycle since the free, so its last channel cannot have arrived
+`ifndef LATE_PROPERTY_ONLY
+      for (int l = 0; l < LAYERS; l++) begin
+        if (2'(l) == watched) begin
+          `WINDOW_RULE (late_age[l] <= 4'(LATE_READ_CYCLES));
+          if (late_age[l] != '0) begin
+            `WINDOW_RULE (used[l] && late_layer[l] && freed[l] != '0 && receiver_live);
+            `WINDOW_RULE ({1'b0, sent_row[l]} < late_row[l] ||
+                          ({1'b0, sent_row[l]} == late_row[l] && {1'b0, sent_channel[l]} < {1'b0, late_age[l]}));
+          end
+        end
+      end
+`endif
+      if (u_rx.accept && u_rx.in_layer == watched && late_age[watched] != '0) begin
+        `WINDOW_RULE (!({1'b0, u_rx.rows_complete[watched]} == late_row[watched] &&
+                        {1'b0, u_rx.channel[watched]} == cin[watched] - 6'd1));
       end
 
       // a word is written only into a slot granted and freed
