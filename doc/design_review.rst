@@ -848,11 +848,11 @@ The schedule and ring depths of DR3-7 were measured on passes of two to four lay
      - fused_rate
      - passes
    * - FR-4
-     - On a chain the freed slot returns to the layer before as the east neighbour's credit, 3 cycles later than in one copy, so with rings of 4 rows that layer cannot run its next row straight after the consumer's unit. With the fifth row only up to 8 channels, two unpooled layers with a consumer of 9 to 12 channels after a producer of 1 or 2 ran up to 2% slower on a chain of four copies at 8 lanes (``Cin0`` 1 to 12 and then 12 to 8: 142.5 cycles an output row against 140).
+     - On a chain the freed slot returns to the layer before as the east neighbour's credit, 3 cycles later than in one copy, so with rings of 4 rows that layer cannot run its next row straight after the consumer's unit. With the fifth row only up to 8 channels, two unpooled layers with a consumer of 9 to 12 channels after a producer of 1 or 2 ran up to 2% slower on a chain of four copies at 8 lanes (``Cin0`` 1 to 12 and then 12 to 8: 142.5 cycles an output row against 140). With the fifth row up to 15 channels, a consumer of 16 channels after a producer of 2 at 8 lanes still ran at 182.0 cycles against 180 on both copies of a pair, and 2 to 16 to 16 at 326.0 against 324.
      - medium
-     - The fifth row is given up to 15 channels, and a written-back row counts as present at the first word of its last group, which an RTL assertion in the row buffer guards. A consumer of 16 channels after a producer of 2 at 8 lanes keeps rings of 4 rows and runs about 1% slower on a chain (181.75 cycles against 180), because a fifth row of 16 channels would reject passes at the halo store limit that rings of 4 accept. A chain of four copies simulated outside the committed benches gives 182.0 cycles over output rows 12 to 36, and 326 against 324 for layers of 2, 16 and 16 channels. The shape meets its bound at four lanes.
-     - no bench of this level runs a chain of four copies, and the pair bench prints a rate only for ``pair_cin32``
-     - open at 16 channels on a chain
+     - The fifth row is given up to 15 channels, and a written-back row counts as present at the first word of its last group, which an RTL assertion in the row buffer guards. A later layer of 16 channels or more frees each row at the read of its last but one channel, 9 cycles before the last read, so that the credit reaches the producer in time (*Specification of cpe_stripe*, Ring depths). The pair then gives 180.0 and 324.0 on both copies at 8 lanes, and 216.0 and 648.0 at 4 lanes.
+     - ``pair_rate`` in the pair bench's ``chain_fused4`` run at both lane counts, the halo link proofs with the late read (``window``, ``addresses``, ``window_bad``), the assertions in the sequencer and the halo receiver, and the release run of commit 305a08a
+     - passes
    * - FR-5
      - The specification gave, as the reason to stop the fifth row at 15 channels, a bank holding a pooled ring of 32 channels and a ring of 16 (192 + 64 words). Such a pass is rejected with rings of 4 as well, because the halo store then also holds the layer between them and passes 256 words.
      - low
@@ -881,3 +881,44 @@ The mended RTL was laid out again with the frozen outlines. The row below is the
      - A reset tree buffer takes ``sg13g2_buf_2`` up to 0.06 pF, at a slew of about 0.2 ns at the slow corner. cpe_stripe ends at 67.51% (66.38% without the spare cells) and cpe_stripe_l4 at 66.95%. The worst recovery behind the synchronizer stays at +3.05 ns at the slow corner, and removal rises to +0.81 ns at the fast corner.
      - check-utilization, sign-off slack (recovery and removal), sign-off runs r35 and d4, and the release run of commit 51ead2c (runs r36 and d5)
      - passes
+
+Early free of a wide ring row
+-----------------------------
+
+The change that answers FR-4 alters the freeing rule of the interface, so the requirements, the plan and the interface as changed were reviewed on their own. The review worked the write-back in one copy and the halo words of a neighbour against the 9 cycles of the early free, for pooled and unpooled consumers, consumers of several groups, layers that both feed and consume, and both lane counts, and found them safe. It also found the credits granted in a pass, the credits held at its end and the halo store rule unchanged. The rows below are the faults that it showed in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - EF-1
+     - The specification's Row buffers still said that a slot is freed only after the last read of channel ``Cin_l - 1``, and its Halo store gave a reason for the absence of read and write conflicts that does not cover the 9 cycles in which the last channel is still unread. An assertion written from these sections, on ``Cin0`` 2, 2 to 16 and 16 to 8, fails on every row.
+     - medium
+     - Row buffers and Halo store state the exception with its reason.
+     - none, a fault of the text
+     - fixed
+   * - EF-2
+     - The interface's section Four-lane derivative said that row ``r`` is freed once group ``G_l - 1`` has read the row's last channel. That section overrides the rest where it differs, so for cpe_stripe_l4 with a layer of 16 channels the interface gave two rules, and a bench of the derivative could take the early credit on ``west_credit[1]`` as an error.
+     - medium
+     - The section refers to the rule of Halo link, read by group ``G_l - 1``, without restating it.
+     - none, a fault of the text
+     - fixed
+   * - EF-3
+     - The interface's Four-lane derivative and the specification's rate of the derivative still referred to an exception of the Throughput section that the change removes.
+     - low
+     - Both references are removed.
+     - none, a fault of the text
+     - fixed
+   * - EF-4
+     - The specification said that a write-back into the freed slot comes from a unit issued after the consumer's last tap. A unit that follows directly is issued at cycle ``9 x Cin``, 6 cycles before that tap, so an assertion written that way fails on every such unit. The freed slot reaches the selection 12 cycles before the consumer's unit ends for such a layer, not 3.
+     - low
+     - The specification says after the consumer's last read, which the sequencer's assertion checks, and gives the 12 cycles.
+     - the sequencer's assertion in every bench run
+     - fixed
+
