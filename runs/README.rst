@@ -964,6 +964,72 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 DRC markers with the main, extra and density rules, LVS clean
      - 2 copies
      - grid drop 0.262%, 201.2 mW
+   * - r37, cpe_stripe of release 1.6 with the early free of wide ring rows
+     - 2026-12-28
+     - RTL of 569d7f7 in a working build; rebuilt byte for byte at 305a08a
+     - filled GDS
+     - +0.101 after the ECO
+     - 0.00
+     - +0.058 after the ECO
+     - 361 tracks after incremental routing
+     - 0 router, 0 antenna
+     - 118,812 synthesized, 147,972 placed
+     - 67.53% with spare cells, 66.40% without
+   * - l7, cpe_stripe_l4 of release 1.6 with the early free of wide ring rows
+     - 2026-12-28
+     - RTL of 569d7f7 in a working build; rebuilt byte for byte at 305a08a
+     - filled GDS
+     - +0.100 after the ECO
+     - 0.00
+     - +0.066 after the ECO
+     - 232 tracks after incremental routing
+     - 0 router, 0 antenna
+     - 71,873 synthesized, 93,169 placed
+     - 66.45% with spare cells, 65.06% without
+   * - r38, release sign-off of cpe_stripe (release 1.6), one release run
+     - 2026-12-28
+     - 305a08a, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.296 sign-off, +0.101 with the fill
+     - 0.00
+     - +0.054 sign-off
+     - as run r37
+     - 0 DRC markers with the main deck, LVS clean
+     - 118,812 synthesized, 147,972 placed
+     - DEF and GDS byte for byte run r37's, 154.2 mW
+   * - p12, release sign-off of cpe_pair (release 1.6), one release run
+     - 2026-12-28
+     - 305a08a, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.435 through the views
+     - 0.00
+     - +0.122 through the views
+     - none (routed)
+     - 0 DRC markers with the main, extra and density rules, LVS clean
+     - 2 copies
+     - grid drop 0.369%, 308.6 mW
+   * - d6, release sign-off of cpe_stripe_l4 (release 1.6), one release run
+     - 2026-12-28
+     - 305a08a, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.298 sign-off
+     - 0.00
+     - +0.065 sign-off
+     - as run l7
+     - 0 DRC markers with the main deck, LVS clean
+     - 71,873 synthesized, 93,169 placed
+     - DEF and GDS byte for byte run l7's, 99.7 mW
+   * - q6, release sign-off of cpe_pair_l4 (release 1.6), one release run
+     - 2026-12-28
+     - 305a08a, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.318 through the views
+     - 0.00
+     - +0.129 through the views
+     - none (routed)
+     - 0 DRC markers with the main, extra and density rules, LVS clean
+     - 2 copies
+     - grid drop 0.261%, 199.5 mW
 
 Records
 -------
@@ -993,6 +1059,7 @@ Records
 * ``r24_mend.rst``: the mend of the halo capture and the fused-pass rate, its tests and review, and runs r34 and l5, the layouts of both macros from the mended RTL, with the utilization miss of r34.
 * ``r25_release15.rst``: runs r35, p10, l6, d4 and q4, release 1.5's layouts of the mended RTL with the reset tree's lighter leaves, their sign-off with ``--release`` level by level in two clean checkouts, the spare check's trace through delay cells, and the memory fault that stopped the one-run release sign-off.
 * ``r26_release15_run.rst``: runs r36, p11, d5 and q5, the one-run release sign-off of release 1.5 from a clean checkout, with the project's checks on both macros, and the bad input of the equivalence check that CI found without an answer.
+* ``r27_release16.rst``: runs r37, l7, r38, p12, d6 and q6, release 1.6's early free of wide ring rows with the pair test that failed before it, its layouts and the one-run release sign-off from a clean checkout.
 * ``r17_spares.rst``: run r29, the spare cells of release 1.3, their grid, the pockets at the west edge that the floorplan now blocks, and the layout's timing, clock, scan and utilization against release 1.2.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.

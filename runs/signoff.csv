@@ -1,4 +1,12 @@
 name,figure,value
+cpe_pair,bench_pair_rate_c0_p0,180
+cpe_pair,bench_pair_rate_c0_p0_bound,180
+cpe_pair,bench_pair_rate_c0_p1,324
+cpe_pair,bench_pair_rate_c0_p1_bound,324
+cpe_pair,bench_pair_rate_c1_p0,180
+cpe_pair,bench_pair_rate_c1_p0_bound,180
+cpe_pair,bench_pair_rate_c1_p1,324
+cpe_pair,bench_pair_rate_c1_p1_bound,324
 cpe_pair,bench_row_cycles_c0,288
 cpe_pair,bench_row_cycles_c1,288
 cpe_pair,cell_area_um2,7186.84
@@ -6,14 +14,22 @@ cpe_pair,core_area_um2,1.07161e+07
 cpe_pair,die_area_um2,1.12015e+07
 cpe_pair,excepted_endpoints,8
 cpe_pair,exceptions,8
-cpe_pair,hold_slack_ns,0.137258
+cpe_pair,hold_slack_ns,0.121778
 cpe_pair,max_delays_ns,23
 cpe_pair,period_ns,6.45
-cpe_pair,power_mw,309.799
-cpe_pair,setup_slack_ns,0.375025
+cpe_pair,power_mw,308.609
+cpe_pair,setup_slack_ns,0.435223
 cpe_pair,synth_cells,0
 cpe_pair,timed_endpoints,1042
 cpe_pair,wire_length_um,48643.1
+cpe_pair_l4,bench_pair_rate_c0_p0,216
+cpe_pair_l4,bench_pair_rate_c0_p0_bound,216
+cpe_pair_l4,bench_pair_rate_c0_p1,648
+cpe_pair_l4,bench_pair_rate_c0_p1_bound,648
+cpe_pair_l4,bench_pair_rate_c1_p0,216
+cpe_pair_l4,bench_pair_rate_c1_p0_bound,216
+cpe_pair_l4,bench_pair_rate_c1_p1,648
+cpe_pair_l4,bench_pair_rate_c1_p1_bound,648
 cpe_pair_l4,bench_row_cycles_c0,288
 cpe_pair_l4,bench_row_cycles_c1,288
 cpe_pair_l4,cell_area_um2,7192.28
@@ -21,14 +37,14 @@ cpe_pair_l4,core_area_um2,8.06668e+06
 cpe_pair_l4,die_area_um2,8.49641e+06
 cpe_pair_l4,excepted_endpoints,8
 cpe_pair_l4,exceptions,8
-cpe_pair_l4,hold_slack_ns,0.107476
+cpe_pair_l4,hold_slack_ns,0.128974
 cpe_pair_l4,max_delays_ns,23
 cpe_pair_l4,period_ns,6.45
-cpe_pair_l4,power_mw,201.196
-cpe_pair_l4,setup_slack_ns,0.377402
+cpe_pair_l4,power_mw,199.454
+cpe_pair_l4,setup_slack_ns,0.31751
 cpe_pair_l4,synth_cells,0
 cpe_pair_l4,timed_endpoints,1042
-cpe_pair_l4,wire_length_um,47800.1
+cpe_pair_l4,wire_length_um,47765.7
 cpe_stripe,bench_cin1_row_cycles,16
 cpe_stripe,bench_fused_rate_p0,32
 cpe_stripe,bench_fused_rate_p0_bound,32
@@ -53,20 +69,20 @@ cpe_stripe,bench_fused_rate_p8_bound,68
 cpe_stripe,bench_fused_rate_p9,118
 cpe_stripe,bench_fused_rate_p9_bound,118
 cpe_stripe,bench_row_cycles,288
-cpe_stripe,cell_area_um2,2.70094e+06
+cpe_stripe,cell_area_um2,2.7018e+06
 cpe_stripe,core_area_um2,4.9482e+06
 cpe_stripe,die_area_um2,5.04857e+06
 cpe_stripe,die_aspect,2
-cpe_stripe,excepted_endpoints,46236
+cpe_stripe,excepted_endpoints,46246
 cpe_stripe,exceptions,8
-cpe_stripe,hold_slack_ns,0.06686
+cpe_stripe,hold_slack_ns,0.053514
 cpe_stripe,max_delays_ns,23
 cpe_stripe,period_ns,6.45
-cpe_stripe,power_mw,154.827
-cpe_stripe,setup_slack_ns,0.268728
-cpe_stripe,synth_cells,118463
-cpe_stripe,timed_endpoints,140899
-cpe_stripe,wire_length_um,8.51614e+06
+cpe_stripe,power_mw,154.229
+cpe_stripe,setup_slack_ns,0.295765
+cpe_stripe,synth_cells,118812
+cpe_stripe,timed_endpoints,140925
+cpe_stripe,wire_length_um,8.49302e+06
 cpe_stripe_eco,bench_cin1_row_cycles,16
 cpe_stripe_eco,bench_row_cycles,288
 cpe_stripe_eco,cell_area_um2,2.70273e+06
@@ -107,17 +123,17 @@ cpe_stripe_l4,bench_fused_rate_p8_bound,68
 cpe_stripe_l4,bench_fused_rate_p9,172
 cpe_stripe_l4,bench_fused_rate_p9_bound,172
 cpe_stripe_l4,bench_row_cycles,288
-cpe_stripe_l4,cell_area_um2,1.82648e+06
+cpe_stripe_l4,cell_area_um2,1.80822e+06
 cpe_stripe_l4,core_area_um2,3.68396e+06
 cpe_stripe_l4,die_area_um2,3.76916e+06
 cpe_stripe_l4,die_aspect,2
-cpe_stripe_l4,excepted_endpoints,32630
+cpe_stripe_l4,excepted_endpoints,32640
 cpe_stripe_l4,exceptions,8
-cpe_stripe_l4,hold_slack_ns,0.059415
+cpe_stripe_l4,hold_slack_ns,0.064699
 cpe_stripe_l4,max_delays_ns,23
 cpe_stripe_l4,period_ns,6.45
-cpe_stripe_l4,power_mw,100.547
-cpe_stripe_l4,setup_slack_ns,0.252031
-cpe_stripe_l4,synth_cells,71679
-cpe_stripe_l4,timed_endpoints,96969
-cpe_stripe_l4,wire_length_um,5.9523e+06
+cpe_stripe_l4,power_mw,99.6745
+cpe_stripe_l4,setup_slack_ns,0.298167
+cpe_stripe_l4,synth_cells,71873
+cpe_stripe_l4,timed_endpoints,96987
+cpe_stripe_l4,wire_length_um,5.9611e+06
