@@ -736,7 +736,7 @@ The 61 control tiles take a cluster at their centres, and every coarse point out
 
 Run r29 placed 151 clusters: 61 on control tiles, 86 on the coarse grid and 4 for the reach. Of the grid points, 26 fell on keep-outs and moved, and 8 of them were dropped beside a cluster.
 
-Each cluster is three rows tall (11.34 um) and 32.16 um wide, its cells taken widest first into the row with the least width used. It stands FIRM on legal sites from the start, so that every later legalization moves the logic around it and never a spare cell.
+Each cluster is three rows tall (11.34 um) and 33.12 um wide, its cells taken widest first into the row with the least width used. It stands FIRM on legal sites from the start, so that every later legalization moves the logic around it and never a spare cell.
 
 Mix
 ~~~
