@@ -187,7 +187,9 @@ The static drop of cpe_stripe on ``VSS`` rose from 0.83 mV in run r36 to 1.83 mV
 CI targets
 ----------
 
-No rehearsal of CI from a clean clone was run for this release. The targets of ``make ci`` that the release run leaves out ran in a working build of the same layouts beside it, with the stages' stamps of the release run's build, since the working build's layouts are the same bytes: the model's self-test and the case check with both bad inputs, the power report units and its bad input, lint, check-floorplan and its bad input, the early checks of the stripe, ``make equiv`` and ``make equiv-bad`` at both lane counts, all passed (the first try of the stripe's early checks at 8 lanes was refused because a second run held its output folder, and the run that held it passed), and the benches, coverage and mutants through sign-off passed there at both lane counts. After the release run, pair-early, sign-off's early checks of the pair, passed at both lane counts in the same working build, with the pair's and the views' folders copied from the release run's build.
+Before the rehearsal below, the targets of ``make ci`` that the release run leaves out ran in a working build of the same layouts beside it, with the stages' stamps of the release run's build, since the working build's layouts are the same bytes: the model's self-test and the case check with both bad inputs, the power report units and its bad input, lint, check-floorplan and its bad input, the early checks of the stripe, ``make equiv`` and ``make equiv-bad`` at both lane counts, all passed (the first try of the stripe's early checks at 8 lanes was refused because a second run held its output folder, and the run that held it passed), and the benches, coverage and mutants through sign-off passed there at both lane counts. After the release run, pair-early, sign-off's early checks of the pair, passed at both lane counts in the same working build, with the pair's and the views' folders copied from the release run's build.
+
+A rehearsal of CI from a clean clone of commit 492018a, with an empty ``HOME`` and an empty ``build/``, then ran ``.ci/run`` alone on the machine from 19:25 to 20:20 UTC and passed every target of ``make ci`` at both lane counts (exit 0).
 
 Not run
 -------
