@@ -117,7 +117,7 @@ def ceil_div(value, divisor):
 def ring_rows(index, cin, pool, previous_pool):
     if pool:
         return 6
-    if index > 0 and not previous_pool and cin <= DEEP_RING_CIN:
+    if index > 0 and cin <= DEEP_RING_CIN:
         return 5
     return 4
 

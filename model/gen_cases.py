@@ -495,15 +495,15 @@ def build_limits(case):
     case.bad_packet(4, 0)
 
     # halo store at exactly 256 words
-    case.run_pass(32, 8, [conv(8, pool=True, relu=True), conv(4, pool=True, relu=True), conv(8)],
+    case.run_pass(32, 8, [conv(8, pool=True, relu=True), conv(4, relu=True), conv(8, pool=True)],
                   junk_fields=True)
 
     # A layer of 13 groups at Cin 4 takes 468 tap words, so only the shape and parameter rules reject it. At LANES 4
     # its 25 groups take 900 of 1024.
     case.run_pass(4, 4, [conv(100)], expect=model.MASK_SHAPE | model.MASK_PARAMS)
 
-    # halo store at 252 words, with a ring of 4 rows for layer 1 after the pooled layer 0 and of 5 for layer 2
-    case.run_pass(22, 8, [conv(8, pool=True, relu=True), conv(8, relu=True), conv(8, relu=True), conv(8, pool=True)])
+    # halo store at 256 words, with rings of 5 rows for layer 1 after the pooled layer 0 and for layer 2
+    case.run_pass(21, 8, [conv(8, pool=True, relu=True), conv(12, relu=True), conv(5, relu=True), conv(8, pool=True)])
 
 
 def build_pool2(case):

@@ -14,7 +14,9 @@ module cpe_pool
   output logic [3:0]            out_column,
   output logic [LANES*8-1:0]    out_data,
   output unit_t                 out_unit,
-  output logic                  out_end
+  output logic                  out_end,
+  output logic                  row_present,
+  output logic [1:0]            row_present_layer
 );
 
   localparam int PAIRS = COLS / 2;
@@ -26,6 +28,9 @@ module cpe_pool
   logic              odd_column;
   logic              in_row;
   logic              emit;
+  logic              last_group;
+  logic              row_ends;
+  logic [1:0]        layer;
   logic              shift_pairs;
   logic              previous_clk;
   logic              pairs_clk;
@@ -42,6 +47,10 @@ module cpe_pool
   assign width = first_column ? result_unit.width : out_unit.width;
   assign odd_column = result_column[0];
   assign in_row = {1'b0, result_column} < width;
+  assign last_group = first_column ? result_unit.last_group : out_unit.last_group;
+  assign row_ends = first_column ? (!result_unit.last_layer && (!result_unit.pool || result_unit.row[0])) :
+                                   (!out_unit.last_layer && (!out_unit.pool || out_unit.row[0]));
+  assign layer = first_column ? result_unit.layer : out_unit.layer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,11 +126,21 @@ module cpe_pool
       out_column <= '0;
       out_data <= '0;
       out_end <= 1'b0;
+      row_present <= 1'b0;
+      row_present_layer <= '0;
     end else begin
       out_valid <= emit;
       out_column <= pooled ? {1'b0, result_column[3:1]} : result_column;
       out_data <= pooled ? block_max : result_data;
       out_end <= {1'b0, result_column} == width - 5'd1;
+      // Count a written-back row of 16 columns present for the next layer 8 cycles before its
+      // last column reaches the write-back buffer. The next layer issues 4 cycles after this
+      // pulse at the earliest and reads channel c of the row, at ky = 2, 9 x c + 8 cycles after
+      // its issue, so 9 x c + 4 cycles or more after that column. The buffer before it has
+      // drained by then, because its row ended 16 cycles earlier or more, and the word of
+      // channel c is written within 2 x c + 2 cycles, as window reads take one cycle in three.
+      row_present <= result_valid && last_group && row_ends && (width == 5'd16) && (result_column == 4'd7);
+      row_present_layer <= layer + 2'd1;
     end
   end
 

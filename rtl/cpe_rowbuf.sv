@@ -40,7 +40,7 @@ module cpe_rowbuf
   logic [1:0] buffer_bank;
   logic [7:0] buffer_address [2];
   logic [LANE_COUNT_BITS-1:0] buffer_lanes [2];
-  logic [1:0] buffer_last_group;
+  logic [1:0] buffer_narrow_end;
   logic [1:0] buffer_layer [2];
   logic fill_select;
   logic drain_select;
@@ -95,7 +95,7 @@ module cpe_rowbuf
       fill_select <= 1'b0;
       buffer_full <= '0;
       buffer_bank <= '0;
-      buffer_last_group <= '0;
+      buffer_narrow_end <= '0;
       for (int b = 0; b < 2; b++) begin
         buffer_address[b] <= '0;
         buffer_lanes[b] <= '0;
@@ -107,7 +107,7 @@ module cpe_rowbuf
         buffer_bank[fill_select] <= out_unit.wb_bank;
         buffer_address[fill_select] <= out_unit.wb_addr;
         buffer_lanes[fill_select] <= out_unit.lanes;
-        buffer_last_group[fill_select] <= out_unit.last_group;
+        buffer_narrow_end[fill_select] <= out_unit.last_group && (out_unit.width != 5'd16);
         buffer_layer[fill_select] <= out_unit.layer + 2'd1;
         fill_select <= !fill_select;
       end
@@ -137,11 +137,12 @@ module cpe_rowbuf
       writeback_row_done <= 1'b0;
       writeback_row_layer <= '0;
     end else begin
-      // Count a row present when the first word of its last group is written. The next layer
-      // issues 5 cycles later at the earliest and reads channel c of the row 9 x c + 13 cycles
-      // or more after that word, while the word of channel c is written within 2 x c + 2
-      // cycles, because window reads take at most one cycle in three.
-      writeback_row_done <= writeback_grant && (drain_lane == '0) && buffer_last_group[drain_select];
+      // Count a row narrower than 16 columns present when the first word of its last group is
+      // written, since the buffer before it may still drain. The next layer issues 5 cycles
+      // later at the earliest and reads channel c of the row 9 x c + 13 cycles or more after
+      // that word, while the word of channel c is written within 2 x c + 2 cycles, because
+      // window reads take at most one cycle in three. The pool counts rows of 16 columns.
+      writeback_row_done <= writeback_grant && (drain_lane == '0) && buffer_narrow_end[drain_select];
       writeback_row_layer <= buffer_layer[drain_select];
       if (writeback_grant) begin
         if (writeback_last_word) begin

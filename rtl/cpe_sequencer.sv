@@ -28,6 +28,8 @@ module cpe_sequencer
   input  logic ingress_row_done,
   input  logic writeback_row_done,
   input  logic [1:0] writeback_row_layer,
+  input  logic row_present,
+  input  logic [1:0] row_present_layer,
   input  logic [LAYERS-1:0][ROW_BITS-1:0] halo_rows,
   output logic [ROW_BITS-1:0] ingress_rows_freed,
   output logic row_free,
@@ -131,7 +133,7 @@ module cpe_sequencer
   assign check_pool = layer_fields[check_layer].pool;
   assign check_groups = CHECK_GROUP_BITS'(({1'b0, check_cout} + 8'(LANES - 1)) >> LANE_BITS);
   assign check_layer_end = (check_group + CHECK_GROUP_BITS'(1) >= check_groups);
-  assign check_deep = !check_pool && (check_layer != 2'd0) && !layer_fields[check_layer - 2'd1].pool &&
+  assign check_deep = !check_pool && (check_layer != 2'd0) &&
                       (check_cin <= 7'(DEEP_RING_CIN));
   assign check_rows = check_pool ? 3'd6 : check_deep ? 3'd5 : 3'd4;
   assign check_ring = check_pool ? ({1'b0, check_cin, 2'b00} + {2'b00, check_cin, 1'b0}) :
@@ -700,8 +702,10 @@ module cpe_sequencer
       if (ingress_row_done) begin
         rows_present[0] <= rows_present[0] + 10'd1;
       end
-      if (writeback_row_done) begin
-        rows_present[writeback_row_layer] <= rows_present[writeback_row_layer] + 10'd1;
+      // rows of 16 columns from the pool, narrower rows from the write-back
+      for (int l = 1; l < LAYERS; l++) begin
+        rows_present[l] <= rows_present[l] + {9'd0, row_present && row_present_layer == 2'(l)} +
+                           {9'd0, writeback_row_done && writeback_row_layer == 2'(l)};
       end
       if (row_free) begin
         rows_freed[row_free_layer] <= rows_freed[row_free_layer] + 10'd1;

@@ -65,6 +65,8 @@ module cpe_stripe
   logic ingress_row_done;
   logic writeback_row_done;
   logic [1:0] writeback_row_layer;
+  logic row_present;
+  logic [1:0] row_present_layer;
   logic [LAYERS-1:0][ROW_BITS-1:0] halo_rows;
   logic [ROW_BITS-1:0] ingress_rows_freed;
   logic row_free;
@@ -216,6 +218,8 @@ module cpe_stripe
     .ingress_row_done    (ingress_row_done),
     .writeback_row_done  (writeback_row_done),
     .writeback_row_layer (writeback_row_layer),
+    .row_present         (row_present),
+    .row_present_layer   (row_present_layer),
     .halo_rows           (halo_rows),
     .ingress_rows_freed  (ingress_rows_freed),
     .row_free            (row_free),
@@ -394,7 +398,9 @@ module cpe_stripe
     .out_column    (out_column),
     .out_data      (out_data),
     .out_unit      (out_unit),
-    .out_end       (out_end)
+    .out_end           (out_end),
+    .row_present       (row_present),
+    .row_present_layer (row_present_layer)
   );
 
   cpe_egress u_egress (

@@ -1,10 +1,10 @@
-0000062b
+00000648
 0000036a
-00000247
+0000023f
 000000f0
-00000028
-00000020
-00000247
+00000040
+00000014
+0000023f
 000000f0
-00000028
-00000020
+00000040
+00000014

@@ -405,6 +405,7 @@
 07e92e
 0728a1
 07aaa7
+008665
 00a750
 0032a0
 00c783
@@ -425,8 +426,7 @@
 005167
 00c344
 00c226
-00b543
-00bc39
+01bd31
 01204d
 01dbbb
 01ae36
@@ -447,8 +447,7 @@
 01ea4c
 014ff2
 010405
-012eb3
-015d44
+022bd1
 0229ff
 02a07d
 02729b
@@ -469,8 +468,7 @@
 0201a5
 02e785
 02d3f7
-022e73
-029b58
+03c1bc
 03b4f4
 03a32c
 034d49
@@ -491,8 +489,7 @@
 032863
 03bca7
 03a812
-03a9d5
-03e885
+042c3f
 04de7f
 048c22
 04ec5d
@@ -513,8 +510,7 @@
 040cd1
 046335
 049e33
-042ba2
-0467ab
+056152
 05573b
 050572
 051fbf
@@ -535,8 +531,7 @@
 05090c
 05e707
 05a3fa
-05a791
-0555ca
+069344
 06ebd5
 06d772
 06d1b7
@@ -557,8 +552,7 @@
 067cc8
 06f6bc
 069e4f
-0635c2
-060162
+07e493
 070450
 0713a7
 07fadb
@@ -579,5 +573,3 @@
 07c490
 07b5b7
 07e35b
-07d434
-07b668

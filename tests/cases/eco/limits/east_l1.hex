@@ -206,35 +206,35 @@
 433520
 433051
 431416
-40351f
-400700
-403c3f
-404e16
-400a02
-400056
-40000b
-402914
-413800
-41381a
-413509
-41754f
-410d00
+401f35
+406b48
+401b09
+402900
+400600
+40353a
+402f15
+40631f
+41001e
+41173a
+41574a
+414918
+41463c
+412156
 410000
-41000d
-41003b
-422b62
-42132f
-422436
-421050
-420038
-42131a
-420000
-422f16
-430310
-431100
-431838
-433107
-431d0d
-432800
-431925
-435053
+41200c
+424062
+424b5a
+42221a
+42006d
+425800
+42133c
+42192f
+42142a
+433344
+435144
+437f2f
+43022f
+431052
+433e0f
+430773
+43242e

@@ -1,40 +1,64 @@
-801738
-800900
-806c1b
-800715
-810026
-817f11
-817f68
+802a2b
+800000
+801012
+801122
+810002
+812300
+811b7f
 810000
-803e00
-801d31
-80122f
+820000
+827f39
+827f00
+820000
+830000
+831f45
+83477a
+830000
+800e1c
+800000
+802932
+802b1b
+802816
+80362f
+800000
+803600
+800008
+801c46
 800000
 800000
-800000
-803014
-800000
-810020
-81030a
-81001f
-81352f
-816c00
+813f3e
 810000
-810014
-811e00
-826519
+810011
+81001b
+810a00
+810000
+815428
+811200
+810000
+810000
+81001b
+810000
+820800
+822500
+820d00
 820000
 820000
-82000e
-821033
+826344
+820008
 820000
-820010
+820031
+823874
+821001
 820000
-831800
+830046
+832304
 830000
-833f16
 830000
-833441
 830000
-831a25
-833000
+83000a
+830000
+833f2d
+831618
+830000
+833205
+830000

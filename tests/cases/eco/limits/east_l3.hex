@@ -1,32 +1,20 @@
-c01d18
-c0484c
-c00928
+c00011
 c00000
-c0160d
-c00014
+c01d07
 c00000
-c00511
-c12207
-c14900
-c10227
+c01900
 c10000
-c10800
-c14e46
+c10710
+c11200
 c10000
-c10021
-c20400
-c20200
-c20000
-c20000
-c21b00
-c20000
-c2001e
-c20500
-c33a0f
+c10000
+c2002b
+c20f2d
+c24447
+c24c2d
+c25f00
+c33300
+c33340
+c3152e
 c30000
-c30042
-c30000
-c32934
-c3000b
-c30000
-c32600
+c36b00

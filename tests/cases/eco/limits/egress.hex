@@ -853,22 +853,22 @@
 30000000000000502
 30000000000000f03
 30000000000000403
-0dcfd01e9f6240611
-003e045f3ef19dd16
-00af13f02e813dc0a
-1d5e936121313d8fe
-0e16b33cf688a5a19
-00a1e09287ff55504
-00121fae73de34ff7
-1a612fe485bf2484d
-30000000000070001
+0ebee2c014a1d2aed
+0e3ce5d0a000a5afd
+0e1cc2511310e3be1
+1e4de313b1efd36f6
+0193e24f54044242d
+03b3f6ff53d145420
+03f2d19e97931361a
+11f557253541c3b77
+30000000000030001
 30000000000000502
-0051ae62deb1b1942
-03b592129fb1c2a2d
-0336d34500be03b52
-1ff39e83adffd1871
-031e4516a73071f4e
-04cf8051a7f111d68
-07f1d1a1e53325504
-1f8104d7a3f25152a
-300000000000b0001
+000d0f210f0f1eded
+009ed071edeffdb17
+0f0130b0be3f7e823
+1f8da0112e1f9eafa
+0012afff869484251
+0305d3c0b567f235b
+01d517f02341b2646
+1e45432f4471f3644
+300000000000f0001

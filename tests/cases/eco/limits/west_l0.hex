@@ -426,7 +426,6 @@
 009025
 0064c7
 00ac36
-008665
 014b61
 011cbd
 010d70
@@ -448,7 +447,6 @@
 01a48b
 015b77
 01a652
-01bd31
 021727
 02c580
 02a6aa
@@ -470,7 +468,6 @@
 023e5b
 02ef89
 0273d8
-022bd1
 03096c
 035bc2
 037f09
@@ -492,7 +489,6 @@
 031f68
 037a44
 0389b1
-03c1bc
 04a8f3
 04795f
 041abc
@@ -514,7 +510,6 @@
 04f8e8
 04ff4e
 04adf8
-042c3f
 051c92
 053833
 0532ad
@@ -536,7 +531,6 @@
 058a74
 058b90
 056035
-056152
 06131c
 0645c6
 06e3b9
@@ -558,7 +552,6 @@
 063f9b
 067866
 066e33
-069344
 071716
 07871a
 07279b
@@ -580,4 +573,3 @@
 07fc64
 07dd04
 07c2fe
-07e493

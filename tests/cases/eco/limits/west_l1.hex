@@ -206,35 +206,35 @@
 435429
 432416
 433c22
-40292b
-402701
-405600
-400522
-400317
-400031
-400055
-40532e
-413255
-412119
-414f0c
-415051
-414719
-412e22
-410039
-41004a
-423519
-42292a
-420b13
-42295c
-420006
-422f14
-420218
-427a7f
-430700
-432d26
-432944
-431121
-430800
-431600
-434016
-43161e
+402a39
+40343b
+400045
+400021
+401c1b
+404018
+400000
+40430f
+413f3c
+410449
+412214
+410500
+412335
+412840
+41192d
+41430a
+420b4f
+422918
+424b10
+422434
+420000
+422d19
+42132e
+427f51
+436827
+43222a
+433279
+430100
+435419
+432b05
+432254
+431820

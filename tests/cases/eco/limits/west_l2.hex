@@ -1,40 +1,64 @@
-802435
+803900
 800000
-80177e
-800014
-812521
-813031
-81414f
+800727
+800600
 810000
-80202a
-802047
-801e05
-800018
+811900
+81002e
+81090a
+821500
+824909
+823300
+820000
+833900
+83002f
+830058
+830000
+801d14
 800000
-800004
-803500
-800003
-814600
-810042
-81000a
-810879
-81000b
+802014
+801313
+80444e
+802a0a
+800000
+800000
+800000
+803d14
+800000
+80000f
+81361f
+810010
+810122
+81181e
+810513
+81000c
+810910
 810000
-81004c
-814729
-824300
+810000
+81003a
+810000
+810702
+823625
+820019
 820000
-820f20
-82000f
-82787a
-823e00
+820b00
+821700
+824448
+823725
+820f00
+820013
+82080f
+825721
 820000
-82003c
-83002a
+83000f
+830648
+830012
 830000
 830000
-83165e
+83002c
+830005
+831700
+832600
 830000
-83792b
-830000
-832900
+830b00
+830c00
