@@ -195,7 +195,7 @@ The ``PASS`` header:
      - ``pool_l``
      - 2x2 max pool at stride 2 after ReLU
 
-Fields of layers at or beyond ``L`` and unlisted bits are ignored. The shapes of the other layers follow: ``Cin_l = Cout_(l-1)`` for ``l`` > 0, ``W_0 = 16``, ``H_0 = H``, and a pooled layer halves width and height for the next one (``W_(l+1) = W_l / 2``, ``H_(l+1) = H_l / 2``). ``R_l``, the ring depth of layer ``l``, is 6 for a pooled layer, 5 for an unpooled layer ``l`` > 0 with ``Cin_l`` of 15 or fewer whose layer ``l - 1`` does not pool, and 4 for every other layer.
+Fields of layers at or beyond ``L`` and unlisted bits are ignored. The shapes of the other layers follow: ``Cin_l = Cout_(l-1)`` for ``l`` > 0, ``W_0 = 16``, ``H_0 = H``, and a pooled layer halves width and height for the next one (``W_(l+1) = W_l / 2``, ``H_(l+1) = H_l / 2``). ``R_l``, the ring depth of layer ``l``, is 6 for a pooled layer, 5 for an unpooled layer ``l`` > 0 with ``Cin_l`` of 15 or fewer, and 4 for every other layer.
 
 Capacity rules
 --------------

@@ -85,7 +85,7 @@ The four SRAMs of a bank are read and written together, so a bank is a 256 x 128
 
 A slot is freed only after the last group of the last output row that uses it has read its channel ``Cin_l - 1``. That read comes at cycle ``9 x (Cin_l - 1)`` of that group-row, with ``ky = 0``. Freeing the slot earlier, for example when the unit is issued, lets the next row overwrite channels that are still to be read. The one exception is a layer after the first with 16 input channels or more, which frees the slot at the read of channel ``Cin_l - 2``, 9 cycles before the last read, so that a chain keeps the rate (Ring depths). The next row's write-back comes from a unit issued after that last read, so it never reaches the slot in time.
 
-A row that the write-back fills counts as present for the next layer once the first word of its last group is written, and the words of earlier groups are written by then. The next layer's unit is issued 5 cycles later at the earliest, and it reads channel ``c`` of its newest row, at ``ky = 2``, at least ``9 x c + 13`` cycles after that first word. The write-back writes the word of channel ``c`` within ``2 x c + 2`` cycles, because the array's reads go first but take at most one cycle in three. No word is therefore read before it is written, and an RTL assertion in the row buffer fails on any read of a word that still waits in a write-back buffer.
+A row of 16 columns that the write-back fills counts as present for the next layer when the requantizer drains column 7 of its last group, 8 cycles before the row's last column reaches the write-back buffer. The words of earlier groups are written by then. The next layer's unit is issued 4 cycles later at the earliest, and it reads channel ``c`` of its newest row, at ``ky = 2``, ``9 x c + 8`` cycles after its issue, so at least ``9 x c + 4`` cycles after the last column. The buffer of the group-row before has drained by then, because that row ended 16 cycles earlier or more, and the write-back writes the word of channel ``c`` within ``2 x c + 2`` cycles after the last column, because the array's reads go first but take at most one cycle in three. A narrower row, behind a pooled layer, ends up to 12 cycles sooner and can find the other buffer still draining, so it counts as present only once the first word of its last group is written. The next layer then reads channel ``c`` at least ``9 x c + 13`` cycles after that word. No word is therefore read before it is written, and an RTL assertion in the row buffer fails on any read of a word that still waits in a write-back buffer.
 
 Weight store
 ~~~~~~~~~~~~
@@ -138,7 +138,7 @@ Ring depths
      - ``R_l``
    * - pooled
      - 6
-   * - unpooled, ``l`` > 0, layer ``l - 1`` unpooled and ``Cin_l`` at most 15
+   * - unpooled, ``l`` > 0 and ``Cin_l`` at most 15
      - 5
    * - every other unpooled layer, layer 0 among them
      - 4
@@ -147,19 +147,23 @@ Output row ``y`` reads rows ``y - 2`` to ``y``, and the slot of row ``r`` is fre
 
 A pooled ring holds 6 rows. A pooled unit computes output rows ``2n`` and ``2n + 1`` and so reads the four rows ``2n - 2`` to ``2n + 1``, while rows ``2n + 2`` and ``2n + 3`` arrive for the next unit.
 
-A later layer, the consumer, gets its rows from the write-back of the layer before it, the producer. A row counts as present ``9 x Cin_p + 30`` cycles after the producer's last group for the row was issued (39 cycles at ``Cin_p = 1``), and the selection takes 4 more cycles, so the consumer's unit for the row can start ``W = 9 x Cin_p + 34`` cycles after the producer's. The producer's unit for row ``r`` needs the slot of row ``r - R``, which the consumer frees in its unit for row ``r - R + 2``. That unit of the consumer, the producer's units for row ``r`` and the latency ``W`` must therefore fit into ``R - 2`` row times ``P``, where ``P`` is the time of all units for one row of the consumer:
+A later layer, the consumer, gets its rows from the write-back of the layer before it, the producer. A row of 16 columns counts as present ``9 x Cin_p + 20`` cycles after the producer's last group for the row starts (the odd row of a pooled unit), and a narrower row at most ``9 x Cin_p + 23`` cycles after (Row buffers). The selection takes 4 more cycles, so the consumer's unit for the row can start ``W = 9 x Cin_p + 24`` cycles after the producer's, or up to ``9 x Cin_p + 27`` behind a narrower row. The producer's unit for row ``r`` needs the slot of row ``r - R``, which the consumer frees in its unit for row ``r - R + 2``. That unit of the consumer, the producer's units for row ``r`` and the latency ``W`` must therefore fit into ``R - 2`` row times ``P``, where ``P`` is the time of all units for one row of the consumer:
 
 ``(R - 2) x P >= G_c x u_c + (G_p - 1) x u_p + W``
 
 Here ``u = max(9 x Cin, 16)`` is a group-row and ``G`` the groups of a layer. A producer of one channel that follows a longer unit adds 7 cycles, because its capture waits for the drain (Throughput).
 
-In a copy without an east neighbour, the freed slot reaches the selection 3 cycles before the consumer's unit ends (12 cycles for a consumer that frees early, below), so the producer's unit can follow it directly, as the turn order does. With two layers ``P = G_p x u_p + G_c x u_c``, and rings of 4 rows need ``(G_p + 1) x u_p + G_c x u_c >= W``. That holds for every pair of layers, but with no cycle to spare at ``Cin_p = 2`` and ``Cin_c = 1`` (52 against 52) and at ``Cin_p = 1`` and ``Cin_c = 2`` (50 against 50, the 7 cycles included).
+In a copy without an east neighbour, the freed slot reaches the selection 3 cycles before the consumer's unit ends (12 cycles for a consumer that frees early, below), so the producer's unit can follow it directly, as the turn order does. With two layers ``P = G_p x u_p + G_c x u_c``, and rings of 4 rows need ``(G_p + 1) x u_p + G_c x u_c >= W``. That holds for every pair of layers with at least 7 cycles to spare, the fewest at ``Cin_p = 2`` and ``Cin_c = 1`` (52 against 45) and at ``Cin_p = 1`` and ``Cin_c = 2`` (50 against 43, the 7 cycles included).
 
-With an east neighbour, the slot returns as the neighbour's credit, which takes 3 more cycles through the port registers and the sender's counter, so the producer's unit cannot follow the consumer's unit directly. The producer then runs two rows back to back after two rows of the consumer, and the consumer waits unless the producer's next row and one more group cover the latency and the halo hop, roughly ``(G_p + 1) x u_p >= W + 5``. That fails for small producers. With rings of 4 rows, passes of two unpooled layers on a chain of four copies ran up to 25% slower than the rate (mean over the middle half of 48 rows), with producers of 1 to 4 channels and consumers of up to 12 channels at 8 lanes and up to 8 at 4 lanes (``Cin0`` 2 to 2: 45 cycles an output row against 36). A fifth row gives the loop a third row time, ``3 x P``, and every such pass then meets the rate.
+In a pass of three or four layers, the turn can leave only the units of a third layer between a producer's row and its consumer's unit. The fewest such cycles come from a layer 0 of one channel, whose two units of 16 cycles follow the row of layer 1. The consumer, layer 2, then needs ``W - 9 x Cin_p``, which is 24 or at most 27, to fit into those 32 cycles, and it does.
 
-The fifth row is given up to 15 channels, where it costs at most 15 words of a bank and of the halo store for each layer. At 16 channels a producer of 1 channel still meets the rate with 4 rows, but one of 2 channels at 8 lanes ran 182 cycles an output row against 180 on a chain of four copies, because the credit came 3 cycles after the consumer's unit ended. A later layer of 16 channels or more therefore frees each row at the read of its last but one channel, 9 cycles before the last read, and that pass meets the rate on a chain. No word of the next row reaches the last channel's slot in those 9 cycles. A write-back comes from a unit issued after the consumer's last read, and a halo word for that slot is at least the 16th word of its row after the credit. Assertions in the sequencer and the halo receiver check both, and the halo link proofs let the abstract window read the last channel up to 9 cycles after the free. A ring of 16 channels with a fifth row would reject passes at the halo store limit that rings of 4 accept, such as ``Cin0`` 1, then 1 to 16, 16 to 1, 1 to 28 and 28 to 1 pooled, which takes 241 words with the rings of the table and would take 257, so the rule stops at 15. At 4 lanes a producer for a consumer above 8 channels has 3 groups or more and covers the latency, so the rule of 15 only spends words there, and it is kept so that both macros have one rule.
+With an east neighbour, the slot returns as the neighbour's credit, which takes 3 more cycles through the port registers and the sender's counter, so the producer's unit cannot follow the consumer's unit directly. With rings of 4 rows the producer then runs two rows back to back after two rows of the consumer, and the consumer waits unless the producer's next row and one more group cover the latency and the halo hop, roughly ``(G_p + 1) x u_p >= W + 5``. That fails for small producers. A fifth row gives the loop a third row time, ``3 x P``, so the credit of a slot is needed a whole unit of the consumer after it is granted.
 
-A pooled producer does two rows of work for each row that it writes, and its consumers meet the rate with rings of 4 rows on a chain at both lane counts (measured for consumers of 1 to 16 channels), so their rings keep 4 rows. That also keeps the halo store limit of a pass such as ``Cin0`` 32 pooled to 8, pooled to 4 and then 4 to 8, which fills 256 words. The halo rings have the same depths as the row buffer rings, ``D_l = R_l``.
+A pooled producer does two rows of work for each row that it writes, but one of a single group and one or two channels still runs its unit straight after the consumer's unit that frees its slot. On a chain the credit for that slot then comes too late with rings of 4 rows, for example with ``Cin0`` 2, then 4 pooled and 8. The fifth row is therefore given to every unpooled later layer up to 15 channels, whether or not its producer pools.
+
+The fifth row is given up to 15 channels, where it costs at most 15 words of a bank and of the halo store for each layer. A later layer of 16 channels or more keeps 4 rows and frees each row at the read of its last but one channel, 9 cycles before the last read, so that its credit reaches a producer of 1 or 2 channels in time on a chain. No word of the next row reaches the last channel's slot in those 9 cycles. A write-back comes from a unit issued after the consumer's last read, and a halo word for that slot is at least the 16th word of its row after the credit. Assertions in the sequencer and the halo receiver check both, and the halo link proofs let the abstract window read the last channel up to 9 cycles after the free. A ring of 16 channels with a fifth row would reject passes at the halo store limit that rings of 4 accept, such as ``Cin0`` 1, then 1 to 16, 16 to 1, 1 to 28 and 28 to 1 pooled, which takes 241 words with the rings of the table and would take 257, so the rule stops at 15. At 4 lanes a producer for a consumer above 8 channels has 3 groups or more and covers the latency, so the rule of 15 only spends words there, and it is kept so that both macros have one rule.
+
+The fifth row after a pooled layer costs ``Cin_l`` words of the halo store. A pass such as ``Cin0`` 32 pooled to 8, 8 to 4 and 4 to 8 pooled fills 256 words, while ``Cin0`` 32 pooled to 8, pooled to 4 and then 4 to 8 takes 260 and is rejected. The halo rings have the same depths as the row buffer rings, ``D_l = R_l``.
 
 Throughput
 ~~~~~~~~~~
@@ -174,7 +178,7 @@ A fused pass issues its units in turns, and the array is never idle while a unit
 
 ``sum over l of N_l x G_l x max(9 x Cin_l, 16)`` cycles,
 
-where ``G_l = ceil(Cout_l / LANES)`` and ``N_l`` is the number of rows of layer ``l`` for one output row, 2 to the power of the number of pooled layers from ``l`` to the last. The ring depths give every layer its next unit in time (Ring depths). The required rate therefore holds for every layer with ``Cin`` of 2 or more.
+where ``G_l = ceil(Cout_l / LANES)`` and ``N_l`` is the number of rows of layer ``l`` for one output row, 2 to the power of the number of pooled layers from ``l`` to the last. The ring depths give every layer its next unit in time (Ring depths), in one copy and on a chain, at both lane counts. The required rate therefore holds for every layer with ``Cin`` of 2 or more.
 
 On one unpooled layer with ``Cin = 32`` and ``Cout = LANES`` a group-row is ``9 x 32 = 288`` cycles, which is the throughput target. In those 288 cycles the memories are used as follows, so none of them limits the rate.
 
