@@ -64,7 +64,7 @@
       "+test=dr6b +case=pair_basic +cases=tests/cases/l4",
       "+test=pass +case=pair_dr1 +ingress_gaps=30 +egress_stall=50 +seed=4 +cases=tests/cases/l4",
       "+test=pass +case=chain_cout12 +start_delay0=400 +cases=tests/cases/l4",
-      "+test=pass +case=chain_fused4,chain_config,pair_narrow_halo,pair_rate +row_rate=pair_rate +cases=tests/cases/l4",
+      "+test=pass +case=chain_fused4,chain_config,pair_narrow_halo,pair_rate,chain_rate +row_rate=pair_rate,chain_rate +cases=tests/cases/l4",
       "+test=pass +case=chain_cout12 +ingress_gaps=20 +egress_stall=30 +egress_stall1=85 +starve=200 +seed=6 +cases=tests/cases/l4",
       "+test=reset +case=chain_fused4 +verilator+rand+reset+2 +verilator+seed+5 +seed=5 +cases=tests/cases/l4",
       "+test=pass +case=chain_config +ingress_gaps=95 +egress_stall1=98 +seed=6 +cases=tests/cases/l4"

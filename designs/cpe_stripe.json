@@ -56,7 +56,7 @@
       "+case=cout32,limits",
       "+case=cin32_stream,tall,shifts",
       "+case=idle_pixels,config_mid,westmost,eastmost,narrow_halo",
-      "+case=fused_rate +row_rate",
+      "+case=fused_rate,fused3_rate +row_rate",
       "+case=cin1 +bad_tag=12",
       "+case=cin1,pool2 +late_word=0:13",
       "+case=fused4,cout32,workload +credit_hold=300",

@@ -60,7 +60,7 @@
       "+case=cout32,limits,words1017,words1026,l4_cin7_cout64 +cases=tests/cases/l4",
       "+case=cin32_stream,tall,shifts +cases=tests/cases/l4",
       "+case=idle_pixels,config_mid,westmost,eastmost,narrow_halo +cases=tests/cases/l4",
-      "+case=fused_rate +row_rate +cases=tests/cases/l4",
+      "+case=fused_rate,fused3_rate +row_rate +cases=tests/cases/l4",
       "+case=cin1 +bad_tag=12 +cases=tests/cases/l4",
       "+case=cin1,pool2 +late_word=0:13 +cases=tests/cases/l4",
       "+case=fused4,cout32,workload +credit_hold=300 +cases=tests/cases/l4",

@@ -619,6 +619,21 @@ def build_pair_rate(case):
     case.run_pass(2, 48, [conv(16), conv(16)])
 
 
+def build_fused3_rate(case):
+    # three layers behind a layer 0 of one channel, whose rows of 16 columns each later layer waits for
+    case.run_pass(1, 48, [conv(4), conv(2), conv(model.LANES, pool=True)])
+    case.run_pass(1, 48, [conv(4), conv(3, pool=True), conv(model.LANES, pool=True)])
+    case.run_pass(1, 48, [conv(7), conv(12), conv(model.LANES, pool=True)])
+    case.run_pass(1, 48, [conv(14), conv(12), conv(model.LANES, pool=True)])
+
+
+def build_chain_rate(case):
+    # a later layer of 16 channels, then unpooled layers after a pooled producer, on a chain
+    case.run_pass(2, 96, [conv(16), conv(8)])
+    case.run_pass(2, 96, [conv(4, pool=True), conv(8)])
+    case.run_pass(1, 96, [conv(4), conv(3, pool=True), conv(8, pool=True)])
+
+
 def build_chain_fused4(case):
     case.run_pass(1, 16, [conv(8, pool=True, relu=True, weights="small", params="coarse"),
                           conv(16, relu=True), conv(8, pool=True, relu=True), conv(5)])
@@ -671,6 +686,8 @@ CASES = [
     ("pair_cout64", 1026, PAIR, build_pair_cout64),
     ("pair_layer2_groups", 1027, PAIR, build_pair_layer2_groups),
     ("pair_rate", 1028, PAIR, build_pair_rate),
+    ("fused3_rate", 1029, ALONE, build_fused3_rate),
+    ("chain_rate", 1030, MIDDLE_PAIR, build_chain_rate),
 ]
 
 

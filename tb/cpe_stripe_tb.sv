@@ -105,7 +105,7 @@ package cpe_tb_pkg;
     int channels;
     if (header[32 + 16 * l + 14])
       return 6;
-    if (l == 0 || header[32 + 16 * (l - 1) + 14])
+    if (l == 0)
       return 4;
     channels = int'(header[32 + 16 * (l - 1) +: 7]);
     return (channels <= 15) ? 5 : 4;

@@ -1,0 +1,10 @@
+00000275
+00000274
+00000000
+00000000
+00000000
+00000000
+00000000
+00000000
+00000000
+00000000

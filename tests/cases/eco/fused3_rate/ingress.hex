@@ -1,0 +1,629 @@
+200000000000000000000000000000001
+27e2a9abfdcc7dddcc4405be81923e901
+22d9e2c9d0cece8fcd5174811f4f9f6fb
+22c0e423f03fd030bf0c8fd48f5def112
+2ae20525721fdfb0b13dce899e226ea7f
+2daec10ba5a67fd04ed7b89bff10403f6
+2fce105578305d205157dccbd4a350ee9
+2ec4f793453841cf74e89081347d5fef5
+2c1b754cc285802ed6514a58e41c3fb05
+2bec8fba25d0af3fb491597d25bcc1523
+28c5b4e0489dc18ff4eb184e3609405d8
+2a896f12b5d0825e3e65509f2b0d8160d
+2ad616600a3c2defdcd6b32e30e91f00b
+260b591dfc8fe16ec3e4a9e871d56f1db
+28320327954f62d7f703d0e2ef0191722
+23c8145da7ac10c0e2bb5b923f0a5417f
+23dcedd63bdb8fb0f1254f49e8438e003
+2f0b794949b9500e9bbc992d4afcf1cbe
+28a80044b48980134f7b26b267c9ef9e8
+2bebf4c146c3efb7f999519fc8739f7f0
+2ba235d36e612fe22eb808d1d136de119
+277658ea1354ee502ddcd183ecd1af3fe
+2d0b15147a88ee51bed4cfbd0d6f5f5e8
+20503d345f60efe0d210e213583e502f9
+2d5fdef35f119f90103e2d0f8fdee05f3
+2f21e17f5e514f4090417f914fbfb2904
+23ef0ef08130f2a14e4fa330c32800ef5
+280dd190be3e81cf510fc11e7f9e6d62b
+223f4f40c131adb0600db0e21e70ee709
+21c01c9eb1133010bf7df0d0ad8df12ce
+222e9f7ecfffcf0030c07e90ecf081380
+221f5f67f17fbf7131ff31c14e8e60e01
+3000000000000000012221805d81e0432
+200000000000000000000000000000002
+200000052370005bc0000002c2e0011b8
+2000000562dfffd7b000000444c0000a2
+2000000fffffffc7800000097d9001af8
+2000000ab34fff3220000006af9fff508
+2000000b2120005a600000069f70009b0
+2000000789dfffdc80000007c46ffee92
+300000043080002a3000000c47000059f
+30000000000004b080b820a8400300123
+07abe662676520b3c0cb33141035fd31d
+0ac00c5eac32e35cc8ec62d83880080e5
+03bef12c3998e9883a138e4b990a73705
+0f6be0d239b4ce153029d62a7f6609bdf
+026a9061e2d0259af62cce95864889791
+0f7f8f467b5330a0917bc026665f2f2b1
+0ab3c327c9450ecaa5ebf0125d9f3dece
+02db3f9b0b3bf1894cf4eecd374eb86a8
+056f36766158c5b7a7df4943fce03cbbf
+0fedf44e28433a742fee16472e1c94dfb
+0013d29be5586e90931f9924ef83969e6
+04565d2d6220429c144bb4d99e8ebc02b
+0afcd9535db9d5af0986e86a07b3ec54d
+0be8682e525616953d61044efc88d4030
+0fb52e804c84dc2cb0d2be58f922d79c6
+070b4b957d963922a4b22aa2f034e8e47
+0cbb188c587ad6a57159ffe7ddcc9c658
+0f8312a1b42e3f71e5a72127074c7adee
+043242f8bd9a1c1f418b6005cdec5c202
+07b5f602d01c329fb07f268202904f130
+0899c9bf82c665fb7211af9be2e8e816f
+088141c574a23b9dc2f2499167df5b459
+0181f8a2e802c5eabc80bc7f2dd3d9b5a
+019ef6a2110796683518624bdc0890004
+0e880cce8f32cc5d33eb6a66c95a7fc73
+04d59d45ae8f96f2055c67b3978abbf58
+0002b50137308f9df4a19a9839b570afc
+021435aa69ab54b9f2028a429a7824b82
+094bd5583a55f26afcc1a137514531a78
+0e5cec555924b62e9ac1af30269a1cfee
+0ffca6bfc4ef1f56aa37fddc9fc47e952
+0e4213b04889189adffaaec683c45dd2e
+0ce8a137f7d2785687a6ab4b1fbf80981
+01eae15758fb0ea749f74999a17057c46
+09390723e1bf25357b50d5997ddd8b692
+0bad183757b368c70a1df7e5e66cd4fc5
+0fca0fbd9cf4387bc0e0cdb00f74e8413
+0f197b8979e62631978f1e6a57d6b870d
+04c75ba4c05676494a2f16d5cc38f5567
+0777b7633a3dc72bf6d2525b8f372ecd6
+0d53d3a357cecc23c6248641d96be9c44
+04352eab6a52598a738268c63fd54f221
+0ea669b1f39309af51881ae1b8aed06be
+010c04adba830ca5c0c4da18a07092fd9
+0810facf3283553bc76da858e5e057c8d
+0722a2d9ccfd843ff72b025dbf07b56d1
+0f944e6062ea108ef9afd7849c62cb9af
+0359fe24c5158ccccee1936b356032dbb
+200000000000000000000000000000001
+24d580f43ec00fc25d8e014c5f2f7fb06
+26ea5d313e71adc1b801a9b3a1204040e
+2375546e915d3faf9cb087e981bce07ff
+244ccd9c22ef80be5b43f2416ff10e9f9
+2915b537db47f20d901fe6fdbe32bf8ef
+2d90a72f59315f3dd23d8d76d027f0bf2
+2aa05cbd7b2efe5e7583dd1dd1200110b
+22ce67e417a041004dc81f39dd4023bf4
+21ca541c34f20d3f9561e460c9ee1f1f2
+2b047735d83edd8e1dba5c395fe1408dd
+24e3ccfaae5e8cc0e8fdc988d1cf32617
+234b05ebaa6f00b05c40a431104fd21d0
+2d11a0994440b01d821aaeefc1a1ff9ef
+274b65dd83bda0d02893a949c3cfcfe03
+2ba37d0157e1806d13ab424078d1b3ce2
+25a433c49e0051cf8050c136a17fd0bf7
+23b3c496403deff0943b5feabb9f81915
+22bf98f69f8ec80f8cc3668dd6e2be929
+2878ad326d5e2160eb92b1cf3c0fa0519
+220477a35c10c0e0f1f31ca103613fe80
+24a4e00a1badad8efeaaa78c125ecfc28
+21fe7d59f9e08f6f29c80e282890932f2
+2f21f07061a120203173acd4164e60ef3
+2fce20bf10bfbebde041ed228fce3f6dd
+2f2150102edff080dec2b04e40b0e0fdd
+202fcf2f811f4eeef2129defad7100612
+2fbea7f16efe90013f50318d61c2a24d9
+20409381411f4f9f0ff1c000a192408ff
+20be3eb0102fce3fcddff18071f0b22f3
+2f5e0233e1e1512edfaf706e9031febe7
+20237cef601e67fddf832fff0f7270ce9
+2200ae107f5310bd2eb0c28f7153809d5
+2ecfa0302d22ded1402f712faff00ec07
+2fd1c0edbd3f2d91011ca09f3fce4f20d
+222fafe231f0e0a08f103ee070410f3ed
+30bf5f4fd03e60dd4d8de021d2cebf7e2
+200000000000000000000000000000002
+2000000932ffffcb300000067a30003a9
+200000056f20006030000003b79000433
+20000006938fff7990000007076fffbb9
+2000000449c002be30000003631ffe74c
+20000005699ffdaaf00000047caffe8df
+2000000536dffeefc0000005682ffe9b3
+200000044aaffef860000004c91ffe645
+30000000000000000000000779c000dae
+30000000000004a884b030a8400300123
+016ece6107b83fc5689d94a35cc9df516
+095cf36a97344a867439b747203168793
+06df97dd7f73c5dd407dd99def2cbfc6b
+01d88c973b1ac8acd503d29e1ae13b768
+09c91014a7f667939e4f1ceb1375200c5
+0b7fa42a3b0b8894fa4afa9eee2b8d272
+0edc88094fd2d082d0ee0f4034239cd80
+069a8e43c506dcdc60191434992d5f719
+0a66bec23eb28d1860a6ac5c1726970f9
+02b340e774b2763b3f9079d9e838b49fd
+05715a88b3763f24f1826cb43081d4c6d
+0bd043e06d7ba425739ce328ad8ae92c3
+0d3fc621a77bceb07f91aeb4704a98f66
+0891b60c48d71eb28870fe393abd5996d
+051d5d7ed6a19b1642ef9f167a05bf283
+0105e9363356b8980436851498ba8f436
+024abf8cf259c5b76eee26f000d751298
+023263af3891bea7e0e2bb6508d0abdbc
+02f65339276ff5b52c2a7ce28ea5bf9aa
+089d18e0499c377bcbc8c1edf51089aa4
+0de9ed5ea646cbde6fed52b0d390e00c2
+09f2a805482893e8f9187f582e390dbd5
+06fc0bec39fca7a351ba24a51feff6389
+016aa85457b5257e174a8b0978c959970
+06e125636afb5704f73e79eba1634d631
+0d68a0818b38416e9e7d75c56233d3ba5
+0f57389ca67548485d8ade0360b6ea462
+0155cc04eb5fcc72029e47f7d1596201c
+067671f163da1911a59927e122e4e85a6
+046a41e5f6707f3ceb48f440e2369f50a
+02c929a4e7c4379c2f1168c31708aaa12
+0ac0880244ae347bbb209b4de436a7f39
+0528802660451f9e6a01591846da5dfb8
+08fcb1b45ace5f0fe9c0a64dc8f089767
+0e0f8d9d81dd1ef543cc5985a30794188
+0c1496a6f3c2f71246d3ec442257aca0e
+01e328c6ce23fe232a0e1666f12ae297f
+093f0641cccc2e9af62364ffb77747fb0
+007f0b2564e6d14bfdf1e140f39c3d811
+07d986bfbeafc73bc53d83428c2ce192d
+0db9e93b942f88787fb8fe95d0fa60647
+043adb3b9194128fc0d8b02edeec849f8
+094ba433878f59a5aab1ace13695f51c9
+08d17cfec5cb19ef4fcb240a7cc1e78a9
+058c6094bd4c8c262c22b2b21e9d0b7c7
+0830c2b00ee3207682fd59eda131a0c11
+0f670ef14ba555a2dce30544e94ffc111
+0a123bc483b4d27c2aaa5b4e2382d6b65
+200000000000000000000000000000001
+251dbf40fdd11ebdefb0c02f47f15f2ef
+249f905f9f4fb10176c0bfa052b1a04f7
+2fbdb0ce2fbf907e1f9021c30010bf605
+263f70807f20bf50977e71e22f6fdf41e
+21cf412edf71209ea5d01da1b1216060a
+2087f1703effa0e1ee2fe2100c10ff815
+2fc18ecf113cd0fd805e4110cf7de0a0b
+2f9f50a2df9011b12e7d82bc902fc1612
+20221042707fae810e826ced9f3fb1607
+20f03ecfcf240d517f9e91b0006fc19ef
+20b071eee040d000914e6e62d09060dbc
+208ecdf1fe67f0716db04140bf41f0c07
+20b1c00cbe406f7fe14c9ff18fe11d3e6
+2e7030df311e9edfe3be3ffd8e8f315e6
+20f1112f80104e8cfdbeff9190316e910
+202ee34efe5ef03f1030c01d8f9031510
+2fd03f5e705f91110eefa081b14f406d9
+2d005430d088017e4fe23f2fa11fb14fc
+2eff7f8031aee12f6edfa14f7dd021607
+2d5efe7e707de0108dd8007f1f315f8fe
+206f97f050f00eee9f2fbdb39f015e50a
+2ff250e12f0edf202f7f6eee712ec1de0
+219e6f0001e2219fdf1fdfce208f10ecd
+2e62a00fc03f62ed10af8ec0cdbd3027f
+2ed0e032615c9f9f80b1cf8fb5714e6e4
+208ef290d04f0fe11190c09fc0409fdfe
+2f816eefeec00f5e90bf3180501f3f504
+2d7f62bdd0b0defff360afde3180727e4
+2e6ea8031290680d3def5f0ddf7fd1213
+2f600f306f1f6dad147fef9f4090df3ed
+203140405150f170bfae913ed1cdafd0f
+2240732ed0d03ece2f9fffb11ed10f6e2
+2cee680200c040cf50113042ae7070501
+22dfce1110c25fb36fcf916fdd4fd20fa
+2d9ff11dd08200dffe82ad1fb0ce80dc2
+2f6ee070080080220e1d80e231009efdf
+2ab71dd37d11a09f68242483008df02f6
+27a21ac2b0be3fce0a9f2e39a08e81e15
+217ce063dfaccea01ba2f8488fd1e2df1
+28412436222e5cdf47c1fbf1e09e1e80c
+2ff7c320d3ef1eb1ded3f516c13e3ea17
+27d42380812e2f5fa04287b9de2fa0aea
+2157d2a790af2d60589e259b9fb07ff0f
+23c1fc7d7edf4e104b8f99b227ffff7e0
+20cb2ab01fcf202ff978784cafe00f702
+269e064bdf005f51cb840da50f5120ef7
+23a8d9aa4f40511ebb336f31d17f5cd15
+270dbe5cb03f3f5e13e67fb0dfcc4f305
+270f57d6ce0fce617360a66c003fde4e5
+27fcb2084120c1dfc76709b430ffb0a0b
+29c7a82a7d6eeff0becd3be48fae10a0c
+24fbf655df3fd0a15da043100190103fb
+2815324eb12f9cefdc0ad3c13f8dfeb0f
+27c2c3dc90fe30348549bce498080ed1f
+2ae528dbd1de509f75542281408f3030d
+2b932dbf5f7fd08f643d7654b1903f4e8
+21dffa0890611ff44cb900946f00914ef
+29a6ace00f9dbe90834f845fd12fe09f3
+2f50fce7710fdfef4c304cef4fd0d0819
+2d61a54b3e7e414e28dda5cf9f2281724
+2d123f338fb1ff321d051d5eb09f700ed
+2eeedc62d27fce8185afe732dcc17efe2
+26970120904111d093b15316ee7f70620
+2a3d5357e091628f9b032c7043af82334
+2e5479e15211ee4f1b36b0489150410ec
+2464ec907cc7fe3ff451e52230bf5e5d8
+27bb3c55b05ea06ce4e620294e925f9f3
+2fce9f4fe070ee9f55b1310a709ff20f2
+2e51f27f3fbe0eb21f4e3fff7ed3509e8
+2eb15fb1505e717ebdc1526012dd515cd
+2300605120f0515080848e53716284210
+2f2f719fffd1ae633c9f734acf7130013
+2fd0dc11b082321e104331bf1e6f6e31d
+214f3260b0be3e9e4f0f11bec0c031b11
+2f0140908f8d913251bf6feeb132bede4
+2e3f82f06fd1ee72380f60211e3cbe9f8
+2d71708f010ff800a1d0c0dd7dfc01912
+2010ef6f810f905292f112aed0c0323ef
+2032e2212f1f8e47fef2909e8e206e90c
+2f329f0f3f4d512f303ed0f0f7ff31e32
+20b1b07090ce8fa0bdb011c0ce1f2dee3
+2e908dff82221e9ccf6fefdeb0803c8e6
+2050828f1f716130d2af80423cf22f90e
+2dd29fd2c2b0cecedf8041cf8ed20e421
+2ec1ae421fe11000febfbfaf80030011f
+20df423f613de06f3fc29f380fbdae92d
+2f1f50c08f9ebfa0202134bdd111805ef
+21def1010f413f7fa1403f20ce8bf0df9
+2274713f60e7f0bfd000514f6161006fe
+2f1f928f611f8fe1c0ecede0b17d80607
+241f1f70403e205fae1f3fdefc51f002f
+2fafbeb2ac117dd031c2713081a04fbe5
+2ed04ff2a060001080c21f8f1e6010209
+2f5e8eb05150cd3f812e204f4fe04bf18
+2ecb9ef2402fc0a0eea0df41f1115da06
+2e9217f03dd261c0cd714fd07f115f2f9
+2f1ee06e5fd32f37ff9dcf7fee700000f
+217240643e606d92b05110df7eef1f910
+2ff15f6fa162d08e7012fff1b28f7ca10
+21080cff7051aeef52e0ada11f118dd00
+20ffd1205d3f9e9f8ecf8f40480f6fc0c
+2edcbf7fd11fe1d2a00f1fed6f8240fe8
+2f026f02912ecfffb150cf9040519e613
+20d2b10fcef00192eeb020606172be9eb
+203ed04dce8ea0febf61314311a12fefb
+208ee2709e9020c0414f5122def022a0d
+2fffffd0602051d01fc20f91b1305060d
+2293df71df41af4db12e8e42b3402f5ff
+2d9f30de2052b0f08ed16fb80eb040d19
+2152707fff0f7cc01050ef1feda0c1505
+20c1ff4f4f7f8fcd8182a070609f3d930
+208cbeaf0e0ea7fd3def6e10804150eed
+2f4f2000af92a23180827f2e60ae7fa11
+2081ddc301507faece9ee09f3f6f71816
+2ece5fbc3eef91df3e7ea04fa0309fdf7
+2060502eff514f209dfe40b1318df24f5
+20132021d11fceff815fb1b16fe03f5f7
+228f1fc3ee7f61bdc2b050c16f2ec3614
+2ef25efe922d014eefc020d010c0a0224
+280f6040b090e01ea2429efe6e607e205
+20d0a1ce3fe02de12ed1bf808ec12eeea
+30000000000000000fef2d91e01eaf60c
+200000000000000000000000000000002
+20000008ad2fffd370000004bcdfffc18
+200000021a9fffc240000006dd7000052
+20000005d410003c30000004147000365
+2000000a3a7000822000000667200024b
+20000004195fffa320000007ee300007b
+20000006bccfff5990000005904000704
+20000005d8dfffa7500000039e40006a8
+200000058140007ca0000004959000586
+200000057dcffe932000000664efff9a0
+20000006351ffe0ab000000472f00065a
+200000065edffec4b0000009487ffee72
+2000000771b00086200000091eeffe265
+20000005213fffac20000009be600009d
+30000000000000000000000628dffe172
+30000000000004b880b0c0a8700300123
+0ee852a639c07ea6307e4bf14027d1fae
+0f8cff93f003c5399d64c9d3b3df5a424
+051e769a72d2744fd487376b958b90a74
+03562f0743460062bac2e2dcc3b582a7a
+01559ef33a28c3430e723c31b0134a6bc
+067623368a6453947ec7f3945a34d08e1
+0f62ea3214f197ed751e534f713970d53
+03b41c54b390e23a9a786cb92b8a89394
+0541cde78f992896b671cebd78a638716
+02b2da3ddb12de0b672ad13bc58652277
+01d0a8a02bc38b228c94d2d0ada365148
+01e8b7fb0799b17ba2d8e2743a374619b
+04fcde3fcfcfbc4b06e8b9a997c00eab5
+0b3b5aa05aecbc9c30fed4a0b1555ca1d
+0ba9c6adb1ee9f0fd435793b5dcee5865
+0bb07b64daec73a8e7da164469c8da6c9
+0c79a2e958ced44e39496d33d8f27dd81
+00641edce663d6945d3f67313e765e8fe
+06ddf5095ca7643034da32539422352cd
+0034b88f6a59e527441dc4dead2b47aec
+0c51d908c543a2a2c8ff7bea21dce8481
+02ffc8cf96bc2f244f0fa1a386d290cdc
+0cc4db13dc14de3d73cedbbfceac6bb9a
+0bfa159c1a4c6b9a7c76d25d290ed0629
+0f4772db304cad87f74f5b129d2551b66
+0ea3be9477ec716353e6a62ef2eb1cd59
+006f7f294aa07db3aa7103b05d7fdc270
+0401b609a1051ba81ffae74380e24901b
+03cd6f8903cd9f49a91fd24e42a2413bb
+03f3208afd70ca1bd6ccb0c3247d11832
+053dd48c950d585a011a5f7158f9fb905
+043df278c32413e3c96b2faf2668cd022
+0f28cea35efd39717aa7e82f598f61df1
+0355ccab2e782e54e4af9870dcbae0b07
+0ec74cf9eb1cf33f3b57fc49cedfc9df2
+0d4e1523467303e3e4ae0a744836f45de
+05866b7706b89b5ac2c73684688e6d028
+0b922e1233e4ada2c19373b50d55e106b
+00aaf2d04d69cdbc9099c831a4c302a5b
+0d84f289d03059bc9314ee8f542cb51d6
+0fccd543ee9eb54cf7cbfe2197c134aa0
+052bbed36982cbe556ab4a01c992935ff
+016b05cd5c2a1bbe361995b57a6d1e5f1
+0e2685cf9affd2f681f9e243862616375
+0758266254b368098be25d638cf6a986d
+0a710794e651207688c04ba0910573bba
+0888a228f85d2504e6872ae0df9aed671
+0397189c1e9492132d4616a1e56b49d8f
+200000000000000000000000000000001
+21a110f15f200ec03fae91ed511fe16dd
+2f0f7f003f3dc05df1f0123020705ee0f
+2d7101010f82180e606de1f17ff0bcf22
+21ff619c60707e20e0b0aefef0ee91180
+24bef2deff0d80f070012f706fcfa1430
+27ce2e4e30e13080661bd0ce7f509070e
+2a27d0ffcbd0d0bff9b3b1ae7e6fa07fb
+249c1f0d5e8f9f3091b18f9edeede08e8
+20122022ae221f5eb9b66f7be05d3e4fe
+2f802e90702f40d050209e97ff318f907
+2287ff71c11040af4e9e9dcfedaf9f913
+221ff0b0400e709f8f7feed1df4120b04
+2ec0bdfff1e22f6f70fe3fc1c1019031d
+2f9f0120a102406e1180ded07fbe511e6
+204eeda13fa08f539fcfb230cfe04e110
+2fa07c7d7f4fdfb0700f51cf3050316f8
+27f21d602fee6f5f72f0bf304ff1e1513
+2e0fa1105e6fd0b1c0113f4dd0b100fe7
+20d40fe020a1af6e1f8030aebf80cd828
+21cdd3af2e424d9f00ef50bebfd161207
+2051917e827100c03f30504fc0ef2ff09
+2e0f9110d14ffe70214e4e1f918f3150e
+22b1eff1703f6ea09fa0efc1004f5d6ed
+2d60b03190c0823041e2df405f73103dd
+2fdd43b0509fa0ae0c309f8160711df11
+213f40a230d31f5fbf41608f3f309fa0a
+2030e03fddc7fdcfdff0225fa0eefef30
+2e81ce6fdf9fcf407ef11eaec1920f9f0
+2edff80ecf71b05140fef06e9ff18fae9
+22fe7d71e1880fb17feddfa2025081dfd
+223fe11080bffdef5f4fa2c11122a1cde
+2f81addceeff71af004c8ec05fc0e1829
+20c101702fe170219fe800706f6f5f516
+2d0101e120af2d8f50c1dee04e21e130c
+20d010319f81dffea19eb07f4f904e5ef
+2f7f5d9e3f3e7e5110a0ee4fef6f71cfc
+2f805f1f217f704072113fe34f81fd223
+2e50d0717f67f0df32a04ce3b04fe1ff4
+2db1613eef7f827e710bdd2c3db2b080a
+2f4f40bfae82902f1fb1f05f4e502efdf
+23430f501f00bf722cedff007e700fce0
+2311417ea000ef300edecea03fc291ee8
+2fdfaf5fbcd1a13ebf923f4e7f6ef1208
+2f5de0c0712e3e71603f100df01140811
+2fce70fed05ea13f61908f8f0e1041d00
+21af00a0502def8cded0d00e9e1f9d9fa
+2d2f4f7e1efc410eae011161b0ee711cf
+27f00e4ccecf2fcfd0b011626f8801bf0
+2e2fe1ffd13fadf0617342bdefad9e8c9
+2fb23ecf7361fe902ece604fb08f116fa
+2dd290fff17f20420fceef7d72580fe1a
+20afd1506fee220fed01edf2c0f200aee
+2ed80060f18fe06e904f511e517f50980
+20ff30880d7f9f121ebdd081e28ec0103
+216ede7de0e051a2b11fbee000d22dfdc
+2fb2507113a08fd05f6fa06eef70b0eff
+20ced14f4f703acd2e80f25ebf4f13111
+2284d022630e719db070ae97ff102c019
+2df15f6170810e508e9f836210ffbfefe
+2ffe715e406f8fb1c0f14edfdece703eb
+2132c07dee50de4f580f8dd0efadd0e05
+2f2ff007fd0c9d315f8f9f0f6f801dbf4
+22b24f4eb0bf723f9f4f2d400f5ef19c1
+22e1a1f0a24f8ed1517f6f0ad2ce80c0b
+2fa0cff1900fb80e60e05fc09ebde1efd
+21dfe35e20037250dff1112db0c040c1b
+2c01d1dea10f404eed41af1f0e7fcc928
+2050afafbe81510e21ff82c08ea0e2205
+2151f2517e9f2ebe5f5092a15f30ce3ec
+2f0fcdc11f40d0201ebe904ebf61d1307
+2f903c6fae1eefeed2c23f40af7f3dcf3
+20005fefd0bdc09e1fd2b09ffd0f4e116
+2acd8ab9c2beff5f4978818be22cbea1a
+23ec3e62afd8027e527545ebdf218c9e6
+202834e50d906f405630fec3af527fbe8
+2a0c1ccf4eaef11ee3cb019e60dd322e4
+29290e076cb04effbd4545044cd2e1124
+250b7bb11dc1efa0d0a16c5e4da040105
+2968e590a000f1405d6b8fc7315cdde3c
+2a3336667cee904104fa36696faec0de9
+26c529013ecd2d80b7017ec1e03f8de14
+28ceb754814fcd51b37098f5d08ef0df8
+2ae44628c011cefec47e79b39e9db0ff4
+24fac72ac264417013f783c7b1b23f9f2
+2cf28dc7c02d1f7ea4dd56ef8f5faf512
+280f564b1e2e10bf315d868bfdef70c29
+2627c2c5e2ffbfdf71319a341fcd00aea
+22506c601f3d808f8b386f9f2d5dce2fc
+21c5363f3d8fff7dd12d395ec0511f6fb
+2c9afc058e4f30be7beed455df00316ea
+27fe00d37f4d1e523ec05d1e73110e1e5
+2fbae83ebe0261af9ba5435c7072cf8d2
+26a04c0a7def8eed15f762ddcfc0f1411
+2b5175498250edb151472230aebc8e901
+2dab8b54f0424120e35434ea1f2b80d29
+21f77ad6f23f2f1ee0259604eed1c80ee
+2f03d6d3d14f802ff496dcbaffe04f5dd
+28563d0b5050deafdf646ee45fa1b340e
+243406e3980f01ad43badb291cbeefe08
+234b30cb612e519dca36b0424f9ec0ef4
+2ed4001cef3faf9d1d080faaee7eaeb29
+2825ed3badc0eecdb7772560af1fffd39
+25292f607faf8f615770c298016de80f7
+2512ccf52fff6f05138c0f001ff22ea0b
+259236824fa10edf13abbd1d120cbed0a
+2aa23d057f602090583a69130f115e301
+2cccaba50f30ef6fccddb595c0a24f403
+250c2035324241bedc5b4eec42eec1e01
+210ccb5a1c818f6079460a45c0116f00a
+22d2c35d1eb0be4026c1bae4f0807e81f
+2d98d5edc05dcdbf670f4beaa1df9fd02
+20d1ac905f5d5f80acd093f22800b331e
+2417940eff20b0afe33e7822a10100cef
+27b1d3b7d0d1f02ea638fc050ec120d09
+26e7e2b5e1504e5e883c3698ad214edf5
+26e538d9d0007fdfcf9d7be43eeea0e17
+21af302c212ed040906f5209233fff624
+2f236c2bfd9fdcdf5b38c625be816087f
+21f1801a104f01313f40b3510020af1fc
+2d18a420d18ee18e4bf8f77a1d5f8e20f
+2f49bab70f90c1110379be7d51cfef180
+257d6ffce0f0d0619911b0bfc197ff60f
+2262cdcfcb0db05f396de192af8341415
+29abe51d2f50c020911cdaaee05f6fd02
+28babe86ec123ed116772ab93e7e8101f
+2c2d9555d05f0f6ff5770eb81ffef08d6
+27ad85fabf8f01e0f772a33ef100907fa
+2d0ff5f3ce71f1ef71cf6b99a0925da01
+22b8f7bbefb1509e810553e0709340bf3
+2dabe6244f21df6806c8ff974dfee15e6
+21b862e8f08e3fef123c7c28bf4091d09
+2848e0346e3fc07ee1086348fd908b0f1
+24e2d3c87dbd8d40420c27c3e1f1105de
+209a821e2edebeb0859cb4cea11062edc
+2052b997436d7f5181daddbd5e120d014
+204fefd08f904e900ebed080f24d400e3
+2f9d6e80e29271bf4f9dad7fd04e9ff1a
+2f5ede910e9dbfa1414f97fda07fd06f4
+202ff290815dd0503fef4ecd4f001fef1
+20af500ddd61c0be6190ef801072607f8
+2ecebf1edf4f403da010fdedee4c405fb
+2f505fd1eee1af9dcfe2327d67ff12118
+2000e320224dc213018ef0b030e25f1dc
+21609e9f228f904e4ffde0706b63618ec
+20bf102fa800e3903fc0c14ec0602eb2c
+2f709032aff2afc18ed051ffc06fefbcc
+209e7112df6e105eefb1606d3121ce4e9
+2ecf9e50d050ce31dfe1611f9cf0c0eef
+20e36eaf2000626de091ef617f9211f04
+2fdf0f50d2cf900ef1beaeae0fd04ddd7
+20bee04f70100eb09f107f91b07f1fffa
+226db1b0cbae2ed0dd109faeef0151cf7
+2fef317f526fcf7227f0b0af50801ea26
+2e9fde103e532040e1dd6d9f8e10a331e
+2fcfae10307ebe6e32c2d082226fffde7
+2f20704f90ffc07e1000805f67f17dcf2
+2d0d12e33c80310ff11cfeff8e3cf07fe
+20efcf1e2f6fcfa11fceafefae6127f3e
+20bf1f402c60d0211f6fdfa1618f8160a
+207fb16210206f721f3f419f21b041ef9
+20a091311e82ffe00ccd8ce0723e83d18
+2eee80cf90a09efffee22fa1418fef729
+20cffffcbd80f1f0f050f30f7f0f20806
+2dd071eced0ebf9f0212cfae902fb1e1f
+2fbd12eebf1fff6edeb1cfdecf8db1230
+2db1f1acffe12e127d80ee4dfedd7e709
+2fa03fefb1cf2e62f0cf5d41fef181cfa
+216eef9fafbe7f30cf5331f2627eafa1c
+27f0121110f25f921f20d21070cdf80ec
+2181f17f91604170adedd01f0defa1611
+21b15fee2ee05201b07f91bffd6f200c7
+209fef5120100f60ef222fb07fe060b0e
+2eb7feb14f5ff092d26fbfaff27ec1915
+2daed190f05ffe8cc1b03e5e939f81212
+2eef711eb17f315eb1df1000019fb0129
+20afb00e9de2e22ed120f04ffde0706dc
+202f0f4d711f3f9f605111605130314fe
+2dc040a190f19efe215effafcd5dc401d
+2173219e20bfc0bf91bec04ddfdfdf900
+217eb07067fd4d71d1de7ce7f1c051916
+2afef1d1f02e7faf5e8051b08f729f1fe
+223e12be900f130e9fa0e147f0aeafe14
+2090110f8f1fb25fd012124e2fb080105
+2ef03ff04f4fefa0e2ad9ff2611f9230a
+2f505fd1025feedddec09ff1a2115020d
+2053019f9ec26e1f9f6eaf3fb01fd18e2
+2dff6eb00fdf816f5f303fa050902ede7
+2f90f12fcfe0012081506d60d051be0f9
+30ede19ca19fb17f211f504ed05051ef9
+200000000000000000000000000000002
+20000002b63fffe3500000029d8fffd1c
+20000009eeb0000b10000005613fffd3e
+20000004038fffff00000003848fffb77
+20000004d2500074300000060790005e1
+200000083ab0003c50000007ae900051c
+2000000358200058d0000004d2cfffa88
+20000004d2dfffdb20000002db20010bc
+2000000a45e0000c400000065ae001a2c
+2000000a21c001e15000000512300122d
+2000000bca3ffeed80000005594001273
+20000008931001264000000675d000a0d
+20000008d840008f30000005098001baa
+200000055b8fffe750000004f4a001695
+20000006661ffec560000006460fff284
+200000053deffdaa30000007811fff5a3
+2000000779bffec41000000845d000090
+30000009f4ffff17f0000008c9cffe554
+30000000000004b880b8c0a8e00300123
+00cbf90d21f98babb962604a6a454e2a1
+0236a72117da7b82a4dd76075d6e6c43f
+04ca75cc1078fe0bf4bbd1c13eed3a2a9
+03b3d471f22cb0b110f35256e0a164372
+09d31eb33fb626b2e8a712f71f07a5486
+0e3bef61383f63d343e2f7c031214593b
+0d8c4b6aad8d2c4c8f094e1778b2e7a0b
+0d272211054738bef8235a62b4c161b05
+05a2bad983ac3bbe0e3d0dfd8891cf18c
+02aab7e290b4eb9d7c0c3c6833c85a152
+09c0ae9c70965b1618d7c5e2dd80569b8
+07bd6a2cc6db7c66239434c0c0b8021c9
+0cd15050c755d9a4b30c8d1473e4f54a2
+0f45cffb8430d4b8184e29abde5bb47e0
+0986b89b13c950e255c1902ebd94c78c4
+0d718b0e70609daf2d7f67165849d200b
+0c41a748927859f0ef7e6a86489ff2851
+0698478e0b31ba6aacde174527f758681
+0e50cce7ebc9bea82dc247bc17cffb771
+02bda8283fde2cf4d7bc68902f7601be6
+0e7977616c4d99d8b6c7515358b0433d2
+09636d5a984d078436c9c0bb3d27c4c03
+0f16c5027ec463e2bc483a58544095fe7
+0081556545f9767b355f4c9e4960b1c8e
+0a800b979cb3ef94446936e03a6f3fa50
+0af9acac943060751ab52048b61922246
+024a282ba4ad1d00f5b38b44dbd588b8c
+0baf08a67be1c17ccd50a8e3a92185143
+0bed1a461f98483f51b4b1a27ef20c919
+0162642371d43f5aa06f7eb43474bfaf4
+08a9f1a0e19a1075e57d7dec88f1938c0
+0bd6e6588b9d7d4498fa6d440c5da2309
+0fb456a452b39bc9d46c6bc24836a29f9
+0ff65a84eda0c88f00b6c1b817241e850
+07cd056348e1663b93258c827465a0faa
+051367d49de734f7d7c7c2940ec40ff44
+04a9b09507610c15dfaa5afa900b540c0
+06afa31e10276ecac1e9d80468d597b2e
+09cb15d5d1a01fc5f390d5d1a468ec206
+067b84ab27ed5772a6b7f490d16067543
+0d88102c05e0ac4cb0610eaa448b8bd04
+0101860742e387a65555c1dec4db5f3a4
+06d646635b7db3812efad35026477ee98
+02040397ebfd42fd8e53852e16ef26f87
+03fd3eed2dd6d80937be5e29a3e6210fd
+05fe3af5c632bb21f25706d82b2f46b60
+0e2b8eb0ee35caa353f19a425f9a301b4
+088c45c3a85b63f395e3d4860a42214a2
