@@ -29,9 +29,9 @@ package cpe_pkg;
   // egress buffer in beats
   localparam int EGRESS_DEPTH = 48;
 
-  // An unpooled ring that an unpooled layer fills by write-back holds a fifth row up to this
-  // Cin, so that the layer before can run a row further ahead and cover the write-back. A
-  // later layer with more channels frees each row one channel early instead.
+  // An unpooled ring of a later layer holds a fifth row up to this Cin, so that the layer
+  // before can run a row further ahead and its credits return in time on a chain. A later
+  // layer with more channels frees each row one channel early instead.
   localparam int DEEP_RING_CIN = 15;
 
   // status codes

@@ -252,4 +252,25 @@ module cpe_rowbuf
     end
   end
 
+  // Track the group-row whose columns still enter a buffer, because the pool counts a row
+  // present before its last column arrives, and the check above sees only full buffers.
+  logic filling;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filling <= 1'b0;
+    end else if (capture) begin
+      filling <= !out_end;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (!(rowbuf_read && (filling || capture) && rowbuf_read_bank == out_unit.wb_bank &&
+                8'(rowbuf_read_address - out_unit.wb_addr) < 8'(out_unit.lanes)))
+        else $error("row buffer word at %0d read before its group-row reached the write-back", rowbuf_read_address);
+    end
+  end
+
 endmodule
