@@ -85,7 +85,7 @@ The four SRAMs of a bank are read and written together, so a bank is a 256 x 128
 
 A slot is freed only after the last group of the last output row that uses it has read its channel ``Cin_l - 1``. That read comes at cycle ``9 x (Cin_l - 1)`` of that group-row, with ``ky = 0``. Freeing the slot earlier, for example when the unit is issued, lets the next row overwrite channels that are still to be read. The one exception is a layer after the first with 16 input channels or more, which frees the slot at the read of channel ``Cin_l - 2``, 9 cycles before the last read, so that a chain keeps the rate (Ring depths). The next row's write-back comes from a unit issued after that last read, so it never reaches the slot in time.
 
-A row of 16 columns that the write-back fills counts as present for the next layer when the requantizer drains column 7 of its last group, 8 cycles before the row's last column reaches the write-back buffer. The words of earlier groups are written by then. The next layer's unit is issued 4 cycles later at the earliest, and it reads channel ``c`` of its newest row, at ``ky = 2``, ``9 x c + 8`` cycles after its issue, so at least ``9 x c + 4`` cycles after the last column. The buffer of the group-row before has drained by then, because that row ended 16 cycles earlier or more, and the write-back writes the word of channel ``c`` within ``2 x c + 2`` cycles after the last column, because the array's reads go first but take at most one cycle in three. A narrower row, behind a pooled layer, ends up to 12 cycles sooner and can find the other buffer still draining, so it counts as present only once the first word of its last group is written. The next layer then reads channel ``c`` at least ``9 x c + 13`` cycles after that word. No word is therefore read before it is written, and an RTL assertion in the row buffer fails on any read of a word that still waits in a write-back buffer.
+A row written back by a layer that drains 16 columns (every layer up to the first pooled one, that one included) counts as present for the next layer when the requantizer drains column 7 of the row's last group. The group-row's last column reaches a write-back buffer 8 cycles later. The next layer's unit is issued 4 cycles after the count at the earliest, and it reads channel ``c`` of its newest row, at ``ky = 2``, ``9 x c + 8`` cycles after its issue, so at least ``9 x c + 4`` cycles after the last column. A write-back buffer drains its words within 12 cycles, because the array's reads go first but take at most one cycle in three. The buffer of the group-row before, which filled 16 cycles or more before this one, has therefore drained 3 cycles before the last column, and with it the words of earlier groups. The word of channel ``c`` of the last group is written within ``2 x c + 2`` cycles after the last column. A row of a layer that drains fewer columns, behind a pooled layer, ends up to 12 cycles sooner and can find the other buffer still draining, so it counts as present only once the first word of its last group is written. The next layer then reads channel ``c`` at least ``9 x c + 13`` cycles after that word. No word is therefore read before it is written. Two RTL assertions in the row buffer fail on a read of a word of a group-row whose columns still enter a write-back buffer, and of one that still waits in a buffer.
 
 Weight store
 ~~~~~~~~~~~~
@@ -147,23 +147,23 @@ Output row ``y`` reads rows ``y - 2`` to ``y``, and the slot of row ``r`` is fre
 
 A pooled ring holds 6 rows. A pooled unit computes output rows ``2n`` and ``2n + 1`` and so reads the four rows ``2n - 2`` to ``2n + 1``, while rows ``2n + 2`` and ``2n + 3`` arrive for the next unit.
 
-A later layer, the consumer, gets its rows from the write-back of the layer before it, the producer. A row of 16 columns counts as present ``9 x Cin_p + 20`` cycles after the producer's last group for the row starts (the odd row of a pooled unit), and a narrower row at most ``9 x Cin_p + 23`` cycles after (Row buffers). The selection takes 4 more cycles, so the consumer's unit for the row can start ``W = 9 x Cin_p + 24`` cycles after the producer's, or up to ``9 x Cin_p + 27`` behind a narrower row. The producer's unit for row ``r`` needs the slot of row ``r - R``, which the consumer frees in its unit for row ``r - R + 2``. That unit of the consumer, the producer's units for row ``r`` and the latency ``W`` must therefore fit into ``R - 2`` row times ``P``, where ``P`` is the time of all units for one row of the consumer:
+A later layer, the consumer, gets its rows from the write-back of the layer before it, the producer. A producer that drains 16 columns counts its row as present ``9 x Cin_p + 20`` cycles after its last group for the row starts (the odd row of a pooled unit), and a narrower producer, whose write-back can wait for the buffer before it, at most ``9 x Cin_p + 27`` cycles after (Row buffers). The selection takes 4 more cycles, so the consumer's unit for the row can start ``W = 9 x Cin_p + 24`` cycles after the producer's, or up to ``9 x Cin_p + 31`` behind a narrower producer. The producer's unit for row ``r`` needs the slot of row ``r - R``, which the consumer frees in its unit for row ``r - R + 2``. That unit of the consumer, the producer's units for row ``r`` and the latency ``W`` must therefore fit into ``R - 2`` row times ``P``, where ``P`` is the time of all units for one row of the consumer:
 
 ``(R - 2) x P >= G_c x u_c + (G_p - 1) x u_p + W``
 
 Here ``u = max(9 x Cin, 16)`` is a group-row and ``G`` the groups of a layer. A producer of one channel that follows a longer unit adds 7 cycles, because its capture waits for the drain (Throughput).
 
-In a copy without an east neighbour, the freed slot reaches the selection 3 cycles before the consumer's unit ends (12 cycles for a consumer that frees early, below), so the producer's unit can follow it directly, as the turn order does. With two layers ``P = G_p x u_p + G_c x u_c``, and rings of 4 rows need ``(G_p + 1) x u_p + G_c x u_c >= W``. That holds for every pair of layers with at least 7 cycles to spare, the fewest at ``Cin_p = 2`` and ``Cin_c = 1`` (52 against 45) and at ``Cin_p = 1`` and ``Cin_c = 2`` (50 against 43, the 7 cycles included).
+In a copy without an east neighbour, the freed slot reaches the selection 3 cycles before the consumer's unit ends (12 cycles for a consumer that frees early, below), so the producer's unit can follow it directly, as the turn order does. With two layers ``P = G_p x u_p + G_c x u_c``, and rings of 4 rows need ``(G_p + 1) x u_p + G_c x u_c >= W``. Layer 0 always drains 16 columns, and the condition holds for every pair of layers with at least 10 cycles to spare, the fewest at ``Cin_p = 2`` and ``Cin_c = 1`` (52 against 42) and at ``Cin_p = 1`` and ``Cin_c = 2`` (50 against 40, the 7 cycles included).
 
-In a pass of three or four layers, the turn can leave only the units of a third layer between a producer's row and its consumer's unit. The fewest such cycles come from a layer 0 of one channel, whose two units of 16 cycles follow the row of layer 1. The consumer, layer 2, then needs ``W - 9 x Cin_p``, which is 24 or at most 27, to fit into those 32 cycles, and it does.
+In a pass of three or four layers, the turn can leave only the units of a third layer between a producer's row and its consumer's unit. The fewest such cycles come from an unpooled layer 0 of one channel, whose two units of 16 cycles follow the row of layer 1. Layer 1 then drains 16 columns, so the consumer, layer 2, needs 24 of those 32 cycles (``W - 9 x Cin_p``).
 
 With an east neighbour, the slot returns as the neighbour's credit, which takes 3 more cycles through the port registers and the sender's counter, so the producer's unit cannot follow the consumer's unit directly. With rings of 4 rows the producer then runs two rows back to back after two rows of the consumer, and the consumer waits unless the producer's next row and one more group cover the latency and the halo hop, roughly ``(G_p + 1) x u_p >= W + 5``. That fails for small producers. A fifth row gives the loop a third row time, ``3 x P``, so the credit of a slot is needed a whole unit of the consumer after it is granted.
 
-A pooled producer does two rows of work for each row that it writes, but one of a single group and one or two channels still runs its unit straight after the consumer's unit that frees its slot. On a chain the credit for that slot then comes too late with rings of 4 rows, for example with ``Cin0`` 2, then 4 pooled and 8. The fifth row is therefore given to every unpooled later layer up to 15 channels, whether or not its producer pools.
+A pooled producer does two rows of work for each row that it writes, but one of a single group and one or two channels still runs its unit straight after the consumer's unit that frees its slot. On a chain the credit for that slot then comes too late with rings of 4 rows, for example with ``Cin0`` 2, then 4 pooled and 8, so the fifth row does not depend on whether the producer pools.
 
-The fifth row is given up to 15 channels, where it costs at most 15 words of a bank and of the halo store for each layer. A later layer of 16 channels or more keeps 4 rows and frees each row at the read of its last but one channel, 9 cycles before the last read, so that its credit reaches a producer of 1 or 2 channels in time on a chain. No word of the next row reaches the last channel's slot in those 9 cycles. A write-back comes from a unit issued after the consumer's last read, and a halo word for that slot is at least the 16th word of its row after the credit. Assertions in the sequencer and the halo receiver check both, and the halo link proofs let the abstract window read the last channel up to 9 cycles after the free. A ring of 16 channels with a fifth row would reject passes at the halo store limit that rings of 4 accept, such as ``Cin0`` 1, then 1 to 16, 16 to 1, 1 to 28 and 28 to 1 pooled, which takes 241 words with the rings of the table and would take 257, so the rule stops at 15. At 4 lanes a producer for a consumer above 8 channels has 3 groups or more and covers the latency, so the rule of 15 only spends words there, and it is kept so that both macros have one rule.
+The fifth row costs at most 15 words of a bank and of the halo store for each layer. A later layer of 16 channels or more keeps 4 rows and frees each row at the read of its last but one channel, 9 cycles before the last read, so that its credit reaches a producer of 1 or 2 channels in time on a chain. No word of the next row reaches the last channel's slot in those 9 cycles. A write-back comes from a unit issued after the consumer's last read, and a halo word for that slot is at least the 16th word of its row after the credit. Assertions in the sequencer and the halo receiver check both, and the halo link proofs let the abstract window read the last channel up to 9 cycles after the free. A ring of 16 channels with a fifth row would reject passes at the halo store limit that rings of 4 accept, such as ``Cin0`` 1, then 1 to 16, 16 to 1, 1 to 28 and 28 to 1 pooled, which takes 241 words with the rings of the table and would take 257, so the rule stops at 15. At 4 lanes a producer for a consumer above 8 channels has 3 groups or more and covers the latency, so the rule of 15 only spends words there, and it is kept so that both macros have one rule.
 
-The fifth row after a pooled layer costs ``Cin_l`` words of the halo store. A pass such as ``Cin0`` 32 pooled to 8, 8 to 4 and 4 to 8 pooled fills 256 words, while ``Cin0`` 32 pooled to 8, pooled to 4 and then 4 to 8 takes 260 and is rejected. The halo rings have the same depths as the row buffer rings, ``D_l = R_l``.
+After a pooled layer the fifth row costs ``Cin_l`` words of a bank and of the halo store. A pass such as ``Cin0`` 32 pooled to 8, 8 to 4 and 4 to 8 pooled fills 256 words, while ``Cin0`` 32 pooled to 8, pooled to 4 and then 4 to 8 takes 260 and is rejected.
 
 Throughput
 ~~~~~~~~~~

@@ -133,8 +133,8 @@ module cpe_pool
       out_column <= pooled ? {1'b0, result_column[3:1]} : result_column;
       out_data <= pooled ? block_max : result_data;
       out_end <= {1'b0, result_column} == width - 5'd1;
-      // Count a written-back row of 16 columns present for the next layer 8 cycles before its
-      // last column reaches the write-back buffer. The next layer issues 4 cycles after this
+      // Count a written-back row of a layer that drains 16 columns present for the next layer
+      // 8 cycles before its last column reaches the write-back buffer. The next layer issues 4 cycles after this
       // pulse at the earliest and reads channel c of the row, at ky = 2, 9 x c + 8 cycles after
       // its issue, so 9 x c + 4 cycles or more after that column. The buffer before it has
       // drained by then, because its row ended 16 cycles earlier or more, and the word of

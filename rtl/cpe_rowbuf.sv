@@ -137,8 +137,8 @@ module cpe_rowbuf
       writeback_row_done <= 1'b0;
       writeback_row_layer <= '0;
     end else begin
-      // Count a row narrower than 16 columns present when the first word of its last group is
-      // written, since the buffer before it may still drain. The next layer issues 5 cycles
+      // Count a row of a layer narrower than 16 columns present when the first word of its last
+      // group is written, since the buffer before it may still drain. The next layer issues 5 cycles
       // later at the earliest and reads channel c of the row 9 x c + 13 cycles or more after
       // that word, while the word of channel c is written within 2 x c + 2 cycles, because
       // window reads take at most one cycle in three. The pool counts rows of 16 columns.
