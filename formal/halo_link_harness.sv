@@ -89,7 +89,7 @@ module halo_link_harness
       height[l] = (l == 0) ? height_in : (pool[l - 1] ? (height[l - 1] >> 1) : height[l - 1]);
       if (pool[l]) begin
         depth[l] = 3'd6;
-      end else if (l > 0 && !pool[l - 1] && cin[l] <= 6'd15) begin
+      end else if (l > 0 && cin[l] <= 6'd15) begin
         depth[l] = 3'd5;
       end else begin
         depth[l] = 3'd4;
