@@ -114,7 +114,7 @@ def ceil_div(value, divisor):
 
 # Shapes and capacity
 
-def ring_rows(index, cin, pool, previous_pool):
+def ring_rows(index, cin, pool):
     if pool:
         return 6
     if index > 0 and cin <= DEEP_RING_CIN:
@@ -129,11 +129,9 @@ def layer_shapes(config):
     height = config.height
     word_base = 0
     param_base = 0
-    previous_pool = False
     for index, layer in enumerate(config.layers):
         groups = ceil_div(layer.cout, LANES)
-        ring = ring_rows(index, cin, layer.pool, previous_pool)
-        previous_pool = layer.pool
+        ring = ring_rows(index, cin, layer.pool)
         shapes.append(LayerShape(cin, layer.cout, width, height, groups, ring, word_base, param_base))
         word_base += 9 * cin * groups
         param_base += layer.cout
@@ -607,25 +605,26 @@ def selftest_lanes(failures):
     print("capacity rules")
     weights_at = PassConfig(cin0=24, height=4, layers=[Layer(cout=8), Layer(cout=32)])
     weights_past = PassConfig(cin0=19, height=4, layers=[Layer(cout=24)])
-    halo_at = PassConfig(cin0=32, height=8, layers=[Layer(cout=8, pool=True), Layer(cout=4, pool=True), Layer(cout=8)])
+    halo_at = PassConfig(cin0=32, height=8, layers=[Layer(cout=8, pool=True), Layer(cout=4), Layer(cout=8, pool=True)])
     halo_past = PassConfig(cin0=31, height=8, layers=[Layer(cout=8, pool=True), Layer(cout=6, pool=True), Layer(cout=8)])
     bank_at = PassConfig(cin0=32, height=8, layers=[Layer(cout=4, pool=True), Layer(cout=16), Layer(cout=1)])
     check(f"{tap_words(weights_at)} tap words", capacity_mask(weights_at), 0, failures)
     check(f"{tap_words(weights_past)} tap words", capacity_mask(weights_past), MASK_WEIGHTS, failures)
     check("halo store at 256", capacity_mask(halo_at), 0, failures)
-    check("halo store at 258", capacity_mask(halo_past), MASK_HALO, failures)
+    check("halo store at 264", capacity_mask(halo_past), MASK_HALO, failures)
     check("bank 0 at 256", capacity_mask(bank_at), MASK_HALO, failures)
 
     # rings of 4, 5 and 6 rows, and the fifth row at the halo store's limit
     print("ring depths")
     rings = PassConfig(cin0=2, height=8, layers=[Layer(cout=15), Layer(cout=16), Layer(cout=8)])
     pooled_rings = PassConfig(cin0=2, height=8, layers=[Layer(cout=4, pool=True), Layer(cout=4), Layer(cout=8)])
-    deep_at = PassConfig(cin0=32, height=8, layers=[Layer(cout=6, pool=True), Layer(cout=8), Layer(cout=8)])
-    deep_past = PassConfig(cin0=32, height=8, layers=[Layer(cout=6, pool=True), Layer(cout=9), Layer(cout=8)])
+    deep_at = PassConfig(cin0=21, height=8, layers=[Layer(cout=8, pool=True), Layer(cout=12), Layer(cout=5),
+                                                    Layer(cout=8, pool=True)])
+    deep_past = PassConfig(cin0=32, height=8, layers=[Layer(cout=8, pool=True), Layer(cout=4, pool=True), Layer(cout=8)])
     check("rows of Cin 2, 15 and 16", [shape.ring for shape in layer_shapes(rings)], [4, 5, 4], failures)
-    check("rows of Cin 2 pooled, 4 and 4", [shape.ring for shape in layer_shapes(pooled_rings)], [6, 4, 5], failures)
-    check("halo store at 256 with a ring of 5", capacity_mask(deep_at), 0, failures)
-    check("halo store at 261 with a ring of 5", capacity_mask(deep_past), MASK_HALO, failures)
+    check("rows of Cin 2 pooled, 4 and 4", [shape.ring for shape in layer_shapes(pooled_rings)], [6, 5, 5], failures)
+    check("halo store at 256 with rings of 5", capacity_mask(deep_at), 0, failures)
+    check("halo store at 260 with a ring of 5 after two pooled layers", capacity_mask(deep_past), MASK_HALO, failures)
 
     # status of a bad packet
     stream = packet(0x7, [0x1234, 0x5678])

@@ -505,6 +505,12 @@ def build_limits(case):
     # halo store at 256 words, with rings of 5 rows for layer 1 after the pooled layer 0 and for layer 2
     case.run_pass(21, 8, [conv(8, pool=True, relu=True), conv(12, relu=True), conv(5, relu=True), conv(8, pool=True)])
 
+    # the pass at 256 words again at H 12, so that the rings of 5 rows fill and their first credits tell 5 from 4
+    case.run_pass(21, 12, [conv(8, pool=True, relu=True), conv(12, relu=True), conv(5, relu=True), conv(8, pool=True)])
+
+    # halo store at 260 words, whose ring of 5 rows for layer 2 after the pooled layer 1 release 1.6 counted as 4
+    case.run_pass(32, 8, [conv(8, pool=True), conv(4, pool=True), conv(8)], expect=model.MASK_HALO)
+
 
 def build_pool2(case):
     case.run_pass(1, 16, [conv(8, pool=True, relu=True), conv(8, pool=True)], junk_fields=True)

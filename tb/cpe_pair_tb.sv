@@ -150,10 +150,11 @@ module cpe_pair_tb;
   int start_delay;
 
   // Reset one copy or both in the same cycle, and wait until each is released or held.
-  // The egress mode of a reset copy changes once its reset is asserted.
+  // The egress mode of a reset copy changes once its reset is asserted. The request is set
+  // at once, because a caller has often raised feed_to for a newly loaded case, and a copy
+  // still out of reset at the next falling edge would be offered a beat of that case.
   task automatic reset_copies(input bit west, input bit east, input int offer, input int mode);
     string which;
-    @(posedge core_clk);
     if (west) begin
       copy0.reset_offer = offer;
       copy0.reset_request = reset_cycles;

@@ -343,6 +343,11 @@ module cpe_tb_copy (
   int configured_list [PASS_MAX];
   int configured_total;
   int west_granted [PASS_MAX][4];
+  int start_pass;
+  int start_credits [PASS_MAX][4];
+  int start_row_base [PASS_MAX][4];
+  longint start_close [PASS_MAX][4];
+  bit start_judged [PASS_MAX];
   longint ring_cycle [$];
   int ring_pass [$];
   int ring_ordinal [$];
@@ -732,12 +737,18 @@ module cpe_tb_copy (
     row_last = 0;
     row_gap_max = 0;
     rate_ends.delete();
+    start_pass = -1;
     for (int p = 0; p < PASS_MAX; p++) begin
       pass_configured_at[p] = -1;
       pass_done_at[p] = -1;
       done_offered[p] = 1'b0;
-      for (int l = 0; l < 4; l++)
+      start_judged[p] = 1'b0;
+      for (int l = 0; l < 4; l++) begin
         west_granted[p][l] = 0;
+        start_credits[p][l] = 0;
+        start_row_base[p][l] = 0;
+        start_close[p][l] = -1;
+      end
     end
     done_offers = 0;
     configured_total = 0;
@@ -929,12 +940,63 @@ module cpe_tb_copy (
     end
     $display("%s: pass %0d configured at cycle %0d: %0d layers, Cin0 %0d, H %0d, west %0d, east %0d", label, pass,
              cycle, pass_layers[pass], pass_channels[pass][0], pass_rows[pass][0], pass_west[pass], pass_east[pass]);
-    if (west_link && pass_west[pass])
-      for (int l = 0; l < pass_layers[pass]; l++)
-        for (int r = 0; r < pass_rows[pass][l]; r++) begin
-          west_released[l]++;
-          west_sizes[l].push_back(pass_channels[pass][l]);
-        end
+    if (!west_link || !pass_west[pass])
+      return;
+
+    // judge the start of the pass before, which has drained
+    if (start_pass >= 0)
+      judge_start(start_pass);
+    start_pass = pass;
+    for (int l = 0; l < 4; l++)
+      start_row_base[pass][l] = west_released[l];
+
+    for (int l = 0; l < pass_layers[pass]; l++)
+      for (int r = 0; r < pass_rows[pass][l]; r++) begin
+        west_released[l]++;
+        west_sizes[l].push_back(pass_channels[pass][l]);
+      end
+  endfunction
+
+  // West credits that a pass grants at its start, against min(R, H) on each layer and none beyond the last
+  function automatic void judge_start(input int pass);
+    int expected [4];
+    bit wrong;
+    if (start_judged[pass])
+      return;
+    start_judged[pass] = 1'b1;
+    wrong = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      expected[l] = 0;
+      if (l < pass_layers[pass])
+        expected[l] = pass_rows[pass][l] < pass_ring[pass][l] ? pass_rows[pass][l] : pass_ring[pass][l];
+      wrong |= start_credits[pass][l] != expected[l];
+    end
+    $display("%s: pass %0d granted %0d %0d %0d %0d west credits at its start", label, pass, start_credits[pass][0],
+             start_credits[pass][1], start_credits[pass][2], start_credits[pass][3]);
+    if (wrong)
+      report_error($sformatf("%s: pass %0d granted %0d %0d %0d %0d west credits at its start, min(R, H) gives %0d %0d %0d %0d",
+                             label, pass, start_credits[pass][0], start_credits[pass][1], start_credits[pass][2],
+                             start_credits[pass][3], expected[0], expected[1], expected[2], expected[3]));
+  endfunction
+
+  // Close the start of each layer of the pass once the copy could have freed a row of it. No row is freed before
+  // the emulated neighbour has sent three rows, and the last word of the third takes HALO_HOP cycles to the store.
+  function automatic void close_start();
+    int pass;
+    bit open;
+    pass = start_pass;
+    if (pass < 0 || start_judged[pass])
+      return;
+    open = 1'b0;
+    for (int l = 0; l < pass_layers[pass]; l++) begin
+      if (start_close[pass][l] < 0
+          && west_rows_sent[l] - (west_left[l] > 0 ? 1 : 0) - start_row_base[pass][l] >= 3)
+        start_close[pass][l] = cycle + longint'(HALO_HOP);
+      if (start_close[pass][l] < 0 || cycle <= start_close[pass][l])
+        open = 1'b1;
+    end
+    if (!open)
+      judge_start(pass);
   endfunction
 
   function automatic void check_egress_beat(input logic [65:0] beat);
@@ -1098,10 +1160,14 @@ module cpe_tb_copy (
       end
     end
     if (pass < 0) begin
+      if (start_pass >= 0 && l >= pass_layers[start_pass])
+        start_credits[start_pass][l]++;
       report_error($sformatf("%s: west credit on layer %0d with no row of a pass with a west neighbour left to grant",
                              label, l));
       return;
     end
+    if (start_close[pass][l] < 0 || cycle <= start_close[pass][l])
+      start_credits[pass][l]++;
     west_granted[pass][l]++;
     west_credits[l]++;
     if (west_credits[l] - west_rows_sent[l] > pass_ring[pass][l])
@@ -1232,10 +1298,12 @@ module cpe_tb_copy (
       // halo link
       if (east_halo_valid === 1'b1 && east_link)
         take_east_word({east_halo_tag, east_halo_data});
-      if (west_link)
+      if (west_link) begin
         for (int l = 0; l < 4; l++)
           if (west_credit[l] === 1'b1)
             take_west_credit(l);
+        close_start();
+      end
 
       // pixel beats against freed ring slots
       while (ring_cycle.size() > 0 && ring_cycle[0] + longint'(CREDIT_LAG) <= cycle) begin
@@ -1343,6 +1411,8 @@ module cpe_tb_copy (
     if (bad_tag >= 0 && !(bad_tag_sent && halo_error_seen && bad_tag_done))
       report_error($sformatf("%s: corrupted tag sent %0d, HALO_ERROR seen %0d, flagged PASS_DONE seen %0d", label,
                              bad_tag_sent, halo_error_seen, bad_tag_done));
+    if (start_pass >= 0)
+      judge_start(start_pass);
     for (int l = 0; l < 4; l++) begin
       if (west_link && west_credits[l] != west_released[l])
         report_error($sformatf("%s: %0d west credits on layer %0d for %0d rows", label, west_credits[l], l,

@@ -1,10 +1,10 @@
-00000648
-0000036a
-0000023f
-000000f0
-00000040
-00000014
-0000023f
-000000f0
-00000040
-00000014
+0000084c
+00000378
+0000033b
+00000120
+00000088
+00000032
+0000033b
+00000120
+00000088
+00000032

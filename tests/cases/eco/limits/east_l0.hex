@@ -573,3 +573,255 @@
 07c490
 07b5b7
 07e35b
+00ec6b
+00cad1
+001edf
+00663f
+00fefa
+00daff
+000e86
+0004a3
+000fd9
+00edd7
+0058a7
+00b92e
+009d4b
+00e0d1
+006479
+0011a3
+00d3a4
+007dc0
+00b542
+005d55
+00d35b
+0190b7
+017979
+012560
+0184d3
+019fb2
+01e071
+01fb63
+01fbd2
+010cfb
+01297c
+019e14
+01b3a9
+015a6c
+01a0f1
+019e6e
+013d50
+010cfd
+016021
+011e7f
+0123fa
+01eebc
+02bfe3
+02a882
+0209b9
+02767b
+02c999
+022ac2
+02cd59
+026cbe
+02abbc
+029fe4
+02a0df
+022be1
+02ff23
+026b84
+028ba8
+02d11c
+029f44
+028fab
+026eff
+0271eb
+02f36d
+0311cd
+0338a2
+033da0
+033618
+034e7b
+038847
+03edb2
+03d3cc
+032ec8
+03f5f4
+033d3c
+03d7e5
+039cc8
+030b4a
+03ce44
+03c90d
+03ee67
+03d514
+0305ff
+0328e2
+03d52b
+041e57
+04cc55
+04de7a
+049a7a
+0481db
+04b744
+043729
+04f9d9
+04730e
+04a177
+04aca9
+040d44
+04a053
+0461ee
+047c33
+044444
+044eb1
+046f47
+044b2e
+040848
+042f0c
+05bc11
+056e8f
+059fdb
+050aa3
+059f5a
+05df2f
+0575a0
+05c9e2
+05f20e
+05f303
+050d60
+05a6ec
+052d36
+052102
+054820
+053aa6
+0515a8
+05593a
+05c9ba
+059428
+059530
+068433
+06ed77
+062d0c
+06294d
+06b5bc
+062450
+06deae
+06c0d6
+06f969
+066adb
+069e75
+069001
+06da2f
+062a22
+067999
+06535d
+062536
+06c595
+0631e6
+06d2fc
+069eb2
+07eb5f
+076092
+07477a
+074333
+078923
+075911
+07a0b0
+07c9c1
+0774dc
+07f6dd
+07c819
+07cfc9
+07127c
+07ec92
+07459d
+0794b5
+072193
+0733e3
+072333
+074c96
+0785fc
+088bda
+085eb5
+082d99
+0897b2
+08a843
+08575c
+086e31
+088dd2
+08a0ff
+08dec7
+08c4b4
+087afb
+0882af
+08e462
+08e4b8
+0890f2
+089b68
+081627
+082e73
+08309d
+083516
+09cd07
+09f099
+090da7
+09809e
+09a010
+09efd6
+09eee4
+091782
+0979f4
+092212
+09285d
+09340b
+093e2a
+09139d
+09beec
+090451
+0940cd
+091ffb
+09e923
+093c51
+097f8c
+0a73b6
+0a6ebd
+0abe4a
+0a92b6
+0aad01
+0ad1cb
+0a32a1
+0aad4e
+0a8922
+0aaf78
+0a96c6
+0aa16a
+0a6579
+0afad6
+0a1c90
+0a9df4
+0a133e
+0aca2e
+0a373f
+0a2a2c
+0a71de
+0b0193
+0baae1
+0be1c1
+0b2cc5
+0becfa
+0ba3ce
+0b9709
+0bc32d
+0bb246
+0bcee2
+0b84cf
+0b354c
+0b6b95
+0bf66b
+0bdc74
+0b01df
+0be82c
+0b9fed
+0beeb5
+0bf96f
+0b89d2

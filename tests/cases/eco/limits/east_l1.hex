@@ -238,3 +238,51 @@
 433e0f
 430773
 43242e
+400000
+400000
+402e03
+40297c
+400844
+400516
+403924
+402231
+411427
+411400
+41486f
+412943
+410c00
+411108
+410762
+413f0c
+420b00
+421e01
+420b58
+427f59
+42674e
+420042
+424f50
+420000
+430007
+431820
+436722
+434f7f
+433600
+436c13
+430a45
+431426
+441508
+442100
+442f68
+44003e
+440432
+441400
+440135
+440028
+450e11
+452943
+452153
+455f35
+454227
+450a12
+45042c
+450043

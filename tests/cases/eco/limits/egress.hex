@@ -872,3 +872,17 @@
 01d517f02341b2646
 1e45432f4471f3644
 300000000000f0001
+0f3f0dd1dfb221207
+0f3dee80a0d1e0a09
+0ecf2e30ff2152005
+1f9e5f10813160909
+02a612d141537f5fb
+00458fc012f5b14a4
+03d0e48f20157e6ee
+12947421c30470dd4
+02c0222dd463b2b4f
+02f5821167f30fc53
+05b1dd92541cff90a
+1f229f21662de1cfc
+300000000000f0001
+30000000000001002

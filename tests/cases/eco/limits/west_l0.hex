@@ -573,3 +573,255 @@
 07fc64
 07dd04
 07c2fe
+002fe5
+009578
+00109e
+00a512
+00b518
+00489d
+003b51
+001ac8
+00c425
+00ed6c
+00dbb7
+00a0f6
+00b8cd
+0082f6
+00fdd9
+00c614
+002699
+0041f9
+00508d
+001acf
+00d7b6
+01f028
+0148fa
+01d4ee
+01f0d0
+010b3b
+013c30
+016241
+011e50
+01ae74
+019db8
+01efa4
+0135db
+01cbbe
+01199f
+010fd2
+01b345
+015091
+012da4
+01c5ab
+016f08
+01d903
+020972
+0204af
+02fe64
+02ed4e
+025bcc
+02b7ba
+02b8b2
+02372c
+029661
+02654a
+02eddb
+02446e
+029a25
+021d00
+027bce
+021060
+028cf1
+02e4a7
+021fc9
+02deba
+02bbe5
+037459
+03b20b
+038398
+03c5d9
+03cc41
+03bd0f
+03ca5b
+03e1cf
+031af9
+035319
+0331d3
+034e00
+034702
+031478
+034509
+031b94
+03c086
+038812
+03e82b
+03d712
+03e5cb
+046a79
+04b991
+04f020
+04e4a0
+048aa3
+04cac4
+045d7e
+0446a8
+040dc6
+048135
+04909e
+04ea94
+04017b
+040e6c
+04494e
+04b429
+04ed34
+042386
+04f440
+0473ad
+04c159
+0576d9
+0541a1
+05a24c
+05a7c5
+051782
+053784
+05f321
+0520ab
+0595a5
+05c361
+05ad7a
+05da5c
+05b18b
+05cd57
+051ced
+051e88
+05724c
+051a85
+05e8a8
+052847
+05ec60
+06cd8a
+06a487
+0639b0
+061304
+069675
+0696b0
+060acb
+06d555
+066e48
+06a5f4
+067f24
+066450
+06db30
+06b265
+061810
+062082
+06271b
+06bf24
+063c21
+06e257
+060b4e
+0777f8
+0778eb
+07a3d8
+0713ab
+07cec8
+07946c
+071be7
+07acbf
+078b09
+07ae3e
+07719a
+079b6b
+0794f1
+0747b7
+07390a
+070102
+073967
+07a722
+0775b1
+07b3df
+072fe7
+087add
+085bd7
+081bff
+084615
+08d89e
+08c780
+08f717
+08bbaa
+083fd8
+08853c
+0888c4
+082575
+085ae1
+086256
+08573b
+080288
+08c372
+084fac
+088340
+08324a
+0899ad
+09160b
+09df8c
+095884
+090070
+09dc1f
+090f3f
+0993d7
+09a2f4
+096b65
+0951d8
+099f2e
+0940a1
+09b197
+099a20
+09ab00
+09c476
+09bdff
+09393a
+09e4c7
+09b3c4
+0911bb
+0a93f1
+0a7466
+0acf1d
+0ab9e3
+0a8dd2
+0a17d9
+0a43b5
+0ae0b1
+0a8efc
+0adad2
+0a57d0
+0a7e7a
+0a044e
+0aa01a
+0aefcf
+0a9d6c
+0a5ac4
+0a4b5f
+0a8085
+0ac639
+0acbeb
+0b0bc6
+0bc8f2
+0be8dc
+0b144a
+0b8d41
+0b2655
+0b4d1e
+0b7270
+0bbfde
+0b0bd7
+0b7d7d
+0b505f
+0b6ce4
+0b0a6b
+0be400
+0b5807
+0b8c6c
+0bc49d
+0becbd
+0bde21
+0b9157

@@ -238,3 +238,51 @@
 432b05
 432254
 431820
+40000a
+400600
+402606
+402217
+40002a
+40001c
+40051a
+400000
+41361a
+415e09
+41482a
+41357f
+41272b
+416d2d
+410605
+411d00
+420009
+420000
+425b6f
+420050
+420e1a
+42391b
+421300
+420c0a
+43001b
+430025
+431f00
+433a6b
+435b36
+433950
+436c0a
+431232
+443701
+440000
+44281b
+442640
+443118
+44002b
+440028
+441400
+45000d
+453d08
+451e22
+455b6e
+450016
+451d09
+451842
+450000
