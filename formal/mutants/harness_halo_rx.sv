@@ -41,8 +41,8 @@ module harness_halo_rx
   end
 
   // A pass starts with pass_start and keeps its configuration until it ends. Each layer of the pass has
-  // 1 to 32 channels and a ring of 6 rows when pooled, 5 rows when it follows an unpooled layer and has at
-  // most 15 channels, and 4 rows otherwise. Rows are freed only on the layers of the pass.
+  // 1 to 32 channels and a ring of 6 rows when pooled, 5 rows when it is unpooled, follows another layer and
+  // has at most 15 channels, and 4 rows otherwise. Rows are freed only on the layers of the pass.
   always_comb begin
     if (!rst_n) begin
       assume (!pass_active && !pass_start);
@@ -61,8 +61,7 @@ module harness_halo_rx
       if (pass_active && 2'(l) <= last_layer_index) begin
         assume (layer_cfg[l].cin != '0 && layer_cfg[l].cin <= 6'(MAX_CIN));
         assume (layer_cfg[l].ring_rows == (layer_cfg[l].pool ? 3'd6 :
-                                           (l != 0 && !layer_cfg[(l + LAYERS - 1) % LAYERS].pool &&
-                                            layer_cfg[l].cin <= 6'd15) ? 3'd5 : 3'd4));
+                                           (l != 0 && layer_cfg[l].cin <= 6'd15) ? 3'd5 : 3'd4));
         assume ({1'b0, layer_cfg[l].ring_words} == 9'(layer_cfg[l].cin) * 9'(layer_cfg[l].ring_rows));
       end
     end

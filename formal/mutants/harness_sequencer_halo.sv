@@ -25,6 +25,8 @@ module harness_sequencer_halo
   input  logic ingress_row_done,
   input  logic writeback_row_done,
   input  logic [1:0] writeback_row_layer,
+  input  logic row_present,
+  input  logic [1:0] row_present_layer,
   output logic [ROW_BITS-1:0] ingress_rows_freed,
   input  logic [LAYERS-1:0] credit_available,
   output logic [LAYERS-1:0] credit_take,

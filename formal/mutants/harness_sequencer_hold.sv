@@ -22,6 +22,8 @@ module harness_sequencer_hold
   input  logic ingress_row_done,
   input  logic writeback_row_done,
   input  logic [1:0] writeback_row_layer,
+  input  logic row_present,
+  input  logic [1:0] row_present_layer,
   input  logic [LAYERS-1:0][ROW_BITS-1:0] halo_rows,
   output logic [ROW_BITS-1:0] ingress_rows_freed,
   output logic row_free,

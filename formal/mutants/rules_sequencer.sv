@@ -13,6 +13,8 @@ module rules_sequencer
   input  logic ingress_row_done,
   input  logic writeback_row_done,
   input  logic [1:0] writeback_row_layer,
+  input  logic row_present,
+  input  logic [1:0] row_present_layer,
   input  logic [LAYERS-1:0][ROW_BITS-1:0] halo_rows,
   input  logic [LAYERS-1:0] credit_available,
   input  logic egress_pop,
@@ -56,6 +58,8 @@ module rules_sequencer
     .ingress_row_done    (ingress_row_done),
     .writeback_row_done  (writeback_row_done),
     .writeback_row_layer (writeback_row_layer),
+    .row_present         (row_present),
+    .row_present_layer   (row_present_layer),
     .halo_rows           (halo_rows),
     .ingress_rows_freed  (ingress_rows_freed),
     .row_free            (row_free),
@@ -125,8 +129,7 @@ module rules_sequencer
       if (rst_n && pass_active && 2'(l) <= last_layer_index) begin
         assert (layer_cfg[l].cin != '0 && layer_cfg[l].cin <= 6'(MAX_CIN));
         assert (layer_cfg[l].ring_rows == (layer_cfg[l].pool ? 3'd6 :
-                                           (l != 0 && !layer_cfg[(l + LAYERS - 1) % LAYERS].pool &&
-                                            layer_cfg[l].cin <= 6'd15) ? 3'd5 : 3'd4));
+                                           (l != 0 && layer_cfg[l].cin <= 6'd15) ? 3'd5 : 3'd4));
         assert ({1'b0, layer_cfg[l].ring_words} == 9'(layer_cfg[l].cin) * 9'(layer_cfg[l].ring_rows));
       end
     end
