@@ -159,7 +159,7 @@ The third round reviewed the interface specification and the plan against the fi
    * - DR3-7
      - At Cin 1 an intermediate layer runs at 16 cycles a group-row, not at the 9 x Cin = 9 that the requirements ask for. Passes of several layers fell short at Cin 2 as well. Two unpooled layers, ``Cin0`` 2 to 2 and then 2 to ``LANES``, took 44.5 cycles an output row against 36, because the deepest ready layer went first and rings of 4 rows let the layer before it run only one row ahead of its write-back.
      - medium
-     - The specification records the deviation at Cin 1. Requantization drains one column a cycle (DR-3), so a group-row takes ``max(9 x Cin, 16)`` cycles. Units are issued in turns, unpooled rings of up to 15 channels that an unpooled layer writes back hold 5 rows, and a written-back row counts as present at the first word of its last group (FR-1 to FR-4). A fused pass then takes the sum over its layers of ``N_l x G_l x max(9 x Cin_l, 16)`` cycles an output row (*Interface of cpe_stripe*, Throughput).
+     - The specification records the deviation at Cin 1. Requantization drains one column a cycle (DR-3), so a group-row takes ``max(9 x Cin, 16)`` cycles. Units are issued in turns, unpooled rings of later layers up to 15 channels hold 5 rows, and a written-back row counts as present before its write-back ends (FR-1 to FR-7). A fused pass then takes the sum over its layers of ``N_l x G_l x max(9 x Cin_l, 16)`` cycles an output row (*Interface of cpe_stripe*, Throughput).
      - cin1, and the fused_rate runs of the stripe bench at both lane counts
      - passes (fused_rate at its bound for all eight passes at both lane counts)
    * - DR3-8
@@ -850,7 +850,7 @@ The schedule and ring depths of DR3-7 were measured on passes of two to four lay
    * - FR-4
      - On a chain the freed slot returns to the layer before as the east neighbour's credit, 3 cycles later than in one copy, so with rings of 4 rows that layer cannot run its next row straight after the consumer's unit. With the fifth row only up to 8 channels, two unpooled layers with a consumer of 9 to 12 channels after a producer of 1 or 2 ran up to 2% slower on a chain of four copies at 8 lanes (``Cin0`` 1 to 12 and then 12 to 8: 142.5 cycles an output row against 140). With the fifth row up to 15 channels, a consumer of 16 channels after a producer of 2 at 8 lanes still ran at 182.0 cycles against 180 on both copies of a pair, and 2 to 16 to 16 at 326.0 against 324.
      - medium
-     - The fifth row is given up to 15 channels, and a written-back row counts as present at the first word of its last group, which an RTL assertion in the row buffer guards. A later layer of 16 channels or more frees each row at the read of its last but one channel, 9 cycles before the last read, so that the credit reaches the producer in time (*Specification of cpe_stripe*, Ring depths). The pair then gives 180.0 and 324.0 on both copies at 8 lanes, and 216.0 and 648.0 at 4 lanes.
+     - The fifth row is given up to 15 channels, and a written-back row counts as present at the first word of its last group (earlier since FR-6), which an RTL assertion in the row buffer guards. A later layer of 16 channels or more frees each row at the read of its last but one channel, 9 cycles before the last read, so that the credit reaches the producer in time (*Specification of cpe_stripe*, Ring depths). The pair then gives 180.0 and 324.0 on both copies at 8 lanes, and 216.0 and 648.0 at 4 lanes.
      - ``pair_rate`` in the pair bench's ``chain_fused4`` run at both lane counts, the halo link proofs with the late read (``window``, ``addresses``, ``window_bad``), the assertions in the sequencer and the halo receiver, and the release run of commit 305a08a
      - passes
    * - FR-5
@@ -922,3 +922,96 @@ The change that answers FR-4 alters the freeing rule of the interface, so the re
      - the sequencer's assertion in every bench run
      - fixed
 
+Rate behind a one-channel layer and of pooled producers
+--------------------------------------------------------
+
+Two shortfalls of the stated rate remained after FR-4. Both were measured with the bench's rate judgment on passes of H 48 in one copy and H 96 in the middle of a chain, then fixed in the plan and the RTL (commit e59696b). The changed plan was then reviewed on its own. The review worked the earlier count of written-back rows cycle by cycle against the RTL for units of several groups, pooled and unpooled producers and consumers, widths of 16, 8 and 4 columns, both lane counts, consumers of 1 to 32 channels and a last-layer unit in between, and found no read before a write in any of them, with a monitor of its own on every bench run and on cases of its own. Rows RV-1 to RV-11 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - FR-6
+     - In one copy, a pass of three layers behind an unpooled layer 0 of one channel missed the rate at both lane counts. ``Cin0`` 1, then 4, 3 pooled and ``LANES`` pooled took 264 cycles an output row against 262, and ``Cin0`` 1, then 7, 12 and ``LANES`` pooled 500.7 against 500 at 8 lanes and 660 against 658 at 4. Layer 2 could start only ``9 x Cin_1 + 34`` cycles after layer 1's row, and the two units of layer 0 between them covered ``9 x Cin_1 + 32``.
+     - medium
+     - A row of a layer that drains 16 columns counts as present when column 7 of its last group is drained, 10 cycles earlier than before, so the consumer's latency is ``9 x Cin_p + 24`` (*Specification of cpe_stripe*, Row buffers and Ring depths).
+     - ``fused3_rate`` in the rate runs of both stripe levels, the row buffer's assertions in every bench run
+     - passes
+   * - FR-7
+     - On a chain, a pooled producer of one group and one or two channels missed the rate with a consumer of 3 to 8 channels at 8 lanes and of 3 or 4 at 4 lanes. ``Cin0`` 2, then 4 pooled and 8 took 73 cycles an output row against 72 at 8 lanes and 109 against 108 at 4, on both copies of a pair. The producer's unit follows the consumer's unit that frees its slot, and the neighbour's credit for that slot came too late with rings of 4 rows. The specification said that such consumers meet the rate with rings of 4 rows.
+     - medium
+     - An unpooled layer after the first with up to 15 input channels has 5 rows whether or not the layer before it pools. A pass at the halo store limit such as ``Cin0`` 32 pooled to 8, pooled to 4 and then 4 to 8 now takes 260 words and is rejected.
+     - ``chain_rate`` in the rate run of both pair levels, the limits case
+     - passes
+   * - RV-1
+     - The row buffer's assertion sees only full write-back buffers, so a read of a word of a row counted present before its last column arrived was not flagged. With the count moved to column 2, ``fused_rate`` gave 40 wrong egress beats and no assertion fired.
+     - medium
+     - A second assertion fails on a read of a word of the group-row whose columns still enter a buffer (commit c02a4b0). With the count at column 2 it stops ``fused_rate`` at its first such read.
+     - the row buffer's assertions in every bench run
+     - passes
+   * - RV-2
+     - No committed case checked the new ring rule at the ports. With the rule of release 1.6 put back into the RTL, every limits pass gave the same verdict, and the bench checked only that outstanding credits do not exceed the ring.
+     - medium
+     - The limits case holds ``Cin0`` 32 pooled to 8, pooled to 4 and then 4 to 8, which must be rejected, and the bench checks the credits that a copy grants on each line at the start of a pass against ``min(R_l, H_l)``.
+     - limits, the bench's credit check
+     - passes
+   * - RV-3
+     - The halo link harness, and the harnesses and rules of the mutant proofs, kept the old ring rule, and two harnesses lacked the sequencer's new ports.
+     - medium
+     - The harnesses follow the new rule and connect the new ports, and the proofs are run again.
+     - ``make formal``, ``make mutant-proofs``
+     - open: ``make formal`` passes, and 15 of the 16 mutant proofs pass, but the pdr proof of the sequencer's halo rules (``rules_sequencer_halo``) ends undecided at its limit (``formal/README.rst``)
+   * - RV-4
+     - Row buffers said that the words of earlier groups are written at the count. With layer 0 of 16 channels before a layer of 8 at 8 lanes, up to 3 words of group 0 were still waiting at the count, and were written within 5 cycles after it, before the first read 12 cycles after it.
+     - low
+     - Row buffers gives the drain of a write-back buffer within 12 cycles, which writes those words before the read.
+     - none, a fault of the text
+     - fixed
+   * - RV-5
+     - Ring depths said that a row of a narrower producer counts as present at most ``9 x Cin_p + 23`` cycles after its last group starts. A layer 2 in a pass of four layers behind a layer 0 of 16 columns on the same bank counted at ``9 x Cin_p + 27``, because its write-back waited for the buffer before it.
+     - low
+     - Ring depths gives up to ``9 x Cin_p + 27``, and a latency of up to ``9 x Cin_p + 31``. The cover of three-layer passes concerns a layer 1 of 16 columns and is unchanged.
+     - none, a fault of the text
+     - fixed
+   * - RV-6
+     - The spare cycles of two-layer passes were given with the latency of a narrower producer, although layer 0 always drains 16 columns.
+     - low
+     - 52 against 42 and 50 against 40, 10 cycles to spare.
+     - none, a fault of the text
+     - fixed
+   * - RV-7
+     - The specification and the row buffer's comment spoke of a row of 16 columns, while the RTL tests the producer's width, so the 8-column row of a pooled layer of 16 columns is counted early too.
+     - low
+     - The text and the comments name a layer that drains 16 columns.
+     - none, a fault of the text
+     - fixed
+   * - RV-8
+     - The fix texts of DR3-7 and FR-4, and the package comment on ``DEEP_RING_CIN``, still gave the old count or the old condition of the fifth row.
+     - low
+     - Both rows and the comment give the new rule.
+     - none, a fault of the text
+     - fixed
+   * - RV-9
+     - The model's ``ring_rows`` kept an argument that the new rule no longer reads.
+     - low
+     - The argument is removed.
+     - ``gen_cases.py --check``
+     - passes
+   * - RV-10
+     - The change rejects some passes that release 1.6 accepts and grants one more credit at the start of a pass on the line of an unpooled layer of up to 15 channels after a pooled one, and no change list said so.
+     - low
+     - The README's changes of the release and the integration notes state both.
+     - none, a fault of the text
+     - fixed
+   * - RV-11
+     - Ring depths stated the fifth row's channel limit three times.
+     - low
+     - It is stated once, in the table.
+     - none, a fault of the text
+     - fixed
