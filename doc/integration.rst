@@ -5,7 +5,9 @@ The NPU top places four copies of cpe_stripe in one row, abutted from west to ea
 
 The port behaviour is specified in *Interface of cpe_stripe* and the design in *Specification of cpe_stripe*. The rules below are the ones that you must keep in the top, because no copy can check them alone. cpe_pair, two abutted copies, checks them for one pair of the row.
 
-These notes are for release 1.6, which ships the copy filled. Release 1.6 changes nothing at the ports, pins, views or timing budgets, only the cycle at which a ring row of a later layer of 16 input channels or more is freed (*Interface of cpe_stripe*, section Halo link), and a neighbour built to that interface already accepts it. The layout is run r37 (commit 305a08a, RTL frozen at 569d7f7). The release run of the same commit rebuilt it byte for byte from a clean checkout, signed off cpe_stripe (run r38) and cpe_pair (run p12), and ran the project's checks on both, and the figures below come from that run unless another run is named.
+These notes are for release 1.7, which ships the copy filled. Its pins, views, clock and timing budgets are those of release 1.6, but two rules at the ports change with the ring depths (*Interface of cpe_stripe*, sections Configuration packets, Capacity rules and Halo link). Every unpooled layer after the first with 15 input channels or fewer now has a ring of 5 rows, also when the layer before it pools, where release 1.6 gave it 4 rows after a pooled layer. The fifth row takes ``Cin_l`` more words of the halo store, so some passes that release 1.6 accepts are now rejected. For example, ``Cin0`` 32 pooled to 8, pooled to 4 and then 4 to 8 needs 260 words of the halo store and gets a ``REJECTED`` beat with mask bit 4. At the start of a pass, a copy grants ``min(5, H_l)`` first credits on the ``west_credit`` line of such a layer instead of ``min(4, H_l)``. A neighbour or a driver built to the interface of release 1.7 must follow both rules. Release 1.7 also counts a written-back row of 16 columns as present for the next layer earlier, which changes no rule at the ports.
+
+The layout is run r39 (commit b64b410, RTL frozen at 9c69128). The release run of the same commit rebuilt it byte for byte from a clean checkout, signed off cpe_stripe (run r41) and cpe_pair (run p14), and ran the project's checks on both, and the figures below come from that run unless another run is named.
 
 Pins
 ----
@@ -22,7 +24,7 @@ Each copy has one ``core_clk`` pin at the centre of its north edge, which carrie
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Balance your tree against the mean register arrival of each copy, counted from its ``core_clk`` pin. Each timing view records it in ``cpe_stripe_latency_<corner>.tcl``, and the project's clock check gives the range around it. Figures of run r37 (release 1.6), on the filled layout at sign-off's RC corners, in ns:
+Balance your tree against the mean register arrival of each copy, counted from its ``core_clk`` pin. Each timing view records it in ``cpe_stripe_latency_<corner>.tcl``, and the project's clock check gives the range around it. Figures of run r39 (release 1.7), on the filled layout at sign-off's RC corners, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -33,22 +35,22 @@ Balance your tree against the mean register arrival of each copy, counted from i
      - Insertion delay, latest clock pin with the late derate (check-clock, limit 3.0)
      - Skew (check-clock, limit 0.6)
    * - slow
-     - 2.280
-     - 2.108 to 2.535
-     - 2.662
-     - 0.428
+     - 2.275
+     - 2.131 to 2.503
+     - 2.628
+     - 0.372
    * - typical
-     - 1.484
-     - 1.374 to 1.631
-     - 1.713
-     - 0.257
+     - 1.473
+     - 1.385 to 1.616
+     - 1.696
+     - 0.231
    * - fast
-     - 1.022
-     - 0.945 to 1.111
-     - 1.166
-     - 0.166
+     - 1.010
+     - 0.944 to 1.099
+     - 1.154
+     - 0.155
 
-The clock check reads the arrivals at the registers alone, without derates and without the SRAMs' clock pins, and gives means of 2.383, 1.542 and 1.055 ns. Use the latency files, which the constraints of cpe_pair read.
+The clock check reads the arrivals at the registers alone, without derates and without the SRAMs' clock pins, and gives means of 2.341, 1.512 and 1.032 ns. Use the latency files, which the constraints of cpe_pair read.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -64,12 +66,12 @@ Once the registers across the ports are in place, the timing views give the real
     set_clock_latency -source -early [expr {$feed + 0.95 * $latency}] [get_clocks core_clk]
     set_input_delay -clock core_clk -max 3.2 $north_inputs
 
-Here ``feed`` is the time at which your tree reaches the copies' ``core_clk`` pins after the point that you time from, and the factors apply the same 5% OCV to the neighbours' tree as to the copies' own. cpe_pair takes its feed, 0.231 to 0.255 ns from its port to the copies' pins at the slow corner, from the timer in the same way, and its constraints stop with an error where the feed of a corner has not been timed. Its sign-off through the views meets every port budget.
+Here ``feed`` is the time at which your tree reaches the copies' ``core_clk`` pins after the point that you time from, and the factors apply the same 5% OCV to the neighbours' tree as to the copies' own. cpe_pair takes its feed, 0.217 to 0.241 ns from its port to the copies' pins at the slow corner, from the timer in the same way, and its constraints stop with an error where the feed of a corner has not been timed. Its sign-off through the views meets every port budget.
 
 Skew between abutted copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Halo words run from the east port registers of one copy to the west port registers of the next, and credits run back, both through the copies' own trees. Inside a copy the 58 port registers hang on a balanced branch of their own and arrive within 0.021 ns of each other at the slow corner, 0.013 ns at typical and 0.009 ns at fast (check-clock, run r37), so both directions see nearly the same clock. Two checks time the 29 hops of cpe_pair, whose two pins are fed alike. check-halo times them through the timing views, and ``make pair-flat-timing`` times both routed copies flat, each copy with its fill. Worst slack over the hops in functional mode, release 1.6 (run p12), in ns:
+Halo words run from the east port registers of one copy to the west port registers of the next, and credits run back, both through the copies' own trees. Inside a copy the 58 port registers hang on a balanced branch of their own and arrive within 0.018 ns of each other at the slow corner, 0.013 ns at typical and 0.009 ns at fast (check-clock, run r39), so both directions see nearly the same clock. Two checks time the 29 hops of cpe_pair, whose two pins are fed alike. check-halo times them through the timing views, and ``make pair-flat-timing`` times both routed copies flat, each copy with its fill. Worst slack over the hops in functional mode, release 1.7 (run p14), in ns:
 
 .. list-table::
    :header-rows: 1
@@ -80,24 +82,24 @@ Halo words run from the east port registers of one copy to the west port registe
      - Setup, flat
      - Hold, flat
    * - slow
-     - 4.127
-     - 1.263
-     - 3.965
-     - 1.111
+     - 4.118
+     - 1.290
+     - 3.971
+     - 1.142
    * - typical
-     - 4.957
-     - 0.750
-     - 4.853
-     - 0.653
+     - 4.921
+     - 0.776
+     - 4.827
+     - 0.680
    * - fast
-     - 5.417
-     - 0.466
-     - 5.346
-     - 0.398
+     - 5.374
+     - 0.501
+     - 5.310
+     - 0.435
 
 The slacks include 5% OCV and the 50 ps hold uncertainty. Scan shift gives the same hold and more than 37 ns of setup.
 
-The skew that you may add between the ``core_clk`` pins of two abutted copies is the worst hold slack of the hops, 0.398 ns (flat timing at the fast corner, credits into the west copy). A later clock at the west copy takes it from the credits, and a later clock at the east copy takes it from the halo words, which hold with 0.416 ns. Setup leaves more than 3.9 ns, so hold alone bounds the skew. Only abutted copies exchange signals, so the bound applies to each pair of neighbours in the row.
+The skew that you may add between the ``core_clk`` pins of two abutted copies is the worst hold slack of the hops, 0.435 ns (flat timing at the fast corner, halo words into the east copy). A later clock at the east copy takes it from the halo words, and a later clock at the west copy takes it from the credits, which hold with 0.447 ns. Setup leaves more than 3.9 ns, so hold alone bounds the skew. Only abutted copies exchange signals, so the bound applies to each pair of neighbours in the row.
 
 Chain configuration
 -------------------
@@ -153,7 +155,7 @@ After a reset the weight store and the parameter table of every copy are undefin
 Scan
 ----
 
-Every flip-flop of a copy is a scan flip-flop, and they form 8 chains of 2,927 or 2,928 flip-flops, 23,420 in all, of which 300 are spare flip-flops (section Spare cells). The project's scan check shifts a pattern through every chain of the routed netlist and gets it back after the chain's length in cycles, with no inversion on any chain (check-scan, run r37). A load takes 2,928 cycles at 40 ns, 117.1 us.
+Every flip-flop of a copy is a scan flip-flop, and they form 8 chains of 2,928 or 2,929 flip-flops, 23,429 in all, of which 306 are spare flip-flops (section Spare cells). The project's scan check shifts a pattern through every chain of the routed netlist and gets it back after the chain's length in cycles, with no inversion on any chain (check-scan, run r39). A load takes 2,929 cycles at 40 ns, 117.2 us.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +192,7 @@ In scan mode ``rst_n`` reaches the reset pin of every register through the bypas
 Spare cells
 -----------
 
-From release 1.3 on, the base layers of every copy contain spare cells, so that a late fix can be made in the metal masks alone. They stand in 150 clusters of 26 cells each, 3,900 cells and 55,793 um2 in all, about 200 um apart over the whole copy and about 150 um apart over the sequencer, the ingress, the requantization and the egress, where control fixes land. Every placed cell of the copy lies within 142.2 um of a cluster's centre (check-spares, run r37). A cluster is 33.12 um wide and three rows tall, and holds the following cells.
+From release 1.3 on, the base layers of every copy contain spare cells, so that a late fix can be made in the metal masks alone. They stand in 153 clusters of 26 cells each, 3,978 cells and 56,909 um2 in all, about 200 um apart over the whole copy and about 150 um apart over the sequencer, the ingress, the requantization and the egress, where control fixes land. Every placed cell of the copy lies within 140.1 um of a cluster's centre (check-spares, run r39). A cluster is 33.12 um wide and three rows tall, and holds the following cells.
 
 .. list-table::
    :header-rows: 1
@@ -200,25 +202,25 @@ From release 1.3 on, the base layers of every copy contain spare cells, so that 
      - In a copy
    * - ``sg13g2_sdfrbpq_1`` (scan flip-flop)
      - 2
-     - 300
+     - 306
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
      - 3 each
-     - 450 each
+     - 459 each
    * - ``sg13g2_a22oi_1``, ``sg13g2_nand4_1``
      - 2 each
-     - 300 each
+     - 306 each
    * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_nor3_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
      - 1 each
-     - 150 each
+     - 153 each
    * - ``sg13g2_buf_4``
      - 2
-     - 300
+     - 306
    * - ``sg13g2_buf_8``
      - 1
-     - 150
+     - 153
    * - ``sg13g2_tiehi``, ``sg13g2_tielo``
      - 1 each
-     - 150 each
+     - 153 each
 
 The hand-off list ``cpe_stripe_spares.csv`` gives every spare cell with its cluster, instance name, type, the south-west corner of the cell in um from the die's origin, and its orientation. The names follow ``spare_<row>_<col>_<type>_<n>``, where ``<row>`` and ``<col>`` give the cluster's south-west corner in 10 um steps north and east of the die's origin and ``<type>`` is the master without its ``sg13g2_`` prefix (``spare_148_48_nand2_1_2`` is the third NAND2 of the cluster at about x 480 um, y 1480 um). The cluster's tie nets are ``spare_<row>_<col>_low`` and ``spare_<row>_<col>_high``.
 
@@ -257,22 +259,22 @@ Figures of the release run:
      - Source
    * - power of one copy on the workload, typical corner
      - none
-     - 154.2 mW, about 129 mA at 1.2 V
-     - sign-off power, run r38
+     - 157.2 mW, about 131 mA at 1.2 V
+     - sign-off power, run r41
    * - power of cpe_pair on the workload, typical corner
      - none
-     - 308.6 mW
-     - sign-off power, run p12
+     - 314.5 mW
+     - sign-off power, run p14
    * - static drop inside cpe_stripe, fed at the TopMetal1 pins
      - 2.5% (30 mV)
-     - 0.082% (0.99 mV) on ``VDD``, 0.152% (1.83 mV) on ``VSS``
-     - sign-off ir, run r38
+     - 0.190% (2.28 mV) on ``VDD``, 0.081% (0.97 mV) on ``VSS``
+     - sign-off ir, run r41
    * - static drop in the TopMetal2 grid of cpe_pair
      - 0.5% (6 mV)
-     - 0.369% (4.43 mV) on ``VDD``, 0.368% (4.42 mV) on ``VSS``
-     - sign-off ir, run p12
+     - 0.376% (4.52 mV) on ``VDD``, 0.375% (4.50 mV) on ``VSS``
+     - sign-off ir, run p14
 
-TopMetal2 lines wider than 5 um that run side by side for more than 50 um must be 5 um apart (the kit's rule TM2.bR). The project's spacing check of the pair's layout finds no fault over its 113 TopMetal2 lines wider than 5 um (check-topmetal2, run p12).
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um must be 5 um apart (the kit's rule TM2.bR). The project's spacing check of the pair's layout finds no fault over its 113 TopMetal2 lines wider than 5 um (check-topmetal2, run p14).
 
 Metal fill
 ----------
@@ -331,7 +333,7 @@ Inside a copy the fill keeps the following clearances, so that the copy's fill m
 
 Sign-off's DRC of cpe_pair takes each copy as a black box with its drawn metal and without its fill, so it does not see the fill across the seam. ``make check-seam`` runs the kit's main deck and its extra rules flat on clips 56 um wide across the seam of two filled copies and the pair's margin. The clips cover the seam over the whole height of the die, which the check reads from the pair's GDS. The height is shared into equal cores of at most 420 um, eight for cpe_pair, and each clip runs on past its core by at least 10 um where it is cut, so neighbouring clips overlap by 20 um or more. A marker that a cut makes lies within the widest minimum width of the fill rules (5 um, TM1Fil.a) of the cut edge, and the deepest one reached 4.98 um in run s1, so 10 um keeps such markers out of the cores. A marker counts in every clip whose core it reaches, and a marker wholly outside a clip's core is judged by the neighbour whose core holds it, so no marker along the seam is set aside. Only markers of minimum width, area, extension and enclosure rules within 1 um of a clip's long sides, 28 um from the seam, are set aside, because the cut makes them and the copy's own DRC sees those shapes whole.
 
-On the filled pair of release 1.1 (run p5), the eight clips found no marker in their cores and took 197 s in all (run s1). On the filled pair of release 1.6 they found none either and took 213 s (run p12). ``make check-seam-bad`` shows that the check fails when the fill of both copies is moved to the seam, and when a Metal2 fill square narrower than M2Fil.a1 lies 0.2 um inside the top edge of one clip, where the next clip finds it.
+On the filled pair of release 1.1 (run p5), the eight clips found no marker in their cores and took 197 s in all (run s1). On the filled pair of release 1.7 they found none either and took 201 s (run p14). ``make check-seam-bad`` shows that the check fails when the fill of both copies is moved to the seam, and when a Metal2 fill square narrower than M2Fil.a1 lies 0.2 um inside the top edge of one clip, where the next clip finds it.
 
 Density
 ~~~~~~~
@@ -350,45 +352,45 @@ A copy alone meets every rule of the kit's density deck but TM2.c, the minimum o
    * - Activ
      - 35 to 55% (AFil.g, AFil.g1)
      - 25 to 65% (AFil.g2, AFil.g3)
-     - 35.79%
-     - 36.61%
-     - 36.09%
+     - 35.82%
+     - 36.64%
+     - 36.11%
    * - GatPoly
      - at least 15% (GFil.g)
      -
-     - 20.89%
-     - 21.38%
-     - 22.09%
+     - 20.93%
+     - 21.43%
+     - 22.13%
    * - Metal1
      - 35 to 60% (M1.j, M1.k)
      - 25 to 75% (M1Fil.h, M1Fil.k)
      - 30.66%
-     - 45.50%
-     - 47.62%
+     - 45.52%
+     - 47.64%
    * - Metal2
      - 35 to 60%
      - 25 to 75%
-     - 13.23%
-     - 36.78%
-     - 40.91%
+     - 13.09%
+     - 37.02%
+     - 41.13%
    * - Metal3
      - 35 to 60%
      - 25 to 75%
-     - 15.65%
-     - 38.12%
-     - 42.14%
+     - 15.86%
+     - 38.14%
+     - 42.16%
    * - Metal4
      - 35 to 60%
      - 25 to 75%
-     - 16.61%
-     - 42.17%
-     - 45.60%
+     - 16.79%
+     - 41.93%
+     - 45.38%
    * - Metal5
      - 35 to 60%
      - 25 to 75%
-     - 11.81%
-     - 43.62%
-     - 43.96%
+     - 11.61%
+     - 44.14%
+     - 44.43%
    * - TopMetal1
      - 25 to 70% (TM1.c, TM1.d)
      -
@@ -402,19 +404,19 @@ A copy alone meets every rule of the kit's density deck but TM2.c, the minimum o
      - none
      - 35.29% (the pair's straps and fill)
 
-The copy's figures are those of ``make stripe-fill-density`` in run r38 and the pair's those of sign-off's density rules in run p12 (the kit's density deck). The die of cpe_pair, 3345.6 x 3348.12 um, includes a margin of 84 um round the copies. Every 800 um window of the filled copy holds at least 31.46% of Metal2 and 31.66% of Metal3, the sparsest layers in a window.
+The copy's figures are those of ``make stripe-fill-density`` in run r41 and the pair's those of sign-off's density rules in run p14 (the kit's density deck). The die of cpe_pair, 3345.6 x 3348.12 um, includes a margin of 84 um round the copies. Every 800 um window of the filled copy holds at least 31.82% of Metal2 and 31.43% of Metal3, the sparsest layers in a window.
 
 Timing
 ~~~~~~
 
 The timing views, the SPEF and the latency files are extracted from the filled layout, with every fill shape taken as a grounded wire. Grounded fill is the largest load that fill can add, and so bounds setup. For hold the project's checks take the worse of the layout with and without fill, because fill can slow the launching or the capturing branch of the clock. Fill that you add outside the copies changes only your own wires.
 
-The fill adds 11.76% to the total wire capacitance of a copy, and 0.27 fF to the median net, 13.1 fF to the 99th percentile and 69 fF at most (``make fill-capacitance``, run r38). At the slow corner it takes 0.14 ns from the worst setup slack, from +0.239 ns to +0.101 ns (``make check-fill-timing``, run r38). Sign-off's own extraction reads the database without the fill, so sign-off's slack of cpe_stripe is that of the unfilled layout, and ``make check-fill-timing`` times the filled layout in both modes at every corner (section Hand-off views).
+The fill adds 11.74% to the total wire capacitance of a copy, and 0.27 fF to the median net, 13.5 fF to the 99th percentile and 64 fF at most (``make fill-capacitance``, run r41). At the slow corner it takes 0.15 ns from the worst setup slack, from +0.260 ns to +0.110 ns (``make check-fill-timing``, run r41). Sign-off's own extraction reads the database without the fill, so sign-off's slack of cpe_stripe is that of the unfilled layout, and ``make check-fill-timing`` times the filled layout in both modes at every corner (section Hand-off views).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed, repaired and filled layout and writes them to ``build/views/``. The views of release 1.6 are listed below with the check that covers each. The NPU top takes the layout, the abstract, the netlist, the three timing models and the latency files, and times the copies with the parasitics and constraints where it needs them.
+``make handoff`` builds the views from the routed, repaired and filled layout and writes them to ``build/views/``. The views of release 1.7 are listed below with the check that covers each. The NPU top takes the layout, the abstract, the netlist, the three timing models and the latency files, and times the copies with the parasitics and constraints where it needs them.
 
 .. list-table::
    :header-rows: 1
@@ -426,40 +428,40 @@ Hand-off views
    * - layout
      - ``cpe_stripe.gds``
      - with the SRAMs merged in, and fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 (section Metal fill)
-     - sign-off drc and lvs, clean with the kit's main deck in the release (run r38), which leaves the extra rules out of a block of over 10,000 cells; check-fill-keepout, ``make stripe-fill-density`` and check-seam. The extra rules ran clean on release 1.3's layout (run r30) and have not run on release 1.6's
+     - sign-off drc and lvs, clean with the kit's main deck in the release (run r41), which leaves the extra rules out of a block of over 10,000 cells; check-fill-keepout, ``make stripe-fill-density`` and check-seam. The extra rules ran clean on release 1.3's layout (run r30) and have not run on release 1.7's
    * - abstract
      - ``cpe_stripe.lef``
      - pins on Metal3, Metal4 and TopMetal1, obstructions on Metal1 to Metal5 with each signal pin cut out, and on TopMetal1 with each supply strap cut out
-     - check-pair, 29 of 29 halo pins meet their partners (run p12), and sign-off drc and lvs of cpe_pair on the views (run p12)
+     - check-pair, 29 of 29 halo pins meet their partners (run p14), and sign-off drc and lvs of cpe_pair on the views (run p14)
    * - timing models
      - ``cpe_stripe_slow.lib``, ``cpe_stripe_typ.lib``, ``cpe_stripe_fast.lib``
      - 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C, functional mode, each arc with the copy's tree from the ``core_clk`` pin
-     - check-liberty, every port within 2.6 ps slow, 1.6 ps typical and 1.1 ps fast of flat timing against 50 ps, and check-halo (run r38)
+     - check-liberty, every port within 2.6 ps slow, 2.0 ps typical and 1.6 ps fast of flat timing against 50 ps, and check-halo (run r41)
    * - mean register arrival
      - ``cpe_stripe_latency_slow.tcl``, ``cpe_stripe_latency_typ.tcl``, ``cpe_stripe_latency_fast.tcl``
-     - 2.280, 1.484 and 1.022 ns in release 1.6, the copies' part of the source latency of the virtual clock (section Clock)
-     - check-halo and ``make pair-flat-timing`` (run r37)
+     - 2.275, 1.473 and 1.010 ns in release 1.7, the copies' part of the source latency of the virtual clock (section Clock)
+     - check-halo and ``make pair-flat-timing`` (run r39)
    * - netlist
      - ``cpe_stripe.v``
      - the routed netlist, SRAMs as instances
-     - sign-off equiv, rtl and lvs (run r38), and ``make equiv`` of the routed netlist with the RTL on the same layout (run r37, RTL of commit 305a08a)
+     - sign-off equiv, rtl and lvs (run r41). ``make equiv`` of the routed netlist with the RTL last ran on release 1.6's layout (run r37, RTL of commit 305a08a)
    * - parasitics
      - ``cpe_stripe_slow.spef``, ``cpe_stripe_typ.spef``, ``cpe_stripe_fast.spef``
      - one extraction with the kit's rules and every fill shape as a grounded wire, capacitance scaled by 1.12 at slow and 0.88 at fast as in sign-off, each timing model written from its own corner's file
-     - check-liberty and ``make pair-flat-timing`` (run r38)
+     - check-liberty and ``make pair-flat-timing`` (run r41)
    * - constraints, functional mode
      - ``cpe_stripe.sdc``
      - written from ``constraints/func.sdc`` after the tree, each budget referred to the clock pin of a register at the mean arrival (``-reference_pin``)
-     - sign-off sdc and slack on ``constraints/func.sdc`` (run r38)
+     - sign-off sdc and slack on ``constraints/func.sdc`` (run r41)
    * - constraints, scan shift
      - ``cpe_stripe_shift.sdc``
      - written from ``constraints/shift.sdc`` after the tree in the same way: 40 ns on ``core_clk``, ``scan_en`` and ``scan_mode`` at 1, ``rst_n`` bounded by 20 ns
-     - sign-off sdc and slack on ``constraints/shift.sdc`` (run r38)
+     - sign-off sdc and slack on ``constraints/shift.sdc`` (run r41)
    * - spare cells
      - ``cpe_stripe_spares.csv``
      - every spare cell with its cluster, instance name, type and place (section Spare cells), from release 1.3 on
-     - check-spares on the final DEF (run r38)
+     - check-spares on the final DEF (run r41)
 
 Each timing model contains the copy's own tree in every arc, so between registers of the top and registers of a copy the models give the real path. The port budgets count from the copies' registers only through the virtual clock of section Clock, which is how cpe_pair and check-halo time them.
 
-cpe_pair checks the abutted pair before hand-off. Every halo pin meets its partner without routing, and the hops meet setup and hold through the views and flat (section Clock). Its release sign-off (run p12, on the views of run r38) gives SIGNOFF PASS: DRC with the kit's density and extra rules on the pair filled in its margin, LVS, the drop in its TopMetal2 grid and every port budget through the views. Sign-off takes each copy as a black box there, so ``make check-seam`` checks the copies' fill across the seam.
+cpe_pair checks the abutted pair before hand-off. Every halo pin meets its partner without routing, and the hops meet setup and hold through the views and flat (section Clock). Its release sign-off (run p14, on the views of run r41) gives SIGNOFF PASS: DRC with the kit's density and extra rules on the pair filled in its margin, LVS, the drop in its TopMetal2 grid and every port budget through the views. Sign-off takes each copy as a black box there, so ``make check-seam`` checks the copies' fill across the seam.
