@@ -5,9 +5,9 @@ The NPU top places four copies of cpe_stripe in one row, abutted from west to ea
 
 The port behaviour is specified in *Interface of cpe_stripe* and the design in *Specification of cpe_stripe*. The rules below are the ones that you must keep in the top, because no copy can check them alone. cpe_pair, two abutted copies, checks them for one pair of the row.
 
-These notes are for release 1.7, which ships the copy filled. Its pins, views, clock and timing budgets are those of release 1.6, but two rules at the ports change with the ring depths (*Interface of cpe_stripe*, sections Configuration packets, Capacity rules and Halo link). Every unpooled layer after the first with 15 input channels or fewer now has a ring of 5 rows, also when the layer before it pools, where release 1.6 gave it 4 rows after a pooled layer. The fifth row takes ``Cin_l`` more words of the halo store, so some passes that release 1.6 accepts are now rejected. For example, ``Cin0`` 32 pooled to 8, pooled to 4 and then 4 to 8 needs 260 words of the halo store and gets a ``REJECTED`` beat with mask bit 4. At the start of a pass, a copy grants ``min(5, H_l)`` first credits on the ``west_credit`` line of such a layer instead of ``min(4, H_l)``. A neighbour or a driver built to the interface of release 1.7 must follow both rules. Release 1.7 also counts a written-back row of 16 columns as present for the next layer earlier, which changes no rule at the ports.
+These notes are for release 1.7, which ships the copy filled. Its pins, views, clock and timing budgets are those of release 1.6, but two rules at the ports change with the ring depths (*Interface of cpe_stripe*, sections Configuration packets, Capacity rules and Halo link). Every unpooled layer after the first with 15 input channels or fewer now has a ring of 5 rows, also when the layer before it pools, where release 1.6 gave it 4 rows after a pooled layer. The fifth row takes ``Cin_l`` more words of the halo store, so some passes that release 1.6 accepts are now rejected. For example, ``Cin0`` 32 pooled to 8, pooled to 4 and then 4 to 8 needs 260 words of the halo store and gets a ``REJECTED`` beat with mask bit 4. At the start of a pass, a copy grants ``min(5, H_l)`` first credits on the ``west_credit`` line of such a layer instead of ``min(4, H_l)``. A neighbour or a driver built to the interface of release 1.7 must follow both rules. Release 1.7 also counts a written-back row of a layer that drains 16 columns as present for the next layer earlier, which changes no rule at the ports.
 
-The layout is run r39 (commit b64b410, RTL frozen at 9c69128). The release run of the same commit rebuilt it byte for byte from a clean checkout, signed off cpe_stripe (run r41) and cpe_pair (run p14), and ran the project's checks on both, and the figures below come from that run unless another run is named.
+The layout is run r39 (RTL frozen at 9c69128), built in the release run of commit 492419f. The release run of release 1.7, commit b64b410, rebuilt it byte for byte from a clean checkout, signed off cpe_stripe (run r41) and cpe_pair (run p14), and ran the project's checks on both, and the figures below come from that run unless another run is named.
 
 Pins
 ----
@@ -444,7 +444,7 @@ Hand-off views
    * - netlist
      - ``cpe_stripe.v``
      - the routed netlist, SRAMs as instances
-     - sign-off equiv, rtl and lvs (run r41). ``make equiv`` of the routed netlist with the RTL last ran on release 1.6's layout (run r37, RTL of commit 305a08a)
+     - sign-off equiv, rtl and lvs (run r41). ``make equiv`` of the routed netlist with the RTL on the same layout in CI of commit b64b410
    * - parasitics
      - ``cpe_stripe_slow.spef``, ``cpe_stripe_typ.spef``, ``cpe_stripe_fast.spef``
      - one extraction with the kit's rules and every fill shape as a grounded wire, capacitance scaled by 1.12 at slow and 0.88 at fast as in sign-off, each timing model written from its own corner's file
