@@ -134,6 +134,89 @@ module rules_sequencer
       end
     end
   end
+
+  // Assert these invariants of the check, the unit choice and the tap engine with the rules, because
+  // the rules alone are not inductive and pdr did not decide them. With them, induction proves the
+  // rules whatever the row counters hold.
+
+  // Copy the sequencer's state encoding, because its enum members can't be named through the instance.
+  localparam logic [2:0] CHECK = 3'd1;
+  localparam logic [2:0] DECIDE = 3'd2;
+  localparam logic [2:0] RUN = 3'd4;
+
+  logic [2:0] state;
+  logic rejected;
+  logic [LAYERS-1:0] layer_ok;
+
+  assign state = u_sequencer.state;
+  assign rejected = u_sequencer.shape_bad || u_sequencer.param_bad;
+
+  // layer shape as the rules and the tap period need it
+  always_comb begin
+    for (int l = 0; l < LAYERS; l++) begin
+      layer_ok[l] = layer_cfg[l].cin != '0 && layer_cfg[l].cin <= 6'(MAX_CIN) &&
+                    layer_cfg[l].ring_rows == (layer_cfg[l].pool ? 3'd6 :
+                                               (l != 0 && layer_cfg[l].cin <= 6'd15) ? 3'd5 : 3'd4) &&
+                    {1'b0, layer_cfg[l].ring_words} == 9'(layer_cfg[l].cin) * 9'(layer_cfg[l].ring_rows) &&
+                    u_sequencer.cfg_period_last[l] == ((layer_cfg[l].cin < 6'd2) ? 9'd15 :
+                                                       9'(9'd9 * 9'(layer_cfg[l].cin) - 9'd1));
+    end
+  end
+
+  always_comb begin
+    if (rst_n) begin
+      // check walk
+      if (state == CHECK) begin
+        assert (u_sequencer.check_layer <= last_layer_index);
+        assert (u_sequencer.check_nine_cin == 11'd9 * 11'(u_sequencer.check_cin));
+        assert (rejected || (u_sequencer.check_cin != '0 && u_sequencer.check_cin <= 7'(MAX_CIN)));
+      end
+      if (pass_active) begin
+        assert (!rejected);
+      end
+      for (int l = 0; l < LAYERS; l++) begin
+        if ((state == CHECK && 2'(l) < u_sequencer.check_layer) ||
+            ((state == DECIDE || pass_active) && 2'(l) <= last_layer_index)) begin
+          assert (rejected || layer_ok[l]);
+        end
+      end
+
+      // unit choice
+      if (state != RUN) begin
+        assert (u_sequencer.ready_q == '0 && !u_sequencer.select_valid && !u_sequencer.unit_valid &&
+                !u_sequencer.engine_busy);
+      end else begin
+        for (int l = 0; l < LAYERS; l++) begin
+          if (2'(l) > last_layer_index) begin
+            assert (u_sequencer.layer_done[l]);
+          end
+          if (u_sequencer.ready_q[l]) begin
+            assert (!u_sequencer.layer_done[l]);
+          end
+        end
+        if (u_sequencer.select_valid) begin
+          assert (!u_sequencer.layer_done[u_sequencer.select_layer]);
+        end
+        if (u_sequencer.unit_valid) begin
+          assert (!u_sequencer.layer_done[u_sequencer.unit_next.layer]);
+        end
+      end
+
+      // tap engine
+      if (u_sequencer.engine_busy) begin
+        assert (u_sequencer.engine_cycle <= u_sequencer.engine_period_last);
+        assert (10'd9 * 10'(u_sequencer.a_cin_last) + 10'd8 <= 10'(u_sequencer.engine_period_last));
+        assert (u_sequencer.a_unit.layer <= last_layer_index);
+      end
+      if (u_sequencer.a_valid) begin
+        assert (u_sequencer.engine_busy);
+        assert (u_sequencer.a_kx <= 2'd2 && u_sequencer.a_ky <= 2'd2 &&
+                u_sequencer.a_channel <= u_sequencer.a_cin_last);
+        assert (u_sequencer.engine_cycle == 9'd9 * 9'(u_sequencer.a_channel) + 9'd3 * 9'(u_sequencer.a_ky) +
+                                            9'(u_sequencer.a_kx));
+      end
+    end
+  end
 `endif
 
 `ifdef RULES_INGRESS
