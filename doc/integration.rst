@@ -7,7 +7,7 @@ The port behaviour is specified in *Interface of cpe_stripe* and the design in *
 
 These notes are for release 1.7, which ships the copy filled. Its pins, views, clock and timing budgets are those of release 1.6, but two rules at the ports change with the ring depths (*Interface of cpe_stripe*, sections Configuration packets, Capacity rules and Halo link). Every unpooled layer after the first with 15 input channels or fewer now has a ring of 5 rows, also when the layer before it pools, where release 1.6 gave it 4 rows after a pooled layer. The fifth row takes ``Cin_l`` more words of the halo store, so some passes that release 1.6 accepts are now rejected. For example, ``Cin0`` 32 pooled to 8, pooled to 4 and then 4 to 8 needs 260 words of the halo store and gets a ``REJECTED`` beat with mask bit 4. At the start of a pass, a copy grants ``min(5, H_l)`` first credits on the ``west_credit`` line of such a layer instead of ``min(4, H_l)``. A neighbour or a driver built to the interface of release 1.7 must follow both rules. Release 1.7 also counts a written-back row of a layer that drains 16 columns as present for the next layer earlier, which changes no rule at the ports.
 
-The layout is run r39 (RTL frozen at 9c69128), built in the release run of commit 492419f. The release run of release 1.7, commit b64b410, rebuilt it byte for byte from a clean checkout, signed off cpe_stripe (run r41) and cpe_pair (run p14), and ran the project's checks on both, and the figures below come from that run unless another run is named.
+The layout is run r42 (RTL frozen at 9c69128), built from a clean checkout in the release run of release 1.7, commit 3a93417, which signed off cpe_stripe (run r43) and cpe_pair (run p15) and ran the project's checks on both, and the figures below come from that run unless another run is named.
 
 Pins
 ----
@@ -24,7 +24,7 @@ Each copy has one ``core_clk`` pin at the centre of its north edge, which carrie
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Balance your tree against the mean register arrival of each copy, counted from its ``core_clk`` pin. Each timing view records it in ``cpe_stripe_latency_<corner>.tcl``, and the project's clock check gives the range around it. Figures of run r39 (release 1.7), on the filled layout at sign-off's RC corners, in ns:
+Balance your tree against the mean register arrival of each copy, counted from its ``core_clk`` pin. Each timing view records it in ``cpe_stripe_latency_<corner>.tcl``, and the project's clock check gives the range around it. Figures of run r42 (release 1.7), on the filled layout at sign-off's RC corners, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ Here ``feed`` is the time at which your tree reaches the copies' ``core_clk`` pi
 Skew between abutted copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Halo words run from the east port registers of one copy to the west port registers of the next, and credits run back, both through the copies' own trees. Inside a copy the 58 port registers hang on a balanced branch of their own and arrive within 0.018 ns of each other at the slow corner, 0.013 ns at typical and 0.009 ns at fast (check-clock, run r39), so both directions see nearly the same clock. Two checks time the 29 hops of cpe_pair, whose two pins are fed alike. check-halo times them through the timing views, and ``make pair-flat-timing`` times both routed copies flat, each copy with its fill. Worst slack over the hops in functional mode, release 1.7 (run p14), in ns:
+Halo words run from the east port registers of one copy to the west port registers of the next, and credits run back, both through the copies' own trees. Inside a copy the 58 port registers hang on a balanced branch of their own and arrive within 0.018 ns of each other at the slow corner, 0.013 ns at typical and 0.009 ns at fast (check-clock, run r42), so both directions see nearly the same clock. Two checks time the 29 hops of cpe_pair, whose two pins are fed alike. check-halo times them through the timing views, and ``make pair-flat-timing`` times both routed copies flat, each copy with its fill. Worst slack over the hops in functional mode, release 1.7 (run p15), in ns:
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +155,7 @@ After a reset the weight store and the parameter table of every copy are undefin
 Scan
 ----
 
-Every flip-flop of a copy is a scan flip-flop, and they form 8 chains of 2,928 or 2,929 flip-flops, 23,429 in all, of which 306 are spare flip-flops (section Spare cells). The project's scan check shifts a pattern through every chain of the routed netlist and gets it back after the chain's length in cycles, with no inversion on any chain (check-scan, run r39). A load takes 2,929 cycles at 40 ns, 117.2 us.
+Every flip-flop of a copy is a scan flip-flop, and they form 8 chains of 2,928 or 2,929 flip-flops, 23,429 in all, of which 306 are spare flip-flops (section Spare cells). The project's scan check shifts a pattern through every chain of the routed netlist and gets it back after the chain's length in cycles, with no inversion on any chain (check-scan, run r42). A load takes 2,929 cycles at 40 ns, 117.2 us.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ In scan mode ``rst_n`` reaches the reset pin of every register through the bypas
 Spare cells
 -----------
 
-From release 1.3 on, the base layers of every copy contain spare cells, so that a late fix can be made in the metal masks alone. They stand in 153 clusters of 26 cells each, 3,978 cells and 56,909 um2 in all, about 200 um apart over the whole copy and about 150 um apart over the sequencer, the ingress, the requantization and the egress, where control fixes land. Every placed cell of the copy lies within 140.1 um of a cluster's centre (check-spares, run r39). A cluster is 33.12 um wide and three rows tall, and holds the following cells.
+From release 1.3 on, the base layers of every copy contain spare cells, so that a late fix can be made in the metal masks alone. They stand in 153 clusters of 26 cells each, 3,978 cells and 56,909 um2 in all, about 200 um apart over the whole copy and about 150 um apart over the sequencer, the ingress, the requantization and the egress, where control fixes land. Every placed cell of the copy lies within 140.1 um of a cluster's centre (check-spares, run r42). A cluster is 33.12 um wide and three rows tall, and holds the following cells.
 
 .. list-table::
    :header-rows: 1
@@ -260,21 +260,21 @@ Figures of the release run:
    * - power of one copy on the workload, typical corner
      - none
      - 157.2 mW, about 131 mA at 1.2 V
-     - sign-off power, run r41
+     - sign-off power, run r43
    * - power of cpe_pair on the workload, typical corner
      - none
      - 314.5 mW
-     - sign-off power, run p14
+     - sign-off power, run p15
    * - static drop inside cpe_stripe, fed at the TopMetal1 pins
      - 2.5% (30 mV)
      - 0.190% (2.28 mV) on ``VDD``, 0.081% (0.97 mV) on ``VSS``
-     - sign-off ir, run r41
+     - sign-off ir, run r43
    * - static drop in the TopMetal2 grid of cpe_pair
      - 0.5% (6 mV)
      - 0.376% (4.52 mV) on ``VDD``, 0.375% (4.50 mV) on ``VSS``
-     - sign-off ir, run p14
+     - sign-off ir, run p15
 
-TopMetal2 lines wider than 5 um that run side by side for more than 50 um must be 5 um apart (the kit's rule TM2.bR). The project's spacing check of the pair's layout finds no fault over its 113 TopMetal2 lines wider than 5 um (check-topmetal2, run p14).
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um must be 5 um apart (the kit's rule TM2.bR). The project's spacing check of the pair's layout finds no fault over its 113 TopMetal2 lines wider than 5 um (check-topmetal2, run p15).
 
 Metal fill
 ----------
@@ -333,7 +333,7 @@ Inside a copy the fill keeps the following clearances, so that the copy's fill m
 
 Sign-off's DRC of cpe_pair takes each copy as a black box with its drawn metal and without its fill, so it does not see the fill across the seam. ``make check-seam`` runs the kit's main deck and its extra rules flat on clips 56 um wide across the seam of two filled copies and the pair's margin. The clips cover the seam over the whole height of the die, which the check reads from the pair's GDS. The height is shared into equal cores of at most 420 um, eight for cpe_pair, and each clip runs on past its core by at least 10 um where it is cut, so neighbouring clips overlap by 20 um or more. A marker that a cut makes lies within the widest minimum width of the fill rules (5 um, TM1Fil.a) of the cut edge, and the deepest one reached 4.98 um in run s1, so 10 um keeps such markers out of the cores. A marker counts in every clip whose core it reaches, and a marker wholly outside a clip's core is judged by the neighbour whose core holds it, so no marker along the seam is set aside. Only markers of minimum width, area, extension and enclosure rules within 1 um of a clip's long sides, 28 um from the seam, are set aside, because the cut makes them and the copy's own DRC sees those shapes whole.
 
-On the filled pair of release 1.1 (run p5), the eight clips found no marker in their cores and took 197 s in all (run s1). On the filled pair of release 1.7 they found none either and took 201 s (run p14). ``make check-seam-bad`` shows that the check fails when the fill of both copies is moved to the seam, and when a Metal2 fill square narrower than M2Fil.a1 lies 0.2 um inside the top edge of one clip, where the next clip finds it.
+On the filled pair of release 1.1 (run p5), the eight clips found no marker in their cores and took 197 s in all (run s1). On the filled pair of release 1.7 they found none either and took 236 s (run p15). ``make check-seam-bad`` shows that the check fails when the fill of both copies is moved to the seam, and when a Metal2 fill square narrower than M2Fil.a1 lies 0.2 um inside the top edge of one clip, where the next clip finds it.
 
 Density
 ~~~~~~~
@@ -404,14 +404,14 @@ A copy alone meets every rule of the kit's density deck but TM2.c, the minimum o
      - none
      - 35.29% (the pair's straps and fill)
 
-The copy's figures are those of ``make stripe-fill-density`` in run r41 and the pair's those of sign-off's density rules in run p14 (the kit's density deck). The die of cpe_pair, 3345.6 x 3348.12 um, includes a margin of 84 um round the copies. Every 800 um window of the filled copy holds at least 31.82% of Metal2 and 31.43% of Metal3, the sparsest layers in a window.
+The copy's figures are those of ``make stripe-fill-density`` in run r43 and the pair's those of sign-off's density rules in run p15 (the kit's density deck). The die of cpe_pair, 3345.6 x 3348.12 um, includes a margin of 84 um round the copies. Every 800 um window of the filled copy holds at least 31.82% of Metal2 and 31.43% of Metal3, the sparsest layers in a window.
 
 Timing
 ~~~~~~
 
 The timing views, the SPEF and the latency files are extracted from the filled layout, with every fill shape taken as a grounded wire. Grounded fill is the largest load that fill can add, and so bounds setup. For hold the project's checks take the worse of the layout with and without fill, because fill can slow the launching or the capturing branch of the clock. Fill that you add outside the copies changes only your own wires.
 
-The fill adds 11.74% to the total wire capacitance of a copy, and 0.27 fF to the median net, 13.5 fF to the 99th percentile and 64 fF at most (``make fill-capacitance``, run r41). At the slow corner it takes 0.15 ns from the worst setup slack, from +0.260 ns to +0.110 ns (``make check-fill-timing``, run r41). Sign-off's own extraction reads the database without the fill, so sign-off's slack of cpe_stripe is that of the unfilled layout, and ``make check-fill-timing`` times the filled layout in both modes at every corner (section Hand-off views).
+The fill adds 11.74% to the total wire capacitance of a copy, and 0.27 fF to the median net, 13.5 fF to the 99th percentile and 64 fF at most (``make fill-capacitance``, run r43). At the slow corner it takes 0.15 ns from the worst setup slack, from +0.260 ns to +0.110 ns (``make check-fill-timing``, run r43). Sign-off's own extraction reads the database without the fill, so sign-off's slack of cpe_stripe is that of the unfilled layout, and ``make check-fill-timing`` times the filled layout in both modes at every corner (section Hand-off views).
 
 Hand-off views
 --------------
@@ -428,40 +428,40 @@ Hand-off views
    * - layout
      - ``cpe_stripe.gds``
      - with the SRAMs merged in, and fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 (section Metal fill)
-     - sign-off drc and lvs, clean with the kit's main deck in the release (run r41), which leaves the extra rules out of a block of over 10,000 cells; check-fill-keepout, ``make stripe-fill-density`` and check-seam. The extra rules ran clean on release 1.3's layout (run r30) and have not run on release 1.7's
+     - sign-off drc and lvs, clean with the kit's main deck in the release (run r43), which leaves the extra rules out of a block of over 10,000 cells; check-fill-keepout, ``make stripe-fill-density`` and check-seam. The extra rules ran clean on release 1.3's layout (run r30) and have not run on release 1.7's
    * - abstract
      - ``cpe_stripe.lef``
      - pins on Metal3, Metal4 and TopMetal1, obstructions on Metal1 to Metal5 with each signal pin cut out, and on TopMetal1 with each supply strap cut out
-     - check-pair, 29 of 29 halo pins meet their partners (run p14), and sign-off drc and lvs of cpe_pair on the views (run p14)
+     - check-pair, 29 of 29 halo pins meet their partners (run p15), and sign-off drc and lvs of cpe_pair on the views (run p15)
    * - timing models
      - ``cpe_stripe_slow.lib``, ``cpe_stripe_typ.lib``, ``cpe_stripe_fast.lib``
      - 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C, functional mode, each arc with the copy's tree from the ``core_clk`` pin
-     - check-liberty, every port within 2.6 ps slow, 2.0 ps typical and 1.6 ps fast of flat timing against 50 ps, and check-halo (run r41)
+     - check-liberty, every port within 2.6 ps slow, 2.0 ps typical and 1.6 ps fast of flat timing against 50 ps, and check-halo (run r43)
    * - mean register arrival
      - ``cpe_stripe_latency_slow.tcl``, ``cpe_stripe_latency_typ.tcl``, ``cpe_stripe_latency_fast.tcl``
      - 2.275, 1.473 and 1.010 ns in release 1.7, the copies' part of the source latency of the virtual clock (section Clock)
-     - check-halo and ``make pair-flat-timing`` (run r39)
+     - check-halo and ``make pair-flat-timing`` (run r42)
    * - netlist
      - ``cpe_stripe.v``
      - the routed netlist, SRAMs as instances
-     - sign-off equiv, rtl and lvs (run r41). ``make equiv`` of the routed netlist with the RTL on the same layout in CI of commit b64b410
+     - sign-off equiv, rtl and lvs (run r43). ``make equiv`` of the routed netlist with the RTL on a rebuild of the layout at commit 3a93417 whose DEF and GDS match run r42's digests, and in CI of that commit
    * - parasitics
      - ``cpe_stripe_slow.spef``, ``cpe_stripe_typ.spef``, ``cpe_stripe_fast.spef``
      - one extraction with the kit's rules and every fill shape as a grounded wire, capacitance scaled by 1.12 at slow and 0.88 at fast as in sign-off, each timing model written from its own corner's file
-     - check-liberty and ``make pair-flat-timing`` (run r41)
+     - check-liberty and ``make pair-flat-timing`` (run r43)
    * - constraints, functional mode
      - ``cpe_stripe.sdc``
      - written from ``constraints/func.sdc`` after the tree, each budget referred to the clock pin of a register at the mean arrival (``-reference_pin``)
-     - sign-off sdc and slack on ``constraints/func.sdc`` (run r41)
+     - sign-off sdc and slack on ``constraints/func.sdc`` (run r43)
    * - constraints, scan shift
      - ``cpe_stripe_shift.sdc``
      - written from ``constraints/shift.sdc`` after the tree in the same way: 40 ns on ``core_clk``, ``scan_en`` and ``scan_mode`` at 1, ``rst_n`` bounded by 20 ns
-     - sign-off sdc and slack on ``constraints/shift.sdc`` (run r41)
+     - sign-off sdc and slack on ``constraints/shift.sdc`` (run r43)
    * - spare cells
      - ``cpe_stripe_spares.csv``
      - every spare cell with its cluster, instance name, type and place (section Spare cells), from release 1.3 on
-     - check-spares on the final DEF (run r41)
+     - check-spares on the final DEF (run r43)
 
 Each timing model contains the copy's own tree in every arc, so between registers of the top and registers of a copy the models give the real path. The port budgets count from the copies' registers only through the virtual clock of section Clock, which is how cpe_pair and check-halo time them.
 
-cpe_pair checks the abutted pair before hand-off. Every halo pin meets its partner without routing, and the hops meet setup and hold through the views and flat (section Clock). Its release sign-off (run p14, on the views of run r41) gives SIGNOFF PASS: DRC with the kit's density and extra rules on the pair filled in its margin, LVS, the drop in its TopMetal2 grid and every port budget through the views. Sign-off takes each copy as a black box there, so ``make check-seam`` checks the copies' fill across the seam.
+cpe_pair checks the abutted pair before hand-off. Every halo pin meets its partner without routing, and the hops meet setup and hold through the views and flat (section Clock). Its release sign-off (run p15, on the views of run r43) gives SIGNOFF PASS: DRC with the kit's density and extra rules on the pair filled in its margin, LVS, the drop in its TopMetal2 grid and every port budget through the views. Sign-off takes each copy as a black box there, so ``make check-seam`` checks the copies' fill across the seam.
