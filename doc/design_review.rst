@@ -966,7 +966,7 @@ Two shortfalls of the stated rate remained after FR-4. Both were measured with t
      - medium
      - The harnesses follow the new rule and connect the new ports, and the proofs are run again.
      - ``make formal``, ``make mutant-proofs``
-     - open: ``make formal`` passes, and 15 of the 16 mutant proofs pass, but the pdr proof of the sequencer's halo rules (``rules_sequencer_halo``) ends undecided at its limit (``formal/README.rst``)
+     - passes: ``make formal`` at commit 33e9792, and all 16 mutant proofs at commit 61de925, where the sequencer's halo rules, undecided by pdr on the new RTL, are proven by induction with invariants of the sequencer (``formal/README.rst``)
    * - RV-4
      - Row buffers said that the words of earlier groups are written at the count. With layer 0 of 16 channels before a layer of 8 at 8 lanes, up to 3 words of group 0 were still waiting at the count, and were written within 5 cycles after it, before the first read 12 cycles after it.
      - low
