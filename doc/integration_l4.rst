@@ -3,7 +3,7 @@ Integration of cpe_stripe_l4
 
 cpe_stripe_l4 is the four-lane derivative of cpe_stripe for the smaller microcontroller's NPU. Four copies abut in one row from west to east, all in orientation R0, and carry the same stripes, halo link, streams and configuration as four copies of cpe_stripe. It computes one group-row of 16 columns by 4 channels at a time, so an output row of ``Cout`` channels takes ``ceil(Cout / 4)`` group-rows. Its ``WEIGHTS`` packets carry four 32-bit tap words a beat and its egress beats carry four bytes (*Interface of cpe_stripe*, section Four-lane derivative).
 
-Every rule of *Integration of cpe_stripe* holds for the derivative: pins and abstract, clock feed and port budgets, skew between abutted copies, chain configuration, streams, reset, scan, spare cells, the TopMetal2 grid and its feed, metal fill over and beside the copies, and the hand-off views. So do the two changes of release 1.7 at the ports: the fifth ring row of an unpooled later layer after a pooled one, which rejects some passes that release 1.6 accepts, and the ``min(5, H_l)`` first credits on that layer's ``west_credit`` line. This page gives the figures that differ, for release 1.7. The layout is run l8 (RTL frozen at 9c69128, outline frozen at commit 1a5d6c3), built in the release run of commit 492419f. The release run of release 1.7, commit b64b410, rebuilt it byte for byte from a clean checkout, signed off cpe_stripe_l4 (run d8) and cpe_pair_l4 (run q8), and ran the project's checks on both, and the figures below come from that run (``runs/r28_release17.rst``).
+Every rule of *Integration of cpe_stripe* holds for the derivative: pins and abstract, clock feed and port budgets, skew between abutted copies, chain configuration, streams, reset, scan, spare cells, the TopMetal2 grid and its feed, metal fill over and beside the copies, and the hand-off views. So do the two changes of release 1.7 at the ports: the fifth ring row of an unpooled later layer after a pooled one, which rejects some passes that release 1.6 accepts, and the ``min(5, H_l)`` first credits on that layer's ``west_credit`` line. This page gives the figures that differ, for release 1.7. The layout is run l9 (RTL frozen at 9c69128, outline frozen at commit 1a5d6c3), built from a clean checkout in the release run of release 1.7, commit 3a93417, which signed off cpe_stripe_l4 (run d9) and cpe_pair_l4 (run q9) and ran the project's checks on both, and the figures below come from that run (``runs/r28_release17.rst``).
 
 Outline and pins
 ----------------
