@@ -1030,6 +1030,74 @@ Every run of the flow that decided something is listed here, failed runs too, wi
      - 0 DRC markers with the main, extra and density rules, LVS clean
      - 2 copies
      - grid drop 0.261%, 199.5 mW
+   * - r42, cpe_stripe of release 1.7 with the earlier wide-row count and the fifth ring row
+     - 2026-12-30
+     - RTL of 9c69128 in the clean build of the release run of 3a93417
+     - filled GDS
+     - +0.110 after the ECO
+     - 0.00
+     - +0.067 after the ECO
+     - 173 tracks after incremental routing
+     - 0 router, 0 antenna
+     - 118,486 synthesized, 146,101 placed
+     - 67.45% with spare cells, 66.30% without
+   * - l9, cpe_stripe_l4 of release 1.7 with the earlier wide-row count and the fifth ring row
+     - 2026-12-30
+     - RTL of 9c69128 in the clean build of the release run of 3a93417
+     - filled GDS
+     - +0.104 after the ECO
+     - 0.00
+     - +0.066 after the ECO
+     - 44 tracks after incremental routing
+     - 0 router, 0 antenna
+     - 71,752 synthesized, 95,071 placed
+     - 66.72% with spare cells, 65.32% without
+   * - r43, release sign-off of cpe_stripe (release 1.7), one release run
+     - 2026-12-30
+     - 3a93417, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.270 sign-off, +0.110 with the fill
+     - 0.00
+     - +0.064 sign-off
+     - as run r42
+     - 0 DRC markers with the main deck, LVS clean
+     - 118,486 synthesized, 146,101 placed
+     - layout r42, built in the same run, 157.2 mW
+   * - p15, release sign-off of cpe_pair (release 1.7), one release run
+     - 2026-12-30
+     - 3a93417, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.493 through the views
+     - 0.00
+     - +0.134 through the views
+     - none (routed)
+     - 0 DRC markers with the main, extra and density rules, LVS clean
+     - 2 copies
+     - grid drop 0.376%, 314.5 mW
+   * - d9, release sign-off of cpe_stripe_l4 (release 1.7), one release run
+     - 2026-12-30
+     - 3a93417, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.304 sign-off
+     - 0.00
+     - +0.063 sign-off
+     - as run l9
+     - 0 DRC markers with the main deck, LVS clean
+     - 71,752 synthesized, 95,071 placed
+     - layout l9, built in the same run, 99.3 mW
+   * - q9, release sign-off of cpe_pair_l4 (release 1.7), one release run
+     - 2026-12-30
+     - 3a93417, clean checkout
+     - every check, ``--release``: SIGNOFF PASS
+     - +0.506 through the views
+     - 0.00
+     - +0.117 through the views
+     - none (routed)
+     - 0 DRC markers with the main, extra and density rules, LVS clean
+     - 2 copies
+     - grid drop 0.260%, 198.8 mW
+
+The names r39 to r41, l8, p13, p14, d7, d8, q7 and q8 went to runs of release 1.7's RTL whose build was lost before they were recorded (``r28_release17.rst``). They are not used.
 
 Records
 -------
@@ -1060,6 +1128,7 @@ Records
 * ``r25_release15.rst``: runs r35, p10, l6, d4 and q4, release 1.5's layouts of the mended RTL with the reset tree's lighter leaves, their sign-off with ``--release`` level by level in two clean checkouts, the spare check's trace through delay cells, and the memory fault that stopped the one-run release sign-off.
 * ``r26_release15_run.rst``: runs r36, p11, d5 and q5, the one-run release sign-off of release 1.5 from a clean checkout, with the project's checks on both macros, and the bad input of the equivalence check that CI found without an answer.
 * ``r27_release16.rst``: runs r37, l7, r38, p12, d6 and q6, release 1.6's early free of wide ring rows with the pair test that failed before it, its layouts and the one-run release sign-off from a clean checkout.
+* ``r28_release17.rst``: runs r42, l9, r43, p15, d9 and q9, release 1.7's earlier count of wide rows and fifth ring row after a pooled layer with the tests that failed before them, its layouts and the one-run release sign-off from a clean checkout.
 * ``r17_spares.rst``: run r29, the spare cells of release 1.3, their grid, the pockets at the west edge that the floorplan now blocks, and the layout's timing, clock, scan and utilization against release 1.2.
 
 The log excerpts that these records quote are in ``tools/logs/``, one file for each record.
